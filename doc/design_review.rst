@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through
+it. A second review added cases S1 to S4. Each row gives the failing case as found in the plan, its
+severity, the fix now in the specification, and the bench run or layout run that covers it. Bench
+runs are named as in the testbench description (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Start tags every 1,050 cycles with N = 9 dropped every integration, and with N = 8 a tag 26
+       cycles into an integration mixed one frame's shadows into another's state words.
+     - serious
+     - A start tag restarts the frame grid. Only a cut frame that ends while the drain is busy is
+       discarded and flagged. The first drained frame of an integration writes without reading.
+     - ``tags``: period 1,050 with N = 9, a tag burst, a tag in mid-drain, checked against the model.
+   * - R2
+     - A band disabled at an integration boundary lost its last frame, and on re-enable its lines
+       still held old samples. The read-out ran under the next integration's enables.
+     - serious
+     - Enables are stored with the pair. A band is gated only after its last drain and read-out,
+       and clocked from the staged write, at least one frame before its first integration.
+     - ``config``: bands disabled and re-enabled in mid-traffic, checked against the model.
+   * - R3
+     - With N = 8 and ready low for 40 us, blind ping-pong overwrote an unread bank that later left
+       under the wrong label.
+     - serious
+     - Each pair is free, integrating, full or being read. An integration takes a free pair or is
+       dropped and counted.
+     - ``backpressure``: ready low for 40 us, labels, drop count and every delivered spectrum.
+   * - R4
+     - A readback reply queued behind the record in progress was lost at a link reset with no trace.
+     - moderate
+     - A link reset drops every record not fully sent, and ``LINK_DROPS`` counts records and replies.
+     - ``reset_link``: link reset in mid-record with a reply queued.
+   * - R5
+     - Packets inside a frame gave a count over fewer samples than assumed, and a phase change off the
+       grid put two phases into one count.
+     - moderate
+     - A count window ends at every frame end and phase change, and carries its phase and its valid
+       sample number.
+     - ``latency``: packets inside frames and phase changes off the grid, latency on split windows.
+   * - R6
+     - The state pre-counters closed their frame at another edge than the pre-accumulators.
+     - minor
+     - Every counter takes its frame end from its own tap of the marker pipeline.
+     - ``gaps`` and ``latency``: gaps next to a frame end, valid-sample word against the model.
+   * - R7
+     - 6,050 correlator flops and 9,000 other cells filled a 630 um region to 64%.
+     - moderate
+     - Region widths 80, 320, 685, 785 and 80 um, about 57% in both logic regions.
+     - First placement run, density per region in its run record.
+   * - R8
+     - A 0.8 ns early SRAM clock branch left A_DIN short of hold at both corners.
+     - moderate
+     - The SRAM branch is about 1.0 ns early at the slow corner and 0.45 ns at the fast one. Residual
+       hold buffers use buf_2 and count in the hold-buffer budget.
+     - Clock-tree run: SRAM clock arrival against its registers, hold on A_DIN and A_ADDR at both
+       corners. Not run yet.
+   * - R9
+     - The logic-depth rule left 0.9 ns of margin, not 1.5 ns.
+     - moderate
+     - At most about 4.9 ns of logic per stage.
+     - First placement run, slack by pipeline stage in its run record.
+   * - R10
+     - The SRAM read slack left out the capture setup and clock derate.
+     - minor
+     - The budget counts both, about 2.2 ns with the 1.0 ns branch.
+     - Full sign-off run, A_CLK to A_DOUT paths. Not run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Gaps were spliced out of the filter and lag lines although every gap cycle is eight samples of
+       time, so after one packet a frame had 31 products at lag 31 taken at the wrong spacing, and
+       alternate-valid words doubled every lag.
+     - serious
+     - Time advances in every word. A band sample is valid only with three sample words, and a
+       product counts only when the lag line holds LAGS contiguous valid samples. The state counts
+       use the same mask.
+     - ``gaps``: one packet per frame (94 product-valid samples), alternate-valid words (nothing
+       integrated).
+   * - S2
+     - An integration whose only frame was discarded never became full, so its pair stayed
+       integrating and every second integration was dropped until a core reset.
+     - serious
+     - Its pair passes to the integration that starts at the tag, and it counts as dropped with no
+       record. An integration whose last frame alone was discarded is full after its last drain.
+     - ``tags``: N = 8, start tag at cycle 1,030.
+   * - S3
+     - After a core reset in mid-record the receiver could not find the next record, since sums can
+       take any value.
+     - moderate
+     - ``east_spec_first`` marks each record's first word, and a first word ends any incomplete record.
+     - ``reset_core``: core reset in mid-record, receiver realigns on the first word.
+   * - S4
+     - Readback requests in a burst had no defined storage, so replies could be lost silently.
+     - moderate
+     - A queue of 16 requests, values captured at the request, further requests rejected and counted
+       in ``RB_REJECTED``.
+     - ``config``: bursts of 8 and 17 readbacks.

@@ -1,0 +1,166 @@
+Cowrie-ACS interface
+====================
+
+This is what the core shows at its ports and registers. Behaviour behind the ports is in the
+Cowrie-ACS correlator core specification. Every port is registered inside the core.
+
+Ports
+-----
+
+==================== ===== ====== ========== ===== ==================================================
+Port                 Dir   Width  Clock      Edge  Use
+==================== ===== ====== ========== ===== ==================================================
+``core_clk``         in    1                 west  core clock, the sample clock divided by eight
+``west_sample``      in    24     core_clk   west  sample k in bits [3k+2:3k], k = 0 oldest
+``west_valid``       in    1      core_clk   west  word present
+``west_tag``         in    2      core_clk   west  bit 0 integration start, bit 1 chopper phase
+``west_packet``      in    1      core_clk   west  word is a configuration packet
+``link_clk``         in    1                 east  link clock, asynchronous to core_clk
+``east_spec_data``   out   32     link_clk   east  record words
+``east_spec_valid``  out   1      link_clk   east  word present
+``east_spec_first``  out   1      link_clk   east  word is the first of a record
+``east_spec_ready``  in    1      link_clk   east  receiver takes the word
+``east_count``       out   36     core_clk   east  band b's beyond-threshold count in bits [9b+8:9b]
+``east_count_valid`` out   1      core_clk   east  high for one cycle per count window
+``east_count_phase`` out   1      core_clk   east  chopper phase of that window
+``east_count_samples`` out 8      core_clk   east  valid band samples in that window, 0 to 128
+``core_rst_n``       in    1      async      north core domain reset, active low
+``link_rst_n``       in    1      async      north link domain reset, active low
+``test_mode``        in    1      static     north 1 in scan test
+``scan_en``          in    1      shift      north scan shift enable
+``scan_in``          in    8      shift      north scan chain inputs
+``scan_out``         out   8      shift      north scan chain outputs, low until insertion
+==================== ===== ====== ========== ===== ==================================================
+
+West port
+---------
+
+The west port has no ready, so every word is taken. The core samples ``west_*`` at each rising edge of
+``core_clk``.
+
+============ ============ ==================================================================
+west_valid   west_packet  Word
+============ ============ ==================================================================
+0            any          gap: no samples, tags and sample bits ignored
+1            0            sample word: eight samples and the tags
+1            1            configuration packet in ``west_sample``, tags ignored
+============ ============ ==================================================================
+
+A packet is one word:
+
+======== ========== =====================================================================
+Bits     Field      Meaning
+======== ========== =====================================================================
+23       ``READ``   1 readback, 0 write
+22:19    ``ADDR``   register address
+18:0     ``DATA``   value to write, ignored by a readback
+======== ========== =====================================================================
+
+Registers
+---------
+
+Writes go to staged registers. The staged setting comes into force at an integration start when the
+latest write was at least 128 words before the start word. A write to a read-only or unused address
+is ignored.
+
+======= ====================== ====== ========== ===============================================
+ADDR    Register               Access Reset      Contents
+======= ====================== ====== ========== ===============================================
+0x0     ``THRESH_I0``          RW     0x040      band 0 I threshold, bits 10:0
+0x1     ``THRESH_Q0``          RW     0x040      band 0 Q threshold, bits 10:0
+0x2     ``THRESH_I1``          RW     0x040      band 1 I threshold
+0x3     ``THRESH_Q1``          RW     0x040      band 1 Q threshold
+0x4     ``THRESH_I2``          RW     0x040      band 2 I threshold
+0x5     ``THRESH_Q2``          RW     0x040      band 2 Q threshold
+0x6     ``THRESH_I3``          RW     0x040      band 3 I threshold
+0x7     ``THRESH_Q3``          RW     0x040      band 3 Q threshold
+0x8     ``INT_LENGTH``         RW     8          frames per integration N, bits 18:0; a value below 8 is stored as 8
+0x9     ``BAND_ENABLE``        RW     0xF        bit b enables band b, bits 3:0
+0xA     ``DROPPED``            RO     0          integrations dropped (no free pair, or no drained frame)
+0xB     ``LINK_DROPS``         RO     0          records dropped by link resets
+0xC     ``RB_REJECTED``        RO     0          readback requests rejected with the queue full
+0xD     ``DISCARDED``          RO     0          frames discarded because the drain was busy
+0xE     ``ID``                 RO     see text   bits 7:0 LAGS, bits 11:8 version 1, other bits 0
+0xF     reserved               RO     0
+======= ====================== ====== ========== ===============================================
+
+Unused bits read 0. The status counters (0xA to 0xD) are 16 bits wide and stop at 0xFFFF. They clear
+only with a core reset. A readback returns the value when its packet word is taken, so a readback
+right after a write to the same register returns the written value (as stored, so an
+``INT_LENGTH`` below 8 reads back as 8).
+
+Count port
+----------
+
+``east_count_valid`` is high for one ``core_clk`` cycle at the end of each count window, with the
+counts, phase and sample number of that window on the other ``east_count*`` ports. Between windows
+those ports hold their last values. The port has no back-pressure. The latency from the window's
+last word to the output is 7 edges in every band (see Count latency in the specification).
+
+Spectra port
+------------
+
+A word moves at a rising edge of ``link_clk`` where ``east_spec_valid`` and ``east_spec_ready`` are
+both high. While ``east_spec_valid`` is high and the word is not taken, ``east_spec_data`` and
+``east_spec_first`` hold. ``east_spec_first`` is high on the first word of every record, and a first
+word ends any record that was cut short by a reset. The core gives two kinds of record.
+
+A spectra record is a header followed by 2W = 2 (LAGS + 3) data words, 70 for 32 lags. The data words
+are the band's bank words 0 to W-1 in order, each as bits 31:0 and then bits 63:32 (see Memories in
+the specification).
+
+======== ======================================================================
+Bits     Spectra header
+======== ======================================================================
+31:30    2'b01
+29:28    band
+27       1 when the integration's last frame was discarded
+26:24    0
+23:8     integration sequence number
+7:0      number of data words that follow, 2W
+======== ======================================================================
+
+A readback reply is one word:
+
+======== ======================================================================
+Bits     Readback reply
+======== ======================================================================
+31:30    2'b10
+29:23    0
+22:19    register address
+18:0     register value
+======== ======================================================================
+
+Ordering
+--------
+
+The spectra records of one integration leave in band order, integrations leave in the order in which
+their pairs became full, and replies leave in request order. A reply never splits a record. Whether a
+reply leaves before or after a given spectra record is free, except that a reply requested while the
+read-out is idle leaves before the next spectra record begins.
+
+Requests that meet
+------------------
+
+================================================ =============================================================
+Case                                             Outcome
+================================================ =============================================================
+write and readback of one register               in word order; the readback sees every earlier write
+latest write 127 words before a start            no change at that start, staged values wait for the next
+latest write 128 words before a start            the whole staged setting in force for that integration
+write during a drain or a bank swap              staged at once; takes effect by the 128-word rule only
+readback while a spectra record is in flight     reply waits for the record's end
+readback with 16 requests waiting                rejected, ``RB_REJECTED`` counts it
+start tag on the word after a full frame N       the same as the automatic start
+start tag while a drain runs                     the cut frame is discarded, ``DISCARDED`` counts it
+start tag with the drain free                    the cut frame is drained
+start tag ending an integration with no drained  its pair passes to the new integration, ``DROPPED`` counts it,
+frame                                            no record
+integration start with no free pair              dropped, ``DROPPED`` counts it, its frames drain nowhere
+start tag and phase change on one word           one window end
+frame end and phase change on one word           one window end
+start tag on a packet word or gap                ignored
+start tag less than 8 words after a start       ignored
+link reset during a record, reply in the FIFO    both dropped, ``LINK_DROPS`` counts each
+core reset during a record                       valid falls at once, the receiver waits for a first word
+================================================ =============================================================

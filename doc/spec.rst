@@ -1,0 +1,329 @@
+Cowrie-ACS correlator core specification
+========================================
+
+The Cowrie-ACS core is the hybrid-filterbank autocorrelator of a submillimetre limb-sounding
+spectrometer. It takes eight 3-bit IF samples per cycle of the 133 MHz core clock, splits them into
+four overlapping complex subbands, requantizes each band to three levels, correlates 32 complex lags
+per band and integrates the lag sums in SRAM. Finished integrations leave as records on a 32-bit
+valid/ready stream on the link clock. Each band's beyond-threshold count leaves once per count window
+on the core clock for chopper demodulation.
+
+The block is hardened flat in IHP SG13G2 on the yield-approved cell list, with eight
+RM_IHPSG13_1P_64x64_c2_bm_bist macros. The ports, packets, registers and records are specified in
+the interface description (Cowrie-ACS interface, all sections). This document gives the behaviour
+behind them, the pipeline, the memories, clocking, resets and test, and the floorplan.
+
+Terms
+-----
+
+word
+   One cycle of the west port. A *sample word* has ``west_valid`` = 1 and ``west_packet`` = 0.
+   A *packet word* has ``west_valid`` = 1 and ``west_packet`` = 1. Every other cycle is a *gap*.
+   A packet word is a gap for the datapath.
+
+band sample
+   One complex output of a band filter, one per word.
+
+frame
+   128 consecutive words on the frame grid, or fewer when a start tag cuts it short.
+
+integration
+   N frames summed into one SRAM bank pair and read out as one record per enabled band.
+
+LAGS
+   The number of complex lags per band. It is 32 (see Size).
+
+Normal operation
+----------------
+
+Data path
+~~~~~~~~~
+
+Every cycle is a sample interval of eight IF samples, since ``core_clk`` is the sample clock divided
+by eight. Time therefore advances by one word in every cycle, gaps included. The datapath never
+stalls. A valid bit travels with each word, and a gap only marks the band samples and products that
+depend on it as invalid.
+
+Sample ``k`` of a word is ``west_sample[3k+2:3k]``, with sample 0 the oldest. A 3-bit code ``c``
+stands for the level ``x = 2c - 7`` (-7, -5, ... , +7). For the word ``m``, ``x[8m + k]`` is its
+sample ``k``.
+
+Filterbank
+~~~~~~~~~~
+
+Each band ``b`` (0 to 3) has a fixed 24-tap complex filter ``h_b[n]`` with the mixer folded into the
+coefficients. Its real part ``hI_b[n]`` and imaginary part ``hQ_b[n]`` are integers from -31 to 31,
+made by the coefficient generator of the reference model (Kaiser-windowed sinc of 60 MHz half width,
+centred on 85, 195, 305 and 415 MHz at 1.064 GS/s, scaled so that the largest magnitude of each band
+is 31). The band sample of word ``m`` is
+
+.. math::
+
+   yI_b[m] = \left\lfloor \tfrac{1}{4} \sum_{n=0}^{23} hI_b[n] \, x[8m + 7 - n] \right\rfloor ,
+   \qquad
+   yQ_b[m] = \left\lfloor \tfrac{1}{4} \sum_{n=0}^{23} hQ_b[n] \, x[8m + 7 - n] \right\rfloor
+
+so each band sample uses the words ``m``, ``m-1`` and ``m-2``. The sums fit in 14 bits and the scaled
+values in 12 bits (two's complement). The decimated output aliases each band to baseband with its
+centre at ``f_b mod 133 MHz``, which the ground software knows. The band sample of word ``m`` is
+*valid* when the words ``m``, ``m-1`` and ``m-2`` are all sample words. After a gap, two band samples
+are therefore invalid beyond the gap itself.
+
+Requantizer
+~~~~~~~~~~~
+
+Each band has an I threshold ``TI_b`` and a Q threshold ``TQ_b`` (11-bit, unsigned). A component
+``y`` with threshold ``T`` gives the code +1 when ``y > T``, -1 when ``y < -T`` and 0 otherwise.
+A component is *beyond threshold* when its code is not 0. The thresholds carry each band's gain and
+quantization correction, so the ground software stitches band edges from them.
+
+The thresholds and band enables in force for a band sample are those of the integration that its
+word belongs to (see Integrations). Before the first integration after a reset they are the reset
+values.
+
+Correlator
+~~~~~~~~~~
+
+With ``s[n] = i[n] + j q[n]`` the three-level band sample, the product of lag ``k`` (0 to LAGS-1) at
+band sample ``n`` is
+
+.. math::
+
+   p_k[n] = s[n] \, s^*[n-k] ,
+   \qquad
+   \Re p_k = i[n] i[n-k] + q[n] q[n-k] ,
+   \qquad
+   \Im p_k = q[n] i[n-k] - i[n] q[n-k]
+
+Products span LAGS band samples, so a gap would otherwise join samples from both sides of it at the
+wrong spacing. A band sample is *product-valid* when it and the LAGS-1 band samples before it are
+all valid, so after a gap the products restart only when the lag line holds LAGS contiguous
+samples (LAGS + 2 sample words). Only product-valid band samples add to the lag sums and to the
+state counts, so every lag of a frame covers exactly the same number of products and the valid
+sample count normalizes all of them.
+
+For example, one readback packet in a frame of 128 words leaves 128 - 1 - (LAGS + 1) = 94
+product-valid samples in a frame that has no other gap, since the packet word, the two filter words
+after it and the LAGS - 1 lag-line words after those are lost. With ``west_valid`` high only on
+alternate words no band sample is ever valid and nothing is integrated.
+
+Within a frame each lag sums its products in 10-bit pre-accumulators, which cannot overflow because
+``|p| <= 2`` and a frame has at most 128 products. At each frame end all pre-accumulators move to
+shadow registers in one cycle and restart from the next product.
+
+State counts
+~~~~~~~~~~~~
+
+Over the product-valid band samples of a frame, the requantizer counts the I codes at +1 (I above)
+and at -1 (I below), the same for Q, and the number of product-valid samples. The drain adds these
+and the number of drained frames into three state words.
+
+Count windows
+~~~~~~~~~~~~~
+
+A count window ends at every frame end and before every change of the chopper phase, so no count
+mixes two phases. The phase is ``west_tag[1]`` of sample words and holds across gaps. A phase change
+at word ``m`` ends the running window with word ``m-1``. A window that ends at a frame end and a
+phase change on the same word ends once.
+
+For each window the core gives, on ``east_count_valid``, every band's number of components beyond
+threshold among the window's valid band samples (0 to 256), the window's phase and its number of
+valid band samples (0 to 128). A band that is disabled in the window's integration reports 0. There
+are no windows before the first integration-start tag after a core reset. After it the frame grid
+runs on, and a window ends at every frame end whether or not its integration holds a bank.
+
+Count latency
+~~~~~~~~~~~~~
+
+The count latency is the number of ``core_clk`` edges from the edge that captures a window's last
+word in the input register to the edge that loads the east count output register with that window.
+It is 7 in every band, against the specification's limit of 8:
+
+===== =========================================================
+Edge  Register
+===== =========================================================
+0     input register
+1     per-band delay-line copy
+2-4   filter stages
+5     requantizer codes
+6     window beyond-threshold count (the last increment lands here)
+7     east count output register
+===== =========================================================
+
+The spare cycle is kept for a transit register on the route to the east edge, added to every band
+alike if placed timing asks for it.
+
+Frames and integrations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the correlator is idle until the first integration-start tag (``west_tag[0]``
+on a sample word). The tag's word starts frame 0 of an integration. Tags on packet words and gaps
+are ignored. Each frame is 128 words. After N frames (the integration length in force) the next
+integration starts at once, with the next word. A later start tag ends the running integration with
+the word before it and starts a new integration at its own word, so the last frame of the ended
+integration can be shorter than 128 words. A start tag less than 8 words after the previous
+integration start is ignored, so every integration lasts at least 8 words. This lets the thresholds
+and enables of an integration travel to the requantizer and the count registers without a copy for
+each pipeline stage.
+
+Each integration takes a sequence number at its start, 0 for the first after a core reset and one
+more for each later start, dropped integrations included (16 bits, wrapping).
+
+Drain
+~~~~~
+
+At each frame end of an integration that holds a bank, the drain moves W = LAGS + 3 shadow words into
+the band's integrating bank: LAGS lag words and the three state words. The drain of all four bands
+runs in lockstep. The bank does one read-modify-write per word, with reads on even and writes on odd
+cycles, and one frame's drain takes 2W + 3 = 73 cycles for 32 lags. The first drained frame of an
+integration writes the shadow values without reading, whichever frame that is, so a bank is never
+cleared.
+
+The drain is busy for the 2W + 2 words that follow the last word of a drained frame. A full frame always finds
+the drain free, since a frame is longer than a drain. A frame cut short by a start tag is drained if
+the drain is free at its last word, and is otherwise discarded. For example, with 32 lags a frame
+that ends 72 words after a drained frame is discarded, and one that ends 73 words after it is
+drained. When an
+integration's last frame is discarded, the state words still hold the exact count of the samples
+that were integrated, and the record headers flag the discard. When an integration ends with no
+drained frame at all, its bank passes to the integration that starts at the tag, it counts as
+dropped and it gives no record.
+
+Bank pairs
+~~~~~~~~~~
+
+The two banks of every band form bank pairs: pair 0 (bank 0 of every band) and pair 1. Each pair is
+*free*, *integrating*, *full* or *being read*. An integration takes the lowest free pair at its
+start. If no pair is free the integration is dropped and counted, and its frames drain nowhere.
+A pair becomes full when the drain of its integration's last accepted frame ends. Full pairs are read
+out in the order in which they became full, and a pair is free again once its last word is in the
+crossing FIFO. A pair that holds an unread integration is therefore never written.
+
+With N = 8 and ``east_spec_ready`` held high, the read-out of one integration (four records of
+2W + 1 words, 284 link words) takes about 2.9 us, against at least 8 x 128 - 73 = 951 core cycles
+(7.2 us) before its pair is needed again. Integrations are dropped only under long back-pressure
+or bursts of start tags.
+
+Read-out
+~~~~~~~~
+
+The read-out takes the oldest full pair and sends one spectra record for each band that was enabled
+at its integration's start, in band order. A record is a header and the band's W bank words, each
+as two link words (bits 31:0 first). Readback replies are single-word records. They are sent between
+records, never inside one. Before each spectra record, and whenever the read-out is idle, every
+reply waiting in the readback queue is sent in request order.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration packets write staged registers, and a readback returns a staged value or a status
+counter as it stands when the packet is taken. At an integration start at word ``s`` the whole staged
+setting comes into force if no write came in the 127 words before ``s``, that is, if the latest write
+was at a word ``w`` with ``s - w >= 128``. Otherwise the setting in force stays as it was, and the
+staged values wait for a later start that meets the rule. A whole integration therefore uses one
+setting, and a burst of writes takes effect together. The band enables are stored with the pair at
+each integration start, and the read-out of that pair uses them.
+
+A band's filter, requantizer, correlator and integrator are clock-gated when the band is disabled in
+both the staged and the active setting, and no pair holds data of it that is not yet read out. A band that is enabled by a write is therefore clocked at least one frame before its first
+integration, so its delay line and lag line hold only current samples when its first product is
+counted.
+
+The readback queue holds 16 requests, enough to read every register once. A readback packet that
+finds it full is rejected and counted.
+
+Memories
+--------
+
+Each band has two RM_IHPSG13_1P_64x64_c2_bm_bist banks (784.48 x 64.36 um, 64 words of 64 bits, one
+port, pins on one long edge, Metal1 to Metal4 blocked). The word map is the same in every bank:
+
+=============== ======================================== ========================================
+Word            Bits 31:0                                Bits 63:32
+=============== ======================================== ========================================
+i < LAGS        real sum of lag i                        imaginary sum of lag i
+LAGS            I above                                  I below
+LAGS + 1        Q above                                  Q below
+LAGS + 2        product-valid samples                    drained frames
+=============== ======================================== ========================================
+
+Sums are two's complement and counts unsigned. The integration length is limited to N < 2^19, so
+no 32-bit sum can overflow (``|sum| <= 2 x 128 x N < 2^27``). The bit masks are tied high, the BIST
+inputs are tied inactive and A_DLY is tied high. The macros sit behind the wrapper ``acs_sram_64x64``.
+
+Clocks and crossings
+--------------------
+
+================ ========== ============= ============================================
+Clock            Period     Shift mode    Domain
+================ ========== ============= ============================================
+``core_clk``     7.518 ns   40 ns         everything but the link side of the FIFO
+``link_clk``     10.0 ns    40 ns         FIFO read side and the east spectra register
+================ ========== ============= ============================================
+
+The clocks are asynchronous. Records cross from ``core_clk`` to ``link_clk`` in a 16-word
+asynchronous FIFO of 33-bit entries (data and first-word flag) with Gray pointers through
+``acs_sync``. The east output register is loaded from the FIFO head, and the read pointer advances
+only when a word is accepted on the port, so the read pointer that returns to the core counts
+accepted words. Clock gates sit behind ``acs_clock_gate`` (sg13g2_slgcp_1), and two-flop
+synchronizers behind ``acs_sync``.
+
+Resets
+------
+
+Both resets are active low with asynchronous assertion and a release through ``acs_reset_sync``.
+Each is also synchronized into the other domain.
+
+A core reset alone restarts the whole core domain: configuration to reset values, counters and
+status to 0, pairs free, the frame grid idle and the readback queue empty. It also resets the link
+side of the FIFO, at once on assertion, so ``east_spec_valid`` falls without waiting for a link edge
+and a record in progress on the east port is cut short. The receiver finds the next record by
+``east_spec_first``, and a first word ends any incomplete record. ``east_spec_valid`` stays low until
+the FIFO is again written.
+
+A link reset alone resets the link domain and drops every record not fully sent. The core side sees
+it through a synchronizer, stops writing the FIFO, and empties it by setting its write pointer to the
+read pointer, which the link reset leaves as it was. The status register LINK_DROPS then grows by
+the number of records (spectra records and readback replies) that the core side had begun to write
+and that were not fully accepted on the east port when ``link_rst_n`` fell, together with every
+record of the pair whose read-out had begun. That pair is freed, and the read-out resumes with the
+next full pair once the link reset has ended in the core domain. A record that the core side begins
+in the three core cycles after ``link_rst_n`` falls may be among those dropped. Replies still in the
+readback queue are kept. Correlation and integration are not disturbed.
+
+No port accepts or presents a transfer while the logic behind it is in reset. West words are ignored
+while the core domain is in reset, ``east_count_valid`` is low, ``east_spec_valid`` is low while
+either domain is in reset, and ``east_spec_ready`` is ignored while the link domain is in reset.
+
+Each reset must be held for at least 8 cycles of the slower clock (80 ns in function mode, 320 ns in
+shift mode). This covers two synchronizer stages in each domain, the pointer flush and the return of
+the read pointer. The first west word after a core reset is taken at the third ``core_clk`` edge
+after ``core_rst_n`` rises. The first link transfer after a link reset can be accepted at the third
+``link_clk`` edge after ``link_rst_n`` rises.
+
+Test
+----
+
+The core has full scan with eight chains, stitched by placement. A chain changes clock domain only
+through a lockup latch and never ends on a synchronizer's first stage. Clock gates take ``scan_en``
+on their test enable. ``test_mode`` bypasses the reset synchronizers, so the reset ports control
+every flop during test. In shift mode both clocks run at 25 MHz. The scan ports stand in the RTL
+with ``scan_out`` tied low until insertion.
+
+Size
+----
+
+The lag count moves size most. It is a package parameter, set from the first synthesis to bring the
+logic cells nearest 31,500 within the accepted 24 to 40, and it is 32.
+
+Floorplan
+---------
+
+Data flows west to east in four horizontal band stripes, band 0 to the north. From west to east
+the core holds the input and configuration strip, the filter and requantizer region, the correlator
+region, the SRAM column and the east strip with the read-out, FIFO, link domain and east count
+registers. In each stripe bank 0 is at the top (R0, pins facing south) and bank 1 at the bottom (MX,
+pins facing north), with the read-modify-write channel between their pin edges. ``core_clk`` and
+``west_*`` enter at the middle of the west edge, ``link_clk``, ``east_spec_*`` and ``east_count*``
+leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
+a rectangle of 1.6:1 east-west sized for 52% starting utilization.
