@@ -105,7 +105,7 @@ both high. While ``east_spec_valid`` is high and the word is not taken, ``east_s
 ``east_spec_first`` hold. ``east_spec_first`` is high on the first word of every record, and a first
 word ends any record that was cut short by a reset. The core gives two kinds of record.
 
-A spectra record is a header followed by 2W = 2 (LAGS + 3) data words, 70 for 32 lags. The data words
+A spectra record is a header followed by 2W = 2 (LAGS + 3) data words, 54 for 24 lags. The data words
 are the band's bank words 0 to W-1 in order, each as bits 31:0 and then bits 63:32 (see Memories in
 the specification).
 

@@ -3,7 +3,7 @@ Cowrie-ACS correlator core specification
 
 The Cowrie-ACS core is the hybrid-filterbank autocorrelator of a submillimetre limb-sounding
 spectrometer. It takes eight 3-bit IF samples per cycle of the 133 MHz core clock, splits them into
-four overlapping complex subbands, requantizes each band to three levels, correlates 32 complex lags
+four overlapping complex subbands, requantizes each band to three levels, correlates 24 complex lags
 per band and integrates the lag sums in SRAM. Finished integrations leave as records on a 32-bit
 valid/ready stream on the link clock. Each band's beyond-threshold count leaves once per count window
 on the core clock for chopper demodulation.
@@ -31,7 +31,7 @@ integration
    N frames summed into one SRAM bank pair and read out as one record per enabled band.
 
 LAGS
-   The number of complex lags per band. It is 32 (see Size).
+   The number of complex lags per band. It is 24 (see Size).
 
 Normal operation
 ----------------
@@ -102,7 +102,7 @@ samples (LAGS + 2 sample words). Only product-valid band samples add to the lag 
 state counts, so every lag of a frame covers exactly the same number of products and the valid
 sample count normalizes all of them.
 
-For example, one readback packet in a frame of 128 words leaves 128 - 1 - (LAGS + 1) = 94
+For example, one readback packet in a frame of 128 words leaves 128 - 1 - (LAGS + 1) = 102
 product-valid samples in a frame that has no other gap, since the packet word, the two filter words
 after it and the LAGS - 1 lag-line words after those are lost. With ``west_valid`` high only on
 alternate words no band sample is ever valid and nothing is integrated.
@@ -175,14 +175,14 @@ Drain
 At each frame end of an integration that holds a bank, the drain moves W = LAGS + 3 shadow words into
 the band's integrating bank: LAGS lag words and the three state words. The drain of all four bands
 runs in lockstep. The bank does one read-modify-write per word, with reads on even and writes on odd
-cycles, and one frame's drain takes 2W + 3 = 73 cycles for 32 lags. The first drained frame of an
+cycles, and one frame's drain takes 2W + 3 = 57 cycles for 24 lags. The first drained frame of an
 integration writes the shadow values without reading, whichever frame that is, so a bank is never
 cleared.
 
 The drain is busy for the 2W + 2 words that follow the last word of a drained frame. A full frame always finds
 the drain free, since a frame is longer than a drain. A frame cut short by a start tag is drained if
-the drain is free at its last word, and is otherwise discarded. For example, with 32 lags a frame
-that ends 72 words after a drained frame is discarded, and one that ends 73 words after it is
+the drain is free at its last word, and is otherwise discarded. For example, with 24 lags a frame
+that ends 56 words after a drained frame is discarded, and one that ends 57 words after it is
 drained. When an
 integration's last frame is discarded, the state words still hold the exact count of the samples
 that were integrated, and the record headers flag the discard. When an integration ends with no
@@ -200,8 +200,8 @@ out in the order in which they became full, and a pair is free again once its la
 crossing FIFO. A pair that holds an unread integration is therefore never written.
 
 With N = 8 and ``east_spec_ready`` held high, the read-out of one integration (four records of
-2W + 1 words, 284 link words) takes about 2.9 us, against at least 8 x 128 - 73 = 951 core cycles
-(7.2 us) before its pair is needed again. Integrations are dropped only under long back-pressure
+2W + 1 words, 220 link words) takes about 2.3 us, against at least 8 x 128 - 57 = 967 core cycles
+(7.3 us) before its pair is needed again. Integrations are dropped only under long back-pressure
 or bursts of start tags.
 
 Read-out
@@ -298,7 +298,7 @@ either domain is in reset, and ``east_spec_ready`` is ignored while the link dom
 Each reset must be held for at least 8 cycles of the slower clock (80 ns in function mode, 320 ns in
 shift mode). This covers two synchronizer stages in each domain, the pointer flush and the return of
 the read pointer. The first west word after a core reset is taken at the third ``core_clk`` edge
-after ``core_rst_n`` rises. The first link transfer after a link reset can be accepted at the third
+after ``core_rst_n`` rises. The first link transfer after a link reset can be accepted at the fourth
 ``link_clk`` edge after ``link_rst_n`` rises.
 
 Test
@@ -314,7 +314,9 @@ Size
 ----
 
 The lag count moves size most. It is a package parameter, set from the first synthesis to bring the
-logic cells nearest 31,500 within the accepted 24 to 40, and it is 32.
+logic cells nearest 31,500 within the accepted 24 to 40. The first synthesis with 32 lags gave about
+46,000 cells, of which each lag costs about 660 over the four bands, so even 24 lags stay above the
+estimate and LAGS is 24. The channels are then 133/24 = 5.5 MHz apart.
 
 Floorplan
 ---------

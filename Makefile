@@ -1,0 +1,5 @@
+# acs_core build
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk

@@ -1,0 +1,82 @@
+# ORFS settings of acs_core
+
+export DESIGN_NAME = acs_core
+export DESIGN_NICKNAME = acs_core
+export PLATFORM = ihp-sg13g2
+
+ACS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ACS_FLOW := $(ACS_ROOT)/flow
+ACS_CELLS := $(ACS_ROOT)/build/cells
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Kit views, read in place
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+
+# Restricted cell list, built by scripts/cell_list.py
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(ACS_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(ACS_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(ACS_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export DONT_USE_CELLS = $(shell grep -v '^\#' $(ACS_CELLS)/dont_use.txt 2>/dev/null)
+
+# Sources and constraints
+ACS_FILES ?= $(shell cd $(ACS_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export VERILOG_FILES ?= $(addprefix $(ACS_ROOT)/,$(ACS_FILES))
+export ACS_CONSTRAINTS = $(ACS_ROOT)/constraints
+export SDC_FILE = $(ACS_CONSTRAINTS)/acs_core.sdc
+export ACS_SDC = $(SDC_FILE)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS = 1
+# The platform names buf_1, which the cell list removes
+override export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+
+# Floorplan: the die is sized from the synthesized netlist in flow/floorplan.tcl
+export ACS_UTILIZATION = 0.52
+export ACS_ASPECT = 1.6
+export ACS_CORE_MARGIN = 10.08
+export ACS_MIN_CHANNEL = 150
+export ACS_EAST_STRIP = 80
+export ACS_MACRO_HALO = 10
+export PRE_FLOORPLAN_TCL = $(ACS_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(ACS_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(ACS_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(ACS_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(ACS_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(ACS_FLOW)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS ?= 0

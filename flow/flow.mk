@@ -1,0 +1,64 @@
+# Flow targets; the repository's Makefile includes this file
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+ACS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(ACS_DIR)/build/flow
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
+
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate
+
+cells: build/cells/allowed.txt
+
+build/cells/allowed.txt: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py --out build/cells
+
+# The kept bad netlist must fail with off-list instances (exit 1), not with a read error
+check-cells-case: cells
+	$(PYTHON) scripts/check_cell_list.py tests/cases/off_list_netlist.v; test $$? -eq 1
+
+# A removal set naming a cell that the kit lacks must stop the build of the views
+check-cell-list-case:
+	! $(PYTHON) scripts/cell_list.py --out build/cells/case --expect tests/cases/cell_list_expect_missing.txt
+
+check-cells: cells
+	$(PYTHON) scripts/check_cell_list.py $(FLOW_RESULTS)/1_2_yosys.v $(wildcard $(FLOW_RESULTS)/3_place.odb)
+
+synth: cells
+	$(ORFS) synth
+	$(PYTHON) flow/unit_cells.py $(FLOW_RESULTS)/1_2_yosys.v > $(FLOW_WORK)/unit_cells_$(FLOW_VARIANT).txt
+	$(PYTHON) scripts/check_cell_list.py $(FLOW_RESULTS)/1_2_yosys.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/acs_core/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
+
+# Figures and picture of the placed database
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_place \
+		ACS_ODB=$(FLOW_RESULTS)/3_place.odb ACS_REPORT=$(FLOW_WORK)/place_$(FLOW_VARIANT).txt ACS_DEF=$(FLOW_WORK)/place_$(FLOW_VARIANT).def
+	klayout -zz -r flow/picture.py -rd def=$(FLOW_WORK)/place_$(FLOW_VARIANT).def -rd png=$(FLOW_WORK)/place_$(FLOW_VARIANT).png
+
+# Global routing estimate of the placed database, without the clock tree
+route-estimate:
+	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate \
+		ACS_ODB=$(FLOW_RESULTS)/3_place.odb ACS_CONGESTION=$(FLOW_WORK)/congestion_$(FLOW_VARIANT).rpt

@@ -1,0 +1,134 @@
+// Integrator of one band, two SRAM banks used as pairs 0 and 1. A drain adds the W shadow words into
+// the bank of its pair by read-modify-write, one word every two cycles: counted from the edge after the
+// start, word i is read at edge 2i, captured at 2i + 1, added at 2i + 2 and written at 2i + 3. The
+// first drained frame of an integration writes the shadow words without reading. The read-out port
+// reads the other bank through the same capture registers.
+module acs_integrator
+  import acs_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        drain_start,
+  input  logic        drain_first,
+  input  logic        drain_pair,
+  input  logic [19:0] drain_word,
+  input  logic        read_enable,
+  input  logic        read_pair,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  localparam int STEP_WIDTH = $clog2(2 * WORDS + 2);
+  localparam logic [STEP_WIDTH-1:0] STEP_LAST = STEP_WIDTH'(2 * WORDS + 1);
+
+  // Drain engine
+  logic                  active;
+  logic [STEP_WIDTH-1:0] step;
+  logic                  first;
+  logic                  pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      step   <= '0;
+      first  <= 1'b0;
+      pair   <= 1'b0;
+    end else if (drain_start) begin
+      active <= 1'b1;
+      step   <= '0;
+      first  <= drain_first;
+      pair   <= drain_pair;
+    end else if (active) begin
+      active <= step != STEP_LAST;
+      step   <= step + 1'b1;
+    end
+  end
+
+  logic [5:0] step_word;
+  logic       drain_read;
+  logic       drain_write;
+  logic [5:0] drain_address;
+
+  assign step_word     = 6'(step[STEP_WIDTH-1:1]);
+  assign drain_read    = active && !step[0] && step_word < 6'(WORDS) && !first;
+  assign drain_write   = active && step[0] && step_word != 6'd0;
+  assign drain_address = step[0] ? step_word - 1'b1 : step_word;
+
+  // Banks
+  logic [63:0] write_data;
+  logic [63:0] bank_data [2];
+  logic [63:0] captured [2];
+  logic [1:0]  bank_read;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic       drain_access;
+    logic       read_access;
+    logic       enable;
+    logic       write;
+    logic [5:0] address;
+
+    assign drain_access = (drain_read || drain_write) && pair == 1'(bank);
+    assign read_access  = read_enable && read_pair == 1'(bank);
+    assign enable       = drain_access || read_access;
+    assign write        = drain_access && drain_write;
+    assign address      = drain_access ? drain_address : read_address;
+
+    acs_sram_64x64 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (bank_data[bank])
+    );
+
+    // Capture at the macro pins, one edge after each read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_read[bank] <= 1'b0;
+        captured[bank]  <= '0;
+      end else begin
+        bank_read[bank] <= enable && !write;
+        if (bank_read[bank]) begin
+          captured[bank] <= bank_data[bank];
+        end
+      end
+    end
+  end
+
+  // Add
+  logic [63:0] base;
+
+  assign base = first ? 64'd0 : captured[pair];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data[31:0]  <= base[31:0] + {{22{drain_word[9]}}, drain_word[9:0]};
+      write_data[63:32] <= base[63:32] + {{22{drain_word[19]}}, drain_word[19:10]};
+    end
+  end
+
+  // Read-out data, switched to the read bank when its data arrives
+  logic read_pending;
+  logic read_pending_pair;
+  logic read_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending      <= 1'b0;
+      read_pending_pair <= 1'b0;
+      read_bank         <= 1'b0;
+    end else begin
+      read_pending      <= read_enable;
+      read_pending_pair <= read_pair;
+      if (read_pending) begin
+        read_bank <= read_pending_pair;
+      end
+    end
+  end
+
+  assign read_data = captured[read_bank];
+
+endmodule
