@@ -31,7 +31,7 @@ Plan review
      - serious
      - Enables are stored with the pair. A band is gated only after its last drain and read-out,
        and clocked from the staged write, at least one frame before its first integration.
-     - ``config``: bands disabled and re-enabled in mid-traffic, checked against the model.
+     - ``enables``: bands disabled and re-enabled in mid-traffic, checked against the model.
    * - R3
      - With N = 8 and ready low for 40 us, blind ping-pong overwrote an unread bank that later left
        under the wrong label.
@@ -99,15 +99,16 @@ Second review
      - Time advances in every word. A band sample is valid only with three sample words, and a
        product counts only when the lag line holds LAGS contiguous valid samples. The state counts
        use the same mask.
-     - ``gaps``: one packet per frame (94 product-valid samples), alternate-valid words (nothing
-       integrated).
+     - ``gaps``: one packet per frame (102 product-valid samples at 24 lags), alternate-valid words
+       (nothing integrated).
    * - S2
      - An integration whose only frame was discarded never became full, so its pair stayed
        integrating and every second integration was dropped until a core reset.
      - serious
      - Its pair passes to the integration that starts at the tag, and it counts as dropped with no
        record. An integration whose last frame alone was discarded is full after its last drain.
-     - ``tags``: N = 8, start tag at cycle 1,030.
+     - ``tags``: N = 8, with the cutting start tag at cycle 1,032. The specification ignores a tag
+       less than 8 words after a start, so tags at 1,030 and 1,031 are ignored in the same run.
    * - S3
      - After a core reset in mid-record the receiver could not find the next record, since sums can
        take any value.

@@ -2,21 +2,22 @@
 // the east output register and advances its read pointer only on an accepted word. The link reset
 // leaves the read pointer alone. The core side sees the link reset through a synchronizer, stops
 // writing and empties the FIFO by setting its write pointer to the returned read pointer. A core
-// side pointer also follows the returned read pointer word by word to report accepted records.
-module acs_async_fifo (
+// side pointer also follows the returned read pointer word by word and finds the end of each
+// accepted record from its first word, so the entries need no record flags.
+module acs_async_fifo
+  import acs_pkg::*;
+(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        link_clk,
   input  logic        link_pointer_rst_n,
-  input  logic        link_output_rst_n,
+  input  logic        link_reset_n,
   input  logic        link_rst_n,
 
   input  logic        write,
   input  logic [31:0] write_data,
   input  logic        write_first,
-  input  logic        write_last,
-  input  logic        write_spectra,
   output logic [4:0]  level,
   output logic        link_down,
   output logic        record_accepted,
@@ -29,10 +30,10 @@ module acs_async_fifo (
 );
 
   localparam int DEPTH = 16;
+  localparam int RECORD_WIDTH = $clog2(2 * WORDS + 1);
+  localparam logic [RECORD_WIDTH-1:0] RECORD_WORDS = RECORD_WIDTH'(2 * WORDS);
 
   logic [DEPTH-1:0][32:0] entry;
-  logic [DEPTH-1:0]       entry_last;
-  logic [DEPTH-1:0]       entry_spectra;
 
   logic [4:0]             write_pointer;
   logic [4:0]             write_gray;
@@ -40,6 +41,9 @@ module acs_async_fifo (
   logic [4:0]             read_return;
   logic [4:0]             read_return_next;
   logic [4:0]             accepted_pointer;
+  logic                   accepted_first;
+  logic                   accepted_reply;
+  logic [RECORD_WIDTH-1:0] words_left;
   logic                   link_up;
   logic                   write_taken;
 
@@ -109,19 +113,17 @@ module acs_async_fifo (
       .gated_clk   (entry_clk)
     );
 
-    logic [34:0] stored;
+    logic [32:0] stored;
 
     always_ff @(posedge entry_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         stored <= '0;
       end else begin
-        stored <= {write_spectra, write_last, write_first, write_data};
+        stored <= {write_first, write_data};
       end
     end
 
-    assign entry[e] = stored[32:0];
-    assign entry_last[e] = stored[33];
-    assign entry_spectra[e] = stored[34];
+    assign entry[e] = stored;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -137,10 +139,16 @@ module acs_async_fifo (
     end
   end
 
-  // Accepted records
+  // Accepted records. A first word is a reply, which ends at once, or a spectra header, which is
+  // followed by 2W data words. A record cut by a link reset is never completed, and the next
+  // accepted first word starts over.
+  assign accepted_first = entry[accepted_pointer[3:0]][32];
+  assign accepted_reply = entry[accepted_pointer[3:0]][31];
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       accepted_pointer <= '0;
+      words_left <= '0;
       record_accepted <= 1'b0;
       record_accepted_spectra <= 1'b0;
     end else begin
@@ -148,8 +156,14 @@ module acs_async_fifo (
       record_accepted_spectra <= 1'b0;
       if (accepted_pointer != read_return) begin
         accepted_pointer <= accepted_pointer + 5'd1;
-        record_accepted <= entry_last[accepted_pointer[3:0]];
-        record_accepted_spectra <= entry_spectra[accepted_pointer[3:0]];
+        if (accepted_first) begin
+          words_left <= accepted_reply ? '0 : RECORD_WORDS;
+          record_accepted <= accepted_reply;
+        end else if (words_left != '0) begin
+          words_left <= words_left - 1'b1;
+          record_accepted <= words_left == RECORD_WIDTH'(1);
+          record_accepted_spectra <= words_left == RECORD_WIDTH'(1);
+        end
       end
     end
   end
@@ -180,9 +194,13 @@ module acs_async_fifo (
     end
   end
 
-  // East output register, loaded from the head
-  always_ff @(posedge link_clk or negedge link_output_rst_n) begin
-    if (!link_output_rst_n) begin
+  // East output register, loaded from the head and cleared at once by either reset
+  logic output_rst_n;
+
+  assign output_rst_n = link_reset_n & link_pointer_rst_n;
+
+  always_ff @(posedge link_clk or negedge output_rst_n) begin
+    if (!output_rst_n) begin
       output_valid <= 1'b0;
       output_word <= '0;
     end else if (!output_valid || accept) begin

@@ -1,8 +1,8 @@
 // Configuration registers, readback queue and status counters. A write goes to the staged
-// register at once. Each register's ripe copy follows the staged one from 128 words after the
-// last write to that register, and the active copy takes the ripe values in the first word of
-// every integration, so a write at word w is in force from the first start s with s - w >= 128.
-// Readbacks capture the value at request and wait in a 16-entry queue for the read-out.
+// register at once, and one counter tracks the words since the latest write. At an integration
+// start the whole staged setting becomes active when that latest write was at least 128 words
+// before the start word, and otherwise the active setting is kept. Readbacks capture the value at
+// request and wait in a 16-entry queue for the read-out.
 module acs_config
   import acs_pkg::*;
 (
@@ -20,8 +20,8 @@ module acs_config
   input  logic              discarded_event,
   input  logic [5:0]        link_drops_add,
 
-  output logic [18:0]       ripe_length,
-  output logic [3:0]        ripe_enable,
+  output logic [18:0]       start_length,
+  output logic [3:0]        start_enable,
   output logic [3:0]        staged_enable,
   output logic [3:0]        active_enable,
   output logic [3:0][10:0]  thresh_i,
@@ -34,7 +34,7 @@ module acs_config
 );
 
   localparam int REGISTERS = 10;
-  localparam int RIPE_AGE = FRAME - 2;
+  localparam int SETTLE_WORDS = FRAME - 1;
   localparam int QUEUE_DEPTH = 16;
   localparam logic [10:0] THRESH_RESET = 11'h040;
   localparam logic [18:0] LENGTH_RESET = 19'd8;
@@ -42,18 +42,18 @@ module acs_config
   localparam logic [18:0] ID_VALUE = {7'd0, 4'd1, 8'(LAGS)};
 
   logic [7:0][10:0]               thresh_staged;
-  logic [7:0][10:0]               thresh_ripe;
   logic [7:0][10:0]               thresh_active;
   logic [18:0]                    length_staged;
-  logic [18:0]                    length_ripe;
+  logic [18:0]                    length_active;
   logic [3:0]                     enable_staged;
-  logic [3:0]                     enable_ripe;
   logic [3:0]                     enable_active;
-  logic [REGISTERS-1:0][6:0]      age;
   logic [REGISTERS-1:0]           written;
-  logic [REGISTERS-1:0]           ripening;
   logic                           write_valid;
+  logic                           any_written;
   logic [18:0]                    length_written;
+  logic [6:0]                     since_write;
+  logic                           settled;
+  logic                           take_staged;
 
   logic [15:0]                    dropped_count;
   logic [15:0]                    link_drops_count;
@@ -78,14 +78,14 @@ module acs_config
   always_comb begin
     for (int r = 0; r < REGISTERS; r++) begin
       written[r] = write_valid & (packet_address == 4'(r));
-      ripening[r] = age[r] == 7'(RIPE_AGE);
     end
   end
 
-  // Staged and ripe registers, each behind its own clock gate. Every gate in this unit is open
-  // during reset, so its flops are reset by a reset that is already low when simulation starts.
+  assign any_written = |written;
+
+  // Staged registers, each behind its own clock gate. Every gate in this unit is open during
+  // reset, so its flops are reset by a reset that is already low when simulation starts.
   logic [REGISTERS-1:0] staged_clk;
-  logic [REGISTERS-1:0] ripe_clk;
 
   for (genvar r = 0; r < REGISTERS; r++) begin : g_register
     acs_clock_gate u_staged_gate (
@@ -94,18 +94,10 @@ module acs_config
       .test_enable (scan_en),
       .gated_clk   (staged_clk[r])
     );
-
-    acs_clock_gate u_ripe_gate (
-      .clk         (clk),
-      .enable      (ripening[r] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (ripe_clk[r])
-    );
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_thresh
     logic [10:0] staged;
-    logic [10:0] ripe;
 
     always_ff @(posedge staged_clk[r] or negedge rst_n) begin
       if (!rst_n) begin
@@ -115,16 +107,7 @@ module acs_config
       end
     end
 
-    always_ff @(posedge ripe_clk[r] or negedge rst_n) begin
-      if (!rst_n) begin
-        ripe <= THRESH_RESET;
-      end else begin
-        ripe <= staged;
-      end
-    end
-
     assign thresh_staged[r] = staged;
-    assign thresh_ripe[r] = ripe;
   end
 
   always_ff @(posedge staged_clk[8] or negedge rst_n) begin
@@ -143,43 +126,27 @@ module acs_config
     end
   end
 
-  always_ff @(posedge ripe_clk[8] or negedge rst_n) begin
-    if (!rst_n) begin
-      length_ripe <= LENGTH_RESET;
-    end else begin
-      length_ripe <= length_staged;
-    end
-  end
-
-  always_ff @(posedge ripe_clk[9] or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_ripe <= ENABLE_RESET;
-    end else begin
-      enable_ripe <= enable_staged;
-    end
-  end
-
-  // Ripening age per register
+  // Words since the latest write. It reads FRAME - 1 from the 128th word after a write on, and a
+  // write in the start word itself is not yet seen, so it waits like any later write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age <= {REGISTERS{7'(RIPE_AGE)}};
-    end else begin
-      for (int r = 0; r < REGISTERS; r++) begin
-        if (written[r]) begin
-          age[r] <= '0;
-        end else if (!ripening[r]) begin
-          age[r] <= age[r] + 7'd1;
-        end
-      end
+      since_write <= 7'(SETTLE_WORDS);
+    end else if (any_written) begin
+      since_write <= '0;
+    end else if (!settled) begin
+      since_write <= since_write + 7'd1;
     end
   end
 
-  // Active copy, loaded at each integration start
+  assign settled = since_write == 7'(SETTLE_WORDS);
+  assign take_staged = integration_start & settled;
+
+  // Active setting, loaded at a start that finds the staged setting settled
   logic active_clk;
 
   acs_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (integration_start | ~rst_n),
+    .enable      (take_staged | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -187,15 +154,18 @@ module acs_config
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       thresh_active <= {8{THRESH_RESET}};
+      length_active <= LENGTH_RESET;
       enable_active <= ENABLE_RESET;
     end else begin
-      thresh_active <= thresh_ripe;
-      enable_active <= enable_ripe;
+      thresh_active <= thresh_staged;
+      length_active <= length_staged;
+      enable_active <= enable_staged;
     end
   end
 
-  assign ripe_length = length_ripe;
-  assign ripe_enable = enable_ripe;
+  // Setting of an integration that starts in this word
+  assign start_length = settled ? length_staged : length_active;
+  assign start_enable = settled ? enable_staged : enable_active;
   assign staged_enable = enable_staged;
   assign active_enable = enable_active;
 

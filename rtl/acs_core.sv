@@ -20,7 +20,10 @@ module acs_core
   output logic [7:0]  east_count_samples,
 
   input  logic        core_rst_n,
+  // The link reset clears the link synchronizer and is also synchronized into the core domain
+  // verilator lint_off SYNCASYNCNET
   input  logic        link_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
@@ -28,9 +31,8 @@ module acs_core
 );
 
   logic             core_reset_n;
-  logic             link_output_reset_n;
+  logic             link_reset_n;
   logic             link_pointer_reset_n;
-  logic             either_reset_n;
 
   logic [23:0]      word_sample;
   logic             word_is_sample;
@@ -46,8 +48,8 @@ module acs_core
   logic             dropped_event;
   logic             discarded_event;
   logic [5:0]       link_drops_add;
-  logic [18:0]      ripe_length;
-  logic [3:0]       ripe_enable;
+  logic [18:0]      start_length;
+  logic [3:0]       start_enable;
   logic [3:0]       staged_enable;
   logic [3:0]       active_enable;
   logic [3:0][10:0] thresh_i;
@@ -87,8 +89,6 @@ module acs_core
   logic             write;
   logic [31:0]      write_data;
   logic             write_first;
-  logic             write_last;
-  logic             write_spectra;
 
   // Reset synchronizers
   acs_reset_sync u_core_reset_sync (
@@ -98,14 +98,14 @@ module acs_core
     .rst_n_out (core_reset_n)
   );
 
-  // The link output register falls with either reset, the link read pointer with a core reset only
-  assign either_reset_n = core_rst_n & link_rst_n;
-
-  acs_reset_sync u_link_output_reset_sync (
+  // Each link-domain synchronizer takes one reset port straight on its asynchronous input. A
+  // reset that is formed from both ports ahead of a synchronizer was seen in simulation to fall a
+  // scheduling step late, so the two are combined only behind the synchronizers, in the FIFO.
+  acs_reset_sync u_link_reset_sync (
     .clk       (link_clk),
-    .rst_n     (either_reset_n),
+    .rst_n     (link_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_output_reset_n)
+    .rst_n_out (link_reset_n)
   );
 
   acs_reset_sync u_link_pointer_reset_sync (
@@ -147,8 +147,8 @@ module acs_core
     .dropped_event     (dropped_event),
     .discarded_event   (discarded_event),
     .link_drops_add    (link_drops_add),
-    .ripe_length       (ripe_length),
-    .ripe_enable       (ripe_enable),
+    .start_length      (start_length),
+    .start_enable      (start_enable),
     .staged_enable     (staged_enable),
     .active_enable     (active_enable),
     .thresh_i          (thresh_i),
@@ -165,8 +165,8 @@ module acs_core
     .rst_n             (core_reset_n),
     .next_start_tag    (next_start_tag),
     .next_phase_change (next_phase_change),
-    .ripe_length       (ripe_length),
-    .ripe_enable       (ripe_enable),
+    .start_length      (start_length),
+    .start_enable      (start_enable),
     .staged_enable     (staged_enable),
     .active_enable     (active_enable),
     .count_enable      (count_enable),
@@ -332,8 +332,6 @@ module acs_core
     .write                   (write),
     .write_data              (write_data),
     .write_first             (write_first),
-    .write_last              (write_last),
-    .write_spectra           (write_spectra),
     .link_drops_add          (link_drops_add)
   );
 
@@ -344,13 +342,11 @@ module acs_core
     .scan_en                 (scan_en),
     .link_clk                (link_clk),
     .link_pointer_rst_n      (link_pointer_reset_n),
-    .link_output_rst_n       (link_output_reset_n),
+    .link_reset_n            (link_reset_n),
     .link_rst_n              (link_rst_n),
     .write                   (write),
     .write_data              (write_data),
     .write_first             (write_first),
-    .write_last              (write_last),
-    .write_spectra           (write_spectra),
     .level                   (level),
     .link_down               (link_down),
     .record_accepted         (record_accepted),

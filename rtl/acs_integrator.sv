@@ -1,8 +1,10 @@
 // Integrator of one band, two SRAM banks used as pairs 0 and 1. A drain adds the W shadow words into
 // the bank of its pair by read-modify-write, one word every two cycles: counted from the edge after the
-// start, word i is read at edge 2i, captured at 2i + 1, added at 2i + 2 and written at 2i + 3. The
-// first drained frame of an integration writes the shadow words without reading. The read-out port
-// reads the other bank through the same capture registers.
+// start, word i is read at edge 2i, captured at 2i + 1, added at 2i + 2 and written at 2i + 3. Each
+// 32-bit sum is added in two halves: the low 16 bits, their carry and the sign of the shadow word
+// are registered at 2i + 2, and the high half is finished in the write cycle while the captured
+// word still holds. The first drained frame of an integration writes the shadow words without reading. The
+// read-out port reads the other bank through the same capture registers.
 module acs_integrator
   import acs_pkg::*;
 (
@@ -96,19 +98,40 @@ module acs_integrator
     end
   end
 
-  // Add
+  // Add, low halves registered with their carries and the shadow word's signs. The shadow word
+  // is offered for one edge only, so its sign is kept for the high half.
   logic [63:0] base;
+  logic [15:0] real_low;
+  logic [15:0] imaginary_low;
+  logic        real_carry;
+  logic        imaginary_carry;
+  logic        real_sign;
+  logic        imaginary_sign;
+  logic [15:0] real_high;
+  logic [15:0] imaginary_high;
 
   assign base = first ? 64'd0 : captured[pair];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_data <= '0;
+      real_sign       <= 1'b0;
+      real_carry      <= 1'b0;
+      real_low        <= '0;
+      imaginary_sign  <= 1'b0;
+      imaginary_carry <= 1'b0;
+      imaginary_low   <= '0;
     end else begin
-      write_data[31:0]  <= base[31:0] + {{22{drain_word[9]}}, drain_word[9:0]};
-      write_data[63:32] <= base[63:32] + {{22{drain_word[19]}}, drain_word[19:10]};
+      real_sign                        <= drain_word[9];
+      {real_carry, real_low}           <= 17'(base[15:0]) + 17'({{6{drain_word[9]}}, drain_word[9:0]});
+      imaginary_sign                   <= drain_word[19];
+      {imaginary_carry, imaginary_low} <= 17'(base[47:32]) + 17'({{6{drain_word[19]}}, drain_word[19:10]});
     end
   end
+
+  // High halves in the write cycle
+  assign real_high      = base[31:16] + {16{real_sign}} + 16'(real_carry);
+  assign imaginary_high = base[63:48] + {16{imaginary_sign}} + 16'(imaginary_carry);
+  assign write_data     = {imaginary_high, imaginary_low, real_high, real_low};
 
   // Read-out data, switched to the read bank when its data arrives
   logic read_pending;

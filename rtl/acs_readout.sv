@@ -35,8 +35,6 @@ module acs_readout
   output logic              write,
   output logic [31:0]       write_data,
   output logic              write_first,
-  output logic              write_last,
-  output logic              write_spectra,
 
   output logic [5:0]        link_drops_add
 );
@@ -53,7 +51,6 @@ module acs_readout
   logic        discarded;
   logic [2:0]  records_total;
   logic [3:0]  in_flight;
-  logic [3:0]  last_in_flight;
 
   logic [4:0]  open_other;
   logic [4:0]  open_previous;
@@ -157,7 +154,6 @@ module acs_readout
       read_pair <= 1'b0;
       read_address <= '0;
       in_flight <= '0;
-      last_in_flight <= '0;
     end else begin
       read_enable <= '0;
       if (read_request) begin
@@ -166,7 +162,6 @@ module acs_readout
         read_address <= word_index;
       end
       in_flight <= link_down ? '0 : {in_flight[2:0], read_request};
-      last_in_flight <= {last_in_flight[2:0], read_request & last_word};
     end
   end
 
@@ -178,30 +173,20 @@ module acs_readout
       write <= 1'b0;
       write_data <= '0;
       write_first <= 1'b0;
-      write_last <= 1'b0;
-      write_spectra <= 1'b0;
     end else begin
       write <= ~link_down & (in_flight[2] | in_flight[3] | send_header | send_reply);
       if (in_flight[2]) begin
         write_data <= band_word[31:0];
         write_first <= 1'b0;
-        write_last <= 1'b0;
-        write_spectra <= 1'b1;
       end else if (in_flight[3]) begin
         write_data <= band_word[63:32];
         write_first <= 1'b0;
-        write_last <= last_in_flight[3];
-        write_spectra <= 1'b1;
       end else if (send_header) begin
         write_data <= {2'b01, next_band, discarded, 3'd0, sequence_number, RECORD_WORDS};
         write_first <= 1'b1;
-        write_last <= 1'b0;
-        write_spectra <= 1'b1;
       end else if (send_reply) begin
         write_data <= {2'b10, 7'd0, reply_address, reply_value};
         write_first <= 1'b1;
-        write_last <= 1'b1;
-        write_spectra <= 1'b0;
       end
     end
   end

@@ -12,8 +12,8 @@ module acs_sequencer
   input  logic              next_start_tag,
   input  logic              next_phase_change,
 
-  input  logic [18:0]       ripe_length,
-  input  logic [3:0]        ripe_enable,
+  input  logic [18:0]       start_length,
+  input  logic [3:0]        start_enable,
   input  logic [3:0]        staged_enable,
   input  logic [3:0]        active_enable,
   input  logic [3:0]        count_enable,
@@ -40,10 +40,16 @@ module acs_sequencer
   input  logic              read_release
 );
 
+  // A drained frame keeps the drain busy for the 2W + 2 words after its last word
   localparam int DRAIN_WORDS = 2 * WORDS + 3;
-  // The last drain of an integration writes its bank up to about 2W + 3 cycles after the frame
-  // end reaches the correlator, several stages past the input register, so allow a margin
-  localparam int FULL_DELAY = DRAIN_WORDS + 24;
+  localparam int DRAIN_WIDTH = $clog2(DRAIN_WORDS + 1);
+
+  // The bands start a drain DRAIN_TAP edges after the last word of its frame and write the bank
+  // for the last time 2W + 3 edges later. An ended pair counts from the word before the next
+  // start, which is at or after its last drained frame end, and turns full with that write.
+  localparam int DRAIN_TAP = 6;
+  localparam int FULL_DELAY = DRAIN_TAP + 2 * WORDS + 2;
+  localparam int TIMER_WIDTH = $clog2(FULL_DELAY + 1);
 
   typedef enum logic [2:0] {
     PAIR_FREE,
@@ -59,19 +65,18 @@ module acs_sequencer
   logic [6:0]        frame_position;
   logic [18:0]       frames_left;
   logic [2:0]        since_start;
-  logic [6:0]        since_drain;
+  logic [DRAIN_WIDTH-1:0] since_drain;
   logic              start_register;
   logic              has_pair;
   logic              pair;
   logic              drained_any;
-  logic              last_discarded;
   logic              discard_register;
   logic [15:0]       sequence_number;
   logic              drain_pair_held;
   logic              drain_first_held;
 
   pair_state_t [1:0] pair_state;
-  logic [1:0][6:0]   pair_timer;
+  logic [1:0][TIMER_WIDTH-1:0] pair_timer;
   logic [1:0][3:0]   pair_enable;
   logic [1:0][15:0]  pair_sequence;
   logic [1:0]        pair_discarded;
@@ -101,7 +106,7 @@ module acs_sequencer
   assign tag_start = next_start_tag & (grid_idle | (~start_register & (since_start == 3'd7)));
   assign auto_start = frame_last & (frames_left == '0);
 
-  assign drain_free = since_drain >= 7'(DRAIN_WORDS);
+  assign drain_free = since_drain == DRAIN_WIDTH'(DRAIN_WORDS);
 
   // The word before the first start also closes a frame and a window, which starts the bands'
   // pre-accumulators and window counts clean. Nothing is drained or reported for it.
@@ -123,7 +128,7 @@ module acs_sequencer
     for (int p = 0; p < 2; p++) begin
       pair_free[p] = pair_state[p] == PAIR_FREE;
       pair_full[p] = pair_state[p] == PAIR_FULL;
-      pair_becomes_full[p] = (pair_state[p] == PAIR_ENDED) & (pair_timer[p] == 7'(FULL_DELAY));
+      pair_becomes_full[p] = (pair_state[p] == PAIR_ENDED) & (pair_timer[p] == TIMER_WIDTH'(FULL_DELAY));
     end
   end
 
@@ -146,7 +151,7 @@ module acs_sequencer
       if (start_register) begin
         running <= 1'b1;
         frame_position <= 7'd1;
-        frames_left <= ripe_length - 19'd1;
+        frames_left <= start_length - 19'd1;
         since_start <= 3'd1;
       end else if (running) begin
         frame_position <= frame_last ? '0 : frame_position + 7'd1;
@@ -163,20 +168,18 @@ module acs_sequencer
   // Drain spacing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_drain <= '1;
+      since_drain <= DRAIN_WIDTH'(DRAIN_WORDS);
       drain_pair_held <= 1'b0;
       drain_first_held <= 1'b0;
-      last_discarded <= 1'b0;
       discard_register <= 1'b0;
     end else begin
-      last_discarded <= discard_now;
       discard_register <= discard_now;
       if (drain_now) begin
-        since_drain <= 7'd1;
+        since_drain <= DRAIN_WIDTH'(1);
         drain_pair_held <= pair;
         drain_first_held <= ~drained_any;
-      end else if (since_drain != '1) begin
-        since_drain <= since_drain + 7'd1;
+      end else if (!drain_free) begin
+        since_drain <= since_drain + 1'b1;
       end
     end
   end
@@ -202,7 +205,7 @@ module acs_sequencer
     end
   end
 
-  // Pair states. In the first word of an integration, drained_any and last_discarded still
+  // Pair states. In the first word of an integration, drained_any and discard_register still
   // describe the integration that ended with the word before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,7 +218,7 @@ module acs_sequencer
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (pair_state[p] == PAIR_ENDED) begin
-          pair_timer[p] <= pair_timer[p] + 7'd1;
+          pair_timer[p] <= pair_timer[p] + 1'b1;
         end
 
         if (pair_becomes_full[p]) begin
@@ -236,14 +239,14 @@ module acs_sequencer
         // End of the previous integration
         if (start_register && running && has_pair && pair == 1'(p) && drained_any) begin
           pair_state[p] <= PAIR_ENDED;
-          pair_timer[p] <= 7'd2;
-          pair_discarded[p] <= last_discarded;
+          pair_timer[p] <= TIMER_WIDTH'(2);
+          pair_discarded[p] <= discard_register;
         end
 
         // Pair of the new integration
         if (start_register && ((pass_pair && pair == 1'(p)) || (!pass_pair && free_found && free_choice == 1'(p)))) begin
           pair_state[p] <= PAIR_INTEGRATING;
-          pair_enable[p] <= ripe_enable;
+          pair_enable[p] <= start_enable;
           pair_sequence[p] <= sequence_next;
         end
       end
@@ -268,7 +271,7 @@ module acs_sequencer
     if (!rst_n) begin
       clock_on_register <= '1;
     end else begin
-      clock_on_register <= staged_enable | ripe_enable | active_enable | count_enable | pair_holds;
+      clock_on_register <= staged_enable | active_enable | count_enable | pair_holds;
     end
   end
 

@@ -14,15 +14,42 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/acs_core.sdc"]
-vars = { ACS_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/acs_core.sdc"]
-vars = { ACS_MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_rst_n"]
+to = ["u_fifo.u_link_reset_sync.stage1"]
+reason = "the link reset seen in the core domain, to flush the FIFO's write side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*.stored"]
+reason = "FIFO entries, read only after the write pointer has passed the synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "reset ports, released through acs_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the ports reach the flops directly in test"

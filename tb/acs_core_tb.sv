@@ -14,6 +14,7 @@ module acs_core_tb;
   localparam real READY_DELAY = 3.0;
   localparam real RESET_SETTLE = 0.5;
   localparam int FIFO_WORDS = 16;
+  localparam int PAIR_FREE_STALL = 100;
 
   // entry kinds of the expected streams
   localparam logic [3:0] KIND_WORD = 4'd0;
@@ -123,7 +124,7 @@ module acs_core_tb;
 
   // count checker state
   int count_index;
-  logic count_seen_in_segment;
+  logic count_held;
   logic [35:0] count_last;
   logic count_phase_last;
   logic [7:0] count_samples_last;
@@ -151,6 +152,7 @@ module acs_core_tb;
   int delivered_in_integration;
   int delivered_record_index;
   int link_words_taken;
+  int ready_low_edges;
   int records_received;
   int replies_received;
   int records_cut;
@@ -336,7 +338,7 @@ module acs_core_tb;
     pair_counted_at = -1;
     link_skip_spectra = 1'b0;
     link_skip_replies = 1'b0;
-    count_seen_in_segment = 1'b0;
+    count_held = 1'b0;
     link_resets_in_segment = 0;
     reset_since_record_start = 1'b1;
     reset_since_waiting = 1'b1;
@@ -399,10 +401,14 @@ module acs_core_tb;
     if (record_open && record_buffer[0][31:30] == 2'b01) begin
       words_left -= record_fill;
     end
+    // After a long stall with no more than a FIFO's worth outstanding, the last word is surely in
+    // the FIFO and the pair already free.
     if (words_left > FIFO_WORDS + 2) begin
       link_drops_least += delivered_in_integration;
     end
-    link_drops_most += delivered_in_integration;
+    if (words_left > FIFO_WORDS || ready_low_edges < PAIR_FREE_STALL) begin
+      link_drops_most += delivered_in_integration;
+    end
     pair_counted_at = delivered_record_index;
   endtask
 
@@ -466,7 +472,7 @@ module acs_core_tb;
       count_last = east_count;
       count_phase_last = east_count_phase;
       count_samples_last = east_count_samples;
-      count_seen_in_segment = 1'b1;
+      count_held = 1'b1;
       windows_checked++;
       count_index++;
       return;
@@ -483,13 +489,20 @@ module acs_core_tb;
       end
     end
 
-    if (count_seen_in_segment) begin
+    // the count outputs hold from the end of a core reset to the first window, and between windows
+    if (count_held) begin
       if (east_count != count_last || east_count_phase != count_phase_last || east_count_samples != count_samples_last) begin
-        fail("east_count, east_count_phase or east_count_samples changed between windows");
+        fail($sformatf("east_count, east_count_phase or east_count_samples changed between windows: counts %h phase %0d samples %0d, held %h %0d %0d",
+                       east_count, east_count_phase, east_count_samples, count_last, count_phase_last, count_samples_last));
         count_last = east_count;
         count_phase_last = east_count_phase;
         count_samples_last = east_count_samples;
       end
+    end else begin
+      count_last = east_count;
+      count_phase_last = east_count_phase;
+      count_samples_last = east_count_samples;
+      count_held = 1'b1;
     end
   endtask
 
@@ -719,6 +732,15 @@ module acs_core_tb;
                          spec_waiting_data, spec_waiting_first, east_spec_valid, east_spec_data, east_spec_first));
         end
       end
+      if (link_rst_n && core_rst_n && link_edges_since_release <= 3 && east_spec_valid && east_spec_ready) begin
+        fail($sformatf("spectra word %h taken at link edge %0d after link_rst_n rose, the first transfer can be accepted at the fourth",
+                       east_spec_data, link_edges_since_release));
+      end
+      if (east_spec_ready) begin
+        ready_low_edges = 0;
+      end else begin
+        ready_low_edges++;
+      end
       spec_waiting = east_spec_valid && !east_spec_ready;
       spec_waiting_data = east_spec_data;
       spec_waiting_first = east_spec_first;
@@ -790,7 +812,7 @@ module acs_core_tb;
     link_resets_seen = 0;
     link_resets_in_segment = 0;
     count_index = 0;
-    count_seen_in_segment = 1'b0;
+    count_held = 1'b0;
     count_last = '0;
     count_phase_last = 1'b0;
     count_samples_last = '0;
@@ -817,6 +839,7 @@ module acs_core_tb;
     delivered_in_integration = 0;
     delivered_record_index = -1;
     link_words_taken = 0;
+    ready_low_edges = 0;
     records_received = 0;
     replies_received = 0;
     records_cut = 0;
