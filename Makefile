@@ -3,3 +3,4 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include mk/checks.mk

@@ -13,4 +13,6 @@ foreach part {clocks modes boundary west east_count east_spec test resets crossi
 
 # The flow leaves test_mode and scan_en free and times them against core_clk. Sign-off holds both
 # constant in every mode, so their paths into link_clk registers are left out of the flow only.
-set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks link_clk]
+if {$::acs_mode eq "flow"} {
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks link_clk]
+}

@@ -1,8 +1,6 @@
 # Outside drivers and loads
 
-set inputs [get_ports -filter "direction == in"]
-
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
-set_load 0.020 [get_ports -filter "direction == out"]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

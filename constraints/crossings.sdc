@@ -3,7 +3,8 @@
 # Only the FIFO's synchronizers and its entries cross, so the clocks keep no group
 
 set sync_first_stages [get_cells {*u_fifo*u_write_gray_sync*stage1* *u_fifo*u_read_gray_sync*stage1* *u_fifo*u_link_reset_sync*stage1*}]
-set sync_inputs [get_pins -of_objects $sync_first_stages -filter "direction == input && is_clock == 0 && name != RESET_B"]
+# Only the data input crosses. The scan pins of a first stage are fed from its own chain and scan_en.
+set sync_inputs [get_pins -of_objects $sync_first_stages -filter "direction == input && is_clock == 0 && name != RESET_B && name != SCD && name != SCE"]
 set fifo_entries [get_cells {*u_fifo*g_entry*stored*}]
 
 # Gray pointers and other synchronizer inputs may arrive at any phase of the receiving clock. Their

@@ -2,9 +2,11 @@
 
 set reset_ports [get_ports {core_rst_n link_rst_n}]
 
-# The input delays only give the ports a start in their own domain, the bound below times them
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival link_clk] 0.0 [get_ports link_rst_n]
+# The input delays only give the ports a start in their own domain, the bound below times them. They
+# name the clock alone, because once the tree is built a reference pin would bring its clock arrival
+# into that bound, which is meant to leave clock latency out.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock link_clk 0.0 [get_ports link_rst_n]
 
 if {$::acs_mode eq "shift"} {
   set reset_bound [expr {0.4 * $core_period}]

@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = acs_core
 export PLATFORM = ihp-sg13g2
 
 ACS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ACS_FLOW := $(ACS_ROOT)/flow
+export ACS_FLOW := $(ACS_ROOT)/flow
 ACS_CELLS := $(ACS_ROOT)/build/cells
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -58,11 +58,14 @@ export FASTROUTE_TCL = $(ACS_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(ACS_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(ACS_FLOW)/pdn.tcl
+export PRE_TAPCELL_TCL = $(ACS_FLOW)/scan_replace.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Placement
+# Placement, with the scan chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/scan_stitch.tcl
+export ACS_SCAN_CHAINS = $(WORK_HOME)/scan_chains_$(FLOW_VARIANT).txt
 export PRE_IO_PLACEMENT_TCL = $(ACS_FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
@@ -73,10 +76,21 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ACS_FLOW)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
+
+# The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
+# that A_DIN keeps its hold time. Where the band's tree is too shallow for that, its registers may be
+# moved later by up to the second figure.
+export ACS_SRAM_CLOCK_LEAD = 1.0
+export ACS_SRAM_REGISTER_DELAY_MAX = 0.5
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(ACS_FLOW)/global_route_setup.tcl
+# The clock pins are placed again ahead of detailed routing, which moves nothing once the pin step
+# has placed them inside the die
+export PRE_DETAIL_ROUTE_TCL = $(ACS_FLOW)/clock_pins.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 0

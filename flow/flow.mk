@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
 
-.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing
 
 cells: build/cells/allowed.txt
 
@@ -62,3 +62,20 @@ report-place:
 route-estimate:
 	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate \
 		ACS_ODB=$(FLOW_RESULTS)/3_place.odb ACS_CONGESTION=$(FLOW_WORK)/congestion_$(FLOW_VARIANT).rpt
+
+# Clock tree figures of a database at both corners, one corner a session
+ACS_STAGE ?= 4_cts
+clock-report:
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb \
+			ACS_REPORT=$(FLOW_WORK)/clock_$(FLOW_VARIANT)_$(ACS_STAGE)_$$corner.txt || exit 1; \
+	done
+
+# Slack in each sign-off mode at both corners, one mode and corner a session
+mode-timing:
+	for mode in func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=mode_timing_$${mode}_$$corner \
+			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb \
+			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
+	done; done

@@ -24,8 +24,7 @@ proc edge_span {count middle} {
 }
 
 # Clocks at the middle of their edges, on Metal3
-place_pin -pin_name core_clk -layer Metal3 -location [list 0.0 $middle] -pin_size {0.6 0.6}
-place_pin -pin_name link_clk -layer Metal3 -location [list $die_width $middle] -pin_size {0.6 0.6}
+source $::env(ACS_FLOW)/clock_pins.tcl
 
 set west_pins [port_names {west_sample* west_valid west_tag* west_packet}]
 set_io_pin_constraint -pin_names $west_pins -region left:[edge_span [llength $west_pins] $middle]

@@ -1,0 +1,50 @@
+# Routing capacity and SRAM antenna diodes, ahead of global routing
+
+# Metal2 carries the pin escapes, so it keeps the most room for detailed routing
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The SRAM abstract has no antenna figures, so the antenna check cannot see charge collected on a net
+# into a macro input or out of a macro output. Each such net gets a diode beside the macro pin and
+# beside every gate that the macro drives.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set ::acs_diodes 0
+
+proc add_diode {net x y} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  incr ::acs_diodes
+  set diode [odb::dbInst_create [ord::get_db_block] $master "sram_antenna_diode_$::acs_diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      add_diode $net [$box xMin] [$box yMin]
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $sram} {
+        set load_box [[$load getInst] getBBox]
+        add_diode $net [$load_box xMin] [$load_box yMin]
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "acs antenna: $::acs_diodes diodes on SRAM nets"

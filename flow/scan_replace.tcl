@@ -1,0 +1,14 @@
+# Scan flops in place of plain ones
+
+# The replacement stops once the power grid is built, so it runs ahead of the grid. It also runs after
+# the floorplan has written its SDC, because constraints on replaced flops are lost in the session but
+# are found again by name in the next step.
+scan_replace
+
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+puts "acs scan: $scan_flops scan flops after replacement"

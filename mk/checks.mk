@@ -1,0 +1,122 @@
+# Checks, CI and the full sign-off run; the repository's Makefile includes this file
+
+SIGNOFF ?= signoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CASES := build/ci/cases
+
+# CI places in its own work folder, so a landing never overwrites the working flow results
+CI_FLOW_WORK := $(ACS_DIR)/build/ci/flow
+CI_RESULTS := $(CI_FLOW_WORK)/results/ihp-sg13g2/acs_core/base
+CI_LOGS := $(CI_FLOW_WORK)/logs/ihp-sg13g2/acs_core/base
+CI_ODB := $(CI_RESULTS)/3_place.odb
+
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS := $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
+SIGNOFF_SCRIPTS := build/signoff_scripts
+
+.PHONY: ci ci-signoff ci-place ci-flow ci-flow-checks ci-signoff-early ci-check-placed \
+	check-placed-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case \
+	signoff signoff-gds signoff-run signoff-scan-shift signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
+
+# CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
+CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case reset-xcheck-case scan-shift-case \
+	hold-buffers-case gds-off-list-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case
+
+ci:
+	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
+
+ci-signoff:
+	$(SIGNOFF) run signoff/acs_core.toml --only lock,design,bench,mutants -j 6 --out build/signoff_ci
+
+# Flow through global placement, then its constraints, macros, supplies and floorplan targets
+ci-flow:
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory -k ci-flow-checks ci-signoff-early ci-check-placed
+
+ci-place:
+	$(MAKE) --no-print-directory place FLOW_WORK=$(CI_FLOW_WORK) NUM_CORES=8
+
+ci-flow-checks:
+	$(PYTHON) scripts/flow_checks.py $(CI_ODB) --logs $(CI_LOGS) --work build/ci/flow_checks
+
+ci-signoff-early:
+	$(SIGNOFF) run signoff/acs_core.toml --early $(CI_ODB) -j 3 --out build/signoff_early
+
+# Chains are required once the flow stitches them during placement
+CI_CHAINS := $(if $(shell grep -l scan_stitch flow/config.mk),--require-chains --chains $(CI_FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt)
+
+ci-check-placed:
+	$(PYTHON) scripts/check_placed.py $(CI_CHAINS) $(CI_ODB)
+
+# Bad inputs: each check must fail on its case with the expected message
+check-placed-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/check_placed.py tests/cases/placed_pin_wrong_edge.def > $(CASES)/placed_def.log; test $$? -eq 1
+	grep "core_clk on east edge, expected west" $(CASES)/placed_def.log
+	$(PYTHON) scripts/check_placed.py --config tests/cases/placed_config_topmetal.mk tests/cases/placed_pin_wrong_edge.def > $(CASES)/placed_config.log; test $$? -eq 1
+	grep "FAIL settings MAX_ROUTING_LAYER: TopMetal1" $(CASES)/placed_config.log
+
+flow-checks-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/flow_checks.py $(CI_ODB) --sdc tests/cases/flow_unmatched.sdc --modes func --work $(CASES)/flow_checks > $(CASES)/flow_checks.log; test $$? -eq 1
+	grep "STA-0366\] port 'west_smaple\*' not found" $(CASES)/flow_checks.log
+	grep "FAIL func check_setup: .*unconstrained endpoints" $(CASES)/flow_checks.log
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --work build/ci/reset_xcheck
+
+reset-xcheck-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/reset_xcheck.py --work $(CASES)/reset_xcheck --replace rtl/acs_count_out.sv=tests/cases/xcheck_count_out_unreset.sv > $(CASES)/reset_xcheck.log; test $$? -eq 1
+	grep "control output unknown .*count_valid=x" $(CASES)/reset_xcheck.log
+
+scan-shift-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.rpt --top scan_tiny \
+		--hold scan_en=1 --hold rst_n=1 --work $(CASES)/scan_good
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan_tiny.v tests/cases/scan_tiny_swapped.rpt --top scan_tiny \
+		--hold scan_en=1 --hold rst_n=1 --work $(CASES)/scan_swapped > $(CASES)/scan_swapped.log; test $$? -eq 1
+	grep "SCAN_SHIFT FAIL pass 0 chain chain_1 position 1 u_front/stage\[0\]" $(CASES)/scan_swapped.log
+
+hold-buffers-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/hold_buffers.py tests/cases/hold_repair_excess.log > $(CASES)/hold_buffers.log; test $$? -eq 1
+	grep "FAIL 9000 hold buffers" $(CASES)/hold_buffers.log
+
+# The case is GDS2 text placing sg13g2_buf_1, which the cell list removes
+gds-off-list-case: cells
+	@mkdir -p $(CASES)
+	$(KLAYOUT_PYTHON) scripts/gds_off_list.py tests/cases/off_list_layout.gds.txt > $(CASES)/gds_off_list.log; test $$? -eq 1
+	grep "off-list sg13g2_buf_1" $(CASES)/gds_off_list.log
+
+# Full sign-off from a clean flow; every step runs and reports, failures are the next work
+signoff:
+	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
+		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
+
+signoff-gds:
+	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory gds
+
+signoff-run:
+	$(SIGNOFF) run signoff/acs_core.toml --out build/signoff_full
+
+signoff-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --chain-count 8 --work $(SIGNOFF_SCRIPTS)/scan_shift
+
+# Both halves run, so that a netlist miss still shows what the layout holds
+signoff-off-list: cells
+	$(PYTHON) scripts/check_cell_list.py $(FLOW_RESULTS)/1_2_yosys.v $(FINAL_NETLIST) $(FINAL_ODB); netlists=$$?; \
+	$(KLAYOUT_PYTHON) scripts/gds_off_list.py $(FINAL_GDS); layout=$$?; \
+	test $$netlists -eq 0 -a $$layout -eq 0
+
+signoff-hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py $(FINAL_ODB)
+
+signoff-clock:
+	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final
+
+signoff-check-placed:
+	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) $(FINAL_ODB)
