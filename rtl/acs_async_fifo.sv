@@ -34,6 +34,7 @@ module acs_async_fifo
   localparam logic [RECORD_WIDTH-1:0] RECORD_WORDS = RECORD_WIDTH'(2 * WORDS);
 
   logic [DEPTH-1:0][32:0] entry;
+  logic [32:0]            accepted_entry;
 
   logic [4:0]             write_pointer;
   logic [4:0]             write_gray;
@@ -142,8 +143,9 @@ module acs_async_fifo
   // Accepted records. A first word is a reply, which ends at once, or a spectra header, which is
   // followed by 2W data words. A record cut by a link reset is never completed, and the next
   // accepted first word starts over.
-  assign accepted_first = entry[accepted_pointer[3:0]][32];
-  assign accepted_reply = entry[accepted_pointer[3:0]][31];
+  assign accepted_entry = entry[accepted_pointer[3:0]];
+  assign accepted_first = accepted_entry[32];
+  assign accepted_reply = accepted_entry[31];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
