@@ -80,10 +80,8 @@ export PRE_CTS_TCL = $(ACS_FLOW)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
 
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
-# that A_DIN keeps its hold time. Where the band's tree is too shallow for that, its registers may be
-# moved later by up to the second figure.
+# that A_DIN keeps its hold time
 export ACS_SRAM_CLOCK_LEAD = 1.0
-export ACS_SRAM_REGISTER_DELAY_MAX = 0.5
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

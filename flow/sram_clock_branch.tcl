@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 set lead_target $::env(ACS_SRAM_CLOCK_LEAD)
 set lead_tolerance 0.1
-set register_delay_max $::env(ACS_SRAM_REGISTER_DELAY_MAX)
 
 # Registers that drive the SRAM inputs or capture its outputs
 proc sram_registers {banks} {
@@ -87,28 +86,10 @@ foreach band [lsort -integer [array names ::acs_sram_gate]] {
     set lead [expr {[mean_arrival $registers] - [bank_arrival $banks]}]
   }
 
-  # Too late: the band's registers start behind buffers at the gate, up to a bound on the delay added
-  set added 0.0
-  set step 0
-  while {$lead < $lead_target - $lead_tolerance && $added < $register_delay_max && $step < 8} {
-    incr step
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    set before [mean_arrival $registers]
-    set gate_x [[$gate getBBox] xCenter]
-    set gate_y [[$gate getBBox] yCenter]
-    insert_buffer -net [get_nets [$gated_net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-      -location [list [expr {$gate_x / double($units)}] [expr {$gate_y / double($units)}]] \
-      -buffer_name "u_band${band}_register_clock_delay_$step" -net_name "u_band${band}_register_clock_delay_$step"
-    estimate_parasitics -placement
-    set added [expr {$added + [mean_arrival $registers] - $before}]
-    set lead [expr {[mean_arrival $registers] - [bank_arrival $banks]}]
+  # Too late: the band's tree is shallower than the lead, and A_DIN hold is left to repair
+  if {$lead < $lead_target - $lead_tolerance} {
+    utl::warn FLW 933 [format "band %d: SRAM clock only %.3f ns ahead of its registers" $band $lead]
   }
-  puts [format "acs sram clock: band %d, branch lead %.3f ns at the slow corner, register side delayed by %.3f ns" $band $lead $added]
+  puts [format "acs sram clock: band %d, branch lead %.3f ns at the slow corner" $band $lead]
 }
 global_connect

@@ -28,7 +28,7 @@ ci:
 	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
 
 ci-signoff:
-	$(SIGNOFF) run signoff/acs_core.toml --only lock,design,bench,mutants -j 6 --out build/signoff_ci
+	$(SIGNOFF) run signoff/acs_core.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci
 
 # Flow through global placement, then its constraints, macros, supplies and floorplan targets
 ci-flow:
