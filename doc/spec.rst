@@ -329,3 +329,30 @@ pins facing north), with the read-modify-write channel between their pin edges. 
 ``west_*`` enter at the middle of the west edge, ``link_clk``, ``east_spec_*`` and ``east_count*``
 leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
 a rectangle of 1.6:1 east-west sized for 52% starting utilization.
+
+Timing budgets
+--------------
+
+Every stage is one cycle of 7.518 ns at the slow corner (1.08 V, 125 C). With 0.23 ns of setup
+uncertainty, 5% late derate, about 0.30 ns of scan-flop clock-to-output and 0.32 ns of setup, a
+stage leaves ``7.518 - 0.23 = 7.288 >= 1.05 (0.30 + L) + 0.32`` for its logic ``L``, so ``L`` is at
+most 6.3 ns before wires. We keep ``L`` under about 4.9 ns, which leaves about 1.5 ns for wires,
+repair buffers and clock variation.
+
+=========================================== ==========================================================
+Path                                        Budget
+=========================================== ==========================================================
+SRAM read (A_CLK to A_DOUT 5.3 ns, 5.57 ns  7.518 - 0.23 + 1.0 (early SRAM clock) - 5.57 - 0.32 - 0.15
+derated) into the capture register         (clock derate) - 0.05 (wire) = about 2.2 ns of slack
+West inputs, 3.0 ns outside                 4.29 ns to an input register at the west edge
+East counts, 3.4 ns outside                 3.89 ns from an output register at the east edge
+Spectra, 4.5 ns out and 4.0 ns ready in     5.2 and 5.7 ns inside the east strip
+Input register to the band delay lines      one cycle for up to about 900 um, buffered
+Filter stages, pre-accumulators, RMW add    one cycle each, at most about 4.9 ns of logic
+=========================================== ==========================================================
+
+The SRAM clock pins are driven from an early branch of the core tree, after each band's clock gate,
+about 1.0 ns ahead of the registers that talk to them at the slow corner (0.45 ns at the fast one).
+A_DIN needs up to 1.11 ns of hold at the slow corner and 0.41 ns at the fast one, against 0.27 and
+0.12 ns of flop clock-to-output, so the early branch also keeps the data inputs clear of hold
+without a chain of buffers.

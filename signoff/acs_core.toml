@@ -1,12 +1,15 @@
 # Cowrie-ACS correlator core: sign-off configuration
-include = "signoff/acs_core.limits.toml"
+include = ["signoff/acs_core.limits.toml", "signoff/acs_core.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/acs_core/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/acs_core/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/acs_core/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
