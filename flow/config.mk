@@ -13,7 +13,8 @@ SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
 # Kit views, read in place
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+# The stream step merges GDS_FILES only, so the SRAM's layout is named there too
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
@@ -87,6 +88,10 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(ACS_FLOW)/global_route_setup.tcl
+# Long read-data nets from the integrators to the read-out came out of detailed routing a third
+# slower than the global route estimated, so repair at global route keeps that margin
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # The clock pins are placed again ahead of detailed routing, which moves nothing once the pin step
 # has placed them inside the die
 export PRE_DETAIL_ROUTE_TCL = $(ACS_FLOW)/clock_pins.tcl

@@ -65,10 +65,11 @@ route-estimate:
 
 # Clock tree figures of a database at both corners, one corner a session
 ACS_STAGE ?= 4_cts
+ACS_SPEF ?=
 clock-report:
 	for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb \
+			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF) \
 			ACS_REPORT=$(FLOW_WORK)/clock_$(FLOW_VARIANT)_$(ACS_STAGE)_$$corner.txt || exit 1; \
 	done
 
@@ -76,6 +77,6 @@ clock-report:
 mode-timing:
 	for mode in func shift; do for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=mode_timing_$${mode}_$$corner \
-			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb \
+			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF) \
 			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
 	done; done

@@ -10,7 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(SIGNOFF_MODE) $::env(ACS_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(ACS_SDC)
-if {[grt::have_routes]} {
+if {[info exists ::env(ACS_SPEF)] && $::env(ACS_SPEF) ne ""} {
+  read_spef $::env(ACS_SPEF)
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

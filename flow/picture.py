@@ -1,4 +1,4 @@
-# Layout picture of a placed or routed DEF: klayout -zz -r flow/picture.py -rd def=X.def -rd png=Y.png
+# Layout picture of a placed or routed DEF: klayout -zz -r flow/picture.py -rd def=X.def -rd png=Y.png [-rd layers='A B']
 import os
 
 import klayout.db as db
@@ -22,8 +22,8 @@ view.set_config("text-visible", "false")
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Cell outlines, SRAM pins and the upper grid only
-shown = ("OUTLINE", "Metal5", "TopMetal1", "PIN")
+# Cell outlines, SRAM pins and the upper grid unless other layers are named
+shown = tuple(globals().get("layers", "OUTLINE Metal5 TopMetal1 PIN").split())
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
@@ -32,4 +32,4 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(globals()["png"], 1600, 1000)
+view.save_image(globals()["png"], int(globals().get("width", 1600)), int(globals().get("height", 1000)))

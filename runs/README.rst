@@ -1,16 +1,28 @@
 Runs
 ====
 
-Each run is made with ``make place FLOW_VARIANT=NAME`` and its figures with ``make report-place`` and
-``make route-estimate``. Timing is read at the slow corner with ideal clocks, the committed
-constraints of the flow and placement parasitics. The table is also kept as ``runs.csv``.
+The first run was made with ``make place FLOW_VARIANT=NAME`` and its figures with ``make
+report-place`` and ``make route-estimate``. The runs at 24 lags were continued stage by stage to
+GDS, and their figures come from ``make clock-report`` and ``make mode-timing`` (one corner and one
+sign-off mode a session, with ``ACS_STAGE`` and, once routed, ``ACS_SPEF``). Setup is the slow
+corner. Up to placement the clocks are ideal and the constraints are the flow's, and from the tree
+on the mode is func. Hold is the worse of the two corners. The table is also kept as ``runs.csv``.
 
-=========== ============================ ======== ======== ========= ======== ===== ========== ======
-Run         Stage reached                WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Cells um2  Util %
-=========== ============================ ======== ======== ========= ======== ===== ========== ======
-base_place  placement, global route est. 0.023    0.0      -0.526    0        --    870,462    48.9
-=========== ============================ ======== ======== ========= ======== ===== ========== ======
+============= ============================= ======== ======== ========= ======== ===== ========== ======
+Run           Stage reached                 WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Cells um2  Util %
+============= ============================= ======== ======== ========= ======== ===== ========== ======
+base_place    placement, global route est.  0.023    0.0      -0.526    0        --    870,462    48.9
+lags24_place  placement with scan chains    0.081    0.0      -0.490    0        --    886,480    54.9
+lags24_cts    clock tree and repair         -0.003   -0.003   0.045     --       --    1,010,361  60.2
+lags24_grt    global route and repair       -0.157   -0.260   0.011     0        --    1,029,640  61.0
+route base    GDS                           -1.692   -5.066   -0.055    0        0     1,029,647  61.0
+route slew    GDS                           -1.377   -2.409   -0.067    0        0     1,033,061  61.2
+============= ============================= ======== ======== ========= ======== ===== ========== ======
 
-The hold figure is before the clock tree and hold repair, and DRC was not run. Records:
+The hold figures before the clock tree are unrepaired. DRC is the detailed router's count, and the
+kit's decks were not run. Records:
 
-- ``base_place.rst``: first synthesis and placement of the full RTL.
+- ``base_place.rst``: first synthesis and placement of the full RTL at 32 lags.
+- ``lags24_place.rst``: synthesis at 24 lags, scan replacement and stitching, and placement.
+- ``lags24_cts.rst``: clock tree, early SRAM branch and repair.
+- ``lags24_route.rst``: global and detailed routing, fill and GDS.

@@ -1,2 +1,7 @@
 run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,note
 base_place,global route estimate after placement,0.023,0.0,-0.526,0,not run,870462,48.9,slow corner setup and hold before the clock tree and hold repair; scan not inserted
+lags24_place,placement with scan stitched and global route estimate,0.081,0.0,-0.490,0,not run,886480,54.9,24 lags; slow corner with ideal clocks; hold before the clock tree
+lags24_cts,clock tree and repair,-0.003,-0.003,0.045,--,not run,1010361,60.2,func mode slow setup; hold is the worse of slow +0.094 and fast +0.045; hold buffers 2.23% of cell area
+lags24_grt,global route with repair and antenna diodes,-0.157,-0.260,0.011,0,not run,1029640,61.0,func mode slow setup on global-route parasitics; hold slow +0.103 and fast +0.011
+lags24_route_base,GDS (detailed route and fill),-1.692,-5.066,-0.055,0,0,1029647,61.0,func mode slow setup on the final SPEF; hold slow +0.105 and fast -0.055; 115 pins over the slew limit
+lags24_route_slew,GDS (detailed route and fill),-1.377,-2.409,-0.067,0,0,1033061,61.2,slew margin 30% and cap margin 20% at global route; hold slow +0.083 and fast -0.067; 45 pins over the slew limit; hold buffers 2.58%
