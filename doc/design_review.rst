@@ -60,24 +60,31 @@ Plan review
      - 6,050 correlator flops and 9,000 other cells filled a 630 um region to 64%.
      - moderate
      - Region widths 80, 320, 685, 785 and 80 um, about 57% in both logic regions.
-     - First placement run, density per region in its run record.
+     - Placement of the run ``freeze`` (``runs/freeze_regions.txt``): correlator region 57.8%, but the
+       filter region only 32.3% and the SRAM column 45.2%, because no region guides hold the logic
+       to its stripes yet. Open.
    * - R8
      - A 0.8 ns early SRAM clock branch left A_DIN short of hold at both corners.
      - moderate
      - The SRAM branch is about 1.0 ns early at the slow corner and 0.45 ns at the fast one. Residual
        hold buffers use buf_2 and count in the hold-buffer budget.
-     - Clock-tree run: SRAM clock arrival against its registers, hold on A_DIN and A_ADDR at both
-       corners. Not run yet.
+     - Clock-tree run ``lags24_cts``: the branch leads its registers by 0.95 to 1.02 ns slow and 0.41 to
+       0.48 ns fast, worst hold on A_DIN +0.267 ns slow and +0.124 ns fast, on A_ADDR +0.401 and
+       +0.132 ns. Hold of the routed ``freeze`` database passes sign-off at both corners.
    * - R9
      - The logic-depth rule left 0.9 ns of margin, not 1.5 ns.
      - moderate
      - At most about 4.9 ns of logic per stage.
-     - First placement run, slack by pipeline stage in its run record.
+     - Placement of the run ``freeze`` (``runs/freeze_regions.txt``), worst setup slack by unit with
+       ideal clocks: integrator +1.37 ns, sequencer +2.21 ns, read-out +2.54 ns, filter +3.13 ns,
+       correlator +3.43 ns, requantizer +4.48 ns.
    * - R10
      - The SRAM read slack left out the capture setup and clock derate.
      - minor
      - The budget counts both, about 2.2 ns with the 1.0 ns branch.
-     - Full sign-off run, A_CLK to A_DOUT paths. Not run yet.
+     - Routed ``freeze`` database with its SPEF at the slow corner (``runs/freeze_sram_read_paths.txt``):
+       worst A_CLK to A_DOUT path +1.10 ns, with A_CLK 0.68 ns ahead of the capture register, less
+       than the planned 1.0 ns lead, and a slow capture input (1.65 ns slew).
 
 Second review
 -------------

@@ -330,6 +330,25 @@ pins facing north), with the read-modify-write channel between their pin edges. 
 leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
 a rectangle of 1.6:1 east-west sized for 52% starting utilization.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. An RTL change after the freeze needs
+a reason from a report, a review or a failing test, and is recorded in the runs. The outline that
+the freeze fixes comes from the floorplan of the run ``freeze``, in which synthesis gave 677,629 um2
+of cells, the scan flops add 119,649 um2 and the eight macros take 403,913 um2:
+
+=============== ======================== ==================
+Item            Size                     Derivation
+=============== ======================== ==================
+Core            1929.60 x 1198.26 um     (cells + scan + macros) / 0.52, at 1.6:1
+Die             1949.76 x 1218.42 um     core and a 10.08 um margin
+Aspect          1.6002                   die width over height
+=============== ======================== ==================
+
+The rows snap the core's height to the 3.78 um row pitch, which moves utilization by about 0.15
+points.
+
 Timing budgets
 --------------
 

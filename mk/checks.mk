@@ -101,7 +101,7 @@ signoff-gds:
 	$(MAKE) --no-print-directory gds
 
 signoff-run:
-	$(SIGNOFF) run signoff/acs_core.toml --out build/signoff_full
+	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(FLOW_VARIANT) --out build/signoff_full
 
 signoff-scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --chain-count 8 --work $(SIGNOFF_SCRIPTS)/scan_shift

@@ -83,7 +83,7 @@ def def_instances(path):
 def odb_instances(path):
     script = f"""
 read_db {{{path}}}
-set block [[ord::get_db] getChip] getBlock]
+set block [[[ord::get_db] getChip] getBlock]
 foreach inst [$block getInsts] {{
   puts "INSTANCE [$inst getName] [[$inst getMaster] getName]"
 }}

@@ -15,7 +15,34 @@ in `signoff/pending` with its figure, and the table below shows where each targe
 
 ## Targets and results
 
-FIGURES_TABLE
+All figures are from the run ``freeze`` (RTL of commit 5a2ebae) and its sign-off
+`build/signoff_freeze`, recorded in `runs/freeze_signoff.rst`, unless the row says otherwise.
+
+| Target (specification) | Result | Status |
+|---|---|---|
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | -1.639 ns, 13 endpoints on the read-out nets | missed |
+| Setup, shift mode (25 MHz) | +3.512 ns | met |
+| Hold, slow and fast corners, 50 ps uncertainty | +0.211 ns slow, +0.014 ns fast | met |
+| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass, and every port path meets except the misses above | met |
+| Slew, capacitance, fanout (Liberty and SDC) | 187 pins over the slew limit and 3 SRAM outputs over 64 fF, all on the read-out nets | missed |
+| Clock-pin slew at most 150 ps (typical) | 313.6 ps at one pin, all other 8,242 pins within | missed |
+| Count latency at most 8 core cycles, identical in every band | 7 in every band (bench, `FIGURE count_latency_cycles`) | met |
+| Eight samples per cycle, no stalls | 8.000 (bench workload, `FIGURE samples_per_cycle`) | met |
+| About 4 MHz channels, lags 24 to 40 | 24 lags, 5.5 MHz channels (see below) | met within the accepted range |
+| About 31,500 cells | 37,060 logic cells in synthesis (38,721 with buffers and ties) | over the estimate, within the limit |
+| Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um, aspect 1.6002, 52% at the floorplan | met |
+| Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5 | met |
+| Static IR drop 3% per rail | 0.18% (2.16 mV) with feed points at the assumed TopMetal2 crossings | met |
+| Hold buffers under 8% of cell area | 3.35% (3,667 buffers) | met |
+| Off-list instances zero in every netlist and the layout | 0 in the synthesized and final netlists, the final database and the GDS | met |
+| DRC and LVS | kit DRC (main and extra rules, no density) and LVS pass | met |
+| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 11 of 11 runs, gatesim 22 of 22, lines 100% and branches 98.1%, mutants 27 of 30 and 18 of 20, equiv and rtl pass, crossings pass | met |
+
+The lag count follows the rule of the plan: the first synthesis at 32 lags gave about 46,000 cells,
+and 24, the smallest accepted count, came nearest the estimate of 31,500. The channels are then
+133/24 = 5.5 MHz apart, against the requirement's "about 4 MHz", which the accepted range of 24 to
+40 lags already allows.
 
 ## Documents
 
