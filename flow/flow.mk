@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
 
-.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco
 
 cells: build/cells/allowed.txt
 
@@ -80,3 +80,19 @@ mode-timing:
 			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF) \
 			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
 	done; done
+
+# ECO on a routed variant, finished into a variant of its own from sign-off's parasitics of the source
+ECO_SOURCE ?= freeze
+ECO_VARIANT ?= $(ECO_SOURCE)_eco
+ECO_SIGNOFF ?= $(ACS_DIR)/build/signoff_$(ECO_SOURCE)
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ACS_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE) ACS_ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds

@@ -44,6 +44,25 @@ and 24, the smallest accepted count, came nearest the estimate of 31,500. The ch
 133/24 = 5.5 MHz apart, against the requirement's "about 4 MHz", which the accepted range of 24 to
 40 lags already allows.
 
+## RTL freeze
+
+The RTL is frozen at commit 5a2ebae. The outline that it fixes, from the floorplan of the run
+`freeze` at 52% starting utilization and 1.6:1, is a die of 1949.76 x 1218.42 um with a core of
+1929.60 x 1198.26 um. From here on an RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`.
+
+## Open items
+
+- Setup at the slow corner misses by 1.64 ns on 13 read-out endpoints, and 187 pins break the slew
+  limit on the same nets (`runs/freeze_signoff.rst`). The read data of the eight banks crosses the
+  SRAM column to a 4:1 mux in the east strip. The fix we expect to close it selects the band at each
+  channel and registers the word there, which is an RTL change after the freeze and needs its review.
+- One clock pin (`u_readout/read_address[4]`) has 313.6 ps of slew at the typical corner.
+- The placement has no region guides yet, so the filter region is only 32% dense and logic spreads
+  into the SRAM column (design review R7).
+- `runs/signoff.csv` is not recorded, since no run has passed.
+- Four mutants survive, listed in `tb/README.rst`.
+
 ## Documents
 
 | Document | Contents |
