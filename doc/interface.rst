@@ -7,30 +7,30 @@ Cowrie-ACS correlator core specification. Every port is registered inside the co
 Ports
 -----
 
-==================== ===== ====== ========== ===== ==================================================
-Port                 Dir   Width  Clock      Edge  Use
-==================== ===== ====== ========== ===== ==================================================
-``core_clk``         in    1                 west  core clock, the sample clock divided by eight
-``west_sample``      in    24     core_clk   west  sample k in bits [3k+2:3k], k = 0 oldest
-``west_valid``       in    1      core_clk   west  word present
-``west_tag``         in    2      core_clk   west  bit 0 integration start, bit 1 chopper phase
-``west_packet``      in    1      core_clk   west  word is a configuration packet
-``link_clk``         in    1                 east  link clock, asynchronous to core_clk
-``east_spec_data``   out   32     link_clk   east  record words
-``east_spec_valid``  out   1      link_clk   east  word present
-``east_spec_first``  out   1      link_clk   east  word is the first of a record
-``east_spec_ready``  in    1      link_clk   east  receiver takes the word
-``east_count``       out   36     core_clk   east  band b's beyond-threshold count in bits [9b+8:9b]
-``east_count_valid`` out   1      core_clk   east  high for one cycle per count window
-``east_count_phase`` out   1      core_clk   east  chopper phase of that window
-``east_count_samples`` out 8      core_clk   east  valid band samples in that window, 0 to 128
-``core_rst_n``       in    1      async      north core domain reset, active low
-``link_rst_n``       in    1      async      north link domain reset, active low
-``test_mode``        in    1      static     north 1 in scan test
-``scan_en``          in    1      shift      north scan shift enable
-``scan_in``          in    8      shift      north scan chain inputs
-``scan_out``         out   8      shift      north scan chain outputs, low until insertion
-==================== ===== ====== ========== ===== ==================================================
+====================== ===== ====== ========== ===== ==================================================
+Port                   Dir   Width  Clock      Edge  Use
+====================== ===== ====== ========== ===== ==================================================
+``core_clk``           in    1                 west  core clock, the sample clock divided by eight
+``west_sample``        in    24     core_clk   west  sample k in bits [3k+2:3k], k = 0 oldest
+``west_valid``         in    1      core_clk   west  word present
+``west_tag``           in    2      core_clk   west  bit 0 integration start, bit 1 chopper phase
+``west_packet``        in    1      core_clk   west  word is a configuration packet
+``link_clk``           in    1                 east  link clock, asynchronous to core_clk
+``east_spec_data``     out   32     link_clk   east  record words
+``east_spec_valid``    out   1      link_clk   east  word present
+``east_spec_first``    out   1      link_clk   east  word is the first of a record
+``east_spec_ready``    in    1      link_clk   east  receiver takes the word
+``east_count``         out   36     core_clk   east  band b's beyond-threshold count in bits [9b+8:9b]
+``east_count_valid``   out   1      core_clk   east  high for one cycle per count window
+``east_count_phase``   out   1      core_clk   east  chopper phase of that window
+``east_count_samples`` out   8      core_clk   east  valid band samples in that window, 0 to 128
+``core_rst_n``         in    1      async      north core domain reset, active low
+``link_rst_n``         in    1      async      north link domain reset, active low
+``test_mode``          in    1      static     north 1 in scan test
+``scan_en``            in    1      shift      north scan shift enable
+``scan_in``            in    8      shift      north scan chain inputs
+``scan_out``           out   8      shift      north scan chain outputs, low until insertion
+====================== ===== ====== ========== ===== ==================================================
 
 West port
 ---------
@@ -160,7 +160,7 @@ integration start with no free pair              dropped, ``DROPPED`` counts it,
 start tag and phase change on one word           one window end
 frame end and phase change on one word           one window end
 start tag on a packet word or gap                ignored
-start tag less than 8 words after a start       ignored
+start tag less than 8 words after a start        ignored
 link reset during a record, reply in the FIFO    both dropped, ``LINK_DROPS`` counts each
 core reset during a record                       valid falls at once, the receiver waits for a first word
 ================================================ =============================================================

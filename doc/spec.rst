@@ -361,14 +361,16 @@ repair buffers and clock variation.
 =========================================== ==========================================================
 Path                                        Budget
 =========================================== ==========================================================
-SRAM read (A_CLK to A_DOUT 5.3 ns, 5.57 ns  7.518 - 0.23 + 1.0 (early SRAM clock) - 5.57 - 0.32 - 0.15
-derated) into the capture register         (clock derate) - 0.05 (wire) = about 2.2 ns of slack
+SRAM read into the capture register         about 2.2 ns of slack (see below)
 West inputs, 3.0 ns outside                 4.29 ns to an input register at the west edge
 East counts, 3.4 ns outside                 3.89 ns from an output register at the east edge
 Spectra, 4.5 ns out and 4.0 ns ready in     5.2 and 5.7 ns inside the east strip
 Input register to the band delay lines      one cycle for up to about 900 um, buffered
 Filter stages, pre-accumulators, RMW add    one cycle each, at most about 4.9 ns of logic
 =========================================== ==========================================================
+
+The SRAM read budget is 7.518 - 0.23 + 1.0 (early SRAM clock) - 5.57 (A_CLK to A_DOUT, 5.3 ns
+derated) - 0.32 (setup) - 0.15 (clock derate) - 0.05 (wire), about 2.2 ns.
 
 The SRAM clock pins are driven from an early branch of the core tree, after each band's clock gate,
 about 1.0 ns ahead of the registers that talk to them at the slow corner (0.45 ns at the fast one).

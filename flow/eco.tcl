@@ -10,9 +10,9 @@ set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 source $::env(ACS_SDC)
 
-# Sign-off's own extraction of the routed database, one file a corner
-read_spef -corner slow $::env(ACS_ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ACS_ECO_PARASITICS)/fast_1p32V_m40C.spef
+# Extracted parasitics of the routed database, one file a corner
+read_spef -corner slow $::env(ACS_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ACS_ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.rpt
@@ -51,21 +51,27 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Clock pin of the read address far out on a leaf net shared with three leaf buffers
-foreach pin [get_pins -of_objects [get_nets clknet_4_10_0_core_clk_regs]] {
-  if {[string match "u_readout/read_address*4*/CLK" [get_full_name $pin]]} {
-    set far_clock_pin $pin
+if {[$block findInst u_readout_address_clock_buffer] eq "NULL"} {
+  foreach pin [get_pins -of_objects [get_nets clknet_4_10_0_core_clk_regs]] {
+    if {[string match "u_readout/read_address*4*/CLK" [get_full_name $pin]]} {
+      set units [$block getDefUnits]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {$x / double($units) - 4.0}] [expr {$y / double($units)}]] \
+        -buffer_name u_readout_address_clock_buffer -net_name u_readout_address_clock
+    }
   }
 }
-set units [$block getDefUnits]
-set far_clock_location [[[sta::sta_to_db_pin $far_clock_pin] getInst] getLocation]
-insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far_clock_pin \
-  -location [list [expr {[lindex $far_clock_location 0] / double($units) - 4.0}] [expr {[lindex $far_clock_location 1] / double($units)}]] \
-  -buffer_name u_readout_address_clock_buffer -net_name u_readout_address_clock
 
-# Slew and capacitance with margin, since routing lengthened the read-out nets
-repair_design -slew_margin 40 -cap_margin 25
+# Setup and hold on the extracted parasitics
 repair_timing -setup -setup_margin 0.05 -max_passes 20
 repair_timing -hold -hold_margin 0.05
+
+# New nets have no extracted parasitics, so slew and capacitance are repaired on placement
+# estimates, with margins since routing made the long read-out nets a third slower than estimated.
+# Global-route estimates stop here with RSZ-0074 on nets that hold repair has just split.
+estimate_parasitics -placement
+repair_design -slew_margin 50 -cap_margin 30
 
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {
@@ -125,6 +131,15 @@ report_worst_slack -min -digits 3
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
+
+# The rerouted read-out nets are long enough to break antenna rules again
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  incr antenna_round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
 # Fill and supplies

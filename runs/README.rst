@@ -18,6 +18,7 @@ lags24_grt    global route and repair       -0.157   -0.260   0.011     0       
 route base    GDS                           -1.692   -5.066   -0.055    0        0     1,029,647  61.0
 route slew    GDS                           -1.377   -2.409   -0.067    0        0     1,033,061  61.2
 freeze        GDS and full sign-off         -1.639   -10.05   +0.014    0        0     1,008,634  61.3
+freeze_eco    ECO round 1 on freeze         -0.513   -0.984   +0.040    0        0     --         --
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. DRC is the detailed router's count, and the
@@ -30,3 +31,4 @@ kit's decks were not run. Records:
 - ``freeze_signoff.rst``: the frozen RTL through the flow to GDS and the first full sign-off. Its
   figures are sign-off's own (extracted parasitics, one corner a session); the rows above it are the
   flow's. The ``lags24`` and ``slew`` rows come from the RTL before the freeze.
+- ``freeze_eco.rst``: the first ECO round on the routed freeze database, and why it did not close.

@@ -21,23 +21,25 @@ mutants, DRC and goals passed. The DRC is the kit's main and extra rules without
 (28 minutes). The rtl check rests 5 of 27,336 compare points (filter group sums) on 20,000 random
 cycles.
 
-================================== ============== ==========================================
-Figure                             Value          Limit
-================================== ============== ==========================================
-setup slack, func, slow            -1.639 ns      0
-setup slack, func, typical / fast  +1.656 / +2.613 ns
-setup slack, shift, slow           +3.512 ns      0
-hold slack, slow / fast            +0.211 / +0.014 ns   0
+================================== ========================== ====================
+Figure                             Value                      Limit
+================================== ========================== ====================
+setup slack, func, slow            -1.639 ns                  0
+setup slack, func, typical         +1.656 ns                  0
+setup slack, func, fast            +2.613 ns                  0
+setup slack, shift, slow           +3.512 ns                  0
+hold slack, slow                   +0.211 ns                  0
+hold slack, fast                   +0.014 ns                  0
 clock latency, core_clk, slow      3.256 ns
 clock skew                         0.745 ns
-clock-pin slew, typical            313.6 ps       150 ps (one pin over)
-IR drop                            0.18% (2.16 mV) 3%
+clock-pin slew, typical            313.6 ps at one pin        150 ps
+IR drop                            0.18% (2.16 mV)            3%
 power, workload                    95.2 mW
-logic cells (synthesis)            37,060         planned 31,500
-die                                1949.76 x 1218.42 um (aspect 1.6002)
+logic cells (synthesis)            37,060                     planned 31,500
+die                                1949.76 x 1218.42 um       aspect 1.59 to 1.61
 utilisation after routing          61.3%
-router violations                  0
-================================== ============== ==========================================
+router violations                  0                          0
+================================== ========================== ====================
 
 The misses
 ----------

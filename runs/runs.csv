@@ -6,3 +6,4 @@ lags24_grt,global route with repair and antenna diodes,-0.157,-0.260,0.011,0,not
 lags24_route_base,GDS (detailed route and fill),-1.692,-5.066,-0.055,0,0,1029647,61.0,func mode slow setup on the final SPEF; hold slow +0.105 and fast -0.055; 115 pins over the slew limit
 lags24_route_slew,GDS (detailed route and fill),-1.377,-2.409,-0.067,0,0,1033061,61.2,slew margin 30% and cap margin 20% at global route; hold slow +0.083 and fast -0.067; 45 pins over the slew limit; hold buffers 2.58%
 freeze,GDS and full sign-off,-1.639,-10.05,0.014,0,0,1008634,61.3,signoff_freeze on the frozen RTL; setup misses on 13 read-out endpoints; slew and clock-pin slew misses
+freeze_eco,ECO round 1 on the routed freeze database,-0.513,-0.984,0.040,0,0,,,flow sessions on the finish SPEF; 68 slew pins; 29 antenna nets; not signed off

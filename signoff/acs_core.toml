@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "base"
+variant = "freeze"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"

@@ -105,4 +105,7 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from commit FIGURES_COMMIT and the runs named in the table.
+The figures in this file come from the run `freeze`, built from the RTL of commit 5a2ebae with the
+flow settings of that time (before the routing margins of commit bec8410), and from its sign-off
+`build/signoff_freeze`. The ECO round in `runs/freeze_eco.rst` improved setup to -0.513 ns but did
+not close, and is not in the table.
