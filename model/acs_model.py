@@ -37,7 +37,7 @@ INT_LENGTH_RESET = 8
 BAND_ENABLE_RESET = 0xF
 
 
-# Word helpers
+# Word builders
 
 def sample_word(codes):
     """Pack eight 3-bit codes, oldest first, into a west_sample value."""
