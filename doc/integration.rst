@@ -53,5 +53,8 @@ The block's supply pins are vertical TopMetal1 straps (VDD and VSS) across the w
 wide at a 75.6 um pitch. TopMetal2 is left free for the chip, whose horizontal TopMetal2 straps are
 expected to cross the block's TopMetal1 pins and connect to them by vias at each crossing. The
 static IR-drop limit of 3% per rail is judged with feed points at those crossings. The assumed
-TopMetal2 grid is given with the sign-off configuration and must be met or bettered by the chip. The
+TopMetal2 grid has a VDD and a VSS strap every 150 um, the first 40 um above the block's south edge,
+and the chip must meet or better it. ``scripts/power_sources.tcl`` writes the feed points of that
+grid into the sign-off configuration (208 a rail). With it the block's own drop is 0.18% (run
+``signoff_freeze``). The
 3% is the block's own share, so the chip's drop down to TopMetal2 comes on top of it.
