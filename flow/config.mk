@@ -50,6 +50,8 @@ export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 export ACS_UTILIZATION = 0.52
 export ACS_ASPECT = 1.6
 export ACS_CORE_MARGIN = 10.08
+# The outline fixed at the RTL freeze (run freeze); empty sizes the die from the netlist again
+export ACS_DIE_SIZE = 1949.76 1218.42
 export ACS_MIN_CHANNEL = 150
 export ACS_EAST_STRIP = 80
 export ACS_MACRO_HALO = 10

@@ -43,6 +43,17 @@ set site 0.48
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row) * $row}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {round($aspect * $die_height / (2.0 * $site)) * 2.0 * $site}]
+puts [format "acs floorplan: outline from the netlist %.2f x %.2f um" $die_width $die_height]
+
+# After the RTL freeze the outline is the one that the freeze fixed, and the netlist's starting
+# utilization is reported against it
+if {[info exists ::env(ACS_DIE_SIZE)] && $::env(ACS_DIE_SIZE) ne ""} {
+  lassign $::env(ACS_DIE_SIZE) die_width die_height
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  if {abs($core_height / $row - round($core_height / $row)) > 1e-6} {
+    utl::error FLW 902 "frozen core height $core_height um is not a whole number of rows"
+  }
+}
 set core_width [expr {$die_width - 2.0 * $margin}]
 
 # The SRAM column needs four stripes of two banks and a channel
@@ -58,4 +69,6 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
 }
 
 puts [format "acs floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, utilization %.2f" $cell_area $scan_extra $macro_area $utilization]
-puts [format "acs floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
+puts [format "acs floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f, starting utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}] \
+  [expr {100.0 * ($cell_area + $scan_extra + $macro_area) / ($core_width * $core_height)}]]

@@ -25,7 +25,7 @@ module acs_band
   input  logic        read_enable,
   input  logic        read_pair,
   input  logic [5:0]  read_address,
-  output logic [63:0] read_data
+  output logic [31:0] read_word
 );
 
   // Band clock
@@ -151,7 +151,7 @@ module acs_band
     .read_enable  (read_enable),
     .read_pair    (read_pair),
     .read_address (read_address),
-    .read_data    (read_data)
+    .read_word    (read_word)
   );
 
 endmodule

@@ -80,7 +80,7 @@ module acs_core
   logic [3:0]       read_enable;
   logic             read_pair;
   logic [5:0]       read_address;
-  logic [3:0][63:0] read_data;
+  logic [3:0][31:0] read_word;
 
   logic [4:0]       level;
   logic             link_down;
@@ -213,7 +213,7 @@ module acs_core
     .read_enable     (read_enable[0]),
     .read_pair       (read_pair),
     .read_address    (read_address),
-    .read_data       (read_data[0])
+    .read_word       (read_word[0])
   );
 
   acs_band #(
@@ -237,7 +237,7 @@ module acs_core
     .read_enable     (read_enable[1]),
     .read_pair       (read_pair),
     .read_address    (read_address),
-    .read_data       (read_data[1])
+    .read_word       (read_word[1])
   );
 
   acs_band #(
@@ -261,7 +261,7 @@ module acs_core
     .read_enable     (read_enable[2]),
     .read_pair       (read_pair),
     .read_address    (read_address),
-    .read_data       (read_data[2])
+    .read_word       (read_word[2])
   );
 
   acs_band #(
@@ -285,7 +285,7 @@ module acs_core
     .read_enable     (read_enable[3]),
     .read_pair       (read_pair),
     .read_address    (read_address),
-    .read_data       (read_data[3])
+    .read_word       (read_word[3])
   );
 
   // East count port
@@ -324,7 +324,7 @@ module acs_core
     .read_enable             (read_enable),
     .read_pair               (read_pair),
     .read_address            (read_address),
-    .read_data               (read_data),
+    .read_word               (read_word),
     .level                   (level),
     .link_down               (link_down),
     .record_accepted         (record_accepted),

@@ -4,7 +4,9 @@
 // 32-bit sum is added in two halves: the low 16 bits, their carry and the sign of the shadow word
 // are registered at 2i + 2, and the high half is finished in the write cycle while the captured
 // word still holds. The first drained frame of an integration writes the shadow words without reading. The
-// read-out port reads the other bank through the same capture registers.
+// read-out port reads the other bank through the same capture registers, and a 32-bit register
+// beside the banks offers the word's low half three edges after the read enable and its high half
+// four edges after it, so that only registered data travels to the read-out in the east strip.
 module acs_integrator
   import acs_pkg::*;
 (
@@ -17,7 +19,7 @@ module acs_integrator
   input  logic        read_enable,
   input  logic        read_pair,
   input  logic [5:0]  read_address,
-  output logic [63:0] read_data
+  output logic [31:0] read_word
 );
 
   localparam int STEP_WIDTH = $clog2(2 * WORDS + 2);
@@ -133,25 +135,35 @@ module acs_integrator
   assign imaginary_high = base[63:48] + {16{imaginary_sign}} + 16'(imaginary_carry);
   assign write_data     = {imaginary_high, imaginary_low, real_high, real_low};
 
-  // Read-out data, switched to the read bank when its data arrives
+  // Read-out word, switched to the read bank when its data arrives and registered a half at a time
   logic read_pending;
   logic read_pending_pair;
   logic read_bank;
+  logic read_low;
+  logic read_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending      <= 1'b0;
       read_pending_pair <= 1'b0;
       read_bank         <= 1'b0;
+      read_low          <= 1'b0;
+      read_high         <= 1'b0;
+      read_word         <= '0;
     end else begin
       read_pending      <= read_enable;
       read_pending_pair <= read_pair;
+      read_low          <= read_pending;
+      read_high         <= read_low;
       if (read_pending) begin
         read_bank <= read_pending_pair;
       end
+      if (read_low) begin
+        read_word <= captured[read_bank][31:0];
+      end else if (read_high) begin
+        read_word <= captured[read_bank][63:32];
+      end
     end
   end
-
-  assign read_data = captured[read_bank];
 
 endmodule

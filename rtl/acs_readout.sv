@@ -2,6 +2,8 @@
 // record per band enabled at its integration's start, a header followed by each bank word as two
 // link words. Readback replies go out between records and while idle. A bank word is read only when
 // the FIFO has room for it and for every word already on its way, so the FIFO never overflows.
+// Each band's integrator registers the word a half at a time beside its banks; the read-out takes
+// the half of the band in read-out, three and four edges after its read enable.
 // A link reset frees the pair in read-out, and LINK_DROPS then grows by every record of that pair
 // and every other record that was begun and not fully accepted.
 module acs_readout
@@ -26,7 +28,7 @@ module acs_readout
   output logic [3:0]        read_enable,
   output logic              read_pair,
   output logic [5:0]        read_address,
-  input  logic [3:0][63:0]  read_data,
+  input  logic [3:0][31:0]  read_word,
 
   input  logic [4:0]        level,
   input  logic              link_down,
@@ -45,12 +47,12 @@ module acs_readout
   logic        reading_pair;
   logic        sending_words;
   logic [3:0]  bands_left;
-  logic [1:0]  band;
+  logic [3:0]  band_select;
   logic [5:0]  word_index;
   logic [15:0] sequence_number;
   logic        discarded;
   logic [2:0]  records_total;
-  logic [3:0]  in_flight;
+  logic [4:0]  in_flight;
 
   logic [4:0]  open_other;
   logic [4:0]  open_previous;
@@ -69,7 +71,7 @@ module acs_readout
   logic        take_pair;
   logic        finish_pair;
   logic [1:0]  next_band;
-  logic [63:0] band_word;
+  logic [31:0] band_word;
   logic        last_word;
   logic [4:0]  open_other_next;
   logic [4:0]  open_previous_next;
@@ -77,7 +79,8 @@ module acs_readout
 
   // Words on their way to the FIFO
   assign busy = |in_flight;
-  assign pending = 6'(in_flight[0]) * 6'd2 + 6'(in_flight[1]) * 6'd2 + 6'(in_flight[2]) * 6'd2 + 6'(in_flight[3]) + 6'(write);
+  assign pending = 6'(in_flight[0]) * 6'd2 + 6'(in_flight[1]) * 6'd2 + 6'(in_flight[2]) * 6'd2 + 6'(in_flight[3]) * 6'd2
+                 + 6'(in_flight[4]) + 6'(write);
   assign room_one = 6'(level) + pending + 6'd1 <= 6'd16;
   assign room_two = 6'(level) + pending + 6'd2 <= 6'd16;
 
@@ -111,7 +114,7 @@ module acs_readout
       reading_pair <= 1'b0;
       sending_words <= 1'b0;
       bands_left <= '0;
-      band <= '0;
+      band_select <= '0;
       word_index <= '0;
       sequence_number <= '0;
       discarded <= 1'b0;
@@ -133,7 +136,7 @@ module acs_readout
         reading <= 1'b0;
       end
       if (send_header) begin
-        band <= next_band;
+        band_select <= 4'b0001 << next_band;
         bands_left[next_band] <= 1'b0;
         word_index <= '0;
         sending_words <= 1'b1;
@@ -147,7 +150,7 @@ module acs_readout
     end
   end
 
-  // Bank read port, data two cycles after the enable
+  // Bank read port; the low half arrives three edges after the enable and the high half four
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= '0;
@@ -157,16 +160,21 @@ module acs_readout
     end else begin
       read_enable <= '0;
       if (read_request) begin
-        read_enable[band] <= 1'b1;
+        read_enable <= band_select;
         read_pair <= reading_pair;
         read_address <= word_index;
       end
-      in_flight <= link_down ? '0 : {in_flight[2:0], read_request};
+      in_flight <= link_down ? '0 : {in_flight[3:0], read_request};
     end
   end
 
-  // FIFO write register
-  assign band_word = read_data[band];
+  // FIFO write register; the band select holds until the record's last word is written
+  always_comb begin
+    band_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      band_word |= read_word[b] & {32{band_select[b]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,12 +182,9 @@ module acs_readout
       write_data <= '0;
       write_first <= 1'b0;
     end else begin
-      write <= ~link_down & (in_flight[2] | in_flight[3] | send_header | send_reply);
-      if (in_flight[2]) begin
-        write_data <= band_word[31:0];
-        write_first <= 1'b0;
-      end else if (in_flight[3]) begin
-        write_data <= band_word[63:32];
+      write <= ~link_down & (in_flight[3] | in_flight[4] | send_header | send_reply);
+      if (in_flight[3] | in_flight[4]) begin
+        write_data <= band_word;
         write_first <= 1'b0;
       end else if (send_header) begin
         write_data <= {2'b01, next_band, discarded, 3'd0, sequence_number, RECORD_WORDS};
