@@ -79,6 +79,9 @@ scan-shift-case:
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan_tiny.v tests/cases/scan_tiny_swapped.rpt --top scan_tiny \
 		--hold scan_en=1 --hold rst_n=1 --work $(CASES)/scan_swapped > $(CASES)/scan_swapped.log; test $$? -eq 1
 	grep "SCAN_SHIFT FAIL pass 0 chain chain_1 position 1 u_front/stage\[0\]" $(CASES)/scan_swapped.log
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.rpt --top scan_tiny \
+		--hold scan_en=1 --hold rst_n=1 --q-delay-ns 0 --work $(CASES)/scan_race > $(CASES)/scan_race.log; test $$? -eq 1
+	grep "SCAN_SHIFT FAIL pass .* chain chain_1 shift-out bit" $(CASES)/scan_race.log
 
 hold-buffers-case:
 	@mkdir -p $(CASES)

@@ -130,7 +130,8 @@ proc next_stage {net depth} {
       return [list port [$bterm getName]]
     }
   }
-  if {$depth >= 10} {
+  # Hold and slew repair can string dozens of buffers between two flops that lie far apart
+  if {$depth >= 100} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -162,6 +163,7 @@ foreach bterm [$block getBTerms] {
   while {1} {
     set found [next_stage $net 0]
     if {![llength $found]} {
+      set end "lost:[$net getName]"
       break
     }
     lassign $found kind object

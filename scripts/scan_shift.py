@@ -17,11 +17,33 @@ MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v", KIT / "sg13g2_stdcell/ver
 CHAIN_LINE = re.compile(r"^Scan chain '([^']+)' has (\d+) cells \((\d+) bits\)")
 CELL_LINE = re.compile(r"^\s+(\S+)(?:\s+\((\S+),\s*(rising|falling)\))?\s*$")
 FLOW_CHAIN_LINE = re.compile(r"^chain (\d+) (\S+) (\S+) (\S+) (\d+)$")
+SEQUENTIAL = re.compile(r"^module (sg13g2_(?:s?df|dl[hl])\w*) ", re.M)
 
 
 def stop(message):
     print(f"scan_shift: FAIL {message}")
     sys.exit(1)
+
+
+def delayed_models(work, delay_ns):
+    """A run-time copy of the kit's cell models in which every flop and latch output has a delay.
+
+    With zero-delay outputs, a flop behind a clock gate or a deeper tree branch takes its clock
+    edge some delta cycles after the flop ahead of it in the chain has changed, and captures the new
+    bit instead of the old one. The copy stays in the work folder.
+    """
+    source = MODELS[1]
+    if not source.is_file():
+        stop(f"cannot read cell models {source}")
+    text = source.read_text()
+    sequential = SEQUENTIAL.findall(text)
+    text, outputs = re.subn(r"^(\s*)buf \((Q(?:_N)?), (int_fwire_IQN?)\);", rf"\1buf #({delay_ns}) (\2, \3);", text, flags=re.M)
+    delayed = len(re.findall(rf"buf #\({delay_ns}\) \(Q, ", text))
+    if not sequential or delayed != len(sequential):
+        stop(f"{source}: {len(sequential)} flop and latch models, {delayed} outputs delayed")
+    copy = work / "sg13g2_stdcell_q_delay.v"
+    copy.write_text(text)
+    return [MODELS[0], copy, *MODELS[2:]]
 
 
 def read_chains(path):
@@ -198,6 +220,7 @@ def main():
     parser.add_argument("--period-ns", type=float, default=40.0)
     parser.add_argument("--work", type=Path, default=ROOT / "build/ci/scan_shift")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--q-delay-ns", type=float, default=0.1, help="output delay of every flop and latch model")
     args = parser.parse_args()
     if args.hold is None:
         args.hold = ["test_mode=1", "scan_en=1", "core_rst_n=1", "link_rst_n=1"]
@@ -221,7 +244,8 @@ def main():
     bench = args.work / "scan_shift_tb.v"
     write_bench(bench, args.top, ports, chains, args, passes)
     image = (args.work / "scan_shift.vvp").resolve()
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(image), str(bench), str(args.netlist), *map(str, MODELS)]
+    models = delayed_models(args.work, args.q_delay_ns)
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(image), str(bench), str(args.netlist), *map(str, models)]
     result = subprocess.run(command, capture_output=True, text=True)
     # The kit's cell models draw 'sorry' notes for specify paths, which Icarus skips
     notes = [line for line in (result.stdout + result.stderr).splitlines() if "sorry: ifnone" not in line]
