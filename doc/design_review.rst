@@ -128,3 +128,39 @@ Second review
      - A queue of 16 requests, values captured at the request, further requests rejected and counted
        in ``RB_REJECTED``.
      - ``config``: bursts of 8 and 17 readbacks.
+
+Changes after the RTL freeze
+----------------------------
+
+Each change after the freeze starts from a report, and its record in the runs gives the reason and
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Change
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Sign-off of the frozen RTL (run ``freeze``): setup -1.639 ns at the slow corner on 13
+       read-out endpoints, 187 slew pins and 3 SRAM ``A_DOUT`` capacitance pins, all on the
+       unregistered read data that crossed from the SRAM column to a 64-bit 4:1 mux in the east
+       strip under a fanned-out band select.
+     - serious
+     - Each integrator registers the read-out word beside its banks, a 32-bit half at a time, and
+       the read-out takes it through an AND-OR under a one-hot band select held for the record.
+       One more word in flight; records unchanged (``runs/readout_change.rst``).
+     - All bench runs (records compared word for word, ``reset_link`` for the words in flight at a
+       link reset). Layout: the sign-off run of the changed RTL in ``runs/readout_change.rst``.
+   * - F2
+     - After F1 and one ECO round, the worst slow setup path ran from ``west_tag[0]`` through the
+       start-tag look-ahead and the drain decision to each integrator's ``first`` register,
+       -0.603 ns (``runs/readout_change.rst``).
+     - moderate
+     - The sequencer outputs the held drain pair and first-drain flag, which the integrators take
+       6 edges after the drain's word, at least 2W + 3 words before the next drain.
+     - All bench runs (every integration's records compared with the model, ``tags`` for drains
+       that a start tag cuts). Layout: the sign-off run in ``runs/readout_change.rst``.

@@ -10,9 +10,21 @@ set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 source $::env(ACS_SDC)
 
-# Extracted parasitics of the routed database, one file a corner
-read_spef -corner slow $::env(ACS_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ACS_ECO_SPEF_FAST)
+# Extracted parasitics of the routed database: sign-off's files when given, else an extraction here
+# with the kit's OpenRCX rules, the same rules for every corner
+if {[info exists ::env(ACS_ECO_SPEF_SLOW)] && $::env(ACS_ECO_SPEF_SLOW) ne ""} {
+  set ::eco_spef [list $::env(ACS_ECO_SPEF_SLOW) $::env(ACS_ECO_SPEF_FAST)]
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_source.spef
+  set ::eco_spef [list $::env(RESULTS_DIR)/eco_source.spef $::env(RESULTS_DIR)/eco_source.spef]
+}
+proc read_eco_parasitics {} {
+  read_spef -corner slow [lindex $::eco_spef 0]
+  read_spef -corner fast [lindex $::eco_spef 1]
+}
+read_eco_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.rpt
@@ -48,35 +60,76 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route session, with estimates from its routes set up as in the flow's global
+# route step and the extracted parasitics read again over them: without the estimates, the resizer
+# stopped on a two-pin net that it could not follow (RSZ-0074, found route to 1 pin of 2)
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_eco_parasitics
 
-# Clock pin of the read address far out on a leaf net shared with three leaf buffers
-if {[$block findInst u_readout_address_clock_buffer] eq "NULL"} {
-  foreach pin [get_pins -of_objects [get_nets clknet_4_10_0_core_clk_regs]] {
-    if {[string match "u_readout/read_address*4*/CLK" [get_full_name $pin]]} {
-      set units [$block getDefUnits]
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-        -location [list [expr {$x / double($units) - 4.0}] [expr {$y / double($units)}]] \
-        -buffer_name u_readout_address_clock_buffer -net_name u_readout_address_clock
-    }
-  }
-}
 
 # Setup and hold on the extracted parasitics
 repair_timing -setup -setup_margin 0.05 -max_passes 20
 repair_timing -hold -hold_margin 0.05
 
+# Clock leaf buffers that legalization left far from their registers: the buffer goes back to the
+# middle of its registers, and the legalizer finds it the nearest free place there. Only leaf nets
+# count, whose every load is a register's or a clock gate's clock pin. Moving them before the timing
+# repair displaced their neighbours and left global routes that the resizer could not follow
+# (RSZ-0074), so they move after it.
+set units [$block getDefUnits]
+set leaf_limit [expr {$::env(ACS_ECO_LEAF_DISTANCE) * $units}]
+set moved_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks 0
+  set leaf 1
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || ![regexp {^sg13g2_(s?df|slgcp|lgcp)} [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sinks
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$leaf || [llength [$net getBTerms]] || $driver eq "NULL" || $sinks == 0 \
+      || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set mid_x [expr {$sum_x / $sinks}]
+  set mid_y [expr {$sum_y / $sinks}]
+  lassign [$driver getLocation] x y
+  if {abs($x - $mid_x) + abs($y - $mid_y) > $leaf_limit} {
+    puts [format "acs eco: clock buffer %s moved %.1f um to the middle of its %d registers" [$driver getName] \
+      [expr {(abs($x - $mid_x) + abs($y - $mid_y)) / double($units)}] $sinks]
+    $driver setLocation $mid_x $mid_y
+    lappend moved_leaves [$driver getName]
+  }
+}
+puts "acs eco: [llength $moved_leaves] clock leaf buffers moved"
+
 # New nets have no extracted parasitics, so slew and capacitance are repaired on placement
 # estimates, with margins since routing made the long read-out nets a third slower than estimated.
-# Global-route estimates stop here with RSZ-0074 on nets that hold repair has just split.
 estimate_parasitics -placement
 repair_design -slew_margin 50 -cap_margin 30
 
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists old_master($name)] && $old_master($name) eq [[$inst getMaster] getName]} {
+  if {[info exists old_master($name)] && $old_master($name) eq [[$inst getMaster] getName] \
+      && $old_location($name) eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -125,6 +178,9 @@ foreach name [dict keys $touched] {
 puts "acs eco: $changed_cells cells new, resized or moved, $changed_nets nets to reroute"
 
 global_route -end_incremental
+# Diodes on the global routes first, so that one detailed route serves
+repair_antennas -iterations 3 -ratio_margin 10
+global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -134,7 +190,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::e
 
 # The rerouted read-out nets are long enough to break antenna rules again
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
+while {[check_antennas] && $antenna_round < 2} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1

@@ -120,8 +120,10 @@ module acs_sequencer
   assign integration_start = start_register;
   assign discarded_event = discard_register;
 
-  assign drain_pair = drain_now ? pair : drain_pair_held;
-  assign drain_first = drain_now ? ~drained_any : drain_first_held;
+  // The bands start a drain DRAIN_TAP edges after its word, and drains are at least DRAIN_WORDS
+  // words apart, so the registered values serve; nothing reads them in the word of the drain itself
+  assign drain_pair = drain_pair_held;
+  assign drain_first = drain_first_held;
 
   // Pair choice in the first word of an integration
   always_comb begin

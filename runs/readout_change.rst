@@ -35,3 +35,19 @@ Checks on the changed RTL
 ``signoff run signoff/acs_core.toml --only lock,design,bench`` (out ``build/signoff_bench``): lock
 2 of 2, design 14 of 14, bench 15 of 15 items, ``samples_per_cycle`` 8.000,
 ``count_latency_cycles`` 7. ``make reset-xcheck``: pass, no unknown control output after reset.
+
+Drain pair and first-drain flag from registers (second change after the freeze)
+-------------------------------------------------------------------------------
+
+The sign-off of the first change (``readout_signoff.rst``) gave, as its worst typical and fast
+setup path, ``west_tag[0]`` through the start-tag look-ahead of ``u_west_in`` and the sequencer's
+drain decision to the ``first`` register of an integrator, and the ECO round on that database left
+this path as the worst at the slow corner (-0.603 ns on ``u_band0.u_integrator/first``). The
+sequencer offered ``drain_first`` and ``drain_pair`` through a mux that passed the look-ahead values
+in the word of a drain and the held values after it. The integrators take them only when their
+drain starts, ``DRAIN_TAP`` (6) edges after that word, and drains are at least ``DRAIN_WORDS``
+(2W + 3) words apart, so the held values are always the ones taken. The sequencer now outputs the
+held registers alone, which removes every path from a west port to the integrators.
+
+``signoff run --only lock,design,bench`` on the changed RTL (out ``build/signoff_bench``): bench 15
+of 15, ``samples_per_cycle`` 8.000, ``count_latency_cycles`` 7.
