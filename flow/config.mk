@@ -81,6 +81,8 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ACS_FLOW)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
+# A clock leaf buffer further than this from the middle of its registers moves back to them (um)
+export ACS_CLOCK_LEAF_DISTANCE = 60
 
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
 # that A_DIN keeps its hold time

@@ -72,53 +72,6 @@ read_eco_parasitics
 repair_timing -setup -setup_margin 0.05 -max_passes 20
 repair_timing -hold -hold_margin 0.05
 
-# Clock leaf buffers that legalization left far from their registers: the buffer goes back to the
-# middle of its registers, and the legalizer finds it the nearest free place there. Only leaf nets
-# count, whose every load is a register's or a clock gate's clock pin. Moving them before the timing
-# repair displaced their neighbours and left global routes that the resizer could not follow
-# (RSZ-0074), so they move after it.
-set units [$block getDefUnits]
-set leaf_limit [expr {$::env(ACS_ECO_LEAF_DISTANCE) * $units}]
-set moved_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver NULL
-  set sinks 0
-  set leaf 1
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || ![regexp {^sg13g2_(s?df|slgcp|lgcp)} [$master getName]]} {
-      set leaf 0
-      break
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    incr sinks
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {!$leaf || [llength [$net getBTerms]] || $driver eq "NULL" || $sinks == 0 \
-      || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set mid_x [expr {$sum_x / $sinks}]
-  set mid_y [expr {$sum_y / $sinks}]
-  lassign [$driver getLocation] x y
-  if {abs($x - $mid_x) + abs($y - $mid_y) > $leaf_limit} {
-    puts [format "acs eco: clock buffer %s moved %.1f um to the middle of its %d registers" [$driver getName] \
-      [expr {(abs($x - $mid_x) + abs($y - $mid_y)) / double($units)}] $sinks]
-    $driver setLocation $mid_x $mid_y
-    lappend moved_leaves [$driver getName]
-  }
-}
-puts "acs eco: [llength $moved_leaves] clock leaf buffers moved"
 
 # New nets have no extracted parasitics, so slew and capacitance are repaired on placement
 # estimates, with margins since routing made the long read-out nets a third slower than estimated.

@@ -88,16 +88,13 @@ ECO_SIGNOFF ?= $(ACS_DIR)/build/signoff_$(ECO_SOURCE)
 # Empty parasitics make the ECO extract its own with the kit's rules
 ECO_SPEF_SLOW ?= $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 ECO_SPEF_FAST ?= $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-# A clock leaf buffer further than this from the middle of its registers is moved back (um)
-ECO_LEAF_DISTANCE ?= 60
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ACS_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE) ACS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ACS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-		ACS_ECO_LEAF_DISTANCE=$(ECO_LEAF_DISTANCE)
+		ACS_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE) ACS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ACS_ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

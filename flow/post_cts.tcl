@@ -2,6 +2,12 @@
 
 source $::env(ACS_FLOW)/sram_clock_branch.tcl
 
+# Leaf buffers that the tree's legalization left far from their registers go back beside them
+source $::env(ACS_FLOW)/clock_leaves.tcl
+if {[acs_move_clock_leaves $::env(ACS_CLOCK_LEAF_DISTANCE)]} {
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 source $::env(ACS_SDC)
 estimate_parasitics -placement
