@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved
+# Cells and nets that the ECO changed, for the record
 set changed_cells 0
 set changed_nets 0
 set touched {}
@@ -121,14 +121,21 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
+# Every signal wire goes, and the router starts again from the global routes. Rerouting only the
+# changed nets stopped with pins of unchanged cells beside new ones left without an access point
+# (DRT-1231), and destroying the wires of all nets within 3 um of each change did not cure it.
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wired
   }
-  incr changed_nets
 }
-puts "acs eco: $changed_cells cells new, resized or moved, $changed_nets nets to reroute"
+puts "acs eco: $changed_cells cells new, resized or moved, [dict size $touched] nets changed; $wired signal wires destroyed"
 
 global_route -end_incremental
 # Diodes on the global routes first, so that one detailed route serves

@@ -81,13 +81,12 @@ mode-timing:
 			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
 	done; done
 
-# ECO on a routed variant, finished into a variant of its own from sign-off's parasitics of the source
-ECO_SOURCE ?= freeze
+# ECO on a routed variant, finished into a variant of its own. Without parasitics files (sign-off's
+# parasitics/*.spef of the source, say) the ECO extracts its own with the kit's OpenRCX rules.
+ECO_SOURCE ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(ECO_SOURCE)_eco
-ECO_SIGNOFF ?= $(ACS_DIR)/build/signoff_$(ECO_SOURCE)
-# Empty parasitics make the ECO extract its own with the kit's rules
-ECO_SPEF_SLOW ?= $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-ECO_SPEF_FAST ?= $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -97,5 +96,6 @@ eco:
 		ACS_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE) ACS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ACS_ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds

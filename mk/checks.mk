@@ -10,9 +10,12 @@ CI_RESULTS := $(CI_FLOW_WORK)/results/ihp-sg13g2/acs_core/base
 CI_LOGS := $(CI_FLOW_WORK)/logs/ihp-sg13g2/acs_core/base
 CI_ODB := $(CI_RESULTS)/3_place.odb
 
-FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+# The signed-off database is the ECO's variant of the flow's
+SIGNED_VARIANT := $(FLOW_VARIANT)_eco
+SIGNED_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(SIGNED_VARIANT)
+FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
+FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
+FINAL_NETLIST := $(SIGNED_RESULTS)/6_final.v
 SCAN_CHAINS := $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
 SIGNOFF_SCRIPTS := build/signoff_scripts
 
@@ -99,19 +102,22 @@ signoff:
 	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
 		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
 
+# Synthesis to GDS, then the ECO on the routed database with its own extraction
 signoff-gds:
 	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(SIGNED_VARIANT)
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
 
 signoff-run:
-	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(FLOW_VARIANT) --out build/signoff_full
+	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out build/signoff_full
 
 signoff-scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --chain-count 8 --work $(SIGNOFF_SCRIPTS)/scan_shift
 
 # Both halves run, so that a netlist miss still shows what the layout holds
 signoff-off-list: cells
-	$(PYTHON) scripts/check_cell_list.py $(FLOW_RESULTS)/1_2_yosys.v $(FINAL_NETLIST) $(FINAL_ODB); netlists=$$?; \
+	$(PYTHON) scripts/check_cell_list.py $(SIGNED_RESULTS)/1_2_yosys.v $(FINAL_NETLIST) $(FINAL_ODB); netlists=$$?; \
 	$(KLAYOUT_PYTHON) scripts/gds_off_list.py $(FINAL_GDS); layout=$$?; \
 	test $$netlists -eq 0 -a $$layout -eq 0
 
@@ -119,7 +125,7 @@ signoff-hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(FINAL_ODB)
 
 signoff-clock:
-	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final
+	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
 
 signoff-check-placed:
 	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) $(FINAL_ODB)

@@ -4,7 +4,8 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "freeze"
+# make signoff signs off the ECO variant of the flow variant base
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"
