@@ -7,7 +7,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
+# Timing in the function mode that sign-off judges. The flow's own mode leaves test_mode and scan_en
+# free, and its paths from those ports (1 ns short into the FIFO entry gates) kept hold repair from
+# inserting any buffer on the first run on f2.
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 source $::env(ACS_SDC)
 
 # Extracted parasitics of the routed database: sign-off's files when given, else an extraction here

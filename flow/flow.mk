@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
 
-.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco picture
 
 cells: build/cells/allowed.txt
 
@@ -57,6 +57,11 @@ report-place:
 	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_place \
 		ACS_ODB=$(FLOW_RESULTS)/3_place.odb ACS_REPORT=$(FLOW_WORK)/place_$(FLOW_VARIANT).txt ACS_DEF=$(FLOW_WORK)/place_$(FLOW_VARIANT).def
 	klayout -zz -r flow/picture.py -rd def=$(FLOW_WORK)/place_$(FLOW_VARIANT).def -rd png=$(FLOW_WORK)/place_$(FLOW_VARIANT).png
+
+# Picture of the final database of a variant
+picture:
+	ACS_ODB=$(FLOW_RESULTS)/6_final.odb ACS_DEF=$(FLOW_WORK)/final_$(FLOW_VARIANT).def openroad -no_init -exit flow/write_def.tcl
+	klayout -zz -r flow/picture.py -rd def=$(FLOW_WORK)/final_$(FLOW_VARIANT).def -rd png=$(FLOW_WORK)/final_$(FLOW_VARIANT).png
 
 # Global routing estimate of the placed database, without the clock tree
 route-estimate:

@@ -48,8 +48,18 @@ and 24, the smallest accepted count, came nearest the estimate of 31,500. The ch
 
 The RTL is frozen at commit 5a2ebae. The outline that it fixes, from the floorplan of the run
 `freeze` at 52% starting utilization and 1.6:1, is a die of 1949.76 x 1218.42 um with a core of
-1929.60 x 1198.26 um. From here on an RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/`.
+1929.60 x 1198.26 um, and the floorplan keeps it (`ACS_DIE_SIZE` in `flow/config.mk`). From here on
+an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+Two changes came after the freeze, each from a sign-off or ECO report, with its review rows F1 and
+F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
+
+- F1 (commit 11579fc): each integrator registers the read-out word beside its banks, and the
+  read-out selects it with a one-hot band select, so that only registered data crosses to the east
+  strip (setup -1.639 ns on 13 read-out endpoints in the run `freeze`).
+- F2 (commit e7e68c2): the sequencer gives the integrators its held drain pair and first-drain
+  flag, which removes the west-port paths to them (-0.603 ns after an ECO round on the run
+  `readout`).
 
 ## Open items
 
@@ -100,7 +110,9 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the checks' failing cases, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make gds` | synthesis to GDS through the flow (`FLOW_VARIANT`, `NUM_CORES` as wanted) |
-| `make signoff` | a clean rebuild to GDS, the full `signoff run` and the project's own scripts |
+| `make signoff` | a clean rebuild to GDS, the ECO on the routed database (variant `base_eco`), the full `signoff run` on it and the project's own scripts |
+| `make eco ECO_SOURCE=V` | the ECO on the routed variant V, written as `V_eco` (its own extraction, or `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`) |
+| `make picture FLOW_VARIANT=V` | the layout picture of a variant's final database |
 | `make cells` | the restricted library views in `build/cells/` |
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
