@@ -76,6 +76,34 @@ read_eco_parasitics
 repair_timing -setup -setup_margin 0.05 -max_passes 20
 repair_timing -hold -hold_margin 0.05
 
+# Hold repair left scan paths between FIFO entries short (RSZ-0064, -0.200 ns at the fast corner on
+# f2). The cell list has no delay cells, so each remaining endpoint gets buffers in front of its pin,
+# one a round, until hold is met or eight rounds have run.
+set units [$block getDefUnits]
+for {set round 1} {$round <= 8} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  if {![llength $pins]} {
+    break
+  }
+  set count 0
+  foreach pin $pins {
+    # Ports and macro pins are left to the report
+    if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$db_pin getInst] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+  }
+  puts "acs eco: hold round $round, $count buffers before endpoints that miss hold"
+}
+report_worst_slack -min -digits 3
+
 
 # New nets have no extracted parasitics, so slew and capacitance are repaired on placement
 # estimates, with margins since routing made the long read-out nets a third slower than estimated.
