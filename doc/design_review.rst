@@ -62,7 +62,11 @@ Plan review
      - Region widths 80, 320, 685, 785 and 80 um, about 57% in both logic regions.
      - Placement of the run ``freeze`` (``runs/freeze_regions.txt``): correlator region 57.8%, but the
        filter region only 32.3% and the SRAM column 45.2%, because no region guides hold the logic
-       to its stripes yet. Open.
+       to its stripes yet. The run ``readout`` (``runs/readout_density.txt``) put the FIFO and
+       read-out into the channels of bands 1 and 2 at 85 to 105% per 50 um bin, which broke the
+       clock-pin slew limit there; a 250 um east strip (run ``east250``) did not move them out.
+       Leaf buffers are now moved back to their registers after the tree (``runs/eco_signoff.rst``).
+       Open.
    * - R8
      - A 0.8 ns early SRAM clock branch left A_DIN short of hold at both corners.
      - moderate
@@ -154,7 +158,8 @@ the figures.
        the read-out takes it through an AND-OR under a one-hot band select held for the record.
        One more word in flight; records unchanged (``runs/readout_change.rst``).
      - All bench runs (records compared word for word, ``reset_link`` for the words in flight at a
-       link reset). Layout: the sign-off run of the changed RTL in ``runs/readout_change.rst``.
+       link reset). Layout: run ``readout`` (``runs/readout_signoff.rst``), where the 13 read-data
+       endpoints no longer miss.
    * - F2
      - After F1 and one ECO round, the worst slow setup path ran from ``west_tag[0]`` through the
        start-tag look-ahead and the drain decision to each integrator's ``first`` register,
@@ -163,4 +168,5 @@ the figures.
      - The sequencer outputs the held drain pair and first-drain flag, which the integrators take
        6 edges after the drain's word, at least 2W + 3 words before the next drain.
      - All bench runs (every integration's records compared with the model, ``tags`` for drains
-       that a start tag cuts). Layout: the sign-off run in ``runs/readout_change.rst``.
+       that a start tag cuts). Layout: runs ``clean2`` and ``f2_eco`` (``runs/eco_signoff.rst``),
+       where no path from a west port is among the setup misses.

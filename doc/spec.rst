@@ -334,7 +334,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that declares it in the README. An RTL change after the freeze needs
-a reason from a report, a review or a failing test, and is recorded in the runs. The outline that
+a reason from a report, a review or a failing test, and is recorded in the runs. Two have been made:
+the read-out word registered beside the banks (F1) and the held drain pair and first-drain flag
+(F2), described in the design review's section on changes after the freeze. The outline that
 the freeze fixes comes from the floorplan of the run ``freeze``, in which synthesis gave 677,629 um2
 of cells, the scan flops add 119,649 um2 and the eight macros take 403,913 um2:
 

@@ -19,10 +19,14 @@ route base    GDS                           -1.692   -5.066   -0.055    0       
 route slew    GDS                           -1.377   -2.409   -0.067    0        0     1,033,061  61.2
 freeze        GDS and full sign-off         -1.639   -10.05   +0.014    0        0     1,008,634  61.3
 freeze_eco    ECO round 1 on freeze         -0.513   -0.984   +0.040    0        0     --         --
+readout       clean make signoff, F1        -1.492   -13.01   -0.142    0        0     1,014,373  61.5
+east250       clock tree, 250 um east strip --       --       --        --       --    --         --
+clean2        clean make signoff, F1 and F2 -0.887   -3.399   -0.176    0        0     1,024,111  62.0
+f2_eco        ECO in function mode          -0.974   -3.533   +0.011    0        0     1,023,853  61.9
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
-The hold figures before the clock tree are unrepaired. DRC is the detailed router's count, and the
-kit's decks were not run. Records:
+The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
+router's count and the kit's decks were not run, except for ``freeze``. Records:
 
 - ``base_place.rst``: first synthesis and placement of the full RTL at 32 lags.
 - ``lags24_place.rst``: synthesis at 24 lags, scan replacement and stitching, and placement.
@@ -32,3 +36,10 @@ kit's decks were not run. Records:
   figures are sign-off's own (extracted parasitics, one corner a session); the rows above it are the
   flow's. The ``lags24`` and ``slew`` rows come from the RTL before the freeze.
 - ``freeze_eco.rst``: the first ECO round on the routed freeze database, and why it did not close.
+- ``readout_change.rst``: the two RTL changes after the freeze (F1, F2), their reasons and checks.
+- ``readout_signoff.rst``: the first single ``make signoff`` from a clean checkout (commit 11579fc).
+- ``eco_signoff.rst``: the widened east strip, the clock leaf fix, the ECO trials and their tool
+  traps, the second clean ``make signoff`` (commit f3b8687) and the sign-off of ``f2_eco``.
+
+The rows from ``readout`` on are sign-off's figures: setup is the slow corner in function mode, TNS
+the sum over missing endpoints, hold the worst corner, DRC the kit's decks.

@@ -7,3 +7,7 @@ lags24_route_base,GDS (detailed route and fill),-1.692,-5.066,-0.055,0,0,1029647
 lags24_route_slew,GDS (detailed route and fill),-1.377,-2.409,-0.067,0,0,1033061,61.2,slew margin 30% and cap margin 20% at global route; hold slow +0.083 and fast -0.067; 45 pins over the slew limit; hold buffers 2.58%
 freeze,GDS and full sign-off,-1.639,-10.05,0.014,0,0,1008634,61.3,signoff_freeze on the frozen RTL; setup misses on 13 read-out endpoints; slew and clock-pin slew misses
 freeze_eco,ECO round 1 on the routed freeze database,-0.513,-0.984,0.040,0,0,,,flow sessions on the finish SPEF; 68 slew pins; 29 antenna nets; not signed off
+readout,clean make signoff with F1 (commit 11579fc),-1.492,-13.01,-0.142,0,0,1014373,61.5,sign-off figures; 79 clock pins over 150 ps; 18 slew and 3 capacitance pins
+east250,clock tree with a 250 um east strip (stopped),,,,,not run,,,50 of 1005 leaf buffers over 60 um from their registers (worst 153 um)
+clean2,clean make signoff with F1 and F2 (commit f3b8687),-0.887,-3.399,-0.176,0,0,1024111,62.0,sign-off figures; ECO timed in the flow mode; 14 clock pins over; 22 slew and 1 capacitance pins
+f2_eco,ECO in function mode with hold rounds (commit 0633079),-0.974,-3.533,0.011,0,0,1023853,61.9,sign-off figures; 14 clock pins over; 20 slew and 1 capacitance pins

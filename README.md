@@ -10,34 +10,38 @@ clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
 ![Layout](runs/layout.png)
 
-**Status: not signed off.** The last full `signoff run` ends SIGNOFF FAIL. Every miss is listed
-in `signoff/pending` with its figure, and the table below shows where each target stands.
+**Status: not signed off.** The last full `signoff run` ends SIGNOFF OPEN: every check that fails
+is listed in `signoff/pending` with its figure, and the table below shows where each target stands.
 
 ## Targets and results
 
-All figures are from the run ``freeze`` (RTL of commit 5a2ebae) and its sign-off
-`build/signoff_freeze`, recorded in `runs/freeze_signoff.rst`, unless the row says otherwise.
+All figures are from the run `f2_eco` and its sign-off `build/signoff_f2_eco`, recorded in
+`runs/eco_signoff.rst`, unless the row says otherwise. `f2_eco` is the routed database of commit
+e7e68c2's RTL through the flow of commit db652bf (`make gds FLOW_VARIANT=f2 NUM_CORES=8`) and the
+ECO of commit 0633079 (`make eco ECO_SOURCE=f2 NUM_CORES=8`). The same flow in a clean checkout
+(`make signoff` of commit f3b8687, run `clean2`) built stage databases with the same SHA-1.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | -1.639 ns, 13 endpoints on the read-out nets | missed |
-| Setup, shift mode (25 MHz) | +3.512 ns | met |
-| Hold, slow and fast corners, 50 ps uncertainty | +0.211 ns slow, +0.014 ns fast | met |
-| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass, and every port path meets except the misses above | met |
-| Slew, capacitance, fanout (Liberty and SDC) | 187 pins over the slew limit and 3 SRAM outputs over 64 fF, all on the read-out nets | missed |
-| Clock-pin slew at most 150 ps (typical) | 313.6 ps at one pin, all other 8,242 pins within | missed |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | -0.974 ns, 17 endpoints: read-out record decisions to `write_data` (core clock), and `east_spec_ready` to the FIFO output word (link clock, -0.266 ns worst) | missed |
+| Setup, typical and fast corners | +1.904 ns typical, +2.766 ns fast | met |
+| Setup, shift mode (25 MHz) | +3.928 ns | met |
+| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.142 ns slow, +0.100 ns typical, +0.011 ns fast, both modes | met |
+| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; `east_spec_ready` to the FIFO output word misses by up to 0.266 ns at the slow corner, the other port paths meet | missed (ready input) |
+| Slew, capacitance, fanout (Liberty and SDC) | 20 pins over the slew limit, 1 over 300 fF (`u_readout/write_data[13]`) | missed |
+| Clock-pin slew at most 150 ps (typical) | 587.6 ps worst, 14 of 8,382 pins over, all FIFO entry registers | missed |
 | Count latency at most 8 core cycles, identical in every band | 7 in every band (bench, `FIGURE count_latency_cycles`) | met |
 | Eight samples per cycle, no stalls | 8.000 (bench workload, `FIGURE samples_per_cycle`) | met |
 | About 4 MHz channels, lags 24 to 40 | 24 lags, 5.5 MHz channels (see below) | met within the accepted range |
-| About 31,500 cells | 37,060 logic cells in synthesis (38,721 with buffers and ties) | over the estimate, within the limit |
-| Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um, aspect 1.6002, 52% at the floorplan | met |
+| About 31,500 cells | 37,259 logic cells in synthesis | over the estimate, within the limit |
+| Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um (frozen), aspect 1.6002, 52.4% at the floorplan | met |
 | Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5 | met |
-| Static IR drop 3% per rail | 0.18% (2.16 mV) with feed points at the assumed TopMetal2 crossings | met |
-| Hold buffers under 8% of cell area | 3.35% (3,667 buffers) | met |
+| Static IR drop 3% per rail | 0.173% (2.08 mV) with feed points at the assumed TopMetal2 crossings | met |
+| Hold buffers under 8% of cell area | 3.89% (4,327 buffers) | met |
 | Off-list instances zero in every netlist and the layout | 0 in the synthesized and final netlists, the final database and the GDS | met |
-| DRC and LVS | kit DRC (main and extra rules, no density) and LVS pass | met |
-| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 11 of 11 runs, gatesim 22 of 22, lines 100% and branches 98.1%, mutants 27 of 30 and 18 of 20, equiv and rtl pass, crossings pass | met |
+| DRC and LVS | kit DRC (862 rules, main and extra, no density) and LVS pass | met |
+| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 11 of 11 runs, gatesim, lines 100% and branches 98.0%, mutants 28 of 30 and 17 of 20, equiv and rtl pass, crossings pass | met |
 
 The lag count follows the rule of the plan: the first synthesis at 32 lags gave about 46,000 cells,
 and 24, the smallest accepted count, came nearest the estimate of 31,500. The channels are then
@@ -63,15 +67,26 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
 
 ## Open items
 
-- Setup at the slow corner misses by 1.64 ns on 13 read-out endpoints, and 187 pins break the slew
-  limit on the same nets (`runs/freeze_signoff.rst`). The read data of the eight banks crosses the
-  SRAM column to a 4:1 mux in the east strip. The fix we expect to close it selects the band at each
-  channel and registers the word there, which is an RTL change after the freeze and needs its review.
-- One clock pin (`u_readout/read_address[4]`) has 313.6 ps of slew at the typical corner.
-- The placement has no region guides yet, so the filter region is only 32% dense and logic spreads
-  into the SRAM column (design review R7).
+- Setup at the slow corner misses by 0.974 ns on 17 read-out endpoints (`runs/eco_signoff.rst`,
+  worst path in `runs/f2_eco_worst_setup.txt`). The read-out's record decisions drive the band-word
+  AND-OR and the write-data mux through weak gates on long nets, because the read-out sits in the
+  channel of band 1 and the FIFO entries in the channels of bands 1 and 2, away from each other and
+  from the east strip. The ECO's own extraction saw +0.055 ns before it rerouted every wire; after
+  the reroute sign-off reads -0.974 ns, so the ECO's estimate does not carry through the reroute.
+- 14 clock pins of FIFO entry registers exceed 150 ps at the typical corner (587.6 ps worst), and
+  20 slew pins and one capacitance pin (`u_readout/write_data[13]`, 365.7 fF) exceed their limits,
+  from the same spread of the FIFO and read-out over the SRAM channels.
+- The placement has no region guides, so the FIFO and read-out are not held to the east strip
+  (design review R7). Widening the strip to 250 um (run `east250`) did not keep them out of the
+  channels.
+- The project's placed-design check fails its utilization test on the routed database (53.08%
+  against 52 +- 1%), since gate sizing counts there; the floorplan has 52.4% on the frozen outline.
+- One surviving mutant (111) needs a bench case that is not written yet; four others are listed as
+  unobservable at the ports (`tb/README.rst`).
 - `runs/signoff.csv` is not recorded, since no run has passed.
-- Four mutants survive, listed in `tb/README.rst`.
+- The single `make signoff` from a clean checkout ran twice (runs `readout` and `clean2`); the ECO
+  settings of the last figures (commit 0633079) came after `clean2` and have run only in the
+  working checkout, on the flow database that `clean2` also built.
 
 ## Documents
 
@@ -117,7 +132,6 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from the run `freeze`, built from the RTL of commit 5a2ebae with the
-flow settings of that time (before the routing margins of commit bec8410), and from its sign-off
-`build/signoff_freeze`. The ECO round in `runs/freeze_eco.rst` improved setup to -0.513 ns but did
-not close, and is not in the table.
+The figures in this file come from the run `f2_eco` (RTL of commit e7e68c2, flow of commit
+db652bf, ECO of commit 0633079) and its sign-off `build/signoff_f2_eco`, unless a row names another
+run. The earlier sign-offs (`freeze`, `readout`, `clean2`) are recorded in `runs/`.
