@@ -673,11 +673,14 @@ def tags():
     core = scenario.core
     scenario.signal(40)
 
-    # integration 0 in pair 0, 1 starts at 1,024 in pair 1. The tags at 1,030 and 1,031 are ignored,
-    # being less than 8 words after that start, and the one at 1,032 cuts an 8-word frame while the
-    # drain is busy, so 1 is dropped and its pair passes to 2.
+    # integration 0 in pair 0, 1 starts at 1,024 in pair 1. The tag on the word after the first
+    # start, while the grid was idle until that start, is ignored. The tags at 1,030 and 1,031 are
+    # ignored, being less than 8 words after that start, and the one at 1,032 cuts an 8-word frame
+    # while the drain is busy, so 1 is dropped and its pair passes to 2.
     start = scenario.now
     scenario.start()
+    scenario.start()
+    assert len(core.integration_log) == 1
     scenario.signal_until(start + 1030)
     scenario.start()
     scenario.start()

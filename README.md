@@ -81,8 +81,9 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
   channels.
 - The project's placed-design check fails its utilization test on the routed database (53.08%
   against 52 +- 1%), since gate sizing counts there; the floorplan has 52.4% on the frozen outline.
-- One surviving mutant (111) needs a bench case that is not written yet; four others are listed as
-  unobservable at the ports (`tb/README.rst`).
+- Four mutants survive, listed with the reason in `tb/README.rst`; two of them change no output
+  port. Mutant 111, which survived the sign-off of `f2_eco`, is now caught by a new case in
+  `test=tags` (18 of 20 control mutants caught, `build/signoff_mut2`).
 - `runs/signoff.csv` is not recorded, since no run has passed.
 - The single `make signoff` from a clean checkout ran twice (runs `readout` and `clean2`); the ECO
   settings of the last figures (commit 0633079) came after `clean2` and have run only in the
