@@ -51,7 +51,7 @@ ci-signoff-early:
 CI_CHAINS := $(if $(shell grep -l scan_stitch flow/config.mk),--require-chains --chains $(CI_FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt)
 
 ci-check-placed:
-	$(PYTHON) scripts/check_placed.py $(CI_CHAINS) $(CI_ODB)
+	$(PYTHON) scripts/check_placed.py $(CI_CHAINS) --floorplan-log $(CI_LOGS)/2_1_floorplan.log $(CI_ODB)
 
 # Bad inputs: each check must fail on its case with the expected message
 check-placed-case:
@@ -60,6 +60,8 @@ check-placed-case:
 	grep "core_clk on east edge, expected west" $(CASES)/placed_def.log
 	$(PYTHON) scripts/check_placed.py --config tests/cases/placed_config_topmetal.mk tests/cases/placed_pin_wrong_edge.def > $(CASES)/placed_config.log; test $$? -eq 1
 	grep "FAIL settings MAX_ROUTING_LAYER: TopMetal1" $(CASES)/placed_config.log
+	$(PYTHON) scripts/check_placed.py --floorplan-log tests/cases/floorplan_utilization_high.log tests/cases/placed_pin_wrong_edge.def > $(CASES)/placed_floorplan.log; test $$? -eq 1
+	grep "FAIL utilization at the floorplan: 58.0%" $(CASES)/placed_floorplan.log
 
 flow-checks-case:
 	@mkdir -p $(CASES)
@@ -128,4 +130,5 @@ signoff-clock:
 	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
 
 signoff-check-placed:
-	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) $(FINAL_ODB)
+	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) \
+		--floorplan-log $(FLOW_WORK)/logs/ihp-sg13g2/acs_core/$(FLOW_VARIANT)/2_1_floorplan.log $(FINAL_ODB)

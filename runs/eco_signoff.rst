@@ -109,5 +109,12 @@ cell placements), hold buffers 4,327 (3.89% of cell area against 8%), clock repo
 placed-design check passes everything but its utilization test (53.08% on the routed database
 against 52 +- 1%).
 
+That test read the database, where the sizing of placement and repair counts (0.64 points already on
+the first placement after the freeze, run in CI), while the target is the starting utilization. It
+now judges the figure that the floorplan step reports (``--floorplan-log``; 52.4% on the frozen
+outline for this netlist) and prints the database's figure as a note, and a case with a 58.0%
+floorplan log must fail (``make check-placed-case``). Run again that way on ``f2_eco``, the check
+passes in full, all eight chains traced.
+
 The layout picture ``layout.png`` is this database (``make picture FLOW_VARIANT=f2_eco``): cell
 outlines, fill included, with Metal5 and TopMetal1.

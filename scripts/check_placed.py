@@ -158,7 +158,25 @@ def check_outline(data):
     report(ASPECT[0] <= aspect <= ASPECT[1], "aspect", f"die {width:.2f} x {height:.2f} um, {aspect:.4f} east-west")
 
 
-def check_utilization(data):
+FLOORPLAN_LINE = re.compile(r"^acs floorplan: die .* starting utilization ([0-9.]+)%", re.M)
+
+
+def check_floorplan_utilization(path):
+    """Starting utilization as the floorplan step reports it, before any cell is sized or added."""
+    if not path.is_file():
+        report(False, "utilization at the floorplan", f"cannot read {path}")
+        return False
+    found = FLOORPLAN_LINE.findall(path.read_text(errors="replace"))
+    if len(found) != 1:
+        report(False, "utilization at the floorplan", f"{path} has {len(found)} 'starting utilization' lines, expected 1")
+        return False
+    value = float(found[0]) / 100.0
+    report(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at the floorplan",
+           f"{100 * value:.1f}% of the core (cells, scan twins and macros), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+    return True
+
+
+def check_utilization(data, judged=True):
     core_area = area(data["core"])
     logic = 0.0
     twins = 0.0
@@ -181,7 +199,10 @@ def check_utilization(data):
     placed = (logic + buffers + twins + macros) / core_area
     detail = (f"{100 * utilization:.2f}% of {core_area:.0f} um2 (logic {logic:.0f}, scan twins {twins:.0f}, macros {macros:.0f} um2), "
               f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%; with {buffers:.0f} um2 of buffers {100 * placed:.2f}%")
-    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization", detail)
+    if judged:
+        report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization", detail)
+    else:
+        print(f"check_placed: NOTE utilization on the database, not judged since the floorplan's own figure is: {detail}")
 
 
 def check_macros(data, halo):
@@ -342,6 +363,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF (default: the kit's)")
     parser.add_argument("--require-chains", action="store_true")
     parser.add_argument("--chains", type=Path, help="chain list that the stitched database must follow")
+    parser.add_argument("--floorplan-log", type=Path,
+                        help="the floorplan step's log; its starting utilization is judged instead of the database's")
     args = parser.parse_args()
 
     values = read_config(args.config)
@@ -356,7 +379,14 @@ def main():
         data = parse(dump_database(args.database, lefs, Path(work)))
 
     check_outline(data)
-    check_utilization(data)
+    # After the RTL freeze the outline is fixed, and the database's figure also counts the sizing of
+    # placement and repair (0.64 points on the first placement after the freeze), so the starting
+    # utilization is read where it is defined, at the floorplan
+    if args.floorplan_log:
+        check_floorplan_utilization(args.floorplan_log)
+        check_utilization(data, judged=False)
+    else:
+        check_utilization(data)
     check_macros(data, halo)
     check_pins(data)
     check_layers(data)

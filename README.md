@@ -79,8 +79,10 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
 - The placement has no region guides, so the FIFO and read-out are not held to the east strip
   (design review R7). Widening the strip to 250 um (run `east250`) did not keep them out of the
   channels.
-- The project's placed-design check fails its utilization test on the routed database (53.08%
-  against 52 +- 1%), since gate sizing counts there; the floorplan has 52.4% on the frozen outline.
+- The project's placed-design check judged utilization on the routed database, where gate sizing
+  counts (53.08% against 52 +- 1%, runs `clean2` and `f2_eco`). It now judges the starting
+  utilization that the floorplan step reports (52.4% on the frozen outline) and prints the
+  database's figure as a note (commit after 68452cb, `runs/eco_signoff.rst`).
 - Four mutants survive, listed with the reason in `tb/README.rst`; two of them change no output
   port. Mutant 111, which survived the sign-off of `f2_eco`, is now caught by a new case in
   `test=tags` (18 of 20 control mutants caught, `build/signoff_mut2`).
