@@ -67,12 +67,13 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
 
 ## Open items
 
-- Setup at the slow corner misses by 0.974 ns on 17 read-out endpoints (`runs/eco_signoff.rst`,
-  worst path in `runs/f2_eco_worst_setup.txt`). The read-out's record decisions drive the band-word
-  AND-OR and the write-data mux through weak gates on long nets, because the read-out sits in the
-  channel of band 1 and the FIFO entries in the channels of bands 1 and 2, away from each other and
-  from the east strip. The ECO's own extraction saw +0.055 ns before it rerouted every wire; after
-  the reroute sign-off reads -0.974 ns, so the ECO's estimate does not carry through the reroute.
+- Setup at the slow corner misses by 0.974 ns on 17 endpoints (`runs/f2_eco_setup_misses.txt`,
+  worst path in `runs/f2_eco_worst_setup.txt`): nine from the read-out's record decisions through
+  the band-word AND-OR to `write_data`, with weak gates on long nets, and eight from
+  `east_spec_ready` to the FIFO output word. The read-out sits in the channel of band 1 and the FIFO
+  entries in the channels of bands 1 and 2, away from each other and from the east strip. The ECO's
+  timing does not agree with sign-off's: after its repair it read +0.055 ns, and its extraction of
+  the finished `f2_eco` reads -0.458 ns where sign-off reads -0.974 ns. The cause is not found.
 - 14 clock pins of FIFO entry registers exceed 150 ps at the typical corner (587.6 ps worst), and
   20 slew pins and one capacitance pin (`u_readout/write_data[13]`, 365.7 fF) exceed their limits,
   from the same spread of the FIFO and read-out over the SRAM channels.
@@ -82,7 +83,7 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
 - The project's placed-design check judged utilization on the routed database, where gate sizing
   counts (53.08% against 52 +- 1%, runs `clean2` and `f2_eco`). It now judges the starting
   utilization that the floorplan step reports (52.4% on the frozen outline) and prints the
-  database's figure as a note (commit after 68452cb, `runs/eco_signoff.rst`).
+  database's figure as a note (commit f8a9732, `runs/eco_signoff.rst`).
 - Four mutants survive, listed with the reason in `tb/README.rst`; two of them change no output
   port. Mutant 111, which survived the sign-off of `f2_eco`, is now caught by a new case in
   `test=tags` (18 of 20 control mutants caught, `build/signoff_mut2`).
