@@ -98,3 +98,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.6:1 gives a die of
+# 1949.76 x 1218.42 um (2,375,627 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 2373000
+max = 2378300
