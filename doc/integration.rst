@@ -1,60 +1,291 @@
 Cowrie-ACS integration notes
 ============================
 
-The core is delivered as one hard block, ``acs_core``, with its GDS, LEF abstract, Liberty timing
-views at the slow and fast corners, the netlist, extracted parasitics and the SDC of each mode. This
-note gives what the chip needs around it. Port behaviour is in the Cowrie-ACS interface.
+``acs_core`` is the whole correlator core as one flat hard block in IHP SG13G2, with its eight
+SRAMs inside. The chip places it once, with the ADC capture block against its west edge. It feeds
+the block two clocks and one supply and takes the spectra and count streams from its east edge. This
+note gives what the chip needs to place the block, time it and power it. What the ports do is
+specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
+core specification.
 
-Placement and pins
-------------------
+Every figure below names the run that made it. Today that is ``f2_eco``, the last routed database,
+with its sign-off in ``build/signoff_f2_eco``. That sign-off ends SIGNOFF OPEN, with setup 0.974 ns
+short at the slow corner on 17 paths inside the block, so the block is not signed off. The section
+Sources of the figures says where a later run's figures are read.
 
-The block is a rectangle of 1.6:1, wider east-west. ``core_clk`` and the ``west_*`` inputs sit at the
-middle of the west edge on Metal3, so the ADC capture block should abut the west edge. ``link_clk``,
-``east_spec_*`` and ``east_count*`` sit at the middle of the east edge on Metal3. Resets, ``test_mode``
-and the scan ports are on the north edge on Metal2, west of the SRAM column. Signals use Metal1 to
-Metal5 only, so chip routing may cross the block on TopMetal1 only between the block's own TopMetal1
-supply straps, and on TopMetal2 freely.
+Outline and placement
+---------------------
+
+The block is a rectangle of 1949.76 x 1218.42 um, 1.6002 times as wide as it is high (run
+``f2_eco``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
+and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 1065.12 to
+1849.60 um, two a band. The logic lies west of the column, in the channels between its banks and in
+an 80 um strip east of it.
+
+The chip places the block as drawn (R0), north up. The pin edges and the feed points of the IR check
+(see Power) both assume this orientation. The ADC capture block abuts the west edge, and the
+receiver of both east streams sits beyond the east edge.
+
+Inside the outline the block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1 for
+its supply pins only. The abstract blocks Metal1 to Metal5 over the whole outline. Chip wires may
+cross the block on TopMetal1 between the supply pins, at the kit's spacing from them, and on
+TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``f2_eco``, routing check).
+
+Pins
+----
+
+The signal pins sit at the die edge, on Metal3 at the west and east edges and on Metal2 at the north
+edge. The table gives the span of each group. Within a group the pin placer sets the order of the
+bits, so the chip takes each pin's exact place from the LEF abstract.
+
+================================================ ===== ========= ==== ===================== ===========
+Ports                                            Edge  Layer     Pins Span (um)             Pin (um)
+================================================ ===== ========= ==== ===================== ===========
+``core_clk``                                     west  Metal3    1    y = 609.12 to 609.72  0.60 x 0.60
+``west_sample``, ``west_valid``, ``west_tag``,   west  Metal3    28   y = 586.64 to 633.04  0.72 x 0.20
+``west_packet``
+``link_clk``                                     east  Metal3    1    y = 609.12 to 609.72  0.60 x 0.60
+``east_spec_*``, ``east_count*``                 east  Metal3    81   y = 541.28 to 676.72  0.72 x 0.20
+``core_rst_n``, ``link_rst_n``, ``test_mode``,   north Metal2    20   x = 926.78 to 964.42  0.20 x 0.72
+``scan_en``, ``scan_in``, ``scan_out``
+``VDD``                                          top   TopMetal1 26   x = 28.78 to 1920.98  2.2 wide
+``VSS``                                          top   TopMetal1 26   x = 22.58 to 1914.78  2.2 wide
+================================================ ===== ========= ==== ===================== ===========
+
+The table was read from the database of run ``f2_eco``. The spans follow from ``flow/pins.tcl``,
+which gives each pin four tracks at the middle of the west and east edges and ends the north group
+100 um west of the SRAM column's west edge. The supply pins are described under Power.
 
 Clocks
 ------
 
-``core_clk`` must be the 1.064 GS/s sample clock divided by eight, with its phase to the ADC capture
-block's launch registers as the west budget assumes: the west inputs may arrive up to 3.0 ns after the
-clock at the block's registers. ``link_clk`` is 100 MHz and asynchronous to ``core_clk``. Both clocks
-run at 25 MHz in scan shift. The block's own trees start at its clock pins, and the Liberty views carry
-their insertion delay, so the chip balances its launch and capture registers to those views.
+Both clocks enter at the middle of their edges, and the block builds its own trees from there.
+``core_clk`` is the 1.064 GS/s sample clock divided by eight (7.518 ns). The chip brings the divided
+clock itself to the pin, and the ADC capture block launches the west words on the same divided clock.
+``link_clk`` is 100 MHz and asynchronous to ``core_clk``. In scan shift both run at 25 MHz.
 
-============================ ============ ===============================================
-Interface                    Budget       Meaning
-============================ ============ ===============================================
-``west_*``                   3.0 ns       input delay from the ADC capture block, core_clk
-``east_count*``              3.4 ns       output delay, core_clk
-``east_spec_*`` outputs      4.5 ns       output delay, link_clk
-``east_spec_ready``          4.0 ns       input delay, link_clk
-other ports, function mode   50%          of the period, against the port's clock
-all ports, shift mode        40%          of 40 ns
-============================ ============ ===============================================
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock
+pin. The chip therefore clocks the registers that talk to the block at that arrival, which is the
+insertion delay in the table. It is the same in function and shift mode. Every register on a port
+path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 
-Budgets count from the mean clock arrival at the block's port registers. The outside drivers are
-taken as sg13g2_buf_4 and each output load as 20 fF.
+============ ====================== =============== ================ ==============
+Clock port   Corner                 Insertion delay Largest offset   Port registers
+============ ====================== =============== ================ ==============
+``core_clk`` slow, 1.08 V, 125 C    3.308 ns        0.337 ns         112
+``core_clk`` typical, 1.20 V, 25 C  2.080 ns        0.300 ns         112
+``core_clk`` fast, 1.32 V, -40 C    1.392 ns        0.290 ns         112
+``link_clk`` slow                   0.592 ns        0.022 ns         44
+``link_clk`` typical                0.376 ns        0.021 ns         44
+``link_clk`` fast                   0.257 ns        0.020 ns         44
+============ ====================== =============== ================ ==============
 
-Resets and test
----------------
+These are sign-off's figures for run ``f2_eco``, on its own extracted parasitics, halfway between
+the early and the late arrival. The Liberty views are written with the same parasitics. The run's
+clock report gives the spread of the whole tree with late arrivals on parasitics estimated from the
+global routes, so its figures run higher:
 
-``core_rst_n`` and ``link_rst_n`` are asynchronous, active low and must be held for at least 8 cycles
-of the slower clock. Either can be pulsed alone. ``test_mode`` must be 0 in function mode. In scan
-test it is 1, and the reset ports then drive every flop directly. The eight scan chains run from
-``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects shift.
+======================= ================= =================
+Clock pins              Slow corner       Fast corner
+======================= ================= =================
+``core_clk`` registers  2.955 to 4.131 ns 1.452 to 2.209 ns
+``link_clk`` registers  0.596 to 0.647 ns 0.264 to 0.304 ns
+SRAM clocks             2.813 to 3.067 ns 1.310 to 1.414 ns
+======================= ================= =================
+
+Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
+registers on average 3.308 ns after it reaches the pin. If the chip's tree brings the same edge to
+the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
+west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
+to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
+0 ns.
+
+Port budgets
+------------
+
+The budgets are those of the constraints, which every run reads. Outside each input is a
+``sg13g2_buf_4`` and on each output 20 fF, in both modes. Every minimum delay is 0 ns. Data from the
+chip must therefore not change before the mean clock arrival, and the block's outputs may change as
+early as that arrival, so the chip's capture registers meet hold with their own path from the pin.
+
+================================================ ====== ============ ========== ==========
+Ports                                            Kind   Clock        Function   Shift
+================================================ ====== ============ ========== ==========
+``west_*``                                       input  ``core_clk`` 3.0 ns     16.0 ns
+``east_count*``                                  output ``core_clk`` 3.4 ns     16.0 ns
+``east_spec_data``, ``east_spec_valid``,         output ``link_clk`` 4.5 ns     16.0 ns
+``east_spec_first``
+``east_spec_ready``                              input  ``link_clk`` 4.0 ns     16.0 ns
+``scan_in[6:0]``, ``scan_en``, ``test_mode``     input  ``core_clk`` 3.759 ns   16.0 ns
+``scan_out[6:0]``                                output ``core_clk`` 3.759 ns   16.0 ns
+``scan_in[7]``                                   input  ``link_clk`` 5.0 ns     16.0 ns
+``scan_out[7]``                                  output ``link_clk`` 5.0 ns     16.0 ns
+``core_rst_n``, ``link_rst_n``                   reset  none         3.759 ns   16.0 ns
+================================================ ====== ============ ========== ==========
+
+The shift mode gives every port 40% of its 40 ns period. In function mode the test ports get half
+their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their budget only matters
+in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
+flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
+
+Sign-off of run ``f2_eco`` meets every port budget but one. The paths from ``east_spec_ready`` to
+the FIFO output word miss setup by up to 0.266 ns at the slow corner, so until a later run closes
+them the block meets setup only with ready at the pin within 3.734 ns of the mean clock arrival.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own
+domain. Each must be held for at least 8 cycles of the slower clock, which covers two synchronizer
+stages in each domain, the FIFO pointer flush and the return of the read pointer. The length assumes
+that both clocks run.
+
+================ ============ ============== =========== ===============================================
+Port             Domain       Function mode  Shift mode  First access after release
+================ ============ ============== =========== ===============================================
+``core_rst_n``   ``core_clk`` 80 ns          320 ns      west word taken at the third ``core_clk`` edge
+``link_rst_n``   ``link_clk`` 80 ns          320 ns      spectra word taken at the fourth ``link_clk``
+                                                         edge
+================ ============ ============== =========== ===============================================
+
+Either reset can be used alone. What each one clears, and what the ports show meanwhile, is in the
+specification (Resets). The testbench applies every reset at exactly 80 ns: each alone in
+mid-traffic, both together from a random start state, and 112 link resets stepped across a crossing
+(bench runs ``test=reset_core``, ``reset_link``, ``reset_both`` and ``link_sweep``, all passed in
+the sign-off of ``f2_eco``). The 320 ns of shift mode is not simulated.
+
+Scan test
+---------
+
+The block has full scan with eight chains. ``test_mode`` and ``scan_en`` set the mode:
+
+========== ============= =========== ============ ============ ==================================
+Mode       ``test_mode`` ``scan_en`` ``core_clk`` ``link_clk`` Resets
+========== ============= =========== ============ ============ ==================================
+function   0             0           7.518 ns     10.0 ns      through the synchronizers
+shift      1             1           40 ns        40 ns        held high, they reach every flop
+========== ============= =========== ============ ============ ==================================
+
+With ``test_mode`` at 1 the reset ports bypass the synchronizers and drive every flop directly, so
+the tester holds both high while it shifts. Capture is the cycle with ``scan_en`` low and
+``test_mode`` still 1. Its paths are the function paths, which are timed in function mode, and no
+mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
+
+Every chain shifts on the rising edge of its clock. Chains 0 to 6 hold the ``core_clk`` flops and
+chain 7 the ``link_clk`` flops, so no chain crosses between the clocks and none needs a lockup latch.
+
+===== ============== =============== ============ =====
+Chain Input          Output          Clock        Flops
+===== ============== =============== ============ =====
+0     ``scan_in[0]`` ``scan_out[0]`` ``core_clk`` 1,189
+1     ``scan_in[1]`` ``scan_out[1]`` ``core_clk`` 1,189
+2     ``scan_in[2]`` ``scan_out[2]`` ``core_clk`` 1,189
+3     ``scan_in[3]`` ``scan_out[3]`` ``core_clk`` 1,190
+4     ``scan_in[4]`` ``scan_out[4]`` ``core_clk`` 1,189
+5     ``scan_in[5]`` ``scan_out[5]`` ``core_clk`` 1,189
+6     ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 1,190
+7     ``scan_in[7]`` ``scan_out[7]`` ``link_clk`` 57
+===== ============== =============== ============ =====
+
+The chains are stitched by placement, so the order of the flops changes from run to run. The scan
+chains file of the run lists them flop by flop in shift order, from ``scan_in`` to ``scan_out``. The
+table is that file for run ``f2``, whose chains the ECO of ``f2_eco`` keeps. The RTL ties
+``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL and layout
+with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``f2_eco`` the scan shift
+simulation passes 12 patterns through all eight chains (8,382 flops), and sign-off's shift mode
+meets setup by 3.928 ns at the slow corner and hold by 0.011 ns at the fast corner.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps (VDD and VSS) across the whole block, 2.2 um
-wide at a 75.6 um pitch. TopMetal2 is left free for the chip, whose horizontal TopMetal2 straps are
-expected to cross the block's TopMetal1 pins and connect to them by vias at each crossing. The
-static IR-drop limit of 3% per rail is judged with feed points at those crossings. The assumed
-TopMetal2 grid has a VDD and a VSS strap every 150 um, the first 40 um above the block's south edge,
-and the chip must meet or better it. ``scripts/power_sources.tcl`` writes the feed points of that
-grid into the sign-off configuration (208 a rail). With it the block's own drop is 0.18% (run
-``signoff_freeze``). The
-3% is the block's own share, so the chip's drop down to TopMetal2 comes on top of it.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 to 1.32 V over the corners),
+shared by the cells and the SRAMs. Its pins
+are vertical TopMetal1 straps over the whole core height, 26 for each net, 2.2 um wide. They come in
+pairs 75.6 um apart. The first ``VSS`` strap is centred at x = 23.68 um, each ``VDD`` strap lies
+6.2 um east of its ``VSS`` strap, and the last ``VDD`` strap is centred at x = 1919.88 um (run
+``f2_eco``). Below them the grid has Metal1 rails under the cells and Metal5 straps over the SRAM
+column (``flow/pdn.tcl``), and the cells take their supply from TopMetal1 alone.
+
+The chip feeds the block from TopMetal2, which the block leaves free. The IR check assumed
+horizontal TopMetal2 straps of each net every 150 um, the first 40 um above the block's south edge,
+joined by vias to every TopMetal1 pin of that net that they cross. That gives eight feed points on
+each pin, 208 for each net (``signoff/acs_core.power.toml``, written by
+``scripts/power_sources.tcl`` from the database of ``f2_eco``). The chip's grid must reach every pin
+at least as often.
+
+The static IR-drop limit of 3% per rail covers the whole path from the chip's pads to the cells, so
+the drop in the chip's grid and the drop in the block add. The block's own drop, with ideal supplies
+at the 208 feed points, is 2.08 mV on each rail, 0.173% of 1.2 V (run ``f2_eco``, sign-off IR
+check). It was computed for 95.7 mW, the block's power at the typical corner on the testbench's
+sustained workload, about 80 mA. That activity comes from a simulation without cell delays, so
+glitch power is left out. The chip's grid may drop at most 3% less 0.173%, which is
+2.83% or 33.9 mV, between its pads and the feed points. The block's sign-off judges the block's drop
+against the whole 3%, so no smaller share is fixed for the block, and the chip's share follows the
+block's figure of the latest run.
+
+Cell list
+---------
+
+The block is built on the yield-approved cell list. It is the kit's sg13g2 standard cells less nine
+cells: ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, ``sg13g2_a221oi_1``,
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and
+``sg13g2_inv_1``. A script builds it from the kit as installed, so the chip can apply the same list
+to its own logic. With ``PDK_ROOT`` set to the installed kit:
+
+::
+
+  python3 scripts/cell_list.py --out build/cells
+
+``make cells`` runs the same command. The script reads the kit's standard-cell Liberty at the slow,
+typical and fast corners and finds the removed cells by function, drive and delay. It stops when the
+corners disagree or when the cells that it finds are not the nine above (``--expect FILE`` names
+another set). It writes the three restricted Liberty files (75 cells each), ``dont_use.txt`` with
+the nine and ``allowed.txt`` with the 75. ``scripts/check_cell_list.py`` lists the instances of a
+netlist, DEF or database that are off the list, and ``scripts/gds_off_list.py`` does the same for a
+GDS. Both found none in the netlists, database and GDS of run ``f2_eco``.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views from the routed database of the run:
+
+======================================== ============================================================
+View                                     Chip step
+======================================== ============================================================
+GDS, with the SRAM layouts merged        chip assembly, chip DRC and LVS
+LEF abstract: outline, signal pins,      floorplan, placement, routing and the chip's power grid
+Metal1 to Metal5 blocked, TopMetal1
+supply pins, TopMetal2 free
+Liberty at slow, typical and fast,       chip synthesis and static timing with the block as a cell
+written from the routed design with
+sign-off's parasitics of each corner
+logical netlist                          gate-level simulation and flat timing with the SPEF
+netlist with supplies and physical cells chip LVS
+SPEF at slow, typical and fast           flat timing of the block inside the chip
+SDC for function and shift mode          the block's own timing in each mode, and the chip's mode set-up
+======================================== ============================================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. At the fast corner the SRAMs
+are timed with the kit's fast_1p32V_m55C view, the only fast view that the kit has. Sign-off ran the
+kit's DRC (862 rules) and LVS on the block's GDS of ``f2_eco`` with no error. It treated the SRAMs as
+black boxes and left out the density rules, so chip DRC covers density over the block.
+
+Sources of the figures
+----------------------
+
+A later run replaces the figures of this note from the same places:
+
+=========================================== ========================================================
+Figures                                     Source, for run ``f2_eco``
+=========================================== ========================================================
+outline, rows, SRAM column, pins            ``6_final.odb`` of the run, read with OpenROAD
+insertion delay, port registers, port slack sign-off ``report.json``, figures ``clock_arrival_*``,
+                                            checks ``clocks`` and ``slack``
+tree spread                                 ``build/flow/clock_f2_eco_6_final_slow.txt``, ``_fast.txt``
+scan chains                                 ``build/flow/scan_chains_f2.txt``
+scan shift simulation                       step ``signoff-scan-shift`` of the sign-off scripts
+IR drop and power                           sign-off ``report.json``, ``ir_drop_mv``, ``power_mw``
+feed points                                 ``signoff/acs_core.power.toml``
+port budgets                                the constraints, ``constraints/*.sdc``
+reset lengths                               specification (Resets), testbench vector generator
+=========================================== ========================================================
