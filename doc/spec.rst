@@ -330,6 +330,49 @@ pins facing north), with the read-modify-write channel between their pin edges. 
 leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
 a rectangle of 1.6:1 east-west sized for 52% starting utilization.
 
+It is sized from the synthesized netlist of the run ``freeze`` and then kept. The netlist's cells
+take 677,629 um2, their scan twins add 119,649 um2 and the eight macros take 403,913 um2, so
+1,201,191 um2 in all. At 52% that needs 2,309,983 um2 of core. We leave a margin of 10.08 um (21
+sites) between core and die on every side and make the die 1.6 times as wide as it is high. The die
+is then 1217.94 um high. The core's height is rounded to 317 rows of 3.78 um (1198.26 um), which
+makes the die 1218.42 um high. Its width is 1.6 times that, rounded to a pair of 0.48 um sites, so
+1949.76 um, and the aspect is 1.6002. The rounding leaves the freeze netlist at 51.95%, and the
+netlist of the run ``f2`` fills the same outline to 52.4%.
+
+=============== ======================== =====================================================
+Item            Size                     Derivation
+=============== ======================== =====================================================
+Core            1929.60 x 1198.26 um     (cells + scan + macros) / 0.52, at 1.6:1, whole rows
+Die             1949.76 x 1218.42 um     core and a 10.08 um margin
+Aspect          1.6002                   die width over height
+=============== ======================== =====================================================
+
+The rows keep to the 3.78 um grid from the die's origin, so the first starts above the margin at
+y = 11.34 um. The database of the run ``f2_eco`` therefore holds 316 rows, and its row area is
+1929.60 x 1194.48 um.
+
+The SRAM column is one macro wide, 784.48 um, with a 10 um halo on each side. Its west edge is the
+core's east edge (x = 1939.68 um) less the east strip, the halo and the macro, rounded down to the
+site grid. In the run ``f2_eco`` the column therefore spans x = 1065.12 to 1849.60 um, and 1045.04 um
+of core remain west of its halo for the input strip, filters, requantizers and correlators.
+
+Each band stripe is a quarter of the row height, 298.62 um in the run ``f2_eco``. Its banks take
+64.36 um at its top and at its bottom, so the read-modify-write channel between their pin edges is
+169.90 um high, and 149.90 um between the halos. The floorplan stops when the core is too low for a
+channel of 150 um, that is, below 4 x (2 x 64.36 + 150) = 1114.88 um. For scale, one channel between
+its halos holds 117,594 um2, and a band's integrator has about 22,100 um2 of cells in the synthesis
+of the run ``f2``.
+
+The east strip lies between the column's east halo and the core's east edge. It is set to 80 um and
+comes out at 80.08 um, since the column's west edge was rounded down, so it holds 95,654 um2 (run
+``f2_eco``). It is meant for the read-out, the FIFO, the link domain and the east count registers.
+Those have 59,742 um2 of cells in the synthesis of the run ``f2``, 62% of the strip before scan
+twins and repair buffers. In the runs so far the placer put the read-out and the FIFO entries into
+the east ends of the channels of bands 1 and 2 instead (design review, R7).
+
+The derivation of the region near the east edge for the read-out, FIFO and count output will go
+here, after the east strip.
+
 RTL freeze
 ----------
 
@@ -337,19 +380,8 @@ The RTL is frozen at the commit that declares it in the README. An RTL change af
 a reason from a report, a review or a failing test, and is recorded in the runs. Two have been made:
 the read-out word registered beside the banks (F1) and the held drain pair and first-drain flag
 (F2), described in the design review's section on changes after the freeze. The outline that
-the freeze fixes comes from the floorplan of the run ``freeze``, in which synthesis gave 677,629 um2
-of cells, the scan flops add 119,649 um2 and the eight macros take 403,913 um2:
-
-=============== ======================== ==================
-Item            Size                     Derivation
-=============== ======================== ==================
-Core            1929.60 x 1198.26 um     (cells + scan + macros) / 0.52, at 1.6:1
-Die             1949.76 x 1218.42 um     core and a 10.08 um margin
-Aspect          1.6002                   die width over height
-=============== ======================== ==================
-
-The rows snap the core's height to the 3.78 um row pitch, which moves utilization by about 0.15
-points.
+the freeze fixes, a die of 1949.76 x 1218.42 um from the floorplan of the run ``freeze``, is derived
+in the section Floorplan.
 
 Timing budgets
 --------------
