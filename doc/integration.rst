@@ -262,7 +262,8 @@ sign-off's parasitics of each corner
 logical netlist                          gate-level simulation and flat timing with the SPEF
 netlist with supplies and physical cells chip LVS
 SPEF at slow, typical and fast           flat timing of the block inside the chip
-SDC for function and shift mode          the block's own timing in each mode, and the chip's mode set-up
+SDC for function and shift mode          timing the block alone with its SPEF, and the port budgets and
+                                         test settings that the chip's own constraints must match
 ======================================== ============================================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. At the fast corner the SRAMs
