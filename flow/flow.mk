@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
 
-.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco picture
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco picture unit-picture
 
 cells: build/cells/allowed.txt
 
@@ -62,6 +62,16 @@ report-place:
 picture:
 	ACS_ODB=$(FLOW_RESULTS)/6_final.odb ACS_DEF=$(FLOW_WORK)/final_$(FLOW_VARIANT).def openroad -no_init -exit flow/write_def.tcl
 	klayout -zz -r flow/picture.py -rd def=$(FLOW_WORK)/final_$(FLOW_VARIANT).def -rd png=$(FLOW_WORK)/final_$(FLOW_VARIANT).png
+
+# Floorplan picture by unit of a database, at run-record and README widths
+unit-picture: ACS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+unit-picture: ACS_PNG ?= $(FLOW_WORK)/units_$(FLOW_VARIANT).png
+unit-picture: ACS_PNG_SMALL ?= $(basename $(ACS_PNG))_small.png
+unit-picture:
+	mkdir -p $(dir $(ACS_PNG)) $(dir $(ACS_PNG_SMALL))
+	ACS_ODB=$(ACS_ODB) ACS_BOXES=$(basename $(ACS_PNG)).txt openroad -no_init -exit flow/unit_boxes.tcl
+	klayout -zz -r flow/unit_picture.py -rd boxes=$(basename $(ACS_PNG)).txt -rd png=$(ACS_PNG) -rd width=1600
+	klayout -zz -r flow/unit_picture.py -rd boxes=$(basename $(ACS_PNG)).txt -rd png=$(ACS_PNG_SMALL) -rd width=800
 
 # Global routing estimate of the placed database, without the clock tree
 route-estimate:
