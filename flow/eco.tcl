@@ -6,6 +6,7 @@ read_db $::env(ACS_ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
+source $::env(ACS_FLOW)/east_adopt.tcl
 
 # Timing in the function mode that sign-off judges. The flow's own mode leaves test_mode and scan_en
 # free, and its paths from those ports (1 ns short into the FIFO entry gates) kept hold repair from
@@ -15,14 +16,14 @@ set ::env(SIGNOFF_MODE) func
 source $::env(ACS_SDC)
 
 # Extracted parasitics of the routed database: sign-off's files when given, else an extraction here
-# with the kit's OpenRCX rules, the same rules for every corner
+# scaled by corner as sign-off scales it. Read at nominal capacitance, the slow corner was 0.52 ns more
+# optimistic than sign-off on f2_eco.
 if {[info exists ::env(ACS_ECO_SPEF_SLOW)] && $::env(ACS_ECO_SPEF_SLOW) ne ""} {
   set ::eco_spef [list $::env(ACS_ECO_SPEF_SLOW) $::env(ACS_ECO_SPEF_FAST)]
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_source.spef
-  set ::eco_spef [list $::env(RESULTS_DIR)/eco_source.spef $::env(RESULTS_DIR)/eco_source.spef]
+  set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/eco_source
+  source $::env(ACS_FLOW)/extract_corners.tcl
+  set ::eco_spef [list $::env(ACS_SPEF_PREFIX)_slow.spef $::env(ACS_SPEF_PREFIX)_fast.spef]
 }
 proc read_eco_parasitics {} {
   read_spef -corner slow [lindex $::eco_spef 0]
@@ -71,9 +72,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_eco_parasitics
 
-
 # Setup and hold on the extracted parasitics
-repair_timing -setup -setup_margin 0.05 -max_passes 20
+repair_timing -setup -setup_margin $::env(ACS_ECO_SETUP_MARGIN) -max_passes 20
 repair_timing -hold -hold_margin 0.05
 
 # Hold repair left scan paths between FIFO entries short (RSZ-0064, -0.200 ns at the fast corner on
@@ -104,11 +104,14 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 report_worst_slack -min -digits 3
 
-
-# New nets have no extracted parasitics, so slew and capacitance are repaired on placement
-# estimates, with margins since routing made the long read-out nets a third slower than estimated.
+# Slew and capacitance are repaired on the extracted parasitics, which the resizer replaces with
+# placement estimates only on the nets that it changes. Those estimates keep margins, since routing
+# made the long read-out nets a third slower than estimated.
 estimate_parasitics -placement
+read_eco_parasitics
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_hold.rpt
 repair_design -slew_margin 50 -cap_margin 30
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
 
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {

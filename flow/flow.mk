@@ -88,13 +88,22 @@ clock-report:
 			ACS_REPORT=$(FLOW_WORK)/clock_$(FLOW_VARIANT)_$(ACS_STAGE)_$$corner.txt || exit 1; \
 	done
 
-# Slack in each sign-off mode at both corners, one mode and corner a session
+# Slack in each sign-off mode at both corners, one mode and corner a session; with ACS_SPEF_PREFIX,
+# each corner reads its own parasitics file
+ACS_SPEF_PREFIX ?=
+ACS_MODES ?= func shift
 mode-timing:
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(ACS_MODES); do for corner in slow fast; do \
+		spef=$(ACS_SPEF); test -z "$(ACS_SPEF_PREFIX)" || spef=$(ACS_SPEF_PREFIX)_$$corner.spef; \
 		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=mode_timing_$${mode}_$$corner \
-			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF) \
+			ACS_MODE=$$mode ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$$spef \
 			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
 	done; done
+
+# Parasitics of a routed stage at the three corners, extracted as sign-off extracts them
+extract-corners:
+	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=extract_corners \
+		ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF_PREFIX=$(FLOW_WORK)/spef_$(FLOW_VARIANT)_$(ACS_STAGE)
 
 # ECO on a routed variant, finished into a variant of its own. Without parasitics files (sign-off's
 # parasitics/*.spef of the source, say) the ECO extracts its own with the kit's OpenRCX rules.

@@ -28,3 +28,12 @@ close $out
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end >> $::env(ACS_REPORT)
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $::env(ACS_REPORT)
 report_checks -path_delay max -group_path_count 2 -fields {fanout slew} -digits 3 > $::env(ACS_REPORT).paths
+
+# Worst endpoints for comparison with sign-off
+set endpoints [open $::env(ACS_REPORT).endpoints w]
+foreach side {max min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+    puts $endpoints [format "%s\t%s\t%.4f" $side [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+close $endpoints
