@@ -53,7 +53,13 @@ export ACS_CORE_MARGIN = 10.08
 # The outline fixed at the RTL freeze (run freeze); empty sizes the die from the netlist again
 export ACS_DIE_SIZE = 1949.76 1218.42
 export ACS_MIN_CHANNEL = 150
-export ACS_EAST_STRIP = 80
+export ACS_EAST_STRIP = 200
+# East fence: units by name, their growth to routing and the density they are held to
+export ACS_EAST_UNITS = ^(u_readout|u_fifo|u_count_out|u_link_[a-z_]*sync)[./]
+export ACS_EAST_GROWTH = 1.15
+export ACS_EAST_DENSITY = 0.60
+# New cells this close to the fence (um) that serve only its members join it before legalization
+export ACS_EAST_ADOPT_DISTANCE = 20
 export ACS_MACRO_HALO = 10
 export PRE_FLOORPLAN_TCL = $(ACS_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(ACS_FLOW)/make_tracks.tcl
@@ -67,6 +73,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement, with the scan chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/halos_off.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_off.tcl
+export POST_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_on.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACS_FLOW)/east_adopt.tcl
+# The placement improver swaps cells across the east region's edge (DPL-0008 on 24 cells)
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/scan_stitch.tcl
 export ACS_SCAN_CHAINS = $(WORK_HOME)/scan_chains_$(FLOW_VARIANT).txt
 export PRE_IO_PLACEMENT_TCL = $(ACS_FLOW)/pins.tcl
@@ -88,7 +100,11 @@ export ACS_CLOCK_LEAF_DISTANCE = 60
 # that A_DIN keeps its hold time
 export ACS_SRAM_CLOCK_LEAD = 1.0
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
+export SETUP_SLACK_MARGIN = 0.10
+# The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more
+# pessimistic than sign-off on f2_eco (older cell views in sign-off), so this covers the gap both ways
+export ACS_ECO_SETUP_MARGIN = 0.10
 
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(ACS_FLOW)/global_route_setup.tcl

@@ -1,5 +1,7 @@
 # Routing capacity and SRAM antenna diodes, ahead of global routing
 
+source $::env(ACS_FLOW)/east_adopt.tcl
+
 # Metal2 carries the pin escapes, so it keeps the most room for detailed routing
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -1,5 +1,7 @@
 # Scan chains by placement: core_clk flops on chains 0 to 6, link_clk flops on chain 7
 
+source $::env(ACS_FLOW)/halos_on.tcl
+
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set chain_file $::env(ACS_SCAN_CHAINS)

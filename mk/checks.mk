@@ -20,11 +20,11 @@ SCAN_CHAINS := $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
 SIGNOFF_SCRIPTS := build/signoff_scripts
 
 .PHONY: ci ci-signoff ci-place ci-flow ci-flow-checks ci-signoff-early ci-check-placed \
-	check-placed-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case \
-	signoff signoff-gds signoff-run signoff-scan-shift signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
+	check-placed-case timing-agree-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case \
+	signoff signoff-gds signoff-run signoff-scan-shift signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree
 
 # CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
-CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case reset-xcheck-case scan-shift-case \
+CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case timing-agree-case reset-xcheck-case scan-shift-case \
 	hold-buffers-case gds-off-list-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case
 
 ci:
@@ -62,6 +62,14 @@ check-placed-case:
 	grep "FAIL settings MAX_ROUTING_LAYER: TopMetal1" $(CASES)/placed_config.log
 	$(PYTHON) scripts/check_placed.py --floorplan-log tests/cases/floorplan_utilization_high.log tests/cases/placed_pin_wrong_edge.def > $(CASES)/placed_floorplan.log; test $$? -eq 1
 	grep "FAIL utilization at the floorplan: 58.0%" $(CASES)/placed_floorplan.log
+	$(PYTHON) scripts/check_placed.py tests/cases/placed_east_outside.def > $(CASES)/placed_east.log; test $$? -eq 1
+	grep "FAIL east region members: 1 members, 1 outside the region" $(CASES)/placed_east.log
+
+# A flow endpoint 0.35 ns from sign-off's must fail the 2% agreement
+timing-agree-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/timing_agree.py tests/cases/timing_agree_flow.txt tests/cases/timing_agree_signoff.tsv --period 7.518 --count 2 > $(CASES)/timing_agree.log; test $$? -eq 1
+	grep "FAIL setup u_b/D: flow 0.200, sign-off 0.550 ns" $(CASES)/timing_agree.log
 
 flow-checks-case:
 	@mkdir -p $(CASES)
@@ -102,7 +110,7 @@ gds-off-list-case: cells
 # Full sign-off from a clean flow; every step runs and reports, failures are the next work
 signoff:
 	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
-		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
+		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree
 
 # Synthesis to GDS, then the ECO on the routed database with its own extraction
 signoff-gds:
@@ -128,6 +136,18 @@ signoff-hold-buffers:
 
 signoff-clock:
 	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
+
+# The flow's corner extraction against sign-off on the 20 worst endpoints of the function mode, within
+# 2% of the core clock's period
+CORE_PERIOD := 7.518
+AGREE_WORK := $(FLOW_WORK)/timing_$(SIGNED_VARIANT)_6_final_func
+signoff-timing-agree:
+	$(MAKE) --no-print-directory extract-corners ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory mode-timing ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT) ACS_MODES=func \
+		ACS_SPEF_PREFIX=$(FLOW_WORK)/spef_$(SIGNED_VARIANT)_6_final
+	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_slow.txt.endpoints build/signoff_full/timing/func/slow_1p08V_125C/sta.tsv --period $(CORE_PERIOD); slow=$$?; \
+	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_fast.txt.endpoints build/signoff_full/timing/func/fast_1p32V_m40C/sta.tsv --period $(CORE_PERIOD); fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
 
 signoff-check-placed:
 	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) \

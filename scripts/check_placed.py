@@ -25,6 +25,11 @@ GRID_FORBIDDEN = {"TopVia2", "TopMetal2"}
 # (under 0.6 points), so one point either way covers both and still catches a wrong die.
 UTILIZATION_TOLERANCE = 0.01
 
+# Repair, tree and hold buffers grow the east region's members after it is sized, by less than the
+# growth that the floorplan allows for when timing is nearly met
+DENSITY_TOLERANCE = 0.10
+ROW = 3.78
+
 SIDES = [
     ("west", ["core_clk", "west_*"]),
     ("east", ["link_clk", "east_spec_*", "east_count*"]),
@@ -83,7 +88,7 @@ def dump_database(path, lefs, work):
 
 
 def parse(lines):
-    data = {"insts": [], "blockages": [], "pins": [], "ports": [], "wire_layers": {}, "special_layers": {},
+    data = {"insts": [], "blockages": [], "pins": [], "ports": [], "regions": {}, "members": {}, "wire_layers": {}, "special_layers": {},
             "chains": {}, "chain_cells": {}, "traces": {}, "trace_cells": {}}
     for line in lines[:-1]:
         fields = line.split()
@@ -99,6 +104,10 @@ def parse(lines):
                 data["insts"].append((name, master, cell_kind, orient, status, box, float(fields[10])))
             elif kind == "blockage":
                 data["blockages"].append(([float(value) for value in fields[1:5]], fields[5] == "1"))
+            elif kind == "region":
+                data["regions"].setdefault(fields[1], []).append([float(value) for value in fields[2:6]])
+            elif kind == "member":
+                data["members"][fields[2]] = fields[1]
             elif kind == "port":
                 data["ports"].append((fields[1], fields[2], int(fields[3])))
             elif kind == "pin":
@@ -259,6 +268,43 @@ def check_macros(data, halo):
         report(not inside, f"keep-out {label}", f"{len(inside)} cells" + (f", first {inside[0]}" if inside else ""))
 
 
+def check_east_region(data, values):
+    """The east fence: its size and place, and its members inside it."""
+    units = re.compile(setting(values, "ACS_EAST_UNITS"))
+    strip = float(setting(values, "ACS_EAST_STRIP"))
+    density = float(setting(values, "ACS_EAST_DENSITY"))
+    boxes = data["regions"].get("east", [])
+    report(len(boxes) == 1, "east region", f"{len(boxes)} boxes, the plan has one")
+    if len(boxes) != 1:
+        return
+    box = boxes[0]
+    core = data["core"]
+    middle = (core[1] + core[3]) / 2.0
+    centre = (box[1] + box[3]) / 2.0
+    placed = abs(box[2] - core[2]) <= 0.01 and abs(box[2] - box[0] - strip) <= 0.5 and abs(centre - middle) <= ROW
+    report(placed and core[1] <= box[1] and box[3] <= core[3], "east region place",
+           f"x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f} um; plan: the {strip:.0f} um strip at the core's east edge, centred on y {middle:.2f}")
+
+    # Repair buffers take the name of the unit that drives them, wherever they serve, so only the
+    # units' own logic is held to the region
+    wanted = [inst for inst in data["insts"] if units.search(bare(inst[0])) and not inst[1].startswith("sg13g2_buf_")]
+    outside = [inst[0] for inst in wanted if data["members"].get(inst[0]) != "east"]
+    report(wanted and not outside, "east region units", f"{len(wanted)} logic cells of the east units, {len(outside)} not in the region's group"
+           + (f", first {bare(outside[0])}" if outside else ""))
+    members = [inst for inst in data["insts"] if data["members"].get(inst[0]) == "east"]
+    astray = [inst[0] for inst in members
+              if not (box[0] - 0.001 <= inst[5][0] and box[1] - 0.001 <= inst[5][1] and inst[5][2] <= box[2] + 0.001 and inst[5][3] <= box[3] + 0.001)]
+    report(not astray, "east region members", f"{len(members)} members, {len(astray)} outside the region"
+           + (f", first {bare(astray[0])}" if astray else ""))
+
+    logic = [inst for inst in data["insts"] if inst[2] not in PHYSICAL_KINDS and inst[2] != "BLOCK" and overlaps(inst[5], box)]
+    foreign = [inst[0] for inst in logic if data["members"].get(inst[0]) != "east"]
+    report(not foreign, "east region others", f"{len(foreign)} cells of other units in the region" + (f", first {bare(foreign[0])}" if foreign else ""))
+    used = sum(area(inst[5]) + inst[6] for inst in logic) / area(box)
+    report(used <= density + DENSITY_TOLERANCE, "east region density",
+           f"{100 * used:.1f}% of {area(box):.0f} um2, planned {100 * density:.0f}% with up to {100 * DENSITY_TOLERANCE:.0f} points of repair")
+
+
 def side_of(box, die):
     x = (box[0] + box[2]) / 2.0
     y = (box[1] + box[3]) / 2.0
@@ -388,6 +434,7 @@ def main():
     else:
         check_utilization(data)
     check_macros(data, halo)
+    check_east_region(data, values)
     check_pins(data)
     check_layers(data)
     check_chains(data, args.require_chains, args.chains)

@@ -49,6 +49,18 @@ foreach blockage [$block getBlockages] {
   puts $out "blockage [microns [$blockage getBBox]] [$blockage isSoft]"
 }
 
+# Regions and their groups
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $out "region [$region getName] [microns $box]"
+  }
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    puts $out "member [$group getName] [$inst getName]"
+  }
+}
+
 # Pins
 foreach bterm [$block getBTerms] {
   puts $out "port [$bterm getName] [$bterm getSigType] [llength [$bterm getBPins]]"
