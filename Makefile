@@ -4,3 +4,4 @@
 
 include flow/flow.mk
 include mk/checks.mk
+include mk/views.mk
