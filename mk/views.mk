@@ -14,13 +14,13 @@ VIEWS_CELL_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg
 VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_CORNERS = slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-liberty views-sdc
+.PHONY: views views-gds views-lef views-netlist views-spef views-liberty views-sdc check-views
 
 views: cells
 	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB)"; exit 1; }
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	scripts/run_steps.sh $(VIEWS_WORK)/steps views-gds views-lef views-netlist views-spef views-liberty views-sdc
+	scripts/run_steps.sh $(VIEWS_WORK)/steps views-gds views-lef views-netlist views-spef views-liberty views-sdc check-views
 
 views-gds:
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/acs_core.gds
@@ -60,3 +60,9 @@ views-sdc:
 		$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode ACS_ODB=$(VIEWS_ODB) \
 			ACS_MODE=$$mode ACS_SPEF=$(VIEWS_DIR)/acs_core_slow_1p08V_125C.spef ACS_SDC_OUT=$(VIEWS_DIR)/acs_core_$$mode.sdc || exit 1; \
 	done
+
+check-views:
+	$(PYTHON) scripts/check_views.py --die $(VIEWS_ODB) --lef $(VIEWS_DIR)/acs_core.lef \
+		--verilog $(VIEWS_DIR)/acs_core.v $(VIEWS_DIR)/acs_core_pg.v \
+		--liberty $(foreach pair,$(VIEWS_CORNERS),$(VIEWS_DIR)/acs_core_$(firstword $(subst :, ,$(pair))).lib) \
+		--sdc $(VIEWS_DIR)/acs_core_func.sdc $(VIEWS_DIR)/acs_core_shift.sdc
