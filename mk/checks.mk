@@ -20,12 +20,12 @@ SCAN_CHAINS := $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
 SIGNOFF_SCRIPTS := build/signoff_scripts
 
 .PHONY: ci ci-signoff ci-place ci-flow ci-flow-checks ci-signoff-early ci-check-placed \
-	check-placed-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case \
+	check-placed-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case check-views-case \
 	signoff signoff-gds signoff-run signoff-scan-shift signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed
 
 # CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
 CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case reset-xcheck-case scan-shift-case \
-	hold-buffers-case gds-off-list-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case
+	hold-buffers-case gds-off-list-case check-views-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case
 
 ci:
 	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
@@ -98,6 +98,15 @@ gds-off-list-case: cells
 	@mkdir -p $(CASES)
 	$(KLAYOUT_PYTHON) scripts/gds_off_list.py tests/cases/off_list_layout.gds.txt > $(CASES)/gds_off_list.log; test $$? -eq 1
 	grep "off-list sg13g2_buf_1" $(CASES)/gds_off_list.log
+
+# The LEF lacks din[1], which every other view of the small block has
+check-views-case:
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/check_views.py --die tests/cases/views_tiny.def --lef tests/cases/views_tiny_missing_pin.lef \
+		--verilog tests/cases/views_tiny.v tests/cases/views_tiny_pg.v --liberty tests/cases/views_tiny.lib \
+		--sdc tests/cases/views_tiny.sdc > $(CASES)/check_views.log; test $$? -eq 1
+	grep "views_tiny.v: netlist has port din\[1\] (input), which the LEF lacks" $(CASES)/check_views.log
+	grep "check_views: FAIL, 4 problems" $(CASES)/check_views.log
 
 # Full sign-off from a clean flow; every step runs and reports, failures are the next work
 signoff:

@@ -1,0 +1,20 @@
+// Logical netlist of a two-flop block for scripts/check_views.py
+module views_tiny (clk,
+    dout,
+    rst_n,
+    din);
+ input clk;
+ output dout;
+ input rst_n;
+ input [1:0] din;
+
+ wire _0_;
+
+ sg13g2_dfrbp_1 stage0 (.CLK(clk),
+    .D(_0_),
+    .Q(dout),
+    .RESET_B(rst_n));
+ sg13g2_xor2_1 _1_ (.A(din[0]),
+    .B(din[1]),
+    .X(_0_));
+endmodule
