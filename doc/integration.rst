@@ -2,8 +2,8 @@ Cowrie-ACS integration notes
 ============================
 
 The core is delivered as one hard block, ``acs_core``, with its GDS, LEF abstract, Liberty timing
-views at the slow and fast corners, the netlist, extracted parasitics and the SDC of each mode. This
-note gives what the chip needs around it. Port behaviour is in the Cowrie-ACS interface.
+views at the slow, typical and fast corners, the netlists, extracted parasitics and the SDC of each
+mode. This note gives what the chip needs around it. Port behaviour is in the Cowrie-ACS interface.
 
 Placement and pins
 ------------------
@@ -58,3 +58,44 @@ and the chip must meet or better it. ``scripts/power_sources.tcl`` writes the fe
 grid into the sign-off configuration (208 a rail). With it the block's own drop is 0.18% (run
 ``signoff_freeze``). The
 3% is the block's own share, so the chip's drop down to TopMetal2 comes on top of it.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views/`` from the signed-off database, and ``make
+check-views`` then checks that the LEF, both netlists, the Liberty views and the SDCs have the same
+ports with the same directions, and that the LEF's size is the die of the database.
+
+============================== =================================================================
+File                           Content
+============================== =================================================================
+``acs_core.gds``               the layout with the SRAMs merged, as the flow streamed it
+``acs_core.lef``               outline, signal pins with antenna areas, VDD and VSS on TopMetal1,
+                               obstructions on Metal1 to Metal5
+``acs_core.v``                 logical netlist, antenna diodes included and filler cells left out
+``acs_core_pg.v``              netlist with VDD and VSS and every physical cell, for the chip's LVS
+``acs_core_CORNER.spef``       extracted parasitics at slow_1p08V_125C, typ_1p20V_25C and
+                               fast_1p32V_m40C
+``acs_core_CORNER.lib``        timing model at each of those corners, in function mode
+``acs_core_MODE.sdc``          constraints of function mode (func) and shift mode (shift)
+============================== =================================================================
+
+The SPEF views come from one OpenRCX extraction, as at sign-off, and differ only in the
+capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). The LEF leaves
+TopMetal1 open between the supply pins. Its antenna areas are those of the cells on each pin's net
+(input buffers, output drivers, and the diodes that the flow put on five inputs), since the abstract
+that OpenROAD writes has none.
+
+Each Liberty view is written in a session of its own, with that corner's parasitics, because with
+several corners loaded the fast view gets the slow clock-to-output. The outside driving cell is left
+out of the constraints that the views are written from, so no arc holds the chip's driver. Function
+mode holds ``test_mode`` and ``scan_en`` at 0, so their pins carry no arcs. Shift timing at the chip
+is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
+
+The SDC views give the port budgets against the clock pin of one register of the block
+(``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
+Liberty views use the kit's cell Liberty, as the flow does, while sign-off times with the flow
+platform's older copy of it. Flat timing of ``f2_eco`` on the netlist, SPEF and function SDC views
+reads -1.063 ns of setup at the slow corner with the kit's Liberty, and -0.974 ns, sign-off's figure,
+with the platform's copy. Chip timing on these views is therefore slightly pessimistic.
+
