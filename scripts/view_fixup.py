@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+SUPPLIES = {"VDD": "primary_power", "VSS": "primary_ground"}
+
 
 def cell_antennas(paths):
     """{(macro, pin): (gate um2, diff um2)} from the cells' LEFs, the largest figure over layers."""
@@ -89,7 +91,7 @@ def fix_lef(args):
             continue
         out.append(line)
 
-    for name in args.supply:
+    for name in SUPPLIES:
         if supplies.get(name) != {"TopMetal1"}:
             sys.exit(f"view_fixup: supply pin {name} is not on TopMetal1 alone in {args.blocked}: {supplies.get(name)}")
     open(args.out, "w").writelines(out)
@@ -99,22 +101,22 @@ def fix_lef(args):
 
 def fix_liberty(args):
     text = open(args.liberty).read()
-    voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)\s*;", text).group(1)
-    maps = "".join(f"  voltage_map ({name}, {voltage if kind == 'primary_power' else '0.0'});\n"
-                   for name, kind in args.supplies)
-    text, count = re.subn(r"(  nom_voltage\s*:.*\n)", r"\1" + maps.replace("\\", "\\\\"), text)
-    if count != 1:
+    nominal = re.search(r"^  nom_voltage\s*:\s*([0-9.]+)\s*;\n", text, re.M)
+    if not nominal:
         sys.exit(f"view_fixup: no nom_voltage in {args.liberty}")
+    maps = "".join(f"  voltage_map ({name}, {nominal.group(1) if kind == 'primary_power' else '0.0'});\n"
+                   for name, kind in SUPPLIES.items())
+    text = text[:nominal.end()] + maps + text[nominal.end():]
 
     # write_timing_model gives the supply ports as plain inputs
-    for name, kind in args.supplies:
-        pattern = r'    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0.]+;\n    \}\n' % re.escape(name)
+    for name, kind in SUPPLIES.items():
+        pattern = r'    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0.]+;\n    \}\n' % name
         replacement = f'    pg_pin("{name}") {{\n      pg_type : {kind};\n      voltage_name : {name};\n    }}\n'
         text, count = re.subn(pattern, replacement, text)
         if count != 1:
             sys.exit(f"view_fixup: supply pin {name} not found as a plain input in {args.liberty}")
     open(args.out, "w").write(text)
-    print(f"view_fixup: {args.out}: supplies {' '.join(name for name, _ in args.supplies)} at {voltage} V")
+    print(f"view_fixup: {args.out}: supplies {' '.join(SUPPLIES)} at {nominal.group(1)} V")
 
 
 def main():
@@ -125,7 +127,6 @@ def main():
     lef.add_argument("--exact", required=True)
     lef.add_argument("--ports", required=True)
     lef.add_argument("--cell-lef", nargs="+", required=True)
-    lef.add_argument("--supply", nargs="+", default=["VDD", "VSS"])
     lef.add_argument("--out", required=True)
     liberty = commands.add_parser("liberty")
     liberty.add_argument("liberty")
@@ -134,7 +135,6 @@ def main():
     if args.command == "lef":
         fix_lef(args)
     else:
-        args.supplies = [("VDD", "primary_power"), ("VSS", "primary_ground")]
         fix_liberty(args)
 
 
