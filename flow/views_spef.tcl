@@ -2,7 +2,8 @@
 
 read_db $::env(ACS_ODB)
 
-# Cut resistances of the kit's technology LEF, which sign-off extracts with, in place of the database's
+# The database holds a tenth of the technology LEF's via resistance, so the cuts are set from the
+# LEF, as sign-off extracts with
 set layer ""
 set tech_lef [open $::env(TECH_LEF)]
 while {[gets $tech_lef line] >= 0} {

@@ -4,7 +4,7 @@ Hand-off views of f2_eco
 ``make views VIEWS_VARIANT=f2_eco NUM_CORES=4`` wrote every view from the routed database of
 ``f2_eco`` (the one of the last sign-off), with ``build/flow/results/ihp-sg13g2/acs_core/f2_eco`` a
 link to that run's results. Each step is one make target and, apart from the GDS copy, one
-OpenROAD session a view, corner or mode. The whole run took 3 min 23 s:
+OpenROAD session a view, corner or mode. The whole run took 3 min 23 s (a second run, 3 min 41 s):
 
 ============== ======== ===========================================================
 Step           Time (s) Sessions
