@@ -53,6 +53,9 @@ module acs_readout
   logic        discarded;
   logic [2:0]  records_total;
   logic [4:0]  in_flight;
+  logic        busy;
+  logic        word_arriving;
+  logic [3:0]  word_select;
 
   logic [4:0]  open_other;
   logic [4:0]  open_previous;
@@ -60,10 +63,9 @@ module acs_readout
   logic [2:0]  aborted_records;
   logic        account_pending;
 
-  logic        busy;
   logic        accounting;
   logic [5:0]  pending;
-  logic        room_one;
+  logic        room_one_idle;
   logic        room_two;
   logic        send_reply;
   logic        send_header;
@@ -71,17 +73,19 @@ module acs_readout
   logic        take_pair;
   logic        finish_pair;
   logic [1:0]  next_band;
-  logic [31:0] band_word;
+  logic [31:0] header_word;
+  logic [31:0] reply_word;
+  logic [31:0] candidate_word;
+  logic        write_load;
   logic        last_word;
   logic [4:0]  open_other_next;
   logic [4:0]  open_previous_next;
   logic [4:0]  open_current_next;
 
   // Words on their way to the FIFO
-  assign busy = |in_flight;
   assign pending = 6'(in_flight[0]) * 6'd2 + 6'(in_flight[1]) * 6'd2 + 6'(in_flight[2]) * 6'd2 + 6'(in_flight[3]) * 6'd2
                  + 6'(in_flight[4]) + 6'(write);
-  assign room_one = 6'(level) + pending + 6'd1 <= 6'd16;
+  assign room_one_idle = 6'(level) + 6'(write) + 6'd1 <= 6'd16;
   assign room_two = 6'(level) + pending + 6'd2 <= 6'd16;
 
   // Next enabled band
@@ -94,10 +98,11 @@ module acs_readout
     end
   end
 
-  // Decisions
+  // Decisions. A header or reply is only sent with nothing in flight, when the pending count is
+  // the write register alone, so their room check leaves the words in flight out.
   assign accounting = account_pending & ~link_down;
-  assign send_reply = ~link_down & ~accounting & ~sending_words & reply_waiting & ~busy & room_one;
-  assign send_header = ~link_down & ~accounting & reading & ~sending_words & ~reply_waiting & (bands_left != '0) & ~busy & room_one;
+  assign send_reply = ~link_down & ~accounting & ~sending_words & reply_waiting & ~busy & room_one_idle;
+  assign send_header = ~link_down & ~accounting & reading & ~sending_words & ~reply_waiting & (bands_left != '0) & ~busy & room_one_idle;
   assign finish_pair = ~link_down & ~accounting & reading & ~sending_words & ~reply_waiting & (bands_left == '0) & ~busy & ~write;
   assign take_pair = ~link_down & ~accounting & ~reading & ~reply_waiting & full_waiting;
   assign read_request = ~link_down & sending_words & ~in_flight[0] & room_two;
@@ -157,6 +162,9 @@ module acs_readout
       read_pair <= 1'b0;
       read_address <= '0;
       in_flight <= '0;
+      busy <= 1'b0;
+      word_arriving <= 1'b0;
+      word_select <= '0;
     end else begin
       read_enable <= '0;
       if (read_request) begin
@@ -165,16 +173,30 @@ module acs_readout
         read_address <= word_index;
       end
       in_flight <= link_down ? '0 : {in_flight[3:0], read_request};
+
+      // Registered forms of in_flight
+      busy <= ~link_down & ((in_flight[3:0] != '0) | read_request);
+      word_arriving <= ~link_down & (in_flight[2] | in_flight[3]);
+      word_select <= link_down ? '0 : band_select & {4{in_flight[2] | in_flight[3]}};
     end
   end
 
-  // FIFO write register; the band select holds until the record's last word is written
+  // FIFO write register. The word source is chosen from registers a cycle ahead: word_arriving
+  // equals in_flight[3] | in_flight[4], and word_select is the band select in those cycles. The
+  // header and reply decisions only drive the load enable, since neither is taken with a word in
+  // flight and reply_waiting alone tells them apart.
+  assign header_word = {2'b01, next_band, discarded, 3'd0, sequence_number, RECORD_WORDS};
+  assign reply_word = {2'b10, 7'd0, reply_address, reply_value};
+
   always_comb begin
-    band_word = '0;
+    candidate_word = header_word & {32{~word_arriving & ~reply_waiting}};
+    candidate_word |= reply_word & {32{~word_arriving & reply_waiting}};
     for (int b = 0; b < 4; b++) begin
-      band_word |= read_word[b] & {32{band_select[b]}};
+      candidate_word |= read_word[b] & {32{word_select[b]}};
     end
   end
+
+  assign write_load = word_arriving | send_header | send_reply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,16 +204,10 @@ module acs_readout
       write_data <= '0;
       write_first <= 1'b0;
     end else begin
-      write <= ~link_down & (in_flight[3] | in_flight[4] | send_header | send_reply);
-      if (in_flight[3] | in_flight[4]) begin
-        write_data <= band_word;
-        write_first <= 1'b0;
-      end else if (send_header) begin
-        write_data <= {2'b01, next_band, discarded, 3'd0, sequence_number, RECORD_WORDS};
-        write_first <= 1'b1;
-      end else if (send_reply) begin
-        write_data <= {2'b10, 7'd0, reply_address, reply_value};
-        write_first <= 1'b1;
+      write <= ~link_down & write_load;
+      if (write_load) begin
+        write_data <= candidate_word;
+        write_first <= ~word_arriving;
       end
     end
   end
