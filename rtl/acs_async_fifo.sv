@@ -51,10 +51,17 @@ module acs_async_fifo
   logic [4:0]             read_pointer;
   logic [4:0]             read_gray;
   logic [4:0]             write_gray_synced;
+  logic [4:0]             read_pointer_incremented;
   logic [4:0]             read_pointer_next;
   logic [4:0]             read_gray_next;
   logic                   accept;
-  logic                   head_available;
+  logic [2:0]             even_row;
+  logic [32:0]            even_word;
+  logic [32:0]            odd_word;
+  logic [32:0]            head_word;
+  logic [32:0]            second_word;
+  logic                   head_present;
+  logic                   second_present;
   logic                   output_valid;
   logic [32:0]            output_word;
 
@@ -182,9 +189,21 @@ module acs_async_fifo
 
   // Link side read
   assign accept = output_valid & east_spec_ready;
-  assign read_pointer_next = read_pointer + 5'(accept);
+  assign read_pointer_incremented = read_pointer + 5'd1;
+  assign read_pointer_next = accept ? read_pointer_incremented : read_pointer;
   assign read_gray_next = to_gray(read_pointer_next);
-  assign head_available = read_gray_next != write_gray_synced;
+
+  // The head and the word after it are both read from registers. The output register loads the
+  // head when it is empty and the word after it when it is full, which can only happen on an
+  // accept, so the ready input reaches only its load enable. The entries are read as even and odd
+  // rows, since the two words are always one of each.
+  assign even_row = read_pointer[0] ? read_pointer[3:1] + 3'd1 : read_pointer[3:1];
+  assign even_word = entry[{even_row, 1'b0}];
+  assign odd_word = entry[{read_pointer[3:1], 1'b1}];
+  assign head_word = read_pointer[0] ? odd_word : even_word;
+  assign second_word = read_pointer[0] ? even_word : odd_word;
+  assign head_present = to_gray(read_pointer) != write_gray_synced;
+  assign second_present = to_gray(read_pointer_incremented) != write_gray_synced;
 
   always_ff @(posedge link_clk or negedge link_pointer_rst_n) begin
     if (!link_pointer_rst_n) begin
@@ -205,9 +224,9 @@ module acs_async_fifo
     if (!output_rst_n) begin
       output_valid <= 1'b0;
       output_word <= '0;
-    end else if (!output_valid || accept) begin
-      output_valid <= head_available;
-      output_word <= entry[read_pointer_next[3:0]];
+    end else if (!output_valid || east_spec_ready) begin
+      output_valid <= output_valid ? second_present : head_present;
+      output_word <= output_valid ? second_word : head_word;
     end
   end
 
