@@ -195,8 +195,8 @@ module acs_async_fifo
 
   // The head and the word after it are both read from registers. The output register loads the
   // head when it is empty and the word after it when it is full, which can only happen on an
-  // accept, so the ready input reaches only its load enable. The entries are read as even and odd
-  // rows, since the two words are always one of each.
+  // accept, so the ready input drives no read mux. The entries are read as even and odd rows,
+  // since the two words are always one of each.
   assign even_row = read_pointer[0] ? read_pointer[3:1] + 3'd1 : read_pointer[3:1];
   assign even_word = entry[{even_row, 1'b0}];
   assign odd_word = entry[{read_pointer[3:1], 1'b1}];
@@ -215,7 +215,7 @@ module acs_async_fifo
     end
   end
 
-  // East output register, loaded from the head and cleared at once by either reset
+  // East output register, cleared at once by either reset
   logic output_rst_n;
 
   assign output_rst_n = link_reset_n & link_pointer_rst_n;
