@@ -170,3 +170,31 @@ the figures.
      - All bench runs (every integration's records compared with the model, ``tags`` for drains
        that a start tag cuts). Layout: runs ``clean2`` and ``f2_eco`` (``runs/eco_signoff.rst``),
        where no path from a west port is among the setup misses.
+   * - F3
+     - Sign-off of ``f2_eco``: setup -0.974 ns at the slow corner on ``u_readout/write_data[21]``
+       from ``in_flight[3]``, and seven more read-out endpoints from ``bands_left[2]``, down to
+       -0.016 ns on ``write``. ``in_flight[3] | in_flight[4]``, ``send_header`` and ``send_reply``
+       chose the write-data source in the same cycle, and the select fanned out to 32 muxes.
+     - moderate
+     - The source is chosen from registers a cycle ahead (``word_arriving``, ``word_select``,
+       ``busy``), ``write_data`` loads through one AND-OR, and the two decisions drive only the
+       load enable, their room check counting the write register alone. Every port is unchanged in
+       every cycle. Prepared on the RTL, not yet through the flow (run record *Write-data source
+       and FIFO read side from registers*).
+     - Equivalence with the previous module by k-induction in SymbiYosys (147 paired bits, pass; a
+       broken copy fails from reset at step 9), outputs alone by PDR (pass), all bench runs (15 of
+       15). Module synthesis: no path left from ``in_flight``, worst into ``write_data`` 2.84 to
+       2.42 ns. Layout: none yet.
+   * - F4
+     - Sign-off of ``f2_eco``: setup -0.266 ns on ``u_fifo/output_word[2]`` (link clock) and eight
+       more FIFO output endpoints, all from ``east_spec_ready`` through ``accept``, the read
+       pointer's increment and the 16:1 read mux.
+     - moderate
+     - The head and the word after it are read from registers, through an 8:1 mux over the even
+       and one over the odd entries, together with both ``output_valid`` candidates. The output
+       register takes the second word whenever it is full, so the ready input reaches only load
+       enables. Every port is unchanged in every cycle. Prepared on the RTL, not yet through the
+       flow (same run record).
+     - Equivalence with the previous module by k-induction with both clocks free (1,442 paired
+       bits, pass; a broken copy fails from reset at step 15), all bench runs (15 of 15). Module
+       synthesis: 1.98 to 0.82 ns after the port's 4.0 ns input delay. Layout: none yet.

@@ -40,6 +40,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``readout_signoff.rst``: the first single ``make signoff`` from a clean checkout (commit 11579fc).
 - ``eco_signoff.rst``: the widened east strip, the clock leaf fix, the ECO trials and their tool
   traps, the second clean ``make signoff`` (commit f3b8687) and the sign-off of ``f2_eco``.
+- ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
+  decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
+  not yet through the flow.
 
 The rows from ``readout`` on are sign-off's figures: setup is the slow corner in function mode, TNS
 the sum over missing endpoints, hold the worst corner, DRC the kit's decks.
