@@ -179,12 +179,20 @@ the figures.
      - The source is chosen from registers a cycle ahead (``word_arriving``, ``word_select``,
        ``busy``), ``write_data`` loads through one AND-OR, and the two decisions drive only the
        load enable, their room check counting the write register alone. Every port is unchanged in
-       every cycle. Prepared on the RTL, not yet through the flow (run record *Write-data source
-       and FIFO read side from registers*).
+       every cycle. Layout figures are in the run record of the east fence (run record *Write-data source and FIFO
+       read side from registers* for the RTL work).
      - Equivalence with the previous module by k-induction in SymbiYosys (147 paired bits, pass; a
        broken copy fails from reset at step 9), outputs alone by PDR (pass), all bench runs (15 of
        15). Module synthesis: no path left from ``in_flight``, worst into ``write_data`` 2.84 to
-       2.42 ns. Layout: none yet.
+       2.42 ns. The paths from ``bands_left`` grow, 1.92 to 2.42 ns into ``write_data`` and 1.65 to
+       2.14 ns into ``write``, because the two decisions still drive the load enable of 33
+       registers; in ``f2_eco`` seven of the read-out misses started there, so the change trades
+       the worst path for slightly slower ones that the east fence must keep short. Review by an
+       engineer who did not write the change: nine cases worked cycle by cycle on the old and new
+       module side by side (records, replies idle and during a record, link resets with words in
+       flight and after a record's last word), plus the full bench and 3,000 random reset and
+       ready segments with both modules on the same inputs, all equal; accepted with the timing
+       qualified as here.
    * - F4
      - Sign-off of ``f2_eco``: setup -0.266 ns on ``u_fifo/output_word[2]`` (link clock) and eight
        more FIFO output endpoints, all from ``east_spec_ready`` through ``accept``, the read
@@ -193,8 +201,13 @@ the figures.
      - The head and the word after it are read from registers, through an 8:1 mux over the even
        and one over the odd entries, together with both ``output_valid`` candidates. The output
        register takes the second word whenever it is full, so the ready input reaches only load
-       enables. Every port is unchanged in every cycle. Prepared on the RTL, not yet through the
-       flow (same run record).
+       enables. Every port is unchanged in every cycle (same run records as F3).
      - Equivalence with the previous module by k-induction with both clocks free (1,442 paired
        bits, pass; a broken copy fails from reset at step 15), all bench runs (15 of 15). Module
-       synthesis: 1.98 to 0.82 ns after the port's 4.0 ns input delay. Layout: none yet.
+       synthesis: 1.98 to 0.82 ns after the port's 4.0 ns input delay; the FIFO grows by
+       1,261 um2. The ready input also still reaches ``read_gray`` through one mux and the Gray
+       encoder, inside the link clock's 10 ns. Review as for F3: the FIFO empty to one word and
+       back with ready toggling, full with ready low then high, pointer wrap and the Gray compare,
+       and both resets alone and together, all equal; a FIFO proof that keeps the entry clock
+       gates proved a broken copy equivalent too, so the review's proof models the entries as
+       enabled flops, and its broken copy fails.

@@ -53,13 +53,16 @@ export ACS_CORE_MARGIN = 10.08
 # The outline fixed at the RTL freeze (run freeze); empty sizes the die from the netlist again
 export ACS_DIE_SIZE = 1949.76 1218.42
 export ACS_MIN_CHANNEL = 150
-export ACS_EAST_STRIP = 200
-# East fence: units by name, their growth to routing and the density they are held to
+export ACS_EAST_STRIP = 240
+# Fences: the east units and the configuration by name, their growth to routing and the density they
+# are held to
 export ACS_EAST_UNITS = ^(u_readout|u_fifo|u_count_out|u_link_[a-z_]*sync)[./]
-export ACS_EAST_GROWTH = 1.15
-export ACS_EAST_DENSITY = 0.60
-# New cells this close to the fence (um) that serve only its members join it before legalization
-export ACS_EAST_ADOPT_DISTANCE = 20
+export ACS_CONFIG_UNITS = ^u_config[./]
+export ACS_CONFIG_WIDTH = 400
+export ACS_FENCE_GROWTH = 1.15
+export ACS_FENCE_DENSITY = 0.55
+# New cells this close to a fence (um) that serve only its members join it before legalization
+export ACS_FENCE_ADOPT_DISTANCE = 20
 export ACS_MACRO_HALO = 10
 export PRE_FLOORPLAN_TCL = $(ACS_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(ACS_FLOW)/make_tracks.tcl
@@ -76,7 +79,7 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/halos_off.tcl
 export PRE_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_off.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_on.tcl
-export PRE_DETAIL_PLACE_TCL = $(ACS_FLOW)/east_adopt.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACS_FLOW)/fences.tcl
 # The placement improver swaps cells across the east region's edge (DPL-0008 on 24 cells)
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/scan_stitch.tcl
@@ -115,5 +118,7 @@ export CAP_MARGIN = 20
 # The clock pins are placed again ahead of detailed routing, which moves nothing once the pin step
 # has placed them inside the die
 export PRE_DETAIL_ROUTE_TCL = $(ACS_FLOW)/clock_pins.tcl
+# Extraction rules that sign-off uses, the same as the platform's RCX_RULES
+export ACS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 0

@@ -1,4 +1,6 @@
-# East fence: read-out, FIFO, count output and link-domain logic in the strip east of the SRAM column
+# Fences for the east units and the configuration, sized from their cells after scan replacement
+
+source $::env(ACS_FLOW)/fences.tcl
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -6,50 +8,44 @@ set core [$block getCoreArea]
 set core_ux [expr {[$core xMax] / double($units)}]
 set core_ly [expr {[$core yMin] / double($units)}]
 set core_uy [expr {[$core yMax] / double($units)}]
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+set row 3.78
 
-# Region members by the unit prefix of their names
-set members {}
-set member_area 0.0
-foreach inst [$block getInsts] {
-  if {[regexp $::env(ACS_EAST_UNITS) [$inst getName]]} {
-    lappend members $inst
-    set master [$inst getMaster]
-    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / 1e6}]
+# Height of a fence of the given width, in whole rows and centred on the core's middle
+proc fence_rows {area width} {
+  upvar core_ly core_ly core_uy core_uy middle middle row row
+  set height [expr {$area * $::env(ACS_FENCE_GROWTH) / $::env(ACS_FENCE_DENSITY) / $width}]
+  set bottom [expr {$core_ly + round(($middle - $height / 2.0 - $core_ly) / $row) * $row}]
+  set top [expr {$core_ly + round(($middle + $height / 2.0 - $core_ly) / $row) * $row}]
+  if {$bottom < $core_ly || $top > $core_uy} {
+    utl::error FLW 941 [format "a fence of %.0f um2 does not fit %.0f um of width" $area $width]
   }
+  return [list $bottom $top]
 }
+
+# East: read-out, FIFO, count output and link-domain logic in the strip east of the SRAM column
+lassign [acs_unit_cells $::env(ACS_EAST_UNITS)] members area
 if {![llength $members]} {
   utl::error FLW 940 "no instance matches the east units $::env(ACS_EAST_UNITS)"
 }
+lassign [fence_rows $area $::env(ACS_EAST_STRIP)] bottom top
+acs_make_fence east $members [expr {$core_ux - $::env(ACS_EAST_STRIP)}] $bottom $core_ux $top
+puts [format "acs fence east: %.0f um2 of cells, starting density %.1f%%" $area \
+  [expr {100.0 * $area / ($::env(ACS_EAST_STRIP) * ($top - $bottom))}]]
 
-# The members grow by their share of repair, tree and hold buffers before routing, and the region is
-# sized so that they then sit at the planned density
-set growth $::env(ACS_EAST_GROWTH)
-set density $::env(ACS_EAST_DENSITY)
-set width $::env(ACS_EAST_STRIP)
-set height [expr {$member_area * $growth / $density / $width}]
-set middle [expr {($core_ly + $core_uy) / 2.0}]
-set row 3.78
-set bottom [expr {$core_ly + round(($middle - $height / 2.0 - $core_ly) / $row) * $row}]
-set top [expr {$core_ly + round(($middle + $height / 2.0 - $core_ly) / $row) * $row}]
-if {$bottom < $core_ly || $top > $core_uy} {
-  utl::error FLW 941 [format "east region of %.0f um does not fit the core height" $height]
+# Configuration: against the SRAM column's west halo, between the channels of bands 1 and 2, so that
+# it stays in one piece instead of spreading over both channels
+lassign [acs_unit_cells $::env(ACS_CONFIG_UNITS)] members area
+set column_west 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_west [expr {min($column_west, [[$inst getBBox] xMin] / double($units))}]
+  }
 }
-set left [expr {$core_ux - $width}]
+set right [expr {$column_west - $::env(ACS_MACRO_HALO)}]
+lassign [fence_rows $area $::env(ACS_CONFIG_WIDTH)] bottom top
+acs_make_fence config $members [expr {$right - $::env(ACS_CONFIG_WIDTH)}] $bottom $right $top
+puts [format "acs fence config: %.0f um2 of cells, starting density %.1f%%" $area \
+  [expr {100.0 * $area / ($::env(ACS_CONFIG_WIDTH) * ($top - $bottom))}]]
 
-# gpl places a group only as a power domain; the detailed placer honours the group's region
-set region [odb::dbRegion_create $block east]
-odb::dbBox_create $region [expr {round($left * $units)}] [expr {round($bottom * $units)}] \
-  [expr {round($core_ux * $units)}] [expr {round($top * $units)}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region east]
-set domain [odb::dbPowerDomain_create $block east]
-$domain setGroup $group
-foreach inst $members {
-  $group addInst $inst
-}
-
-set region_area [expr {($core_ux - $left) * ($top - $bottom)}]
-puts [format "acs east region: %d cells, %.0f um2, grown by %.2f at density %.2f" \
-  [llength $members] $member_area $growth $density]
-puts [format "acs east region: %.2f %.2f %.2f %.2f um, %.0f um2, starting density %.1f%%" \
-  $left $bottom $core_ux $top $region_area [expr {100.0 * $member_area / $region_area}]]
+acs_adopt

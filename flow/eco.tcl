@@ -6,7 +6,7 @@ read_db $::env(ACS_ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
-source $::env(ACS_FLOW)/east_adopt.tcl
+source $::env(ACS_FLOW)/fences.tcl
 
 # Timing in the function mode that sign-off judges. The flow's own mode leaves test_mode and scan_en
 # free, and its paths from those ports (1 ns short into the FIFO entry gates) kept hold repair from

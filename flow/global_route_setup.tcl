@@ -1,6 +1,6 @@
 # Routing capacity and SRAM antenna diodes, ahead of global routing
 
-source $::env(ACS_FLOW)/east_adopt.tcl
+source $::env(ACS_FLOW)/fences.tcl
 
 # Metal2 carries the pin escapes, so it keeps the most room for detailed routing
 set_global_routing_layer_adjustment Metal2 0.65

@@ -13,7 +13,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "acs scan: $scan_flops scan flops after replacement"
 
-# The east fence is sized from its members once they are scan flops
-source $::env(ACS_FLOW)/east_adopt.tcl
+# Fences are sized from their members once they are scan flops
 source $::env(ACS_FLOW)/east_region.tcl
-acs_east_adopt

@@ -1,6 +1,6 @@
 # SRAM clock pins off the band trees, so the tree builder balances registers only
 
-source $::env(ACS_FLOW)/east_adopt.tcl
+source $::env(ACS_FLOW)/fences.tcl
 
 set block [ord::get_db_block]
 array unset ::acs_sram_gate

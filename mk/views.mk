@@ -10,9 +10,7 @@ ORFS_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DI
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_CELL_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-# Sign-off extracts once and scales the capacitance by corner in the SPEF header, so the views do the same
-VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEWS_CORNERS = slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+VIEWS_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: views views-gds views-lef views-netlist views-spef views-liberty views-sdc check-views
 
@@ -36,11 +34,10 @@ views-netlist:
 		ACS_NETLIST=$(VIEWS_DIR)/acs_core.v ACS_NETLIST_PG=$(VIEWS_DIR)/acs_core_pg.v
 
 views-spef:
-	$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/views_spef.tcl RUN_LOG_NAME_STEM=views_spef ACS_ODB=$(VIEWS_ODB) \
-		ACS_RCX_RULES=$(VIEWS_RCX_RULES) ACS_SPEF=$(VIEWS_WORK)/extracted.spef
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=views_spef ACS_ODB=$(VIEWS_ODB) \
+		ACS_SPEF_PREFIX=$(VIEWS_WORK)/extracted
 	for pair in $(VIEWS_CORNERS); do \
-		sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT '$${pair#*:}' PF/' $(VIEWS_WORK)/extracted.spef > $(VIEWS_DIR)/acs_core_$${pair%:*}.spef || exit 1; \
-		grep -q "^\*C_UNIT $${pair#*:} PF$$" $(VIEWS_DIR)/acs_core_$${pair%:*}.spef || exit 1; \
+		cp $(VIEWS_WORK)/extracted_$${pair%:*}.spef $(VIEWS_DIR)/acs_core_$${pair#*:}.spef || exit 1; \
 	done
 
 # One corner a session, because with several loaded the fast view gets the slow clock-to-output

@@ -272,7 +272,7 @@ def check_east_region(data, values):
     """The east fence: its size and place, and its members inside it."""
     units = re.compile(setting(values, "ACS_EAST_UNITS"))
     strip = float(setting(values, "ACS_EAST_STRIP"))
-    density = float(setting(values, "ACS_EAST_DENSITY"))
+    density = float(setting(values, "ACS_FENCE_DENSITY"))
     boxes = data["regions"].get("east", [])
     report(len(boxes) == 1, "east region", f"{len(boxes)} boxes, the plan has one")
     if len(boxes) != 1:

@@ -8,5 +8,5 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export ACS_EAST_STRIP = 200
 export ACS_EAST_UNITS = ^(u_readout|u_fifo|u_count_out|u_link_[a-z_]*sync)[./]
-export ACS_EAST_GROWTH = 1.15
-export ACS_EAST_DENSITY = 0.60
+export ACS_FENCE_GROWTH = 1.15
+export ACS_FENCE_DENSITY = 0.60
