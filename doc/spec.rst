@@ -353,33 +353,56 @@ y = 11.34 um. The database of the run ``f2_eco`` therefore holds 316 rows, and i
 
 The SRAM column is one macro wide, 784.48 um, with a 10 um halo on each side. Its west edge is the
 core's east edge (x = 1939.68 um) less the east strip, the halo and the macro, rounded down to the
-site grid. In the run ``f2_eco`` the column therefore spans x = 1065.12 to 1849.60 um, and 1045.04 um
-of core remain west of its halo for the input strip, filters, requantizers and correlators.
+site grid. With the 200 um east strip the column spans x = 945.12 to 1729.60 um (run ``east``), and
+925 um of core remain west of its halo for the input strip, filters, requantizers and correlators.
 
-Each band stripe is a quarter of the row height, 298.62 um in the run ``f2_eco``. Its banks take
-64.36 um at its top and at its bottom, so the read-modify-write channel between their pin edges is
-169.90 um high, and 149.90 um between the halos. The floorplan stops when the core is too low for a
-channel of 150 um, that is, below 4 x (2 x 64.36 + 150) = 1114.88 um. For scale, one channel between
-its halos holds 117,594 um2, and a band's integrator has about 22,100 um2 of cells in the synthesis
-of the run ``f2``.
+Each band stripe is a quarter of the row height, 298.62 um. Its banks take 64.36 um at its top and
+at its bottom, so the read-modify-write channel between their pin edges is 169.90 um high, and
+149.90 um between the halos. The floorplan stops when the core is too low for a channel of 150 um,
+that is, below 4 x (2 x 64.36 + 150) = 1114.88 um. For scale, one channel between its halos holds
+117,594 um2, and a band's integrator has about 22,100 um2 of cells in the
+synthesis of the run ``f2``.
 
-The east strip lies between the column's east halo and the core's east edge. It is set to 80 um and
-comes out at 80.08 um, since the column's west edge was rounded down, so it holds 95,654 um2 (run
-``f2_eco``). It is meant for the read-out, the FIFO, the link domain and the east count registers.
-Those have 59,742 um2 of cells in the synthesis of the run ``f2``, 62% of the strip before scan
-twins and repair buffers. In the runs so far the placer put the read-out and the FIFO entries into
-the east ends of the channels of bands 1 and 2 instead (design review, R7).
+The east strip lies between the column's east halo and the core's east edge, and holds the east
+region. The read-out, both sides of the FIFO, the count output and the link-domain synchronizers
+(``u_readout``, ``u_fifo``, ``u_count_out``) are fenced into it, with the top-level gates that serve
+only them. Without the fence the placer spread the read-out and the FIFO entries over the east ends
+of the channels of bands 1 and 2, at 90 to 102% per 50 um bin, and the write-data and
+``east_spec_ready`` paths missed setup (run ``f2_eco``).
 
-The derivation of the region near the east edge for the read-out, FIFO and count output will go
-here, after the east strip.
+The region is sized when the fence is made, after scan replacement. Its members then have 69,869 um2
+of cells (run ``east``). We allow 15% for the repair, tree and hold buffers that join them later and
+place them at 60%, so the region needs 69,869 x 1.15 / 0.60 = 133,916 um2. The strip is 200 um wide,
+so the region is 670 um high, rounded to whole rows 672.84 um, from y = 272.16 to 945.00 um. It is
+centred on the middle of the column, where the bank-pair channels of bands 1 and 2 meet, so the four
+band words travel at most about 400 um to it. A 200 um strip moves the column 120 um west from the
+first floorplans, which had an 80 um strip, and that costs the correlator region 143,000 um2 of row
+area. The placer moves the correlators west to make room. At placement the rows from x = 410 um
+to the column are 52.8% full and those from x = 90 to 410 um 43.8% (run ``east``, region report),
+against 57.8% and 32.3% with the 80 um strip (run ``freeze``).
+
+=============== ======================== =====================================================
+Item            Size                     Derivation
+=============== ======================== =====================================================
+East strip      200 um                   region width, set
+East region     200 x 672.84 um          members x 1.15 / 0.60, whole rows, centred
+SRAM column     x = 945.12 to 1729.60 um core east edge less strip, halo and macro
+=============== ======================== =====================================================
+
+Global placement honours the region through a power-domain group and legalization through the
+region itself. Buffers that repair, the clock tree and the ECO add join the group when they serve
+only its members and lie within 20 um of it. The placement improver, which swapped cells across the
+region's edge, is not run. In the run ``east`` the members filled the region to 58.1% at placement.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the commit that declares it in the README. An RTL change after the freeze needs
-a reason from a report, a review or a failing test, and is recorded in the runs. Two have been made:
-the read-out word registered beside the banks (F1) and the held drain pair and first-drain flag
-(F2), described in the design review's section on changes after the freeze. The outline that
+a reason from a report, a review or a failing test, and is recorded in the runs. Four have been made: the read-out word
+registered beside the banks (F1), the held drain pair and first-drain flag (F2), the read-out's
+write-data source decided from registers (F3) and the FIFO's output word prepared from registers
+(F4), described in the design review's section on changes after the freeze. F3 and F4 change no
+port's timing. The outline that
 the freeze fixes, a die of 1949.76 x 1218.42 um from the floorplan of the run ``freeze``, is derived
 in the section Floorplan.
 
