@@ -736,6 +736,16 @@ def tags():
     return scenario
 
 
+def trickle_ready(first_frame_end, frames):
+    # ready high for 7 core cycles from each frame end, which lets about five link words through
+    def ready(cycle):
+        position = cycle - first_frame_end
+        if position < 0 or position >= frames * FRAME:
+            return 1
+        return int(position % FRAME < 7)
+    return ready
+
+
 def backpressure():
     start = 60
     ready_low = (start + 850, start + 850 + 5320)
@@ -749,13 +759,25 @@ def backpressure():
     scenario.signal(2000)
     scenario.read(DROPPED)
     scenario.signal_until(start + 9 * 8 * FRAME + 200)
-    status_readbacks(scenario)
-    scenario.finish()
     core = scenario.core
     log = core.integration_log
     dropped = [integration.seq for integration in log if integration.dropped]
     assert dropped == [2, 3, 4, 5, 6], dropped
     assert [record.seq for record in core.records][::4] == [0, 1, 7, 8]
+
+    # Records read a few words per frame while the other pair drains, so that over the 2.3 ns
+    # that each frame slips against the link clock a read meets every step of a drain
+    long_start = start + 10 * 8 * FRAME
+    long_frames = 60
+    scenario.write(INT_LENGTH, long_frames)
+    trickle_start = long_start + long_frames * FRAME
+    scenario.ready_function = trickle_ready(trickle_start - 1, 2 * long_frames)
+    scenario.signal_until(trickle_start + 3 * long_frames * FRAME // 2)
+    assert len(core.integration_log) == 13 and not any(integration.dropped for integration in log[7:])
+    assert [integration.start_edge + scenario.segment.base for integration in log[10:]] == \
+        [long_start, trickle_start, trickle_start + long_frames * FRAME]
+    status_readbacks(scenario)
+    scenario.finish()
     return scenario
 
 
