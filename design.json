@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=link_sweep"
+      "+test=link_sweep",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,8 +78,15 @@ module acs_core_tb;
   logic [63:0] vectors [VECTOR_DEPTH];
   int stim_base;
   int stim_length;
+  int stim_stored;
   int count_base;
   int count_length;
+  int count_stored;
+  int repeat_start;
+  int repeat_period;
+  int repeat_count;
+  int repeat_window;
+  int repeat_windows;
   int spectra_base;
   int spectra_length;
   int reply_base;
@@ -180,6 +187,17 @@ module acs_core_tb;
     end
   endtask
 
+  // The file holds one period of a repeated stretch, which is expanded here
+  function automatic int stored_index(input int index, input int first, input int period);
+    if (repeat_count < 2 || index < first + period) begin
+      return index;
+    end
+    if (index < first + period * repeat_count) begin
+      return first + (index - first) % period;
+    end
+    return index - period * (repeat_count - 1);
+  endfunction
+
   function automatic logic [63:0] stimulus_word(input int index);
     logic [63:0] idle;
     idle = 64'h0;
@@ -187,7 +205,20 @@ module acs_core_tb;
     if (index < 0 || index >= stim_length) begin
       return idle;
     end
-    return vectors[stim_base + index];
+    return vectors[stim_base + stored_index(index, repeat_start, repeat_period)];
+  endfunction
+
+  function automatic int window_end_cycle(input int index);
+    int shift;
+    shift = 0;
+    if (repeat_count >= 2 && index >= repeat_window + repeat_windows && index < repeat_window + repeat_windows * repeat_count) begin
+      shift = (index - repeat_window) / repeat_windows * repeat_period;
+    end
+    return int'(vectors[count_base + 2 * stored_index(index, repeat_window, repeat_windows)][31:0]) + shift;
+  endfunction
+
+  function automatic logic [63:0] window_expected(input int index);
+    return vectors[count_base + 2 * stored_index(index, repeat_window, repeat_windows) + 1];
   endfunction
 
   // reset pulses
@@ -418,7 +449,6 @@ module acs_core_tb;
 
   // count port
   task automatic check_counts();
-    logic [63:0] expected_edge_word;
     logic [63:0] expected_word;
     int window_end;
     int latency;
@@ -438,9 +468,8 @@ module acs_core_tb;
                        east_count, east_count_phase, east_count_samples));
         return;
       end
-      expected_edge_word = vectors[count_base + 2 * count_index];
-      expected_word = vectors[count_base + 2 * count_index + 1];
-      window_end = int'(expected_edge_word[31:0]);
+      window_end = window_end_cycle(count_index);
+      expected_word = window_expected(count_index);
       latency = core_edge - window_end;
       for (int b = 0; b < 4; b++) begin
         seen_band = east_count[9 * b +: 9];
@@ -479,10 +508,9 @@ module acs_core_tb;
     end
 
     if (count_index < count_length) begin
-      expected_edge_word = vectors[count_base + 2 * count_index];
-      window_end = int'(expected_edge_word[31:0]);
+      window_end = window_end_cycle(count_index);
       if (core_edge > window_end + 8) begin
-        expected_word = vectors[count_base + 2 * count_index + 1];
+        expected_word = window_expected(count_index);
         fail($sformatf("count window %0d ending at cycle %0d missing (expected counts %h phase %0d samples %0d at cycle %0d)",
                        count_index, window_end, expected_word[35:0], expected_word[36], expected_word[44:37], window_end + 7));
         count_index++;
@@ -880,8 +908,8 @@ module acs_core_tb;
     end
 
     // sections
-    stim_length = int'(vectors[1]);
-    count_length = int'(vectors[2]);
+    stim_stored = int'(vectors[1]);
+    count_stored = int'(vectors[2]);
     spectra_length = int'(vectors[3]);
     reply_length = int'(vectors[4]);
     watchdog_cycles = int'(vectors[5]);
@@ -889,8 +917,19 @@ module acs_core_tb;
     print_latency_figure = vectors[6][1];
     record_data_words = int'(vectors[7]);
     stim_base = HEADER_WORDS;
-    count_base = stim_base + stim_length;
-    spectra_base = count_base + 2 * count_length;
+    repeat_start = int'(vectors[8]);
+    repeat_period = int'(vectors[9]);
+    repeat_count = int'(vectors[10]);
+    repeat_window = int'(vectors[11]);
+    repeat_windows = int'(vectors[12]);
+    stim_length = stim_stored;
+    count_length = count_stored;
+    if (repeat_count >= 2) begin
+      stim_length += repeat_period * (repeat_count - 1);
+      count_length += repeat_windows * (repeat_count - 1);
+    end
+    count_base = stim_base + stim_stored;
+    spectra_base = count_base + 2 * count_stored;
     reply_base = spectra_base + spectra_length;
     if (reply_base + reply_length > VECTOR_DEPTH) begin
       fail($sformatf("%s has more entries than the bench holds", path));

@@ -85,6 +85,8 @@ class Segment:
         self.scenario = scenario
         self.readouts = []
         self.idle_requests = set()
+        self.estimates = []
+        self.estimates_key = None
 
     def readout(self, edge, words):
         # the pair is free once its last word is in the crossing FIFO
@@ -113,6 +115,7 @@ class Scenario:
         self.pending_command = None
         self.hold_ready = 0
         self.ready_function = ready if ready is not None else (lambda cycle: 1)
+        self.repeat = None
 
     # Time
 
@@ -204,6 +207,16 @@ class Scenario:
         assert index >= self.now, (self.name, index, self.now)
         self.signal(index - self.now)
 
+    def periodic(self, pattern, count):
+        # The file keeps one period of the middle of the stretch, and the bench repeats it. The
+        # first and last periods stay written out, since the pipeline is filling and emptying there.
+        assert self.repeat is None and count > 4
+        start = self.now
+        for _ in range(count):
+            for word in pattern:
+                self.put(*word)
+        self.repeat = (start + len(pattern), len(pattern), count - 2)
+
     def until_frame_position(self, position):
         while self.core.frame_words != position:
             self.signal()
@@ -275,7 +288,11 @@ class Scenario:
 
     def quiet(self, margin):
         core = self.core
-        estimates = self.record_done_estimates(self.segment)
+        key = (len(core.records), self.ready_function)
+        if self.segment.estimates_key != key:
+            self.segment.estimates = self.record_done_estimates(self.segment)
+            self.segment.estimates_key = key
+        estimates = self.segment.estimates
         if estimates and estimates[-1] + margin > self.now:
             return False
         if core.replies and self.segment.base + core.replies[-1][2] + margin > self.now:
@@ -312,7 +329,7 @@ class Scenario:
 
             spectra.append(KIND_SEGMENT << 60)
             estimates = self.record_done_estimates(segment)
-            integrations = {integration.seq: integration for integration in core.integration_log}
+            integrations = {(integration.seq, integration.full_edge): integration for integration in core.integration_log}
             records = core.records
             written = 0
             for index, record in enumerate(records):
@@ -324,7 +341,7 @@ class Scenario:
                 first = index == 0 or records[index - 1].seq != record.seq
                 last = index == len(records) - 1 or records[index + 1].seq != record.seq
                 if first:
-                    integration = integrations[record.seq]
+                    integration = integrations[(record.seq, record.full_edge)]
                     start = segment.base + integration.start_edge
                     stop = segment.base + integration.end_edge
                     words = self.drained_words(integration, start, stop)
@@ -365,24 +382,49 @@ class Scenario:
                 words += 1
         return words
 
+    def compress(self, windows):
+        """Keep one period of the repeated stretch, after checking that the stimulus and the
+        windows that end in it really repeat."""
+        if self.repeat is None:
+            return self.stim, windows, (0, 0, 0, 0, 0)
+        start, period, count = self.repeat
+        end = start + period * count
+        for index in range(start + period, end):
+            assert self.stim[index] == self.stim[index - period], (self.name, "stimulus does not repeat", index)
+        inside = [index for index, (window_end, _) in enumerate(windows) if start <= window_end < end]
+        assert inside and len(inside) % count == 0, (self.name, "windows do not repeat")
+        first = inside[0]
+        per_period = len(inside) // count
+        for index in inside[per_period:]:
+            window_end, packed = windows[index]
+            assert (window_end - period, packed) == windows[index - per_period], (self.name, "window does not repeat", index)
+        stim = self.stim[:start + period] + self.stim[end:]
+        kept = windows[:first + per_period] + windows[inside[-1] + 1:]
+        return stim, kept, (start, period, count, first, per_period)
+
     def text(self):
         counts, spectra, replies = self.expected()
-        header = [0] * HEADER_WORDS
-        header[0] = FORMAT
-        header[1] = len(self.stim)
-        header[2] = len(counts)
-        header[3] = len(spectra)
-        header[4] = len(replies)
-        header[5] = len(self.stim) + 16
-        header[6] = self.flags
-        header[7] = RECORD_DATA_WORDS
-        values = list(header) + list(self.stim)
+        windows = []
         for window_end, count in counts:
             packed = 0
             for band in range(4):
                 packed |= (count.counts[band] & 0x1FF) << (9 * band)
             packed |= (count.phase & 1) << 36
             packed |= (count.samples & 0xFF) << 37
+            windows.append((window_end, packed))
+        stim, windows, repeat = self.compress(windows)
+        header = [0] * HEADER_WORDS
+        header[0] = FORMAT
+        header[1] = len(stim)
+        header[2] = len(windows)
+        header[3] = len(spectra)
+        header[4] = len(replies)
+        header[5] = len(self.stim) + 16
+        header[6] = self.flags
+        header[7] = RECORD_DATA_WORDS
+        header[8:13] = repeat
+        values = list(header) + list(stim)
+        for window_end, packed in windows:
             values.append(window_end)
             values.append(packed)
         values.extend(spectra)
@@ -965,7 +1007,47 @@ def link_sweep():
     return scenario
 
 
-SCENARIOS = [workload, latency, config, enables, tags, backpressure, gaps, reset_core, reset_link, reset_both, link_sweep]
+def saturation():
+    # Both pairs held under back-pressure, then a start tag every 8 words, each dropping an
+    # integration, until DROPPED has passed 0xFFFF
+    start = 60
+    drops_start = start + 8 * FRAME + FRAME
+    drops_end = drops_start + 8 * (0xFFF0 + 16)
+    scenario = Scenario("saturation", seed=24, ready=low_between((start + 1000, drops_end)))
+    scenario.power_up()
+    core = scenario.core
+    scenario.signal_until(start)
+    scenario.start()
+    scenario.signal_until(drops_start)
+    assert [integration.pair for integration in core.integration_log] == [0, 1]
+
+    tag_word = (1, 0, 1, sample_word([5, 2] * 4))
+    gap_word = (0, 0, 0, 0)
+    pattern = [tag_word] + [gap_word] * 7
+    scenario.periodic(pattern, 0xFFF0)
+    assert core.status["DROPPED"] == 0xFFF0
+
+    # one readback after each of the last 16 drops, which fills the readback queue
+    for _ in range(16):
+        scenario.put(*tag_word)
+        scenario.put(*gap_word)
+        scenario.read(DROPPED)
+        for _ in range(5):
+            scenario.put(*gap_word)
+    assert [value for _, value, _ in core.replies] == list(range(0xFFF1, 0x10000)) + [0xFFFF]
+    assert scenario.now == drops_end
+
+    # the held records leave, then integrations run again with wrapped sequence numbers
+    scenario.signal(8 * FRAME + 700)
+    status_readbacks(scenario)
+    scenario.signal(300)
+    scenario.finish()
+    assert len(core.integration_log) == 0x10000 + 4 and [record.seq for record in core.records][::4] == [0, 1, 2]
+    return scenario
+
+
+SCENARIOS = [workload, latency, config, enables, tags, backpressure, gaps, reset_core, reset_link, reset_both, link_sweep,
+             saturation]
 
 
 def generate(verbose):
