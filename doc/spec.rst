@@ -251,6 +251,29 @@ Sums are two's complement and counts unsigned. The integration length is limited
 no 32-bit sum can overflow (``|sum| <= 2 x 128 x N < 2^27``). The bit masks are tied high, the BIST
 inputs are tied inactive and A_DLY is tied high. The macros sit behind the wrapper ``acs_sram_64x64``.
 
+Bank access
+~~~~~~~~~~~
+
+A bank is enabled only for the drain of its own pair and for the read-out of its own pair. Its
+enable is low in every other cycle. The two never meet on one bank, since a pair in read-out is never
+written.
+
+============== ========================================= ============================== ============
+Access         Bank                                      Cycle                          Address
+============== ========================================= ============================== ============
+drain read     the integrating pair's bank               step 2i for i < W, except in   i
+                                                         an integration's first
+                                                         drained frame
+drain write    the integrating pair's bank               step 2i + 3 for i < W          i
+read-out read  the bank of the pair in read-out, in the  one cycle for each bank word   word index
+               band of the record being sent
+============== ========================================= ============================== ============
+
+The steps count the cycles of one drain from 0, and word i is written back from the value read in
+step 2i. Step 1 has no drain access, and the read-out may read the band's other bank in it or in any
+other step. Each bank has its own capture register, so that read leaves the drained word alone. A
+read of the draining bank in step 1 would replace word 0 before its upper half is added.
+
 Clocks and crossings
 --------------------
 
@@ -300,6 +323,11 @@ shift mode). This covers two synchronizer stages in each domain, the pointer flu
 the read pointer. The first west word after a core reset is taken at the third ``core_clk`` edge
 after ``core_rst_n`` rises. The first link transfer after a link reset can be accepted at the fourth
 ``link_clk`` edge after ``link_rst_n`` rises.
+
+The core side takes a link reset as ended at the second ``core_clk`` edge after ``link_rst_n`` rises.
+A core reset also holds the link down for the core side, until the second ``core_clk`` edge after
+``core_rst_n`` rises. That is before the first west word is taken, so the read-out has nothing to
+send in those cycles and no port shows them.
 
 Test
 ----
