@@ -84,9 +84,10 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
   counts (53.08% against 52 +- 1%, runs `clean2` and `f2_eco`). It now judges the starting
   utilization that the floorplan step reports (52.4% on the frozen outline) and prints the
   database's figure as a note (commit f8a9732, `runs/eco_signoff.rst`).
-- Four mutants survive, listed with the reason in `tb/README.rst`; two of them change no output
-  port. Mutant 111, which survived the sign-off of `f2_eco`, is now caught by a new case in
-  `test=tags` (18 of 20 control mutants caught, `build/signoff_mut2`).
+- Two mutants survive (29 of 30 and 19 of 20 caught, `build/so_mut1`), and neither changes an
+  output port; `tb/README.rst` gives the reasons. `test=saturation` (a twelfth run) and a second
+  part of `test=backpressure` catch the former survivors 22 and 101, and `test=tags` catches
+  mutant 111. The twelfth run has not been through gatesim yet.
 - `runs/signoff.csv` is not recorded, since no run has passed.
 - The single `make signoff` from a clean checkout ran twice (runs `readout` and `clean2`); the ECO
   settings of the last figures (commit 0633079) came after `clean2` and have run only in the
