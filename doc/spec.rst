@@ -381,46 +381,48 @@ y = 11.34 um. The database of the run ``f2_eco`` therefore holds 316 rows, and i
 
 The SRAM column is one macro wide, 784.48 um, with a 10 um halo on each side. Its west edge is the
 core's east edge (x = 1939.68 um) less the east strip, the halo and the macro, rounded down to the
-site grid. With the 200 um east strip the column spans x = 945.12 to 1729.60 um (run ``east``), and
-925 um of core remain west of its halo for the input strip, filters, requantizers and correlators.
+site grid. With the 240 um east strip the column spans x = 904.80 to 1689.28 um, and 885 um of core
+remain west of its halo for the input strip, filters, requantizers, correlators and configuration.
 
 Each band stripe is a quarter of the row height, 298.62 um. Its banks take 64.36 um at its top and
 at its bottom, so the read-modify-write channel between their pin edges is 169.90 um high, and
 149.90 um between the halos. The floorplan stops when the core is too low for a channel of 150 um,
 that is, below 4 x (2 x 64.36 + 150) = 1114.88 um. For scale, one channel between its halos holds
-117,594 um2, and a band's integrator has about 22,100 um2 of cells in the
-synthesis of the run ``f2``.
+117,594 um2, and a band's integrator has about 22,100 um2 of cells in the synthesis of the run
+``f2``.
 
-The east strip lies between the column's east halo and the core's east edge, and holds the east
-region. The read-out, both sides of the FIFO, the count output and the link-domain synchronizers
-(``u_readout``, ``u_fifo``, ``u_count_out``) are fenced into it, with the top-level gates that serve
-only them. Without the fence the placer spread the read-out and the FIFO entries over the east ends
-of the channels of bands 1 and 2, at 90 to 102% per 50 um bin, and the write-data and
-``east_spec_ready`` paths missed setup (run ``f2_eco``).
+Two units are fenced. The read-out, both sides of the FIFO, the count output and the link-domain
+synchronizers (``u_readout``, ``u_fifo``, ``u_count_out``) sit in the east region, with the
+top-level gates that serve only them. Without a fence the placer spread the read-out and the FIFO
+entries over the east ends of the channels of bands 1 and 2, at 90 to 102% per 50 um bin, and the
+write-data and ``east_spec_ready`` paths missed setup (run ``f2_eco``). The configuration
+(``u_config``) sits in a fence against the column's west halo at the core's middle. Once the east
+units were fenced the placer spread it over the channels of bands 1 and 2 instead, and its nets
+then crossed the SRAM pair between them, which global routing could not pass (run ``east``).
 
-The region is sized when the fence is made, after scan replacement. Its members then have 69,869 um2
-of cells (run ``east``). We allow 15% for the repair, tree and hold buffers that join them later and
-place them at 60%, so the region needs 69,869 x 1.15 / 0.60 = 133,916 um2. The strip is 200 um wide,
-so the region is 670 um high, rounded to whole rows 672.84 um, from y = 272.16 to 945.00 um. It is
-centred on the middle of the column, where the bank-pair channels of bands 1 and 2 meet, so the four
-band words travel at most about 400 um to it. A 200 um strip moves the column 120 um west from the
-first floorplans, which had an 80 um strip, and that costs the correlator region 143,000 um2 of row
-area. The placer moves the correlators west to make room. At placement the rows from x = 410 um
-to the column are 52.8% full and those from x = 90 to 410 um 43.8% (run ``east``, region report),
-against 57.8% and 32.3% with the 80 um strip (run ``freeze``).
+Each fence is sized when it is made, after scan replacement. We allow 15% for the repair, tree and
+hold buffers that join its members later and place them at 55%. It is centred on the core's middle,
+where the bank-pair channels of bands 1 and 2 meet, so the four band words travel at most about
+400 um to the read-out.
 
-=============== ======================== =====================================================
-Item            Size                     Derivation
-=============== ======================== =====================================================
-East strip      200 um                   region width, set
-East region     200 x 672.84 um          members x 1.15 / 0.60, whole rows, centred
-SRAM column     x = 945.12 to 1729.60 um core east edge less strip, halo and macro
-=============== ======================== =====================================================
+=============== ============== ================== ============================ ==========================
+Fence           Cells (um2)    Size (um)          Place (um)                   Derivation
+=============== ============== ================== ============================ ==========================
+east            71,202         240 x 619.92       x 1699.68 to 1939.68         cells x 1.15 / 0.55 over
+                                                  y 298.62 to 918.54           the strip, whole rows
+config          55,537         400 x 287.28       x 494.80 to 894.80           cells x 1.15 / 0.55 over
+                                                  y 464.94 to 752.22           400 um, whole rows
+=============== ============== ================== ============================ ==========================
 
-Global placement honours the region through a power-domain group and legalization through the
-region itself. Buffers that repair, the clock tree and the ECO add join the group when they serve
-only its members and lie within 20 um of it. The placement improver, which swapped cells across the
-region's edge, is not run. In the run ``east`` the members filled the region to 58.1% at placement.
+The cell areas are those of the run ``fa`` after scan replacement. The 240 um strip moves the column
+160 um west from the first floorplans, which had an 80 um strip, and that takes about 191,000 um2
+of row area from the correlator region, which the placer makes up by moving the correlators west.
+
+Global placement honours a fence through a power-domain group, without its routability mode, which
+left each fence a diamond with an empty middle. The detailed placer packs a group against its
+region's edges, so every legalization first runs with the fences lifted and then settles the few
+cells that stray across an edge with the fences in place. Buffers that repair, the clock tree and
+the ECO add join a fence when they serve only its members and lie within 20 um of it.
 
 RTL freeze
 ----------

@@ -54,8 +54,9 @@ export ACS_CORE_MARGIN = 10.08
 export ACS_DIE_SIZE = 1949.76 1218.42
 export ACS_MIN_CHANNEL = 150
 export ACS_EAST_STRIP = 240
-# Fences: the east units and the configuration by name, their growth to routing and the density they
+# Fences: on or off, the east units and the configuration by name, their growth to routing and the density they
 # are held to
+export ACS_FENCES = 1
 export ACS_EAST_UNITS = ^(u_readout|u_fifo|u_count_out|u_link_[a-z_]*sync)[./]
 export ACS_CONFIG_UNITS = ^u_config[./]
 export ACS_CONFIG_WIDTH = 400
@@ -76,6 +77,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement, with the scan chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
+# In routability mode global placement inflated the fences' middle cells and left each fence a
+# diamond with an empty middle and crowded edges (run fa); without it they fill evenly (run fd)
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/halos_off.tcl
 export PRE_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_off.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_on.tcl

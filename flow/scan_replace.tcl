@@ -14,4 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "acs scan: $scan_flops scan flops after replacement"
 
 # Fences are sized from their members once they are scan flops
-source $::env(ACS_FLOW)/east_region.tcl
+if {$::env(ACS_FENCES)} {
+  source $::env(ACS_FLOW)/east_region.tcl
+}

@@ -1,0 +1,73 @@
+East fence, configuration fence and timing against sign-off
+===========================================================
+
+These runs follow ``eco_signoff.rst``. They hold the read-out, the FIFO, the count output and the
+link-domain logic in a fence at the east edge, and make the flow's and the ECO's timing read the
+parasitics that sign-off reads. All use the frozen outline (die 1949.76 x 1218.42 um) and run with
+``NUM_CORES`` 6 to 8. The pictures show the cells coloured by unit (``make unit-picture``).
+
+Timing against sign-off
+-----------------------
+
+On ``f2_eco`` the ECO's own timing read -0.458 ns at the slow corner where sign-off read -0.974 ns.
+Reading sign-off's own slow SPEF in the flow's timing session (``make mode-timing``) gave -1.063 ns,
+and its typical SPEF, which is the nominal extraction, gave -0.458 ns. Sign-off extracts once and
+writes the slow corner with the capacitance unit at 1.12 pF and the fast one at 0.88 pF, while the
+ECO read its nominal extraction at both corners. That was the cause.
+
+``flow/extract_corners.tcl`` now extracts as sign-off does (the kit's rules, the cut resistances of
+the technology LEF) and writes the three corner files, and the ECO and ``make mode-timing`` read
+them. The rest of the gap is the cell views. Sign-off times with the flow platform's copy of the
+cell Liberty (revision 0.1.3), the flow with the kit's (0.1.4), and on the worst path the kit's
+cells are 0.09 ns slower. With the platform's copy the views' flat timing gives sign-off's -0.974 ns
+exactly (``f2_eco_views.rst``).
+
+``scripts/timing_agree.py`` compares the 20 worst setup and hold endpoints of one corner with
+sign-off's slack on the same endpoints (function mode, limit 2% of 7.518 ns = 0.150 ns):
+
+====================== =============== ============== ================ ===============
+Database, corner       Setup, largest  Hold, largest  Flow worst setup Flow worst hold
+====================== =============== ============== ================ ===============
+``f2_eco``, slow       0.138 ns        0.070 ns       -1.063 ns        +0.097 ns
+``f2_eco``, fast       0.117 ns        0.055 ns       +2.650 ns        -0.034 ns
+====================== =============== ============== ================ ===============
+
+Both pass. The flow is the more pessimistic side in setup at the slow corner, and the flow's fast
+hold is 0.045 ns below sign-off's. The ECO repairs setup with a 0.10 ns margin and the flow with
+``SETUP_SLACK_MARGIN`` 0.10 ns. ``make signoff`` runs the comparison on the signed-off database
+(step ``signoff-timing-agree``).
+
+Runs
+----
+
+``east`` (commit 92b59bb, stopped in global routing)
+  A 200 um east strip with the fence at 60% (members 69,869 um2 x 1.15 / 0.60, 673 um high at
+  x = 1739.68 to 1939.68, y = 272.16 to 945.00 um). Global placement honours the group as a power
+  domain and legalization honours the region. Two tool traps came first: with the SRAM halos in
+  place global placement counted every placement blockage against the region's free area (fixed
+  area 486,840 um2 in a region of 134,568) and diverged (GPL-0305), so the halos are lifted during
+  global placement and put back before legalization; and the placement improver swapped 24 cells
+  across the region's edge (DPL-0008), so it is not run. The placement passed the placed-design
+  check, the fence at 58.1%. A global-route estimate of the placement with the flow's layer
+  adjustments overflowed by 24. After the tree the flow's global routing did not converge: 21,326
+  overflow after 25 rounds (18,062 vertical), most of it over the SRAM pair between the channels of
+  bands 1 and 2 (x = 1200 to 1700 um), on nets of ``u_config``. The picture shows why: the
+  configuration had left its place west of the column (run ``f2``) and spread over both channels,
+  so its queue's nets crossed the SRAMs. The run was stopped.
+
+``e300`` and ``e260`` (not judged)
+  Strips of 300 and 260 um. Adoption at the floorplan then repeated its rounds and pulled 1,366
+  configuration cells, which feed only the read-out, into the east fence. The fault was in the
+  adoption, so these runs show nothing about the strip width. Adoption at the floorplan now takes
+  top-level gates in one round.
+
+``fa`` (commit 60789b1) and ``fb`` (stopped)
+  The configuration gets a fence of its own against the column's west halo at the core's middle,
+  400 um wide at 55%, and the east strip is 240 um at 55% (``fa``) or 200 um at 60% (``fb``). Both
+  fences of ``fa`` grew a diamond with an empty middle, their cells crowded at the edges. The
+  placement without pins (step 3_1) had filled them evenly, and the diamond came from the
+  routability mode of the second global placement, which inflates cells by the congestion that it
+  estimates.
+
+``fd``
+  ``fa`` with ``GPL_ROUTABILITY_DRIVEN`` = 0. Both fences fill evenly.
