@@ -129,7 +129,7 @@ signoff-gds:
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
 
 signoff-run:
-	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out build/signoff_full
+	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out build/signoff_full --record
 
 signoff-scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --chain-count 8 --work $(SIGNOFF_SCRIPTS)/scan_shift
