@@ -23,6 +23,9 @@ readout       clean make signoff, F1        -1.492   -13.01   -0.142    0       
 east250       clock tree, 250 um east strip --       --       --        --       --    --         --
 clean2        clean make signoff, F1 and F2 -0.887   -3.399   -0.176    0        0     1,024,111  62.0
 f2_eco        ECO in function mode          -0.974   -3.533   +0.011    0        0     1,023,853  61.9
+east          place, stopped in global route --       --       --        21,326   --    874,757    55.5
+fa            global route, stopped         --       --       --        26,562   --    --         --
+fd            global route and repair       +0.258   0.0      -0.036    0        --    1,025,530  62.0
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -42,9 +45,14 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   traps, the second clean ``make signoff`` (commit f3b8687) and the sign-off of ``f2_eco``.
 - ``f2_eco_views.rst``: the hand-off views of ``f2_eco``, their times and checks, and how they
   compare with sign-off.
+- ``east_fence.rst``: the fences for the east units and the configuration, the placement and
+  legalization traps they met, and the flow's and the ECO's timing made to read sign-off's
+  parasitics (runs ``east``, ``fa``, ``fd``).
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
 
-The rows from ``readout`` on are sign-off's figures: setup is the slow corner in function mode, TNS
-the sum over missing endpoints, hold the worst corner, DRC the kit's decks.
+The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
+mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
+``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
+is global routing's after the clock tree.

@@ -11,3 +11,6 @@ readout,clean make signoff with F1 (commit 11579fc),-1.492,-13.01,-0.142,0,0,101
 east250,clock tree with a 250 um east strip (stopped),,,,,not run,,,50 of 1005 leaf buffers over 60 um from their registers (worst 153 um)
 clean2,clean make signoff with F1 and F2 (commit f3b8687),-0.887,-3.399,-0.176,0,0,1024111,62.0,sign-off figures; ECO timed in the flow mode; 14 clock pins over; 22 slew and 1 capacitance pins
 f2_eco,ECO in function mode with hold rounds (commit 0633079),-0.974,-3.533,0.011,0,0,1023853,61.9,sign-off figures; 14 clock pins over; 20 slew and 1 capacitance pins
+east,placement with the east fence; global route after the tree stopped,,,,21326,not run,874757,55.5,200 um strip at 60%; overflow after 25 rounds mostly over the SRAM pair between the channels of bands 1 and 2 (u_config spread over both)
+fa,global route after the tree (stopped),,,,26562,not run,,,configuration fence; 240 um east strip at 55%; both fences placed as diamonds with empty middles; overflow after 15 rounds
+fd,global route and repair,0.258,0.0,-0.036,0,not run,1025530,62.0,fa without the routability mode and with fence-aware legalization; func mode on placement parasitics; hold is the fast corner
