@@ -64,10 +64,30 @@ Runs
 ``fa`` (commit 60789b1) and ``fb`` (stopped)
   The configuration gets a fence of its own against the column's west halo at the core's middle,
   400 um wide at 55%, and the east strip is 240 um at 55% (``fa``) or 200 um at 60% (``fb``). Both
-  fences of ``fa`` grew a diamond with an empty middle, their cells crowded at the edges. The
-  placement without pins (step 3_1) had filled them evenly, and the diamond came from the
-  routability mode of the second global placement, which inflates cells by the congestion that it
-  estimates.
+  fences of ``fa`` came out of placement as diamonds with empty middles, their cells crowded at the
+  edges (``place_fa.png``), and global routing after the tree overflowed by 26,562 after 15 rounds,
+  most of it on FIFO nets that it pushed over the SRAM column. Both runs were stopped.
 
-``fd``
-  ``fa`` with ``GPL_ROUTABILITY_DRIVEN`` = 0. Both fences fill evenly.
+``fd`` (commit 5705293 for the legalization, stopped after global routing)
+  Two causes of the diamonds were found by looking at each placement step in turn. Global
+  placement in routability mode inflated the cells in each fence's middle, and without that mode
+  (``GPL_ROUTABILITY_DRIVEN`` = 0) the fences left global placement evenly filled. The detailed
+  placer then made the diamonds again: it packs a group's cells against its region's edges, and it
+  keeps a region's rows from every other cell even when the group is empty. Every legalization now
+  runs with the fences lifted, from a global placement that already honours them, and then puts the
+  fences back. On ``fd`` that left 304 cells across an edge, which are moved to their side and
+  legalized a second time with the fences in place, the cells within 30 um of the edges free and
+  the rest locked. None stray after the second pass. With the fences filled evenly global routing
+  converged: no overflow, against 243 after its fifth round (``place_fd.png``).
+
+  At global route, on placement parasitics in function mode, setup is +0.258 ns at the slow corner
+  (``u_readout/open_previous[4]``, the drop accounting) and the link clock's worst path, into the
+  FIFO's output word, +2.96 ns. Hold is +0.125 ns slow and -0.036 ns fast before the ECO.
+
+================================= ============== ============== ==============
+Figure                            f2 (no fences) east           fd
+================================= ============== ============== ==============
+East fence, cells at placement    --             58.1%          52.2%
+Global routing overflow, tree     0              21,326         0
+Slow setup, global route (ns)     --             --             +0.258
+================================= ============== ============== ==============
