@@ -10,8 +10,7 @@ on the core clock for chopper demodulation.
 
 The block is hardened flat in IHP SG13G2 on the yield-approved cell list, with eight
 RM_IHPSG13_1P_64x64_c2_bm_bist macros. The ports, packets, registers and records are specified in
-the interface description (Cowrie-ACS interface, all sections). This document gives the behaviour
-behind them, the pipeline, the memories, clocking, resets and test, and the floorplan.
+the interface description (Cowrie-ACS interface, all sections).
 
 Terms
 -----
@@ -249,7 +248,8 @@ LAGS + 2        product-valid samples                    drained frames
 
 Sums are two's complement and counts unsigned. The integration length is limited to N < 2^19, so
 no 32-bit sum can overflow (``|sum| <= 2 x 128 x N < 2^27``). The bit masks are tied high, the BIST
-inputs are tied inactive and A_DLY is tied high. The macros sit behind the wrapper ``acs_sram_64x64``.
+inputs are tied inactive and A_DLY is tied high. The macros are instantiated in the wrapper
+``acs_sram_64x64``.
 
 Bank access
 ~~~~~~~~~~~
@@ -288,8 +288,8 @@ The clocks are asynchronous. Records cross from ``core_clk`` to ``link_clk`` in 
 asynchronous FIFO of 33-bit entries (data and first-word flag) with Gray pointers through
 ``acs_sync``. The east output register is loaded from the FIFO head, and the read pointer advances
 only when a word is accepted on the port, so the read pointer that returns to the core counts
-accepted words. Clock gates sit behind ``acs_clock_gate`` (sg13g2_slgcp_1), and two-flop
-synchronizers behind ``acs_sync``.
+accepted words. Clock gates are instantiated in the wrapper ``acs_clock_gate`` (sg13g2_slgcp_1),
+and two-flop synchronizers in ``acs_sync``.
 
 Resets
 ------
@@ -392,11 +392,11 @@ that is, below 4 x (2 x 64.36 + 150) = 1114.88 um. For scale, one channel betwee
 ``f2``.
 
 Two units are fenced. The read-out, both sides of the FIFO, the count output and the link-domain
-synchronizers (``u_readout``, ``u_fifo``, ``u_count_out``) sit in the east region, with the
+synchronizers (``u_readout``, ``u_fifo``, ``u_count_out``) are placed in the east region, with the
 top-level gates that serve only them. Without a fence the placer spread the read-out and the FIFO
 entries over the east ends of the channels of bands 1 and 2, at 90 to 102% per 50 um bin, and the
 write-data and ``east_spec_ready`` paths missed setup (run ``f2_eco``). The configuration
-(``u_config``) sits in a fence against the column's west halo at the core's middle. Once the east
+(``u_config``) is placed in a fence against the column's west halo at the core's middle. Once the east
 units were fenced the placer spread it over the channels of bands 1 and 2 instead, and its nets
 then crossed the SRAM pair between them, which global routing could not pass (run ``east``).
 
