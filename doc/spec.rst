@@ -96,10 +96,10 @@ band sample ``n`` is
 
 Products span LAGS band samples, so a gap would otherwise join samples from both sides of it at the
 wrong spacing. A band sample is *product-valid* when it and the LAGS-1 band samples before it are
-all valid, so after a gap the products restart only when the lag line holds LAGS contiguous
+all valid. After a gap the products therefore restart only when the lag line holds LAGS contiguous
 samples (LAGS + 2 sample words). Only product-valid band samples add to the lag sums and to the
-state counts, so every lag of a frame covers exactly the same number of products and the valid
-sample count normalizes all of them.
+state counts. Every lag of a frame then covers the same number of products, and the valid sample
+count normalizes all of them.
 
 For example, one readback packet in a frame of 128 words leaves 128 - 1 - (LAGS + 1) = 102
 product-valid samples in a frame that has no other gap, since the packet word, the two filter words
@@ -149,8 +149,8 @@ Edge  Register
 7     east count output register
 ===== =========================================================
 
-The spare cycle is kept for a transit register on the route to the east edge, added to every band
-alike if placed timing asks for it.
+The spare cycle is kept for a pipeline register on the route to the east edge. If placed timing
+needs it, the register is added to every band alike.
 
 Frames and integrations
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,28 +171,29 @@ more for each later start, dropped integrations included (16 bits, wrapping).
 Drain
 ~~~~~
 
-At each frame end of an integration that holds a bank, the drain moves W = LAGS + 3 shadow words into
-the band's integrating bank: LAGS lag words and the three state words. The drain of all four bands
-runs in lockstep. The bank does one read-modify-write per word, with reads on even and writes on odd
-cycles, and one frame's drain takes 2W + 3 = 57 cycles for 24 lags. The first drained frame of an
-integration writes the shadow values without reading, whichever frame that is, so a bank is never
-cleared.
+At each frame end of an integration that holds a bank, the drain moves W = LAGS + 3 shadow words
+(the LAGS lag words and the three state words) into the band's integrating bank. The drains of all
+four bands run in lockstep. The bank does one read-modify-write per word, with reads on even and
+writes on odd cycles. One frame's drain takes 2W + 3 = 57 cycles for 24 lags. The first drained
+frame of an integration writes the shadow values without reading, whichever frame that is, so a
+bank is never cleared.
 
-The drain is busy for the 2W + 2 words that follow the last word of a drained frame. A full frame always finds
-the drain free, since a frame is longer than a drain. A frame cut short by a start tag is drained if
-the drain is free at its last word, and is otherwise discarded. For example, with 24 lags a frame
-that ends 56 words after a drained frame is discarded, and one that ends 57 words after it is
-drained. When an
-integration's last frame is discarded, the state words still hold the exact count of the samples
-that were integrated, and the record headers flag the discard. When an integration ends with no
-drained frame at all, its bank passes to the integration that starts at the tag, it counts as
-dropped and it gives no record.
+The drain is busy for the 2W + 2 words that follow the last word of a drained frame. A full frame
+always finds the drain free, since a frame is longer than a drain. A frame cut short by a start tag
+is drained if the drain is free at its last word, and is otherwise discarded. For example, with 24
+lags a frame that ends 56 words after a drained frame is discarded, and one that ends 57 words after
+it is drained.
+
+When an integration's last frame is discarded, the state words still hold the exact count of the
+samples that were integrated, and the record headers flag the discard. When an integration ends with
+no drained frame at all, its bank passes to the integration that starts at the tag. The ended
+integration counts as dropped and gives no record.
 
 Bank pairs
 ~~~~~~~~~~
 
-The two banks of every band form bank pairs: pair 0 (bank 0 of every band) and pair 1. Each pair is
-*free*, *integrating*, *full* or *being read*. An integration takes the lowest free pair at its
+Bank 0 of every band forms pair 0, and bank 1 of every band forms pair 1. Each pair is *free*,
+*integrating*, *full* or *being read*. An integration takes the lowest free pair at its
 start. If no pair is free the integration is dropped and counted, and its frames drain nowhere.
 A pair becomes full when the drain of its integration's last accepted frame ends. Full pairs are read
 out in the order in which they became full, and a pair is free again once its last word is in the
@@ -219,14 +220,16 @@ Configuration packets write staged registers, and a readback returns a staged va
 counter as it stands when the packet is taken. At an integration start at word ``s`` the whole staged
 setting comes into force if no write came in the 127 words before ``s``, that is, if the latest write
 was at a word ``w`` with ``s - w >= 128``. Otherwise the setting in force stays as it was, and the
-staged values wait for a later start that meets the rule. A whole integration therefore uses one
-setting, and a burst of writes takes effect together. The band enables are stored with the pair at
-each integration start, and the read-out of that pair uses them.
+staged values wait for a later start that meets the rule.
+
+A whole integration therefore uses one setting, and a burst of writes takes effect together. The
+band enables are stored with the pair at each integration start, and the read-out of that pair uses
+them.
 
 A band's filter, requantizer, correlator and integrator are clock-gated when the band is disabled in
-both the staged and the active setting, and no pair holds data of it that is not yet read out. A band that is enabled by a write is therefore clocked at least one frame before its first
-integration, so its delay line and lag line hold only current samples when its first product is
-counted.
+both the staged and the active setting and no pair holds data of it that is not yet read out. A band
+that is enabled by a write is therefore clocked at least one frame before its first integration.
+Its delay line and lag line then hold only current samples when its first product is counted.
 
 The readback queue holds 16 requests, enough to read every register once. A readback packet that
 finds it full is rejected and counted.
@@ -297,16 +300,18 @@ Resets
 Both resets are active low with asynchronous assertion and a release through ``acs_reset_sync``.
 Each is also synchronized into the other domain.
 
-A core reset alone restarts the whole core domain: configuration to reset values, counters and
-status to 0, pairs free, the frame grid idle and the readback queue empty. It also resets the link
-side of the FIFO, at once on assertion, so ``east_spec_valid`` falls without waiting for a link edge
-and a record in progress on the east port is cut short. The receiver finds the next record by
-``east_spec_first``, and a first word ends any incomplete record. ``east_spec_valid`` stays low until
-the FIFO is again written.
+A core reset alone restarts the whole core domain. The configuration returns to its reset values,
+counters and status go to 0, both pairs are free, the frame grid is idle and the readback queue is
+empty. The core reset also resets the link side of the FIFO at once on assertion. ``east_spec_valid``
+therefore falls without waiting for a link edge, and a record in progress on the east port is cut
+short. The receiver finds the next record by ``east_spec_first``, and a first word ends any
+incomplete record. ``east_spec_valid`` stays low until the FIFO is written again.
 
 A link reset alone resets the link domain and drops every record not fully sent. The core side sees
-it through a synchronizer, stops writing the FIFO, and empties it by setting its write pointer to the
-read pointer, which the link reset leaves as it was. The status register LINK_DROPS then grows by
+it through a synchronizer and stops writing the FIFO. It empties the FIFO by setting the write
+pointer to the read pointer, which the link reset leaves as it was.
+
+The status register LINK_DROPS then grows by
 the number of records (spectra records and readback replies) that the core side had begun to write
 and that were not fully accepted on the east port when ``link_rst_n`` fell, together with every
 record of the pair whose read-out had begun. That pair is freed, and the read-out resumes with the
@@ -342,9 +347,9 @@ Size
 ----
 
 The lag count moves size most. It is a package parameter, set from the first synthesis to bring the
-logic cells nearest 31,500 within the accepted 24 to 40. The first synthesis with 32 lags gave about
-46,000 cells, of which each lag costs about 660 over the four bands, so even 24 lags stay above the
-estimate and LAGS is 24. The channels are then 133/24 = 5.5 MHz apart.
+logic cell count nearest 31,500 within the accepted range of 24 to 40 lags. The first synthesis with
+32 lags gave about 46,000 cells, and each lag costs about 660 cells over the four bands. Even 24 lags
+therefore stay above the estimate, and LAGS is 24. The channels are then 133/24 = 5.5 MHz apart.
 
 Floorplan
 ---------
@@ -358,14 +363,16 @@ pins facing north), with the read-modify-write channel between their pin edges. 
 leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
 a rectangle of 1.6:1 east-west sized for 52% starting utilization.
 
-It is sized from the synthesized netlist of the run ``freeze`` and then kept. The netlist's cells
-take 677,629 um2, their scan twins add 119,649 um2 and the eight macros take 403,913 um2, so
-1,201,191 um2 in all. At 52% that needs 2,309,983 um2 of core. We leave a margin of 10.08 um (21
-sites) between core and die on every side and make the die 1.6 times as wide as it is high. The die
-is then 1217.94 um high. The core's height is rounded to 317 rows of 3.78 um (1198.26 um), which
-makes the die 1218.42 um high. Its width is 1.6 times that, rounded to a pair of 0.48 um sites, so
-1949.76 um, and the aspect is 1.6002. The rounding leaves the freeze netlist at 51.95%, and the
-netlist of the run ``f2`` fills the same outline to 52.4%.
+The outline is sized from the synthesized netlist of the run ``freeze`` and then kept. The netlist's
+cells take 677,629 um2, scan replacement adds 119,649 um2 and the eight macros take 403,913 um2,
+which is 1,201,191 um2 in all. At 52% that needs 2,309,983 um2 of core.
+
+We leave a margin of 10.08 um (21 sites) between core and die on every side and make the die 1.6
+times as wide as it is high. Before rounding, the die is 1217.94 um high. The core's height is
+rounded to 317 rows of 3.78 um (1198.26 um), which makes the die 1218.42 um high. Its width is 1.6
+times that, rounded to a pair of 0.48 um sites, which gives 1949.76 um and an aspect of 1.6002. The
+rounding leaves the freeze netlist at 51.95%, and the netlist of the run ``f2`` fills the same
+outline to 52.4%.
 
 =============== ======================== =====================================================
 Item            Size                     Derivation
@@ -418,8 +425,8 @@ The cell areas are those of the run ``fa`` after scan replacement. The 240 um st
 160 um west from the first floorplans, which had an 80 um strip, and that takes about 191,000 um2
 of row area from the correlator region, which the placer makes up by moving the correlators west.
 
-Global placement honours a fence through a power-domain group, without its routability mode, which
-left each fence a diamond with an empty middle. The detailed placer packs a group against its
+Global placement honours a fence through a power-domain group. It runs without its routability
+mode, which left each fence a diamond with an empty middle. The detailed placer packs a group against its
 region's edges, so every legalization first runs with the fences lifted and then settles the few
 cells that stray across an edge with the fences in place. Buffers that repair, the clock tree and
 the ECO add join a fence when they serve only its members and lie within 20 um of it.
@@ -440,9 +447,9 @@ Timing budgets
 --------------
 
 Every stage is one cycle of 7.518 ns at the slow corner (1.08 V, 125 C). With 0.23 ns of setup
-uncertainty, 5% late derate, about 0.30 ns of scan-flop clock-to-output and 0.32 ns of setup, a
-stage leaves ``7.518 - 0.23 = 7.288 >= 1.05 (0.30 + L) + 0.32`` for its logic ``L``, so ``L`` is at
-most 6.3 ns before wires. We keep ``L`` under about 4.9 ns, which leaves about 1.5 ns for wires,
+uncertainty, 5% late derate, about 0.30 ns of scan-flop clock-to-output and 0.32 ns of setup, the
+logic ``L`` of a stage must meet ``7.518 - 0.23 = 7.288 >= 1.05 (0.30 + L) + 0.32``. ``L`` is
+therefore at most 6.3 ns before wires. We keep ``L`` under about 4.9 ns, which leaves about 1.5 ns for wires,
 repair buffers and clock variation.
 
 =========================================== ==========================================================
