@@ -355,13 +355,19 @@ Floorplan
 ---------
 
 Data flows west to east in four horizontal band stripes, band 0 to the north. From west to east
-the core holds the input and configuration strip, the filter and requantizer region, the correlator
-region, the SRAM column and the east strip with the read-out, FIFO, link domain and east count
-registers. In each stripe bank 0 is at the top (R0, pins facing south) and bank 1 at the bottom (MX,
-pins facing north), with the read-modify-write channel between their pin edges. ``core_clk`` and
-``west_*`` enter at the middle of the west edge, ``link_clk``, ``east_spec_*`` and ``east_count*``
-leave at the middle of the east edge, and test and reset pins are on the north edge. The outline is
-a rectangle of 1.6:1 east-west sized for 52% starting utilization.
+the core contains the input and configuration strip, the filter and requantizer region, the
+correlator region, the SRAM column and the east strip with the read-out, FIFO, link domain and east
+count registers. In each stripe bank 0 is at the top (R0, pins facing south) and bank 1 at the
+bottom (MX, pins facing north), with the read-modify-write channel between their pin edges. The
+outline is a rectangle of 1.6:1 east-west sized for 52% starting utilization.
+
+====== ================================================ =======================
+Edge   Pins                                             Position
+====== ================================================ =======================
+west   ``core_clk`` and ``west_*``                      middle of the edge
+east   ``link_clk``, ``east_spec_*``, ``east_count*``   middle of the edge
+north  test and reset pins
+====== ================================================ =======================
 
 The outline is sized from the synthesized netlist of the run ``freeze`` and then kept. The netlist's
 cells take 677,629 um2, scan replacement adds 119,649 um2 and the eight macros take 403,913 um2,
@@ -434,14 +440,17 @@ the ECO add join a fence when they serve only its members and lie within 20 um o
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in the README. An RTL change after the freeze needs
-a reason from a report, a review or a failing test, and is recorded in the runs. Four have been made: the read-out word
-registered beside the banks (F1), the held drain pair and first-drain flag (F2), the read-out's
-write-data source decided from registers (F3) and the FIFO's output word prepared from registers
-(F4), described in the design review's section on changes after the freeze. F3 and F4 change no
-port's timing. The outline that
-the freeze fixes, a die of 1949.76 x 1218.42 um from the floorplan of the run ``freeze``, is derived
-in the section Floorplan.
+The RTL is frozen at the commit that declares it in the README. The freeze also fixes the outline
+of the run ``freeze``, derived in the section Floorplan. An RTL change after the freeze needs a
+reason from a report, a review or a failing test, and is recorded in the runs. Four have been made,
+and the design review describes them in its section Changes after the RTL freeze:
+
+- F1, the read-out word registered beside the banks
+- F2, the held drain pair and first-drain flag
+- F3, the read-out's write-data source decided from registers
+- F4, the FIFO's output word prepared from registers
+
+F3 and F4 change no port's timing.
 
 Timing budgets
 --------------
