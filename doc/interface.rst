@@ -1,8 +1,11 @@
 Cowrie-ACS interface
 ====================
 
-This is what the core shows at its ports and registers. Behaviour behind the ports is in the
-Cowrie-ACS correlator core specification. Every port is registered inside the core.
+The core takes eight IF samples per ``core_clk`` cycle on its west port, together with
+configuration packets. It sends one count word per count window on its east count port and the
+spectra records and readback replies on its east spectra port, which runs on ``link_clk``. Every
+port is registered inside the core. The behaviour behind the ports is given in the Cowrie-ACS
+correlator core specification.
 
 Ports
 -----
@@ -41,12 +44,12 @@ The west port has no ready, so every word is taken. The core samples ``west_*`` 
 ============ ============ ==================================================================
 west_valid   west_packet  Word
 ============ ============ ==================================================================
-0            any          gap: no samples, tags and sample bits ignored
-1            0            sample word: eight samples and the tags
-1            1            configuration packet in ``west_sample``, tags ignored
+0            any          gap, with tags and sample bits ignored
+1            0            sample word, with eight samples and the tags
+1            1            configuration packet in ``west_sample``, with the tags ignored
 ============ ============ ==================================================================
 
-A packet is one word:
+A packet is one word.
 
 ======== ========== =====================================================================
 Bits     Field      Meaning
@@ -74,7 +77,7 @@ ADDR    Register               Access Reset      Contents
 0x5     ``THRESH_Q2``          RW     0x040      band 2 Q threshold
 0x6     ``THRESH_I3``          RW     0x040      band 3 I threshold
 0x7     ``THRESH_Q3``          RW     0x040      band 3 Q threshold
-0x8     ``INT_LENGTH``         RW     8          frames per integration N, bits 18:0; a value below 8 is stored as 8
+0x8     ``INT_LENGTH``         RW     8          frames per integration N, bits 18:0, stored as 8 when below 8
 0x9     ``BAND_ENABLE``        RW     0xF        bit b enables band b, bits 3:0
 0xA     ``DROPPED``            RO     0          integrations dropped (no free pair, or no drained frame)
 0xB     ``LINK_DROPS``         RO     0          records dropped by link resets
@@ -84,26 +87,25 @@ ADDR    Register               Access Reset      Contents
 0xF     reserved               RO     0
 ======= ====================== ====== ========== ===============================================
 
-Unused bits read 0. The status counters (0xA to 0xD) are 16 bits wide and stop at 0xFFFF. They clear
-only with a core reset. A readback returns the value when its packet word is taken, so a readback
-right after a write to the same register returns the written value (as stored, so an
-``INT_LENGTH`` below 8 reads back as 8).
+Unused bits read 0. The status counters (0xA to 0xD) are 16 bits wide and stop at 0xFFFF. They are
+cleared only by a core reset. A readback returns the value when its packet word is taken, so a
+readback right after a write to the same register returns the written value as it was stored.
 
 Count port
 ----------
 
 ``east_count_valid`` is high for one ``core_clk`` cycle at the end of each count window, with the
-counts, phase and sample number of that window on the other ``east_count*`` ports. Between windows
+counts, phase and valid sample count of that window on the other ``east_count*`` ports. Between windows
 those ports hold their last values. The port has no back-pressure. The latency from the window's
 last word to the output is 7 edges in every band (see Count latency in the specification).
 
 Spectra port
 ------------
 
-A word moves at a rising edge of ``link_clk`` where ``east_spec_valid`` and ``east_spec_ready`` are
-both high. While ``east_spec_valid`` is high and the word is not taken, ``east_spec_data`` and
+A word is transferred at a rising edge of ``link_clk`` where ``east_spec_valid`` and
+``east_spec_ready`` are both high. While ``east_spec_valid`` is high and the word is not taken, ``east_spec_data`` and
 ``east_spec_first`` hold. ``east_spec_first`` is high on the first word of every record, and a first
-word ends any record that was cut short by a reset. The core gives two kinds of record.
+word ends any record that was cut short by a reset. The core sends two kinds of record.
 
 A spectra record is a header followed by 2W = 2 (LAGS + 3) data words, 54 for 24 lags. The data words
 are the band's bank words 0 to W-1 in order, each as bits 31:0 and then bits 63:32 (see Memories in
@@ -134,10 +136,10 @@ Bits     Readback reply
 Ordering
 --------
 
-The spectra records of one integration leave in band order, integrations leave in the order in which
-their pairs became full, and replies leave in request order. A reply never splits a record. Whether a
-reply leaves before or after a given spectra record is free, except that a reply requested while the
-read-out is idle leaves before the next spectra record begins.
+The spectra records of one integration are sent in band order. Integrations are sent in the order in
+which their pairs became full, and replies in request order. A reply never splits a record. Whether
+a reply is sent before or after a given spectra record is free, except that a reply requested while
+the read-out is idle is sent before the next spectra record begins.
 
 Requests that meet
 ------------------
@@ -145,10 +147,10 @@ Requests that meet
 ================================================ =============================================================
 Case                                             Outcome
 ================================================ =============================================================
-write and readback of one register               in word order; the readback sees every earlier write
+write and readback of one register               in word order, the readback sees every earlier write
 latest write 127 words before a start            no change at that start, staged values wait for the next
 latest write 128 words before a start            the whole staged setting in force for that integration
-write during a drain or a bank swap              staged at once; takes effect by the 128-word rule only
+write during a drain or a bank swap              staged at once, in force only by the 128-word rule
 readback while a spectra record is in flight     reply waits for the record's end
 readback with 16 requests waiting                rejected, ``RB_REJECTED`` counts it
 start tag on the word after a full frame N       the same as the automatic start
