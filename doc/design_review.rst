@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through
-it. A second review added cases S1 to S4. Each row gives the failing case as found in the plan, its
-severity, the fix now in the specification, and the bench run or layout run that covers it. Bench
-runs are named as in the testbench description (``+test=NAME``).
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. A second review added the cases S1 to S4. Each failing case is given as it was found in
+the plan, and each fix is now in the specification. Bench runs are named as in the testbench
+description (``+test=NAME``).
 
 Plan review
 -----------
@@ -60,21 +60,23 @@ Plan review
      - 6,050 correlator flops and 9,000 other cells filled a 630 um region to 64%.
      - moderate
      - Region widths 80, 320, 685, 785 and 80 um, about 57% in both logic regions.
-     - Placement of the run ``freeze`` (``runs/freeze_regions.txt``): correlator region 57.8%, but the
-       filter region only 32.3% and the SRAM column 45.2%, because no region guides hold the logic
-       to its stripes yet. The run ``readout`` (``runs/readout_density.txt``) put the FIFO and
-       read-out into the channels of bands 1 and 2 at 85 to 105% per 50 um bin, which broke the
-       clock-pin slew limit there; a 250 um east strip (run ``east250``) did not move them out.
-       Leaf buffers are now moved back to their registers after the tree (``runs/eco_signoff.rst``).
-       Open.
+     - In the placement of the run ``freeze`` (``runs/freeze_regions.txt``) the correlator region
+       is at 57.8%, but the filter region only at 32.3% and the SRAM column at 45.2%, because no
+       region guides hold the logic to its stripes yet. The run ``readout``
+       (``runs/readout_density.txt``) put the FIFO and read-out into the channels of bands 1 and 2
+       at 85 to 105% per 50 um bin, which broke the clock-pin slew limit there. A 250 um east strip
+       (run ``east250``) did not move them out. Leaf buffers are now moved back to their registers
+       after the tree (run record *Second change after the freeze, clock leaves, the ECO stage and
+       their sign-off runs*). Open.
    * - R8
      - A 0.8 ns early SRAM clock branch left A_DIN short of hold at both corners.
      - moderate
      - The SRAM branch is about 1.0 ns early at the slow corner and 0.45 ns at the fast one. Residual
        hold buffers use buf_2 and count in the hold-buffer budget.
-     - Clock-tree run ``lags24_cts``: the branch leads its registers by 0.95 to 1.02 ns slow and 0.41 to
-       0.48 ns fast, worst hold on A_DIN +0.267 ns slow and +0.124 ns fast, on A_ADDR +0.401 and
-       +0.132 ns. Hold of the routed ``freeze`` database passes sign-off at both corners.
+     - In the clock-tree run ``lags24_cts`` the branch leads its registers by 0.95 to 1.02 ns slow
+       and 0.41 to 0.48 ns fast. The worst hold slack is +0.267 ns slow and +0.124 ns fast on A_DIN,
+       and +0.401 and +0.132 ns on A_ADDR. Hold of the routed ``freeze`` database passes sign-off
+       at both corners.
    * - R9
      - The logic-depth rule left 0.9 ns of margin, not 1.5 ns.
      - moderate
@@ -156,20 +158,22 @@ the figures.
      - serious
      - Each integrator registers the read-out word beside its banks, a 32-bit half at a time, and
        the read-out takes it through an AND-OR under a one-hot band select held for the record.
-       One more word in flight; records unchanged (``runs/readout_change.rst``).
+       This puts one more word in flight and leaves the records unchanged (run record *Read-out
+       word registered beside the banks*).
      - All bench runs (records compared word for word, ``reset_link`` for the words in flight at a
-       link reset). Layout: run ``readout`` (``runs/readout_signoff.rst``), where the 13 read-data
-       endpoints no longer miss.
+       link reset). Layout: run ``readout`` (run record *Sign-off of the registered read-out word
+       from a clean checkout*), where the 13 read-data endpoints no longer miss.
    * - F2
      - After F1 and one ECO round, the worst slow setup path ran from ``west_tag[0]`` through the
        start-tag look-ahead and the drain decision to each integrator's ``first`` register,
-       -0.603 ns (``runs/readout_change.rst``).
+       -0.603 ns (run record *Read-out word registered beside the banks*).
      - moderate
      - The sequencer outputs the held drain pair and first-drain flag, which the integrators take
        6 edges after the drain's word, at least 2W + 3 words before the next drain.
      - All bench runs (every integration's records compared with the model, ``tags`` for drains
-       that a start tag cuts). Layout: runs ``clean2`` and ``f2_eco`` (``runs/eco_signoff.rst``),
-       where no path from a west port is among the setup misses.
+       that a start tag cuts). Layout: runs ``clean2`` and ``f2_eco`` (run record *Second change
+       after the freeze, clock leaves, the ECO stage and their sign-off runs*), where no path from a
+       west port is among the setup misses.
    * - F3
      - Sign-off of ``f2_eco``: setup -0.974 ns at the slow corner on ``u_readout/write_data[21]``
        from ``in_flight[3]``, and seven more read-out endpoints from ``bands_left[2]``, down to
@@ -179,20 +183,22 @@ the figures.
      - The source is chosen from registers a cycle ahead (``word_arriving``, ``word_select``,
        ``busy``), ``write_data`` loads through one AND-OR, and the two decisions drive only the
        load enable, their room check counting the write register alone. Every port is unchanged in
-       every cycle. Layout figures are in the run record of the east fence (run record *Write-data source and FIFO
-       read side from registers* for the RTL work).
-     - Equivalence with the previous module by k-induction in SymbiYosys (147 paired bits, pass; a
-       broken copy fails from reset at step 9), outputs alone by PDR (pass), all bench runs (15 of
-       15). Module synthesis: no path left from ``in_flight``, worst into ``write_data`` 2.84 to
-       2.42 ns. The paths from ``bands_left`` grow, 1.92 to 2.42 ns into ``write_data`` and 1.65 to
-       2.14 ns into ``write``, because the two decisions still drive the load enable of 33
-       registers; in ``f2_eco`` seven of the read-out misses started there, so the change trades
-       the worst path for slightly slower ones that the east fence must keep short. Review by an
-       engineer who did not write the change: nine cases worked cycle by cycle on the old and new
-       module side by side (records, replies idle and during a record, link resets with words in
-       flight and after a record's last word), plus the full bench and 3,000 random reset and
-       ready segments with both modules on the same inputs, all equal; accepted with the timing
-       qualified as here.
+       every cycle. The layout figures are in the run record *East fence, configuration fence and
+       timing against sign-off*, and the RTL work in the run record *Write-data source and FIFO
+       read side from registers*.
+     - Equivalence with the previous module by k-induction in SymbiYosys (147 paired bits, pass,
+       and a broken copy fails from reset at step 9), and of the outputs alone by PDR (pass). All
+       bench runs pass (15 of 15). In module synthesis no path is left from ``in_flight``, and the
+       worst path into ``write_data`` goes from 2.84 to 2.42 ns. The paths from ``bands_left``
+       grow, from 1.92 to 2.42 ns into ``write_data`` and from 1.65 to 2.14 ns into ``write``,
+       because the two decisions still drive the load enable of 33 registers. In ``f2_eco`` seven
+       of the read-out misses started there, so the change trades the worst path for slightly
+       slower ones that the east fence must keep short. An engineer who did not write the change
+       reviewed it. Nine cases were worked cycle by cycle on the old and new module side by side
+       (records, replies idle and during a record, link resets with words in flight and after a
+       record's last word). The full bench and 3,000 random reset and ready segments were run with
+       both modules on the same inputs, and all were equal. The change was accepted with the
+       timing qualified as here.
    * - F4
      - Sign-off of ``f2_eco``: setup -0.266 ns on ``u_fifo/output_word[2]`` (link clock) and eight
        more FIFO output endpoints, all from ``east_spec_ready`` through ``accept``, the read
@@ -203,11 +209,12 @@ the figures.
        register takes the second word whenever it is full, so the ready input reaches only load
        enables. Every port is unchanged in every cycle (same run records as F3).
      - Equivalence with the previous module by k-induction with both clocks free (1,442 paired
-       bits, pass; a broken copy fails from reset at step 15), all bench runs (15 of 15). Module
-       synthesis: 1.98 to 0.82 ns after the port's 4.0 ns input delay; the FIFO grows by
-       1,261 um2. The ready input also still reaches ``read_gray`` through one mux and the Gray
-       encoder, inside the link clock's 10 ns. Review as for F3: the FIFO empty to one word and
-       back with ready toggling, full with ready low then high, pointer wrap and the Gray compare,
-       and both resets alone and together, all equal; a FIFO proof that keeps the entry clock
-       gates proved a broken copy equivalent too, so the review's proof models the entries as
-       enabled flops, and its broken copy fails.
+       bits, pass, and a broken copy fails from reset at step 15). All bench runs pass (15 of 15).
+       In module synthesis the path after the port's 4.0 ns input delay goes from 1.98 to 0.82 ns,
+       and the FIFO grows by 1,261 um2. The ready input also still reaches ``read_gray`` through
+       one mux and the Gray encoder, inside the link clock's 10 ns. The review was done as for F3.
+       Its cases were the FIFO going from empty to one word and back with ready toggling, the FIFO
+       full with ready low then high, pointer wrap and the Gray compare, and both resets alone and
+       together, and all were equal. A FIFO proof that keeps the entry clock gates proved a broken
+       copy equivalent too. The review's proof therefore models the entries as enabled flops, and
+       its broken copy fails.
