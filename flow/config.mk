@@ -121,7 +121,7 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 # The clock pins are placed again ahead of detailed routing, which moves nothing once the pin step
 # has placed them inside the die
-export PRE_DETAIL_ROUTE_TCL = $(ACS_FLOW)/clock_pins.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ACS_FLOW)/detail_route_setup.tcl
 # Extraction rules that sign-off uses, the same as the platform's RCX_RULES
 export ACS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

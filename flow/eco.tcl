@@ -173,8 +173,14 @@ foreach net [$block getNets] {
 puts "acs eco: $changed_cells cells new, resized or moved, [dict size $touched] nets changed; $wired signal wires destroyed"
 
 global_route -end_incremental
-# Diodes on the global routes first, so that one detailed route serves
+# Diodes on the global routes first, so that one detailed route serves. Cells that the diodes push
+# across a fence's edge go back to their side.
 repair_antennas -iterations 3 -ratio_margin 10
+if {[llength [acs_fence_strays]]} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

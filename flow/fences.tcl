@@ -133,6 +133,34 @@ proc acs_fence_strays {} {
   return [lsort -unique $strays]
 }
 
+# Fences off and back, keeping each one's name, box and members
+proc acs_lift_fences {} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set fences {}
+  foreach region [$block getRegions] {
+    set name [$region getName]
+    set box [lindex [$region getBoundaries] 0]
+    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+    lappend fences [list $name $edges [[$block findGroup $name] getInsts]]
+  }
+  # A power domain cannot be destroyed, so each keeps its name and takes the new group
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc acs_restore_fences {fences} {
+  foreach fence $fences {
+    lassign $fence name edges members
+    acs_make_fence $name $members {*}$edges
+  }
+}
+
 # Cells within a distance (um) of a fence's edge, on either side
 proc acs_fence_edge_cells {distance} {
   set block [ord::get_db_block]
@@ -196,26 +224,9 @@ proc acs_fence_nudge {inst} {
 proc acs_fenced_placement {args} {
   set block [ord::get_db_block]
   acs_adopt $::env(ACS_FENCE_ADOPT_DISTANCE)
-  set units [$block getDefUnits]
-  set fences {}
-  foreach region [$block getRegions] {
-    set name [$region getName]
-    set box [lindex [$region getBoundaries] 0]
-    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-    lappend fences [list $name $edges [[$block findGroup $name] getInsts]]
-  }
-  # A power domain cannot be destroyed, so each keeps its name and takes the new group
-  foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
+  set fences [acs_lift_fences]
   ::acs_detailed_placement {*}$args
-  foreach fence $fences {
-    lassign $fence name edges members
-    acs_make_fence $name $members {*}$edges
-  }
+  acs_restore_fences $fences
 
   set strays [acs_fence_strays]
   puts "acs fences: [llength $strays] cells across a fence edge after legalization"
@@ -243,10 +254,21 @@ proc acs_fenced_placement {args} {
   puts "acs fences: [llength [acs_fence_strays]] cells across a fence edge after the second pass"
 }
 
-# Every legalization in a session that sources this file goes through the fences
+# Every legalization in a session that sources this file goes through the fences. Antenna repair
+# legalizes its diodes inside the tool, where the fences would pack every group against its edges
+# (GRT-0232 on the ECO of fd after 13 diodes), so it runs with the fences lifted; a diode can then
+# push a neighbour a site across an edge.
 if {[info commands ::acs_detailed_placement] eq ""} {
   rename ::detailed_placement ::acs_detailed_placement
   proc ::detailed_placement {args} {
     uplevel 1 [list acs_fenced_placement {*}$args]
+  }
+  rename ::repair_antennas ::acs_repair_antennas
+  proc ::repair_antennas {args} {
+    set fences [acs_lift_fences]
+    set result [uplevel 1 [list ::acs_repair_antennas {*}$args]]
+    acs_restore_fences $fences
+    puts "acs fences: [llength [acs_fence_strays]] cells across a fence edge after antenna repair"
+    return $result
   }
 }

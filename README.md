@@ -130,10 +130,12 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the checks' failing cases, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make gds` | synthesis to GDS through the flow (`FLOW_VARIANT`, `NUM_CORES` as wanted) |
-| `make signoff` | a clean rebuild to GDS, the ECO on the routed database (variant `base_eco`), the full `signoff run` on it and the project's own scripts |
+| `make signoff` | a clean rebuild to GDS, the ECO on the routed database (variant `base_eco`), the full `signoff run` on it with its figures recorded in `runs/signoff.csv`, the project's own scripts, and the flow's timing against sign-off's on the 20 worst endpoints |
 | `make eco ECO_SOURCE=V` | the ECO on the routed variant V, written as `V_eco` (its own extraction, or `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`) |
 | `make views` | the hand-off views of the signed-off database in `build/views/` (`VIEWS_VARIANT=V` for another variant), checked against each other by `make check-views` |
 | `make picture FLOW_VARIANT=V` | the layout picture of a variant's final database |
+| `make unit-picture ACS_ODB=X.odb` | a picture of any database with the cells coloured by unit, the SRAMs and the fences outlined (1600 and 800 px) |
+| `make extract-corners ACS_STAGE=6_final` then `make mode-timing ACS_SPEF_PREFIX=...` | the flow's timing of a routed stage on sign-off's corner parasitics, one mode and corner a session; `scripts/timing_agree.py` compares it with a sign-off run |
 | `make cells` | the restricted library views in `build/cells/` |
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
