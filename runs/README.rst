@@ -26,6 +26,7 @@ f2_eco        ECO in function mode          -0.974   -3.533   +0.011    0       
 east          place, stopped in global route --       --       --        21,326   --    874,757    55.5
 fa            global route, stopped         --       --       --        26,562   --    --         --
 fd            global route and repair       +0.258   0.0      -0.036    0        --    1,025,530  62.0
+final         GDS; ECO stopped (GRT-0232)   --       --       --        0        --    --         --
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed

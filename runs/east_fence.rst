@@ -91,3 +91,12 @@ East fence, cells at placement    --             58.1%          52.2%
 Global routing overflow, tree     0              21,326         0
 Slow setup, global route (ns)     --             --             +0.258
 ================================= ============== ============== ==============
+
+``final`` (commit 47e20c8, a clean ``make signoff``, stopped in the ECO)
+  ``make signoff NUM_CORES=8`` in a fresh clone with an empty ``build/``. The flow reached GDS in
+  3,253 s of stage time, and its stage databases from detailed placement on have the SHA-1 of
+  ``fd``'s, which ran with 7 threads. The ECO then stopped in global routing (GRT-0232, congestion
+  too high). Its antenna repair had put 13 diodes in, and the tool legalizes them inside, with the
+  fences in place. That packed every fence's cells against its edges again and moved 45,786
+  cells. The same happened on ``fd``'s own ECO. Antenna repair now runs with the fences lifted
+  (commit 122c190), and the ECO puts any cell that a diode pushes across an edge back on its side.

@@ -14,3 +14,4 @@ f2_eco,ECO in function mode with hold rounds (commit 0633079),-0.974,-3.533,0.01
 east,placement with the east fence; global route after the tree stopped,,,,21326,not run,874757,55.5,200 um strip at 60%; overflow after 25 rounds mostly over the SRAM pair between the channels of bands 1 and 2 (u_config spread over both)
 fa,global route after the tree (stopped),,,,26562,not run,,,configuration fence; 240 um east strip at 55%; both fences placed as diamonds with empty middles; overflow after 15 rounds
 fd,global route and repair,0.258,0.0,-0.036,0,not run,1025530,62.0,fa without the routability mode and with fence-aware legalization; func mode on placement parasitics; hold is the fast corner
+final,clean make signoff of commit 47e20c8 (stopped in the ECO),,,,0,,,,flow to GDS in 3253 s with stage databases equal to fd's (SHA-1 from placement on); the ECO stopped with GRT-0232 after antenna repair packed the fences
