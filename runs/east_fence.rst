@@ -97,6 +97,6 @@ Slow setup, global route (ns)     --             --             +0.258
   3,253 s of stage time, and its stage databases from detailed placement on have the SHA-1 of
   ``fd``'s, which ran with 7 threads. The ECO then stopped in global routing (GRT-0232, congestion
   too high). Its antenna repair had put 13 diodes in, and the tool legalizes them inside, with the
-  fences in place. That packed every fence's cells against its edges again and moved 45,786
+  fences in place. That packed every fence's cells against its edges again as it legalized all 45,786
   cells. The same happened on ``fd``'s own ECO. Antenna repair now runs with the fences lifted
   (commit 122c190), and the ECO puts any cell that a diode pushes across an edge back on its side.
