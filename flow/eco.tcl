@@ -173,14 +173,6 @@ foreach net [$block getNets] {
 puts "acs eco: $changed_cells cells new, resized or moved, [dict size $touched] nets changed; $wired signal wires destroyed"
 
 global_route -end_incremental
-# Diodes on the global routes first, so that one detailed route serves. Cells that the diodes push
-# across a fence's edge go back to their side.
-repair_antennas -iterations 3 -ratio_margin 10
-if {[llength [acs_fence_strays]]} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-}
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -189,10 +181,15 @@ report_worst_slack -min -digits 3
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 
-# The rerouted read-out nets are long enough to break antenna rules again
+# Antenna repair runs on the detailed routes only. On the global routes of fd it put in 13 diodes
+# and then stopped on its own reroute (GRT-0232, congestion too high), with or without congestion
+# allowed. Should it stop here too, the violations stay in the report for sign-off to judge.
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 2} {
-  repair_antennas
+  if {[catch {repair_antennas} message]} {
+    puts "acs eco: antenna repair stopped: $message"
+    break
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1
   incr antenna_round
