@@ -32,8 +32,8 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per word"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.write_pointer[4]"]
+reason = "Gray-coded FIFO pointers, one bit changes per word; the Gray count's top bit equals the binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -55,15 +55,21 @@ The RTL is frozen at commit 5a2ebae. The outline that it fixes, from the floorpl
 1929.60 x 1198.26 um, and the floorplan keeps it (`ACS_DIE_SIZE` in `flow/config.mk`). From here on
 an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Two changes came after the freeze, each from a sign-off or ECO report, with its review rows F1 and
-F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
+Four changes came after the freeze, each from a sign-off or ECO report, with its review row (F1 to
+F4) in `doc/design_review.rst`:
 
 - F1 (commit 11579fc): each integrator registers the read-out word beside its banks, and the
   read-out selects it with a one-hot band select, so that only registered data crosses to the east
-  strip (setup -1.639 ns on 13 read-out endpoints in the run `freeze`).
+  strip (setup -1.639 ns on 13 read-out endpoints in the run `freeze`, `runs/readout_change.rst`).
 - F2 (commit e7e68c2): the sequencer gives the integrators its held drain pair and first-drain
   flag, which removes the west-port paths to them (-0.603 ns after an ECO round on the run
-  `readout`).
+  `readout`, `runs/readout_change.rst`).
+- F3 and F4 (merged in commit 607cbb9): the read-out's write data loads from registers through one
+  AND-OR, and the FIFO's output word is prepared from registers so that `east_spec_ready` reaches
+  only load enables (-0.974 ns from `in_flight[3]` and -0.266 ns from `east_spec_ready` in the
+  sign-off of `f2_eco`, `runs/readout_fifo_restructure.rst`). Both keep every port's cycle
+  behaviour, shown by k-induction proofs against the previous modules, and a reviewer who did not
+  write them worked nine cases through cycle by cycle and ran both versions side by side.
 
 ## Open items
 
@@ -100,7 +106,7 @@ F2 in `doc/design_review.rst` and its record in `runs/readout_change.rst`:
 | `doc/spec.rst` | specification: pipeline, filters, integration rules, memories, clocks, resets, test, floorplan, budgets |
 | `doc/interface.rst` | ports, packets, registers, records, and the outcome where requests meet |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the runs that cover them |
-| `doc/integration.rst` | what the chip needs around the block: pins, clocks, budgets, power feed |
+| `doc/integration.rst` | what the chip needs around the block: outline, pins, clocks and insertion delays, budgets, resets, scan, power feed, the cell list and the hand-off views |
 | `tb/README.rst` | testbench runs and what each covers |
 | `runs/README.rst` | the run table and one record for each run that decided something |
 
