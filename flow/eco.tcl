@@ -184,6 +184,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::e
 # Antenna repair runs on the detailed routes only. On the global routes of fd it put in 13 diodes
 # and then stopped on its own reroute (GRT-0232, congestion too high), with or without congestion
 # allowed. Should it stop here too, the violations stay in the report for sign-off to judge.
+# The repair legalizes its diodes inside the tool, where the fences would pack every group against
+# its edges, so they are lifted around it. In the flow's global routing the repair runs with the
+# fences in place, as it did on fd, since a cell that it pushes across an edge stops that step.
+rename ::repair_antennas ::acs_repair_antennas
+proc ::repair_antennas {args} {
+  set fences [acs_lift_fences]
+  set result [uplevel 1 [list ::acs_repair_antennas {*}$args]]
+  acs_restore_fences $fences
+  puts "acs eco: [llength [acs_fence_strays]] cells across a fence edge after antenna repair"
+  return $result
+}
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 2} {
   if {[catch {repair_antennas} message]} {

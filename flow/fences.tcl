@@ -254,21 +254,10 @@ proc acs_fenced_placement {args} {
   puts "acs fences: [llength [acs_fence_strays]] cells across a fence edge after the second pass"
 }
 
-# Every legalization in a session that sources this file goes through the fences. Antenna repair
-# legalizes its diodes inside the tool, where the fences would pack every group against its edges
-# (GRT-0232 on the ECO of fd after 13 diodes), so it runs with the fences lifted; a diode can then
-# push a neighbour a site across an edge.
+# Every legalization in a session that sources this file goes through the fences
 if {[info commands ::acs_detailed_placement] eq ""} {
   rename ::detailed_placement ::acs_detailed_placement
   proc ::detailed_placement {args} {
     uplevel 1 [list acs_fenced_placement {*}$args]
-  }
-  rename ::repair_antennas ::acs_repair_antennas
-  proc ::repair_antennas {args} {
-    set fences [acs_lift_fences]
-    set result [uplevel 1 [list ::acs_repair_antennas {*}$args]]
-    acs_restore_fences $fences
-    puts "acs fences: [llength [acs_fence_strays]] cells across a fence edge after antenna repair"
-    return $result
   }
 }
