@@ -10,7 +10,7 @@ ORFS_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DI
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_CELL_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-VIEWS_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEWS_CORNERS = slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
 
 .PHONY: views views-gds views-lef views-netlist views-spef views-liberty views-sdc check-views
 
@@ -37,7 +37,7 @@ views-spef:
 	$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=views_spef ACS_ODB=$(VIEWS_ODB) \
 		ACS_SPEF_PREFIX=$(VIEWS_WORK)/extracted
 	for pair in $(VIEWS_CORNERS); do \
-		cp $(VIEWS_WORK)/extracted_$${pair%:*}.spef $(VIEWS_DIR)/acs_core_$${pair#*:}.spef || exit 1; \
+		cp $(VIEWS_WORK)/extracted_$${pair#*:}.spef $(VIEWS_DIR)/acs_core_$${pair%:*}.spef || exit 1; \
 	done
 
 # One corner a session, because with several loaded the fast view gets the slow clock-to-output

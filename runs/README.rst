@@ -27,6 +27,8 @@ east          place, stopped in global route --       --       --        21,326 
 fa            global route, stopped         --       --       --        26,562   --    --         --
 fd            global route and repair       +0.258   0.0      -0.036    0        --    1,025,530  62.0
 final         GDS; ECO stopped (GRT-0232)   --       --       --        0        --    --         --
+final2        stopped in global route       --       --       --        --       --    --         --
+fd_ecob       ECO of fd, full sign-off      +0.144   0.0      +0.057    0        0     1,029,576  62.2
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -56,4 +58,4 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
-is global routing's after the clock tree.
+is global routing's after the clock tree. ``fd_ecob`` is sign-off's again.

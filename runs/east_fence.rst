@@ -100,3 +100,55 @@ Slow setup, global route (ns)     --             --             +0.258
   fences in place. That packed every fence's cells against its edges again as it legalized all 45,786
   cells. The same happened on ``fd``'s own ECO. Antenna repair now runs with the fences lifted
   (commit 122c190), and the ECO puts any cell that a diode pushes across an edge back on its side.
+
+``final2`` (commit 122c190, a clean ``make signoff``, stopped in global routing)
+  A fresh clone with the antenna repair wrapped to lift the fences in every stage. Placement and
+  the tree gave ``fd``'s databases again (equal SHA-1). In the flow's global routing the repair put
+  in 15 diodes, as it did on ``fd`` with the fences in place, but with the fences lifted one cell
+  (``_209_``) was pushed across an edge and the stage's placement check stopped the run
+  (DPL-0008, DPL-0033). From commit 3b5d04e the fences are lifted around antenna repair in the ECO
+  only, and the flow's repair runs as it did on ``fd``.
+
+``fd_ecob`` (the ECO of ``fd``, signed off)
+  The ECO of commit 3b5d04e on ``fd``'s routed database, with 4 threads, except that a stop in its
+  antenna repair after routing was not yet caught (none occurred). The ECO's own extraction read
+  -0.495 ns of slow setup on three band 2 correlator endpoints and -0.110 ns of fast hold. Setup
+  repair upsized three cells (+0.117 ns with the 0.10 ns margin) and hold repair left +0.049 ns,
+  so no hold buffer round ran. After the full reroute the antenna repair put in 40 diodes and
+  then one more, with no cell across a fence edge. The project's scripts pass on it: scan shift
+  through all eight chains (8,388 flops), the four-state reset check, no off-list instance, hold
+  buffers 3.44%, the clock report, and the placed-design check with the east fence at 62.5%.
+
+  Sign-off (``build/signoff_fd_ecob``, then ``build/signoff_fd_ecob2`` with the corrected crossing
+  list and pending list) meets setup and hold at every corner in both modes and every electrical
+  limit, and passes DRC and LVS. One clock pin of 8,388 is over the slew limit. The first run also
+  found an unlisted crossing: synthesis keeps one register for the top bit of the FIFO's binary
+  and Gray write pointers, which are equal, so the synchronizer's entry now lists it.
+
+==================================== ================= =================
+Sign-off figure                      ``f2_eco``        ``fd_ecob``
+==================================== ================= =================
+Setup, slow, function mode           -0.974 ns (17)    +0.144 ns
+Setup, typical / fast                +1.904 / +2.766   +1.918 / +2.769
+Hold, slow / typical / fast          +0.142 / +0.100   +0.200 / +0.134
+                                     / +0.011 ns       / +0.057 ns
+Pins over slew or capacitance        21                0
+Clock pins over 150 ps (typical)     14, 587.6 ps      1, 174.7 ps
+Port register spread, core clock     --                0.223 ns slow
+IR drop                              0.173%            0.148%
+Power (typical, workload activity)   95.7 mW           96.8 mW
+Hold buffers                         3.89%             3.44%
+Cell area                            1,023,853 um2     1,029,576 um2
+==================================== ================= =================
+
+Clock groups (``make clock-report``, slow corner): the FIFO entries' spread fell from 0.30 to
+0.41 ns in ``f2_eco`` to 0.03 to 0.09 ns, while their insertion rose from about 3.2 to about 4.4 ns
+behind the deeper tree of the fenced FIFO. The core clock's own registers have a mean insertion of
+3.51 ns (3.47 ns in ``f2_eco``), and sign-off's mean arrival at the port registers is 3.35 ns.
+
+Timing agreement on ``fd_ecob`` (``scripts/timing_agree.py`` against ``build/signoff_fd_ecob``)
+fails: the 20 worst setup endpoints differ by up to 0.267 ns at the slow corner and 0.160 ns at the
+fast one, hold by 0.052 and 0.048 ns. The flow reads -0.029 ns where sign-off reads +0.144 ns. On
+the same extraction with the flow platform's copy of the cell Liberty, which sign-off reads, the
+flow gives +0.144 ns and its 20 worst endpoints agree within 0.093 ns, so the gap is the difference
+between the two revisions of the cell views, and the flow is the pessimistic side.

@@ -8,40 +8,48 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout](runs/layout.png)
+![Layout: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: not signed off.** The last full `signoff run` ends SIGNOFF OPEN: every check that fails
-is listed in `signoff/pending` with its figure, and the table below shows where each target stands.
+**Status: not signed off.** The best routed database, `fd_ecob`, ends SIGNOFF OPEN: one clock pin
+of 8,388 is at 174.7 ps against 150 ps at the typical corner, and every other timing, electrical,
+layout and function check passes. The open items are listed in `signoff/pending` and below. The
+single clean `make signoff` of the last commit had not finished when these figures were written.
 
 ## Targets and results
 
-All figures are from the run `f2_eco` and its sign-off `build/signoff_f2_eco`, recorded in
-`runs/eco_signoff.rst`, unless the row says otherwise. `f2_eco` is the routed database of commit
-e7e68c2's RTL through the flow of commit db652bf (`make gds FLOW_VARIANT=f2 NUM_CORES=8`) and the
-ECO of commit 0633079 (`make eco ECO_SOURCE=f2 NUM_CORES=8`). The same flow in a clean checkout
-(`make signoff` of commit f3b8687, run `clean2`) built stage databases with the same SHA-1.
+All figures are from the run `fd_ecob` and its sign-off `build/signoff_fd_ecob2`, recorded in
+`runs/east_fence.rst`, unless the row says otherwise. `fd_ecob` is the routed database of the RTL
+of commit 607cbb9 (changes F1 to F4) through the flow of commit 3b5d04e, made stage by stage in the
+working checkout (run `fd`), and the ECO of commit 3b5d04e with one difference: a stop in its
+antenna repair after routing was not yet caught, and none occurred. The clean runs `final` and
+`final2` built the same stage databases from placement on (equal SHA-1), and stopped in the ECO and
+in global routing on the two antenna-repair faults that commit 3b5d04e mends.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | -0.974 ns, 17 endpoints: read-out record decisions to `write_data` (core clock), and `east_spec_ready` to the FIFO output word (link clock, -0.266 ns worst) | missed |
-| Setup, typical and fast corners | +1.904 ns typical, +2.766 ns fast | met |
-| Setup, shift mode (25 MHz) | +3.928 ns | met |
-| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.142 ns slow, +0.100 ns typical, +0.011 ns fast, both modes | met |
-| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; `east_spec_ready` to the FIFO output word misses by up to 0.266 ns at the slow corner, the other port paths meet | missed (ready input) |
-| Slew, capacitance, fanout (Liberty and SDC) | 20 pins over the slew limit, 1 over 300 fF (`u_readout/write_data[13]`) | missed |
-| Clock-pin slew at most 150 ps (typical) | 587.6 ps worst, 14 of 8,382 pins over, all FIFO entry registers | missed |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | +0.144 ns (function mode) | met |
+| Setup, typical and fast corners | +1.918 ns typical, +2.769 ns fast | met |
+| Setup, shift mode (25 MHz) | +3.990 ns slow | met |
+| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.200 ns slow, +0.134 ns typical, +0.057 ns fast, both modes | met |
+| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; every port path meets at every corner; port registers within 0.223 ns | met |
+| Slew, capacitance, fanout (Liberty and SDC) | no pin over | met |
+| Clock-pin slew at most 150 ps (typical) | 174.7 ps on 1 of 8,388 pins (`u_band2.u_correlator/g_lag[4].imaginary_shadow[0]`) | missed |
 | Count latency at most 8 core cycles, identical in every band | 7 in every band (bench, `FIGURE count_latency_cycles`) | met |
 | Eight samples per cycle, no stalls | 8.000 (bench workload, `FIGURE samples_per_cycle`) | met |
 | About 4 MHz channels, lags 24 to 40 | 24 lags, 5.5 MHz channels (see below) | met within the accepted range |
-| About 31,500 cells | 37,259 logic cells in synthesis | over the estimate, within the limit |
+| About 31,500 cells | 37,345 logic cells (39,036 in synthesis with ABC's buffers) | over the estimate, within the limit |
 | Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um (frozen), aspect 1.6002, 52.4% at the floorplan | met |
-| Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database | met |
+| Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database, with both fences | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5 | met |
-| Static IR drop 3% per rail | 0.173% (2.08 mV) with feed points at the assumed TopMetal2 crossings | met |
-| Hold buffers under 8% of cell area | 3.89% (4,327 buffers) | met |
+| Static IR drop 3% per rail | 0.148% (1.78 mV) with feed points at the assumed TopMetal2 crossings | met |
+| Hold buffers under 8% of cell area | 3.44% (3,851 buffers) | met |
 | Off-list instances zero in every netlist and the layout | 0 in the synthesized and final netlists, the final database and the GDS | met |
-| DRC and LVS | kit DRC (862 rules, main and extra, no density) and LVS pass | met |
-| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 11 of 11 runs, gatesim, lines 100% and branches 98.0%, mutants 28 of 30 and 17 of 20, equiv and rtl pass, crossings pass | met |
+| DRC and LVS | kit DRC (862 rules, no density) and LVS pass | met |
+| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 12 runs (16 of 16 items), gate-level simulation, coverage, mutants 28 of 30 and 19 of 20, equiv and rtl pass; crossings pass once the write pointer's top bit is listed | met |
+
+Power is 96.8 mW at the typical corner with the activity of the workload run (sign-off `power`,
+SRAMs by their Liberty). It is an estimate: the activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 The lag count follows the rule of the plan: the first synthesis at 32 lags gave about 46,000 cells,
 and 24, the smallest accepted count, came nearest the estimate of 31,500. The channels are then
@@ -73,31 +81,20 @@ F4) in `doc/design_review.rst`:
 
 ## Open items
 
-- Setup at the slow corner misses by 0.974 ns on 17 endpoints (`runs/f2_eco_setup_misses.txt`,
-  worst path in `runs/f2_eco_worst_setup.txt`): nine from the read-out's record decisions through
-  the band-word AND-OR to `write_data`, with weak gates on long nets, and eight from
-  `east_spec_ready` to the FIFO output word. The read-out sits in the channel of band 1 and the FIFO
-  entries in the channels of bands 1 and 2, away from each other and from the east strip. The ECO's
-  timing does not agree with sign-off's: after its repair it read +0.055 ns, and its extraction of
-  the finished `f2_eco` reads -0.458 ns where sign-off reads -0.974 ns. The cause is not found.
-- 14 clock pins of FIFO entry registers exceed 150 ps at the typical corner (587.6 ps worst), and
-  20 slew pins and one capacitance pin (`u_readout/write_data[13]`, 365.7 fF) exceed their limits,
-  from the same spread of the FIFO and read-out over the SRAM channels.
-- The placement has no region guides, so the FIFO and read-out are not held to the east strip
-  (design review R7). Widening the strip to 250 um (run `east250`) did not keep them out of the
-  channels.
-- The project's placed-design check judged utilization on the routed database, where gate sizing
-  counts (53.08% against 52 +- 1%, runs `clean2` and `f2_eco`). It now judges the starting
-  utilization that the floorplan step reports (52.4% on the frozen outline) and prints the
-  database's figure as a note (commit f8a9732, `runs/eco_signoff.rst`).
-- Two mutants survive (29 of 30 and 19 of 20 caught, `build/so_mut1`), and neither changes an
-  output port; `tb/README.rst` gives the reasons. `test=saturation` (a twelfth run) and a second
-  part of `test=backpressure` catch the former survivors 22 and 101, and `test=tags` catches
-  mutant 111. The twelfth run has not been through gatesim yet.
-- `runs/signoff.csv` is not recorded, since no run has passed.
-- The single `make signoff` from a clean checkout ran twice (runs `readout` and `clean2`); the ECO
-  settings of the last figures (commit 0633079) came after `clean2` and have run only in the
-  working checkout, on the flow database that `clean2` also built.
+- One clock pin exceeds 150 ps at the typical corner (174.7 ps, a correlator register of band 2).
+  The 14 FIFO entry pins that missed in `f2_eco` (587.6 ps) meet since the east fence holds each
+  entry's registers together. No attempt was made on the remaining pin.
+- The flow's timing does not agree with sign-off's within 2% of the period on `fd_ecob`: 0.267 ns
+  apart at the slow corner and 0.160 ns at the fast one, the flow the more pessimistic. Sign-off
+  times with the flow platform's copy of the cell Liberty (revision 0.1.3), the flow with the
+  kit's (0.1.4). On the same extraction with the platform's copy the flow's worst slow setup is
+  +0.144 ns, sign-off's figure, and its 20 worst endpoints agree within 0.093 ns.
+- The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. A stronger
+  trunk on Metal4 and Metal5 under a non-default rule was not tried.
+- `runs/signoff.csv` holds the figures of `fd_ecob`'s sign-off, not those of a clean `make
+  signoff`, and release 1.0 is not made: a clean run of commit 3b5d04e was still running.
+- Mutants 12, 21 and 91 survive the last draw (`tb/README.rst`). Mutant 21 (a correlator shadow
+  register of band 3 without reset) has not been analysed.
 
 ## Documents
 
@@ -146,6 +143,6 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from the run `f2_eco` (RTL of commit e7e68c2, flow of commit
-db652bf, ECO of commit 0633079) and its sign-off `build/signoff_f2_eco`, unless a row names another
-run. The earlier sign-offs (`freeze`, `readout`, `clean2`) are recorded in `runs/`.
+The figures in this file come from the run `fd_ecob` (RTL of commit 607cbb9, flow and ECO of
+commit 3b5d04e) and its sign-off `build/signoff_fd_ecob2`, unless a row names another run. The
+earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`) are recorded in `runs/`.
