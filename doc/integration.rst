@@ -8,19 +8,26 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Today that is ``f2_eco``, the last routed database,
-with its sign-off in ``build/signoff_f2_eco``. That sign-off ends SIGNOFF OPEN, with setup 0.974 ns
-short at the slow corner on 17 paths inside the block, so the block is not signed off. The section
-Sources of the figures says where a later run's figures are read.
+Every figure below names the run that made it. Today that is ``fd_ecob``, the ECO on the fenced
+database of run ``fd`` and the best routed database so far. Its sign-off ends SIGNOFF OPEN because
+one clock pin has a slew of 174.7 ps at the typical corner, where the limit is 150 ps. Every timing,
+electrical, DRC and LVS check passes, but the block is not signed off. The section Sources of the
+figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------
 
 The block is a rectangle of 1949.76 x 1218.42 um, 1.6002 times as wide as it is high (run
-``f2_eco``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
-and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 1065.12 to
-1849.60 um, two a band. The logic lies west of the column, in the channels between its banks and in
-an 80 um strip east of it.
+``fd_ecob``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
+and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 904.80 to
+1689.28 um, two a band. The logic lies west of the column, in the channels between its banks and in
+a 240 um strip east of it.
+
+Two groups of logic are fenced. The read-out, the FIFO, the count output and the link-domain logic
+are placed in a region of 240 x 619.92 um at the east edge (x = 1699.68 to 1939.68 um, y = 298.62 to
+918.54 um). The configuration is placed in a fence of 400 x 287.28 um west of the SRAM column
+(x = 494.80 to 894.80 um, y = 464.94 to 752.22 um). The Cowrie-ACS correlator core specification
+derives both (Floorplan), and the database of ``fd_ecob`` holds the same two regions.
 
 The chip places the block as drawn (R0), north up. The pin edges and the feed points of the IR check
 (see Power) both assume this orientation. The ADC capture block abuts the west edge, and the
@@ -29,7 +36,7 @@ receiver of both east streams sits beyond the east edge.
 Inside the outline the block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1 for
 its supply pins only. The abstract blocks Metal1 to Metal5 over the whole outline. Chip wires may
 cross the block on TopMetal1 between the supply pins, at the kit's spacing from them, and on
-TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``f2_eco``, routing check).
+TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``fd_ecob``, routing check).
 
 Pins
 ----
