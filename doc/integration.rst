@@ -53,13 +53,13 @@ Ports                                            Edge  Layer     Pins Span (um) 
 ``west_packet``
 ``link_clk``                                     east  Metal3    1    y = 609.12 to 609.72  0.60 x 0.60
 ``east_spec_*``, ``east_count*``                 east  Metal3    81   y = 541.28 to 676.72  0.72 x 0.20
-``core_rst_n``, ``link_rst_n``, ``test_mode``,   north Metal2    20   x = 926.78 to 964.42  0.20 x 0.72
+``core_rst_n``, ``link_rst_n``, ``test_mode``,   north Metal2    20   x = 767.42 to 805.06  0.20 x 0.72
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``                                          top   TopMetal1 26   x = 28.78 to 1920.98  2.2 wide
 ``VSS``                                          top   TopMetal1 26   x = 22.58 to 1914.78  2.2 wide
 ================================================ ===== ========= ==== ===================== ===========
 
-The table was read from the database of run ``f2_eco``. The spans follow from ``flow/pins.tcl``,
+The table was read from the database of run ``fd_ecob``. The spans follow from ``flow/pins.tcl``,
 which gives each pin four tracks at the middle of the west and east edges and ends the north group
 100 um west of the SRAM column's west edge. The supply pins are described under Power.
 
@@ -79,29 +79,34 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    3.308 ns        0.337 ns         112
-``core_clk`` typical, 1.20 V, 25 C  2.080 ns        0.300 ns         112
-``core_clk`` fast, 1.32 V, -40 C    1.392 ns        0.290 ns         112
-``link_clk`` slow                   0.592 ns        0.022 ns         44
-``link_clk`` typical                0.376 ns        0.021 ns         44
-``link_clk`` fast                   0.257 ns        0.020 ns         44
+``core_clk`` slow, 1.08 V, 125 C    3.352 ns        0.223 ns         112
+``core_clk`` typical, 1.20 V, 25 C  2.110 ns        0.131 ns         112
+``core_clk`` fast, 1.32 V, -40 C    1.417 ns        0.081 ns         112
+``link_clk`` slow                   0.655 ns        0.046 ns         44
+``link_clk`` typical                0.422 ns        0.043 ns         44
+``link_clk`` fast                   0.292 ns        0.042 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``f2_eco``, on its own extracted parasitics, halfway between
+These are sign-off's figures for run ``fd_ecob``, on its own extracted parasitics, halfway between
 the early and the late arrival. The Liberty views are written with the same parasitics. The run's
 clock report gives the spread of the whole tree with late arrivals on parasitics estimated from the
 global routes, so its figures run higher:
 
-======================= ================= =================
-Clock pins              Slow corner       Fast corner
-======================= ================= =================
-``core_clk`` registers  2.955 to 4.131 ns 1.452 to 2.209 ns
-``link_clk`` registers  0.596 to 0.647 ns 0.264 to 0.304 ns
-SRAM clocks             2.813 to 3.067 ns 1.310 to 1.414 ns
-======================= ================= =================
+=============================== ================= =================
+Clock pins                      Slow corner       Fast corner
+=============================== ================= =================
+``core_clk`` registers          3.306 to 4.508 ns 1.504 to 2.215 ns
+``link_clk`` registers          0.728 to 0.982 ns 0.336 to 0.556 ns
+SRAM clocks                     2.767 to 3.182 ns 1.344 to 1.500 ns
+SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
+=============================== ================= =================
+
+Each SRAM takes its clock from a branch of its own, ahead of the 149 registers that it exchanges
+data with. The last row gives how much earlier the SRAM's clock pin sees the edge than the mean of
+those registers (run ``fd_ecob``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 3.308 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 3.352 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
