@@ -101,9 +101,10 @@ SRAM clocks                     2.767 to 3.182 ns 1.344 to 1.500 ns
 SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
 =============================== ================= =================
 
-Each SRAM takes its clock from a branch of its own, ahead of the 149 registers that it exchanges
-data with. The last row gives how much earlier the SRAM's clock pin sees the edge than the mean of
-those registers (run ``fd_ecob``, clock reports).
+The two SRAMs of a band take their clock from a branch of their own at the band's clock gate, so
+that the edge reaches them ahead of the registers around them. The last row gives how much earlier
+each SRAM's clock pin sees the edge than the mean of the 149 registers that drive its inputs or take
+its outputs (run ``fd_ecob``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
 registers on average 3.352 ns after it reaches the pin. If the chip's tree brings the same edge to
