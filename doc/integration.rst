@@ -141,9 +141,22 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``f2_eco`` meets every port budget but one. The paths from ``east_spec_ready`` to
-the FIFO output word miss setup by up to 0.266 ns at the slow corner, so until a later run closes
-them the block meets setup only with ready at the pin within 3.734 ns of the mean clock arrival.
+Sign-off of run ``fd_ecob`` meets every port budget, in both modes and at every corner. The worst
+slack of each mode and corner, over the paths inside the block and the port paths together, is:
+
+======== ================== ============ ===========
+Mode     Corner             Setup        Hold
+======== ================== ============ ===========
+function slow_1p08V_125C    0.144 ns     0.200 ns
+function typ_1p20V_25C      1.918 ns     0.134 ns
+function fast_1p32V_m40C    2.769 ns     0.057 ns
+shift    slow_1p08V_125C    3.990 ns     0.200 ns
+shift    typ_1p20V_25C      4.397 ns     0.134 ns
+shift    fast_1p32V_m40C    4.610 ns     0.057 ns
+======== ================== ============ ===========
+
+The worst setup path of function mode lies inside the block, in band 2 from the requantizer to the
+correlator. The worst port path at the slow corner is an output, with 1.928 ns to spare.
 
 Resets
 ------
@@ -165,7 +178,7 @@ Either reset can be used alone. What each one clears, and what the ports show me
 specification (Resets). The testbench applies every reset at exactly 80 ns: each alone in
 mid-traffic, both together from a random start state, and 112 link resets stepped across a crossing
 (bench runs ``test=reset_core``, ``reset_link``, ``reset_both`` and ``link_sweep``, all passed in
-the sign-off of ``f2_eco``). The 320 ns of shift mode is not simulated.
+the sign-off of ``fd_ecob``). The 320 ns of shift mode is not simulated.
 
 Scan test
 ---------
@@ -190,23 +203,24 @@ chain 7 the ``link_clk`` flops, so no chain crosses between the clocks and none 
 ===== ============== =============== ============ =====
 Chain Input          Output          Clock        Flops
 ===== ============== =============== ============ =====
-0     ``scan_in[0]`` ``scan_out[0]`` ``core_clk`` 1,189
-1     ``scan_in[1]`` ``scan_out[1]`` ``core_clk`` 1,189
-2     ``scan_in[2]`` ``scan_out[2]`` ``core_clk`` 1,189
+0     ``scan_in[0]`` ``scan_out[0]`` ``core_clk`` 1,190
+1     ``scan_in[1]`` ``scan_out[1]`` ``core_clk`` 1,190
+2     ``scan_in[2]`` ``scan_out[2]`` ``core_clk`` 1,190
 3     ``scan_in[3]`` ``scan_out[3]`` ``core_clk`` 1,190
-4     ``scan_in[4]`` ``scan_out[4]`` ``core_clk`` 1,189
-5     ``scan_in[5]`` ``scan_out[5]`` ``core_clk`` 1,189
-6     ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 1,190
+4     ``scan_in[4]`` ``scan_out[4]`` ``core_clk`` 1,190
+5     ``scan_in[5]`` ``scan_out[5]`` ``core_clk`` 1,190
+6     ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 1,191
 7     ``scan_in[7]`` ``scan_out[7]`` ``link_clk`` 57
 ===== ============== =============== ============ =====
 
 The chains are stitched by placement, so the order of the flops changes from run to run. The scan
 chains file of the run lists them flop by flop in shift order, from ``scan_in`` to ``scan_out``. The
-table is that file for run ``f2``, whose chains the ECO of ``f2_eco`` keeps. The RTL ties
-``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL and layout
-with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``f2_eco`` the scan shift
-simulation passes 12 patterns through all eight chains (8,382 flops), and sign-off's shift mode
-meets setup by 3.928 ns at the slow corner and hold by 0.011 ns at the fast corner.
+table is that file for run ``fd``, whose chains the ECO of ``fd_ecob`` keeps. The placed-design
+check traces every chain in the database of ``fd_ecob`` and finds the same flops as the file. The
+RTL ties ``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL
+and layout with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``fd_ecob`` the scan
+shift simulation passes 12 patterns through all eight chains (8,388 flops), and sign-off's shift
+mode meets setup by 3.990 ns at the slow corner and hold by 0.057 ns at the fast corner.
 
 Power
 -----
