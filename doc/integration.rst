@@ -156,7 +156,8 @@ shift    fast_1p32V_m40C    4.610 ns     0.057 ns
 ======== ================== ============ ===========
 
 The worst setup path of function mode lies inside the block, in band 2 from the requantizer to the
-correlator. The worst port path at the slow corner is an output, with 1.928 ns to spare.
+correlator. The worst output path at the slow corner, to ``scan_out[5]``, has 1.928 ns to spare.
+Sign-off does not report the worst input path apart from the rest.
 
 Resets
 ------
