@@ -231,23 +231,31 @@ shared by the cells and the SRAMs. Its pins
 are vertical TopMetal1 straps over the whole core height, 26 for each net, 2.2 um wide. They come in
 pairs 75.6 um apart. The first ``VSS`` strap is centred at x = 23.68 um, each ``VDD`` strap lies
 6.2 um east of its ``VSS`` strap, and the last ``VDD`` strap is centred at x = 1919.88 um (run
-``f2_eco``). Below them the grid has Metal1 rails under the cells and Metal5 straps over the SRAM
+``fd_ecob``). Below them the grid has Metal1 rails under the cells and Metal5 straps over the SRAM
 column (``flow/pdn.tcl``), and the cells take their supply from TopMetal1 alone.
 
 The chip feeds the block from TopMetal2, which the block leaves free. The IR check assumed
 horizontal TopMetal2 straps of each net every 150 um, the first 40 um above the block's south edge,
 joined by vias to every TopMetal1 pin of that net that they cross. That gives eight feed points on
 each pin, 208 for each net (``signoff/acs_core.power.toml``, written by
-``scripts/power_sources.tcl`` from the database of ``f2_eco``). The chip's grid must reach every pin
-at least as often.
+``scripts/power_sources.tcl``). The script gives the same points from the database of ``fd_ecob``.
+The chip's grid must reach every pin at least as often.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's pads to the cells, so
 the drop in the chip's grid and the drop in the block add. The block's own drop, with ideal supplies
-at the 208 feed points, is 2.08 mV on each rail, 0.173% of 1.2 V (run ``f2_eco``, sign-off IR
-check). It was computed for 95.7 mW, the block's power at the typical corner on the testbench's
-sustained workload, about 80 mA. That activity comes from a simulation without cell delays, so
-glitch power is left out. The chip's grid may drop at most 3% less 0.173%, which is
-2.83% or 33.9 mV, between its pads and the feed points. The block's sign-off judges the block's drop
+at the 208 feed points, is (run ``fd_ecob``, sign-off IR check):
+
+==== ======= =============== ====================
+Rail Drop    Share of 1.2 V  Worst place (um)
+==== ======= =============== ====================
+VDD  1.56 mV 0.130%          x = 899.76, y = 521.64
+VSS  1.78 mV 0.148%          x = 888.72, y = 268.77
+==== ======= =============== ====================
+
+Both worst places lie just west of the SRAM column. The drop was computed for 96.8 mW, the block's
+power at the typical corner on the testbench's sustained workload, about 81 mA. That activity comes
+from a simulation without cell delays, so glitch power is left out. The chip's grid may drop at most
+3% less 0.148%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's sign-off judges the block's drop
 against the whole 3%, so no smaller share is fixed for the block, and the chip's share follows the
 block's figure of the latest run.
 
@@ -270,7 +278,7 @@ corners disagree or when the cells that it finds are not the nine above (``--exp
 another set). It writes the three restricted Liberty files (75 cells each), ``dont_use.txt`` with
 the nine and ``allowed.txt`` with the 75. ``scripts/check_cell_list.py`` lists the instances of a
 netlist, DEF or database that are off the list, and ``scripts/gds_off_list.py`` does the same for a
-GDS. Both found none in the netlists, database and GDS of run ``f2_eco``.
+GDS. Both found none in the netlists, database and GDS of run ``fd_ecob``.
 
 Hand-off views
 --------------
@@ -296,7 +304,7 @@ SDC for function and shift mode          timing the block alone with its SPEF, a
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. At the fast corner the SRAMs
 are timed with the kit's fast_1p32V_m55C view, the only fast view that the kit has. Sign-off ran the
-kit's DRC (862 rules) and LVS on the block's GDS of ``f2_eco`` with no error. It treated the SRAMs as
+kit's DRC (862 rules) and LVS on the block's GDS of ``fd_ecob`` with no error. It treated the SRAMs as
 black boxes and left out the density rules, so chip DRC covers density over the block.
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
@@ -319,8 +327,9 @@ File                           Content
 The SPEF views come from one OpenRCX extraction, as at sign-off, and differ only in the
 capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). The LEF leaves
 TopMetal1 open between the supply pins. Its antenna areas are those of the cells on each pin's net
-(input buffers, output drivers, and the diodes that the flow put on five inputs), since the abstract
-that OpenROAD writes has none.
+(input buffers, output drivers, and the diodes that the flow put on three inputs of ``fd_ecob``,
+``core_rst_n``, ``west_packet`` and ``west_tag[1]``), since the abstract that OpenROAD writes has
+none.
 
 Each Liberty view is written in a session of its own, with that corner's parasitics, because with
 several corners loaded the fast view gets the slow clock-to-output. The outside driving cell is left
@@ -331,9 +340,11 @@ is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
 The SDC views give the port budgets against the clock pin of one register of the block
 (``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
 Liberty views use the kit's cell Liberty, as the flow does, while sign-off times with the flow
-platform's older copy of it. Flat timing of ``f2_eco`` on the netlist, SPEF and function SDC views
-reads -1.063 ns of setup at the slow corner with the kit's Liberty, and -0.974 ns, sign-off's figure,
-with the platform's copy. Chip timing on these views is therefore slightly pessimistic.
+platform's older copy of it. Flat timing on the views of ``fd_ecob`` is not measured yet. The flow's
+own timing of ``fd_ecob``, with parasitics extracted as sign-off extracts them and the kit's Liberty,
+reads -0.029 ns of setup at the slow corner where sign-off reads +0.144 ns. Chip timing on these
+views is therefore slightly pessimistic, and it can show the block's worst path just below zero at
+the slow corner.
 
 Sources of the figures
 ----------------------
