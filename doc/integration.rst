@@ -308,7 +308,9 @@ kit's DRC (862 rules) and LVS on the block's GDS of ``fd_ecob`` with no error. I
 black boxes and left out the density rules, so chip DRC covers density over the block.
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
-ports with the same directions, and that the LEF's size is the die of the database.
+ports with the same directions, and that the LEF's size is the die of the database. It has not
+passed on the views of ``fd_ecob`` yet. Its only run so far found seven of the views missing,
+because ``make views`` was still writing them.
 
 ============================== =================================================================
 File                           Content
@@ -352,16 +354,30 @@ Sources of the figures
 A later run replaces the figures of this note from the same places:
 
 =========================================== ========================================================
-Figures                                     Source, for run ``f2_eco``
+Figures                                     Source, for run ``fd_ecob``
 =========================================== ========================================================
-outline, rows, SRAM column, pins            ``6_final.odb`` of the run, read with OpenROAD
-insertion delay, port registers, port slack sign-off ``report.json``, figures ``clock_arrival_*``,
-                                            checks ``clocks`` and ``slack``
-tree spread                                 ``build/flow/clock_f2_eco_6_final_slow.txt``, ``_fast.txt``
-scan chains                                 ``build/flow/scan_chains_f2.txt``
+outline, rows, SRAM column, fences, pins,   ``build/flow/results/ihp-sg13g2/acs_core/fd_ecob/``
+supply straps                               ``6_final.odb``, read with OpenROAD
+fence sizes and places                      specification (Floorplan)
+sign-off status, insertion delay, port      ``report.json`` of the sign-off of ``fd_ecob``, figures
+registers and offsets, slack by mode and    ``clock_arrival_*``, ``setup_slack_*``,
+corner, clock slew                          ``hold_slack_*``, checks ``clocks`` and ``slack``
+tree spread, SRAM clock lead                ``build/flow/clock_fd_ecob_6_final_slow.txt``,
+                                            ``_fast.txt``
+flow timing with the kit's Liberty          ``build/flow/timing_fd_ecob_6_final_func_slow.txt``
+scan chains                                 ``build/flow/scan_chains_fd.txt``, traced in the
+                                            database by step ``signoff-check-placed``
 scan shift simulation                       step ``signoff-scan-shift`` of the sign-off scripts
-IR drop and power                           sign-off ``report.json``, ``ir_drop_mv``, ``power_mw``
+                                            for ``fd_ecob``
+reset runs                                  the same ``report.json``, check ``bench``
+IR drop and power                           the same ``report.json``, ``ir_drop_mv``,
+                                            ``ir_drop_pct``, ``power_mw``, check ``ir``
 feed points                                 ``signoff/acs_core.power.toml``
+DRC, LVS, signal layers                     the same ``report.json``, checks ``drc``, ``lvs``,
+                                            ``routing``
+cell list                                   step ``signoff-off-list`` of the sign-off scripts
+antenna areas of the pins                   ``build/views/acs_core.lef``
+view check                                  step ``check-views`` of ``make views``
 port budgets                                the constraints, ``constraints/*.sdc``
 reset lengths                               specification (Resets), testbench vector generator
 =========================================== ========================================================
