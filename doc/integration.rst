@@ -353,31 +353,34 @@ Sources of the figures
 
 A later run replaces the figures of this note from the same places:
 
-=========================================== ========================================================
-Figures                                     Source, for run ``fd_ecob``
-=========================================== ========================================================
-outline, rows, SRAM column, fences, pins,   ``build/flow/results/ihp-sg13g2/acs_core/fd_ecob/``
-supply straps                               ``6_final.odb``, read with OpenROAD
-fence sizes and places                      specification (Floorplan)
-sign-off status, insertion delay, port      ``report.json`` of the sign-off of ``fd_ecob``, figures
-registers and offsets, slack by mode and    ``clock_arrival_*``, ``setup_slack_*``,
-corner, clock slew                          ``hold_slack_*``, checks ``clocks`` and ``slack``
-tree spread, SRAM clock lead                ``build/flow/clock_fd_ecob_6_final_slow.txt``,
-                                            ``_fast.txt``
-flow timing with the kit's Liberty          ``build/flow/timing_fd_ecob_6_final_func_slow.txt``
-scan chains                                 ``build/flow/scan_chains_fd.txt``, traced in the
-                                            database by step ``signoff-check-placed``
-scan shift simulation                       step ``signoff-scan-shift`` of the sign-off scripts
-                                            for ``fd_ecob``
-reset runs                                  the same ``report.json``, check ``bench``
-IR drop and power                           the same ``report.json``, ``ir_drop_mv``,
-                                            ``ir_drop_pct``, ``power_mw``, check ``ir``
-feed points                                 ``signoff/acs_core.power.toml``
-DRC, LVS, signal layers                     the same ``report.json``, checks ``drc``, ``lvs``,
-                                            ``routing``
-cell list                                   step ``signoff-off-list`` of the sign-off scripts
-antenna areas of the pins                   ``build/views/acs_core.lef``
-view check                                  step ``check-views`` of ``make views``
-port budgets                                the constraints, ``constraints/*.sdc``
-reset lengths                               specification (Resets), testbench vector generator
-=========================================== ========================================================
+======================================== =======================================================
+Figures                                  Source, for run ``fd_ecob``
+======================================== =======================================================
+outline, rows, SRAM column, pins, straps ``6_final.odb`` of ``fd_ecob``, read with OpenROAD
+fences                                   specification (Floorplan), and the regions of the same
+                                         ``6_final.odb``
+sign-off status, clock slew              ``report.json`` of the sign-off of ``fd_ecob``, check
+                                         ``clocks``
+insertion delay, port offsets            the same ``report.json``, figures ``clock_arrival_*``,
+                                         items ``port_skew`` of check ``clocks``
+slack by mode and corner                 the same ``report.json``, figures ``setup_slack_*`` and
+                                         ``hold_slack_*``, check ``slack``
+tree spread, SRAM clock lead             ``build/flow/clock_fd_ecob_6_final_slow.txt``,
+                                         ``_fast.txt``
+flow timing with the kit's Liberty       ``build/flow/timing_fd_ecob_6_final_func_slow.txt``
+scan chains                              ``build/flow/scan_chains_fd.txt``, traced in the
+                                         database by step ``signoff-check-placed``
+scan shift simulation                    step ``signoff-scan-shift`` of the sign-off scripts
+                                         for ``fd_ecob``
+reset runs                               the same ``report.json``, check ``bench``
+IR drop and power                        the same ``report.json``, figures ``ir_drop_mv``,
+                                         ``ir_drop_pct`` and ``power_mw``, check ``ir``
+feed points                              ``signoff/acs_core.power.toml``
+DRC, LVS, signal layers                  the same ``report.json``, checks ``drc``, ``lvs`` and
+                                         ``routing``
+cell list                                step ``signoff-off-list`` of the sign-off scripts
+antenna areas of the pins                ``build/views/acs_core.lef``
+view check                               step ``check-views`` of ``make views``
+port budgets                             the constraints, ``constraints/*.sdc``
+reset lengths                            specification (Resets), testbench vector generator
+======================================== =======================================================
