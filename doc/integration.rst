@@ -243,21 +243,21 @@ The chip's grid must reach every pin at least as often.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's pads to the cells, so
 the drop in the chip's grid and the drop in the block add. The block's own drop, with ideal supplies
-at the 208 feed points, is (run ``fd_ecob``, sign-off IR check):
+at the 208 feed points, is given below (run ``fd_ecob``, sign-off IR check).
 
-==== ======= =============== ====================
-Rail Drop    Share of 1.2 V  Worst place (um)
-==== ======= =============== ====================
-VDD  1.56 mV 0.130%          x = 899.76, y = 521.64
-VSS  1.78 mV 0.148%          x = 888.72, y = 268.77
-==== ======= =============== ====================
+==== ======= ============== ======================
+Rail Drop    Share of 1.2 V Worst place (um)
+==== ======= ============== ======================
+VDD  1.56 mV 0.130%         x = 899.76, y = 521.64
+VSS  1.78 mV 0.148%         x = 888.72, y = 268.77
+==== ======= ============== ======================
 
 Both worst places lie just west of the SRAM column. The drop was computed for 96.8 mW, the block's
 power at the typical corner on the testbench's sustained workload, about 81 mA. That activity comes
 from a simulation without cell delays, so glitch power is left out. The chip's grid may drop at most
-3% less 0.148%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's sign-off judges the block's drop
-against the whole 3%, so no smaller share is fixed for the block, and the chip's share follows the
-block's figure of the latest run.
+3% less 0.148%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's
+sign-off judges the block's drop against the whole 3%, so no smaller share is fixed for the block,
+and the chip's share follows the block's figure of the latest run.
 
 Cell list
 ---------
