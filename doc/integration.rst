@@ -309,7 +309,7 @@ black boxes and left out the density rules, so chip DRC covers density over the 
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
 ports with the same directions, and that the LEF's size is the die of the database. It has not
-passed on the views of ``fd_ecob`` yet. Its only run so far found seven of the views missing,
+passed on the views of ``fd_ecob`` yet. Its latest run found seven of the views missing,
 because ``make views`` was still writing them.
 
 ============================== =================================================================
