@@ -308,9 +308,9 @@ kit's DRC (862 rules) and LVS on the block's GDS of ``fd_ecob`` with no error. I
 black boxes and left out the density rules, so chip DRC covers density over the block.
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
-ports with the same directions, and that the LEF's size is the die of the database. It has not
-passed on the views of ``fd_ecob`` yet. Its latest run found seven of the views missing,
-because ``make views`` was still writing them.
+ports with the same directions, and that the LEF's size is the die of the database. On the views
+of ``fd_ecob`` it passes: the nine files agree on 131 signal ports, and the LEF is 1949.76 x
+1218.42 um, as the die is.
 
 ============================== =================================================================
 File                           Content
