@@ -8,19 +8,26 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Today that is ``f2_eco``, the last routed database,
-with its sign-off in ``build/signoff_f2_eco``. That sign-off ends SIGNOFF OPEN, with setup 0.974 ns
-short at the slow corner on 17 paths inside the block, so the block is not signed off. The section
-Sources of the figures says where a later run's figures are read.
+Every figure below names the run that made it. Today that is ``fd_ecob``, the ECO on the fenced
+database of run ``fd`` and the best routed database so far. Its sign-off ends SIGNOFF OPEN because
+one clock pin has a slew of 174.7 ps at the typical corner, where the limit is 150 ps. Every timing,
+electrical, DRC and LVS check passes, but the block is not signed off. The section Sources of the
+figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------
 
 The block is a rectangle of 1949.76 x 1218.42 um, 1.6002 times as wide as it is high (run
-``f2_eco``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
-and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 1065.12 to
-1849.60 um, two a band. The logic lies west of the column, in the channels between its banks and in
-an 80 um strip east of it.
+``fd_ecob``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
+and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 904.80 to
+1689.28 um, two a band. The logic lies west of the column, in the channels between its banks and in
+a 240 um strip east of it.
+
+Two groups of logic are fenced. The read-out, the FIFO, the count output and the link-domain logic
+are placed in a region of 240 x 619.92 um at the east edge (x = 1699.68 to 1939.68 um, y = 298.62 to
+918.54 um). The configuration is placed in a fence of 400 x 287.28 um west of the SRAM column
+(x = 494.80 to 894.80 um, y = 464.94 to 752.22 um). The Cowrie-ACS correlator core specification
+derives both (Floorplan), and the database of ``fd_ecob`` holds the same two regions.
 
 The chip places the block as drawn (R0), north up. The pin edges and the feed points of the IR check
 (see Power) both assume this orientation. The ADC capture block abuts the west edge, and the
@@ -29,7 +36,7 @@ receiver of both east streams sits beyond the east edge.
 Inside the outline the block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1 for
 its supply pins only. The abstract blocks Metal1 to Metal5 over the whole outline. Chip wires may
 cross the block on TopMetal1 between the supply pins, at the kit's spacing from them, and on
-TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``f2_eco``, routing check).
+TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``fd_ecob``, routing check).
 
 Pins
 ----
@@ -46,13 +53,13 @@ Ports                                            Edge  Layer     Pins Span (um) 
 ``west_packet``
 ``link_clk``                                     east  Metal3    1    y = 609.12 to 609.72  0.60 x 0.60
 ``east_spec_*``, ``east_count*``                 east  Metal3    81   y = 541.28 to 676.72  0.72 x 0.20
-``core_rst_n``, ``link_rst_n``, ``test_mode``,   north Metal2    20   x = 926.78 to 964.42  0.20 x 0.72
+``core_rst_n``, ``link_rst_n``, ``test_mode``,   north Metal2    20   x = 767.42 to 805.06  0.20 x 0.72
 ``scan_en``, ``scan_in``, ``scan_out``
 ``VDD``                                          top   TopMetal1 26   x = 28.78 to 1920.98  2.2 wide
 ``VSS``                                          top   TopMetal1 26   x = 22.58 to 1914.78  2.2 wide
 ================================================ ===== ========= ==== ===================== ===========
 
-The table was read from the database of run ``f2_eco``. The spans follow from ``flow/pins.tcl``,
+The table was read from the database of run ``fd_ecob``. The spans follow from ``flow/pins.tcl``,
 which gives each pin four tracks at the middle of the west and east edges and ends the north group
 100 um west of the SRAM column's west edge. The supply pins are described under Power.
 
@@ -72,29 +79,35 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    3.308 ns        0.337 ns         112
-``core_clk`` typical, 1.20 V, 25 C  2.080 ns        0.300 ns         112
-``core_clk`` fast, 1.32 V, -40 C    1.392 ns        0.290 ns         112
-``link_clk`` slow                   0.592 ns        0.022 ns         44
-``link_clk`` typical                0.376 ns        0.021 ns         44
-``link_clk`` fast                   0.257 ns        0.020 ns         44
+``core_clk`` slow, 1.08 V, 125 C    3.352 ns        0.223 ns         112
+``core_clk`` typical, 1.20 V, 25 C  2.110 ns        0.131 ns         112
+``core_clk`` fast, 1.32 V, -40 C    1.417 ns        0.081 ns         112
+``link_clk`` slow                   0.655 ns        0.046 ns         44
+``link_clk`` typical                0.422 ns        0.043 ns         44
+``link_clk`` fast                   0.292 ns        0.042 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``f2_eco``, on its own extracted parasitics, halfway between
+These are sign-off's figures for run ``fd_ecob``, on its own extracted parasitics, halfway between
 the early and the late arrival. The Liberty views are written with the same parasitics. The run's
 clock report gives the spread of the whole tree with late arrivals on parasitics estimated from the
 global routes, so its figures run higher:
 
-======================= ================= =================
-Clock pins              Slow corner       Fast corner
-======================= ================= =================
-``core_clk`` registers  2.955 to 4.131 ns 1.452 to 2.209 ns
-``link_clk`` registers  0.596 to 0.647 ns 0.264 to 0.304 ns
-SRAM clocks             2.813 to 3.067 ns 1.310 to 1.414 ns
-======================= ================= =================
+=============================== ================= =================
+Clock pins                      Slow corner       Fast corner
+=============================== ================= =================
+``core_clk`` registers          3.306 to 4.508 ns 1.504 to 2.215 ns
+``link_clk`` registers          0.728 to 0.982 ns 0.336 to 0.556 ns
+SRAM clocks                     2.767 to 3.182 ns 1.344 to 1.500 ns
+SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
+=============================== ================= =================
+
+The two SRAMs of a band take their clock from a branch of their own at the band's clock gate, so
+that the edge reaches them ahead of the registers around them. The last row gives how much earlier
+each SRAM's clock pin sees the edge than the mean of the 149 registers that drive its inputs or take
+its outputs (run ``fd_ecob``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 3.308 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 3.352 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
@@ -128,9 +141,23 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``f2_eco`` meets every port budget but one. The paths from ``east_spec_ready`` to
-the FIFO output word miss setup by up to 0.266 ns at the slow corner, so until a later run closes
-them the block meets setup only with ready at the pin within 3.734 ns of the mean clock arrival.
+Sign-off of run ``fd_ecob`` meets every port budget, in both modes and at every corner. The worst
+slack of each mode and corner, over the paths inside the block and the port paths together, is:
+
+======== ================== ============ ===========
+Mode     Corner             Setup        Hold
+======== ================== ============ ===========
+function slow_1p08V_125C    0.144 ns     0.200 ns
+function typ_1p20V_25C      1.918 ns     0.134 ns
+function fast_1p32V_m40C    2.769 ns     0.057 ns
+shift    slow_1p08V_125C    3.990 ns     0.200 ns
+shift    typ_1p20V_25C      4.397 ns     0.134 ns
+shift    fast_1p32V_m40C    4.610 ns     0.057 ns
+======== ================== ============ ===========
+
+The worst setup path of function mode lies inside the block, in band 2 from the requantizer to the
+correlator. The worst output path at the slow corner, to ``scan_out[5]``, has 1.928 ns to spare.
+Sign-off does not report the worst input path apart from the rest.
 
 Resets
 ------
@@ -152,7 +179,7 @@ Either reset can be used alone. What each one clears, and what the ports show me
 specification (Resets). The testbench applies every reset at exactly 80 ns: each alone in
 mid-traffic, both together from a random start state, and 112 link resets stepped across a crossing
 (bench runs ``test=reset_core``, ``reset_link``, ``reset_both`` and ``link_sweep``, all passed in
-the sign-off of ``f2_eco``). The 320 ns of shift mode is not simulated.
+the sign-off of ``fd_ecob``). The 320 ns of shift mode is not simulated.
 
 Scan test
 ---------
@@ -177,23 +204,24 @@ chain 7 the ``link_clk`` flops, so no chain crosses between the clocks and none 
 ===== ============== =============== ============ =====
 Chain Input          Output          Clock        Flops
 ===== ============== =============== ============ =====
-0     ``scan_in[0]`` ``scan_out[0]`` ``core_clk`` 1,189
-1     ``scan_in[1]`` ``scan_out[1]`` ``core_clk`` 1,189
-2     ``scan_in[2]`` ``scan_out[2]`` ``core_clk`` 1,189
+0     ``scan_in[0]`` ``scan_out[0]`` ``core_clk`` 1,190
+1     ``scan_in[1]`` ``scan_out[1]`` ``core_clk`` 1,190
+2     ``scan_in[2]`` ``scan_out[2]`` ``core_clk`` 1,190
 3     ``scan_in[3]`` ``scan_out[3]`` ``core_clk`` 1,190
-4     ``scan_in[4]`` ``scan_out[4]`` ``core_clk`` 1,189
-5     ``scan_in[5]`` ``scan_out[5]`` ``core_clk`` 1,189
-6     ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 1,190
+4     ``scan_in[4]`` ``scan_out[4]`` ``core_clk`` 1,190
+5     ``scan_in[5]`` ``scan_out[5]`` ``core_clk`` 1,190
+6     ``scan_in[6]`` ``scan_out[6]`` ``core_clk`` 1,191
 7     ``scan_in[7]`` ``scan_out[7]`` ``link_clk`` 57
 ===== ============== =============== ============ =====
 
 The chains are stitched by placement, so the order of the flops changes from run to run. The scan
 chains file of the run lists them flop by flop in shift order, from ``scan_in`` to ``scan_out``. The
-table is that file for run ``f2``, whose chains the ECO of ``f2_eco`` keeps. The RTL ties
-``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL and layout
-with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``f2_eco`` the scan shift
-simulation passes 12 patterns through all eight chains (8,382 flops), and sign-off's shift mode
-meets setup by 3.928 ns at the slow corner and hold by 0.011 ns at the fast corner.
+table is that file for run ``fd``, whose chains the ECO of ``fd_ecob`` keeps. The placed-design
+check traces every chain in the database of ``fd_ecob`` and finds the same flops as the file. The
+RTL ties ``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL
+and layout with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``fd_ecob`` the scan
+shift simulation passes 12 patterns through all eight chains (8,388 flops), and sign-off's shift
+mode meets setup by 3.990 ns at the slow corner and hold by 0.057 ns at the fast corner.
 
 Power
 -----
@@ -203,25 +231,33 @@ shared by the cells and the SRAMs. Its pins
 are vertical TopMetal1 straps over the whole core height, 26 for each net, 2.2 um wide. They come in
 pairs 75.6 um apart. The first ``VSS`` strap is centred at x = 23.68 um, each ``VDD`` strap lies
 6.2 um east of its ``VSS`` strap, and the last ``VDD`` strap is centred at x = 1919.88 um (run
-``f2_eco``). Below them the grid has Metal1 rails under the cells and Metal5 straps over the SRAM
+``fd_ecob``). Below them the grid has Metal1 rails under the cells and Metal5 straps over the SRAM
 column (``flow/pdn.tcl``), and the cells take their supply from TopMetal1 alone.
 
 The chip feeds the block from TopMetal2, which the block leaves free. The IR check assumed
 horizontal TopMetal2 straps of each net every 150 um, the first 40 um above the block's south edge,
 joined by vias to every TopMetal1 pin of that net that they cross. That gives eight feed points on
 each pin, 208 for each net (``signoff/acs_core.power.toml``, written by
-``scripts/power_sources.tcl`` from the database of ``f2_eco``). The chip's grid must reach every pin
-at least as often.
+``scripts/power_sources.tcl``). The script gives the same points from the database of ``fd_ecob``.
+The chip's grid must reach every pin at least as often.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's pads to the cells, so
 the drop in the chip's grid and the drop in the block add. The block's own drop, with ideal supplies
-at the 208 feed points, is 2.08 mV on each rail, 0.173% of 1.2 V (run ``f2_eco``, sign-off IR
-check). It was computed for 95.7 mW, the block's power at the typical corner on the testbench's
-sustained workload, about 80 mA. That activity comes from a simulation without cell delays, so
-glitch power is left out. The chip's grid may drop at most 3% less 0.173%, which is
-2.83% or 33.9 mV, between its pads and the feed points. The block's sign-off judges the block's drop
-against the whole 3%, so no smaller share is fixed for the block, and the chip's share follows the
-block's figure of the latest run.
+at the 208 feed points, is given below (run ``fd_ecob``, sign-off IR check).
+
+==== ======= ============== ======================
+Rail Drop    Share of 1.2 V Worst place (um)
+==== ======= ============== ======================
+VDD  1.56 mV 0.130%         x = 899.76, y = 521.64
+VSS  1.78 mV 0.148%         x = 888.72, y = 268.77
+==== ======= ============== ======================
+
+Both worst places lie just west of the SRAM column. The drop was computed for 96.8 mW, the block's
+power at the typical corner on the testbench's sustained workload, about 81 mA. That activity comes
+from a simulation without cell delays, so glitch power is left out. The chip's grid may drop at most
+3% less 0.148%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's
+sign-off judges the block's drop against the whole 3%, so no smaller share is fixed for the block,
+and the chip's share follows the block's figure of the latest run.
 
 Cell list
 ---------
@@ -242,7 +278,7 @@ corners disagree or when the cells that it finds are not the nine above (``--exp
 another set). It writes the three restricted Liberty files (75 cells each), ``dont_use.txt`` with
 the nine and ``allowed.txt`` with the 75. ``scripts/check_cell_list.py`` lists the instances of a
 netlist, DEF or database that are off the list, and ``scripts/gds_off_list.py`` does the same for a
-GDS. Both found none in the netlists, database and GDS of run ``f2_eco``.
+GDS. Both found none in the netlists, database and GDS of run ``fd_ecob``.
 
 Hand-off views
 --------------
@@ -268,11 +304,13 @@ SDC for function and shift mode          timing the block alone with its SPEF, a
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. At the fast corner the SRAMs
 are timed with the kit's fast_1p32V_m55C view, the only fast view that the kit has. Sign-off ran the
-kit's DRC (862 rules) and LVS on the block's GDS of ``f2_eco`` with no error. It treated the SRAMs as
+kit's DRC (862 rules) and LVS on the block's GDS of ``fd_ecob`` with no error. It treated the SRAMs as
 black boxes and left out the density rules, so chip DRC covers density over the block.
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
-ports with the same directions, and that the LEF's size is the die of the database.
+ports with the same directions, and that the LEF's size is the die of the database. On the views
+of ``fd_ecob`` it passes: the nine files agree on 131 signal ports, and the LEF is 1949.76 x
+1218.42 um, as the die is.
 
 ============================== =================================================================
 File                           Content
@@ -291,8 +329,9 @@ File                           Content
 The SPEF views come from one OpenRCX extraction, as at sign-off, and differ only in the
 capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). The LEF leaves
 TopMetal1 open between the supply pins. Its antenna areas are those of the cells on each pin's net
-(input buffers, output drivers, and the diodes that the flow put on five inputs), since the abstract
-that OpenROAD writes has none.
+(input buffers, output drivers, and the diodes that the flow put on three inputs of ``fd_ecob``,
+``core_rst_n``, ``west_packet`` and ``west_tag[1]``), since the abstract that OpenROAD writes has
+none.
 
 Each Liberty view is written in a session of its own, with that corner's parasitics, because with
 several corners loaded the fast view gets the slow clock-to-output. The outside driving cell is left
@@ -303,26 +342,45 @@ is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
 The SDC views give the port budgets against the clock pin of one register of the block
 (``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
 Liberty views use the kit's cell Liberty, as the flow does, while sign-off times with the flow
-platform's older copy of it. Flat timing of ``f2_eco`` on the netlist, SPEF and function SDC views
-reads -1.063 ns of setup at the slow corner with the kit's Liberty, and -0.974 ns, sign-off's figure,
-with the platform's copy. Chip timing on these views is therefore slightly pessimistic.
+platform's older copy of it. Flat timing on the views of ``fd_ecob`` is not measured yet. The flow's
+own timing of ``fd_ecob``, with parasitics extracted as sign-off extracts them and the kit's Liberty,
+reads -0.029 ns of setup at the slow corner where sign-off reads +0.144 ns. Chip timing on these
+views is therefore slightly pessimistic, and it can show the block's worst path just below zero at
+the slow corner.
 
 Sources of the figures
 ----------------------
 
 A later run replaces the figures of this note from the same places:
 
-=========================================== ========================================================
-Figures                                     Source, for run ``f2_eco``
-=========================================== ========================================================
-outline, rows, SRAM column, pins            ``6_final.odb`` of the run, read with OpenROAD
-insertion delay, port registers, port slack sign-off ``report.json``, figures ``clock_arrival_*``,
-                                            checks ``clocks`` and ``slack``
-tree spread                                 ``build/flow/clock_f2_eco_6_final_slow.txt``, ``_fast.txt``
-scan chains                                 ``build/flow/scan_chains_f2.txt``
-scan shift simulation                       step ``signoff-scan-shift`` of the sign-off scripts
-IR drop and power                           sign-off ``report.json``, ``ir_drop_mv``, ``power_mw``
-feed points                                 ``signoff/acs_core.power.toml``
-port budgets                                the constraints, ``constraints/*.sdc``
-reset lengths                               specification (Resets), testbench vector generator
-=========================================== ========================================================
+======================================== =======================================================
+Figures                                  Source, for run ``fd_ecob``
+======================================== =======================================================
+outline, rows, SRAM column, pins, straps ``6_final.odb`` of ``fd_ecob``, read with OpenROAD
+fences                                   specification (Floorplan), and the regions of the same
+                                         ``6_final.odb``
+sign-off status, clock slew              ``report.json`` of the sign-off of ``fd_ecob``, check
+                                         ``clocks``
+insertion delay, port offsets            the same ``report.json``, figures ``clock_arrival_*``,
+                                         items ``port_skew`` of check ``clocks``
+slack by mode and corner                 the same ``report.json``, figures ``setup_slack_*`` and
+                                         ``hold_slack_*``, check ``slack``
+tree spread, SRAM clock lead             ``build/flow/clock_fd_ecob_6_final_slow.txt``,
+                                         ``_fast.txt``
+flow timing with the kit's Liberty       ``build/flow/timing_fd_ecob_6_final_func_slow.txt``
+scan chains                              ``build/flow/scan_chains_fd.txt``, traced in the
+                                         database by step ``signoff-check-placed``
+scan shift simulation                    step ``signoff-scan-shift`` of the sign-off scripts
+                                         for ``fd_ecob``
+reset runs                               the same ``report.json``, check ``bench``
+IR drop and power                        the same ``report.json``, figures ``ir_drop_mv``,
+                                         ``ir_drop_pct`` and ``power_mw``, check ``ir``
+feed points                              ``signoff/acs_core.power.toml``
+DRC, LVS, signal layers                  the same ``report.json``, checks ``drc``, ``lvs`` and
+                                         ``routing``
+cell list                                step ``signoff-off-list`` of the sign-off scripts
+antenna areas of the pins                ``build/views/acs_core.lef``
+view check                               step ``check-views`` of ``make views``
+port budgets                             the constraints, ``constraints/*.sdc``
+reset lengths                            specification (Resets), testbench vector generator
+======================================== =======================================================
