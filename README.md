@@ -10,10 +10,12 @@ clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
 ![Layout: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: not signed off.** The best routed database, `fd_ecob`, ends SIGNOFF OPEN: one clock pin
-of 8,388 is at 174.7 ps against 150 ps at the typical corner, and every other timing, electrical,
-layout and function check passes. The open items are listed in `signoff/pending` and below. The
-single clean `make signoff` of the last commit had not finished when these figures were written.
+**Status: not signed off.** On the best routed database, `fd_ecob`, one clock pin of 8,388 is at
+174.7 ps against 150 ps at the typical corner, and every other timing, electrical, layout and
+function check passes. Its sign-off run (`build/signoff_fd_ecob2`) wrote the first row set of
+`runs/signoff.csv` and ended SIGNOFF FAIL only on the pending list's row for that missing record,
+which is now removed, so the clock pin is the one open item (`signoff/pending`). The single clean
+`make signoff` of the last commit had not finished when these figures were written.
 
 ## Targets and results
 
@@ -91,8 +93,9 @@ F4) in `doc/design_review.rst`:
   +0.144 ns, sign-off's figure, and its 20 worst endpoints agree within 0.093 ns.
 - The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. A stronger
   trunk on Metal4 and Metal5 under a non-default rule was not tried.
-- `runs/signoff.csv` holds the figures of `fd_ecob`'s sign-off, not those of a clean `make
-  signoff`, and release 1.0 is not made: a clean run of commit 3b5d04e was still running.
+- `runs/signoff.csv` holds the figures of `fd_ecob`'s sign-off (`signoff run --record`), not those
+  of a clean `make signoff`, and release 1.0 is not made: a clean run of commit 3b5d04e (run
+  `final3`) was still running when this was written.
 - Mutants 12, 21 and 91 survive the last draw (`tb/README.rst`). Mutant 21 (a correlator shadow
   register of band 3 without reset) has not been analysed.
 
