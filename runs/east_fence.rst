@@ -152,3 +152,12 @@ fast one, hold by 0.052 and 0.048 ns. The flow reads -0.029 ns where sign-off re
 the same extraction with the flow platform's copy of the cell Liberty, which sign-off reads, the
 flow gives +0.144 ns and its 20 worst endpoints agree within 0.093 ns, so the gap is the difference
 between the two revisions of the cell views, and the flow is the pessimistic side.
+
+``final3`` (commit 3b5d04e, a clean ``make signoff``, running when this was written)
+  A fresh clone with an empty ``build/``, started at the commit that mends both antenna faults. It
+  reached GDS, and its ECO read the same figures as that of ``fd_ecob`` at every report up to the
+  detailed route (-0.495 ns and -0.110 ns before repair, +0.126 ns and -0.036 ns on the global
+  routes after it). Its sign-off and the project's scripts had not run yet.
+
+CI
+  ``bash .ci/run`` passed 16 of 16 steps in a fresh clone of commit b82d119 with an empty HOME.
