@@ -69,6 +69,51 @@ foreach net [$block getNets] {
 # route step and the extracted parasitics read again over them: without the estimates, the resizer
 # stopped on a two-pin net that it could not follow (RSZ-0074, found route to 1 pin of 2)
 global_route -start_incremental
+
+# The tree left some registers on a branch net beside the leaf buffers that the branch drives, at
+# the end of its long wire: one had 174.7 ps of clock slew at the typical corner (fd_ecob). Each
+# moves to the nearest leaf of its branch that stays within the fanout limit of 8.
+foreach net [$block getNets] {
+  set leaves {}
+  set registers {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend leaves [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm SCE] ne "NULL"} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $leaves] || ![llength $registers]} {
+    continue
+  }
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] x y
+    set nearest ""
+    set distance 1e18
+    foreach leaf $leaves {
+      set output [[$leaf findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$span < $distance} {
+        set nearest $output
+        set distance $span
+      }
+    }
+    if {$nearest ne ""} {
+      $pin disconnect
+      $pin connect $nearest
+      puts "acs eco: [[$pin getInst] getName] clocked from [$nearest getName] instead of [$net getName]"
+    }
+  }
+}
+
 estimate_parasitics -global_routing
 read_eco_parasitics
 
