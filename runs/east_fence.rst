@@ -161,3 +161,14 @@ between the two revisions of the cell views, and the flow is the pessimistic sid
 
 CI
   ``bash .ci/run`` passed 16 of 16 steps in a fresh clone of commit b82d119 with an empty HOME.
+
+``fd_ecoc`` (the ECO of commit dcdbea6 on ``fd``)
+  The one clock pin over the limit in ``fd_ecob`` belonged to a register that the tree had left on
+  a branch net, ``clknet_4_14_0`` of band 2's correlator shadow clock, whose buffer drives four leaf
+  buffers about 240 um away and this register beside them. The ECO now moves every register that
+  shares a branch net with leaf buffers to the nearest of those leaves that stays within the fanout
+  limit of 8. On ``fd`` that moved 16 registers, and the rest of the ECO ran as for ``fd_ecob``
+  (extraction read the same -0.495 ns and -0.110 ns before repair, two antenna rounds after
+  routing, no cell across a fence edge). A sign-off of slack, clocks and electrical checks
+  (``build/signoff_fd_ecoc``) found no clock pin over 150 ps, setup +0.235 ns at the slow corner,
+  hold +0.035 ns at the fast corner, and no electrical miss.

@@ -83,9 +83,10 @@ F4) in `doc/design_review.rst`:
 
 ## Open items
 
-- One clock pin exceeds 150 ps at the typical corner (174.7 ps, a correlator register of band 2).
-  The 14 FIFO entry pins that missed in `f2_eco` (587.6 ps) meet since the east fence holds each
-  entry's registers together. No attempt was made on the remaining pin.
+- One clock pin exceeds 150 ps in `fd_ecob` (174.7 ps, a register on a branch net of band 2's
+  correlator tree). The ECO now moves such registers to a leaf (commit dcdbea6). On `fd`'s database
+  (run `fd_ecoc`) no pin is then over, and setup (+0.235 ns slow), hold (+0.035 ns fast) and every
+  electrical limit are met. Its full sign-off was still running when this was written.
 - The flow's timing does not agree with sign-off's within 2% of the period on `fd_ecob`: 0.267 ns
   apart at the slow corner and 0.160 ns at the fast one, the flow the more pessimistic. Sign-off
   times with the flow platform's copy of the cell Liberty (revision 0.1.3), the flow with the
