@@ -14,8 +14,9 @@ clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 174.7 ps against 150 ps at the typical corner, and every other timing, electrical, layout and
 function check passes. Its sign-off run (`build/signoff_fd_ecob2`) wrote the first row set of
 `runs/signoff.csv` and ended SIGNOFF FAIL only on the pending list's row for that missing record,
-which is now removed, so the clock pin is the one open item (`signoff/pending`). The single clean
-`make signoff` of the last commit had not finished when these figures were written.
+which is now removed. The ECO of commit dcdbea6 clears that clock pin on the same database (run
+`fd_ecoc`), so `signoff/pending` is empty. No single clean `make signoff` of the last commit had
+finished when these figures were written.
 
 ## Targets and results
 
