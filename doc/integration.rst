@@ -9,9 +9,12 @@ specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowr
 core specification.
 
 Every figure below names the run that made it. Today that is ``fd_ecob``, the ECO on the fenced
-database of run ``fd`` and the best routed database so far. Its sign-off ends SIGNOFF OPEN because
-one clock pin has a slew of 174.7 ps at the typical corner, where the limit is 150 ps. Every timing,
-electrical, DRC and LVS check passes, but the block is not signed off. The section Sources of the
+database of run ``fd``. Its sign-off ended SIGNOFF OPEN on one clock pin with a slew of 174.7 ps at
+the typical corner, where the limit is 150 ps. The ECO ``fd_ecoc`` on the same database moves that
+register and 15 others from branch nets to leaves, and its sign-off passes every check
+(SIGNOFF PASS, ``build/signoff_fd_ecoc2``). Its figures are in the README. The port registers of
+``core_clk`` spread over 0.306 ns at the slow corner there, against 0.223 ns in ``fd_ecob``. No clean
+``make signoff`` has run with that ECO yet, so the block is not released. The section Sources of the
 figures says where a later run's figures are read.
 
 Outline and placement

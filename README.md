@@ -10,33 +10,29 @@ clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
 ![Layout: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: not signed off.** On the best routed database, `fd_ecob`, one clock pin of 8,388 is at
-174.7 ps against 150 ps at the typical corner, and every other timing, electrical, layout and
-function check passes. Its sign-off run (`build/signoff_fd_ecob2`) wrote the first row set of
-`runs/signoff.csv` and ended SIGNOFF FAIL only on the pending list's row for that missing record,
-which is now removed. The ECO of commit dcdbea6 clears that clock pin on the same database (run
-`fd_ecoc`), so `signoff/pending` is empty. No single clean `make signoff` of the last commit had
-finished when these figures were written.
+**Status: SIGNOFF PASS on the best routed database, `fd_ecoc`** (`build/signoff_fd_ecoc2`, figures
+in `runs/signoff.csv`). It was made in the working checkout from commit dcdbea6's flow and ECO, not
+by one clean `make signoff`: a clean run of the commit before the ECO's last change (run `final3`)
+was still running when this was written, so the block is not yet released.
 
 ## Targets and results
 
-All figures are from the run `fd_ecob` and its sign-off `build/signoff_fd_ecob2`, recorded in
-`runs/east_fence.rst`, unless the row says otherwise. `fd_ecob` is the routed database of the RTL
-of commit 607cbb9 (changes F1 to F4) through the flow of commit 3b5d04e, made stage by stage in the
-working checkout (run `fd`), and the ECO of commit 3b5d04e with one difference: a stop in its
-antenna repair after routing was not yet caught, and none occurred. The clean runs `final` and
-`final2` built the same stage databases from placement on (equal SHA-1), and stopped in the ECO and
-in global routing on the two antenna-repair faults that commit 3b5d04e mends.
+All figures are from the run `fd_ecoc` and its sign-off `build/signoff_fd_ecoc2`, recorded in
+`runs/east_fence.rst`, unless the row says otherwise. `fd_ecoc` is the routed database of the RTL of
+commit 607cbb9 (changes F1 to F4) through the flow of commit dcdbea6, made stage by stage in the
+working checkout (run `fd`), and the ECO of commit dcdbea6. The clean runs `final` and `final2`
+built the same stage databases from placement on (equal SHA-1), and stopped in the ECO and in
+global routing on the two antenna-repair faults that commit 3b5d04e mends.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | +0.144 ns (function mode) | met |
-| Setup, typical and fast corners | +1.918 ns typical, +2.769 ns fast | met |
-| Setup, shift mode (25 MHz) | +3.990 ns slow | met |
-| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.200 ns slow, +0.134 ns typical, +0.057 ns fast, both modes | met |
-| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; every port path meets at every corner; port registers within 0.223 ns | met |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | +0.235 ns (function mode) | met |
+| Setup, typical and fast corners | +1.924 ns typical, +2.775 ns fast | met |
+| Setup, shift mode (25 MHz) | +3.997 ns slow | met |
+| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.191 ns slow, +0.134 ns typical, +0.035 ns fast, both modes | met |
+| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; every port path meets at every corner; port registers within 0.306 ns | met |
 | Slew, capacitance, fanout (Liberty and SDC) | no pin over | met |
-| Clock-pin slew at most 150 ps (typical) | 174.7 ps on 1 of 8,388 pins (`u_band2.u_correlator/g_lag[4].imaginary_shadow[0]`) | missed |
+| Clock-pin slew at most 150 ps (typical) | 146.5 ps worst, no pin over | met |
 | Count latency at most 8 core cycles, identical in every band | 7 in every band (bench, `FIGURE count_latency_cycles`) | met |
 | Eight samples per cycle, no stalls | 8.000 (bench workload, `FIGURE samples_per_cycle`) | met |
 | About 4 MHz channels, lags 24 to 40 | 24 lags, 5.5 MHz channels (see below) | met within the accepted range |
@@ -44,13 +40,13 @@ in global routing on the two antenna-repair faults that commit 3b5d04e mends.
 | Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um (frozen), aspect 1.6002, 52.4% at the floorplan | met |
 | Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database, with both fences | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5 | met |
-| Static IR drop 3% per rail | 0.148% (1.78 mV) with feed points at the assumed TopMetal2 crossings | met |
-| Hold buffers under 8% of cell area | 3.44% (3,851 buffers) | met |
+| Static IR drop 3% per rail | 0.149% (1.79 mV) with feed points at the assumed TopMetal2 crossings | met |
+| Hold buffers under 8% of cell area | 3.44% (3,849 buffers) | met |
 | Off-list instances zero in every netlist and the layout | 0 in the synthesized and final netlists, the final database and the GDS | met |
 | DRC and LVS | kit DRC (862 rules, no density) and LVS pass | met |
-| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 12 runs (16 of 16 items), gate-level simulation, coverage, mutants 28 of 30 and 19 of 20, equiv and rtl pass; crossings pass once the write pointer's top bit is listed | met |
+| Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 12 runs (16 of 16 items), gate-level simulation, coverage, mutants 28 of 30 and 19 of 20 caught, equiv, rtl and crossings pass | met |
 
-Power is 96.8 mW at the typical corner with the activity of the workload run (sign-off `power`,
+Power is 96.9 mW at the typical corner with the activity of the workload run (sign-off `power`,
 SRAMs by their Liberty). It is an estimate: the activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -84,10 +80,9 @@ F4) in `doc/design_review.rst`:
 
 ## Open items
 
-- One clock pin exceeds 150 ps in `fd_ecob` (174.7 ps, a register on a branch net of band 2's
-  correlator tree). The ECO now moves such registers to a leaf (commit dcdbea6). On `fd`'s database
-  (run `fd_ecoc`) no pin is then over, and setup (+0.235 ns slow), hold (+0.035 ns fast) and every
-  electrical limit are met. Its full sign-off was still running when this was written.
+- The last clock pin over 150 ps in `fd_ecob` (174.7 ps, a register on a branch net of band 2's
+  correlator tree) meets since the ECO moves such registers to a leaf (commit dcdbea6, run
+  `fd_ecoc`). No clean `make signoff` has run with that step yet.
 - The flow's timing does not agree with sign-off's within 2% of the period on `fd_ecob`: 0.267 ns
   apart at the slow corner and 0.160 ns at the fast one, the flow the more pessimistic. Sign-off
   times with the flow platform's copy of the cell Liberty (revision 0.1.3), the flow with the
@@ -95,9 +90,9 @@ F4) in `doc/design_review.rst`:
   +0.144 ns, sign-off's figure, and its 20 worst endpoints agree within 0.093 ns.
 - The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. A stronger
   trunk on Metal4 and Metal5 under a non-default rule was not tried.
-- `runs/signoff.csv` holds the figures of `fd_ecob`'s sign-off (`signoff run --record`), not those
-  of a clean `make signoff`, and release 1.0 is not made: a clean run of commit 3b5d04e (run
-  `final3`) was still running when this was written.
+- `runs/signoff.csv` holds the figures of `fd_ecoc`'s sign-off (`signoff run --record`), not those
+  of a clean `make signoff`, and release 1.0 is not made: a clean run (`final3`, commit 3b5d04e,
+  without the ECO's clock step) was still running when this was written.
 - Mutants 12, 21 and 91 survive the last draw (`tb/README.rst`). Mutant 21 (a correlator shadow
   register of band 3 without reset) has not been analysed.
 
@@ -148,6 +143,6 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from the run `fd_ecob` (RTL of commit 607cbb9, flow and ECO of
-commit 3b5d04e) and its sign-off `build/signoff_fd_ecob2`, unless a row names another run. The
-earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`) are recorded in `runs/`.
+The figures in this file come from the run `fd_ecoc` (RTL of commit 607cbb9, flow and ECO of
+commit dcdbea6) and its sign-off `build/signoff_fd_ecoc2`, unless a row names another run. The
+earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`) are recorded in `runs/`.
