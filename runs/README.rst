@@ -29,6 +29,7 @@ fd            global route and repair       +0.258   0.0      -0.036    0       
 final         GDS; ECO stopped (GRT-0232)   --       --       --        0        --    --         --
 final2        stopped in global route       --       --       --        --       --    --         --
 fd_ecob       ECO of fd, full sign-off      +0.144   0.0      +0.057    0        0     1,029,576  62.2
+fd_ecoc       ECO with clock step, PASS     +0.235   0.0      +0.035    0        0     1,029,683  62.2
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed

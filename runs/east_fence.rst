@@ -171,4 +171,8 @@ CI
   (extraction read the same -0.495 ns and -0.110 ns before repair, two antenna rounds after
   routing, no cell across a fence edge). A sign-off of slack, clocks and electrical checks
   (``build/signoff_fd_ecoc``) found no clock pin over 150 ps, setup +0.235 ns at the slow corner,
-  hold +0.035 ns at the fast corner, and no electrical miss.
+  hold +0.035 ns at the fast corner, and no electrical miss. The full sign-off with ``--record``
+  (``build/signoff_fd_ecoc2``) ends SIGNOFF PASS with 29 checks passed: worst clock-pin slew
+  146.5 ps, port registers within 0.306 ns, IR drop 0.149%, power 96.9 mW, DRC and LVS clean. The
+  project's scripts pass on it too (scan shift, off-list, hold buffers 3.44%, clock report, placed
+  check). It was made in the working checkout; no clean ``make signoff`` has run the clock step.

@@ -17,4 +17,4 @@ fd,global route and repair,0.258,0.0,-0.036,0,not run,1025530,62.0,fa without th
 final,clean make signoff of commit 47e20c8 (stopped in the ECO),,,,0,,,,flow to GDS in 3253 s with stage databases equal to fd's (SHA-1 from placement on); the ECO stopped with GRT-0232 after antenna repair packed the fences
 final2,clean make signoff of commit 122c190 (stopped in global routing),,,,,,,,placement and tree equal to fd (SHA-1); antenna repair with the fences lifted pushed one cell across an edge (DPL-0033)
 fd_ecob,ECO of fd (commit 3b5d04e) and full sign-off,0.144,0.0,0.057,0,0,1029576,62.2,sign-off figures; 1 clock pin over 150 ps; no slew or capacitance pin; crossings pass with the write pointer's top bit listed
-fd_ecoc,ECO of fd with registers moved from branch nets to leaves (commit dcdbea6),0.235,0.0,0.035,0,,,,sign-off of slack clocks and electrical: no clock pin over 150 ps
+fd_ecoc,ECO of fd with registers moved from branch nets to leaves (commit dcdbea6) and full sign-off,0.235,0.0,0.035,0,0,1029683,62.2,SIGNOFF PASS (29 checks); clock-pin slew 146.5 ps worst; IR 0.149%; power 96.9 mW
