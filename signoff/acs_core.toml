@@ -12,8 +12,25 @@ synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.gds"
 
+# Sign-off reads the same Liberty as the flow: the kit's own files in $PDK_ROOT (cell revision
+# 0.1.4). Without these entries it reads the flow platform's older copies (cell revision 0.1.3),
+# which put the flow's 20 worst endpoints 0.267 ns (slow) and 0.160 ns (fast) away from sign-off's
+# on the routed database fd_ecob (runs/east_fence.rst, run fd_ecob).
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
