@@ -176,3 +176,25 @@ CI
   146.5 ps, port registers within 0.306 ns, IR drop 0.149%, power 96.9 mW, DRC and LVS clean. The
   project's scripts pass on it too (scan shift, off-list, hold buffers 3.44%, clock report, placed
   check). It was made in the working checkout; no clean ``make signoff`` has run the clock step.
+
+``fd_ecoc`` against the kit's Liberty (``build/signoff_kitlib_fd_ecoc``, then ``build/signoff_fd_ecoc3``)
+  The sign-off command, given no ``[[corner]]`` or macro ``lib``, reads the flow platform's copies
+  of the cell and SRAM Liberty, whose cell views are revision 0.1.3. The flow reads the kit's own
+  files in ``$PDK_ROOT``, revision 0.1.4, and the two SRAM views differ as well. Commit 2cf0f98
+  names the kit's files in ``signoff/acs_core.toml`` for every corner and for the SRAM, so that the
+  flow and sign-off judge the same views.
+
+  ``signoff run --only timing`` on ``fd_ecoc`` with those entries passes all eight timing checks:
+  setup +0.067 ns at the slow corner (+0.235 ns with the platform's copies), hold +0.017 ns. The
+  flow's own timing of the same database (``make extract-corners`` and ``make mode-timing``,
+  function mode) against it, by ``scripts/timing_agree.py``:
+
+  ====== ===================================== ====================================
+  Corner Setup, 20 worst endpoints             Hold, 20 worst endpoints
+  ====== ===================================== ====================================
+  slow   0.026 ns apart (limit 0.150 ns), pass 0.000 ns apart, pass
+  fast   0.029 ns apart, pass                  0.000 ns apart, pass
+  ====== ===================================== ====================================
+
+  The kit's views are the stricter: the worst slow setup path loses 0.168 ns against the
+  platform's copies, and the fast hold margin 0.018 ns.
