@@ -30,6 +30,7 @@ final         GDS; ECO stopped (GRT-0232)   --       --       --        0       
 final2        stopped in global route       --       --       --        --       --    --         --
 fd_ecob       ECO of fd, full sign-off      +0.144   0.0      +0.057    0        0     1,029,576  62.2
 fd_ecoc       ECO with clock step, PASS     +0.235   0.0      +0.035    0        0     1,029,683  62.2
+fd_ecoc kit   sign-off timing, kit Liberty  +0.067   0.0      +0.017    --       --    1,029,683  62.2
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -59,4 +60,6 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
-is global routing's after the clock tree. ``fd_ecob`` is sign-off's again.
+is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc`` and ``fd_ecoc kit``;
+up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.
