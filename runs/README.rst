@@ -53,6 +53,8 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``east_fence.rst``: the fences for the east units and the configuration, the placement and
   legalization traps they met, and the flow's and the ECO's timing made to read sign-off's
   parasitics (runs ``east``, ``fa``, ``fd``).
+- ``clock_insertion.rst``: where the core clock's insertion delay of about 3.5 ns comes from, read
+  from the sign-off report and the tree log of ``fd_ecoc``.
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
