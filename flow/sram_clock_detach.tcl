@@ -39,3 +39,7 @@ foreach inst [$block getInsts] {
   lappend ::acs_sram_banks($band) [$inst getName]
   puts "acs sram clock: [$inst getName] moved from [$gated_net getName] ([$gate getName]) to $branch_name"
 }
+
+if {[info exists ::env(ACS_GATE_BUFFERS)] && $::env(ACS_GATE_BUFFERS)} {
+  source $::env(ACS_FLOW)/gate_buffers.tcl
+}

@@ -31,6 +31,7 @@ final2        stopped in global route       --       --       --        --      
 fd_ecob       ECO of fd, full sign-off      +0.144   0.0      +0.057    0        0     1,029,576  62.2
 fd_ecoc       ECO with clock step, PASS     +0.235   0.0      +0.035    0        0     1,029,683  62.2
 fd_ecoc kit   sign-off timing, kit Liberty  +0.067   0.0      +0.017    --       --    1,029,683  62.2
+gb            clock tree trial on fd        --       --       --        --       --    --         --
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -54,7 +55,7 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   legalization traps they met, and the flow's and the ECO's timing made to read sign-off's
   parasitics (runs ``east``, ``fa``, ``fd``).
 - ``clock_insertion.rst``: where the core clock's insertion delay of about 3.5 ns comes from, read
-  from the sign-off report and the tree log of ``fd_ecoc``.
+  from the sign-off report and the tree log of ``fd_ecoc``, and the trial ``gb``.
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
