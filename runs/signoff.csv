@@ -8,11 +8,11 @@ acs_core,die_area_um2,2.37563e+06
 acs_core,die_aspect,1.60024
 acs_core,excepted_endpoints,17062
 acs_core,exceptions,10
-acs_core,hold_slack_ns,0.035386
+acs_core,hold_slack_ns,0.017005
 acs_core,max_delays_ns,34.759
 acs_core,period_ns,7.518
-acs_core,power_mw,96.862
-acs_core,setup_slack_ns,0.235346
+acs_core,power_mw,98.0111
+acs_core,setup_slack_ns,0.066733
 acs_core,synth_cells,39036
 acs_core,timed_endpoints,51772
 acs_core,wire_length_um,2.84924e+06
