@@ -32,6 +32,7 @@ fd_ecob       ECO of fd, full sign-off      +0.144   0.0      +0.057    0       
 fd_ecoc       ECO with clock step, PASS     +0.235   0.0      +0.035    0        0     1,029,683  62.2
 fd_ecoc kit   sign-off timing, kit Liberty  +0.067   0.0      +0.017    --       --    1,029,683  62.2
 gb            clock tree trial on fd        --       --       --        --       --    --         --
+release       clean make signoff, PASS      +0.067   0.0      +0.017    0        0     1,029,683  62.2
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -54,6 +55,8 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``east_fence.rst``: the fences for the east units and the configuration, the placement and
   legalization traps they met, and the flow's and the ECO's timing made to read sign-off's
   parasitics (runs ``east``, ``fa``, ``fd``).
+- ``release_1_0.rst``: release 1.0, the clean ``make signoff`` of commit 2cf0f98, ``--release`` and
+  ``make views``.
 - ``clock_insertion.rst``: where the core clock's insertion delay of about 3.5 ns comes from, read
   from the sign-off report and the tree log of ``fd_ecoc``, and the trial ``gb``.
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
@@ -63,6 +66,6 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
-is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc`` and ``fd_ecoc kit``;
+is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``;
 up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

@@ -20,3 +20,4 @@ fd_ecob,ECO of fd (commit 3b5d04e) and full sign-off,0.144,0.0,0.057,0,0,1029576
 fd_ecoc,ECO of fd with registers moved from branch nets to leaves (commit dcdbea6) and full sign-off,0.235,0.0,0.035,0,0,1029683,62.2,SIGNOFF PASS (29 checks); clock-pin slew 146.5 ps worst; IR 0.149%; power 96.9 mW
 fd_ecoc_kitlib,sign-off timing of fd_ecoc with the kit's cell and SRAM Liberty (commit 2cf0f98),0.067,0.0,0.017,--,not run,1029683,62.2,8 timing checks pass; flow against sign-off within 0.026 ns slow and 0.029 ns fast on the 20 worst endpoints
 gb,clock tree of fd with a buffer beside each clock gate (flow/gate_buffers.tcl),,,,,not run,,,94 delay buffers again; mean insertion 3.509 ns ungated and 3.922 to 4.277 ns gated against 3.631 and 3.840 to 3.926 ns in fd (4_cts; slow)
+release,clean make signoff of commit 2cf0f98 then signoff --release and make views,0.067,0.0,0.017,0,0,1029683,62.2,SIGNOFF PASS (28 checks in make signoff and 29 with --release); all 9 project steps pass; timing agreement 0.026 ns slow and 0.029 ns fast

@@ -8,31 +8,31 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
+![Layout of release 1.0: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: SIGNOFF PASS on the best routed database, `fd_ecoc`** (`build/signoff_fd_ecoc2`, figures
-in `runs/signoff.csv`). It was made in the working checkout from commit dcdbea6's flow and ECO, not
-by one clean `make signoff`: a clean run of the commit before the ECO's last change (run `final3`)
-was still running when this was written, so the block is not yet released.
+**Status: signed off and released as 1.0.** One `make signoff` from a fresh clone of commit
+2cf0f98, with an empty `build/`, ran synthesis to GDS, the ECO and the full sign-off: SIGNOFF PASS,
+and every one of the project's own scripts passed in the same run. `signoff run
+signoff/acs_core.toml --release` then passed, and `make views` built the hand-off views (run
+`release`, `runs/release_1_0.rst`).
 
 ## Targets and results
 
-All figures are from the run `fd_ecoc` and its sign-off `build/signoff_fd_ecoc2`, recorded in
-`runs/east_fence.rst`, unless the row says otherwise. `fd_ecoc` is the routed database of the RTL of
-commit 607cbb9 (changes F1 to F4) through the flow of commit dcdbea6, made stage by stage in the
-working checkout (run `fd`), and the ECO of commit dcdbea6. The clean runs `final` and `final2`
-built the same stage databases from placement on (equal SHA-1), and stopped in the ECO and in
-global routing on the two antenna-repair faults that commit 3b5d04e mends.
+All figures are from the run `release`: the clean `make signoff` of commit 2cf0f98 and its sign-off
+`build/signoff_full`, recorded in `runs/release_1_0.rst` and `runs/signoff.csv`, unless the row says
+otherwise. Its stage databases equal those of the working run `fd` from placement to detailed
+routing (SHA-1), and its final database gives the same figures as the earlier ECO `fd_ecoc`. Sign-off
+times with the kit's own cell and SRAM Liberty (cell revision 0.1.4), as the flow does.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | +0.235 ns (function mode) | met |
-| Setup, typical and fast corners | +1.924 ns typical, +2.775 ns fast | met |
-| Setup, shift mode (25 MHz) | +3.997 ns slow | met |
-| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.191 ns slow, +0.134 ns typical, +0.035 ns fast, both modes | met |
-| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; every port path meets at every corner; port registers within 0.306 ns | met |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23/0.3 ns uncertainty | +0.067 ns (function mode) | met |
+| Setup, typical and fast corners | +1.829 ns typical, +2.685 ns fast | met |
+| Setup, shift mode (25 MHz) | +3.973 ns slow | met |
+| Hold, slow, typical and fast corners, 50 ps uncertainty | +0.135 ns slow, +0.088 ns typical, +0.017 ns fast, both modes | met |
+| West input delay 3.0 ns, east count output 3.4 ns, spectra 4.5 ns out and 4.0 ns ready in | in the SDC at the mean clock arrival; every port path meets at every corner; port registers within 0.305 ns | met |
 | Slew, capacitance, fanout (Liberty and SDC) | no pin over | met |
-| Clock-pin slew at most 150 ps (typical) | 146.5 ps worst, no pin over | met |
+| Clock-pin slew at most 150 ps (typical) | 147.4 ps worst, no pin over | met |
 | Count latency at most 8 core cycles, identical in every band | 7 in every band (bench, `FIGURE count_latency_cycles`) | met |
 | Eight samples per cycle, no stalls | 8.000 (bench workload, `FIGURE samples_per_cycle`) | met |
 | About 4 MHz channels, lags 24 to 40 | 24 lags, 5.5 MHz channels (see below) | met within the accepted range |
@@ -40,13 +40,13 @@ global routing on the two antenna-repair faults that commit 3b5d04e mends.
 | Outline 1.6:1 east-west, 52% starting utilization | die 1949.76 x 1218.42 um (frozen), aspect 1.6002, 52.4% at the floorplan | met |
 | Edges: samples and core clock west, outputs and link clock east, test and reset north | `scripts/check_placed.py` on the final database, with both fences | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5 | met |
-| Static IR drop 3% per rail | 0.149% (1.79 mV) with feed points at the assumed TopMetal2 crossings | met |
+| Static IR drop 3% per rail | 0.152% (1.83 mV) with feed points at the assumed TopMetal2 crossings | met |
 | Hold buffers under 8% of cell area | 3.44% (3,849 buffers) | met |
 | Off-list instances zero in every netlist and the layout | 0 in the synthesized and final netlists, the final database and the GDS | met |
 | DRC and LVS | kit DRC (862 rules, no density) and LVS pass | met |
 | Function on RTL and netlists, coverage, mutants, equivalence, crossings | bench 12 runs (16 of 16 items), gate-level simulation, coverage, mutants 28 of 30 and 19 of 20 caught, equiv, rtl and crossings pass | met |
 
-Power is 96.9 mW at the typical corner with the activity of the workload run (sign-off `power`,
+Power is 98.0 mW at the typical corner with the activity of the workload run (sign-off `power`,
 SRAMs by their Liberty). It is an estimate: the activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -78,23 +78,41 @@ F4) in `doc/design_review.rst`:
   behaviour, shown by k-induction proofs against the previous modules, and a reviewer who did not
   write them worked nine cases through cycle by cycle and ran both versions side by side.
 
+## Release 1.0
+
+Release 1.0 is commit 2cf0f98. The release run (`runs/release_1_0.rst`) was, in a fresh clone with an
+empty `build/`:
+
+1. `make signoff NUM_CORES=8`: synthesis to GDS, the ECO (variant `base_eco`), `signoff run` with
+   `--record`, and the project's scripts. SIGNOFF PASS (28 checks passed; `lock` was not applicable,
+   since the clone had no locked limits beside it), and all nine steps passed: scan shift through the
+   8 chains (8,388 flops), the four-state reset check, no off-list instance in the netlists, database
+   or GDS, hold buffers 3.44% of cell area, the clock report, the floorplan and scan target check, and
+   the flow's timing against sign-off's (0.026 ns slow, 0.029 ns fast on the 20 worst endpoints,
+   against 0.150 ns).
+2. `signoff run signoff/acs_core.toml --release`: SIGNOFF PASS, 29 checks passed (`lock` not
+   applicable, as above); its `record` check found the figures equal to those that step 1 recorded.
+3. `make views`: the 12 views in `build/views/` in seven steps, all passed; `check_views` finds the
+   nine files that name ports in agreement on 131 signal ports and the LEF equal to the die.
+
+What is closed: every check of sign-off, at every corner and in both modes; the pending list
+(`signoff/pending`) is empty. The commits after 2cf0f98 change documents, records and a trial switch
+of the flow that is off (`ACS_GATE_BUFFERS`), and no result.
+
 ## Open items
 
-- The last clock pin over 150 ps in `fd_ecob` (174.7 ps, a register on a branch net of band 2's
-  correlator tree) meets since the ECO moves such registers to a leaf (commit dcdbea6, run
-  `fd_ecoc`). No clean `make signoff` has run with that step yet.
-- The flow's timing does not agree with sign-off's within 2% of the period on `fd_ecob`: 0.267 ns
-  apart at the slow corner and 0.160 ns at the fast one, the flow the more pessimistic. Sign-off
-  times with the flow platform's copy of the cell Liberty (revision 0.1.3), the flow with the
-  kit's (0.1.4). On the same extraction with the platform's copy the flow's worst slow setup is
-  +0.144 ns, sign-off's figure, and its 20 worst endpoints agree within 0.093 ns.
-- The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. A stronger
-  trunk on Metal4 and Metal5 under a non-default rule was not tried.
-- `runs/signoff.csv` holds the figures of `fd_ecoc`'s sign-off (`signoff run --record`), not those
-  of a clean `make signoff`, and release 1.0 is not made: a clean run (`final3`, commit 3b5d04e,
-  without the ECO's clock step) was still running when this was written.
-- Mutants 12, 21 and 91 survive the last draw (`tb/README.rst`). Mutant 21 (a correlator shadow
-  register of band 3 without reset) has not been analysed.
+These are open, but none is a sign-off miss:
+
+- Hold at the fast corner has +0.017 ns left with the kit's Liberty (+0.035 ns with the flow
+  platform's older copy, which sign-off read before commit 2cf0f98).
+- The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. The cause is
+  the clock gate's weak output and the depth of the gated trees, which the tree builder balances with
+  94 delay buffers, not the trunk (`runs/clock_insertion.rst`). A buffer beside each clock gate (trial
+  `gb`) did not lower it; a tree of fewer levels under each band gate was not tried.
+- Mutants 12, 21 and 91 survive the last draw. Each is answered in `tb/README.rst` with the reason
+  that no input that the specification allows shows it at a port; 21 from the RTL, since sign-off's
+  proof of it did not end within its limit.
+- Chip-level timing on the Liberty views is not measured (`doc/integration.rst`).
 
 ## Documents
 
@@ -143,6 +161,7 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from the run `fd_ecoc` (RTL of commit 607cbb9, flow and ECO of
-commit dcdbea6) and its sign-off `build/signoff_fd_ecoc2`, unless a row names another run. The
-earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`) are recorded in `runs/`.
+The figures in this file come from the run `release`, the clean `make signoff` of commit 2cf0f98
+(RTL of commit 607cbb9), and its sign-off `build/signoff_full`, unless a row names another run. The
+earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`, `fd_ecoc`) are recorded in
+`runs/`.
