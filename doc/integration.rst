@@ -8,20 +8,19 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Today that is ``fd_ecob``, the ECO on the fenced
-database of run ``fd``. Its sign-off ended SIGNOFF OPEN on one clock pin with a slew of 174.7 ps at
-the typical corner, where the limit is 150 ps. The ECO ``fd_ecoc`` on the same database moves that
-register and 15 others from branch nets to leaves, and its sign-off passes every check
-(SIGNOFF PASS, ``build/signoff_fd_ecoc2``). Its figures are in the README. The port registers of
-``core_clk`` spread over 0.306 ns at the slow corner there, against 0.223 ns in ``fd_ecob``. No clean
-``make signoff`` has run with that ECO yet, so the block is not released. The section Sources of the
-figures says where a later run's figures are read.
+Every figure below names the run that made it. The signed-off block is release 1.0, run
+``release``: one ``make signoff`` from a fresh clone of commit 2cf0f98, ``signoff run --release``
+and ``make views``, all passed (SIGNOFF PASS, ``runs/release_1_0.rst``). Its stage databases equal
+those of run ``fd`` through detailed routing (SHA-1), and its ECO equals that of run ``fd_ecoc``.
+The outline, rows, regions, pins and supply straps were read from the database of run ``fd_ecob``,
+which has the same placement stages, and no ECO moves a pin, a strap or a region. The section
+Sources of the figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 1949.76 x 1218.42 um, 1.6002 times as wide as it is high (run
-``fd_ecob``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
+The block is a rectangle of 1949.76 x 1218.42 um, 1.6002 times as wide as it is high (runs
+``fd_ecob`` and ``release``). Its origin is the south-west corner. The placement rows start 10.08 um inside the west
 and east edges and span y = 11.34 to 1205.82 um. The eight SRAMs form one column from x = 904.80 to
 1689.28 um, two a band. The logic lies west of the column, in the channels between its banks and in
 a 240 um strip east of it.
@@ -39,7 +38,7 @@ receiver of both east streams sits beyond the east edge.
 Inside the outline the block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1 for
 its supply pins only. The abstract blocks Metal1 to Metal5 over the whole outline. Chip wires may
 cross the block on TopMetal1 between the supply pins, at the kit's spacing from them, and on
-TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``fd_ecob``, routing check).
+TopMetal2 anywhere. Sign-off found no signal wire above Metal5 (run ``release``, routing check).
 
 Pins
 ----
@@ -82,15 +81,15 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    3.352 ns        0.223 ns         112
-``core_clk`` typical, 1.20 V, 25 C  2.110 ns        0.131 ns         112
-``core_clk`` fast, 1.32 V, -40 C    1.417 ns        0.081 ns         112
+``core_clk`` slow, 1.08 V, 125 C    3.346 ns        0.305 ns         112
+``core_clk`` typical, 1.20 V, 25 C  2.104 ns        0.188 ns         112
+``core_clk`` fast, 1.32 V, -40 C    1.413 ns        0.114 ns         112
 ``link_clk`` slow                   0.655 ns        0.046 ns         44
 ``link_clk`` typical                0.422 ns        0.043 ns         44
 ``link_clk`` fast                   0.292 ns        0.042 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``fd_ecob``, on its own extracted parasitics, halfway between
+These are sign-off's figures for run ``release``, on its own extracted parasitics, halfway between
 the early and the late arrival. The Liberty views are written with the same parasitics. The run's
 clock report gives the spread of the whole tree with late arrivals on parasitics estimated from the
 global routes, so its figures run higher:
@@ -98,7 +97,7 @@ global routes, so its figures run higher:
 =============================== ================= =================
 Clock pins                      Slow corner       Fast corner
 =============================== ================= =================
-``core_clk`` registers          3.306 to 4.508 ns 1.504 to 2.215 ns
+``core_clk`` registers          3.347 to 4.521 ns 1.537 to 2.215 ns
 ``link_clk`` registers          0.728 to 0.982 ns 0.336 to 0.556 ns
 SRAM clocks                     2.767 to 3.182 ns 1.344 to 1.500 ns
 SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
@@ -107,10 +106,10 @@ SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
 The two SRAMs of a band take their clock from a branch of their own at the band's clock gate, so
 that the edge reaches them ahead of the registers around them. The last row gives how much earlier
 each SRAM's clock pin sees the edge than the mean of the 149 registers that drive its inputs or take
-its outputs (run ``fd_ecob``, clock reports).
+its outputs (run ``release``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 3.352 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 3.346 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
@@ -144,18 +143,18 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``fd_ecob`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``release`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
 Mode     Corner             Setup        Hold
 ======== ================== ============ ===========
-function slow_1p08V_125C    0.144 ns     0.200 ns
-function typ_1p20V_25C      1.918 ns     0.134 ns
-function fast_1p32V_m40C    2.769 ns     0.057 ns
-shift    slow_1p08V_125C    3.990 ns     0.200 ns
-shift    typ_1p20V_25C      4.397 ns     0.134 ns
-shift    fast_1p32V_m40C    4.610 ns     0.057 ns
+function slow_1p08V_125C    0.067 ns     0.135 ns
+function typ_1p20V_25C      1.829 ns     0.088 ns
+function fast_1p32V_m40C    2.685 ns     0.017 ns
+shift    slow_1p08V_125C    3.973 ns     0.135 ns
+shift    typ_1p20V_25C      4.386 ns     0.088 ns
+shift    fast_1p32V_m40C    4.603 ns     0.017 ns
 ======== ================== ============ ===========
 
 The worst setup path of function mode lies inside the block, in band 2 from the requantizer to the
@@ -182,7 +181,7 @@ Either reset can be used alone. What each one clears, and what the ports show me
 specification (Resets). The testbench applies every reset at exactly 80 ns: each alone in
 mid-traffic, both together from a random start state, and 112 link resets stepped across a crossing
 (bench runs ``test=reset_core``, ``reset_link``, ``reset_both`` and ``link_sweep``, all passed in
-the sign-off of ``fd_ecob``). The 320 ns of shift mode is not simulated.
+the sign-off of ``release``). The 320 ns of shift mode is not simulated.
 
 Scan test
 ---------
@@ -219,12 +218,13 @@ Chain Input          Output          Clock        Flops
 
 The chains are stitched by placement, so the order of the flops changes from run to run. The scan
 chains file of the run lists them flop by flop in shift order, from ``scan_in`` to ``scan_out``. The
-table is that file for run ``fd``, whose chains the ECO of ``fd_ecob`` keeps. The placed-design
-check traces every chain in the database of ``fd_ecob`` and finds the same flops as the file. The
+table is that file for run ``fd``. The run ``release`` stitched the same chains (its placement
+database has the same SHA-1), and its placed-design check traces every chain in the final database
+and finds the same flops as its file. The
 RTL ties ``scan_out`` low, so only the layout netlists carry the chains, and sign-off compares RTL
-and layout with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``fd_ecob`` the scan
+and layout with ``scan_en`` and ``test_mode`` at 0. On the final netlist of ``release`` the scan
 shift simulation passes 12 patterns through all eight chains (8,388 flops), and sign-off's shift
-mode meets setup by 3.990 ns at the slow corner and hold by 0.057 ns at the fast corner.
+mode meets setup by 3.973 ns at the slow corner and hold by 0.017 ns at the fast corner.
 
 Power
 -----
@@ -246,19 +246,19 @@ The chip's grid must reach every pin at least as often.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's pads to the cells, so
 the drop in the chip's grid and the drop in the block add. The block's own drop, with ideal supplies
-at the 208 feed points, is given below (run ``fd_ecob``, sign-off IR check).
+at the 208 feed points, is given below (run ``release``, sign-off IR check).
 
 ==== ======= ============== ======================
 Rail Drop    Share of 1.2 V Worst place (um)
 ==== ======= ============== ======================
 VDD  1.56 mV 0.130%         x = 899.76, y = 521.64
-VSS  1.78 mV 0.148%         x = 888.72, y = 268.77
+VSS  1.83 mV 0.152%         x = 888.72, y = 268.77
 ==== ======= ============== ======================
 
-Both worst places lie just west of the SRAM column. The drop was computed for 96.8 mW, the block's
-power at the typical corner on the testbench's sustained workload, about 81 mA. That activity comes
+Both worst places lie just west of the SRAM column. The drop was computed for 98.0 mW, the block's
+power at the typical corner on the testbench's sustained workload, about 82 mA. That activity comes
 from a simulation without cell delays, so glitch power is left out. The chip's grid may drop at most
-3% less 0.148%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's
+3% less 0.152%, which is 2.85% or 34.2 mV, between its pads and the feed points. The block's
 sign-off judges the block's drop against the whole 3%, so no smaller share is fixed for the block,
 and the chip's share follows the block's figure of the latest run.
 
@@ -281,7 +281,7 @@ corners disagree or when the cells that it finds are not the nine above (``--exp
 another set). It writes the three restricted Liberty files (75 cells each), ``dont_use.txt`` with
 the nine and ``allowed.txt`` with the 75. ``scripts/check_cell_list.py`` lists the instances of a
 netlist, DEF or database that are off the list, and ``scripts/gds_off_list.py`` does the same for a
-GDS. Both found none in the netlists, database and GDS of run ``fd_ecob``.
+GDS. Both found none in the netlists, database and GDS of run ``release``.
 
 Hand-off views
 --------------
@@ -307,12 +307,12 @@ SDC for function and shift mode          timing the block alone with its SPEF, a
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. At the fast corner the SRAMs
 are timed with the kit's fast_1p32V_m55C view, the only fast view that the kit has. Sign-off ran the
-kit's DRC (862 rules) and LVS on the block's GDS of ``fd_ecob`` with no error. It treated the SRAMs as
+kit's DRC (862 rules) and LVS on the block's GDS of ``release`` with no error. It treated the SRAMs as
 black boxes and left out the density rules, so chip DRC covers density over the block.
 
 ``make check-views`` checks that the LEF, both netlists, the Liberty views and the SDCs have the same
 ports with the same directions, and that the LEF's size is the die of the database. On the views
-of ``fd_ecob`` it passes: the nine files agree on 131 signal ports, and the LEF is 1949.76 x
+of ``release`` it passes: the nine files agree on 131 signal ports, and the LEF is 1949.76 x
 1218.42 um, as the die is.
 
 ============================== =================================================================
@@ -344,44 +344,44 @@ is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
 
 The SDC views give the port budgets against the clock pin of one register of the block
 (``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
-Liberty views use the kit's cell Liberty, as the flow does, while sign-off times with the flow
-platform's older copy of it. Flat timing on the views of ``fd_ecob`` is not measured yet. The flow's
-own timing of ``fd_ecob``, with parasitics extracted as sign-off extracts them and the kit's Liberty,
-reads -0.029 ns of setup at the slow corner where sign-off reads +0.144 ns. Chip timing on these
-views is therefore slightly pessimistic, and it can show the block's worst path just below zero at
-the slow corner.
+Liberty views use the kit's cell and SRAM Liberty, and so do the flow and, since commit 2cf0f98,
+sign-off. Flat timing on the views of ``release`` is not measured yet. The flow's own timing of
+``release``, with parasitics extracted as sign-off extracts them, agrees with sign-off's within
+0.026 ns at the slow corner and 0.029 ns at the fast one on the 20 worst setup endpoints, and
+exactly on the 20 worst hold endpoints (step ``signoff-timing-agree``).
 
 Sources of the figures
 ----------------------
 
-A later run replaces the figures of this note from the same places:
+A later run replaces the figures of this note from the same places. For the release, all are in
+the ``build/`` of its clone, made by ``make signoff`` and ``make views``:
 
 ======================================== =======================================================
-Figures                                  Source, for run ``fd_ecob``
+Figures                                  Source, for run ``release``
 ======================================== =======================================================
-outline, rows, SRAM column, pins, straps ``6_final.odb`` of ``fd_ecob``, read with OpenROAD
+outline, rows, SRAM column, pins, straps ``6_final.odb`` (``fd_ecob``, the same placement),
+                                         read with OpenROAD
 fences                                   specification (Floorplan), and the regions of the same
                                          ``6_final.odb``
-sign-off status, clock slew              ``report.json`` of the sign-off of ``fd_ecob``, check
-                                         ``clocks``
+sign-off status, clock slew              ``build/signoff_full/report.json``, check ``clocks``
 insertion delay, port offsets            the same ``report.json``, figures ``clock_arrival_*``,
                                          items ``port_skew`` of check ``clocks``
 slack by mode and corner                 the same ``report.json``, figures ``setup_slack_*`` and
                                          ``hold_slack_*``, check ``slack``
-tree spread, SRAM clock lead             ``build/flow/clock_fd_ecob_6_final_slow.txt``,
+tree spread, SRAM clock lead             ``build/flow/clock_base_eco_6_final_slow.txt``,
                                          ``_fast.txt``
-flow timing with the kit's Liberty       ``build/flow/timing_fd_ecob_6_final_func_slow.txt``
-scan chains                              ``build/flow/scan_chains_fd.txt``, traced in the
+flow timing against sign-off             step ``signoff-timing-agree``, from
+                                         ``build/flow/timing_base_eco_6_final_func_*.txt``
+scan chains                              ``build/flow/scan_chains_base.txt``, traced in the
                                          database by step ``signoff-check-placed``
-scan shift simulation                    step ``signoff-scan-shift`` of the sign-off scripts
-                                         for ``fd_ecob``
+scan shift simulation                    step ``signoff-scan-shift``
 reset runs                               the same ``report.json``, check ``bench``
 IR drop and power                        the same ``report.json``, figures ``ir_drop_mv``,
                                          ``ir_drop_pct`` and ``power_mw``, check ``ir``
 feed points                              ``signoff/acs_core.power.toml``
 DRC, LVS, signal layers                  the same ``report.json``, checks ``drc``, ``lvs`` and
                                          ``routing``
-cell list                                step ``signoff-off-list`` of the sign-off scripts
+cell list                                step ``signoff-off-list``
 antenna areas of the pins                ``build/views/acs_core.lef``
 view check                               step ``check-views`` of ``make views``
 port budgets                             the constraints, ``constraints/*.sdc``

@@ -477,7 +477,7 @@ derated) - 0.32 (setup) - 0.15 (clock derate) - 0.05 (wire), about 2.2 ns.
 
 The SRAM clock pins are driven from an early branch of the core tree, after each band's clock gate,
 about 1.0 ns ahead of the registers that talk to them at the slow corner (0.45 ns at the fast one).
-In the run ``fd_ecob`` the branch is 0.98 to 1.00 ns ahead at the slow corner and 0.43 to 0.46 ns at
+In the runs ``fd_ecob`` and ``release`` the branch is 0.98 to 1.00 ns ahead at the slow corner and 0.43 to 0.46 ns at
 the fast one, by the run's clock report on parasitics estimated from the global routes (0.97 to
 1.12 ns and 0.43 to 0.50 ns in the run ``f2_eco``).
 A_DIN needs up to 1.11 ns of hold at the slow corner and 0.41 ns at the fast one, against 0.27 and

@@ -23,7 +23,7 @@ readout       clean make signoff, F1        -1.492   -13.01   -0.142    0       
 east250       clock tree, 250 um east strip --       --       --        --       --    --         --
 clean2        clean make signoff, F1 and F2 -0.887   -3.399   -0.176    0        0     1,024,111  62.0
 f2_eco        ECO in function mode          -0.974   -3.533   +0.011    0        0     1,023,853  61.9
-east          place, stopped in global route --       --       --        21,326   --    874,757    55.5
+east          stopped in global route        --       --       --        21,326   --    874,757    55.5
 fa            global route, stopped         --       --       --        26,562   --    --         --
 fd            global route and repair       +0.258   0.0      -0.036    0        --    1,025,530  62.0
 final         GDS; ECO stopped (GRT-0232)   --       --       --        0        --    --         --
