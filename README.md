@@ -95,6 +95,9 @@ empty `build/`:
 3. `make views`: the 12 views in `build/views/` in seven steps, all passed; `check_views` finds the
    nine files that name ports in agreement on 131 signal ports and the LEF equal to the die.
 
+CI (`bash .ci/run`, the test command `make ci`) passed 16 of 16 steps in a fresh clone of commit
+543fd06 with an empty HOME.
+
 What is closed: every check of sign-off, at every corner and in both modes; the pending list
 (`signoff/pending`) is empty. The commits after 2cf0f98 change documents, records and a trial switch
 of the flow that is off (`ACS_GATE_BUFFERS`), and no result.
