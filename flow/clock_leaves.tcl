@@ -37,7 +37,10 @@ proc acs_move_clock_leaves {limit_um} {
       incr sum_x $x
       incr sum_y $y
     }
-    if {!$leaf || $driver eq "NULL" || $sinks == 0 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    # The gated tree's own buffers (drivers *_dN, leaves *_lN) and SRAM clock taps stay where
+    # flow/clock_gates.tcl and flow/sram_clock_branch.tcl put them
+    if {!$leaf || $driver eq "NULL" || $sinks == 0 || ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+        [regexp {(_[dl][0-9]+|_sram_tap)$} [$driver getName]]} {
       continue
     }
     incr leaves

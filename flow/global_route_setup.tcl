@@ -8,6 +8,21 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Gated tree: the trunk above the gate cells at double width and spacing on Metal4 and Metal5, and
+# every clock net that drives buffers or gates on those two layers
+if {[info exists ::env(ACS_CLOCK_TREE)] && $::env(ACS_CLOCK_TREE) eq "gated"} {
+  create_ndr -name acs_clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+  set trunk 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_.*core_clk$} [$net getName]]} {
+      assign_ndr -ndr acs_clock_trunk -net [$net getName]
+      incr trunk
+    }
+  }
+  puts "acs clock trunk: $trunk nets on the non-default rule"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+}
+
 # The SRAM abstract has no antenna figures, so the antenna check cannot see charge collected on a net
 # into a macro input or out of a macro output. Each such net gets a diode beside the macro pin and
 # beside every gate that the macro drives.

@@ -1,5 +1,8 @@
 # Constraints again once the tree stands, so port delays count from its mean arrival, then repair
 
+if {[info exists ::env(ACS_CLOCK_TREE)] && $::env(ACS_CLOCK_TREE) eq "gated"} {
+  source $::env(ACS_FLOW)/clock_root.tcl
+}
 source $::env(ACS_FLOW)/sram_clock_branch.tcl
 
 # Leaf buffers that the tree's legalization left far from their registers go back beside them

@@ -50,6 +50,89 @@ proc pin_location {bank} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
+proc distance_um {inst x y} {
+  set units [[ord::get_db_block] getDefUnits]
+  lassign [$inst getLocation] ix iy
+  return [expr {(abs($ix / double($units) - $x) + abs($iy / double($units) - $y))}]
+}
+
+# The gated tree (ACS_CLOCK_TREE gated): a clone of the band's gate beside the banks, clocked from a tap
+# buffer on the root buffer's output net; buffers in series then trim the lead to its target
+proc gated_branch {band} {
+  upvar lead_target lead_target lead_tolerance lead_tolerance units units
+  set block [ord::get_db_block]
+  set gate [$block findInst $::acs_sram_gate($band)]
+  set banks $::acs_sram_banks($band)
+  set branch_net [$block findNet "u_band${band}_sram_clock"]
+  lassign [pin_location [lindex $banks 0]] x0 y0
+  lassign [pin_location [lindex $banks end]] x1 y1
+  set x [expr {($x0 + $x1) / 2.0 / $units}]
+  set y [expr {($y0 + $y1) / 2.0 / $units}]
+
+  set clone [odb::dbInst_create $block [$gate getMaster] "u_band${band}_sram_gate"]
+  foreach pin {GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $branch_net
+  $clone setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $clone setPlacementStatus PLACED
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "u_band${band}_sram_tap"]
+  set tap_net [odb::dbNet_create $block "u_band${band}_sram_tap_clk"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  [$clone findITerm CLK] connect $tap_net
+  global_connect
+
+  set registers [sram_registers $banks]
+  if {[llength $registers] == 0} {
+    utl::error FLW 932 "band $band: no register talks to its SRAMs"
+  }
+
+  # The tap hangs on the root buffer's output net, beside that net's load nearest to the banks
+  set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+  set root_net [[$root_buffer findITerm X] getNet]
+  set nearest ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set distance [distance_um [$iterm getInst] $x $y]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$iterm getInst]]
+    }
+  }
+  lassign $nearest distance near
+  [$tap findITerm A] connect $root_net
+  lassign [$near getLocation] dx dy
+  $tap setLocation $dx $dy
+  $tap setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival $registers] - [bank_arrival $banks]}]
+  puts [format "acs sram clock: band %d, %d registers, tap on %s beside %s (%.0f um from the banks), lead %.3f ns before adjustment" \
+    $band [llength $registers] [$root_net getName] [$near getName] $distance $lead]
+
+  set step 0
+  while {$lead > $lead_target + $lead_tolerance && $step < 12} {
+    incr step
+    insert_buffer -net [get_nets [$tap_net getName]] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+      -buffer_name "u_band${band}_sram_clock_delay_$step" -net_name "u_band${band}_sram_clock_delay_$step"
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $registers] - [bank_arrival $banks]}]
+  }
+  if {$lead < $lead_target - $lead_tolerance} {
+    utl::warn FLW 933 [format "band %d: SRAM clock only %.3f ns ahead of its registers" $band $lead]
+  }
+  puts [format "acs sram clock: band %d, branch lead %.3f ns at the slow corner" $band $lead]
+}
+
+if {[info exists ::env(ACS_CLOCK_TREE)] && $::env(ACS_CLOCK_TREE) eq "gated"} {
+  foreach band [lsort -integer [array names ::acs_sram_gate]] {
+    gated_branch $band
+  }
+  global_connect
+  return
+}
+
 foreach band [lsort -integer [array names ::acs_sram_gate]] {
   set gate [$block findInst $::acs_sram_gate($band)]
   set gated_net [[$gate findITerm GCLK] getNet]

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
   puts "acs sram clock: [$inst getName] moved from [$gated_net getName] ([$gate getName]) to $branch_name"
 }
 
+# The gated structure of release 1.1: gate cells among their registers, the tree built above them
+if {[info exists ::env(ACS_CLOCK_TREE)] && $::env(ACS_CLOCK_TREE) eq "gated"} {
+  source $::env(ACS_FLOW)/clock_gates.tcl
+}
+
 if {[info exists ::env(ACS_GATE_BUFFERS)] && $::env(ACS_GATE_BUFFERS)} {
   source $::env(ACS_FLOW)/gate_buffers.tcl
 }
