@@ -123,3 +123,18 @@ eco:
 	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+
+# Core clock nets by gate group: stars from each driver before routing, wires after it
+.PHONY: clock-picture
+clock-picture: ACS_ODB ?= $(FLOW_RESULTS)/$(ACS_STAGE).odb
+clock-picture: ACS_PNG ?= $(FLOW_WORK)/clock_$(FLOW_VARIANT).png
+clock-picture:
+	mkdir -p $(dir $(ACS_PNG))
+	ACS_ODB=$(ACS_ODB) ACS_BOXES=$(basename $(ACS_PNG)).txt openroad -no_init -exit flow/clock_boxes.tcl
+	klayout -zz -r flow/clock_picture.py -rd boxes=$(basename $(ACS_PNG)).txt -rd png=$(ACS_PNG) -rd width=1600
+
+# Gate groups of a placed database for the clock plan (doc/spec.rst, section Clock tree)
+.PHONY: clock-plan
+clock-plan: ACS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+clock-plan:
+	ACS_ODB=$(ACS_ODB) ACS_REPORT=$(FLOW_WORK)/clock_plan_$(FLOW_VARIANT).txt openroad -no_init -exit flow/clock_plan.tcl
