@@ -63,3 +63,13 @@ check-views:
 		--verilog $(VIEWS_DIR)/acs_core.v $(VIEWS_DIR)/acs_core_pg.v \
 		--liberty $(foreach pair,$(VIEWS_CORNERS),$(VIEWS_DIR)/acs_core_$(firstword $(subst :, ,$(pair))).lib) \
 		--sdc $(VIEWS_DIR)/acs_core_func.sdc $(VIEWS_DIR)/acs_core_shift.sdc
+
+# Slow Liberty view in a wrapper against sign-off's flat port slack
+VIEWS ?= build/views
+SIGNOFF_FULL ?= build/signoff_full
+
+.PHONY: view-timing
+
+view-timing:
+	$(PYTHON) scripts/view_timing.py $(VIEWS)/acs_core_slow_1p08V_125C.lib $(SIGNOFF_FULL)/timing/func/slow_1p08V_125C/sta.tsv \
+		--work build/view_timing
