@@ -49,6 +49,52 @@ proc acs_cg::bisect {items size} {
     [bisect [lrange $sorted $left_count end] $size]]
 }
 
+# Side of the SRAM column that a point lies on, and between which macros inside it. Groups never
+# span two of these, because a net between them has to go round or over a macro (trial cg4 had
+# leaf and driver nets across the bank pairs, and its latest registers behind them).
+proc acs_cg::region {x y} {
+  variable macro_boxes
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $macro_boxes]} {
+    return all
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+  set east [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+  if {$x < $west} {
+    return west
+  } elseif {$x > $east} {
+    return east
+  }
+  set above 0
+  foreach box $macro_boxes {
+    if {[lindex $box 1] > $y} {
+      incr above
+    }
+  }
+  return "column$above"
+}
+
+# Items split into groups of at most size by region first, then by halving
+proc acs_cg::groups {items size} {
+  array set by_region {}
+  foreach item $items {
+    lappend by_region([region [lindex $item 0] [lindex $item 1]]) $item
+  }
+  set found {}
+  foreach key [lsort [array names by_region]] {
+    lappend found {*}[bisect $by_region($key) $size]
+  }
+  return $found
+}
+
 # Place for the driver of items: the item nearest to their middle, so that it lies where cells can
 # go and not inside a macro or its halo between them
 proc acs_cg::middle {items} {
@@ -167,7 +213,7 @@ proc acs_cg::cascade {gate} {
   set items [lmap iterm $registers {concat [centre [$iterm getInst]] [list $iterm]}]
   set units {}
   set index 0
-  foreach group [bisect $items $leaf_size] {
+  foreach group [groups $items $leaf_size] {
     set xy [middle $group]
     if {$index == 0} {
       set copy $gate
@@ -213,12 +259,12 @@ proc acs_cg::build {name registers units make_gate} {
   variable pin_ff
   set items [lmap iterm $registers {concat [centre [$iterm getInst]] [list $iterm]}]
   set leaf_index 0
-  foreach group [bisect $items $leaf_size] {
+  foreach group [groups $items $leaf_size] {
     lappend units [concat [middle $group] [list [list leaf $leaf_index $group]]]
     incr leaf_index
   }
   set index 0
-  foreach group [bisect $units $units_per_driver] {
+  foreach group [groups $units $units_per_driver] {
     set gate [{*}$make_gate $index]
     set xy [middle $group]
     place $gate $xy

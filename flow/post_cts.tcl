@@ -2,6 +2,7 @@
 
 if {[info exists ::env(ACS_CLOCK_TREE)] && $::env(ACS_CLOCK_TREE) eq "gated"} {
   source $::env(ACS_FLOW)/clock_root.tcl
+  source $::env(ACS_FLOW)/clock_balance.tcl
 }
 source $::env(ACS_FLOW)/sram_clock_branch.tcl
 
