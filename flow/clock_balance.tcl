@@ -108,6 +108,7 @@ foreach entry $means {
   lassign [$gate getLocation] x y
   set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
   for {set index 1} {$index <= $count} {incr index} {
+    # insert_buffer appends a number to the names given here
     insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $balance_cell -location $location \
       -buffer_name "[$gate getName]_balance_$index" -net_name "[$gate getName]_balance_${index}_clk"
     incr inserted

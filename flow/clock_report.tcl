@@ -139,6 +139,44 @@ if {$sram_count != 8} {
   error "clock_report: found $sram_count SRAMs, the floorplan has eight"
 }
 
+# Balance buffers in series at gate cells' clock inputs (flow/clock_balance.tcl), by gate cell
+set balanced {}
+foreach inst [$block getInsts] {
+  # The first of a chain: a balance buffer not driven by another one
+  if {![string match *_balance_* [$inst getName]]} {
+    continue
+  }
+  set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+  }] 0]
+  if {[string match *_balance_* [$driver getName]]} {
+    continue
+  }
+  set first $inst
+  set count 0
+  while {[string match *_balance_* [$inst getName]]} {
+    incr count
+    set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }] 0]
+    set inst $load
+  }
+  set gate [$inst getName]
+  set delay [expr {[arrival $gate/CLK] - [arrival [$first getName]/A]}]
+  lappend balanced [list $gate $count $delay]
+}
+if {[llength $balanced]} {
+  puts $out ""
+  puts $out [format "%-52s %8s %9s" "gate cell with balance buffers" buffers "delay ns"]
+  set total 0
+  foreach entry [lsort -index 0 $balanced] {
+    lassign $entry gate count delay
+    puts $out [format "%-52s %8d %9.3f" $gate $count $delay]
+    incr total $count
+  }
+  puts $out "balance buffers: $total at [llength $balanced] gate cells"
+}
+
 # Hold buffers against the cell area
 set cell_area 0.0
 set hold_area 0.0
