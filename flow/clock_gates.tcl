@@ -19,6 +19,10 @@
 namespace eval acs_cg {
   variable leaf_size 8
   variable units_per_driver 8
+  # Half-perimeter limits (um): a leaf net of 8 clock pins and 150 um stays near 50 fF, and a driver
+  # net of 8 leaf inputs and 400 um near 120 fF
+  variable leaf_span 150
+  variable driver_span 400
   variable count
   array set count {gates 0 free_gates 0 drivers 0 leaves 0 cascade_clones 0}
 }
@@ -30,23 +34,29 @@ proc acs_cg::centre {inst} {
 }
 
 # Items {x y payload} split into the fewest groups of at most size items, by halving along the longer
-# side of their bounding box, each half holding its share of the groups
-proc acs_cg::bisect {items size} {
+# side of their bounding box, each half holding its share of the groups. A group whose half-perimeter
+# is over span (um) is halved again, so that sparse registers do not end on one long net.
+proc acs_cg::bisect {items size span} {
   set n [llength $items]
-  if {$n <= $size} {
-    return [list $items]
-  }
-  set groups [expr {($n + $size - 1) / $size}]
-  set left_groups [expr {$groups / 2}]
-  set left_count [expr {int(round(double($n) * $left_groups / $groups))}]
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span_x + $span_y > $span * [[ord::get_db_block] getDefUnits]}]
+  if {$n <= 1 || ($n <= $size && !$wide)} {
+    return [list $items]
+  }
+  if {$n <= $size} {
+    set left_count [expr {$n / 2}]
+  } else {
+    set groups [expr {($n + $size - 1) / $size}]
+    set left_groups [expr {$groups / 2}]
+    set left_count [expr {int(round(double($n) * $left_groups / $groups))}]
+  }
   set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
-  return [concat [bisect [lrange $sorted 0 [expr {$left_count - 1}]] $size] \
-    [bisect [lrange $sorted $left_count end] $size]]
+  return [concat [bisect [lrange $sorted 0 [expr {$left_count - 1}]] $size $span] \
+    [bisect [lrange $sorted $left_count end] $size $span]]
 }
 
 # Side of the SRAM column that a point lies on, and between which macros inside it. Groups never
@@ -83,14 +93,14 @@ proc acs_cg::region {x y} {
 }
 
 # Items split into groups of at most size by region first, then by halving
-proc acs_cg::groups {items size} {
+proc acs_cg::groups {items size span} {
   array set by_region {}
   foreach item $items {
     lappend by_region([region [lindex $item 0] [lindex $item 1]]) $item
   }
   set found {}
   foreach key [lsort [array names by_region]] {
-    lappend found {*}[bisect $by_region($key) $size]
+    lappend found {*}[bisect $by_region($key) $size $span]
   }
   return $found
 }
@@ -204,6 +214,7 @@ proc acs_cg::clone {gate name} {
 # {x y {clone inst}} for the gate in front.
 proc acs_cg::cascade {gate} {
   variable leaf_size
+  variable leaf_span
   variable count
   variable pin_ff
   lassign [loads $gate] registers gates
@@ -213,7 +224,7 @@ proc acs_cg::cascade {gate} {
   set items [lmap iterm $registers {concat [centre [$iterm getInst]] [list $iterm]}]
   set units {}
   set index 0
-  foreach group [groups $items $leaf_size] {
+  foreach group [groups $items $leaf_size $leaf_span] {
     set xy [middle $group]
     if {$index == 0} {
       set copy $gate
@@ -254,17 +265,30 @@ proc acs_cg::cascade {gate} {
 # CLK is already on the tree's net.
 proc acs_cg::build {name registers units make_gate} {
   variable leaf_size
+  variable leaf_span
+  variable driver_span
   variable units_per_driver
   variable count
   variable pin_ff
   set items [lmap iterm $registers {concat [centre [$iterm getInst]] [list $iterm]}]
   set leaf_index 0
-  foreach group [groups $items $leaf_size] {
+  foreach group [groups $items $leaf_size $leaf_span] {
     lappend units [concat [middle $group] [list [list leaf $leaf_index $group]]]
     incr leaf_index
   }
+  # Cascaded clones and leaf buffers under gate cells of their own, so that the balance can delay the
+  # leaves' gate cells by the cascaded gate's delay
+  set clone_units {}
+  set leaf_units {}
+  foreach unit $units {
+    if {[lindex $unit 2 0] eq "clone"} {
+      lappend clone_units $unit
+    } else {
+      lappend leaf_units $unit
+    }
+  }
   set index 0
-  foreach group [groups $units $units_per_driver] {
+  foreach group [concat [groups $leaf_units $units_per_driver $driver_span] [groups $clone_units $units_per_driver $driver_span]] {
     set gate [{*}$make_gate $index]
     set xy [middle $group]
     place $gate $xy
@@ -340,7 +364,8 @@ proc acs_cg::rtl_gate {gate index} {
   return [clone $gate "[$gate getName]_c$index"]
 }
 
-# Gate cell of group index for the registers without a gate: always enabled, with a tie cell of its own
+# Gate cell of group index for the registers without a gate: enabled by a tie cell of its own, and on
+# scan_en like every other gate
 proc acs_cg::free_gate {root index} {
   variable count
   incr count(free_gates)
@@ -349,7 +374,7 @@ proc acs_cg::free_gate {root index} {
   set high [odb::dbNet_create [ord::get_db_block] "acs_free_gate_${index}_on"]
   [$tie findITerm L_HI] connect $high
   [$gate findITerm GATE] connect $high
-  [$gate findITerm SCE] connect $high
+  [$gate findITerm SCE] connect [[[ord::get_db_block] findBTerm scan_en] getNet]
   [$gate findITerm CLK] connect $root
   return $gate
 }

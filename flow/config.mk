@@ -115,6 +115,13 @@ export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
 # A clock leaf buffer further than this from the middle of its registers moves back to them (um)
 export ACS_CLOCK_LEAF_DISTANCE = 60
 
+# Antenna margin (percent) of the ECO's last repair round; release 1.0 had none
+ifeq ($(ACS_RELEASE),1.0)
+export ACS_ANTENNA_MARGIN = 0
+else
+export ACS_ANTENNA_MARGIN = 30
+endif
+
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
 # that A_DIN keeps its hold time. With the shallower gated tree of release 1.1, a tap on the root
 # buffer's net gives 0.82 to 0.92 ns (trial cg3), so its target is 0.85 ns.
@@ -123,7 +130,13 @@ export ACS_SRAM_CLOCK_LEAD = 1.0
 else
 export ACS_SRAM_CLOCK_LEAD = 0.85
 endif
+# Release 1.1 repairs hold to 0.1 ns: sign-off read an A_DIN hold path 0.16 ns worse than the flow
+# did (release 1.1 trial run, the SRAM clock branch's long tap net)
+ifeq ($(ACS_RELEASE),1.0)
 export HOLD_SLACK_MARGIN = 0.05
+else
+export HOLD_SLACK_MARGIN = 0.10
+endif
 # Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
 export SETUP_SLACK_MARGIN = 0.10
 # The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more

@@ -119,7 +119,7 @@ read_eco_parasitics
 
 # Setup and hold on the extracted parasitics
 repair_timing -setup -setup_margin $::env(ACS_ECO_SETUP_MARGIN) -max_passes 20
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair left scan paths between FIFO entries short (RSZ-0064, -0.200 ns at the fast corner on
 # f2). The cell list has no delay cells, so each remaining endpoint gets buffers in front of its pin,
@@ -249,6 +249,17 @@ while {[check_antennas] && $antenna_round < 2} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1
   incr antenna_round
+}
+
+# Sign-off's antenna check found a net at 263 where this one found none (release 1.1 trial run), so
+# with ACS_ANTENNA_MARGIN set, one more round repairs every net within that many percent of the limit
+if {[info exists ::env(ACS_ANTENNA_MARGIN)] && $::env(ACS_ANTENNA_MARGIN) > 0} {
+  if {[catch {repair_antennas -ratio_margin $::env(ACS_ANTENNA_MARGIN)} message]} {
+    puts "acs eco: antenna repair with margin stopped: $message"
+  } else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 

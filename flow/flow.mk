@@ -138,3 +138,16 @@ clock-picture:
 clock-plan: ACS_ODB ?= $(FLOW_RESULTS)/3_place.odb
 clock-plan:
 	ACS_ODB=$(ACS_ODB) ACS_REPORT=$(FLOW_WORK)/clock_plan_$(FLOW_VARIANT).txt openroad -no_init -exit flow/clock_plan.tcl
+
+# Tree stage alone on another variant's placed database, then the clock report, to judge a clock
+# structure before routing: make clock-trial FLOW_VARIANT=NEW TRIAL_FROM=fd
+TRIAL_FROM ?= fd
+TRIAL_FILES := 1_synth.sdc 1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb 3_place.sdc clock_period.txt mem.json
+.PHONY: clock-trial
+clock-trial:
+	$(MAKE) --no-print-directory flow-clean
+	mkdir -p $(FLOW_RESULTS)
+	cp $(addprefix $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(TRIAL_FROM)/,$(TRIAL_FILES)) $(FLOW_RESULTS)/
+	cp $(FLOW_WORK)/scan_chains_$(TRIAL_FROM).txt $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
+	$(ORFS) do-cts
+	$(MAKE) --no-print-directory clock-report ACS_STAGE=4_cts

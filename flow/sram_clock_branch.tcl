@@ -88,12 +88,13 @@ proc gated_branch {band} {
     utl::error FLW 932 "band $band: no register talks to its SRAMs"
   }
 
-  # The tap hangs on the root buffer's output net, beside that net's load nearest to the banks
+  # The tap hangs on the root buffer's output net, beside that net's load nearest to the banks (the
+  # other bands' taps aside, which would otherwise stack every tap on the first)
   set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
   set root_net [[$root_buffer findITerm X] getNet]
   set nearest ""
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [string match *_sram_tap [[$iterm getInst] getName]]} {
       continue
     }
     set distance [distance_um [$iterm getInst] $x $y]
