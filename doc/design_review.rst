@@ -218,3 +218,134 @@ the figures.
        together, and all were equal. A FIFO proof that keeps the entry clock gates proved a broken
        copy equivalent too. The review's proof therefore models the entries as enabled flops, and
        its broken copy fails.
+
+Clock tree review
+-----------------
+
+The clock structure of release 1.1 (specification, section Clock tree) was reviewed by an engineer
+who had not written it. The cases were worked on the tree-stage and global-route databases of trial
+``cg4`` (commit 58188ea), with one corner loaded per session. The first clean run of that commit,
+``r11a``, then showed at sign-off which findings mattered. The fixes went into commit 7161d70 and were
+checked on trial ``cg9`` and the release run ``r11c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The band gate cell farthest from the pin (``u_band2.u_band_gate.u_cell_c22``, 2,110 um away,
+       56 registers in 157 x 87 um) reached its registers at 2.15 to 2.31 ns slow with at most 93 ps
+       of slew, inside the spread of the whole tree.
+     - none
+     - None needed.
+     - Clock report of every trial and of the release run.
+   * - C2
+     - Groups were split by count only, so sparse registers ended on long nets: one always-enabled
+       group spanned 809 x 272 um with a 690 um leaf net, and clock-pin slew reached 258 ps at global
+       route. ``r11a`` failed sign-off's clock slew (181 ps at the typical corner on 8 pins) and its
+       spread was 0.695 ns.
+     - moderate
+     - A group is halved again above a half-perimeter of 150 um (leaf) or 400 um (driver), and the
+       buffer is sized from the final load.
+     - Sign-off ``clocks`` slew check of ``r11c``.
+   * - C3
+     - The 0.85 ns lead was judged on placement estimates. At global route it fell to 0.69 to
+       0.85 ns, and A_DIN held only after 242 hold buffers. ``r11a`` missed hold on two A_DIN pins by
+       up to 0.107 ns slow, where the flow had seen them pass.
+     - moderate
+     - The balance delays the integrator registers toward the late shadow groups, which widens the
+       lead, and hold is repaired to 0.1 ns in release 1.1 (0.05 ns before).
+     - Sign-off ``slack`` hold checks and the SRAM table of the clock report of ``r11c``.
+   * - C4
+     - The read budget of 2.05 ns leaves out the capture logic (0.56 ns) and the derated lead; the
+       measured slack was 1.27 to 1.67 ns at global route.
+     - minor
+     - The budget in the section Timing budgets now counts both.
+     - Sign-off slow setup of ``r11c``.
+   * - C5
+     - Each SRAM tap was placed beside the root net's load nearest its banks, and the taps placed
+       before counted as loads, so all four stacked at one place with tap nets up to 623 um.
+     - moderate
+     - The taps leave each other out of that search.
+     - The log of the release run (``acs sram clock`` lines).
+   * - C6
+     - The SRAM gate clone drives both macros with 0.34 ns of slew at A_CLK.
+     - minor
+     - None made. The slew is under the macro's 0.595 ns limit. A buffer between the banks would
+       sharpen the clock and lower the macro's hold time (1.04 ns at 0.39 ns of clock slew against
+       0.82 ns at 0.06 ns, slow view) for about 0.15 ns of lead. Not tried.
+     - Sign-off ``electrical`` of ``r11c``.
+   * - C7
+     - With the root buffer at the pin, the root net is 1,343 um long. Placement estimates read 0.79 ns
+       of slew on it, against 0.15 ns at global route, and the lead and balance were judged on them.
+     - moderate
+     - The common root delay cancels in the balance. The lead is checked at global route and at
+       sign-off, and hold is repaired with the larger margin (C3).
+     - Clock report at global route of ``cg9`` and of ``r11c``.
+   * - C8
+     - The 16 FIFO entry gates (33 registers each) had 0.06 to 0.10 ns of skew inside an entry, write
+       setup slack 5.32 ns and hold 0.150 ns fast, and every cell in the east fence.
+     - none
+     - None needed.
+     - Sign-off of ``r11c``, fence check ``signoff-check-placed``.
+   * - C9
+     - With ``scan_en`` high every one of the 8,396 clock pins has a clock, and hold between gate
+       groups in shift mode was at least 0.046 ns after repair.
+     - none
+     - None needed.
+     - Sign-off shift-mode hold and the project's scan shift simulation (``signoff-scan-shift``) of
+       ``r11c``.
+   * - C10
+     - Half of the 491 hold endpoints before repair ran from band to shadow registers, the shadow
+       registers being 0.15 ns later slow.
+     - minor
+     - The cascaded clones get gate cells of their own and the balance brings the other gate cells
+       to their level. Removing the cascade would be an RTL change and was not made.
+     - Hold buffer count of ``r11c`` (``signoff-hold-buffers``).
+   * - C11
+     - In the flow's own mode (``scan_en`` free) SCE of the SRAM clones missed setup by 0.242 ns, and
+       four enable nets had 9 loads until repair at global route.
+     - minor
+     - None. Sign-off holds ``scan_en`` in function mode, and shift mode runs at 40 ns. Repair at
+       global route clears the fanout.
+     - Sign-off ``electrical`` fanout of ``r11c``.
+   * - C12
+     - The tree step's arguments also built ``link_clk``, whose root buffer then drove 16 buffers.
+       ``r11a`` failed sign-off's fanout check on it.
+     - moderate
+     - A tree net with more than 8 loads is split by buffers after the tree step.
+     - Sign-off ``electrical`` fanout of ``r11c``.
+   * - C13
+     - 350 clock nets under 20 um (gate to driver, cascaded clone to leaf) are kept on Metal4 and
+       Metal5 by the clock layer range, each with a via stack.
+     - minor
+     - None. Detailed routing finished without violations in ``r11a``. Left as it is.
+     - Sign-off DRC of ``r11c``.
+   * - C14
+     - The leaf mover shifted 18 of the tree step's last buffers by 63 to 418 um after the balance.
+     - minor
+     - In the gated tree the mover runs before the balance.
+     - Balance line of the release run's log.
+   * - C15
+     - The always-enabled gates tied SCE high, against the section Test.
+     - minor
+     - Their SCE is on ``scan_en``.
+     - Sign-off ``equiv`` and the scan shift simulation of ``r11c``.
+   * - C16
+     - No clock cell was outside its fence, and the ECO's branch moves touch no gated net. One cell
+       moved 303 um in the second legalization pass and was not identified.
+     - none
+     - None.
+     - ``signoff-check-placed`` of ``r11c``.
+   * - C17
+     - The figures cited two trials, the trial script lay outside the repository, and the
+       configuration row of the gate-group table left out the 111 registers of ``u_active_gate``.
+     - minor
+     - ``make clock-trial`` runs the tree stage on another variant's placement, and the
+       specification's figures are from ``cg9`` and ``r11c``.
+     - This review.

@@ -437,6 +437,120 @@ region's edges, so every legalization first runs with the fences lifted and then
 cells that stray across an edge with the fences in place. Buffers that repair, the clock tree and
 the ECO add join a fence when they serve only its members and lie within 20 um of it.
 
+Clock tree
+----------
+
+Release 1.0 let the tree step build a tree below each clock gate. A band gate then drove 135.7 fF
+from its weak output and ten levels of ``sg13g2_buf_16`` followed it, because the step builds a
+binary tree over the whole band stripe. The step then delayed the ungated registers with 94 buffers
+to match, which gave a mean insertion of 3.35 ns at the slow corner and 37 mW of clock power. In
+release 1.1 we build the structure below the gates ourselves (``flow/clock_gates.tcl``) and let the
+tree step build only the tree above them.
+
+Every register of ``core_clk`` sits three cells below the tree:
+
+============ ================================ ============ ======================================
+Level        Cell                             Fanout       Load and choice
+============ ================================ ============ ======================================
+tree sink    ``sg13g2_slgcp_1``               1            a clone of the RTL's gate, or an
+                                                           always-enabled one
+driver       ``sg13g2_buf_8`` mostly          up to 8      leaf inputs and up to 400 um of wire
+leaf         ``sg13g2_buf_4`` mostly          up to 8      8 clock pins (23 fF) and wire
+============ ================================ ============ ======================================
+
+The Liberty fanout limit of 8 sets both fanouts, so one gate cell serves up to 64 registers. A
+buffer is chosen for its estimated load (pins, and 0.145 fF/um over 1.5 times the half-perimeter of
+its pins) so that its output slew at the typical corner stays well under the 150 ps clock-pin limit.
+From the typical tables at 0.1 ns input slew, ``sg13g2_buf_4`` gives 77 ps at 60 fF and
+``sg13g2_buf_8`` 83 ps at 140 fF, so a load up to 60 fF takes ``sg13g2_buf_4``, up to 140 fF
+``sg13g2_buf_8`` and above that ``sg13g2_buf_16``. The gate cell drives only its driver, 10 to 15 fF,
+where its delay is 0.20 ns at the slow corner against 0.70 ns for the 135.7 fF of release 1.0. The
+registers that no gate serves get an ``sg13g2_slgcp_1`` whose ``GATE`` is tied high, so that their
+path has the same cells as a gated one at every corner. Its ``SCE`` is on ``scan_en`` like every
+other gate's.
+
+A gate's registers are first sorted by where they lie: west of the SRAM column, east of it, or in
+one of the gaps between its macros. No group spans two of these, because a net between them would
+go round or over a bank. Within each, the registers are split into leaf groups of 8 by halving the
+set along the longer side of its bounding box, each half taking its share of the groups. A group is
+halved again while its half-perimeter is over 150 um, which keeps a leaf net near 50 fF where
+registers are sparse. The leaf groups are split the same way into groups of 8, and up to 400 um,
+for the gate cells. Each cell goes to the register nearest the middle of what it drives, which keeps
+it out of the macros and halos that a middle can fall into. The first group keeps the RTL's gate and
+the others get clones. Every clone shares the gate's ``GATE`` and ``SCE`` nets, so it is enabled by
+the same register. The clones' enable nets are buffered for the fanout limit and timed like any
+other path against the clock at each clone.
+
+The correlator's shadow gate is behind the band gate. Its registers are split into leaf groups, and
+each group gets a clone of the shadow gate with its leaf buffer beside it. These clones hang on band
+gate cells of their own, so the shadow registers see one cell more than any other register, about
+0.15 ns at the slow corner. The leaf buffer is one size larger than its load needs to make up part
+of that.
+
+The tree step stops at the gate cells, so nothing balances them against each other by itself. Once
+the tree stands, each gate cell whose registers' mean arrival lies below the 90th percentile of all
+the registers' arrivals gets ``sg13g2_buf_2`` cells in series at its clock input, one for each
+0.14 ns that it is early (``flow/clock_balance.tcl``). The shadow registers are about a quarter of
+the total, so the percentile falls among them and every other gate cell is brought to their level,
+while a few late groups do not pull the rest with them. The clock report lists every chain with its
+delay.
+
+The gate groups of the placed database of release 1.0 (``make clock-plan FLOW_VARIANT=fd``), with
+the cells that the fanout limits alone give, are:
+
+============================= ========= ========= ================ ========== ============
+Group                         Registers Behind    Span (um)        Gate cells Leaf units
+                                        shadow
+============================= ========= ========= ================ ========== ============
+band gate, each band          1,175     510       1,710 x 541      27         211
+configuration gates (27)      590       0         up to 247 x 284  28         82
+FIFO entry gates (16)         528       0         up to 147 x 537  16         80
+no gate                       476       0         1,727 x 575      8          60
+============================= ========= ========= ================ ========== ============
+
+That is 160 gate cells and 1,066 leaf units for 8,331 registers. The regions, the span limits and the
+separate gate cells for the shadow clones raise this to 208 gate cells and 1,285 leaf units, 256 of
+them behind shadow clones (trial ``cg9``).
+
+The tree step builds one tree for ``core_clk`` over the gate cells, with clusters of 8 within 60 um
+and buffers at most 250 um apart, and one for ``link_clk`` (57 registers). Its ``-clk_nets`` list
+names only these two nets, so it leaves the nets below the gates alone and adds no delay buffers.
+It puts its root buffer in the middle of the sinks, 1,070 um from the pin, where the port's model
+driver had to drive 174 fF, so the root buffer is then moved beside the ``core_clk`` pin
+(``flow/clock_root.tcl``). A tree net left with more than 8 loads, which the link clock's root had,
+gets buffers that share them out.
+
+The trunk, the tree step's nets above the gate cells, is routed with a non-default rule of double
+width and double spacing on Metal4 and Metal5. Every clock net that drives buffers or gates is kept
+on Metal4 and Metal5 by the router's clock layer range, and the leaf nets use Metal2 and Metal3 like
+signals.
+
+Each band's banks take their clock from a clone of the band gate between the two banks. Its clock
+comes from a tap buffer on the root buffer's net, beside that net's load nearest the banks, the other
+bands' taps left out. In trial ``cg9`` this gave 1.01 to 1.13 ns of lead over the registers that talk
+to the banks at the slow corner, on placement estimates, and ``sg13g2_buf_2`` cells in series
+trimmed it to the target of 0.85 ns, within 0.1 ns. At global route the lead was 0.74 to 0.83 ns,
+where A_DIN needs up to 1.11 ns of hold against 0.27 ns of flop clock-to-output, so the remainder is
+left to hold repair, which release 1.1 runs to a margin of 0.1 ns (0.05 ns in release 1.0).
+Release 1.0 had a lead of 1.0 ns.
+
+The figures of release 1.0 and of the tree (trial ``cg9``) on the same placement, slow corner, from
+the clock report, are:
+
+============================================ ============== ==============
+Figure                                       Release 1.0    Trial ``cg9``
+============================================ ============== ==============
+Mean register insertion, global route        3.98 ns        1.78 ns
+Register spread, global route                1.20 ns        0.28 ns
+Buffers from the root to a gate cell         4              6
+Cells below the gate cell                    11             2 or 3
+Delay buffers added by the tree step         94             0
+Balance buffers (``flow/clock_balance.tcl``) none           279
+============================================ ============== ==============
+
+The run records ``runs/clock_tree_1_1.rst`` and ``runs/release_1_1.rst`` give the trials and the
+signed-off figures.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,103 @@
+Core clock tree of release 1.1
+==============================
+
+Release 1.0 let the tree step build a binary tree below each clock gate and then balance every
+group to the deepest one (``runs/clock_insertion.rst``). Release 1.1 builds the cells below the
+gates itself (``flow/clock_gates.tcl``) and lets the tree step build only the tree above them, as the
+specification's section Clock tree derives. Every trial took the placed database of run ``fd``,
+whose stages are those of release 1.0, through the tree stage with ``make clock-trial`` (the trials
+before it used a script of the same steps), and most of them on through global routing with repair
+(``do-5_1_grt``). The figures are the project's clock report (``flow/clock_report.tcl``, slow corner,
+late arrival, placement parasitics at the tree stage and global-route parasitics after it).
+
+Trials
+------
+
+======= =================================================================================
+Trial   Change
+======= =================================================================================
+``cg``  gate cells among their registers, cascaded shadow clones driving 5 registers each
+``cg2`` a clone and leaf buffer per 8 shadow registers, repair of the enable nets' fanout,
+        buffers 250 um apart in the tree step, root buffer moved to the pin
+``cg3`` SRAM taps on the root net, lead target 0.85 ns
+``cg4`` drivers and leaves placed on a register, not a middle inside a macro; the gated tree's
+        own buffers kept out of the leaf mover; trunk rule and clock layers at global route
+``cg6`` groups kept to one side of the SRAM column or one gap between its macros; the balance
+``cg7`` groups halved above 150 um (leaf) and 400 um (driver); SRAM taps kept apart; tree nets
+        over 8 loads split
+``cg9`` cascaded clones under gate cells of their own; leaf mover before the balance; always
+        enabled gates on ``scan_en``; hold repaired to 0.1 ns
+======= =================================================================================
+
+======================================== ======== ======== ======== ======== ========
+Slow corner                              ``fd``   ``cg4``  ``cg6``  ``cg7``  ``cg9``
+======================================== ======== ======== ======== ======== ========
+Mean insertion, tree stage (ns)          3.917    2.203    2.245    2.272    2.408
+Spread, tree stage (ns)                  1.267    0.459    0.347    0.463    0.224
+Mean insertion, global route (ns)        3.983    1.592    1.636    1.639    1.779
+Spread, global route (ns)                1.202    0.552    0.412    0.415    0.279
+Setup WNS after global route (ns)        -0.59    +0.14    +0.20    --       +0.13
+Hold buffers after global route          3,595    810      793      928      1,504
+Delay buffers of the tree step           94       0        0        0        0
+======================================== ======== ======== ======== ======== ========
+
+Setup WNS is the flow's report after global
+route's repair (``5_global_route.rpt``). The placement estimate of the 1,343 um root net reads
+0.79 ns of slew, against 0.15 ns on the global routes, so the tree-stage insertion runs 0.6 ns above
+the global-route figure in every gated trial.
+
+Tool lines of ``cg9`` (``build/trial/cg9.log``)::
+
+    acs clock gates: 476 registers without a gate under 13 always-enabled gate cells
+    acs clock gates: 195 gate cells of the RTL's gates, 13 always enabled, 208 drivers, 1285 leaf buffers, 260 cascaded clones
+    [INFO RSZ-0038] Inserted 145 buffers in 20 nets.
+    [INFO CTS-0010]  Clock net "core_clk" has 208 sinks.
+    [INFO CTS-0018]     Created 112 clock buffers.
+    [INFO CTS-0012]     Minimum number of buffers in the clock path: 6.
+    acs clock root: clkbuf_0_core_clk moved 1086.7 um to the core_clk pin
+    acs clock root: clknet_0_link_clk split into 2 nets of at most 8 loads
+    acs clock balance: target 2.331 ns, 279 buffers at 208 gate cells' inputs, group means 2.201 to 2.375 ns
+    acs sram clock: band 0, 181 registers, tap on clknet_0_core_clk beside clkbuf_1_1_0_core_clk (611 um from the banks), lead 1.006 ns before adjustment
+    acs sram clock: band 0, branch lead 0.889 ns at the slow corner
+
+The tree step added no delay buffer (no ``CTS-0036`` line), since its ``-clk_nets`` list stops it at
+the gate cells. The balance is ours and takes their place: 279 ``sg13g2_buf_2`` at 185 gate cells,
+each 0.11 to 0.16 ns. It delays the gate cells of the band registers, the configuration, the FIFO
+entries and the registers without a gate toward the gate cells of the cascaded shadow clones, whose
+registers see one cell more. The clock report lists every chain with its delay.
+
+What the trials showed
+----------------------
+
+The first trial (``cg``) gave shadow clones 5 registers each, and bisection by count put registers
+150 um apart on one clone, with 0.62 ns of clock-pin slew. A clone and a leaf buffer per 8 shadow
+registers (``cg2``) fixed that. The tree step put its root buffer in the middle of the sinks, 1,070
+um from the pin, so the port's model driver drove 174 fF; the root buffer now sits at the pin.
+
+``cg4`` still had 0.55 ns of spread at global route. The clock picture showed leaf and driver nets
+across the bank pairs, and the latest registers were behind them. Keeping groups inside one region
+of the SRAM column and delaying early gate cells (``cg6``) brought the spread to 0.41 ns. The
+review of the plan (design review, section Clock tree review) and the first clean run ``r11a`` then
+found five things: sparse groups with 690 um leaf nets and up to 258 ps of clock-pin slew, the SRAM
+taps stacked on one another, 16 loads on the link clock's root, hold on two A_DIN pins, and one
+antenna. ``cg7`` and ``cg9`` carry the fixes. Giving the cascaded clones gate cells of their own lets
+the balance delay everything else by the cascade's delay, which halved the spread at global route
+(0.279 ns) at the cost of 0.14 ns of mean insertion and 700 more hold buffers than ``cg7``.
+
+First clean run ``r11a`` (commit 58188ea)
+------------------------------------------
+
+One ``make signoff NUM_CORES=8`` from a fresh clone. The flow ran in 54 minutes (detailed routing
+13 minutes against 28 in release 1.0) and sign-off failed four checks:
+
+- ``electrical``: ``clkbuf_0_link_clk/X`` drives 16 pins (limit 8)
+- ``clocks``: clock-pin slew 180.64 ps at the typical corner on ``u_band3.drain_marks[2]`` and 7
+  more pins (limit 150 ps)
+- ``slack``: hold -0.107 ns slow on ``u_band1.u_integrator/real_low[6]`` to A_DIN[6] of bank 1, two
+  endpoints
+- ``antenna``: one net at a ratio of 262.96 (limit 200)
+
+Its clock figures at sign-off were a mean insertion of 1.591 ns and a spread of 0.695 ns at the slow
+corner, with setup +0.037 ns. Every other check passed, ``equiv`` among them with the cloned and
+always-enabled gates. A second clean run of commit fa948c0 (``r11b``, the state of ``cg6``) was
+stopped in detailed routing once the review had shown that it kept the link clock's fanout.
