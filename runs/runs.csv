@@ -21,3 +21,8 @@ fd_ecoc,ECO of fd with registers moved from branch nets to leaves (commit dcdbea
 fd_ecoc_kitlib,sign-off timing of fd_ecoc with the kit's cell and SRAM Liberty (commit 2cf0f98),0.067,0.0,0.017,--,not run,1029683,62.2,8 timing checks pass; flow against sign-off within 0.026 ns slow and 0.029 ns fast on the 20 worst endpoints
 gb,clock tree of fd with a buffer beside each clock gate (flow/gate_buffers.tcl),,,,,not run,,,94 delay buffers again; mean insertion 3.509 ns ungated and 3.922 to 4.277 ns gated against 3.631 and 3.840 to 3.926 ns in fd (4_cts; slow)
 release,clean make signoff of commit 2cf0f98 then signoff --release and make views,0.067,0.0,0.017,0,0,1029683,62.2,SIGNOFF PASS (28 checks in make signoff and 29 with --release); all 9 project steps pass; timing agreement 0.026 ns slow and 0.029 ns fast
+cg4,clock trial on fd: gate cells among their registers; tree stage and global route,0.14,0.0,0.093,0,not run,,,clock report slow: mean 2.203 ns and spread 0.459 ns at the tree stage; 1.592 and 0.552 ns at global route; no delay buffers from the tree step
+cg6,clock trial on fd: groups by SRAM column region and the balance,0.20,0.0,0.074,0,not run,,,clock report slow at global route: mean 1.636 ns and spread 0.412 ns; 94 balance buffers
+cg7,clock trial on fd: span limits; SRAM taps apart; tree nets split to 8 loads,,,0.085,0,not run,,,clock report slow at global route: mean 1.639 ns and spread 0.415 ns
+cg9,clock trial on fd: cascaded clones under gate cells of their own; hold margin 0.1 ns,0.13,0.0,0.226,0,not run,,,clock report slow at global route: mean 1.779 ns and spread 0.279 ns; 279 balance buffers; SRAM lead 0.74 to 0.83 ns
+r11a,clean make signoff of commit 58188ea (first gated tree),0.037,0.0,-0.107,0,0,944090,,SIGNOFF FAIL: link root fanout 16; clock-pin slew 180.6 ps; hold on 2 A_DIN pins; 1 antenna at 263; mean insertion 1.591 ns and skew 0.695 ns slow; power 76.6 mW of which clock 16.4 mW
