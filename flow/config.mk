@@ -115,11 +115,14 @@ export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
 # A clock leaf buffer further than this from the middle of its registers moves back to them (um)
 export ACS_CLOCK_LEAF_DISTANCE = 60
 
-# Antenna margin (percent) of the ECO's last repair round; release 1.0 had none
+# Antenna margin (percent) of the ECO's last repair round, and the ECO's limit (pF) on the SRAM
+# outputs' load, 75% of the macro's 64 fF; release 1.0 had neither
 ifeq ($(ACS_RELEASE),1.0)
 export ACS_ANTENNA_MARGIN = 0
+export ACS_ECO_MACRO_CAP = 0
 else
 export ACS_ANTENNA_MARGIN = 30
+export ACS_ECO_MACRO_CAP = 0.048
 endif
 
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so

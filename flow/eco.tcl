@@ -155,6 +155,19 @@ report_worst_slack -min -digits 3
 estimate_parasitics -placement
 read_eco_parasitics
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_hold.rpt
+# The ECO routes every net again, and in the clean run r11c (commit 7161d70) that took the net of
+# one SRAM output to 64.36 fF against the macro's 64 fF. With ACS_ECO_MACRO_CAP (pF), the SRAM
+# outputs are repaired to that limit in this session, so that a longer route still passes.
+if {[info exists ::env(ACS_ECO_MACRO_CAP)] && $::env(ACS_ECO_MACRO_CAP) > 0} {
+  set macro_outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_outputs {*}[get_pins -quiet "[$inst getName]/A_DOUT*"]
+    }
+  }
+  set_max_capacitance $::env(ACS_ECO_MACRO_CAP) $macro_outputs
+  puts "acs eco: [llength $macro_outputs] SRAM outputs limited to $::env(ACS_ECO_MACRO_CAP) pF"
+}
 repair_design -slew_margin 50 -cap_margin 30
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
 
