@@ -101,3 +101,45 @@ Its clock figures at sign-off were a mean insertion of 1.591 ns and a spread of 
 corner, with setup +0.037 ns. Every other check passed, ``equiv`` among them with the cloned and
 always-enabled gates. A second clean run of commit fa948c0 (``r11b``, the state of ``cg6``) was
 stopped in detailed routing once the review had shown that it kept the link clock's fanout.
+
+Clean run ``r11c`` (commit 7161d70)
+-----------------------------------
+
+One ``make signoff NUM_CORES=8`` from a fresh clone beside the locked limits, so that ``lock`` was
+compared. Its placement equals run ``fd``'s (SHA-1 ``0ccff82b``), and its tree stage printed the same
+balance and SRAM lines as ``cg9``. The flow with the ECO took 97 minutes next to other runs.
+Sign-off passed 28 checks, ``lock`` among them, and failed one item of ``electrical``:
+
+- capacitance at the slow corner, ``u_band0.u_integrator/g_bank[0].u_sram/u_macro/A_DOUT[20]``:
+  64.36 fF against the macro's 64 fF, in both modes
+
+The net runs from the bank to one ``sg13g2_nand2_1`` of the capture logic, with the diode that
+global routing puts beside every SRAM pin. The ECO had added nothing to it. The ECO routes every net
+again, and that route came out longer. Commit 84e8202 therefore limits the SRAM outputs to 48 fF in
+the ECO's session before its ``repair_design``, which keeps its 30% margin on top.
+
+The other steps of ``make signoff`` passed: scan shift through 8 chains, the four-state reset check,
+no off-list instance, and 1,636 hold buffers (1.57% of cell area).
+
+====================================== ================================ ================================
+Sign-off figure, slow corner           ``release`` (1.0, 2cf0f98)        ``r11c`` (7161d70)
+====================================== ================================ ================================
+``core_clk`` mean insertion            3.346 ns                         1.761 ns
+``core_clk`` register spread           0.955 ns                         0.345 ns
+Mean insertion, typical and fast       2.104 and 1.413 ns               1.158 and 0.817 ns
+``link_clk`` mean insertion            0.655 ns                         0.597 ns
+Port register spread                   0.305 ns                         0.146 ns
+Clock-pin slew, typical                147.4 ps                         74.4 ps
+Setup, function mode                   +0.067 ns                        +0.208 ns
+Hold, function mode, fast              +0.017 ns                        +0.077 ns
+Clock network power (typical)          37.1 mW                          18.7 mW
+Total power (typical, estimate)        98.0 mW                          79.0 mW
+Cell area                              1,029,683 um2                    961,690 um2
+IR drop                                0.152%                           0.127%
+====================================== ================================ ================================
+
+The clock picture of ``r11c`` (``runs/clock_r11c.png``, ``make clock-picture``) shows the routed
+clock nets coloured by gate group. The trunk crosses the SRAM column on Metal4 and Metal5, and no
+leaf or driver net crosses a bank.
+
+.. image:: clock_r11c.png

@@ -8,15 +8,44 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 1.0: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
+![Layout of release 1.1 candidate r11c: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: signed off and released as 1.0.** One `make signoff` from a fresh clone of commit
-2cf0f98, with an empty `build/`, ran synthesis to GDS, the ECO and the full sign-off: SIGNOFF PASS,
-and every one of the project's own scripts passed in the same run. `signoff run
-signoff/acs_core.toml --release` then passed, and `make views` built the hand-off views (run
-`release`, `runs/release_1_0.rst`).
+**Status: release 1.1 is not yet signed off.** Release 1.1 redesigns the core clock tree below the
+clock gates (specification, section Clock tree). Its clean run `r11c` (commit 7161d70) met every
+clock target and failed one sign-off item: the load on one SRAM output, 64.36 fF against the macro's
+64 fF, after the ECO routed the net again. Commit 84e8202 repairs the SRAM outputs to 48 fF in the
+ECO, and its clean run `r11d` is the release run of 1.1. Until it passes, the signed-off release is
+1.0 (commit 2cf0f98), which `make signoff ACS_RELEASE=1.0` rebuilds.
 
-## Targets and results
+## Release 1.1: the core clock tree
+
+Release 1.0 let the tree step build a binary tree below each clock gate, ten levels deep under each
+band gate, and balance the rest with 94 delay buffers. Release 1.1 clones each clock gate among its
+registers, puts a sized driver and leaf buffers below each clone, and lets the tree step build one
+tree above the gate cells (`flow/clock_gates.tcl`, `flow/clock_balance.tcl`). Sign-off's figures at
+the slow corner unless stated:
+
+| Figure | Release 1.0 (run `release`, commit 2cf0f98) | Release 1.1 (run `r11c`, commit 7161d70) | Target of 1.1 |
+|---|---|---|---|
+| `core_clk` mean insertion | 3.346 ns | 1.761 ns | at most 2.2 ns |
+| `core_clk` register spread (`clock_skew_ns`) | 0.955 ns | 0.345 ns | at most 0.5 ns |
+| Insertion at the fast corner | 1.413 ns | 0.817 ns | |
+| Delay buffers added by the tree step | 94 | 0 (279 balance buffers of our own, listed by gate cell in the clock report) | reported with reasons |
+| Clock network power (typical, workload activity, estimate) | 37.1 mW | 18.7 mW | at most 30 mW |
+| Total power (same) | 98.0 mW | 79.0 mW | lower |
+| Setup slow, function mode | +0.067 ns | +0.208 ns | no worse |
+| Hold fast, function mode | +0.017 ns | +0.077 ns | no worse |
+| Clock-pin slew, worst (typical) | 147.4 ps | 74.4 ps | at most 150 ps |
+| Port register spread | 0.305 ns | 0.146 ns | at most 0.5 ns |
+| Hold buffers, share of cell area | 3.44% (3,849) | 1.57% (1,636) | under 8% |
+| Cell area | 1,029,683 um2 | 961,690 um2 | |
+| Every sign-off check | SIGNOFF PASS | SIGNOFF FAIL, `electrical` (one SRAM output at 64.36 fF) | SIGNOFF PASS |
+
+The trials on the placement of release 1.0 (`make clock-trial`), the review of the plan and the
+first clean run `r11a` are in `runs/clock_tree_1_1.rst`, and the review rows C1 to C17 in
+`doc/design_review.rst`.
+
+## Targets and results of release 1.0
 
 All figures are from the run `release`: the clean `make signoff` of commit 2cf0f98 and its sign-off
 `build/signoff_full`, recorded in `runs/release_1_0.rst` and `runs/signoff.csv`, unless the row says
@@ -102,20 +131,27 @@ What is closed: every check of sign-off, at every corner and in both modes; the 
 (`signoff/pending`) is empty. The commits after 2cf0f98 change documents, records and a trial switch
 of the flow that is off (`ACS_GATE_BUFFERS`), and no result.
 
+## Rebuilding release 1.0
+
+`make signoff ACS_RELEASE=1.0` builds release 1.0 from this checkout: the variable selects its tree
+step, SRAM lead of 1.0 ns, hold margin of 0.05 ns and ECO. From the placed database of run `fd` the
+tree step with `ACS_RELEASE=1.0` gave the database of release 1.0 again (SHA-1 `ed43a2a9`, trial
+`r10`).
+
 ## Open items
 
-These are open, but none is a sign-off miss:
-
-- Hold at the fast corner has +0.017 ns left with the kit's Liberty (+0.035 ns with the flow
-  platform's older copy, which sign-off read before commit 2cf0f98).
-- The core clock's insertion delay is 3.35 ns at the slow corner, 45% of the period. The cause is
-  the clock gate's weak output and the depth of the gated trees, which the tree builder balances with
-  94 delay buffers, not the trunk (`runs/clock_insertion.rst`). A buffer beside each clock gate (trial
-  `gb`) did not lower it; a tree of fewer levels under each band gate was not tried.
-- Mutants 12, 21 and 91 survive the last draw. Each is answered in `tb/README.rst` with the reason
-  that no input that the specification allows shows it at a port; 21 from the RTL, since sign-off's
-  proof of it did not end within its limit.
-- Chip-level timing on the Liberty views is not measured (`doc/integration.rst`).
+- Release 1.1 is signed off only when the clean run `r11d` of commit 84e8202 passes.
+- The shadow registers of the correlators sit behind two gates in series, so the other gate cells are
+  delayed by 279 balance buffers to meet them. A single gate for them would be an RTL change after
+  the freeze and was not made.
+- The SRAM lead is 0.85 ns at the slow corner in release 1.1, against 1.0 ns in release 1.0, and A_DIN
+  hold is met with hold repair to 0.1 ns (specification, section Clock tree).
+- The slow Liberty view's input hold on `core_clk` is 0.69 to 0.74 ns more optimistic than sign-off's
+  flat figure once the mean arrival is taken out (`make view-timing`, release 1.0 views); about
+  0.3 ns of that is the view's own, so chip-level hold on those inputs needs that margin or flat
+  timing (`doc/integration.rst`).
+- Mutants 12, 21 and 91 survive; each is answered in `tb/README.rst`.
+- The stricter antenna deck of the tools' notes was not run.
 
 ## Documents
 
@@ -160,11 +196,17 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `make picture FLOW_VARIANT=V` | the layout picture of a variant's final database |
 | `make unit-picture ACS_ODB=X.odb` | a picture of any database with the cells coloured by unit, the SRAMs and the fences outlined (1600 and 800 px) |
 | `make extract-corners ACS_STAGE=6_final` then `make mode-timing ACS_SPEF_PREFIX=...` | the flow's timing of a routed stage on sign-off's corner parasitics, one mode and corner a session; `scripts/timing_agree.py` compares it with a sign-off run |
+| `make signoff ACS_RELEASE=1.0` | the same for release 1.0 (tree step below the gates, 1.0 ns SRAM lead, its ECO) |
+| `make clock-trial FLOW_VARIANT=V TRIAL_FROM=fd` | the tree stage alone on another variant's placed database, then the clock report |
+| `make clock-report ACS_STAGE=S` | insertion and spread by gate cell, SRAM leads and A_DIN hold, balance buffers by gate cell, hold buffers, at both corners |
+| `make clock-plan FLOW_VARIANT=V` | the gate groups of a placed database with the cells that the fanout limits give |
+| `make clock-picture ACS_ODB=X.odb` | the core clock nets coloured by gate group (stars before routing, wires after it) |
+| `make view-timing VIEWS=D SIGNOFF_FULL=D` | the slow Liberty view in a wrapper against sign-off's flat port slack |
 | `make cells` | the restricted library views in `build/cells/` |
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The figures in this file come from the run `release`, the clean `make signoff` of commit 2cf0f98
-(RTL of commit 607cbb9), and its sign-off `build/signoff_full`, unless a row names another run. The
-earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`, `fd_ecoc`) are recorded in
-`runs/`.
+The release 1.1 figures in this file come from the clean run `r11c` of commit 7161d70 and its
+sign-off `build/signoff_full`, and the release 1.0 figures from the run `release`, the clean
+`make signoff` of commit 2cf0f98 (RTL of commit 607cbb9). The earlier sign-offs (`freeze`,
+`readout`, `clean2`, `f2_eco`, `fd_ecob`, `fd_ecoc`, `r11a`) are recorded in `runs/`.
