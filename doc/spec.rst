@@ -578,7 +578,7 @@ repair buffers and clock variation.
 =========================================== ==========================================================
 Path                                        Budget
 =========================================== ==========================================================
-SRAM read into the capture register         about 2.2 ns of slack (see below)
+SRAM read into the capture register         about 1.2 ns of slack in release 1.1 (see below)
 West inputs, 3.0 ns outside                 4.29 ns to an input register at the west edge
 East counts, 3.4 ns outside                 3.89 ns from an output register at the east edge
 Spectra, 4.5 ns out and 4.0 ns ready in     5.2 and 5.7 ns inside the east strip
@@ -586,11 +586,19 @@ Input register to the band delay lines      one cycle for up to about 900 um, bu
 Filter stages, pre-accumulators, RMW add    one cycle each, at most about 4.9 ns of logic
 =========================================== ==========================================================
 
-The SRAM read budget is 7.518 - 0.23 + 1.0 (early SRAM clock) - 5.57 (A_CLK to A_DOUT, 5.3 ns
-derated) - 0.32 (setup) - 0.15 (clock derate) - 0.05 (wire), about 2.2 ns.
+In release 1.0 the SRAM read budget was 7.518 - 0.23 + 1.0 (early SRAM clock) - 5.57 (A_CLK to
+A_DOUT, 5.3 ns derated) - 0.32 (setup) - 0.15 (clock derate) - 0.05 (wire), about 2.2 ns. That
+count left out the capture logic in front of the register (a buffer, ``sg13g2_nand2_1`` and
+``sg13g2_o21ai_1``, about 0.56 ns) and took the lead before derating. In release 1.1 the lead is
+0.85 ns on placement estimates and about 0.6 ns once the capture clock is derated early and the SRAM
+clock late, and the capture register's setup is about 0.41 ns with the slow input slew, so the budget
+is 7.518 - 0.23 + 0.6 - 5.55 - 0.41 - 0.56, about 1.4 ns. Sign-off of run ``r11c`` gives 1.239 ns on
+the worst read path (band 0, bank 1, ``A_DOUT[6]`` to ``captured[6]``).
 
-The SRAM clock pins are driven from an early branch of the core tree, after each band's clock gate,
-about 1.0 ns ahead of the registers that talk to them at the slow corner (0.45 ns at the fast one).
+The SRAM clock pins are driven from an early branch of the core tree, through a clone of each band's
+clock gate, ahead of the registers that talk to them: about 1.0 ns at the slow corner (0.45 ns at the
+fast one) in release 1.0, and 0.85 ns in release 1.1 (section Clock tree). The rest of this
+paragraph gives the figures of release 1.0.
 In the runs ``fd_ecob`` and ``release`` the branch is 0.98 to 1.00 ns ahead at the slow corner and 0.43 to 0.46 ns at
 the fast one, by the run's clock report on parasitics estimated from the global routes (0.97 to
 1.12 ns and 0.43 to 0.50 ns in the run ``f2_eco``).
