@@ -81,39 +81,44 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    3.346 ns        0.305 ns         112
-``core_clk`` typical, 1.20 V, 25 C  2.104 ns        0.188 ns         112
-``core_clk`` fast, 1.32 V, -40 C    1.413 ns        0.114 ns         112
-``link_clk`` slow                   0.655 ns        0.046 ns         44
-``link_clk`` typical                0.422 ns        0.043 ns         44
-``link_clk`` fast                   0.292 ns        0.042 ns         44
+``core_clk`` slow, 1.08 V, 125 C    1.761 ns        0.146 ns         112
+``core_clk`` typical, 1.20 V, 25 C  1.158 ns        0.109 ns         112
+``core_clk`` fast, 1.32 V, -40 C    0.817 ns        0.088 ns         112
+``link_clk`` slow                   0.597 ns        0.070 ns         44
+``link_clk`` typical                0.388 ns        0.061 ns         44
+``link_clk`` fast                   0.270 ns        0.054 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``release``, on its own extracted parasitics, halfway between
-the early and the late arrival. The Liberty views are written with the same parasitics. The run's
-clock report gives the spread of the whole tree with late arrivals on parasitics estimated from the
-global routes, so its figures run higher:
+These are sign-off's figures for run ``r11c`` of release 1.1, on its own extracted parasitics,
+halfway between the early and the late arrival. Release 1.0 had 3.346, 2.104 and 1.413 ns on
+``core_clk`` with offsets up to 0.305 ns (run ``release``). The core clock's insertion now changes by
+0.94 ns between the slow and fast corners, against 1.93 ns before, because the tree has 6 buffers
+from the root to each gate cell and two or three cells below it, where release 1.0 had up to 11
+below each band gate (Cowrie-ACS correlator core specification, Clock tree). The Liberty views are
+written with the same parasitics. The run's clock report gives the spread of the whole tree with
+late arrivals on parasitics estimated from the global routes, so its figures run a little higher:
 
 =============================== ================= =================
 Clock pins                      Slow corner       Fast corner
 =============================== ================= =================
-``core_clk`` registers          3.347 to 4.521 ns 1.537 to 2.215 ns
-``link_clk`` registers          0.728 to 0.982 ns 0.336 to 0.556 ns
-SRAM clocks                     2.767 to 3.182 ns 1.344 to 1.500 ns
-SRAM lead over its registers    0.980 to 1.004 ns 0.430 to 0.456 ns
+``core_clk`` registers          1.631 to 1.910 ns 0.750 to 0.893 ns
+``link_clk`` registers          0.624 to 0.755 ns 0.268 to 0.388 ns
+SRAM clocks                     0.937 to 1.066 ns 0.440 to 0.512 ns
+SRAM lead over its registers    0.737 to 0.828 ns 0.315 to 0.367 ns
 =============================== ================= =================
 
-The two SRAMs of a band take their clock from a branch of their own at the band's clock gate, so
-that the edge reaches them ahead of the registers around them. The last row gives how much earlier
-each SRAM's clock pin sees the edge than the mean of the 149 registers that drive its inputs or take
-its outputs (run ``release``, clock reports).
+The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
+from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
+them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
+181 registers that drive its inputs or take its outputs (run ``r11c``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 3.346 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 1.761 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
-0 ns.
+0 ns. At the fast corner the same edge reaches the registers 0.817 ns after the pin, so a chip tree
+that follows the block's insertion over the corners must track 0.94 ns between them.
 
 Port budgets
 ------------
@@ -143,23 +148,22 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``release`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``r11c`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
 Mode     Corner             Setup        Hold
 ======== ================== ============ ===========
-function slow_1p08V_125C    0.067 ns     0.135 ns
-function typ_1p20V_25C      1.829 ns     0.088 ns
-function fast_1p32V_m40C    2.685 ns     0.017 ns
-shift    slow_1p08V_125C    3.973 ns     0.135 ns
-shift    typ_1p20V_25C      4.386 ns     0.088 ns
-shift    fast_1p32V_m40C    4.603 ns     0.017 ns
+function slow_1p08V_125C    0.208 ns     0.147 ns
+function typ_1p20V_25C      1.937 ns     0.106 ns
+function fast_1p32V_m40C    2.791 ns     0.077 ns
+shift    slow_1p08V_125C    3.955 ns     0.147 ns
+shift    typ_1p20V_25C      4.377 ns     0.106 ns
+shift    fast_1p32V_m40C    4.599 ns     0.077 ns
 ======== ================== ============ ===========
 
-The worst setup path of function mode lies inside the block, in band 2 from the requantizer to the
-correlator. The worst output path at the slow corner, to ``scan_out[5]``, has 1.928 ns to spare.
-Sign-off does not report the worst input path apart from the rest.
+The worst hold path at every corner ends at an SRAM's A_DIN. Sign-off does not report the worst input
+path apart from the rest.
 
 Resets
 ------
@@ -345,10 +349,64 @@ is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
 The SDC views give the port budgets against the clock pin of one register of the block
 (``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
 Liberty views use the kit's cell and SRAM Liberty, and so do the flow and, since commit 2cf0f98,
-sign-off. Flat timing on the views of ``release`` is not measured yet. The flow's own timing of
-``release``, with parasitics extracted as sign-off extracts them, agrees with sign-off's within
-0.026 ns at the slow corner and 0.029 ns at the fast one on the 20 worst setup endpoints, and
-exactly on the 20 worst hold endpoints (step ``signoff-timing-agree``).
+sign-off.
+
+Liberty view against flat timing
+--------------------------------
+
+The Liberty views carry the block's clock insertion inside their arcs. ``make view-timing`` checks
+how far the slow view can stand in for flat timing. It puts the view in a small wrapper, sets every
+port at its function-mode budget with the outside ``sg13g2_buf_4`` and 20 fF, holds ``scan_en`` and
+``test_mode`` at 0, and brings both clocks to the block's pins at time 0. It then compares each
+port's worst setup and hold slack with sign-off's flat slack of the same port
+(``scripts/view_timing.py``).
+
+Sign-off counts each budget from the mean clock arrival, and the wrapper from the clock pin, so the
+two must differ by that mean (1.761 ns for ``core_clk`` and 0.626 ns for ``link_clk`` in run ``r11c``,
+sign-off's reference registers). The check takes the mean out and allows 0.5 ns for the rest: sign-off
+launches and captures at its reference register's late or early arrival, and it counts the outside
+driver of each clock port into every arrival, while the view leaves the clock's driver to the chip.
+On the views of run ``r11c`` it passes, with these residuals:
+
+============================ ============ ======= ====== ======================
+Ports                        Clock        Check   Checks Residual (ns)
+============================ ============ ======= ====== ======================
+``west_*``                   ``core_clk`` setup   25     +0.190 to +0.346
+``west_*``                   ``core_clk`` hold    28     +0.261 to +0.292
+``east_count*``              ``core_clk`` setup   46     +0.016 to +0.051
+``east_count*``              ``core_clk`` hold    46     +0.046 to +0.083
+``east_spec_ready``          ``link_clk`` setup   1      +0.103
+``east_spec_ready``          ``link_clk`` hold    1      +0.171
+``east_spec_*`` outputs      ``link_clk`` setup   34     +0.091 to +0.126
+``east_spec_*`` outputs      ``link_clk`` hold    34     -0.031 to +0.010
+``scan_in``, ``scan_out``    both         both    32     -0.029 to +0.295
+============================ ============ ======= ====== ======================
+
+A positive residual means the view is more optimistic than sign-off. The largest, on the west inputs'
+hold, is about 0.26 ns with the release 1.1 tree. On the views of release 1.0 the same check failed:
+input hold on ``core_clk`` was 0.69 to 0.74 ns more optimistic, of which about 0.3 ns was the view's
+own, since its hold arcs take the capture clock's early arrival, and the rest was sign-off's early
+reference and clock driver on a 3.35 ns tree. So a chip that times the west inputs with the view
+should keep about 0.3 ns of hold margin on them, or time them flat with ``acs_core.v`` and the SPEF.
+
+What the comparison leaves out:
+
+- Sign-off lists only the worst path into each endpoint, so an input's figure there is exact only
+  where that input starts it. ``west_packet`` and ``west_tag[1]`` lie below that bound and
+  ``west_tag[0]`` has no setup line, so they are listed and not judged.
+- The reset ports are bounded from the pin with ``-ignore_clock_latency``, which no Liberty arc can
+  express, so they are listed and not judged.
+- Only the slow view in function mode is compared: not the fast or typical view, and not shift mode.
+- Neither side has crosstalk. The view's arcs carry sign-off's derates, and the wrapper applies the
+  clock uncertainties of the limits.
+- The wrapper propagates its clocks from the pins. In OpenSTA an ideal clock into the view is timed
+  less the view's own clock-tree delay, taking the smallest or the largest whichever is the more
+  optimistic for each check, so a chip that times the view with ideal clocks before its own tree is
+  built will see optimistic figures.
+
+The flow's own timing of ``release``, with parasitics extracted as sign-off extracts them, agreed
+with sign-off's within 0.026 ns at the slow corner and 0.029 ns at the fast one on the 20 worst setup
+endpoints, and exactly on the 20 worst hold endpoints (step ``signoff-timing-agree``).
 
 Sources of the figures
 ----------------------
