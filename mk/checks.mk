@@ -10,8 +10,15 @@ CI_RESULTS := $(CI_FLOW_WORK)/results/ihp-sg13g2/acs_core/base
 CI_LOGS := $(CI_FLOW_WORK)/logs/ihp-sg13g2/acs_core/base
 CI_ODB := $(CI_RESULTS)/3_place.odb
 
-# The signed-off database is the ECO's variant of the flow's
+# The signed-off database is the ECO's variant of the flow's. Release 1.1 runs the ECO a second time
+# on the first one's result: the ECO routes every net again, and in the clean run r11c that route
+# took one SRAM output over its load limit, which only an extraction of the new route shows.
+ACS_RELEASE ?= 1.1
+ifeq ($(ACS_RELEASE),1.0)
 SIGNED_VARIANT := $(FLOW_VARIANT)_eco
+else
+SIGNED_VARIANT := $(FLOW_VARIANT)_eco2
+endif
 SIGNED_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(SIGNED_VARIANT)
 FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
@@ -141,7 +148,10 @@ signoff-gds:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(SIGNED_VARIANT)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
+	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco ECO_SPEF_SLOW= ECO_SPEF_FAST=
+	test $(SIGNED_VARIANT) = $(FLOW_VARIANT)_eco || $(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT)_eco \
+		ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
 
 signoff-run:
 	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out build/signoff_full --record

@@ -4,8 +4,8 @@ design = "design.json"
 patience = 4
 
 [vars]
-# make signoff signs off the ECO variant of the flow variant base
-variant = "base_eco"
+# make signoff signs off the second ECO round of the flow variant base (base_eco for release 1.0)
+variant = "base_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"
