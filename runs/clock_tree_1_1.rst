@@ -143,3 +143,16 @@ clock nets coloured by gate group. The trunk crosses the SRAM column on Metal4 a
 leaf or driver net crosses a bank.
 
 .. image:: clock_r11c.png
+
+The SRAM output load after the ECO
+----------------------------------
+
+Commit 84e8202 limited the SRAM outputs to 48 fF in the ECO's session before its ``repair_design``.
+Its clean run ``r11d`` was stopped in the ECO once the ECO's log showed the same repair as in
+``r11c`` (23 capacitance violations, 78 buffers, 270 cells changed): before the ECO routes again the
+net of ``A_DOUT[20]`` is short, and only the new route is long. Commit 0c78d40 therefore runs the ECO
+a second time on the first round's result (variant ``base_eco2``), which extracts the new routes.
+On the database of ``r11c`` (``make eco ECO_SOURCE=base_eco ECO_VARIANT=base_eco2``, run ``r11c2``)
+the second round found 11 capacitance violations with the SRAM outputs at 48 fF less its 30%
+margin, inserted 17 buffers in 41 nets, and changed 42 cells and 100 nets before routing every net
+again.

@@ -13,9 +13,11 @@ clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 **Status: release 1.1 is not yet signed off.** Release 1.1 redesigns the core clock tree below the
 clock gates (specification, section Clock tree). Its clean run `r11c` (commit 7161d70) met every
 clock target and failed one sign-off item: the load on one SRAM output, 64.36 fF against the macro's
-64 fF, after the ECO routed the net again. Commit 84e8202 repairs the SRAM outputs to 48 fF in the
-ECO, and its clean run `r11d` is the release run of 1.1. Until it passes, the signed-off release is
-1.0 (commit 2cf0f98), which `make signoff ACS_RELEASE=1.0` rebuilds.
+64 fF, after the ECO routed every net again. Commit 0c78d40 runs the ECO a second time on the first
+round's result (`base_eco2`), whose extraction sees the new routes; on the database of `r11c` that
+round is run `r11c2` (`runs/clock_tree_1_1.rst`). No clean `make signoff` of that commit has run, so
+the signed-off release is still 1.0 (commit 2cf0f98), which `make signoff ACS_RELEASE=1.0` rebuilds.
+CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone of commit 0c78d40 with an empty HOME.
 
 ## Release 1.1: the core clock tree
 
@@ -140,7 +142,7 @@ tree step with `ACS_RELEASE=1.0` gave the database of release 1.0 again (SHA-1 `
 
 ## Open items
 
-- Release 1.1 is signed off only when the clean run `r11d` of commit 84e8202 passes.
+- Release 1.1 is signed off only when a clean `make signoff` of commit 0c78d40 or later passes.
 - The shadow registers of the correlators sit behind two gates in series, so the other gate cells are
   delayed by 279 balance buffers to meet them. A single gate for them would be an RTL change after
   the freeze and was not made.
@@ -196,7 +198,7 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `make picture FLOW_VARIANT=V` | the layout picture of a variant's final database |
 | `make unit-picture ACS_ODB=X.odb` | a picture of any database with the cells coloured by unit, the SRAMs and the fences outlined (1600 and 800 px) |
 | `make extract-corners ACS_STAGE=6_final` then `make mode-timing ACS_SPEF_PREFIX=...` | the flow's timing of a routed stage on sign-off's corner parasitics, one mode and corner a session; `scripts/timing_agree.py` compares it with a sign-off run |
-| `make signoff ACS_RELEASE=1.0` | the same for release 1.0 (tree step below the gates, 1.0 ns SRAM lead, its ECO) |
+| `make signoff ACS_RELEASE=1.0` | the same for release 1.0 (tree step below the gates, 1.0 ns SRAM lead, one ECO round); its `--release` run needs `-D variant=base_eco` |
 | `make clock-trial FLOW_VARIANT=V TRIAL_FROM=fd` | the tree stage alone on another variant's placed database, then the clock report |
 | `make clock-report ACS_STAGE=S` | insertion and spread by gate cell, SRAM leads and A_DIN hold, balance buffers by gate cell, hold buffers, at both corners |
 | `make clock-plan FLOW_VARIANT=V` | the gate groups of a placed database with the cells that the fanout limits give |
