@@ -226,7 +226,9 @@ The clock structure of release 1.1 (specification, section Clock tree) was revie
 who had not written it. The cases were worked on the tree-stage and global-route databases of trial
 ``cg4`` (commit 58188ea), with one corner loaded per session. The first clean run of that commit,
 ``r11a``, then showed at sign-off which findings mattered. The fixes went into commit 7161d70 and were
-checked on trial ``cg9`` and the release run ``r11c``.
+checked on trial ``cg9`` and the clean run ``r11c``. That run failed one item, the load on one SRAM
+output in ``electrical``, which is not among these findings. Its fanout items passed, and the second
+ECO round ``r11c2`` passed every check.
 
 .. list-table::
    :header-rows: 1

@@ -8,12 +8,15 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. The signed-off block is release 1.0, run
-``release``: one ``make signoff`` from a fresh clone of commit 2cf0f98, ``signoff run --release``
-and ``make views``, all passed (SIGNOFF PASS, ``runs/release_1_0.rst``). Its stage databases equal
-those of run ``fd`` through detailed routing (SHA-1), and its ECO equals that of run ``fd_ecoc``.
-The outline, rows, regions, pins and supply straps were read from the database of run ``fd_ecob``,
-which has the same placement stages, and no ECO moves a pin, a strap or a region. The section
+Every figure below names the run that made it. Release 1.0 is signed off: run ``release``, one
+``make signoff`` from a fresh clone of commit 2cf0f98, ``signoff run --release`` and ``make views``,
+all passed (SIGNOFF PASS, ``runs/release_1_0.rst``). Release 1.1 changes the core clock tree only
+(Cowrie-ACS correlator core specification, Clock tree), and its figures come from run ``r11c2``: the
+clean run ``r11c`` of commit 7161d70 with a second ECO round of commit 0c78d40 on its database, which
+sign-off passed (SIGNOFF PASS, 29 checks, the locked limits compared), followed by ``signoff run
+--release`` and ``make views`` (``runs/clock_tree_1_1.rst``). No clean ``make signoff`` of commit
+0c78d40 has run yet. Both releases have the placement of run ``fd`` (SHA-1), so outline, pins,
+fences and power pins are the same, and no ECO moves a pin, a strap or a region. The section
 Sources of the figures says where a later run's figures are read.
 
 Outline and placement
@@ -81,15 +84,15 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    1.761 ns        0.146 ns         112
-``core_clk`` typical, 1.20 V, 25 C  1.158 ns        0.109 ns         112
-``core_clk`` fast, 1.32 V, -40 C    0.817 ns        0.088 ns         112
-``link_clk`` slow                   0.597 ns        0.070 ns         44
-``link_clk`` typical                0.388 ns        0.061 ns         44
-``link_clk`` fast                   0.270 ns        0.054 ns         44
+``core_clk`` slow, 1.08 V, 125 C    1.759 ns        0.146 ns         112
+``core_clk`` typical, 1.20 V, 25 C  1.157 ns        0.109 ns         112
+``core_clk`` fast, 1.32 V, -40 C    0.817 ns        0.087 ns         112
+``link_clk`` slow                   0.599 ns        0.071 ns         44
+``link_clk`` typical                0.389 ns        0.059 ns         44
+``link_clk`` fast                   0.270 ns        0.053 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``r11c`` of release 1.1, on its own extracted parasitics,
+These are sign-off's figures for run ``r11c2`` of release 1.1 (the second ECO round on the database of ``r11c``), on its own extracted parasitics,
 halfway between the early and the late arrival. Release 1.0 had 3.346, 2.104 and 1.413 ns on
 ``core_clk`` with offsets up to 0.305 ns (run ``release``). The core clock's insertion now changes by
 0.94 ns between the slow and fast corners, against 1.93 ns before, because the tree has 6 buffers
@@ -110,10 +113,10 @@ SRAM lead over its registers    0.737 to 0.828 ns 0.315 to 0.367 ns
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
 from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
 them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
-181 registers that drive its inputs or take its outputs (run ``r11c``, clock reports).
+181 registers that drive its inputs or take its outputs (run ``r11c2``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 1.761 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 1.759 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
@@ -148,18 +151,18 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``r11c`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``r11c2`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
 Mode     Corner             Setup        Hold
 ======== ================== ============ ===========
-function slow_1p08V_125C    0.208 ns     0.147 ns
-function typ_1p20V_25C      1.937 ns     0.106 ns
-function fast_1p32V_m40C    2.791 ns     0.077 ns
-shift    slow_1p08V_125C    3.955 ns     0.147 ns
-shift    typ_1p20V_25C      4.377 ns     0.106 ns
-shift    fast_1p32V_m40C    4.599 ns     0.077 ns
+function slow_1p08V_125C    0.120 ns     0.151 ns
+function typ_1p20V_25C      1.986 ns     0.124 ns
+function fast_1p32V_m40C    2.817 ns     0.093 ns
+shift    slow_1p08V_125C    3.966 ns     0.151 ns
+shift    typ_1p20V_25C      4.382 ns     0.124 ns
+shift    fast_1p32V_m40C    4.602 ns     0.093 ns
 ======== ================== ============ ===========
 
 The worst hold path at every corner ends at an SRAM's A_DIN. Sign-off does not report the worst input
@@ -362,24 +365,24 @@ port's worst setup and hold slack with sign-off's flat slack of the same port
 (``scripts/view_timing.py``).
 
 Sign-off counts each budget from the mean clock arrival, and the wrapper from the clock pin, so the
-two must differ by that mean (1.761 ns for ``core_clk`` and 0.626 ns for ``link_clk`` in run ``r11c``,
+two must differ by that mean (1.759 ns for ``core_clk`` and 0.627 ns for ``link_clk`` in run ``r11c2``,
 sign-off's reference registers). The check takes the mean out and allows 0.5 ns for the rest: sign-off
 launches and captures at its reference register's late or early arrival, and it counts the outside
 driver of each clock port into every arrival, while the view leaves the clock's driver to the chip.
-On the views of run ``r11c`` it passes, with these residuals:
+On the views of run ``r11c2`` it passes (247 checks within 0.5 ns), with these residuals:
 
 ============================ ============ ======= ====== ======================
 Ports                        Clock        Check   Checks Residual (ns)
 ============================ ============ ======= ====== ======================
-``west_*``                   ``core_clk`` setup   25     +0.190 to +0.346
-``west_*``                   ``core_clk`` hold    28     +0.261 to +0.292
-``east_count*``              ``core_clk`` setup   46     +0.016 to +0.051
-``east_count*``              ``core_clk`` hold    46     +0.046 to +0.083
-``east_spec_ready``          ``link_clk`` setup   1      +0.103
+``west_*``                   ``core_clk`` setup   25     +0.186 to +0.339
+``west_*``                   ``core_clk`` hold    28     +0.255 to +0.289
+``east_count*``              ``core_clk`` setup   46     +0.020 to +0.056
+``east_count*``              ``core_clk`` hold    46     +0.050 to +0.088
+``east_spec_ready``          ``link_clk`` setup   1      +0.104
 ``east_spec_ready``          ``link_clk`` hold    1      +0.171
 ``east_spec_*`` outputs      ``link_clk`` setup   34     +0.091 to +0.126
-``east_spec_*`` outputs      ``link_clk`` hold    34     -0.031 to +0.010
-``scan_in``, ``scan_out``    both         both    32     -0.029 to +0.295
+``east_spec_*`` outputs      ``link_clk`` hold    34     -0.031 to +0.011
+``scan_in``, ``scan_out``    both         both    32     -0.029 to +0.291
 ============================ ============ ======= ====== ======================
 
 A positive residual means the view is more optimistic than sign-off. The largest, on the west inputs'

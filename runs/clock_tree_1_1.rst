@@ -138,11 +138,11 @@ Cell area                              1,029,683 um2                    961,690 
 IR drop                                0.152%                           0.127%
 ====================================== ================================ ================================
 
-The clock picture of ``r11c`` (``runs/clock_r11c.png``, ``make clock-picture``) shows the routed
+The clock picture of ``r11c2`` (``runs/clock_r11c2.png``, ``make clock-picture``) shows the routed
 clock nets coloured by gate group. The trunk crosses the SRAM column on Metal4 and Metal5, and no
 leaf or driver net crosses a bank.
 
-.. image:: clock_r11c.png
+.. image:: clock_r11c2.png
 
 The SRAM output load after the ECO
 ----------------------------------
@@ -156,3 +156,45 @@ On the database of ``r11c`` (``make eco ECO_SOURCE=base_eco ECO_VARIANT=base_eco
 the second round found 11 capacitance violations with the SRAM outputs at 48 fF less its 30%
 margin, inserted 17 buffers in 41 nets, and changed 42 cells and 100 nets before routing every net
 again.
+
+Second ECO round ``r11c2`` (commit 0c78d40 on ``r11c``)
+-------------------------------------------------------
+
+In the clone of ``r11c``, after ``git pull`` to commit 0c78d40:
+
+1. ``make eco ECO_SOURCE=base_eco ECO_VARIANT=base_eco2 NUM_CORES=8``: 11 capacitance violations
+   repaired with 17 buffers, 42 cells and 100 nets changed, every net routed again, two antenna
+   rounds (9 diodes), no cell across a fence edge
+2. the steps of ``make signoff`` after ``signoff-gds``, on ``base_eco2``, with the sign-off of
+   ``r11c`` moved aside: all eight passed
+3. ``signoff run signoff/acs_core.toml --release``: SIGNOFF PASS, 30 checks passed, its ``record``
+   check finding the figures equal to those of step 2
+4. ``make views NUM_CORES=4`` (7 steps passed) and ``make view-timing`` (passed, 247 checks within
+   0.5 ns)
+
+Sign-off gave SIGNOFF PASS with 29 checks passed, ``lock`` compared, and wrote
+``runs/signoff.csv``. The other steps: scan shift through 8 chains, the four-state reset check, no
+off-list instance in the netlists, database or GDS, 1,655 hold buffers (1.59% of cell area), the
+clock reports, the floorplan and scan target check, and the flow's timing within 0.018 ns of
+sign-off's on the 20 worst endpoints (limit 0.150 ns).
+
+================================== ================================ ================================
+Sign-off figure                    ``release`` (1.0, 2cf0f98)        ``r11c2`` (1.1, 0c78d40 on r11c)
+================================== ================================ ================================
+``core_clk`` mean insertion        3.346 ns slow, 1.413 ns fast     1.759 ns slow, 0.817 ns fast
+``core_clk`` register spread       0.955 ns                         0.340 ns
+Setup, function mode               +0.067 ns slow                   +0.120 ns slow
+Hold, function mode                +0.017 ns fast                   +0.093 ns fast
+Clock-pin slew, typical            147.4 ps                         75.7 ps
+Port register spread               0.305 ns                         0.146 ns
+Clock network power (typical)      37.1 mW                          18.7 mW
+Total power (typical, estimate)    98.0 mW                          79.0 mW
+Hold buffers                       3.44%                            1.59%
+Cell area                          1,029,683 um2                    962,151 um2
+IR drop                            0.152%                           0.128%
+================================== ================================ ================================
+
+Slow setup is +0.120 ns against +0.208 ns in ``r11c``. The worst path now runs inside band 1's
+correlator (``drain_step[1]`` to ``group_candidates[34]``), away from the SRAM outputs, so the loss
+comes from the new routes rather than the new buffers; the path was not read further. No clean ``make signoff`` of commit 0c78d40 has run: it
+would repeat the flow of ``r11c`` and then both ECO rounds, but this record does not show that.

@@ -8,16 +8,19 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 1.1 candidate r11c: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
+![Layout of release 1.1, run r11c2: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: release 1.1 is not yet signed off.** Release 1.1 redesigns the core clock tree below the
-clock gates (specification, section Clock tree). Its clean run `r11c` (commit 7161d70) met every
-clock target and failed one sign-off item: the load on one SRAM output, 64.36 fF against the macro's
-64 fF, after the ECO routed every net again. Commit 0c78d40 runs the ECO a second time on the first
-round's result (`base_eco2`), whose extraction sees the new routes; on the database of `r11c` that
-round is run `r11c2` (`runs/clock_tree_1_1.rst`). No clean `make signoff` of that commit has run, so
-the signed-off release is still 1.0 (commit 2cf0f98), which `make signoff ACS_RELEASE=1.0` rebuilds.
-CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone of commit 0c78d40 with an empty HOME.
+**Status: release 1.1 passes sign-off on the database of run `r11c2`, and its clean run is still
+to come.** Release 1.1 redesigns the core clock tree below the clock gates (specification, section
+Clock tree). Its clean run `r11c` (commit 7161d70) met every clock target and failed one sign-off
+item: the load on one SRAM output, 64.36 fF against the macro's 64 fF, after the ECO routed every net
+again. Commit 0c78d40 runs the ECO a second time on the first round's result (`base_eco2`), whose
+extraction sees the new routes. That round on the database of `r11c` is run `r11c2`: SIGNOFF PASS
+with 29 checks, `lock` among them, all eight other steps of `make signoff`, `signoff run --release`
+(SIGNOFF PASS, 30 checks) and `make views` (`runs/clock_tree_1_1.rst`). A clean `make signoff` of commit 0c78d40 has not run,
+so the release that a clean clone has rebuilt and signed off is still 1.0 (commit 2cf0f98), which
+`make signoff ACS_RELEASE=1.0` rebuilds. CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone
+of commit 0c78d40 with an empty HOME.
 
 ## Release 1.1: the core clock tree
 
@@ -27,21 +30,21 @@ registers, puts a sized driver and leaf buffers below each clone, and lets the t
 tree above the gate cells (`flow/clock_gates.tcl`, `flow/clock_balance.tcl`). Sign-off's figures at
 the slow corner unless stated:
 
-| Figure | Release 1.0 (run `release`, commit 2cf0f98) | Release 1.1 (run `r11c`, commit 7161d70) | Target of 1.1 |
+| Figure | Release 1.0 (run `release`, commit 2cf0f98) | Release 1.1 (run `r11c2`: `r11c` of commit 7161d70, second ECO round of commit 0c78d40) | Target of 1.1 |
 |---|---|---|---|
-| `core_clk` mean insertion | 3.346 ns | 1.761 ns | at most 2.2 ns |
-| `core_clk` register spread (`clock_skew_ns`) | 0.955 ns | 0.345 ns | at most 0.5 ns |
+| `core_clk` mean insertion | 3.346 ns | 1.759 ns | at most 2.2 ns |
+| `core_clk` register spread (`clock_skew_ns`) | 0.955 ns | 0.340 ns | at most 0.5 ns |
 | Insertion at the fast corner | 1.413 ns | 0.817 ns | |
 | Delay buffers added by the tree step | 94 | 0 (279 balance buffers of our own, listed by gate cell in the clock report) | reported with reasons |
 | Clock network power (typical, workload activity, estimate) | 37.1 mW | 18.7 mW | at most 30 mW |
 | Total power (same) | 98.0 mW | 79.0 mW | lower |
-| Setup slow, function mode | +0.067 ns | +0.208 ns | no worse |
-| Hold fast, function mode | +0.017 ns | +0.077 ns | no worse |
-| Clock-pin slew, worst (typical) | 147.4 ps | 74.4 ps | at most 150 ps |
+| Setup slow, function mode | +0.067 ns | +0.120 ns | no worse |
+| Hold fast, function mode | +0.017 ns | +0.093 ns | no worse |
+| Clock-pin slew, worst (typical) | 147.4 ps | 75.7 ps | at most 150 ps |
 | Port register spread | 0.305 ns | 0.146 ns | at most 0.5 ns |
-| Hold buffers, share of cell area | 3.44% (3,849) | 1.57% (1,636) | under 8% |
-| Cell area | 1,029,683 um2 | 961,690 um2 | |
-| Every sign-off check | SIGNOFF PASS | SIGNOFF FAIL, `electrical` (one SRAM output at 64.36 fF) | SIGNOFF PASS |
+| Hold buffers, share of cell area | 3.44% (3,849) | 1.59% (1,655) | under 8% |
+| Cell area | 1,029,683 um2 | 962,151 um2 | |
+| Every sign-off check | SIGNOFF PASS | SIGNOFF PASS (29 checks, locked limits compared); `r11c` alone failed `electrical` on one SRAM output at 64.36 fF | SIGNOFF PASS from a clean clone |
 
 The trials on the placement of release 1.0 (`make clock-trial`), the review of the plan and the
 first clean run `r11a` are in `runs/clock_tree_1_1.rst`, and the review rows C1 to C17 in
@@ -142,7 +145,7 @@ tree step with `ACS_RELEASE=1.0` gave the database of release 1.0 again (SHA-1 `
 
 ## Open items
 
-- Release 1.1 is signed off only when a clean `make signoff` of commit 0c78d40 or later passes.
+- A clean `make signoff` of commit 0c78d40 has not run. Its flow stages are those of `r11c` and its second ECO round that of `r11c2`, but that is not shown until the run is made.
 - The shadow registers of the correlators sit behind two gates in series, so the other gate cells are
   delayed by 279 balance buffers to meet them. A single gate for them would be an RTL change after
   the freeze and was not made.
@@ -208,7 +211,8 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The release 1.1 figures in this file come from the clean run `r11c` of commit 7161d70 and its
-sign-off `build/signoff_full`, and the release 1.0 figures from the run `release`, the clean
-`make signoff` of commit 2cf0f98 (RTL of commit 607cbb9). The earlier sign-offs (`freeze`,
-`readout`, `clean2`, `f2_eco`, `fd_ecob`, `fd_ecoc`, `r11a`) are recorded in `runs/`.
+The release 1.1 figures in this file come from run `r11c2`, the second ECO round of commit 0c78d40
+on the database of the clean run `r11c` (commit 7161d70), and its sign-off `build/signoff_full`, and
+the release 1.0 figures from the run `release`, the clean `make signoff` of commit 2cf0f98 (RTL of
+commit 607cbb9). The earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`,
+`fd_ecoc`, `r11a`, `r11c`) are recorded in `runs/`.
