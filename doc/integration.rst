@@ -414,8 +414,10 @@ endpoints, and exactly on the 20 worst hold endpoints (step ``signoff-timing-agr
 Sources of the figures
 ----------------------
 
-A later run replaces the figures of this note from the same places. For the release, all are in
-the ``build/`` of its clone, made by ``make signoff`` and ``make views``:
+A later run replaces the figures of this note from the same places. For a release, all are in
+the ``build/`` of its clone, made by ``make signoff`` and ``make views``. The table names the files
+of release 1.0, whose signed-off variant is ``base_eco``; for release 1.1 it is ``base_eco2``, and
+the run ``r11c2`` wrote them in the same places:
 
 ======================================== =======================================================
 Figures                                  Source, for run ``release``

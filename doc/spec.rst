@@ -548,8 +548,8 @@ Delay buffers added by the tree step         94             0
 Balance buffers (``flow/clock_balance.tcl``) none           279
 ============================================ ============== ==============
 
-The run records ``runs/clock_tree_1_1.rst`` and ``runs/release_1_1.rst`` give the trials and the
-signed-off figures.
+The run record ``runs/clock_tree_1_1.rst`` gives the trials and the signed-off figures of release
+1.1.
 
 RTL freeze
 ----------
