@@ -141,7 +141,8 @@ of the flow that is off (`ACS_GATE_BUFFERS`), and no result.
 `make signoff ACS_RELEASE=1.0` builds release 1.0 from this checkout: the variable selects its tree
 step, SRAM lead of 1.0 ns, hold margin of 0.05 ns and ECO. From the placed database of run `fd` the
 tree step with `ACS_RELEASE=1.0` gave the database of release 1.0 again (SHA-1 `ed43a2a9`, trial
-`r10`).
+`r10b` with the flow of commit d8405a1, `make clock-trial FLOW_VARIANT=r10b ACS_RELEASE=1.0`). The
+steps after the tree were not rerun for 1.0.
 
 ## Open items
 
