@@ -33,7 +33,7 @@ SIGNOFF_SCRIPTS := build/signoff_scripts
 # CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
 CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case timing-agree-case reset-xcheck-case scan-shift-case \
 	hold-buffers-case gds-off-list-case check-views-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case \
-	view-timing-case
+	view-timing-case antenna-strict-case
 
 ci:
 	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
@@ -124,6 +124,18 @@ check-views-case:
 	grep "views_tiny.v: netlist has port din\[1\] (input), which the LEF lacks" $(CASES)/check_views.log
 	grep "check_views: FAIL, 4 problems" $(CASES)/check_views.log
 
+# One gate under a Metal2 plate 460 times its area, with a diffusion that only Metal3 joins: the
+# kit's deck passes it, the stricter one must not
+.PHONY: antenna-strict-case signoff-antenna-strict
+
+antenna-strict-case:
+	@mkdir -p $(CASES)/antenna_strict
+	$(KLAYOUT_PYTHON) tests/cases/antenna_tiny.py $(CASES)/antenna_strict/antenna_tiny.gds
+	$(PYTHON) scripts/antenna_strict.py $(CASES)/antenna_strict/antenna_tiny.gds --top antenna_tiny --threads 1 \
+		--work $(CASES)/antenna_strict > $(CASES)/antenna_strict.log; test $$? -eq 1
+	grep "antenna_strict: 1 violations of Ant.b_Metal2" $(CASES)/antenna_strict.log
+	grep "antenna_strict: FAIL 6 violations in 31 rule categories" $(CASES)/antenna_strict.log
+
 # Sign-off's setup slack on east_count_valid is 0.6 ns from the view's once the mean arrival is taken
 # out. Without its reference lines the sign-off file gives no mean arrival, so the check stops.
 .PHONY: view-timing-case
@@ -141,7 +153,7 @@ view-timing-case:
 # Full sign-off from a clean flow; every step runs and reports, failures are the next work
 signoff:
 	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
-		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree
+		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree signoff-antenna-strict
 
 # Synthesis to GDS, then the ECO on the routed database with its own extraction
 signoff-gds:
@@ -182,6 +194,10 @@ signoff-timing-agree:
 	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_slow.txt.endpoints build/signoff_full/timing/func/slow_1p08V_125C/sta.tsv --period $(CORE_PERIOD); slow=$$?; \
 	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_fast.txt.endpoints build/signoff_full/timing/func/fast_1p32V_m40C/sta.tsv --period $(CORE_PERIOD); fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
+
+# The kit's antenna deck with a diode counted only from the metal that joins it (about 10 minutes)
+signoff-antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py $(FINAL_GDS) --work $(SIGNOFF_SCRIPTS)/antenna_strict --threads 4
 
 signoff-check-placed:
 	$(PYTHON) scripts/check_placed.py --require-chains --chains $(SCAN_CHAINS) \

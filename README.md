@@ -157,7 +157,10 @@ steps after the tree were not rerun for 1.0.
   0.3 ns of that is the view's own, so chip-level hold on those inputs needs that margin or flat
   timing (`doc/integration.rst`).
 - Mutants 12, 21 and 91 survive; each is answered in `tb/README.rst`.
-- The stricter antenna deck of the tools' notes was not run.
+- The stricter antenna check (`scripts/antenna_strict.py`: the kit's antenna deck with a diffusion
+  counted as a diode only from the metal that joins it) found no violation in the GDS of run
+  `r11c2`, 31 rule categories, in 9 minutes. It is the last step of `make signoff` from commit
+  this line lands with, so the clean run of commit 1ea8946 had it not.
 
 ## Documents
 
@@ -197,6 +200,7 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the checks' failing cases, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make gds` | synthesis to GDS through the flow (`FLOW_VARIANT`, `NUM_CORES` as wanted) |
 | `make signoff` | a clean rebuild to GDS, the ECO on the routed database (variant `base_eco`), the full `signoff run` on it with its figures recorded in `runs/signoff.csv`, the project's own scripts, and the flow's timing against sign-off's on the 20 worst endpoints |
+| `make signoff-antenna-strict` | the kit's antenna deck in its stricter form on the signed-off GDS (`scripts/antenna_strict.py`); `antenna-strict-case` is its failing case in CI |
 | `make eco ECO_SOURCE=V` | the ECO on the routed variant V, written as `V_eco` (its own extraction, or `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`) |
 | `make views` | the hand-off views of the signed-off database in `build/views/` (`VIEWS_VARIANT=V` for another variant), checked against each other by `make check-views` |
 | `make picture FLOW_VARIANT=V` | the layout picture of a variant's final database |
