@@ -193,8 +193,8 @@ the figures.
        grow, from 1.92 to 2.42 ns into ``write_data`` and from 1.65 to 2.14 ns into ``write``,
        because the two decisions still drive the load enable of 33 registers. In ``f2_eco`` seven
        of the read-out misses started there, so the change trades the worst path for slightly
-       slower ones that the east fence must keep short. An engineer who did not write the change
-       reviewed it. Nine cases were worked cycle by cycle on the old and new module side by side
+       slower ones that the east fence must keep short. The change was reviewed apart from its
+       writing. Nine cases were worked cycle by cycle on the old and new module side by side
        (records, replies idle and during a record, link resets with words in flight and after a
        record's last word). The full bench and 3,000 random reset and ready segments were run with
        both modules on the same inputs, and all were equal. The change was accepted with the
@@ -222,8 +222,8 @@ the figures.
 Clock tree review
 -----------------
 
-The clock structure of release 1.1 (specification, section Clock tree) was reviewed by an engineer
-who had not written it. The cases were worked on the tree-stage and global-route databases of trial
+The clock structure of release 1.1 (specification, section Clock tree) was reviewed apart from
+its writing. The cases were worked on the tree-stage and global-route databases of trial
 ``cg4`` (commit 58188ea), with one corner loaded per session. The first clean run of that commit,
 ``r11a``, then showed at sign-off which findings mattered. The fixes went into commit 7161d70 and were
 checked on trial ``cg9`` and the clean run ``r11c``. That run failed one item, the load on one SRAM

@@ -11,11 +11,10 @@ core specification.
 Every figure below names the run that made it. Release 1.0 is signed off: run ``release``, one
 ``make signoff`` from a fresh clone of commit 2cf0f98, ``signoff run --release`` and ``make views``,
 all passed (SIGNOFF PASS, ``runs/release_1_0.rst``). Release 1.1 changes the core clock tree only
-(Cowrie-ACS correlator core specification, Clock tree), and its figures come from run ``r11c2``: the
-clean run ``r11c`` of commit 7161d70 with a second ECO round of commit 0c78d40 on its database, which
-sign-off passed (SIGNOFF PASS, 29 checks, the locked limits compared), followed by ``signoff run
---release`` and ``make views`` (``runs/clock_tree_1_1.rst``). No clean ``make signoff`` of commit
-0c78d40 has run yet. Both releases have the placement of run ``fd`` (SHA-1), so outline, pins,
+(Cowrie-ACS correlator core specification, Clock tree) and is signed off too: run ``release11``,
+one ``make signoff`` from a fresh clone of commit 1ea8946 beside the locked limits, ``signoff run
+--release``, ``make views`` and ``make view-timing``, all passed (SIGNOFF PASS, 29 checks,
+``runs/clock_tree_1_1.rst``). Its final database and views equal those of the earlier run ``r11c2``. Both releases have the placement of run ``fd`` (SHA-1), so outline, pins,
 fences and power pins are the same, and no ECO moves a pin, a strap or a region. The section
 Sources of the figures says where a later run's figures are read.
 
@@ -92,7 +91,7 @@ Clock port   Corner                 Insertion delay Largest offset   Port regist
 ``link_clk`` fast                   0.270 ns        0.053 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``r11c2`` of release 1.1 (the second ECO round on the database of ``r11c``), on its own extracted parasitics,
+These are sign-off's figures for run ``release11`` of release 1.1, on its own extracted parasitics,
 halfway between the early and the late arrival. Release 1.0 had 3.346, 2.104 and 1.413 ns on
 ``core_clk`` with offsets up to 0.305 ns (run ``release``). The core clock's insertion now changes by
 0.94 ns between the slow and fast corners, against 1.93 ns before, because the tree has 6 buffers
@@ -113,7 +112,7 @@ SRAM lead over its registers    0.737 to 0.828 ns 0.315 to 0.367 ns
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
 from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
 them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
-181 registers that drive its inputs or take its outputs (run ``r11c2``, clock reports).
+181 registers that drive its inputs or take its outputs (run ``release11``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
 registers on average 1.759 ns after it reaches the pin. If the chip's tree brings the same edge to
@@ -151,7 +150,7 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``r11c2`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``release11`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
@@ -365,11 +364,11 @@ port's worst setup and hold slack with sign-off's flat slack of the same port
 (``scripts/view_timing.py``).
 
 Sign-off counts each budget from the mean clock arrival, and the wrapper from the clock pin, so the
-two must differ by that mean (1.759 ns for ``core_clk`` and 0.627 ns for ``link_clk`` in run ``r11c2``,
+two must differ by that mean (1.759 ns for ``core_clk`` and 0.627 ns for ``link_clk`` in run ``release11``,
 sign-off's reference registers). The check takes the mean out and allows 0.5 ns for the rest: sign-off
 launches and captures at its reference register's late or early arrival, and it counts the outside
 driver of each clock port into every arrival, while the view leaves the clock's driver to the chip.
-On the views of run ``r11c2`` it passes (247 checks within 0.5 ns), with these residuals:
+On the views of run ``release11`` it passes (247 checks within 0.5 ns), with these residuals:
 
 ============================ ============ ======= ====== ======================
 Ports                        Clock        Check   Checks Residual (ns)
@@ -417,7 +416,7 @@ Sources of the figures
 A later run replaces the figures of this note from the same places. For a release, all are in
 the ``build/`` of its clone, made by ``make signoff`` and ``make views``. The table names the files
 of release 1.0, whose signed-off variant is ``base_eco``; for release 1.1 it is ``base_eco2``, and
-the run ``r11c2`` wrote them in the same places:
+the run ``release11`` wrote them in the same places:
 
 ======================================== =======================================================
 Figures                                  Source, for run ``release``

@@ -38,6 +38,7 @@ cg9           clock trial, global route     +0.13    0.0      +0.226    0       
 r11a          clean make signoff, FAIL      +0.037   0.0      -0.107    0        0     944,090    --
 r11c          clean make signoff, FAIL      +0.208   0.0      +0.077    0        0     961,690    59.2
 r11c2         2nd ECO round on r11c, PASS   +0.120   0.0      +0.093    0        0     962,151    59.3
+release11     clean make signoff 1.1, PASS  +0.120   0.0      +0.093    0        0     962,151    59.3
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -65,7 +66,8 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``clock_insertion.rst``: where the core clock's insertion delay of about 3.5 ns comes from, read
   from the sign-off report and the tree log of ``fd_ecoc``, and the trial ``gb``.
 - ``clock_tree_1_1.rst``: the gated core clock tree of release 1.1, its trials ``cg`` to ``cg9`` on
-  the placement of ``fd``, the clean runs ``r11a`` and ``r11c``, and the second ECO round ``r11c2``.
+  the placement of ``fd``, the clean runs ``r11a`` and ``r11c``, the second ECO round ``r11c2``, and
+  the release run ``release11`` (clean ``make signoff`` of commit 1ea8946, ``--release``, views).
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
@@ -73,7 +75,7 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
-is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``;
-The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c`` and
-``r11c2`` are sign-off's. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
+The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
+``r11c2`` and ``release11`` are sign-off's. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

@@ -196,5 +196,53 @@ IR drop                            0.152%                           0.128%
 
 Slow setup is +0.120 ns against +0.208 ns in ``r11c``. The worst path now runs inside band 1's
 correlator (``drain_step[1]`` to ``group_candidates[34]``), away from the SRAM outputs, so the loss
-comes from the new routes rather than the new buffers; the path was not read further. No clean ``make signoff`` of commit 0c78d40 has run: it
-would repeat the flow of ``r11c`` and then both ECO rounds, but this record does not show that.
+comes from the new routes rather than the new buffers; the path was not read further. The clean
+run ``release11`` below repeated the flow of ``r11c`` and both ECO rounds from a fresh clone.
+
+Release run ``release11`` (commit 1ea8946)
+------------------------------------------
+
+Release 1.1 was built in a fresh clone of commit 1ea8946 beside the locked limits, with an empty
+``build/``:
+
+1. ``make signoff NUM_CORES=8``: synthesis to GDS, both ECO rounds (``base_eco``, ``base_eco2``),
+   ``signoff run`` with ``--record`` and the project's eight other steps. All nine steps passed. The
+   flow with both ECO rounds took 6,247 s and sign-off 1,410 s, of which DRC took 1,406 s.
+2. ``signoff run signoff/acs_core.toml --release``: SIGNOFF PASS, 30 checks passed, ``lock`` and
+   ``record`` among them
+3. ``make views NUM_CORES=4`` (7 steps passed) and ``make view-timing`` (passed, 247 checks within
+   0.5 ns)
+4. ``scripts/antenna_strict.py`` of commit 41d072a on the final GDS (the step
+   ``signoff-antenna-strict`` that ``make signoff`` runs from that commit on): 0 violations in 31 rule
+   categories
+
+Sign-off gave SIGNOFF PASS with 29 checks passed, ``lock`` compared, and wrote ``runs/signoff.csv``
+equal to the committed one. The first ECO round found the same 23 capacitance violations as
+``r11c`` and the second the same 11 as ``r11c2``. The databases equal those of ``r11c`` and
+``r11c2`` (first ten hexadecimal digits of the SHA-1):
+
+========================= ============== =========================
+Database                  ``release11``  Earlier run with the same
+========================= ============== =========================
+``base/3_place.odb``      ``0ccff82b59`` ``fd``, ``r11c``
+``base/4_cts.odb``        ``bb3530b1eb`` ``r11c``
+``base/5_2_route.odb``    ``8357e3949b`` ``r11c``
+``base/6_final.odb``      ``8b0c1ce02d`` ``r11c``
+``base_eco/6_final.odb``  ``477147e281`` ``r11c``
+``base_eco2/6_final.odb`` ``965f77681d`` ``r11c2``
+========================= ============== =========================
+
+``base/5_1_grt.odb`` is 112 bytes shorter than that of ``r11c`` (and that of the stopped run ``r11d``
+192 bytes), while the route guides and the routed database after it are equal in all three. The
+difference was not traced. The final GDS equals that
+of ``r11c2`` in every record but the library and structure dates, the SPEF views in every line but
+``*DATE``, and the Liberty views, LEF, netlists and SDC views are equal as files. Sign-off's
+timing reports (``sta.tsv`` of each corner in function mode) differ only in the paths of the clone. Every
+figure of ``r11c2`` above is therefore also the figure of ``release11``. The layout and clock
+pictures drawn again from the final database of ``release11`` (``make unit-picture``, ``make
+clock-picture``) are equal as files to ``runs/layout_units.png`` and ``runs/clock_r11c2.png``.
+
+The other steps: scan shift through 8 chains (8,388 flops, 12 patterns), the four-state reset
+check, no off-list instance in the netlists, database or GDS, 1,655 hold buffers (1.59% of cell
+area), the clock reports, the floorplan and scan target check, and the flow's timing within
+0.018 ns of sign-off's on the 20 worst endpoints (limit 0.150 ns).

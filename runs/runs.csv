@@ -28,3 +28,4 @@ cg9,clock trial on fd: cascaded clones under gate cells of their own; hold margi
 r11a,clean make signoff of commit 58188ea (first gated tree),0.037,0.0,-0.107,0,0,944090,,SIGNOFF FAIL: link root fanout 16; clock-pin slew 180.6 ps; hold on 2 A_DIN pins; 1 antenna at 263; mean insertion 1.591 ns and skew 0.695 ns slow; power 76.6 mW of which clock 16.4 mW
 r11c,clean make signoff of commit 7161d70 (gated tree after review),0.208,0.0,0.077,0,0,961690,59.2,SIGNOFF FAIL on one item: A_DOUT[20] of u_band0 bank 0 at 64.36 fF (limit 64); mean insertion 1.761 ns and skew 0.345 ns slow; clock power 18.7 mW of 79.0 mW; hold buffers 1.57%
 r11c2,second ECO round of commit 0c78d40 on the database of r11c; signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; mean insertion 1.759 ns and skew 0.340 ns slow; clock power 18.7 mW of 79.0 mW; hold buffers 1.59%; no clean make signoff of 0c78d40
+release11,clean make signoff of commit 1ea8946 (release 1.1); signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; databases equal to r11c and r11c2 (SHA-1); stricter antenna check 0 violations

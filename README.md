@@ -8,19 +8,19 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 1.1, run r11c2: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
+![Layout of release 1.1, run release11: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
 
-**Status: release 1.1 passes sign-off on the database of run `r11c2`, and its clean run is still
-to come.** Release 1.1 redesigns the core clock tree below the clock gates (specification, section
-Clock tree). Its clean run `r11c` (commit 7161d70) met every clock target and failed one sign-off
-item: the load on one SRAM output, 64.36 fF against the macro's 64 fF, after the ECO routed every net
-again. Commit 0c78d40 runs the ECO a second time on the first round's result (`base_eco2`), whose
-extraction sees the new routes. That round on the database of `r11c` is run `r11c2`: SIGNOFF PASS
-with 29 checks, `lock` among them, all eight other steps of `make signoff`, `signoff run --release`
-(SIGNOFF PASS, 30 checks) and `make views` (`runs/clock_tree_1_1.rst`). A clean `make signoff` of commit 0c78d40 has not run,
-so the release that a clean clone has rebuilt and signed off is still 1.0 (commit 2cf0f98), which
-`make signoff ACS_RELEASE=1.0` rebuilds. CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone
-of commit 0c78d40 with an empty HOME.
+**Status: release 1.1 is signed off.** Release 1.1 is commit 1ea8946. It redesigns the core clock
+tree below the clock gates (specification, section Clock tree) and changes nothing else. A `make
+signoff NUM_CORES=8` from a fresh clone of that commit beside the locked limits (run `release11`)
+gave SIGNOFF PASS with 29 checks, `lock` among them, and all nine steps passed. `signoff run
+--release` then gave SIGNOFF PASS with 30 checks, `make views` passed its seven steps and `make
+view-timing` passed. `runs/signoff.csv` is that run's (`runs/clock_tree_1_1.rst`). Its databases
+are equal to those of the earlier runs `r11c` and `r11c2`, so the figures of those runs below are
+its figures too. The stricter antenna check, a step of `make signoff` from commit 41d072a on, found
+no violation in its GDS. Release 1.0 (commit 2cf0f98) is still built by `make signoff
+ACS_RELEASE=1.0`. CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone of commit 0c78d40 with
+an empty HOME.
 
 ## Release 1.1: the core clock tree
 
@@ -30,7 +30,7 @@ registers, puts a sized driver and leaf buffers below each clone, and lets the t
 tree above the gate cells (`flow/clock_gates.tcl`, `flow/clock_balance.tcl`). Sign-off's figures at
 the slow corner unless stated:
 
-| Figure | Release 1.0 (run `release`, commit 2cf0f98) | Release 1.1 (run `r11c2`: `r11c` of commit 7161d70, second ECO round of commit 0c78d40) | Target of 1.1 |
+| Figure | Release 1.0 (run `release`, commit 2cf0f98) | Release 1.1 (run `release11`, commit 1ea8946) | Target of 1.1 |
 |---|---|---|---|
 | `core_clk` mean insertion | 3.346 ns | 1.759 ns | at most 2.2 ns |
 | `core_clk` register spread (`clock_skew_ns`) | 0.955 ns | 0.340 ns | at most 0.5 ns |
@@ -44,10 +44,14 @@ the slow corner unless stated:
 | Port register spread | 0.305 ns | 0.146 ns | at most 0.5 ns |
 | Hold buffers, share of cell area | 3.44% (3,849) | 1.59% (1,655) | under 8% |
 | Cell area | 1,029,683 um2 | 962,151 um2 | |
-| Every sign-off check | SIGNOFF PASS | SIGNOFF PASS (29 checks, locked limits compared); `r11c` alone failed `electrical` on one SRAM output at 64.36 fF | SIGNOFF PASS from a clean clone |
+| Every sign-off check | SIGNOFF PASS | SIGNOFF PASS (29 checks, locked limits compared) | SIGNOFF PASS from a clean clone |
 
-The trials on the placement of release 1.0 (`make clock-trial`), the review of the plan and the
-first clean run `r11a` are in `runs/clock_tree_1_1.rst`, and the review rows C1 to C17 in
+The clean run `r11c` of commit 7161d70 failed one item of `electrical`: the load on one SRAM
+output, 64.36 fF against the macro's 64 fF, after the ECO had routed every net again. Commit 0c78d40
+therefore runs the ECO a second time on the first round's result (`base_eco2`), whose extraction sees
+the new routes, and that round on the database of `r11c` (run `r11c2`) passed. The trials on the
+placement of release 1.0 (`make clock-trial`), the review of the plan, the clean runs `r11a` and
+`r11c`, `r11c2` and the release run are in `runs/clock_tree_1_1.rst`, and the review rows C1 to C17 in
 `doc/design_review.rst`.
 
 ## Targets and results of release 1.0
@@ -109,8 +113,8 @@ F4) in `doc/design_review.rst`:
   AND-OR, and the FIFO's output word is prepared from registers so that `east_spec_ready` reaches
   only load enables (-0.974 ns from `in_flight[3]` and -0.266 ns from `east_spec_ready` in the
   sign-off of `f2_eco`, `runs/readout_fifo_restructure.rst`). Both keep every port's cycle
-  behaviour, shown by k-induction proofs against the previous modules, and a reviewer who did not
-  write them worked nine cases through cycle by cycle and ran both versions side by side.
+  behaviour, shown by k-induction proofs against the previous modules, and a review made apart from
+  their writing worked nine cases through cycle by cycle and ran both versions side by side.
 
 ## Release 1.0
 
@@ -146,21 +150,21 @@ steps after the tree were not rerun for 1.0.
 
 ## Open items
 
-- A clean `make signoff` of commit 0c78d40 has not run. Its flow stages are those of `r11c` and its second ECO round that of `r11c2`, but that is not shown until the run is made.
 - The shadow registers of the correlators sit behind two gates in series, so the other gate cells are
   delayed by 279 balance buffers to meet them. A single gate for them would be an RTL change after
   the freeze and was not made.
 - The SRAM lead is 0.85 ns at the slow corner in release 1.1, against 1.0 ns in release 1.0, and A_DIN
   hold is met with hold repair to 0.1 ns (specification, section Clock tree).
-- The slow Liberty view's input hold on `core_clk` is 0.69 to 0.74 ns more optimistic than sign-off's
-  flat figure once the mean arrival is taken out (`make view-timing`, release 1.0 views); about
-  0.3 ns of that is the view's own, so chip-level hold on those inputs needs that margin or flat
-  timing (`doc/integration.rst`).
+- The slow Liberty view's hold on the west inputs is 0.255 to 0.289 ns more optimistic than sign-off's
+  flat figure once the mean arrival is taken out (`make view-timing` on the views of release 1.1;
+  0.69 to 0.74 ns on those of release 1.0). A chip that times those inputs with the view needs about
+  0.3 ns of hold margin on them, or flat timing (`doc/integration.rst`). Only the slow view in
+  function mode is compared.
 - Mutants 12, 21 and 91 survive; each is answered in `tb/README.rst`.
-- The stricter antenna check (`scripts/antenna_strict.py`: the kit's antenna deck with a diffusion
-  counted as a diode only from the metal that joins it) found no violation in the GDS of run
-  `r11c2`, 31 rule categories, in 9 minutes. It is the last step of `make signoff` from commit
-  this line lands with, so the clean run of commit 1ea8946 had it not.
+- The stricter antenna check (`scripts/antenna_strict.py`, the kit's antenna deck with a diffusion
+  counted as a diode only from the metal that joins it) is a step of `make signoff` from commit
+  41d072a on. The clean run of release 1.1 predates it, and the script was run alone on that run's
+  GDS (0 violations in 31 rule categories, 9 minutes). It was not run on release 1.0.
 
 ## Documents
 
@@ -199,7 +203,7 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the checks' failing cases, the four-state reset check, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make gds` | synthesis to GDS through the flow (`FLOW_VARIANT`, `NUM_CORES` as wanted) |
-| `make signoff` | a clean rebuild to GDS, the ECO on the routed database (variant `base_eco`), the full `signoff run` on it with its figures recorded in `runs/signoff.csv`, the project's own scripts, and the flow's timing against sign-off's on the 20 worst endpoints |
+| `make signoff` | a clean rebuild to GDS, two ECO rounds on the routed database (variant `base_eco2`; one round, `base_eco`, for release 1.0), the full `signoff run` on it with its figures recorded in `runs/signoff.csv`, the project's own scripts, the flow's timing against sign-off's on the 20 worst endpoints, and the stricter antenna check |
 | `make signoff-antenna-strict` | the kit's antenna deck in its stricter form on the signed-off GDS (`scripts/antenna_strict.py`); `antenna-strict-case` is its failing case in CI |
 | `make eco ECO_SOURCE=V` | the ECO on the routed variant V, written as `V_eco` (its own extraction, or `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`) |
 | `make views` | the hand-off views of the signed-off database in `build/views/` (`VIEWS_VARIANT=V` for another variant), checked against each other by `make check-views` |
@@ -216,8 +220,9 @@ read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and th
 | `python3 model/test_model.py` | the model's self checks |
 | `python3 tb/gen_vectors.py --check` | the committed vectors against a fresh generation |
 
-The release 1.1 figures in this file come from run `r11c2`, the second ECO round of commit 0c78d40
-on the database of the clean run `r11c` (commit 7161d70), and its sign-off `build/signoff_full`, and
-the release 1.0 figures from the run `release`, the clean `make signoff` of commit 2cf0f98 (RTL of
-commit 607cbb9). The earlier sign-offs (`freeze`, `readout`, `clean2`, `f2_eco`, `fd_ecob`,
-`fd_ecoc`, `r11a`, `r11c`) are recorded in `runs/`.
+The release 1.1 figures in this file come from run `release11`, the clean `make signoff` of commit
+1ea8946, and its sign-off `build/signoff_full`. Its databases equal those of `r11c` (commit 7161d70)
+and of `r11c2` (the second ECO round of commit 0c78d40 on them), so the figures that name those
+runs are its own. The release 1.0 figures come from the run `release`, the clean `make signoff` of
+commit 2cf0f98 (RTL of commit 607cbb9). The earlier sign-offs (`freeze`, `readout`, `clean2`,
+`f2_eco`, `fd_ecob`, `fd_ecoc`, `r11a`, `r11c`, `r11c2`) are recorded in `runs/`.
