@@ -164,8 +164,10 @@ shift    typ_1p20V_25C      4.382 ns     0.124 ns
 shift    fast_1p32V_m40C    4.602 ns     0.093 ns
 ======== ================== ============ ===========
 
-The worst hold path at every corner ends at an SRAM's A_DIN. Sign-off does not report the worst input
-path apart from the rest.
+At the slow and typical corners the worst hold path ends at an SRAM's A_DIN. At the fast corner it
+ends at the scan input of a correlator's shadow register, fed by the lag sum that the register
+shadows (``u_band2.u_correlator``, lag 3), and the worst A_DIN there has 0.098 ns. Sign-off does not
+report the worst input path apart from the rest.
 
 Resets
 ------

@@ -217,7 +217,7 @@ Release 1.1 was built in a fresh clone of commit 1ea8946 beside the locked limit
    categories
 
 Sign-off gave SIGNOFF PASS with 29 checks passed, ``lock`` compared, and wrote ``runs/signoff.csv``
-equal to the committed one. The first ECO round found the same 23 capacitance violations as
+equal to the committed one. The check summaries of every step are in ``runs/release11_checks.txt``. The first ECO round found the same 23 capacitance violations as
 ``r11c`` and the second the same 11 as ``r11c2``. The databases equal those of ``r11c`` and
 ``r11c2`` (first ten hexadecimal digits of the SHA-1):
 
@@ -241,6 +241,13 @@ timing reports (``sta.tsv`` of each corner in function mode) differ only in the 
 figure of ``r11c2`` above is therefore also the figure of ``release11``. The layout and clock
 pictures drawn again from the final database of ``release11`` (``make unit-picture``, ``make
 clock-picture``) are equal as files to ``runs/layout_units.png`` and ``runs/clock_r11c2.png``.
+
+The worst setup path (``runs/release11_worst_setup.txt``, +0.120 ns slow) runs inside band 1's
+correlator as in ``r11c2``. The worst hold path (``runs/release11_worst_hold.txt``, +0.093 ns fast)
+runs from a lag sum of band 2's correlator to the scan input of its shadow register, which sits
+behind the cascaded shadow gate; the worst A_DIN has 0.098 ns at the fast corner and is the worst
+hold path at the slow (0.151 ns) and typical (0.124 ns) corners. Global routing ended without
+overflow, at 49.7% usage on Metal2 and 49.1% on Metal3 (``runs/release11_congestion.txt``).
 
 The other steps: scan shift through 8 chains (8,388 flops, 12 patterns), the four-state reset
 check, no off-list instance in the netlists, database or GDS, 1,655 hold buffers (1.59% of cell
