@@ -10,7 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ACS_SDC)
 if {[info exists ::env(ACS_SPEF)] && $::env(ACS_SPEF) ne ""} {
-  read_spef $::env(ACS_SPEF)
+  source $::env(ACS_FLOW)/read_parasitics.tcl
+  read_parasitics $::env(ACS_SPEF)
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -83,8 +83,9 @@ ACS_STAGE ?= 4_cts
 ACS_SPEF ?=
 clock-report:
 	for corner in slow fast; do \
+		spef=$(ACS_SPEF); test -z "$(ACS_SPEF_PREFIX)" || spef=$(ACS_SPEF_PREFIX)_$$corner.spef; \
 		$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF) \
+			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$$spef \
 			ACS_REPORT=$(FLOW_WORK)/clock_$(FLOW_VARIANT)_$(ACS_STAGE)_$$corner.txt || exit 1; \
 	done
 

@@ -5,7 +5,8 @@ foreach lib [split $::env([string toupper $role]_LIB_FILES)] {
   read_liberty $lib
 }
 read_db $::env(ACS_ODB)
-read_spef $::env(ACS_SPEF)
+source $::env(ACS_FLOW)/read_parasitics.tcl
+read_parasitics $::env(ACS_SPEF)
 
 # The constraints are a copy without set_driving_cell, since write_timing_model would count the
 # outside driver into every arc of the view

@@ -4,7 +4,8 @@ foreach lib [split $::env(SLOW_LIB_FILES)] {
   read_liberty $lib
 }
 read_db $::env(ACS_ODB)
-read_spef $::env(ACS_SPEF)
+source $::env(ACS_FLOW)/read_parasitics.tcl
+read_parasitics $::env(ACS_SPEF)
 
 set ::env(SIGNOFF_MODE) $::env(ACS_MODE)
 set ::clock_tree_built 1

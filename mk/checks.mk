@@ -180,8 +180,12 @@ signoff-off-list: cells
 signoff-hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(FINAL_ODB)
 
+# On the flow's extraction of each corner, since the ECO leaves the nets that it routed again without
+# global routes, from which the report would otherwise estimate them
 signoff-clock:
-	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory extract-corners ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory clock-report ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT) \
+		ACS_SPEF_PREFIX=$(FLOW_WORK)/spef_$(SIGNED_VARIANT)_6_final
 
 # The flow's corner extraction against sign-off on the 20 worst endpoints of the function mode, within
 # 2% of the core clock's period
