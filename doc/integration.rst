@@ -97,16 +97,17 @@ halfway between the early and the late arrival. Release 1.0 had 3.346, 2.104 and
 0.94 ns between the slow and fast corners, against 1.93 ns before, because the tree has 6 buffers
 from the root to each gate cell and two or three cells below it, where release 1.0 had up to 11
 below each band gate (Cowrie-ACS correlator core specification, Clock tree). The Liberty views are
-written with the same parasitics. The run's clock report gives the spread of the whole tree with
-late arrivals on parasitics estimated from the global routes, so its figures run a little higher:
+written with the same parasitics. The clock report (``make signoff-clock`` of commit d52d746 on the
+database of ``release11``) gives the spread of the whole tree with late arrivals, on the flow's own
+extraction, so its figures run a little higher:
 
 =============================== ================= =================
 Clock pins                      Slow corner       Fast corner
 =============================== ================= =================
-``core_clk`` registers          1.631 to 1.910 ns 0.750 to 0.893 ns
-``link_clk`` registers          0.624 to 0.755 ns 0.268 to 0.388 ns
-SRAM clocks                     0.937 to 1.066 ns 0.440 to 0.512 ns
-SRAM lead over its registers    0.737 to 0.828 ns 0.315 to 0.367 ns
+``core_clk`` registers          1.716 to 2.078 ns 0.803 to 0.993 ns
+``link_clk`` registers          0.579 to 0.714 ns 0.240 to 0.349 ns
+SRAM clocks                     1.001 to 1.201 ns 0.470 to 0.547 ns
+SRAM lead over its registers    0.744 to 0.881 ns 0.362 to 0.405 ns
 =============================== ================= =================
 
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
@@ -338,7 +339,13 @@ File                           Content
 ============================== =================================================================
 
 The SPEF views come from one OpenRCX extraction, as at sign-off, and differ only in the
-capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). The LEF leaves
+capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). They name
+``|`` as the path divider, as sign-off's parasitics do, because the block's flat names contain ``/``
+(``u_band0.u_correlator/...``). OpenSTA with ``acs_core.v`` reads them with every net found, and
+leaves only the outputs of the 31 dummy loads of the tree (``clkload*``, unconnected) without
+parasitics. A tool that reads them against the database must set its path divider to ``|`` while it
+reads, as ``flow/read_parasitics.tcl`` does: with ``/``, 440 nets of the balance buffers are not
+found. The views of ``release11`` were made again with commit d52d746 for this reason. The LEF leaves
 TopMetal1 open between the supply pins. Its antenna areas are those of the cells on each pin's net
 (input buffers, output drivers, and the diodes that the flow put on three inputs of ``fd_ecob``,
 ``core_rst_n``, ``west_packet`` and ``west_tag[1]``), since the abstract that OpenROAD writes has
@@ -370,7 +377,8 @@ two must differ by that mean (1.759 ns for ``core_clk`` and 0.627 ns for ``link_
 sign-off's reference registers). The check takes the mean out and allows 0.5 ns for the rest: sign-off
 launches and captures at its reference register's late or early arrival, and it counts the outside
 driver of each clock port into every arrival, while the view leaves the clock's driver to the chip.
-On the views of run ``release11`` it passes (247 checks within 0.5 ns), with these residuals:
+On the views of run ``release11`` (``make views`` of commit d52d746) it passes (247 checks within
+0.5 ns), with these residuals:
 
 ============================ ============ ======= ====== ======================
 Ports                        Clock        Check   Checks Residual (ns)

@@ -253,3 +253,47 @@ The other steps: scan shift through 8 chains (8,388 flops, 12 patterns), the fou
 check, no off-list instance in the netlists, database or GDS, 1,655 hold buffers (1.59% of cell
 area), the clock reports, the floorplan and scan target check, and the flow's timing within
 0.018 ns of sign-off's on the 20 worst endpoints (limit 0.150 ns).
+
+Parasitics read by the flow's own timing
+----------------------------------------
+
+The clock report of ``release11``, with the estimates from global routes that ``make signoff`` gave it
+until then, read the fast A_DIN hold of band 0's bank 0 as 0.063 ns, where sign-off has at least
+0.098 ns on every A_DIN. It printed 30 lines of EST-0026 (pins without a route), since the ECO routes
+nets again without global routes. Given the flow's own extraction, the report printed 440 lines of
+STA-1650 at each corner, for example:
+
+.. code-block:: text
+
+   [WARNING STA-1650] .../spef_base_eco2_6_final_slow.spef line 207299, net
+   u_config/u_config/g_register\[3\].u_staged_gate.u_cell_balance_1_clk18920 not found.
+
+The flat names of the database contain ``/``, and ``write_spef`` names ``/`` as the divider, so the
+database network splits such a name into a hierarchy. Most names are still found, but the 440 nets
+that ``insert_buffer`` named for the balance buffers are not, and they were timed without wires
+(87 unannotated and 18 partly annotated drivers). Sign-off writes ``|`` as the divider and reads its
+files with that divider set. Commit d52d746 does the same in the flow's extraction for reports and
+views (``flow/extract_db.tcl``, ``flow/read_parasitics.tcl``), and the clock step of ``make signoff``
+now reads that extraction. Run on the database of ``release11`` in its clone:
+
+======================================== ================================ ================================
+Figure                                   Before (commit 1ea8946)          After (commit d52d746)
+======================================== ================================ ================================
+Nets not found, each corner              440                              0
+Flow against sign-off, 20 worst, slow    setup 0.002 ns, hold 0.001 ns    setup 0.002 ns, hold 0.000 ns
+Flow against sign-off, 20 worst, fast    setup 0.018 ns, hold 0.012 ns    setup 0.018 ns, hold 0.000 ns
+Clock report, worst A_DIN hold, fast     0.063 ns (global-route estimate) 0.098 ns (sign-off 0.098 ns)
+Clock report, register spread, slow      0.279 ns (global-route estimate) 0.362 ns
+``make views``, ``make view-timing``     7 steps, PASS                    7 steps, PASS
+======================================== ================================ ================================
+
+The Liberty views have the same 170 arcs, whose values moved by at most 3.4 ps, and some arcs came
+out in another order. The SDC views name another reference register, since the arrivals moved, with
+the same delays. The residuals of ``make view-timing`` did not change. The SPEF views differ in the
+divider of their header only. OpenSTA with ``acs_core.v`` reads them with no net missing, and so it
+did with ``/``.
+
+The ECO still reads its own extraction with ``/`` (``flow/eco.tcl``), so its repairs of release 1.1
+timed the 440 balance nets without wires. Changing that changes the ECO's result and therefore the
+release database, so it is left to the next release and listed as open. The balance nets are short
+(the buffers sit at their gate cells), and sign-off, which reads every net, passed.

@@ -15,7 +15,8 @@ tree below the clock gates (specification, section Clock tree) and changes nothi
 signoff NUM_CORES=8` from a fresh clone of that commit beside the locked limits (run `release11`)
 gave SIGNOFF PASS with 29 checks, `lock` among them, and all nine steps passed. `signoff run
 --release` then gave SIGNOFF PASS with 30 checks, `make views` passed its seven steps and `make
-view-timing` passed. `runs/signoff.csv` is that run's (`runs/clock_tree_1_1.rst`). Its databases
+view-timing` passed. The views were made again with commit d52d746, which reads the flow's own
+parasitics with sign-off's path divider, and passed again. `runs/signoff.csv` is that run's (`runs/clock_tree_1_1.rst`). Its databases
 are equal to those of the earlier runs `r11c` and `r11c2`, so the figures of those runs below are
 its figures too. The stricter antenna check, a step of `make signoff` from commit 41d072a on, found
 no violation in its GDS. Release 1.0 (commit 2cf0f98) is still built by `make signoff
@@ -160,6 +161,14 @@ steps after the tree were not rerun for 1.0.
   0.69 to 0.74 ns on those of release 1.0). A chip that times those inputs with the view needs about
   0.3 ns of hold margin on them, or flat timing (`doc/integration.rst`). Only the slow view in
   function mode is compared.
+- The ECO reads its own extraction with `/` as the path divider, so its repairs of release 1.1 timed
+  the 440 nets of the balance buffers without wires (`runs/clock_tree_1_1.rst`, section Parasitics
+  read by the flow's own timing). Sign-off reads every net and passed. Reading them whole in the ECO
+  changes the release database and is left to the next release.
+- `make signoff` of a commit after 1ea8946 has not run in full. Commits 41d072a and d52d746 add the
+  stricter antenna step and change the clock step's parasitics and the views, and those steps were
+  run on the database of `release11`; the flow and the ECO are expected to give that database again,
+  which no run has shown.
 - Mutants 12, 21 and 91 survive; each is answered in `tb/README.rst`.
 - The stricter antenna check (`scripts/antenna_strict.py`, the kit's antenna deck with a diffusion
   counted as a diode only from the metal that joins it) is a step of `make signoff` from commit
