@@ -16,11 +16,11 @@ signoff NUM_CORES=8` from a fresh clone of that commit beside the locked limits 
 gave SIGNOFF PASS with 29 checks, `lock` among them, and all nine steps passed. `signoff run
 --release` then gave SIGNOFF PASS with 30 checks, `make views` passed its seven steps and `make
 view-timing` passed. The views were made again with commit d52d746, which reads the flow's own
-parasitics with sign-off's path divider, and passed again. `runs/signoff.csv` is that run's (`runs/clock_tree_1_1.rst`). Its databases
-are equal to those of the earlier runs `r11c` and `r11c2`, so the figures of those runs below are
+parasitics with sign-off's path divider, and passed again. `runs/signoff.csv` is that run's
+(`runs/clock_tree_1_1.rst`). Its databases are equal to those of the earlier runs `r11c` and `r11c2`, so the figures of those runs below are
 its figures too. The stricter antenna check, a step of `make signoff` from commit 41d072a on, found
 no violation in its GDS. Release 1.0 (commit 2cf0f98) is still built by `make signoff
-ACS_RELEASE=1.0`. CI (`bash .ci/run`) passed 17 of 17 steps in a fresh clone of commit 0c78d40 with
+ACS_RELEASE=1.0`. CI (`bash .ci/run`) passed 18 of 18 steps in a fresh clone of commit 95e6c81 with
 an empty HOME.
 
 ## Release 1.1: the core clock tree
