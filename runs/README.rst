@@ -67,7 +67,8 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   from the sign-off report and the tree log of ``fd_ecoc``, and the trial ``gb``.
 - ``clock_tree_1_1.rst``: the gated core clock tree of release 1.1, its trials ``cg`` to ``cg9`` on
   the placement of ``fd``, the clean runs ``r11a`` and ``r11c``, the second ECO round ``r11c2``, and
-  the release run ``release11`` (clean ``make signoff`` of commit 1ea8946, ``--release``, views).
+  the release run ``release11`` (clean ``make signoff`` of commit 1ea8946, ``--release``, views),
+  with its check summaries, worst paths and congestion in ``release11_*.txt``.
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
