@@ -39,6 +39,7 @@ r11a          clean make signoff, FAIL      +0.037   0.0      -0.107    0       
 r11c          clean make signoff, FAIL      +0.208   0.0      +0.077    0        0     961,690    59.2
 r11c2         2nd ECO round on r11c, PASS   +0.120   0.0      +0.093    0        0     962,151    59.3
 release11     clean make signoff 1.1, PASS  +0.120   0.0      +0.093    0        0     962,151    59.3
+release11b    clean make signoff, PASS      +0.120   0.0      +0.093    0        0     962,151    59.3
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed

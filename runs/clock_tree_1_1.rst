@@ -297,3 +297,19 @@ The ECO still reads its own extraction with ``/`` (``flow/eco.tcl``), so its rep
 timed the 440 balance nets without wires. Changing that changes the ECO's result and therefore the
 release database, so it is left to the next release and listed as open. The balance nets are short
 (the buffers sit at their gate cells), and sign-off, which reads every net, passed.
+
+Clean run ``release11b`` (commit 95e6c81)
+-----------------------------------------
+
+One ``make signoff NUM_CORES=8`` from a fresh clone of commit 95e6c81, which adds the stricter
+antenna step and the parasitics fix, beside the locked limits. The flow with both ECO rounds took
+6,333 s and gave the databases of ``release11`` again: ``base/3_place.odb`` ``0ccff82b59``,
+``base/4_cts.odb`` ``bb3530b1eb``, ``base/5_2_route.odb`` ``8357e3949b``, ``base/6_final.odb``
+``8b0c1ce02d``, ``base_eco/6_final.odb`` ``477147e281`` and ``base_eco2/6_final.odb``
+``965f77681d``. So the ECO gives the same result with the changed ``flow/extract_corners.tcl``.
+Sign-off gave SIGNOFF PASS with 29 checks passed, ``lock`` compared, and wrote ``runs/signoff.csv``
+equal to the committed one. The next eight steps passed: scan shift, the four-state reset check, no
+off-list instance, hold buffers, the clock reports (on the flow's extraction, no STA-1650 line), the
+floorplan and scan target check, and the flow's timing within 0.018 ns setup and 0.000 ns hold of
+sign-off's. The stricter antenna step, the tenth, found 0 violations in 31 rule categories in
+587 s. ``signoff run --release`` and ``make views`` were not run on this clone.

@@ -29,3 +29,4 @@ r11a,clean make signoff of commit 58188ea (first gated tree),0.037,0.0,-0.107,0,
 r11c,clean make signoff of commit 7161d70 (gated tree after review),0.208,0.0,0.077,0,0,961690,59.2,SIGNOFF FAIL on one item: A_DOUT[20] of u_band0 bank 0 at 64.36 fF (limit 64); mean insertion 1.761 ns and skew 0.345 ns slow; clock power 18.7 mW of 79.0 mW; hold buffers 1.57%
 r11c2,second ECO round of commit 0c78d40 on the database of r11c; signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; mean insertion 1.759 ns and skew 0.340 ns slow; clock power 18.7 mW of 79.0 mW; hold buffers 1.59%; no clean make signoff of 0c78d40
 release11,clean make signoff of commit 1ea8946 (release 1.1); signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; databases equal to r11c and r11c2 (SHA-1); stricter antenna check 0 violations
+release11b,clean make signoff of commit 95e6c81 (antenna step and parasitics fix),0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 9 other steps; databases equal to release11 (SHA-1); stricter antenna check 0 violations

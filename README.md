@@ -19,7 +19,8 @@ view-timing` passed. The views were made again with commit d52d746, which reads 
 parasitics with sign-off's path divider, and passed again. `runs/signoff.csv` is that run's
 (`runs/clock_tree_1_1.rst`). Its databases are equal to those of the earlier runs `r11c` and `r11c2`, so the figures of those runs below are
 its figures too. The stricter antenna check, a step of `make signoff` from commit 41d072a on, found
-no violation in its GDS. Release 1.0 (commit 2cf0f98) is still built by `make signoff
+no violation in its GDS. A clean `make signoff` of commit 95e6c81 (run `release11b`) gave the same
+databases and passed all ten steps. Release 1.0 (commit 2cf0f98) is still built by `make signoff
 ACS_RELEASE=1.0`. CI (`bash .ci/run`) passed 18 of 18 steps in a fresh clone of commit 95e6c81 with
 an empty HOME.
 
@@ -165,10 +166,10 @@ steps after the tree were not rerun for 1.0.
   the 440 nets of the balance buffers without wires (`runs/clock_tree_1_1.rst`, section Parasitics
   read by the flow's own timing). Sign-off reads every net and passed. Reading them whole in the ECO
   changes the release database and is left to the next release.
-- `make signoff` of a commit after 1ea8946 has not run in full. Commits 41d072a and d52d746 add the
-  stricter antenna step and change the clock step's parasitics and the views, and those steps were
-  run on the database of `release11`; the flow and the ECO are expected to give that database again,
-  which no run has shown.
+- The clean `make signoff` of commit 95e6c81 (run `release11b`), which has the antenna step and the
+  parasitics fix, gave the databases of `release11` again (SHA-1), SIGNOFF PASS with 29 checks and
+  `lock` compared, and passed all ten steps, the stricter antenna check (0 violations) among them. `signoff run --release` and
+  `make views` were not run on it.
 - Mutants 12, 21 and 91 survive; each is answered in `tb/README.rst`.
 - The stricter antenna check (`scripts/antenna_strict.py`, the kit's antenna deck with a diffusion
   counted as a diode only from the metal that joins it) is a step of `make signoff` from commit
