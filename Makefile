@@ -5,3 +5,4 @@
 include flow/flow.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/eco.mk

@@ -79,17 +79,24 @@ ADDR    Register               Access Reset      Contents
 0x7     ``THRESH_Q3``          RW     0x040      band 3 Q threshold
 0x8     ``INT_LENGTH``         RW     8          frames per integration N, bits 18:0, stored as 8 when below 8
 0x9     ``BAND_ENABLE``        RW     0xF        bit b enables band b, bits 3:0
-0xA     ``DROPPED``            RO     0          integrations dropped (no free pair, or no drained frame)
-0xB     ``LINK_DROPS``         RO     0          records dropped by link resets
-0xC     ``RB_REJECTED``        RO     0          readback requests rejected with the queue full
-0xD     ``DISCARDED``          RO     0          frames discarded because the drain was busy
-0xE     ``ID``                 RO     see text   bits 7:0 LAGS, bits 11:8 version 1, other bits 0
+0xA     ``DROPPED``            RC     0          integrations dropped (no free pair, or no drained frame)
+0xB     ``LINK_DROPS``         RC     0          records dropped by link resets
+0xC     ``RB_REJECTED``        RC     0          readback requests rejected with the queue full
+0xD     ``DISCARDED``          RC     0          frames discarded because the drain was busy
+0xE     ``ID``                 RO     see text   bits 7:0 LAGS, bits 11:8 version 2, other bits 0
 0xF     reserved               RO     0
 ======= ====================== ====== ========== ===============================================
 
-Unused bits read 0. The status counters (0xA to 0xD) are 16 bits wide and stop at 0xFFFF. They are
-cleared only by a core reset. A readback returns the value when its packet word is taken, so a
-readback right after a write to the same register returns the written value as it was stored.
+Unused bits read 0. The status counters (0xA to 0xD) are 16 bits wide and stop at 0xFFFF. A write
+packet to a counter (access RC) sets it to 0 in the word in which the packet is taken, whatever its
+``DATA`` field holds. The clear does not wait for the 128-word rule of the staged registers and does
+not restart it. A core reset also clears the counters. A readback returns the value when its packet
+word is taken, so a readback right after a write to the same register returns the written value as
+it was stored, and a readback of a counter in the word after its clear returns 0 or the count of the
+events in the clear's own word (see Requests that meet).
+
+Release 1.2 added the clear and reads version 2 in ``ID``. In releases 1.0 and 1.1 the counters are
+read-only, a write to them is ignored, and ``ID`` reads version 1.
 
 Count port
 ----------
@@ -164,5 +171,13 @@ frame end and phase change on one word           one window end
 start tag on a packet word or gap                ignored
 start tag less than 8 words after a start        ignored
 link reset during a record, reply in the FIFO    both dropped, ``LINK_DROPS`` counts each
+clear and a counted event in the same word       the counter restarts from the event, so none is lost:
+                                                 ``DROPPED`` and ``DISCARDED`` read 1, ``LINK_DROPS`` reads
+                                                 the number of records added in that word
+clear and a rejected readback in one word        cannot meet, because a word holds one packet
+clear of a counter at 0xFFFF                     reads 0 (or that word's events) and counts on from there
+readback in the word after a clear               returns the value after the clear
+write to ``ID`` (0xE) or to 0xF                  ignored
+core reset and a clear                           the reset wins, and the counter reads 0
 core reset during a record                       valid falls at once, the receiver waits for a first word
 ================================================ =============================================================
