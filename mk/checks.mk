@@ -24,7 +24,9 @@ FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
 FINAL_NETLIST := $(SIGNED_RESULTS)/6_final.v
 SCAN_CHAINS := $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
-SIGNOFF_SCRIPTS := build/signoff_scripts
+SIGNOFF_SCRIPTS ?= build/signoff_scripts
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_RECORD ?= --record
 
 .PHONY: ci ci-signoff ci-place ci-flow ci-flow-checks ci-signoff-early ci-check-placed \
 	check-placed-case timing-agree-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case check-views-case \
@@ -150,10 +152,21 @@ view-timing-case:
 		--work $(CASES)/view_timing > $(CASES)/view_timing_no_reference.log; test $$? -eq 2
 	grep "ERROR .*view_timing_no_reference.tsv has no reference lines" $(CASES)/view_timing_no_reference.log
 
-# Full sign-off from a clean flow; every step runs and reports, failures are the next work
+# Full sign-off from a clean flow: release 1.1 rebuilt and signed off, then the release 1.2 ECO on its
+# database and signed off with its own configuration. Every step runs and reports, and the two sign-off
+# runs overlap the project's own steps.
+ifeq ($(ACS_RELEASE),1.0)
 signoff:
 	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
 		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree signoff-antenna-strict
+else
+signoff:
+	scripts/run_steps.sh build/signoff_steps signoff-gds eco-build signoff-both signoff-timing-agree eco-timing-agree
+endif
+
+signoff-both:
+	scripts/run_steps.sh build/signoff_steps_both +signoff-run +eco-signoff-run signoff-scan-shift reset-xcheck \
+		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-antenna-strict eco-steps
 
 # Synthesis to GDS, then the ECO on the routed database with its own extraction
 signoff-gds:
@@ -166,7 +179,7 @@ signoff-gds:
 		ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
 
 signoff-run:
-	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out build/signoff_full --record
+	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 signoff-scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) --chain-count 8 --work $(SIGNOFF_SCRIPTS)/scan_shift
@@ -195,8 +208,8 @@ signoff-timing-agree:
 	$(MAKE) --no-print-directory extract-corners ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT)
 	$(MAKE) --no-print-directory mode-timing ACS_STAGE=6_final FLOW_VARIANT=$(SIGNED_VARIANT) ACS_MODES=func \
 		ACS_SPEF_PREFIX=$(FLOW_WORK)/spef_$(SIGNED_VARIANT)_6_final
-	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_slow.txt.endpoints build/signoff_full/timing/func/slow_1p08V_125C/sta.tsv --period $(CORE_PERIOD); slow=$$?; \
-	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_fast.txt.endpoints build/signoff_full/timing/func/fast_1p32V_m40C/sta.tsv --period $(CORE_PERIOD); fast=$$?; \
+	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_slow.txt.endpoints $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv --period $(CORE_PERIOD); slow=$$?; \
+	$(PYTHON) scripts/timing_agree.py $(AGREE_WORK)_fast.txt.endpoints $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/sta.tsv --period $(CORE_PERIOD); fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
 # The kit's antenna deck with a diode counted only from the metal that joins it (about 10 minutes)

@@ -1,0 +1,481 @@
+# Release 1.2 ECO on the routed database of release 1.1: the status counters are cleared by a write
+# to their address, and ID reads version 2. Written as 6_1_fill of the variant status_clear.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ACS_ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source $::env(ACS_SDC)
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set eco_start [clock seconds]
+source $::env(ACS_FLOW)/fences.tcl
+
+# Wires of the nets before the change, to count the nets that the ECO routes again
+array set old_wire {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set old_wire([$net getName]) [[$net getWire] getLength]
+  }
+}
+
+# The global router follows every net that the change adds or touches from here on
+global_route -start_incremental
+
+# Cells before the change
+array set old_master {}
+array set old_location {}
+array set old_status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old_master($name) [[$inst getMaster] getName]
+  set old_location($name) [$inst getLocation]
+  set old_status($name) [$inst getPlacementStatus]
+}
+
+# Nets by their Verilog names, without the escapes of the database
+array set net_by_name {}
+foreach net [$block getNets] {
+  set net_by_name([string map {\\ ""} [$net getName]]) $net
+}
+
+proc find_net {name} {
+  if {![info exists ::net_by_name($name)]} {
+    error "acs status_clear: net $name not found"
+  }
+  return $::net_by_name($name)
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "acs status_clear: net [$net getName] has no driver"
+}
+
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A signal is taken from the copy of its buffer tree that has a load nearest to where it is used,
+# so that a new gate in the west strip does not reach back to a driver in another unit
+proc nearest_copy {net x y} {
+  set best $net
+  set best_distance 1e18
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [pin_location $iterm] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# New cells and nets
+set new_cells {}
+proc new_cell {master name} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "acs status_clear: cannot create $name ($master)"
+  }
+  lappend ::new_cells $cell
+  return $cell
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "acs status_clear: cannot create net $name"
+  }
+  return $net
+}
+
+proc connect {cell pin net} {
+  set iterm [$cell findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "acs status_clear: [$cell getName] has no pin $pin"
+  }
+  $iterm connect $net
+}
+
+# The west strip's centre of the counters, where the decode goes
+set counter_names {dropped_count link_drops_count rejected_count discarded_count}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach counter $counter_names {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lassign [pin_location [driver_of [find_net u_config/$counter\[$bit\]]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+puts "acs status_clear: counters centred at [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] um"
+
+proc signal {name} {
+  return [nearest_copy [find_net $name] $::centre_x $::centre_y]
+}
+
+# Write decode: a write packet is valid and not a readback
+set write_valid [new_net eco_sc_write_valid]
+set cell [new_cell sg13g2_nor2b_1 eco_sc_write_decode]
+connect $cell A [signal packet_read]
+connect $cell B_N [signal packet_valid]
+connect $cell Y $write_valid
+
+set address {}
+set address_n {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend address [signal packet_address\[$bit\]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set net [new_net eco_sc_address_n\[$bit\]]
+  set cell [new_cell sg13g2_inv_2 eco_sc_address_inv_$bit]
+  connect $cell A [lindex $address $bit]
+  connect $cell Y $net
+  lappend address_n $net
+}
+
+# 0xA and 0xB share 4'b101x, 0xC and 0xD share 4'b110x
+set pair_ab [new_net eco_sc_write_ab]
+set cell [new_cell sg13g2_and4_1 eco_sc_decode_ab]
+connect $cell A $write_valid
+connect $cell B [lindex $address 3]
+connect $cell C [lindex $address_n 2]
+connect $cell D [lindex $address 1]
+connect $cell X $pair_ab
+
+set pair_cd [new_net eco_sc_write_cd]
+set cell [new_cell sg13g2_and4_1 eco_sc_decode_cd]
+connect $cell A $write_valid
+connect $cell B [lindex $address 3]
+connect $cell C [lindex $address 2]
+connect $cell D [lindex $address_n 1]
+connect $cell X $pair_cd
+
+# Active-low clear of each counter
+set clear_n {}
+foreach counter $counter_names pair [list $pair_ab $pair_ab $pair_cd $pair_cd] \
+    low [list [lindex $address_n 0] [lindex $address 0] [lindex $address_n 0] [lindex $address 0]] {
+  set net [new_net eco_sc_${counter}_clear_n]
+  set cell [new_cell sg13g2_nand2_2 eco_sc_${counter}_clear]
+  connect $cell A $pair
+  connect $cell B $low
+  connect $cell Y $net
+  dict set clear_n $counter $net
+}
+
+# DROPPED, DISCARDED and RB_REJECTED: a bit that an event can set in the clear's word takes the event
+# (mux), every other bit is forced low (and2)
+set event_bits [dict create \
+  dropped_count {0 dropped_event} \
+  discarded_count {0 discarded_event}]
+foreach counter {dropped_count rejected_count discarded_count} {
+  set events [expr {[dict exists $event_bits $counter] ? [dict get $event_bits $counter] : {}}]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set register [driver_of [find_net u_config/$counter\[$bit\]]]
+    set data [[$register getInst] findITerm D]
+    set old_data [$data getNet]
+    set net [new_net eco_sc_${counter}_next\[$bit\]]
+    if {[dict exists $events $bit]} {
+      set cell [new_cell sg13g2_mux2_1 eco_sc_${counter}_mux_$bit]
+      connect $cell S [dict get $clear_n $counter]
+      connect $cell A1 $old_data
+      connect $cell A0 [signal [dict get $events $bit]]
+      connect $cell X $net
+    } else {
+      set cell [new_cell sg13g2_and2_1 eco_sc_${counter}_and_$bit]
+      connect $cell A [dict get $clear_n $counter]
+      connect $cell B $old_data
+      connect $cell X $net
+    }
+    $data disconnect
+    $data connect $net
+  }
+}
+
+# LINK_DROPS: the count goes to its adder as 0 in the clear's word, so that the next value is the
+# records added in that word. The add itself arrives from the link reset synchronizer with 0.50 ns
+# of setup slack, so a gate after the adder would leave a path through the ECO under 1 ns, while
+# the count's own path through the adder has 3.56 ns (release 1.1, slow corner).
+set link_registers {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend link_registers [[driver_of [find_net u_config/link_drops_count\[$bit\]]] getInst]
+}
+
+proc is_register {master} {
+  return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]
+}
+
+# Loads of a net by what their combinational fanout reaches: the count's own D pins, or anything else
+proc fanout_reach {iterm registers} {
+  set reach {}
+  set seen {}
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_register $master]} {
+      dict set reach [expr {[lsearch -exact $registers $inst] >= 0 ? "count" : "other"}] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {![llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        dict set reach other 1
+      }
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return [dict keys $reach]
+}
+
+set adder_loads 0
+for {set bit 0} {$bit < 16} {incr bit} {
+  set count_net [find_net u_config/link_drops_count\[$bit\]]
+  set loads {}
+  foreach iterm [$count_net getITerms] {
+    if {[$iterm isOutputSignal] || [is_register [[$iterm getInst] getMaster]]} {
+      continue
+    }
+    set reach [fanout_reach $iterm $link_registers]
+    if {$reach eq "count"} {
+      lappend loads $iterm
+    } elseif {[lsearch -exact $reach count] >= 0} {
+      error "acs status_clear: [[$iterm getInst] getName] feeds both the LINK_DROPS adder and other logic"
+    }
+  }
+  if {![llength $loads]} {
+    error "acs status_clear: LINK_DROPS bit $bit has no load in its adder"
+  }
+  set net [new_net eco_sc_link_drops_count_kept\[$bit\]]
+  set cell [new_cell sg13g2_and2_1 eco_sc_link_drops_count_and_$bit]
+  connect $cell A [dict get $clear_n link_drops_count]
+  connect $cell B $count_net
+  connect $cell X $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr adder_loads [llength $loads]
+}
+puts "acs status_clear: $adder_loads LINK_DROPS adder inputs gated"
+
+# ID version 2: bit 8 of the readback value low and bit 9 high at address 0xE
+set read_id [new_net eco_sc_read_id]
+set cell [new_cell sg13g2_and4_1 eco_sc_decode_id]
+connect $cell A [lindex $address 3]
+connect $cell B [lindex $address 2]
+connect $cell C [lindex $address 1]
+connect $cell D [lindex $address_n 0]
+connect $cell X $read_id
+
+proc split_loads {old_net new_net} {
+  foreach iterm [$old_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+}
+
+set old_bit [find_net u_config/readback_value\[8\]]
+set net [new_net eco_sc_readback_value\[8\]]
+split_loads $old_bit $net
+set cell [new_cell sg13g2_nor2b_1 eco_sc_id_bit_8]
+connect $cell A $read_id
+connect $cell B_N $old_bit
+connect $cell Y $net
+
+set old_bit [find_net u_config/readback_value\[9\]]
+set net [new_net eco_sc_readback_value\[9\]]
+split_loads $old_bit $net
+set cell [new_cell sg13g2_or2_1 eco_sc_id_bit_9]
+connect $cell A $read_id
+connect $cell B $old_bit
+connect $cell X $net
+
+puts "acs status_clear: [llength $new_cells] cells added"
+
+# Placement: each new cell starts at the centre of the pins that it connects to, in three rounds so
+# that the decode follows the gates that it drives, and is then legalized with every old cell locked
+remove_fillers
+set new_names {}
+foreach cell $new_cells {
+  lappend new_names [$cell getName]
+}
+for {set round 0} {$round < 3} {incr round} {
+  foreach cell $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set pins 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $cell || (![info exists old_master([$inst getName])] && $round == 0)} {
+          continue
+        }
+        lassign [pin_location $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr pins
+      }
+    }
+    if {$pins} {
+      $cell setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
+      $cell setPlacementStatus PLACED
+    }
+  }
+}
+foreach cell $new_cells {
+  if {[$cell getPlacementStatus] ne "PLACED"} {
+    error "acs status_clear: [$cell getName] has no placed neighbour"
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[info exists old_master([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists old_status($name)]} {
+    $inst setPlacementStatus $old_status($name)
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists old_location($name)] && $old_location($name) ne [$inst getLocation]} {
+    puts "acs status_clear: ERROR $name moved"
+    incr moved
+  }
+}
+if {$moved} {
+  error "acs status_clear: $moved existing cells moved"
+}
+set report [open $::env(REPORTS_DIR)/status_clear_cells.txt w]
+foreach cell $new_cells {
+  lassign [$cell getLocation] x y
+  puts $report [format "%s %s %.2f %.2f" [$cell getName] [[$cell getMaster] getName] \
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+close $report
+puts "acs status_clear: placed at [expr {[clock seconds] - $eco_start}] s"
+
+# Routing of the new and touched nets alone: global routes, then detailed routes, with every other
+# wire kept as it is
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1
+puts "acs status_clear: routed at [expr {[clock seconds] - $eco_start}] s"
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+set rerouted {}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  } elseif {![info exists old_wire($name)] || $old_wire($name) != [$wire getLength]} {
+    lappend rerouted $name
+  }
+}
+set report [open $::env(REPORTS_DIR)/status_clear_nets.txt w]
+foreach name $rerouted {
+  puts $report $name
+}
+close $report
+puts "acs status_clear: [llength $rerouted] nets routed again, [llength $unrouted] nets with pins left without wires"
+if {[llength $unrouted]} {
+  error "acs status_clear: nets without wires: [lrange $unrouted 0 9]"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Own extraction at three corners, read back with every net found
+set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/status_clear
+set ::env(ACS_SPEF_DIVIDER) |
+source $::env(ACS_FLOW)/extract_corners.tcl
+source $::env(ACS_FLOW)/read_parasitics.tcl
+read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow
+read_parasitics $::env(ACS_SPEF_PREFIX)_fast.spef -corner fast
+report_parasitic_annotation
+report_parasitic_annotation -report_unannotated > $::env(REPORTS_DIR)/status_clear_unannotated.txt
+
+# Timing of the change: the worst path through each new cell at the slow corner, and the whole design
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set report [open $::env(REPORTS_DIR)/status_clear_slack.txt w]
+foreach cell $new_cells {
+  set pin ""
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set paths [find_timing_paths -through $pin -path_delay max -corner slow]
+  if {![llength $paths]} {
+    puts $report "[$cell getName] none"
+  } else {
+    puts $report [format "%s %.3f" [$cell getName] [get_property [lindex $paths 0] slack]]
+  }
+}
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/status_clear_electrical.txt
+puts "acs status_clear: done at [expr {[clock seconds] - $eco_start}] s"
