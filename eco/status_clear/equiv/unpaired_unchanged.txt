@@ -1,0 +1,1 @@
+u_config.readback_value
