@@ -6,8 +6,8 @@ EQUIV_CASES := build/eco/status_clear_equiv_cases
 EQUIV_RTL := acs_pkg.sv acs_clock_gate.sv acs_config.sv
 EQUIV_TIMEOUT := 600
 
-# Both take seconds
-CI_STEPS += eco-equiv eco-equiv-case
+# Each takes seconds
+CI_STEPS += eco-equiv eco-equiv-case eco-packet-events eco-packet-events-case
 
 .PHONY: eco-equiv eco-equiv-tools eco-equiv-case
 
@@ -71,3 +71,32 @@ eco-equiv-case: eco-equiv-tools eco-patch
 	$(call equiv_prove,$(EQUIV_CASES)/clear_restarts_rule,setting)
 	test "$$(cat $(EQUIV_CASES)/clear_restarts_rule/setting.code)" = 2
 	grep "unequal at step [0-9]*: u_config.since_write$$" $(EQUIV_CASES)/clear_restarts_rule/setting.pairs
+
+# The review's check that a DISCARDED event never falls on a packet word, on the frozen west input and
+# sequencer
+EVENTS_WORK := build/eco/status_clear_events
+EVENTS_RTL := acs_pkg.sv acs_west_in.sv acs_sequencer.sv
+
+.PHONY: eco-packet-events eco-packet-events-case
+
+# $(1) folder, $(2) folder of the RTL
+define events_prove
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(addprefix $(2)/,$(EVENTS_RTL)) $(EQUIV_SOURCES)/packet_events.sv $(EQUIV_SOURCES)/packet_events.sby $(1)/
+	cd $(1) && timeout $(EQUIV_TIMEOUT) sby -f packet_events.sby > packet_events.log 2>&1; echo $$? > packet_events.code
+	@grep -h "summary: .*failed assertion\|DONE" $(1)/packet_events.log
+endef
+
+eco-packet-events: eco-equiv-tools
+	$(call events_prove,$(EVENTS_WORK),rtl)
+	@test "$$(cat $(EVENTS_WORK)/packet_events.code)" = 0 || { echo "FAIL eco-packet-events: SymbiYosys exit $$(cat $(EVENTS_WORK)/packet_events.code)"; exit 1; }
+	@echo "eco-packet-events: PASS"
+
+eco-packet-events-case: eco-equiv-tools
+	rm -rf $(EVENTS_WORK)_case_rtl
+	cp -r rtl $(EVENTS_WORK)_case_rtl
+	patch --quiet --no-backup-if-mismatch -p2 -d $(EVENTS_WORK)_case_rtl < tests/cases/eco_events_discard_early.patch
+	$(call events_prove,$(EVENTS_WORK)_case,$(EVENTS_WORK)_case_rtl)
+	test "$$(cat $(EVENTS_WORK)_case/packet_events.code)" = 2
+	grep "failed assertion packet_events\..* at packet_events.sv:[0-9.-]* step [0-9]*" $(EVENTS_WORK)_case/packet_events.log
