@@ -351,3 +351,176 @@ ECO round ``r11c2`` passed every check.
      - ``make clock-trial`` runs the tree stage on another variant's placement, and the
        specification's figures are from ``cg9`` and ``r11c``.
      - This review.
+
+Release 1.2
+-----------
+
+Release 1.2 lets firmware clear each status counter by a write packet and reads version 2 in ``ID``
+(Cowrie-ACS interface, sections Registers and Requests that meet). The RTL change is a patch on
+``acs_config`` alone, applied to a copy of the frozen sources by ``make eco-patch``. The change was
+reviewed apart from its writing. Each case where a clear meets another request was worked through the
+frozen RTL with the patch, from the west port through ``acs_west_in`` to the counters and the readback
+queue, and compared with the specification. In the rows below, word T is the word held in the west
+input register during cycle T. A clear in word T sets the counter at the edge that ends word T, and a
+readback in word T+1 captures the counter as it stands after that edge. The review found no fault in
+the RTL patch. It found one row of the specification that describes a case that cannot occur (E2) and
+a bench that still expects release 1.1 (E13).
+
+Everything that the clear should leave alone was proved rather than worked by hand. ``make
+eco-equiv`` places ``acs_config`` of release 1.1 and of the patched copy side by side in a
+SymbiYosys miter, pairs every register, latch, gated clock, output and named wire by name, and proves
+the pairs equal by k-induction (``smtbmc yices``, ``multiclock on``) from a core reset in the first
+step, with the clock, the reset and every other input free after it. Both copies start with every
+flop and latch at 0. The kit's clock-gate cell is modelled as a latch and an AND, in a file read by
+the proof only. The proof has two tasks:
+
+============ ====================================================== ======================================= ==========
+Task         Inputs                                                 Compared                                Result
+============ ====================================================== ======================================= ==========
+unchanged    no write packet to 0xA to 0xD and no readback of       225 pairs, all but ``readback_value``,  PASS
+             0xE (such a word reaches both copies as a word         which differs for address 0xE on any
+             without a packet, itself a legal input)                word
+setting      clears allowed, no readback of 0xE                     198 pairs: staged and active setting,   PASS
+                                                                    128-word count, queue pointers,
+                                                                    ``reply_waiting`` and every setting
+                                                                    output, not the counters, the queue
+                                                                    entries or the reply
+============ ====================================================== ======================================= ==========
+
+Each task runs to a depth of 8 steps of the proof's own clock (at most 4 core cycles), and the
+induction closes within two steps. Both tasks take about 8 s together. ``make eco-equiv-case`` runs three wrong patches, which must each fail
+with a counterexample on a named pair: a write to 0x9 that also clears ``DROPPED`` (``dropped_count``
+at step 4), ``ID`` read at 0xF too (a queue entry at step 2, which only a gated clock can load), and a
+clear that restarts the 128-word count (``since_write`` at step 2). An undecided induction, a time-out
+or a tool error fails both targets.
+
+The proof covers ``acs_config`` alone, and the rest of the core follows from it. ``make eco-equiv``
+first checks that ``acs_config.sv`` is the only file of the patched copy that differs from the frozen
+``rtl/``. The core has one instance of ``acs_config``. Its packet inputs are the fields of the west
+input register, so a west-port sequence without those packets is exactly an input sequence of the
+``unchanged`` task, and a core reset holds that register empty. Its other inputs come from the frozen
+sequencer, read-out and reset synchronizer, and the proof leaves them free. Its outputs are then equal
+in every cycle, every frozen module sees the same inputs, and so every port of the core is the same
+cycle for cycle. A link reset reaches ``acs_config`` only through ``link_drops_add`` and
+``reply_pop``, and ``test_mode`` only through the reset synchronizer. The proof leaves out shift mode,
+since ``scan_en`` is held low. In the RTL a high ``scan_en`` opens every gate, so each queue entry takes
+the address and readback value of any word, and a sample word with bits 22:19 at 0xE loads the two ID
+versions. Shift mode is the netlist's, after the chains are stitched. The kit cell itself, the netlist
+and the layout are left to the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Case worked
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - Clear of ``DROPPED`` in the word of a ``DROPPED`` event. The event is ``start_register`` with a
+       passed pair or no free pair. A start tag is taken only on a sample word, so on a packet word the
+       event comes only from an automatic start, 128 N words after the previous start, with both pairs
+       held (for example ready low).
+     - none
+     - The clear has priority and loads the event, so ``DROPPED`` reads 1, as specified.
+     - Bench of the patched copy, run ``status_clear``, case clear with a ``DROPPED`` event (N = 8,
+       ready held low, the write to 0xA on the word of a dropped automatic start).
+   * - E2
+     - Clear of ``DISCARDED`` in the word of a ``DISCARDED`` event. ``discard_register`` is set from
+       ``discard_now``, which needs a start tag on the next word, and that word must be a sample word.
+       The event is therefore counted only in the word of the start tag, never in a packet word.
+     - minor
+     - Cannot meet. The specification's row gives ``DISCARDED`` reading 1 for this case. It should list
+       ``DISCARDED`` with ``RB_REJECTED`` as a case that cannot meet. A clear in the word before the
+       tag reads 1 and one in the word after reads 0. The RTL needs no change. Open in the
+       specification.
+     - ``make eco-packet-events`` (frozen west input and sequencer, every other input free: pass, and a
+       sequencer that counts in the word before the tag fails at step 17). Bench case clear of
+       ``DISCARDED`` beside a discarding start tag.
+   * - E3
+     - Clear of ``RB_REJECTED`` and a rejected readback. The rejection needs ``READ`` = 1 and the clear
+       ``READ`` = 0 in the same packet.
+     - none
+     - Cannot meet, as specified. A readback rejected in the word before the clear is counted and
+       then cleared, so ``RB_REJECTED`` reads 0.
+     - Bench case clear of ``RB_REJECTED`` after a rejected readback (17 readbacks, the clear on the
+       next word, the readback of 0xC once the queue has room).
+   * - E4
+     - Clear of ``LINK_DROPS`` in the word of an add of several records. ``link_drops_add`` is non-zero
+       in one word only, the first core word after the link reset has ended in the core domain with an
+       account pending.
+     - none
+     - The clear loads ``link_drops_add``, so ``LINK_DROPS`` reads the records and replies counted in
+       that word, as specified. A clear before that word also reads them, one after it reads 0.
+     - Bench case clear with a ``LINK_DROPS`` add (link reset in mid-record with a reply in the FIFO,
+       clears stepped one word at a time across the end of the link reset).
+   * - E5
+     - Clear of a counter at 0xFFFF. The clear is tested before the saturation test, and ``LINK_DROPS``
+       loads the add without the saturating sum.
+     - none
+     - Reads 0, or 1 with a ``DROPPED`` event in the same word, and counts on from there, as specified.
+     - Bench case clear at 0xFFFF (``DROPPED`` driven to 0xFFFF as in ``saturation``, a clear, two more
+       drops read 2).
+   * - E6
+     - Readback in the word right after a clear. The counter is set at the edge that ends the clear's
+       word, and the readback captures it in the next word. A clear and a readback cannot share a word.
+     - none
+     - Returns 0, or the events of the clear's own word, as specified. Events in the readback's word
+       are not yet in the value.
+     - Bench case readback right after a clear, for each of 0xA to 0xD.
+   * - E7
+     - Core reset and a clear. The counters have ``core_reset_n`` as their asynchronous reset. A packet
+       on the port while the core domain is in reset, or before the third edge after ``core_rst_n``
+       rises, is not taken, because the west input register is held in reset. A link reset alone
+       leaves the counters as they are, apart from the ``LINK_DROPS`` add.
+     - none
+     - The reset wins and the counters read 0, as specified. A clear is taken from the first word after
+       the reset, like any packet.
+     - Bench case core reset and a clear (counters non-zero, a core reset at the minimum length with a
+       write to 0xA on the port during it, then a clear on the first word taken and a drop after it).
+   * - E8
+     - Write to ``ID`` (0xE) or to 0xF. The clear decodes 0xA to 0xD only, and the staged registers
+       0x0 to 0x9 only.
+     - none
+     - Ignored, as specified. Such writes are inside the ``unchanged`` task, so they behave as in
+       release 1.1 in every cycle.
+     - ``make eco-equiv`` task ``unchanged``. Bench case write to ID and 0xF.
+   * - E9
+     - Clear and the 128-word rule. The clear drives only the four counters. ``written``,
+       ``since_write`` and the staged clock gates decode 0x0 to 0x9.
+     - none
+     - A clear neither waits for the rule nor restarts it, and touches no staged or active register,
+       as specified.
+     - ``make eco-equiv`` task ``setting``, with ``make eco-equiv-case`` failing a clear that restarts
+       the count. Bench case clear beside a staged write (``INT_LENGTH`` written 128 words before a
+       start and ``DROPPED`` cleared 60 words before it, the new length in force at that start).
+   * - E10
+     - ``ID`` value. ``ID_VALUE`` is ``{7'd0, 4'd2, 8'(LAGS)}``.
+     - none
+     - 0x00218 for 24 lags, version 2 in bits 11:8, as specified.
+     - Bench case ID version.
+   * - E11
+     - Clear taken with its packet word. The west port has no ready. ``acs_west_in`` registers the port,
+       the packet fields come straight from that register, and the clear decodes them in the same
+       word. The only words that are not taken are those that arrive while the core domain is in reset
+       (E7), and no other word is dropped.
+     - none
+     - The clear takes effect in the word in which its packet is taken, as specified.
+     - Bench cases E1, E6 and E7.
+   * - E12
+     - Every other port and register, cycle for cycle, for every input sequence without a write to
+       0xA to 0xD and a readback of 0xE.
+     - none
+     - Equal in function mode. Shift mode is not covered (see above).
+     - ``make eco-equiv`` and ``make eco-equiv-case``.
+   * - E13
+     - The bench of the patched copy still expects release 1.1. The ECO patches neither the reference
+       model (``VERSION`` 1, writes to 0xA to 0xD ignored) nor the bench vectors, which the model wrote.
+       ``signoff run signoff/acs_core_status_clear.toml --only bench`` passed 13 of 16 runs. The runs
+       ``latency``, ``config`` and ``reset_core`` failed on the ID reply, expecting 0x80700118 and
+       seeing 0x80700218.
+     - moderate
+     - The RTL is right. The model must read version 2 and clear a counter on a write to 0xA to 0xD,
+       and the vectors must be written again from it in the patched copy. Open.
+     - The same sign-off bench run once the model and vectors are patched.
