@@ -172,8 +172,10 @@ start tag on a packet word or gap                ignored
 start tag less than 8 words after a start        ignored
 link reset during a record, reply in the FIFO    both dropped, ``LINK_DROPS`` counts each
 clear and a counted event in the same word       the counter restarts from the event, so none is lost:
-                                                 ``DROPPED`` and ``DISCARDED`` read 1, ``LINK_DROPS`` reads
-                                                 the number of records added in that word
+                                                 ``DROPPED`` reads 1, ``LINK_DROPS`` reads the number of
+                                                 records added in that word
+clear of ``DISCARDED`` and a discarded frame     cannot meet, because the frame is counted in the word of
+                                                 its start tag, which is a sample word
 clear and a rejected readback in one word        cannot meet, because a word holds one packet
 clear of a counter at 0xFFFF                     reads 0 (or that word's events) and counts on from there
 readback in the word after a clear               returns the value after the clear

@@ -16,14 +16,6 @@ set units [$block getDefUnits]
 set eco_start [clock seconds]
 source $::env(ACS_FLOW)/fences.tcl
 
-# Wires of the nets before the change, to count the nets that the ECO routes again
-array set old_wire {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set old_wire([$net getName]) [[$net getWire] getLength]
-  }
-}
-
 # The global router follows every net that the change adds or touches from here on
 global_route -start_incremental
 
@@ -36,6 +28,24 @@ foreach inst [$block getInsts] {
   set old_master($name) [[$inst getMaster] getName]
   set old_location($name) [$inst getLocation]
   set old_status($name) [$inst getPlacementStatus]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+array set old_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set old_pins([$net getName]) [net_pins $net]
+  }
 }
 
 # Nets by their Verilog names, without the escapes of the database
@@ -408,39 +418,82 @@ foreach cell $new_cells {
 close $report
 puts "acs status_clear: placed at [expr {[clock seconds] - $eco_start}] s"
 
-# Routing of the new and touched nets alone: global routes, then detailed routes, with every other
-# wire kept as it is
+# Routing of the new and touched nets alone: global routes, then detailed routes. The detailed router
+# reads the clock nets' tapered ends against their non-default spacing and finds 70 spacing
+# violations in release 1.1's clock routes as they stand, which it then routes again (a trial on
+# the unchanged database). Without their rules it finds one, so the rules are lifted for the route
+# and put back after it.
 global_route -end_incremental
+
+set clock_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
-puts "acs status_clear: routed at [expr {[clock seconds] - $eco_start}] s"
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
+puts "acs status_clear: routed at [expr {[clock seconds] - $eco_start}] s, [expr {[llength $clock_rules] / 2}] net rules lifted and restored"
 
-set rerouted {}
-set unrouted {}
+# Nets that the change touched keep their new routes. Every other net gets its wire back from release
+# 1.1's database, because the router writes each net with a non-default rule again, and with it the
+# tapers of the clock nets.
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted $name
-    }
-  } elseif {![info exists old_wire($name)] || $old_wire($name) != [$wire getLength]} {
-    lappend rerouted $name
+  if {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
+    dict set touched $name 1
   }
 }
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ACS_ECO_SOURCE)/6_final.odb
+set start_block [[$start_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  set start_net [$start_block findNet $name]
+  if {$start_net eq "NULL"} {
+    error "acs status_clear: net $name is not in the start database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set start_wire [$start_net getWire]
+  if {$start_wire ne "NULL"} {
+    set wire [odb::dbWire_create $net]
+    $wire append $start_wire
+    incr restored
+  }
+}
+puts "acs status_clear: [dict size $touched] nets touched by the change and routed again, $restored wires of the others restored"
 set report [open $::env(REPORTS_DIR)/status_clear_nets.txt w]
-foreach name $rerouted {
+foreach name [lsort [dict keys $touched]] {
   puts $report $name
 }
 close $report
-puts "acs status_clear: [llength $rerouted] nets routed again, [llength $unrouted] nets with pins left without wires"
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
 if {[llength $unrouted]} {
   error "acs status_clear: nets without wires: [lrange $unrouted 0 9]"
 }
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -455,8 +508,33 @@ source $::env(ACS_FLOW)/extract_corners.tcl
 source $::env(ACS_FLOW)/read_parasitics.tcl
 read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow
 read_parasitics $::env(ACS_SPEF_PREFIX)_fast.spef -corner fast
-report_parasitic_annotation
 report_parasitic_annotation -report_unannotated > $::env(REPORTS_DIR)/status_clear_unannotated.txt
+
+# Nets without parasitics. A driver whose pin has no net (the tree's dummy loads) needs none.
+set unannotated 0
+set report [open $::env(REPORTS_DIR)/status_clear_unannotated.txt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "acs status_clear: unannotated driver $pin_name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    puts "acs status_clear: no parasitics on [get_full_name $net]"
+    incr unannotated
+  }
+}
+close $report
+puts "acs status_clear: $unannotated nets without parasitics"
+if {$unannotated} {
+  error "acs status_clear: $unannotated nets without parasitics"
+}
 
 # Timing of the change: the worst path through each new cell at the slow corner, and the whole design
 report_worst_slack -max -digits 3
