@@ -78,3 +78,13 @@ eco-added-slack-case:
 	grep "FAIL eco_sc_id_bit_9: no slack in the report" $(CASES)/eco_slack.log
 
 CI_STEPS += eco-added-slack-case
+
+# The ECO's cells in red on the final database, with lines from each touched net's driver to its loads
+.PHONY: eco-picture
+eco-picture:
+	ACS_ODB=$(ECO_FLOW_RESULTS)/6_final.odb ACS_BOXES=$(FLOW_WORK)/eco_$(ECO_NAME).txt ACS_ECO_PREFIX=eco_sc_ \
+		ACS_NETS=$(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(ECO_FLOW_VARIANT)/status_clear_nets.txt \
+		openroad -no_init -exit flow/eco_boxes.tcl
+	klayout -zz -r flow/eco_picture.py -rd boxes=$(FLOW_WORK)/eco_$(ECO_NAME).txt -rd png=$(FLOW_WORK)/eco_$(ECO_NAME).png -rd width=1600
+	klayout -zz -r flow/eco_picture.py -rd boxes=$(FLOW_WORK)/eco_$(ECO_NAME).txt -rd png=$(FLOW_WORK)/eco_$(ECO_NAME)_cells.png \
+		-rd zoom=1 -rd width=1200
