@@ -12,8 +12,9 @@ CI_ODB := $(CI_RESULTS)/3_place.odb
 
 # The signed-off database is the ECO's variant of the flow's. Release 1.1 runs the ECO a second time
 # on the first one's result: the ECO routes every net again, and in the clean run r11c that route
-# took one SRAM output over its load limit, which only an extraction of the new route shows.
-ACS_RELEASE ?= 1.1
+# took one SRAM output over its load limit, which only an extraction of the new route shows. Release
+# 1.2 is the status-clear ECO on that database (mk/eco_flow.mk), and this variant stays release 1.1's.
+ACS_RELEASE ?= 1.2
 ifeq ($(ACS_RELEASE),1.0)
 SIGNED_VARIANT := $(FLOW_VARIANT)_eco
 else
@@ -155,7 +156,7 @@ view-timing-case:
 # Full sign-off from a clean flow: release 1.1 rebuilt and signed off, then the release 1.2 ECO on its
 # database and signed off with its own configuration. Every step runs and reports, and the two sign-off
 # runs overlap the project's own steps.
-ifeq ($(ACS_RELEASE),1.0)
+ifneq ($(filter 1.0 1.1,$(ACS_RELEASE)),)
 signoff:
 	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
 		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree signoff-antenna-strict
