@@ -554,8 +554,8 @@ The run record ``runs/clock_tree_1_1.rst`` gives the trials and the signed-off f
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in the README. The freeze also fixes the outline
-of the run ``freeze``, derived in the section Floorplan. An RTL change after the freeze needs a
+The RTL is frozen at the commit that the release notes give (section RTL freeze). The freeze also
+fixes the outline of the run ``freeze``, derived in the section Floorplan. An RTL change after the freeze needs a
 reason from a report, a review or a failing test, and is recorded in the runs. Four have been made,
 and the design review describes them in its section Changes after the RTL freeze:
 
@@ -565,6 +565,12 @@ and the design review describes them in its section Changes after the RTL freeze
 - F4, the FIFO's output word prepared from registers
 
 F3 and F4 change no port's timing.
+
+Release 1.2 changes the function after release 1.1 was signed off: a write to a status counter
+clears it, and ``ID`` reads version 2 (the interface document, section Registers). It is made as an
+ECO on the routed database of release 1.1. The frozen RTL, testbench, constraints and flow stay as
+they are, and the change is a patch that the build applies to a copy of them, so that release 1.1
+is still rebuilt exactly. The design review gives its cases E1 to E13.
 
 Timing budgets
 --------------
