@@ -16,7 +16,13 @@ set units [$block getDefUnits]
 set eco_start [clock seconds]
 source $::env(ACS_FLOW)/fences.tcl
 
-# The global router follows every net that the change adds or touches from here on
+# The global router follows every net that the change adds or touches from here on. The change routes
+# on Metal1 to Metal4 with the flow's capacity margins, so that Metal5 and the grid above it keep
+# release 1.1's shapes.
+set_routing_layers -signal Metal2-Metal4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
 global_route -start_incremental
 
 # Cells before the change
@@ -75,24 +81,24 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A signal is taken from the copy of its buffer tree that has a load nearest to where it is used,
-# so that a new gate in the west strip does not reach back to a driver in another unit
+# A signal is taken from the copy of its buffer tree that has a load nearest to where it is used and
+# room for one more load under the fanout limit of 8, so that a new gate in the west strip does not
+# reach back to a driver in another unit
 proc nearest_copy {net x y} {
-  set best $net
+  set best ""
   set best_distance 1e18
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
+    set loads 0
+    set nearest 1e18
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
+      incr loads
       lassign [pin_location $iterm] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $current
-        set best_distance $distance
-      }
+      set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
@@ -101,6 +107,13 @@ proc nearest_copy {net x y} {
         }
       }
     }
+    if {$loads < 8 && $nearest < $best_distance} {
+      set best $current
+      set best_distance $nearest
+    }
+  }
+  if {$best eq ""} {
+    error "acs status_clear: no copy of [$net getName] has room for another load"
   }
   return $best
 }
@@ -149,8 +162,20 @@ set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 puts "acs status_clear: counters centred at [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] um"
 
+# Each signal that the change reads enters through one buffer of its own, which adds a single load
+# to the design's net
+set taps {}
 proc signal {name} {
-  return [nearest_copy [find_net $name] $::centre_x $::centre_y]
+  if {![dict exists $::taps $name]} {
+    set source [nearest_copy [find_net $name] $::centre_x $::centre_y]
+    set label [string map {[ _ ] ""} $name]
+    set net [new_net eco_sc_$label]
+    set cell [new_cell sg13g2_buf_2 eco_sc_tap_$label]
+    connect $cell A $source
+    connect $cell X $net
+    dict set ::taps $name $net
+  }
+  return [dict get $::taps $name]
 }
 
 # Write decode: a write packet is valid and not a readback
@@ -190,16 +215,23 @@ connect $cell C [lindex $address 2]
 connect $cell D [lindex $address_n 1]
 connect $cell X $pair_cd
 
-# Active-low clear of each counter
+# Active-low clear of each counter, one gate for each half of its 16 bits to stay within the fanout
+# limit of 8
 set clear_n {}
 foreach counter $counter_names pair [list $pair_ab $pair_ab $pair_cd $pair_cd] \
     low [list [lindex $address_n 0] [lindex $address 0] [lindex $address_n 0] [lindex $address 0]] {
-  set net [new_net eco_sc_${counter}_clear_n]
-  set cell [new_cell sg13g2_nand2_2 eco_sc_${counter}_clear]
-  connect $cell A $pair
-  connect $cell B $low
-  connect $cell Y $net
-  dict set clear_n $counter $net
+  foreach half {low high} {
+    set net [new_net eco_sc_${counter}_clear_n_$half]
+    set cell [new_cell sg13g2_nand2_1 eco_sc_${counter}_clear_$half]
+    connect $cell A $pair
+    connect $cell B $low
+    connect $cell Y $net
+    dict set clear_n $counter $half $net
+  }
+}
+
+proc clear_of {counter bit} {
+  return [dict get $::clear_n $counter [expr {$bit < 8 ? "low" : "high"}]]
 }
 
 # DROPPED, DISCARDED and RB_REJECTED: a bit that an event can set in the clear's word takes the event
@@ -216,13 +248,13 @@ foreach counter {dropped_count rejected_count discarded_count} {
     set net [new_net eco_sc_${counter}_next\[$bit\]]
     if {[dict exists $events $bit]} {
       set cell [new_cell sg13g2_mux2_1 eco_sc_${counter}_mux_$bit]
-      connect $cell S [dict get $clear_n $counter]
+      connect $cell S [clear_of $counter $bit]
       connect $cell A1 $old_data
       connect $cell A0 [signal [dict get $events $bit]]
       connect $cell X $net
     } else {
       set cell [new_cell sg13g2_and2_1 eco_sc_${counter}_and_$bit]
-      connect $cell A [dict get $clear_n $counter]
+      connect $cell A [clear_of $counter $bit]
       connect $cell B $old_data
       connect $cell X $net
     }
@@ -298,7 +330,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
   set net [new_net eco_sc_link_drops_count_kept\[$bit\]]
   set cell [new_cell sg13g2_and2_1 eco_sc_link_drops_count_and_$bit]
-  connect $cell A [dict get $clear_n link_drops_count]
+  connect $cell A [clear_of link_drops_count $bit]
   connect $cell B $count_net
   connect $cell X $net
   foreach iterm $loads {
@@ -434,7 +466,7 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 -top_routing_layer Metal4
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }
