@@ -363,8 +363,8 @@ frozen RTL with the patch, from the west port through ``acs_west_in`` to the cou
 queue, and compared with the specification. In the rows below, word T is the word held in the west
 input register during cycle T. A clear in word T sets the counter at the edge that ends word T, and a
 readback in word T+1 captures the counter as it stands after that edge. The review found no fault in
-the RTL patch. It found one row of the specification that describes a case that cannot occur (E2) and
-a bench that still expects release 1.1 (E13).
+the RTL patch. It found one row of the specification that described a case that cannot occur (E2),
+since corrected, and a bench that still expected release 1.1 (E13), since patched.
 
 Everything that the clear should leave alone was proved rather than worked by hand. ``make
 eco-equiv`` places ``acs_config`` of release 1.1 and of the patched copy side by side in a
@@ -424,28 +424,28 @@ and the layout are left to the ECO's sign-off configuration.
        held (for example ready low).
      - none
      - The clear has priority and loads the event, so ``DROPPED`` reads 1, as specified.
-     - Bench of the patched copy, run ``status_clear``, case clear with a ``DROPPED`` event (N = 8,
-       ready held low, the write to 0xA on the word of a dropped automatic start).
+     - Bench of the patched copy, run ``config``, word 14,954 (receiver stalled, an automatic start
+       with no free pair in the word of a clear, ``DROPPED`` reads 1), and run ``saturation``, word
+       530,612 (the same at 0xFFFF).
    * - E2
      - Clear of ``DISCARDED`` in the word of a ``DISCARDED`` event. ``discard_register`` is set from
        ``discard_now``, which needs a start tag on the next word, and that word must be a sample word.
        The event is therefore counted only in the word of the start tag, never in a packet word.
      - minor
-     - Cannot meet. The specification's row gives ``DISCARDED`` reading 1 for this case. It should list
-       ``DISCARDED`` with ``RB_REJECTED`` as a case that cannot meet. A clear in the word before the
-       tag reads 1 and one in the word after reads 0. The RTL needs no change. Open in the
-       specification.
+     - Cannot meet. The specification's row first gave ``DISCARDED`` reading 1 for this case, and now
+       lists it as a case that cannot meet. A clear in the word before the tag reads 1 and one in the
+       word after reads 0. The RTL needs no change.
      - ``make eco-packet-events`` (frozen west input and sequencer, every other input free: pass, and a
-       sequencer that counts in the word before the tag fails at step 17). Bench case clear of
-       ``DISCARDED`` beside a discarding start tag.
+       sequencer that counts in the word before the tag fails at step 17). Bench run ``config``, words
+       9,233 and 10,043 (clears on either side of a discarding tag).
    * - E3
      - Clear of ``RB_REJECTED`` and a rejected readback. The rejection needs ``READ`` = 1 and the clear
        ``READ`` = 0 in the same packet.
      - none
      - Cannot meet, as specified. A readback rejected in the word before the clear is counted and
        then cleared, so ``RB_REJECTED`` reads 0.
-     - Bench case clear of ``RB_REJECTED`` after a rejected readback (17 readbacks, the clear on the
-       next word, the readback of 0xC once the queue has room).
+     - Bench run ``config``, word 19,163 (16 readbacks fill the queue, rejected readbacks on both
+       sides of the clear, ``RB_REJECTED`` reads 2 once the queue has drained).
    * - E4
      - Clear of ``LINK_DROPS`` in the word of an add of several records. ``link_drops_add`` is non-zero
        in one word only, the first core word after the link reset has ended in the core domain with an
@@ -453,22 +453,24 @@ and the layout are left to the ECO's sign-off configuration.
      - none
      - The clear loads ``link_drops_add``, so ``LINK_DROPS`` reads the records and replies counted in
        that word, as specified. A clear before that word also reads them, one after it reads 0.
-     - Bench case clear with a ``LINK_DROPS`` add (link reset in mid-record with a reply in the FIFO,
-       clears stepped one word at a time across the end of the link reset).
+     - Bench run ``config``, words 8,237, 8,398 and 8,556 (replies held in the FIFO, a link reset, and
+       a clear in the word of the add, one word before it and one after it), and word 17,077 (a link
+       reset that ends a stall drops two records, with a clear in the word of the add).
    * - E5
      - Clear of a counter at 0xFFFF. The clear is tested before the saturation test, and ``LINK_DROPS``
        loads the add without the saturating sum.
      - none
      - Reads 0, or 1 with a ``DROPPED`` event in the same word, and counts on from there, as specified.
-     - Bench case clear at 0xFFFF (``DROPPED`` driven to 0xFFFF as in ``saturation``, a clear, two more
-       drops read 2).
+     - Bench run ``saturation``, word 530,612 (``DROPPED`` at 0xFFFF, a clear in the word of a drop reads
+       1, the next drop 2).
    * - E6
      - Readback in the word right after a clear. The counter is set at the edge that ends the clear's
        word, and the readback captures it in the next word. A clear and a readback cannot share a word.
      - none
      - Returns 0, or the events of the clear's own word, as specified. Events in the readback's word
        are not yet in the value.
-     - Bench case readback right after a clear, for each of 0xA to 0xD.
+     - Bench run ``config``, words 8,866 and 17,002 (a readback in the word after each counter's
+       clear).
    * - E7
      - Core reset and a clear. The counters have ``core_reset_n`` as their asynchronous reset. A packet
        on the port while the core domain is in reset, or before the third edge after ``core_rst_n``
@@ -477,15 +479,16 @@ and the layout are left to the ECO's sign-off configuration.
      - none
      - The reset wins and the counters read 0, as specified. A clear is taken from the first word after
        the reset, like any packet.
-     - Bench case core reset and a clear (counters non-zero, a core reset at the minimum length with a
-       write to 0xA on the port during it, then a clear on the first word taken and a drop after it).
+     - Bench run ``config``, word 21,289 (all four counters above 0, a clear in the last word before
+       ``core_rst_n`` falls, a clear in the first word after the release, every counter reads 0).
    * - E8
      - Write to ``ID`` (0xE) or to 0xF. The clear decodes 0xA to 0xD only, and the staged registers
        0x0 to 0x9 only.
      - none
      - Ignored, as specified. Such writes are inside the ``unchanged`` task, so they behave as in
        release 1.1 in every cycle.
-     - ``make eco-equiv`` task ``unchanged``. Bench case write to ID and 0xF.
+     - ``make eco-equiv`` task ``unchanged``. Bench run ``config``, word 8,028 (writes to 0xE and 0xF
+       between readbacks).
    * - E9
      - Clear and the 128-word rule. The clear drives only the four counters. ``written``,
        ``since_write`` and the staged clock gates decode 0x0 to 0x9.
@@ -493,13 +496,14 @@ and the layout are left to the ECO's sign-off configuration.
      - A clear neither waits for the rule nor restarts it, and touches no staged or active register,
        as specified.
      - ``make eco-equiv`` task ``setting``, with ``make eco-equiv-case`` failing a clear that restarts
-       the count. Bench case clear beside a staged write (``INT_LENGTH`` written 128 words before a
-       start and ``DROPPED`` cleared 60 words before it, the new length in force at that start).
+       the count. Bench run ``config``, word 8,866 (clears of 0xA to 0xD and writes to 0xE and 0xF 127
+       to 1 words before a start, and ``BAND_ENABLE`` written 200 words before it is in force at
+       that start).
    * - E10
      - ``ID`` value. ``ID_VALUE`` is ``{7'd0, 4'd2, 8'(LAGS)}``.
      - none
      - 0x00218 for 24 lags, version 2 in bits 11:8, as specified.
-     - Bench case ID version.
+     - Bench runs ``config``, ``latency`` and ``reset_core`` (every ``ID`` reply reads 0x00218).
    * - E11
      - Clear taken with its packet word. The west port has no ready. ``acs_west_in`` registers the port,
        the packet fields come straight from that register, and the clear decodes them in the same
@@ -507,7 +511,7 @@ and the layout are left to the ECO's sign-off configuration.
        (E7), and no other word is dropped.
      - none
      - The clear takes effect in the word in which its packet is taken, as specified.
-     - Bench cases E1, E6 and E7.
+     - Bench run ``config`` (the words of E1, E6 and E7).
    * - E12
      - Every other port and register, cycle for cycle, for every input sequence without a write to
        0xA to 0xD and a readback of 0xE.
@@ -521,6 +525,6 @@ and the layout are left to the ECO's sign-off configuration.
        ``latency``, ``config`` and ``reset_core`` failed on the ID reply, expecting 0x80700118 and
        seeing 0x80700218.
      - moderate
-     - The RTL is right. The model must read version 2 and clear a counter on a write to 0xA to 0xD,
-       and the vectors must be written again from it in the patched copy. Open.
-     - The same sign-off bench run once the model and vectors are patched.
+     - The RTL is right. The model and generator are patched too (``model.patch``, ``tb.patch``), and
+       ``make eco-patch`` writes the copy's vectors from them. Closed.
+     - ``make ci-eco-bench`` and the bench of the ECO's sign-off (16 of 16).

@@ -466,7 +466,7 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -drc_report_iter_step 5 -verbose 1 -top_routing_layer Metal4
+  -drc_report_iter_step 5 -verbose 1
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }
