@@ -465,6 +465,9 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# The detailed router checks every net's guides against its layers, and release 1.1's nets have
+# guides on Metal5, so it gets the flow's range. The new guides lie on Metal2 to Metal4.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 foreach {net rule} $clock_rules {
