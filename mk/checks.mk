@@ -33,7 +33,7 @@ SIGNOFF_SCRIPTS := build/signoff_scripts
 # CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
 CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case timing-agree-case reset-xcheck-case scan-shift-case \
 	hold-buffers-case gds-off-list-case check-views-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed flow-checks-case \
-	view-timing-case antenna-strict-case
+	antenna-strict-case
 
 ci:
 	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
@@ -135,20 +135,6 @@ antenna-strict-case:
 		--work $(CASES)/antenna_strict > $(CASES)/antenna_strict.log; test $$? -eq 1
 	grep "antenna_strict: 1 violations of Ant.b_Metal2" $(CASES)/antenna_strict.log
 	grep "antenna_strict: FAIL 6 violations in 31 rule categories" $(CASES)/antenna_strict.log
-
-# Sign-off's setup slack on east_count_valid is 0.6 ns from the view's once the mean arrival is taken
-# out. Without its reference lines the sign-off file gives no mean arrival, so the check stops.
-.PHONY: view-timing-case
-
-view-timing-case:
-	@mkdir -p $(CASES)
-	$(PYTHON) scripts/view_timing.py tests/cases/view_timing_tiny.lib tests/cases/view_timing_signoff.tsv \
-		--work $(CASES)/view_timing > $(CASES)/view_timing.log; test $$? -eq 1
-	grep "FAIL setup east_count_valid core_clk: view 0.088, sign-off 2.788, residual +0.600 ns" $(CASES)/view_timing.log
-	grep -v "^reference" tests/cases/view_timing_signoff.tsv > $(CASES)/view_timing_no_reference.tsv
-	$(PYTHON) scripts/view_timing.py tests/cases/view_timing_tiny.lib $(CASES)/view_timing_no_reference.tsv \
-		--work $(CASES)/view_timing > $(CASES)/view_timing_no_reference.log; test $$? -eq 2
-	grep "ERROR .*view_timing_no_reference.tsv has no reference lines" $(CASES)/view_timing_no_reference.log
 
 # Full sign-off from a clean flow; every step runs and reports, failures are the next work
 signoff:

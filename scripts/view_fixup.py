@@ -99,6 +99,120 @@ def fix_lef(args):
           f"{' '.join(sorted(supplies))}, {len(exact_top)} TopMetal1 obstructions")
 
 
+def read_table(path, kinds):
+    """{kind: {key: value}} of a tab-separated file of flow/views_boundary.tcl, views_liberty.tcl or views_drivers.tcl."""
+    found = {kind: {} for kind in kinds}
+    widths = dict(load=3, check=6, delay=6, driver=5)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"view_fixup: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] not in kinds or len(fields) != widths[fields[0]]:
+                raise ValueError
+            found[fields[0]][tuple(fields[1:-1])] = float(fields[-1])
+        except ValueError:
+            sys.exit(f"view_fixup: unparsed line {number} in {path}: {line}")
+    for kind, values in found.items():
+        if not values:
+            sys.exit(f"view_fixup: {path} has no {kind} lines")
+    return found
+
+
+def interpolate(index, values, x):
+    """The table at x, linear between points and beyond the ends as OpenSTA reads a 1D table."""
+    for low in range(len(index) - 1):
+        if x <= index[low + 1] or low == len(index) - 2:
+            break
+    x0, x1 = index[low], index[low + 1]
+    return values[low] + (values[low + 1] - values[low]) * (x - x0) / (x1 - x0)
+
+
+def numbers(line):
+    return [float(value) for value in re.search(r'"([^"]*)"', line).group(1).split(",")]
+
+
+def derate_arc(pin, lines, timing, side):
+    """One timing() group of pin with its check or clock-to-output values derated."""
+    text = "".join(lines)
+    clock = re.search(r'related_pin : "([^"]+)"', text)
+    kind = re.search(r"timing_type : (\w+);", text).group(1)
+    if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        return lines, 0
+    checks = dict(setup_rising="setup", recovery_rising="setup", hold_rising="hold")
+    if not clock or (kind not in checks and kind != "rising_edge"):
+        sys.exit(f"view_fixup: {pin} has a {kind} arc, which the derating does not cover")
+    clock = clock.group(1)
+
+    def lookup(table, key, what):
+        if key not in timing[table]:
+            sys.exit(f"view_fixup: no {what} for {' '.join(key)}")
+        return timing[table][key]
+
+    out = []
+    moved = 0
+    index = None
+    group = None
+    for line in lines:
+        opened = re.match(r"\s*(rise|fall)_(constraint|transition)\(|\s*cell_(rise|fall)\(", line)
+        if opened:
+            group = (opened.group(1) or opened.group(3), "delay" if opened.group(3) else opened.group(2))
+        if "index_1(" in line:
+            index = numbers(line)
+        if "values(" in line and group and group[1] in ("constraint", "delay"):
+            edge = group[0]
+            values = numbers(line)
+            if group[1] == "constraint":
+                check = checks[kind]
+                key = (pin, clock, edge, check)
+                shift = lookup("nominal", key, "underated slack") - lookup("derated", key, "derated slack")
+                if check == "setup":
+                    shift += lookup("driver", (clock, "rise", "min"), "driver delay")
+                    shift -= lookup("driver", (pin, edge, "max"), "driver delay")
+                else:
+                    shift += lookup("driver", (pin, edge, "min"), "driver delay")
+                    shift -= lookup("driver", (clock, "rise", "max"), "driver delay")
+            else:
+                wanted = "max" if side == "late" else "min"
+                arrival = lookup("delay", (pin, clock, edge, wanted), "derated arrival")
+                arrival -= lookup("driver", (clock, "rise", wanted), "driver delay")
+                shift = arrival - interpolate(index, values, lookup("load", (pin,), "load"))
+            values = [value + shift for value in values]
+            line = re.sub(r'"[^"]*"', '"' + ",".join(f"{value:.5f}" for value in values) + '"', line)
+            moved += 1
+        out.append(line)
+    return out, moved
+
+
+def derate(text, timing, side):
+    """Every check and clock-to-output arc of the view, derated as sign-off times the block."""
+    lines = text.splitlines(keepends=True)
+    out = []
+    pin = None
+    arc = None
+    depth = 0
+    moved = 0
+    for line in lines:
+        opened = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if opened:
+            pin = opened.group(1)
+        if arc is None and re.match(r"\s*timing\(\)\s*\{", line):
+            arc, depth = [], 0
+        if arc is None:
+            out.append(line)
+            continue
+        arc.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth == 0:
+            lines_out, count = derate_arc(pin, arc, timing, side)
+            out.extend(lines_out)
+            moved += count
+            arc = None
+    return "".join(out), moved
+
+
 def fix_liberty(args):
     text = open(args.liberty).read()
     nominal = re.search(r"^  nom_voltage\s*:\s*([0-9.]+)\s*;\n", text, re.M)
@@ -115,8 +229,20 @@ def fix_liberty(args):
         text, count = re.subn(pattern, replacement, text)
         if count != 1:
             sys.exit(f"view_fixup: supply pin {name} not found as a plain input in {args.liberty}")
+
+    # The early view is read for min delays beside the late one, so it needs a library name of its own
+    boundary = read_table(args.boundary, ("load", "check", "delay"))
+    timing = dict(load=boundary["load"], derated=boundary["check"], delay=boundary["delay"],
+                  nominal=read_table(args.nominal, ("check",))["check"],
+                  driver=read_table(args.drivers, ("driver",))["driver"])
+    text, moved = derate(text, timing, args.side)
+    if args.side == "early":
+        text, count = re.subn(r"^library \((\w+)\)", r"library (\1_early)", text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"view_fixup: no library name in {args.liberty}")
     open(args.out, "w").write(text)
-    print(f"view_fixup: {args.out}: supplies {' '.join(SUPPLIES)} at {nominal.group(1)} V")
+    print(f"view_fixup: {args.out}: {args.side} view, {moved} tables derated, supplies {' '.join(SUPPLIES)} "
+          f"at {nominal.group(1)} V")
 
 
 def main():
@@ -130,6 +256,10 @@ def main():
     lef.add_argument("--out", required=True)
     liberty = commands.add_parser("liberty")
     liberty.add_argument("liberty")
+    liberty.add_argument("--boundary", required=True)
+    liberty.add_argument("--nominal", required=True)
+    liberty.add_argument("--drivers", required=True)
+    liberty.add_argument("--side", choices=("late", "early"), required=True)
     liberty.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "lef":

@@ -1,23 +1,22 @@
 #!/usr/bin/env python3
-"""Compares the port slack of the slow Liberty view in a wrapper with sign-off's flat port slack."""
+"""Compares the port slack of the Liberty views in a wrapper with flat timing of the block in the same wrapper."""
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tomllib
 from pathlib import Path
 
 MODE = "func"
-CELL_LIB = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+ROOT = Path(__file__).resolve().parent.parent
 
-# Sign-off counts a port budget from the mean clock arrival at the registers and the view from the
-# clock pin, with the block's own arrival in its arcs, so the two slacks differ by that mean. Beyond
-# it, sign-off takes its reference register's late arrival for setup and its early one for hold, 0.21 ns
-# either side of the mean at the slow corner, and counts the outside sg13g2_buf_4 on each clock port
-# (0.20 to 0.28 ns) into every arrival, which the view leaves to the chip. Together they reach 0.45 ns
-# at most, on input hold.
-TOLERANCE = 0.5
+# A view may be at most this much more optimistic or more pessimistic than flat timing, in ns
+OPTIMISTIC = 0.020
+PESSIMISTIC = 0.100
+
+TIME_LIMIT = 1800
 
 
 def stop(message):
@@ -69,22 +68,28 @@ def read_limits(path):
     return lines
 
 
-def run_sta(view_lib, cell_lib, limits, work):
-    script = Path(__file__).with_name("view_timing.tcl")
-    result = work / "view_slack.tsv"
+def run_side(tool, environment, work, side):
+    result = work / f"{side}.tsv"
     result.unlink(missing_ok=True)
-    environment = dict(os.environ, ACS_VIEW_LIB=str(view_lib), ACS_CELL_LIB=str(cell_lib),
-                       ACS_LIMITS=str(limits), ACS_WORK=str(work))
-    with open(work / "sta.log", "w") as log:
-        status = subprocess.run(["sta", "-no_splash", "-exit", str(script)], env=environment,
-                                stdout=log, stderr=subprocess.STDOUT).returncode
-    text = (work / "sta.log").read_text()
-    if status != 0 or "Error" in text:
-        stop(f"sta failed (exit {status}), see {work / 'sta.log'}")
-    return result
+    log_path = work / f"{side}.log"
+    environment = dict(os.environ, **environment, ACS_SIDE=side, ACS_WORK=str(work), ACS_OUT=str(result),
+                       ACS_FLOW=str(ROOT / "flow"))
+    command = [tool, "-no_splash", "-exit", str(ROOT / "scripts" / "view_timing.tcl")]
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=TIME_LIMIT).returncode
+    except FileNotFoundError:
+        stop(f"no {tool} on the path")
+    except subprocess.TimeoutExpired:
+        stop(f"the {side} side ran past {TIME_LIMIT} s, see {log_path}")
+    text = log_path.read_text()
+    if status != 0 or re.search(r"^(\[ERROR|Error)", text, re.M) or not result.is_file():
+        stop(f"the {side} side failed (exit {status}), see {log_path}")
+    return read_slacks(result)
 
 
-def read_view(path):
+def read_slacks(path):
     rows = {}
     lines = read_file(path).splitlines()
     if not lines or lines[0] != "port\tdirection\tclock\tsetup\thold":
@@ -104,145 +109,94 @@ def read_view(path):
     return rows
 
 
-def instance(pin):
-    return pin.rsplit("/", 1)[0]
+def group(port):
+    return re.sub(r"\[\d+\]$", "", port)
 
 
-def read_signoff(path):
-    ports, references, sinks, bound, delays, slacks = {}, {}, {}, set(), {}, []
-    for line in read_file(path).splitlines():
-        fields = line.split("\t")
-        kind = fields[0]
-        if kind == "port":
-            if len(fields) < 6 or fields[5] not in ("0", "1"):
-                stop(f"unparsed port line in {path}: {line}")
-            if fields[5] == "0":
-                ports[fields[1]] = fields[2]
-        elif kind == "reference":
-            if len(fields) != 4:
-                stop(f"unparsed reference line in {path}: {line}")
-            try:
-                references[fields[1]] = float(fields[3])
-            except ValueError:
-                stop(f"unparsed reference line in {path}: {line}")
-        elif kind == "sink":
-            if len(fields) != 4:
-                stop(f"unparsed sink line in {path}: {line}")
-            sinks[instance(fields[2])] = fields[1]
-        elif kind == "sdc" and len(fields) > 2 and fields[1] in ("set_input_delay", "set_output_delay"):
-            clock = [field[7:] for field in fields if field.startswith("clocks:")]
-            port = [field[6:] for field in fields if field.startswith("ports:")]
-            if len(clock) != 1 or len(port) != 1:
-                stop(f"unparsed port delay in {path}: {line}")
-            delays[port[0]] = clock[0]
-        elif kind == "sdc" and len(fields) > 2 and fields[1] == "set_max_delay" and "-from" in fields:
-            named = fields[fields.index("-from") + 1].split()
-            bound.update(name[6:] for name in named if name.startswith("ports:"))
-        elif kind == "slack":
-            if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
-                stop(f"unparsed slack line in {path}: {line}")
-            try:
-                slacks.append((fields[1], fields[3] == "1", float(fields[4]), fields[5], fields[6]))
-            except ValueError:
-                stop(f"unparsed slack line in {path}: {line}")
-    for section, found in (("port", ports), ("reference", references), ("sink", sinks), ("slack", slacks),
-                           ("port delay", delays)):
-        if not found:
-            stop(f"{path} has no {section} lines")
-
-    # Each line is the worst path into one endpoint. An output is an endpoint, so its worst path is
-    # listed. An input is listed only where it starts an endpoint's worst path, so its figure is an
-    # upper bound.
-    worst = {}
-    for side, at_port, slack, endpoint, startpoint in slacks:
-        port, other = (endpoint, startpoint) if at_port else (startpoint, endpoint)
-        if port not in ports:
-            continue
-        clock = sinks.get(instance(other), delays.get(port))
-        key = (port, clock, "setup" if side == "max" else "hold")
-        worst[key] = min(slack, worst.get(key, slack))
-    return ports, references, bound, worst
+def compare(corner, view, flat):
+    """Rows of (port, clock, check, view, flat, residual) and the failures among them."""
+    if set(view) != set(flat):
+        stop(f"{corner}: the view and flat timing differ in ports and clocks: "
+             f"{' '.join(sorted(f'{port}/{clock}' for port, clock in set(view) ^ set(flat)))}")
+    rows, failures = [], []
+    for (port, clock), mine in sorted(view.items()):
+        theirs = flat[port, clock]
+        for check in ("setup", "hold"):
+            if mine[check] is None and theirs[check] is None:
+                continue
+            if mine[check] is None or theirs[check] is None:
+                failures.append(f"{corner} {check} {port} {clock}: view {mine[check]}, flat {theirs[check]}, "
+                                f"one side has no path")
+                continue
+            residual = mine[check] - theirs[check]
+            rows.append((port, clock, check, mine[check], theirs[check], residual))
+            if residual > OPTIMISTIC + 5e-5:
+                failures.append(f"{corner} {check} {port} {clock}: view {mine[check]:.3f}, flat {theirs[check]:.3f}, "
+                                f"optimistic by {residual:.3f} ns")
+            elif residual < -PESSIMISTIC - 5e-5:
+                failures.append(f"{corner} {check} {port} {clock}: view {mine[check]:.3f}, flat {theirs[check]:.3f}, "
+                                f"pessimistic by {-residual:.3f} ns")
+    return rows, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view_lib", type=Path, help="slow Liberty view, acs_core_slow_1p08V_125C.lib")
-    parser.add_argument("signoff", type=Path, help="sign-off's sta.tsv of function mode at the slow corner")
-    parser.add_argument("--limits", type=Path, default=Path("signoff/acs_core.limits.toml"))
-    parser.add_argument("--cell-lib", type=Path, default=Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / CELL_LIB)
+    parser.add_argument("--views", type=Path, required=True, help="folder of acs_core_CORNER.lib, _early.lib and .spef")
+    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBS"),
+                        help="corner name and its cell Liberty files, separated by spaces")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb", type=Path, help="the block's database, read by openroad")
+    source.add_argument("--netlist", type=Path, help="the block's netlist, read by sta")
+    parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / "acs_core.limits.toml")
     parser.add_argument("--work", type=Path, default=Path("build/view_timing"))
     args = parser.parse_args()
 
-    read_file(args.view_lib)
-    read_file(args.cell_lib)
-    args.work.mkdir(parents=True, exist_ok=True)
-    limits = args.work / "limits.tsv"
-    limits.write_text("".join("\t".join(str(field) for field in line) + "\n" for line in read_limits(args.limits)))
-    ports, references, bound, signoff = read_signoff(args.signoff)
-    view = read_view(run_sta(args.view_lib, args.cell_lib, limits, args.work))
+    limits = read_limits(args.limits)
+    block = args.odb or args.netlist
+    if not block.is_file():
+        stop(f"cannot read {block}")
+    flat_source = dict(ACS_ODB=str(block)) if args.odb else dict(ACS_NETLIST=str(block))
+    flat_tool = "openroad" if args.odb else "sta"
 
-    viewed = {port for port, clock in view}
-    if viewed != set(ports):
-        stop(f"the view and sign-off differ in ports: {' '.join(sorted(viewed ^ set(ports)))}")
-    for port, clock, check in signoff:
-        if (port, clock) not in view:
-            stop(f"sign-off times {port} against {clock}, the view has no arc for it")
+    table, failures = [], []
+    for corner, libs in args.corner:
+        libs = libs.split()
+        for path in libs:
+            read_file(Path(path))
+        late = args.views / f"acs_core_{corner}.lib"
+        early = args.views / f"acs_core_{corner}_early.lib"
+        spef = args.views / f"acs_core_{corner}.spef"
+        for path in (late, early, spef):
+            read_file(path)
+        work = args.work / corner
+        work.mkdir(parents=True, exist_ok=True)
+        (work / "limits.tsv").write_text("".join("\t".join(str(field) for field in line) + "\n" for line in limits))
+        common = dict(ACS_CELL_LIBS=" ".join(libs), ACS_LIMITS=str(work / "limits.tsv"))
+        view = run_side("sta", dict(common, ACS_VIEW_LIB=str(late), ACS_VIEW_EARLY_LIB=str(early)), work, "view")
+        flat = run_side(flat_tool, dict(common, **flat_source, ACS_SPEF=str(spef)), work, "flat")
+        rows, missed = compare(corner, view, flat)
+        table.extend((corner,) + row for row in rows)
+        failures.extend(missed)
+        with open(work / "comparison.tsv", "w") as stream:
+            stream.write("port\tclock\tcheck\tview\tflat\tresidual\n")
+            for port, clock, check, mine, theirs, residual in rows:
+                stream.write(f"{port}\t{clock}\t{check}\t{mine:.4f}\t{theirs:.4f}\t{residual:+.4f}\n")
 
-    # The wrapper launches inputs and captures outputs at the clock pin, sign-off at the mean arrival
-    counts = dict(ok=0, off=0, bound=0, upper=0, unlisted=0)
-    table = []
-    for (port, clock), row in sorted(view.items()):
-        for check in ("setup", "hold"):
-            mine, theirs = row[check], signoff.get((port, clock, check))
-            if mine is None and theirs is None:
-                continue
-            if mine is None:
-                table.append((port, clock, check, None, theirs, None, None, "off"))
-                counts["off"] += 1
-                print(f"view_timing: FAIL {check} {port} {clock}: sign-off {theirs:.3f} ns, the view has no path")
-                continue
-            if theirs is None:
-                status = "unlisted" if row["direction"] == "input" else "off"
-                table.append((port, clock, check, mine, None, None, None, status))
-                counts[status] += 1
-                if status == "off":
-                    print(f"view_timing: FAIL {check} {port} {clock}: view {mine:.3f} ns, sign-off has no path")
-                continue
-            sign = 1 if (row["direction"] == "input") == (check == "setup") else -1
-            expected = sign * references[clock]
-            residual = mine - theirs - expected
-            if port in bound:
-                status = "bound"
-            elif abs(residual) <= TOLERANCE:
-                status = "ok"
-            elif row["direction"] == "input" and residual < 0:
-                status = "upper"
-            else:
-                status = "off"
-                print(f"view_timing: FAIL {check} {port} {clock}: view {mine:.3f}, sign-off {theirs:.3f}, "
-                      f"residual {residual:+.3f} ns")
-            counts[status] += 1
-            table.append((port, clock, check, mine, theirs, mine - theirs, residual, status))
-
-    def number(value):
-        return "-" if value is None else f"{value:.3f}"
-
-    heading = ("port", "clock", "check", "view", "sign-off", "difference", "residual", "status")
-    with open(args.work / "comparison.tsv", "w") as stream:
-        for row in [heading] + table:
-            stream.write("\t".join(field if isinstance(field, str) else number(field) for field in row) + "\n")
-    print(f"{heading[0]:24} {heading[1]:9} {heading[2]:6} {heading[3]:>8} {heading[4]:>9} {heading[5]:>11} "
-          f"{heading[6]:>9}  {heading[7]}")
-    for port, clock, check, mine, theirs, difference, residual, status in table:
-        print(f"{port:24} {clock:9} {check:6} {number(mine):>8} {number(theirs):>9} {number(difference):>11} "
-              f"{number(residual):>9}  {status}")
-    for clock, arrival in sorted(references.items()):
-        print(f"view_timing: {clock} mean arrival {arrival:.3f} ns, expected difference +{arrival:.3f} ns on input setup "
-              f"and output hold, -{arrival:.3f} ns on input hold and output setup")
-    print(f"view_timing: {'FAIL' if counts['off'] else 'PASS'}, {counts['ok']} checks within {TOLERANCE} ns, "
-          f"{counts['off']} off, {counts['upper']} below sign-off's upper bound for an input, "
-          f"{counts['unlisted']} inputs not listed by sign-off, {counts['bound']} on reset bounds not judged")
-    sys.exit(1 if counts["off"] else 0)
+    # Residual is view less flat slack, so a positive one is optimistic
+    groups = {}
+    for corner, port, clock, check, mine, theirs, residual in table:
+        key = (corner, group(port), clock, check)
+        low, high, count = groups.get(key, (residual, residual, 0))
+        groups[key] = (min(low, residual), max(high, residual), count + 1)
+    print(f"{'corner':17} {'ports':20} {'clock':9} {'check':6} {'count':>5} {'residual ns':>17}")
+    for (corner, name, clock, check), (low, high, count) in sorted(groups.items()):
+        print(f"{corner:17} {name:20} {clock:9} {check:6} {count:5} {low:+8.3f} {high:+8.3f}")
+    for failure in failures:
+        print(f"view_timing: FAIL {failure}")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"view_timing: {verdict}, {len(table)} checks at {len(args.corner)} corners, {len(failures)} beyond "
+          f"{OPTIMISTIC * 1000:.0f} ps optimistic or {PESSIMISTIC * 1000:.0f} ps pessimistic")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -1,38 +1,14 @@
-# Port slack of the slow Liberty view of acs_core in a wrapper
+# Port slack of acs_core in a wrapper, either as its Liberty views or flat as its netlist and SPEF
 
-read_liberty $::env(ACS_VIEW_LIB)
-read_liberty $::env(ACS_CELL_LIB)
-set_cmd_units -time ns -capacitance fF
+set side $::env(ACS_SIDE)
 set work $::env(ACS_WORK)
-
-# Wrapper netlist from the view's own ports
-set block [get_lib_cells */acs_core]
-set header {}
-set declarations {}
-set connections {}
-set ports [$block liberty_port_iterator]
-while {[$ports has_next]} {
-  set port [$ports next]
-  if {[$port is_pwr_gnd]} continue
-  set name [$port bus_name]
-  set range ""
-  regexp {^([^\[]+)(\[\d+:\d+\])$} $name -> name range
-  lappend header $name
-  lappend declarations "  [get_property $port direction] $range $name;"
-  lappend connections "    .$name\($name\)"
-}
-$ports finish
-
 set wrapper [file join $work acs_core_wrapper.v]
-set stream [open $wrapper w]
-puts $stream "module acs_core_wrapper ([join $header {, }]);"
-puts $stream [join $declarations \n]
-puts $stream "  acs_core u_core (\n[join $connections ,\n]\n  );"
-puts $stream endmodule
-close $stream
+set wrapper_sdc [file join $work wrapper.sdc]
+set port_list [file join $work ports.tsv]
 
-read_verilog $wrapper
-link_design acs_core_wrapper
+foreach lib $::env(ACS_CELL_LIBS) {
+  read_liberty $lib
+}
 
 # Limits of function mode, as scripts/view_timing.py resolved them
 set clocks {}
@@ -57,27 +33,6 @@ proc first_rule {kind name} {
   error "view_timing: no $kind entry for $name"
 }
 
-# Clocks at the wrapper's clock ports
-dict for {name values} $clocks {
-  lassign $values period hold_uncertainty setup_uncertainty
-  create_clock -name $name -period $period [get_ports $name]
-  set_clock_uncertainty -setup $setup_uncertainty [get_clocks $name]
-  set_clock_uncertainty -hold $hold_uncertainty [get_clocks $name]
-}
-
-# OpenSTA times an ideal clock into a block model less the view's clock tree delay, the smallest for
-# some checks and the largest for others. Propagated clocks use the arcs as written, and with no cell
-# or parasitics ahead of the block they still reach its clock pins at time 0.
-set_propagated_clock [all_clocks]
-
-# Function mode
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# The view's arcs were written with sign-off's derates, so only the outside driver is derated here
-set driver [lindex [first_rule driver *] 0]
-set_timing_derate -early 0.95 -cell_delay [get_lib_cells */$driver]
-set_timing_derate -late 1.05 -cell_delay [get_lib_cells */$driver]
-
 # The clocks of a port, from the view's check and clock-to-output arcs
 proc port_clocks {port} {
   set found {}
@@ -90,52 +45,110 @@ proc port_clocks {port} {
   return [lsort -unique $found]
 }
 
-# Budgets, drivers and loads
-set reset_ports {core_rst_n link_rst_n}
-set port_table {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {[dict exists $clocks $name]} continue
-  set direction [get_property $port direction]
-  set port_clocks [port_clocks $port]
-  dict set port_table $name [list $direction $port_clocks]
+if {$side eq "view"} {
+  # Late view for max delays and checks, early view for min
+  read_liberty -max $::env(ACS_VIEW_LIB)
+  read_liberty -min $::env(ACS_VIEW_EARLY_LIB)
+  source $::env(ACS_FLOW)/views_wrapper.tcl
+  set views [get_lib_cells */acs_core]
+  if {[llength $views] != 2} {
+    error "view_timing: expected the late and early acs_core, found [llength $views]"
+  }
+  write_wrapper [lindex $views 0] $wrapper
+  read_verilog $wrapper
+  link_design acs_core_wrapper
 
-  if {$direction eq "input"} {
-    set_driving_cell -lib_cell [lindex [first_rule driver $name] 0] -pin X $port
+  set port_table {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[dict exists $clocks $name]} continue
+    dict set port_table $name [list [get_property $port direction] [port_clocks $port]]
+  }
+  set stream [open $port_list w]
+  dict for {name values} $port_table {
+    puts $stream [join [list $name {*}$values] \t]
+  }
+  close $stream
+
+  # Wrapper constraints, which the flat side reads as they are
+  set reset_clocks {core_rst_n core_clk link_rst_n link_clk}
+  set stream [open $wrapper_sdc w]
+  dict for {name values} $clocks {
+    lassign $values period hold_uncertainty setup_uncertainty
+    puts $stream "create_clock -name $name -period $period \[get_ports $name\]"
+    puts $stream "set_clock_uncertainty -setup $setup_uncertainty \[get_clocks $name\]"
+    puts $stream "set_clock_uncertainty -hold $hold_uncertainty \[get_clocks $name\]"
+  }
+  puts $stream "set_propagated_clock \[all_clocks\]"
+  foreach port [get_ports -quiet {scan_en test_mode}] {
+    puts $stream "set_case_analysis 0 \[get_ports [get_full_name $port]\]"
+  }
+  foreach kind {cell_delay net_delay} {
+    puts $stream "set_timing_derate -early 0.95 -$kind"
+    puts $stream "set_timing_derate -late 1.05 -$kind"
+  }
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      puts $stream "set_driving_cell -lib_cell [lindex [first_rule driver $name] 0] -pin X \[get_ports {$name}\]"
+    } else {
+      puts $stream "set_load [expr {[lindex [first_rule load $name] 0] / 1000.0}] \[get_ports {$name}\]"
+    }
+    if {[dict exists $clocks $name]} continue
+    set port_clocks [lindex [dict get $port_table $name] 1]
+    if {![llength $port_clocks]} continue
+
+    # A budget in percent is of the port's clock, the core clock's for a reset port as in the constraints
+    lassign [first_rule $direction $name] least most unit
+    set clock [expr {[dict exists $reset_clocks $name] ? "core_clk" : [lindex $port_clocks 0]}]
+    if {$unit eq "pct"} {
+      set period [lindex [dict get $clocks $clock] 0]
+      set least [expr {$least * $period / 100.0}]
+      set most [expr {$most * $period / 100.0}]
+    }
+
+    # A view cannot carry the reset ports' bound, which leaves out the clock latency, so both sides
+    # time them against their own clock as the view does. Release is synchronized inside the block,
+    # so they have no hold check.
+    if {[dict exists $reset_clocks $name]} {
+      set clock [dict get $reset_clocks $name]
+      puts $stream "set_false_path -hold -from \[get_ports {$name}\]"
+    } elseif {[llength $port_clocks] > 1} {
+      error "view_timing: $name has arcs to [join $port_clocks { and }]"
+    }
+    puts $stream "set_${direction}_delay -clock $clock -max $most \[get_ports {$name}\]"
+    puts $stream "set_${direction}_delay -clock $clock -min $least \[get_ports {$name}\]"
+  }
+  close $stream
+} else {
+  if {[info exists ::env(ACS_ODB)]} {
+    read_db $::env(ACS_ODB)
   } else {
-    set_load [lindex [first_rule load $name] 0] $port
+    read_verilog $::env(ACS_NETLIST)
+    link_design acs_core
   }
-  if {![llength $port_clocks]} continue
+  source $::env(ACS_FLOW)/views_common.tcl
+  read_parasitics_whole $::env(ACS_SPEF)
+  set port_table {}
+  set stream [open $port_list]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name direction port_clocks
+    dict set port_table $name [list $direction $port_clocks]
+  }
+  close $stream
+}
 
-  # A budget in percent is of the port's clock. The reset ports take the core clock's, as the
-  # constraints do.
-  lassign [first_rule $direction $name] least most unit
-  set clock [expr {$name in $reset_ports ? "core_clk" : [lindex $port_clocks 0]}]
-  if {$unit eq "pct"} {
-    set period [lindex [dict get $clocks $clock] 0]
-    set least [expr {$least * $period / 100.0}]
-    set most [expr {$most * $period / 100.0}]
-  }
+read_sdc $wrapper_sdc
 
-  # A reset port keeps the form of the constraints, a bound from the pin and no hold check, since
-  # its release is synchronized inside the block
-  if {$name in $reset_ports} {
-    set_input_delay 0.0 -clock [lindex $port_clocks 0] $port
-    set_max_delay $most -from $port
-    set_false_path -hold -from $port
-    continue
-  }
-
-  if {[llength $port_clocks] > 1} {
-    error "view_timing: $name has arcs to [join $port_clocks { and }]"
-  }
-  set_${direction}_delay -clock $clock -max $most $port
-  set_${direction}_delay -clock $clock -min $least $port
+# The view's arcs carry the block's own derates
+if {$side eq "view"} {
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_core]
+  set_timing_derate -late 1.0 -cell_delay [get_cells u_core]
 }
 
 # Worst setup and hold slack of each port and clock
-set result [file join $work view_slack.tsv]
-set stream [open $result w]
+set stream [open $::env(ACS_OUT) w]
 puts $stream "port\tdirection\tclock\tsetup\thold"
 dict for {name values} $port_table {
   lassign $values direction port_clocks
@@ -145,11 +158,11 @@ dict for {name values} $port_table {
   }
   foreach clock $port_clocks {
     set slacks {}
-    foreach side {max min} {
+    foreach path_side {max min} {
       if {$direction eq "input"} {
-        set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $side -sort_by_slack]
+        set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $path_side -sort_by_slack]
       } else {
-        set ends [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $side -sort_by_slack]
+        set ends [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $path_side -sort_by_slack]
       }
       set slack none
       if {[llength $ends]} {
@@ -161,4 +174,4 @@ dict for {name values} $port_table {
   }
 }
 close $stream
-puts "view_timing: wrote $result"
+puts "view_timing: $side side wrote $::env(ACS_OUT)"
