@@ -37,7 +37,7 @@ views-spef:
 	$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=views_spef ACS_ODB=$(VIEWS_ODB) \
 		ACS_SPEF_PREFIX=$(VIEWS_WORK)/extracted
 	for pair in $(VIEWS_CORNERS); do \
-		cp $(VIEWS_WORK)/extracted_$${pair#*:}.spef $(VIEWS_DIR)/acs_core_$${pair%:*}.spef || exit 1; \
+		$(PYTHON) scripts/view_fixup.py spef $(VIEWS_WORK)/extracted_$${pair#*:}.spef --out $(VIEWS_DIR)/acs_core_$${pair%:*}.spef || exit 1; \
 	done
 
 # Each corner is written in sessions of its own, because with several corners loaded the fast view
@@ -59,10 +59,10 @@ views-liberty:
 	! grep -q "set_max_delay\|source /" $(VIEWS_WORK)/model_constraints/resets.sdc $(VIEWS_WORK)/model_constraints/boundary.sdc
 	for pair in $(VIEWS_CORNERS); do corner=$${pair%:*}; \
 		$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/views_boundary.tcl RUN_LOG_NAME_STEM=views_boundary_$$corner \
-			ACS_ODB=$(VIEWS_ODB) ACS_CORNER=$$corner ACS_SPEF=$(VIEWS_DIR)/acs_core_$$corner.spef \
+			ACS_ODB=$(VIEWS_ODB) ACS_CORNER=$$corner ACS_SPEF=$(VIEWS_WORK)/extracted_$${pair#*:}.spef \
 			ACS_CONSTRAINTS=$(VIEWS_WORK)/boundary_constraints ACS_BOUNDARY=$(VIEWS_WORK)/boundary_$$corner.tsv || exit 1; \
 		$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_liberty_$$corner \
-			ACS_ODB=$(VIEWS_ODB) ACS_CORNER=$$corner ACS_SPEF=$(VIEWS_DIR)/acs_core_$$corner.spef \
+			ACS_ODB=$(VIEWS_ODB) ACS_CORNER=$$corner ACS_SPEF=$(VIEWS_WORK)/extracted_$${pair#*:}.spef \
 			ACS_CONSTRAINTS=$(VIEWS_WORK)/model_constraints ACS_NOMINAL=$(VIEWS_WORK)/nominal_$$corner.tsv \
 			ACS_LIB=$(VIEWS_WORK)/acs_core_$$corner.lib || exit 1; \
 		ACS_FLOW=$(ACS_DIR)/flow ACS_CORNER=$$corner ACS_CELL_LIB=build/cells/sg13g2_stdcell_$$corner.lib \
@@ -79,7 +79,7 @@ views-liberty:
 views-sdc:
 	for mode in func shift; do \
 		$(ORFS_VIEWS) run RUN_SCRIPT=$(ACS_DIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode ACS_ODB=$(VIEWS_ODB) \
-			ACS_MODE=$$mode ACS_SPEF=$(VIEWS_DIR)/acs_core_slow_1p08V_125C.spef ACS_SDC_OUT=$(VIEWS_DIR)/acs_core_$$mode.sdc || exit 1; \
+			ACS_MODE=$$mode ACS_SPEF=$(VIEWS_WORK)/extracted_slow.spef ACS_SDC_OUT=$(VIEWS_DIR)/acs_core_$$mode.sdc || exit 1; \
 	done
 
 check-views:
@@ -95,7 +95,7 @@ view_timing_libs = "$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_
 .PHONY: view-timing view-timing-tiny
 
 view-timing:
-	$(PYTHON) scripts/view_timing.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) --work build/view_timing \
+	$(PYTHON) scripts/view_timing.py --views $(VIEWS_DIR) --netlist $(VIEWS_DIR)/acs_core.v --work build/view_timing \
 		$(foreach pair,$(VIEW_TIMING_CORNERS),--corner $(firstword $(subst :, ,$(pair))) \
 			$(call view_timing_libs,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
 

@@ -245,6 +245,32 @@ def fix_liberty(args):
           f"at {nominal.group(1)} V")
 
 
+def fix_spef(args):
+    """The extraction's SPEF with '/' as its divider and every '/' of a flat name escaped."""
+    out = []
+    section = None
+    escaped = 0
+    with open(args.spef) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("*DIVIDER"):
+                if line.split()[1:] != ["|"]:
+                    sys.exit(f"view_fixup: {args.spef} line {number}: divider {line.split()[1:]}, expected |")
+                line = "*DIVIDER /\n"
+            elif line.startswith("*NAME_MAP") or line.startswith("*PORTS") or line.startswith("*D_NET"):
+                section = line.split()[0]
+            if section == "*NAME_MAP" and line.startswith("*") and "/" in line:
+                index, name = line.rstrip("\n").split(" ", 1)
+                line = f"{index} {name.replace('/', chr(92) + '/')}\n"
+                escaped += 1
+            elif section in ("*PORTS", "*D_NET") and "/" in line:
+                sys.exit(f"view_fixup: {args.spef} line {number} names a '/' outside the name map: {line.strip()}")
+            out.append(line)
+    if section is None:
+        sys.exit(f"view_fixup: {args.spef} has no name map, ports or nets")
+    open(args.out, "w").writelines(out)
+    print(f"view_fixup: {args.out}: divider /, {escaped} names with '/' escaped")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -261,9 +287,14 @@ def main():
     liberty.add_argument("--drivers", required=True)
     liberty.add_argument("--side", choices=("late", "early"), required=True)
     liberty.add_argument("--out", required=True)
+    spef = commands.add_parser("spef")
+    spef.add_argument("spef")
+    spef.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "lef":
         fix_lef(args)
+    elif args.command == "spef":
+        fix_spef(args)
     else:
         fix_liberty(args)
 

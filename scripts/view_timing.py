@@ -144,19 +144,13 @@ def main():
     parser.add_argument("--views", type=Path, required=True, help="folder of acs_core_CORNER.lib, _early.lib and .spef")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBS"),
                         help="corner name and its cell Liberty files, separated by spaces")
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb", type=Path, help="the block's database, read by openroad")
-    source.add_argument("--netlist", type=Path, help="the block's netlist, read by sta")
+    parser.add_argument("--netlist", type=Path, required=True, help="the block's netlist, acs_core.v")
     parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / "acs_core.limits.toml")
     parser.add_argument("--work", type=Path, default=Path("build/view_timing"))
     args = parser.parse_args()
 
     limits = read_limits(args.limits)
-    block = args.odb or args.netlist
-    if not block.is_file():
-        stop(f"cannot read {block}")
-    flat_source = dict(ACS_ODB=str(block)) if args.odb else dict(ACS_NETLIST=str(block))
-    flat_tool = "openroad" if args.odb else "sta"
+    read_file(args.netlist)
 
     table, failures = [], []
     for corner, libs in args.corner:
@@ -173,7 +167,7 @@ def main():
         (work / "limits.tsv").write_text("".join("\t".join(str(field) for field in line) + "\n" for line in limits))
         common = dict(ACS_CELL_LIBS=" ".join(libs), ACS_LIMITS=str(work / "limits.tsv"))
         view = run_side("sta", dict(common, ACS_VIEW_LIB=str(late), ACS_VIEW_EARLY_LIB=str(early)), work, "view")
-        flat = run_side(flat_tool, dict(common, **flat_source, ACS_SPEF=str(spef)), work, "flat")
+        flat = run_side("sta", dict(common, ACS_NETLIST=str(args.netlist), ACS_SPEF=str(spef)), work, "flat")
         rows, missed = compare(corner, view, flat)
         table.extend((corner,) + row for row in rows)
         failures.extend(missed)

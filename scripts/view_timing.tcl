@@ -122,12 +122,10 @@ if {$side eq "view"} {
   }
   close $stream
 } else {
-  if {[info exists ::env(ACS_ODB)]} {
-    read_db $::env(ACS_ODB)
-  } else {
-    read_verilog $::env(ACS_NETLIST)
-    link_design acs_core
-  }
+  # The wrapper only joins its ports to the block's pins, so the block is linked as the top. Under
+  # the wrapper, OpenSTA leaves the outside load off the SPEF's port nets.
+  read_verilog $::env(ACS_NETLIST)
+  link_design acs_core
   source $::env(ACS_FLOW)/views_common.tcl
   read_parasitics_whole $::env(ACS_SPEF)
   set port_table {}
