@@ -334,87 +334,132 @@ File                           Content
 ``acs_core_pg.v``              netlist with VDD and VSS and every physical cell, for the chip's LVS
 ``acs_core_CORNER.spef``       extracted parasitics at slow_1p08V_125C, typ_1p20V_25C and
                                fast_1p32V_m40C
-``acs_core_CORNER.lib``        timing model at each of those corners, in function mode
+``acs_core_CORNER.lib``        late timing model at each of those corners, in function mode:
+                               checks and the late clock-to-output, read for max delays
+``acs_core_CORNER_early.lib``  early timing model: the same checks and the early
+                               clock-to-output, read for min delays
 ``acs_core_MODE.sdc``          constraints of function mode (func) and shift mode (shift)
 ============================== =================================================================
 
 The SPEF views come from one OpenRCX extraction, as at sign-off, and differ only in the
-capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). They name
-``|`` as the path divider, as sign-off's parasitics do, because the block's flat names contain ``/``
-(``u_band0.u_correlator/...``). OpenSTA with ``acs_core.v`` reads them with every net found, and
-leaves only the outputs of the 31 dummy loads of the tree (``clkload*``, unconnected) without
-parasitics. A tool that reads them against the database must set its path divider to ``|`` while it
-reads, as ``flow/read_parasitics.tcl`` does: with ``/``, 440 nets of the balance buffers are not
-found. The views of ``release11`` were made again with commit d52d746 for this reason. The LEF leaves
-TopMetal1 open between the supply pins. Its antenna areas are those of the cells on each pin's net
-(input buffers, output drivers, and the diodes that the flow put on three inputs of ``fd_ecob``,
-``core_rst_n``, ``west_packet`` and ``west_tag[1]``), since the abstract that OpenROAD writes has
-none.
+capacitance unit of their header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast). The block's
+flat names contain ``/`` (``u_band0.u_correlator/_2645_``), so the extraction names ``|`` as its
+path divider, as sign-off's parasitics do. Read with ``acs_core.v``, such a file leaves 43,606
+drivers without parasitics in OpenSTA and in OpenROAD. The SPEF views therefore name ``/`` as the
+divider and escape every ``/`` inside a flat name (``u_band0\.u_correlator\/_2645_``). OpenSTA
+reads them with ``acs_core.v`` and finds every net, and only the outputs of the 31 dummy loads of the
+tree (``clkload*``, unconnected) have no parasitics (run ``views12``). A tool that reads parasitics
+against the database instead uses the extraction's own files with ``|``, as
+``flow/read_parasitics.tcl`` does: with ``/`` unescaped, 440 nets of the balance buffers are not
+found. The LEF leaves TopMetal1 open between the supply pins. Its antenna areas are those of the
+cells on each pin's net (input buffers, output drivers, and the diodes that the flow put on three
+inputs of ``fd_ecob``, ``core_rst_n``, ``west_packet`` and ``west_tag[1]``), since the abstract that
+OpenROAD writes has none.
 
-Each Liberty view is written in a session of its own, with that corner's parasitics, because with
-several corners loaded the fast view gets the slow clock-to-output. The outside driving cell is left
-out of the constraints that the views are written from, so no arc holds the chip's driver. Function
-mode holds ``test_mode`` and ``scan_en`` at 0, so their pins carry no arcs. Shift timing at the chip
-is done flat, with ``acs_core.v``, the SPEF views and ``acs_core_shift.sdc``.
+Function mode holds ``test_mode`` and ``scan_en`` at 0, so their pins carry no arcs in the Liberty
+views. Shift timing at the chip is done flat, with ``acs_core.v``, the SPEF views and
+``acs_core_shift.sdc``. The SDC views give the port budgets against the clock pin of one register of
+the block (``-reference_pin``), picked at the slow corner, and the chip reads them with
+``acs_core.v``. The Liberty views use the kit's cell and SRAM Liberty, and so do the flow and, since
+commit 2cf0f98, sign-off.
 
-The SDC views give the port budgets against the clock pin of one register of the block
-(``-reference_pin``), picked at the slow corner, and the chip reads them with ``acs_core.v``. The
-Liberty views use the kit's cell and SRAM Liberty, and so do the flow and, since commit 2cf0f98,
-sign-off.
+Liberty views
+-------------
 
-Liberty view against flat timing
---------------------------------
+The Liberty views fold the block's clock tree into their arcs. A setup or hold arc at an input is
+the worst check over the registers that the input reaches, counted from the clock pin, and a
+clock-to-output arc runs from the clock pin through the tree and the launching register to the
+output. OpenSTA's ``write_timing_model`` writes these arcs without the 5% derates and without the
+clock uncertainty of the constraints: its arcs came out the same with and without either. A view
+written that way is nominal, and was optimistic against sign-off's derated timing by 5% of the clock
+insertion plus the data path. For a west input at the slow corner that is about 0.1 ns of hold.
 
-The Liberty views carry the block's clock insertion inside their arcs. ``make view-timing`` checks
-how far the slow view can stand in for flat timing. It puts the view in a small wrapper, sets every
-port at its function-mode budget with the outside ``sg13g2_buf_4`` and 20 fF, holds ``scan_en`` and
-``test_mode`` at 0, and brings both clocks to the block's pins at time 0. It then compares each
-port's worst setup and hold slack with sign-off's flat slack of the same port
-(``scripts/view_timing.py``).
+The views are therefore written in three sessions per corner, each with that corner's parasitics
+alone, since with several corners loaded the fast view gets the slow delays:
 
-Sign-off counts each budget from the mean clock arrival, and the wrapper from the clock pin, so the
-two must differ by that mean (1.759 ns for ``core_clk`` and 0.627 ns for ``link_clk`` in run ``release11``,
-sign-off's reference registers). The check takes the mean out and allows 0.5 ns for the rest: sign-off
-launches and captures at its reference register's late or early arrival, and it counts the outside
-driver of each clock port into every arrival, while the view leaves the clock's driver to the chip.
-On the views of run ``release11`` (``make views`` of commit d52d746) it passes (247 checks within
-0.5 ns), with these residuals:
+1. The derated port timing of the block with the outside ``sg13g2_buf_4`` on every input, clocks
+   included, and 20 fF on every output, as the boundary constraints give them
+   (``flow/views_boundary.tcl``).
+2. The nominal model from ``write_timing_model``, with the same checks timed without derates
+   (``flow/views_liberty.tcl``). The outside driver is left out here, because the model would count
+   its delay into every arc.
+3. The delay of the outside driver into each pin of the model, as OpenSTA gives it for the view's
+   pin capacitance (``flow/views_drivers.tcl``).
 
-============================ ============ ======= ====== ======================
-Ports                        Clock        Check   Checks Residual (ns)
-============================ ============ ======= ====== ======================
-``west_*``                   ``core_clk`` setup   25     +0.186 to +0.339
-``west_*``                   ``core_clk`` hold    28     +0.255 to +0.289
-``east_count*``              ``core_clk`` setup   46     +0.020 to +0.056
-``east_count*``              ``core_clk`` hold    46     +0.050 to +0.088
-``east_spec_ready``          ``link_clk`` setup   1      +0.104
-``east_spec_ready``          ``link_clk`` hold    1      +0.171
-``east_spec_*`` outputs      ``link_clk`` setup   34     +0.091 to +0.126
-``east_spec_*`` outputs      ``link_clk`` hold    34     -0.031 to +0.011
-``scan_in``, ``scan_out``    both         both    32     -0.029 to +0.291
-============================ ============ ======= ====== ======================
+``scripts/view_fixup.py`` then moves each check arc by the derated less the nominal slack and by the
+driver delays, and sets each clock-to-output table to the derated arrival at 20 fF, less the clock
+driver's delay: the late arrival in ``acs_core_CORNER.lib`` and the early one in
+``acs_core_CORNER_early.lib``. The two views are needed because a clock-to-output arc holds one
+table, and the early and late arrivals differ by more than the derates. The kit's cells have
+different pin capacitances for min and max delays, and with them the early and late arrival of an
+output differ by 25 to 74 ps at the slow corner before the derates (run ``views12``). The check
+arcs are the same in both views. The arcs hold exactly for ``sg13g2_buf_4`` and 20 fF. Another
+driver is timed into the view's pin capacitance, which lumps the whole net, so the error grows with
+the net. The largest is on ``west_tag[1]``, whose net has 192 fF and whose driver delay into the
+lumped pin is 0.227 ns at the slow corner.
 
-A positive residual means the view is more optimistic than sign-off. The largest, on the west inputs'
-hold, is about 0.26 ns with the release 1.1 tree. On the views of release 1.0 the same check failed:
-input hold on ``core_clk`` was 0.69 to 0.74 ns more optimistic, of which about 0.3 ns was the view's
-own, since its hold arcs take the capture clock's early arrival, and the rest was sign-off's early
-reference and clock driver on a 3.35 ns tree. So a chip that times the west inputs with the view
-should keep about 0.3 ns of hold margin on them, or time them flat with ``acs_core.v`` and the SPEF.
+A chip uses the views as follows:
 
-What the comparison leaves out:
+- Read both views of a corner, ``acs_core_CORNER.lib`` for max delays and
+  ``acs_core_CORNER_early.lib`` for min delays (in OpenSTA, ``read_liberty -max`` and
+  ``read_liberty -min``). With the late view alone every output's early arrival is 0.15 to 0.39 ns
+  late at the slow corner, and output hold is optimistic by that much.
+- Apply no derate to the block. Its arcs already carry sign-off's 5% derates, so a chip that derates
+  every cell sets 1.0 on the block's instance (``set_timing_derate -cell_delay -early 1.0 -late 1.0``
+  on it) and leaves its check derate at 1.0.
+- Apply the chip's own clock uncertainty, which the views leave out, and no further margin on the
+  block's ports. The 0.3 ns of hold margin on the west inputs that release 1.1 asked for is not
+  needed with these views.
+- Time the block with propagated clocks. With an ideal clock OpenSTA times the view less its own
+  clock-tree arcs, which are nominal and taken whichever way is the more optimistic.
 
-- Sign-off lists only the worst path into each endpoint, so an input's figure there is exact only
-  where that input starts it. ``west_packet`` and ``west_tag[1]`` lie below that bound and
-  ``west_tag[0]`` has no setup line, so they are listed and not judged.
-- The reset ports are bounded from the pin with ``-ignore_clock_latency``, which no Liberty arc can
-  express, so they are listed and not judged.
-- Only the slow view in function mode is compared: not the fast or typical view, and not shift mode.
-- Neither side has crosstalk. The view's arcs carry sign-off's derates, and the wrapper applies the
-  clock uncertainties of the limits.
-- The wrapper propagates its clocks from the pins. In OpenSTA an ideal clock into the view is timed
-  less the view's own clock-tree delay, taking the smallest or the largest whichever is the more
-  optimistic for each check, so a chip that times the view with ideal clocks before its own tree is
-  built will see optimistic figures.
+The views leave out crosstalk and shift mode. A Liberty arc cannot carry a bound that leaves out
+the clock latency, so the views are written without the reset ports' bound of half a core cycle and
+without the crossing bounds. The reset ports get recovery arcs to both clocks instead, and the arc
+to the other clock lies between asynchronous clocks, so the chip cuts it. The bound itself was met
+inside the block at sign-off. The check arcs have no dependence on the input slew, and the
+clock-to-output tables keep the nominal slope over the load and the nominal output transition.
+
+Liberty views against flat timing
+---------------------------------
+
+``make view-timing`` checks that the slow and fast views can stand in for the block
+(``scripts/view_timing.py``). It times the block twice in OpenSTA under the same wrapper
+constraints: once as the two views of a corner in a small wrapper, and once flat as ``acs_core.v``
+with the SPEF view of that corner. The wrapper constraints come from the locked limits of function
+mode. Both clocks are on the block's pins with their uncertainty, the 5% derates apply, every input
+has ``sg13g2_buf_4`` and its budget against its clock, every output has 20 fF and its budget, and
+``scan_en`` and ``test_mode`` are held at 0. The reset ports are timed against their own clocks, as
+the views are. Because both sides count from the same clock pins, no mean arrival has to be taken
+out. For every input the check compares setup and hold slack to each clock, and for every output
+the clock-to-output setup and hold slack. A view may be at most 20 ps more optimistic and at most
+100 ps more pessimistic than flat timing on any of them. Any missing file, side or path, and any
+net of the SPEF view without parasitics, stops the check.
+
+On the views of run ``views12`` (``make views`` and ``make view-timing`` of commit 2762363 on the
+database of ``release11``) it passes, with 508 checks and these residuals (view less flat slack, so
+a negative one is pessimistic):
+
+=================== ============ ======= ====== ================== ==================
+Ports               Clock        Check   Checks Slow (ns)          Fast (ns)
+=================== ============ ======= ====== ================== ==================
+``west_*``          ``core_clk`` setup   28     -0.013 to -0.002   -0.005 to -0.001
+``west_*``          ``core_clk`` hold    28     -0.011 to -0.002   -0.004 to -0.001
+``east_count*``     ``core_clk`` both    92     -0.001             -0.001 to -0.000
+``east_spec_ready`` ``link_clk`` both    2      -0.006             -0.002
+``east_spec_*``     ``link_clk`` both    68     -0.004 to -0.003   -0.001
+outputs
+``scan_in``,        both         both    32     -0.004 to -0.001   -0.002 to -0.000
+``scan_out``
+``core_rst_n``,     both         setup   4      -0.019 to -0.015   -0.006 to -0.005
+``link_rst_n``
+=================== ============ ======= ====== ================== ==================
+
+The same check on the views of ``release11``, with its single view read for both max and min,
+fails on 473 of the 508 checks, every one of them optimistic: up to 0.248 ns on setup and 0.149 ns on hold of the
+west inputs, and 0.225 ns on ``east_count*`` hold, at the slow corner. The typical views are made
+the same way and are not compared. The check runs in about 30 s. ``make view-timing-tiny`` in CI
+shows it failing on a small block whose ``west_valid`` hold arc is 50 ps short.
 
 The flow's own timing of ``release``, with parasitics extracted as sign-off extracts them, agreed
 with sign-off's within 0.026 ns at the slow corner and 0.029 ns at the fast one on the 20 worst setup

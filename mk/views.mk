@@ -109,7 +109,7 @@ view-timing-tiny:
 		--corner slow_1p08V_125C $(call view_timing_libs,slow_1p08V_125C,slow_1p08V_125C) \
 		--work $(CASES)/view_timing_tiny > $(CASES)/view_timing_tiny.log; test $$? -eq 1
 	grep "FAIL slow_1p08V_125C hold west_valid core_clk: view 0.031, flat -0.019, optimistic by 0.050 ns" $(CASES)/view_timing_tiny.log
-	grep "view_timing: FAIL, 8 checks at 1 corners, 1 beyond" $(CASES)/view_timing_tiny.log
+	grep "view_timing: FAIL, 8 checks at 1 corner, 1 beyond" $(CASES)/view_timing_tiny.log
 	rm -rf $(CASES)/view_timing_no_early
 	mkdir -p $(CASES)/view_timing_no_early
 	cp $(VIEW_TIMING_TINY)/acs_core_slow_1p08V_125C.lib $(VIEW_TIMING_TINY)/acs_core_slow_1p08V_125C.spef $(CASES)/view_timing_no_early/

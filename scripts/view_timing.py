@@ -188,7 +188,8 @@ def main():
     for failure in failures:
         print(f"view_timing: FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"view_timing: {verdict}, {len(table)} checks at {len(args.corner)} corners, {len(failures)} beyond "
+    corners = f"{len(args.corner)} corner{'s' if len(args.corner) > 1 else ''}"
+    print(f"view_timing: {verdict}, {len(table)} checks at {corners}, {len(failures)} beyond "
           f"{OPTIMISTIC * 1000:.0f} ps optimistic or {PESSIMISTIC * 1000:.0f} ps pessimistic")
     sys.exit(1 if failures else 0)
 
