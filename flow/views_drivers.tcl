@@ -8,8 +8,9 @@ write_wrapper [get_lib_cells acs_core_$::env(ACS_CORNER)/acs_core] $wrapper
 read_verilog $wrapper
 link_design acs_core_wrapper
 
-# The view's pin takes its whole net as one capacitance, where the flat net has resistance too. The
-# difference reaches 40 ps on west_tag[1], whose 190 fF net runs far into the block.
+# The view's pin takes its whole net as one capacitance, where the flat net has resistance too, so
+# the driver is slower into the flat net. The difference is largest on west_tag[1], whose 192 fF net
+# runs far into the block.
 set_driving_cell -lib_cell $::env(ACS_DRIVER) -pin X [all_inputs]
 set clock_ports {}
 foreach pin [get_pins u_core/* -filter "is_clock == 1"] {

@@ -164,6 +164,9 @@ def derate_arc(pin, lines, timing, side):
         if "values(" in line and group and group[1] in ("constraint", "delay"):
             edge = group[0]
             values = numbers(line)
+            # The model's arc plus its nominal slack is the budget less the uncertainty, so the derated
+            # slack with the outside drivers gives the arc, once the driver delays that the chip will
+            # count into the view's pins are taken back out
             if group[1] == "constraint":
                 check = checks[kind]
                 key = (pin, clock, edge, check)

@@ -128,6 +128,7 @@ def compare(corner, view, flat):
                 failures.append(f"{corner} {check} {port} {clock}: view {mine[check]}, flat {theirs[check]}, "
                                 f"one side has no path")
                 continue
+            # Both slacks are rounded to 0.1 ps, hence the small allowance at each limit
             residual = mine[check] - theirs[check]
             rows.append((port, clock, check, mine[check], theirs[check], residual))
             if residual > OPTIMISTIC + 5e-5:
