@@ -16,13 +16,13 @@ set units [$block getDefUnits]
 set eco_start [clock seconds]
 source $::env(ACS_FLOW)/fences.tcl
 
-# The global router follows every net that the change adds or touches from here on. The change routes
-# on Metal1 to Metal4 with the flow's capacity margins, so that Metal5 and the grid above it keep
-# release 1.1's shapes.
-set_routing_layers -signal Metal2-Metal4
+# The global router follows every net that the change adds or touches from here on, on the flow's
+# layers and with its capacity margins
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Cells before the change
@@ -162,10 +162,13 @@ set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 puts "acs status_clear: counters centred at [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] um"
 
-# Each signal that the change reads enters through one buffer of its own, which adds a single load
-# to the design's net
+# A signal with one new load joins the design's net directly. One with several (the packet address)
+# enters through a buffer of its own, which adds a single load to the design's net.
 set taps {}
-proc signal {name} {
+proc signal {name {loads 1}} {
+  if {$loads == 1} {
+    return [nearest_copy [find_net $name] $::centre_x $::centre_y]
+  }
   if {![dict exists $::taps $name]} {
     set source [nearest_copy [find_net $name] $::centre_x $::centre_y]
     set label [string map {[ _ ] ""} $name]
@@ -180,7 +183,7 @@ proc signal {name} {
 
 # Write decode: a write packet is valid and not a readback
 set write_valid [new_net eco_sc_write_valid]
-set cell [new_cell sg13g2_nor2b_1 eco_sc_write_decode]
+set cell [new_cell sg13g2_nor2b_2 eco_sc_write_decode]
 connect $cell A [signal packet_read]
 connect $cell B_N [signal packet_valid]
 connect $cell Y $write_valid
@@ -188,7 +191,7 @@ connect $cell Y $write_valid
 set address {}
 set address_n {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend address [signal packet_address\[$bit\]]
+  lappend address [signal packet_address\[$bit\] several]
 }
 for {set bit 0} {$bit < 3} {incr bit} {
   set net [new_net eco_sc_address_n\[$bit\]]
@@ -200,7 +203,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 
 # 0xA and 0xB share 4'b101x, 0xC and 0xD share 4'b110x
 set pair_ab [new_net eco_sc_write_ab]
-set cell [new_cell sg13g2_and4_1 eco_sc_decode_ab]
+set cell [new_cell sg13g2_and4_2 eco_sc_decode_ab]
 connect $cell A $write_valid
 connect $cell B [lindex $address 3]
 connect $cell C [lindex $address_n 2]
@@ -208,7 +211,7 @@ connect $cell D [lindex $address 1]
 connect $cell X $pair_ab
 
 set pair_cd [new_net eco_sc_write_cd]
-set cell [new_cell sg13g2_and4_1 eco_sc_decode_cd]
+set cell [new_cell sg13g2_and4_2 eco_sc_decode_cd]
 connect $cell A $write_valid
 connect $cell B [lindex $address 3]
 connect $cell C [lindex $address 2]
@@ -222,7 +225,7 @@ foreach counter $counter_names pair [list $pair_ab $pair_ab $pair_cd $pair_cd] \
     low [list [lindex $address_n 0] [lindex $address 0] [lindex $address_n 0] [lindex $address 0]] {
   foreach half {low high} {
     set net [new_net eco_sc_${counter}_clear_n_$half]
-    set cell [new_cell sg13g2_nand2_1 eco_sc_${counter}_clear_$half]
+    set cell [new_cell sg13g2_nand2_2 eco_sc_${counter}_clear_$half]
     connect $cell A $pair
     connect $cell B $low
     connect $cell Y $net
@@ -465,9 +468,6 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-# The detailed router checks every net's guides against its layers, and release 1.1's nets have
-# guides on Metal5, so it gets the flow's range. The new guides lie on Metal2 to Metal4.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 foreach {net rule} $clock_rules {

@@ -3,16 +3,22 @@
 include = ["signoff/acs_core.limits.toml", "signoff/acs_core.power.toml", "signoff/acs_core.common.toml"]
 design = "build/eco/status_clear/design.json"
 
+[vars]
+# make signoff signs off the flow variant status_clear
+variant = "status_clear"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/acs_core/status_clear_synth/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/acs_core/status_clear/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/acs_core/status_clear/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acs_core/$variant/6_final.gds"
 
 [frozen]
 start = "build/flow/results/ihp-sg13g2/acs_core/base_eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO routes on Metal1 to Metal4, so every shape above stays as release 1.1 drew it
-layers = ["Metal5", "TopMetal1", "TopMetal2"]
+# Layers whose wires, vias and fill must stay as release 1.1 drew them. The ECO routes the nets that
+# it touches on the flow's signal layers, Metal2 to Metal5 with Metal1 for pin access, so only the
+# layers above are held.
+layers = ["TopMetal1", "TopMetal2"]
 
 # Targets of the change
 [[goal]]
