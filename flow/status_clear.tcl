@@ -453,11 +453,12 @@ foreach cell $new_cells {
 close $report
 puts "acs status_clear: placed at [expr {[clock seconds] - $eco_start}] s"
 
-# Routing of the new and touched nets alone: global routes, then detailed routes. The detailed router
-# reads the clock nets' tapered ends against their non-default spacing and finds 70 spacing
-# violations in release 1.1's clock routes as they stand, which it then routes again (a trial on
-# the unchanged database). Without their rules it finds one, so the rules are lifted for the route
-# and put back after it.
+# Global routes of the new and touched nets, then the detailed route, which keeps every other wire
+# unless it must move one to make room. The detailed router reads the clock nets' tapered ends
+# against their non-default spacing and finds 70 spacing violations in release 1.1's clock routes as
+# they stand, which it then routes again (a trial on the unchanged database). Without their rules it
+# finds one, so the rules are lifted for the route and put back after it. It still writes every such
+# net again, and scripts/eco_wires.py then finds the ones to restore.
 global_route -end_incremental
 
 set clock_rules {}
@@ -475,9 +476,7 @@ foreach {net rule} $clock_rules {
 }
 puts "acs status_clear: routed at [expr {[clock seconds] - $eco_start}] s, [expr {[llength $clock_rules] / 2}] net rules lifted and restored"
 
-# Nets that the change touched keep their new routes. Every other net gets its wire back from release
-# 1.1's database, because the router writes each net with a non-default rule again, and with it the
-# tapers of the clock nets.
+# Nets whose pins the change altered, for the record and for the comparison of wires that follows
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -488,107 +487,12 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(ACS_ECO_SOURCE)/6_final.odb
-set start_block [[$start_db getChip] getBlock]
-set restored 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  set start_net [$start_block findNet $name]
-  if {$start_net eq "NULL"} {
-    error "acs status_clear: net $name is not in the start database"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set start_wire [$start_net getWire]
-  if {$start_wire ne "NULL"} {
-    set wire [odb::dbWire_create $net]
-    $wire append $start_wire
-    incr restored
-  }
-}
-puts "acs status_clear: [dict size $touched] nets touched by the change and routed again, $restored wires of the others restored"
 set report [open $::env(REPORTS_DIR)/status_clear_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report $name
 }
 close $report
+puts "acs status_clear: [dict size $touched] nets touched by the change"
 
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "acs status_clear: nets without wires: [lrange $unrouted 0 9]"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# Own extraction at three corners, read back with every net found
-set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/status_clear
-set ::env(ACS_SPEF_DIVIDER) |
-source $::env(ACS_FLOW)/extract_corners.tcl
-source $::env(ACS_FLOW)/read_parasitics.tcl
-read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow
-read_parasitics $::env(ACS_SPEF_PREFIX)_fast.spef -corner fast
-report_parasitic_annotation -report_unannotated > $::env(REPORTS_DIR)/status_clear_unannotated.txt
-
-# Nets without parasitics. A driver whose pin has no net (the tree's dummy loads) needs none.
-set unannotated 0
-set report [open $::env(REPORTS_DIR)/status_clear_unannotated.txt]
-while {[gets $report line] >= 0} {
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
-    continue
-  }
-  if {![regexp {^ (\S+)$} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    error "acs status_clear: unannotated driver $pin_name not found"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
-    puts "acs status_clear: no parasitics on [get_full_name $net]"
-    incr unannotated
-  }
-}
-close $report
-puts "acs status_clear: $unannotated nets without parasitics"
-if {$unannotated} {
-  error "acs status_clear: $unannotated nets without parasitics"
-}
-
-# Timing of the change: the worst path through each new cell at the slow corner, and the whole design
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-set report [open $::env(REPORTS_DIR)/status_clear_slack.txt w]
-foreach cell $new_cells {
-  set pin ""
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  set paths [find_timing_paths -through $pin -path_delay max -corner slow]
-  if {![llength $paths]} {
-    puts $report "[$cell getName] none"
-  } else {
-    puts $report [format "%s %.3f" [$cell getName] [get_property [lindex $paths 0] slack]]
-  }
-}
-close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/status_clear_electrical.txt
-puts "acs status_clear: done at [expr {[clock seconds] - $eco_start}] s"
+write_def $::env(RESULTS_DIR)/5_status_clear_routed.def
+write_db $::env(RESULTS_DIR)/5_status_clear_routed.odb

@@ -14,6 +14,7 @@ eco-synth: eco-patch
 
 ECO_FLOW_VARIANT := $(ECO_NAME)
 ECO_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_FLOW_VARIANT)
+ECO_FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(ECO_FLOW_VARIANT)
 ECO_FLOW_START := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(SIGNED_VARIANT)
 ORFS_STATUS_CLEAR = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -26,6 +27,11 @@ eco-flow:
 	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(ECO_FLOW_VARIANT)
 	mkdir -p $(ECO_FLOW_RESULTS)
 	$(ORFS_STATUS_CLEAR) run RUN_SCRIPT=$(ACS_DIR)/flow/status_clear.tcl RUN_LOG_NAME_STEM=5_5_status_clear \
+		ACS_ECO_SOURCE=$(ECO_FLOW_START)
+	$(PYTHON) scripts/eco_wires.py $(ECO_FLOW_START)/6_final.def $(ECO_FLOW_RESULTS)/5_status_clear_routed.def \
+		--touched $(ECO_FLOW_REPORTS)/status_clear_nets.txt --restore $(ECO_FLOW_REPORTS)/status_clear_restore.txt \
+		--rerouted $(ECO_FLOW_REPORTS)/status_clear_rerouted.txt
+	$(ORFS_STATUS_CLEAR) run RUN_SCRIPT=$(ACS_DIR)/flow/status_clear_finish.tcl RUN_LOG_NAME_STEM=5_6_status_clear_finish \
 		ACS_ECO_SOURCE=$(ECO_FLOW_START)
 	test -f $(ECO_FLOW_RESULTS)/6_1_fill.odb
 	cp $(ECO_FLOW_START)/6_final.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc
