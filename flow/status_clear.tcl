@@ -457,16 +457,25 @@ puts "acs status_clear: placed at [expr {[clock seconds] - $eco_start}] s"
 # unless it must move one to make room. The detailed router reads the clock nets' tapered ends
 # against their non-default spacing and finds 70 spacing violations in release 1.1's clock routes as
 # they stand, which it then routes again (a trial on the unchanged database). Without their rules it
-# finds one, so the rules are lifted for the route and put back after it. It still writes every such
-# net again, and scripts/eco_wires.py then finds the ones to restore.
+# finds one, so the rules are lifted for the route and put back after it. The trunk rule's double width
+# on Metal4 and Metal5 stays in a rule of its own, because with the default width the router spaced
+# new wires from the trunk's wide segments as if they were narrow (4 spacing violations in sign-off
+# trial t3). It still writes every such net again, and scripts/eco_wires.py then finds the ones to
+# restore.
 global_route -end_incremental
 
+create_ndr -name acs_eco_trunk_width -width {Metal4:Metal5 *2}
+set trunk_width [$block findNonDefaultRule acs_eco_trunk_width]
 set clock_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     lappend clock_rules $net $rule
-    $net setNonDefaultRule NULL
+    if {[$rule getName] eq "acs_clock_trunk"} {
+      $net setNonDefaultRule $trunk_width
+    } else {
+      $net setNonDefaultRule NULL
+    }
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \

@@ -39,8 +39,8 @@ def read_nets(path):
 
 
 def centre_lines(segments):
-    """The same segments without the taper keyword, which only says which width a segment takes."""
-    return {" ".join(word for word in segment.split() if word != "TAPER") for segment in segments}
+    """The same segments without their taper keywords, which only say which rule's width they take."""
+    return {re.sub(r"\bTAPERRULE \S+ |\bTAPER ", "", segment) for segment in segments}
 
 
 def points(segment):
