@@ -8,15 +8,21 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Release 1.0 is signed off: run ``release``, one
-``make signoff`` from a fresh clone of commit 2cf0f98, ``signoff run --release`` and ``make views``,
-all passed (SIGNOFF PASS, ``runs/release_1_0.rst``). Release 1.1 changes the core clock tree only
-(Cowrie-ACS correlator core specification, Clock tree) and is signed off too: run ``release11``,
-one ``make signoff`` from a fresh clone of commit 1ea8946 beside the locked limits, ``signoff run
---release``, ``make views`` and ``make view-timing``, all passed (SIGNOFF PASS, 29 checks,
-``runs/clock_tree_1_1.rst``). Its final database and views equal those of the earlier run ``r11c2``. Both releases have the placement of run ``fd`` (SHA-1), so outline, pins,
-fences and power pins are the same, and no ECO moves a pin, a strap or a region. The section
-Sources of the figures says where a later run's figures are read.
+Every figure below names the run that made it. Release 1.2 is the current release. It changes the
+status counters only (a write packet clears a counter, and ``ID`` reads version 2, Cowrie-ACS
+interface, section Registers) and was made as an ECO on the routed database of release 1.1: 85 cells
+were added and no cell was moved, removed or resized, and sign-off's ``frozen`` check holds the
+ports, pins, pin order, outline, placement and clock tree cells of release 1.1. The router moved the
+wires of five clock nets near the change, the trunk net ``clknet_1_1_0_core_clk`` among them
+(``runs/status_clear_1_2.rst``). What this note gives for
+the chip is therefore release 1.1's unless a figure names release 1.2's run ``release12``, and the
+hand-off views are made from release 1.2's database. Release 1.1 was signed off by run
+``release11``, one ``make signoff`` from a fresh clone of commit 1ea8946 beside the locked limits,
+``signoff run --release``, ``make views`` and ``make view-timing``, all passed (SIGNOFF PASS, 29
+checks, ``runs/clock_tree_1_1.rst``). Release 1.0 was signed off by run ``release`` (commit 2cf0f98,
+``runs/release_1_0.rst``). All releases have the placement of run ``fd`` (SHA-1), so outline, pins,
+fences and power pins are the same, and no ECO moves a pin, a strap or a region. The section Sources
+of the figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------
@@ -471,7 +477,8 @@ Sources of the figures
 A later run replaces the figures of this note from the same places. For a release, all are in
 the ``build/`` of its clone, made by ``make signoff`` and ``make views``. The table names the files
 of release 1.0, whose signed-off variant is ``base_eco``; for release 1.1 it is ``base_eco2``, and
-the run ``release11`` wrote them in the same places:
+the run ``release11`` wrote them in the same places. For release 1.2 the variant is ``status_clear``,
+its sign-off is in ``build/signoff_status_clear`` and its steps in ``build/signoff_steps_status_clear``:
 
 ======================================== =======================================================
 Figures                                  Source, for run ``release``

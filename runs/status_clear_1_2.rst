@@ -93,3 +93,13 @@ and untouched nets that the router had moved to make room and that the script ha
 The route is now kept for every net that the router moved, and only nets written again with the
 same centre lines are restored (run ``sc5``). Marking the untouched nets as fixed routing for the
 route changed nothing: the router gave the same violations in every iteration and the same wires.
+
+The sign-off of ``sc4`` with the route kept (``t3``) passed 28 checks. It failed ``routing`` and
+``drc`` at two places, each a spacing of a new wire to a clock trunk segment on Metal4 or Metal5
+(kit rules M4.b, M4.e, M5.b and M5.e at 435.55 470.37 um and 598.56 493.24 um). The trunk rule
+doubles the width on those layers, and with the rule lifted the router had spaced the new wires
+from those segments as if they were narrow. ``sc5`` keeps a rule with the trunk's width and the
+default spacing on the trunk nets during the route. Sign-off's ``routing``, ``lvs``, ``frozen``,
+``slack``, ``electrical`` and ``clocks`` then passed on it (``--only``, run ``sc5_part``), with 85
+cells added, none moved, removed or resized, 227 nets routed again, setup +0.120 ns at the slow
+corner and hold +0.093 ns at the fast corner.
