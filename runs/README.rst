@@ -73,6 +73,11 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``readout_fifo_restructure.rst``: the read-out's write-data source and the FIFO's read side
   decided from registers (F3, F4), prepared on the RTL with equivalence proofs and module timing,
   not yet through the flow.
+- ``status_clear_1_2.rst``: release 1.2, the status-counter clear as an ECO on release 1.1's routed
+  database: the change in gates, the ECO scripts, the trials ``sc1`` to ``sc5`` with their sign-off
+  trials ``t1`` to ``t3``, and the release run ``release12``.
+- ``views_1_2.rst``: the Liberty views with sign-off's derates, early and late, compared with flat
+  timing of the same wrapper (run ``views12`` on release 1.1's database).
 
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
