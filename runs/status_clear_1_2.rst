@@ -103,3 +103,13 @@ default spacing on the trunk nets during the route. Sign-off's ``routing``, ``lv
 ``slack``, ``electrical`` and ``clocks`` then passed on it (``--only``, run ``sc5_part``), with 85
 cells added, none moved, removed or resized, 227 nets routed again, setup +0.120 ns at the slow
 corner and hold +0.093 ns at the fast corner.
+
+The picture of ``release12`` shows the decode up to 730 um south-west of the counters. The placement
+rounds took the centre of every pin that a new cell joins, and a new cell that had no place yet
+counted at the die's origin. Trial ``sc6`` (branch commit bc89a68) leaves such cells out: every added
+cell then lies within 190 um of the counters, 78 untouched nets are routed again and the worst path
+through an added cell has 1.520 ns (flow timing). Its partial sign-off failed ``routing``, with 10
+Metal5 spacing faults between the clock trunk net ``clknet_1_1_0_core_clk``, which the router had
+routed again and the ECO kept, and the new route of ``u_config/net13359`` (a copy of
+``dropped_event``) beside it. Release 1.2 therefore keeps the placement of ``sc5``, and the fix waits
+for a way to keep a routed-again trunk net to its own rule.
