@@ -461,6 +461,9 @@ outputs
 ``link_rst_n``
 =================== ============ ======= ====== ================== ==================
 
+The views of release 1.2, made by run ``release12`` from the ECO's database, pass the same check
+with the same 508 checks and residuals from -0.019 to 0.000 ns at both corners.
+
 The same check on the views of ``release11``, with its single view read for both max and min,
 fails on 473 of the 508 checks, every one of them optimistic: up to 0.248 ns on setup and 0.149 ns on hold of the
 west inputs, and 0.225 ns on ``east_count*`` hold, at the slow corner. The typical views are made

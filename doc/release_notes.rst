@@ -4,7 +4,57 @@ Cowrie-ACS release notes
 Release 1.2
 -----------
 
-Release 1.2 is the status-counter clear, made as an ECO on the routed database of release 1.1.
+Release 1.2 is commit c0bfffb. A write packet to ``DROPPED``, ``LINK_DROPS``, ``RB_REJECTED`` or
+``DISCARDED`` clears that counter, and ``ID`` reads version 2 (Cowrie-ACS interface, section
+Registers). Nothing else changes at the ports.
+
+The change was made as an ECO on the routed database of release 1.1, which ``make`` still rebuilds
+unchanged. The RTL, model and testbench changes are patches in ``eco/status_clear/`` that the build
+applies to a copy of the frozen sources, and ``flow/status_clear.tcl`` adds 85 cells to release
+1.1's final database without moving, removing or resizing any cell. The design review gives the
+cases E1 to E13 of the change, and ``runs/status_clear_1_2.rst`` the ECO's trials and its release
+run.
+
+Run ``release12`` was ``make signoff NUM_CORES=8`` in a fresh clone of commit c0bfffb beside the
+locked limits. It rebuilt release 1.1 with the databases of ``release11`` (SHA-1) and gave SIGNOFF
+PASS for both configurations, 29 checks for ``acs_core`` and 30 for ``acs_core_status_clear`` with
+``frozen``, and all 21 steps passed. @RELEASE@ ``make views`` and ``make view-timing`` passed on the
+ECO's database. CI passed 24 of 24 steps in a fresh clone of the same commit with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless stated)
+     - Release 1.1 (``release11``)
+     - Release 1.2 (``release12``)
+   * - Setup, function mode
+     - +0.120 ns
+     - +0.120 ns
+   * - Hold, fast corner
+     - +0.093 ns
+     - +0.093 ns
+   * - Cells added, moved or removed
+     - --
+     - 85, 0, 0
+   * - Nets routed again
+     - --
+     - 227
+   * - Worst setup through an added cell (flow timing)
+     - --
+     - 1.163 ns
+   * - Cell area
+     - 962,151 um2
+     - 962,973 um2
+   * - Power (typical, workload)
+     - 79.0 mW
+     - 79.0 mW
+
+The hand-off views of release 1.2 carry sign-off's 5% derates and come in an early and a late file
+for each corner. Against flat timing of the same wrapper, no port check of the slow or fast view is
+more than 20 ps optimistic or 100 ps pessimistic (run ``release12``, 508 checks, residuals -0.019 to
+0.000 ns). The views of release 1.1 were nominal, and their west-input hold was 0.106 to 0.149 ns
+optimistic in the same comparison (``runs/views_1_2.rst``).
 
 Release 1.1
 -----------

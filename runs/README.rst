@@ -40,6 +40,8 @@ r11c          clean make signoff, FAIL      +0.208   0.0      +0.077    0       
 r11c2         2nd ECO round on r11c, PASS   +0.120   0.0      +0.093    0        0     962,151    59.3
 release11     clean make signoff 1.1, PASS  +0.120   0.0      +0.093    0        0     962,151    59.3
 release11b    clean make signoff, PASS      +0.120   0.0      +0.093    0        0     962,151    59.3
+sc5           ECO status_clear, partial     +0.120   0.0      +0.093    --       --    --         --
+release12     clean make signoff 1.2, PASS  +0.120   0.0      +0.093    --       0     962,973    59.3
 ============= ============================= ======== ======== ========= ======== ===== ========== ======
 
 The hold figures before the clock tree are unrepaired. Up to ``freeze_eco`` DRC is the detailed
@@ -84,5 +86,5 @@ mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's d
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2`` and ``release11`` are sign-off's. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5`` and ``release12`` are sign-off's, the last two on the ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

@@ -30,3 +30,5 @@ r11c,clean make signoff of commit 7161d70 (gated tree after review),0.208,0.0,0.
 r11c2,second ECO round of commit 0c78d40 on the database of r11c; signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; mean insertion 1.759 ns and skew 0.340 ns slow; clock power 18.7 mW of 79.0 mW; hold buffers 1.59%; no clean make signoff of 0c78d40
 release11,clean make signoff of commit 1ea8946 (release 1.1); signoff --release and make views,0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 8 other steps; databases equal to r11c and r11c2 (SHA-1); stricter antenna check 0 violations
 release11b,clean make signoff of commit 95e6c81 (antenna step and parasitics fix),0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 9 other steps; databases equal to release11 (SHA-1); stricter antenna check 0 violations
+sc5,status-clear ECO on base_eco2 of release 1.1; sign-off --only routing lvs frozen slack electrical clocks,0.120,0.0,0.093,,not run,,,85 cells added and none moved; 227 nets routed again; database equal to release12 (SHA-1)
+release12,clean make signoff of commit c0bfffb (release 1.2: release 1.1 rebuilt and the status-clear ECO),0.120,0.0,0.093,,0,962973,59.3,SIGNOFF PASS for acs_core (29 checks) and acs_core_status_clear (30 with frozen) with lock compared; all 21 steps; release 1.1 databases equal to release11 (SHA-1)

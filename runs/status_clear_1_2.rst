@@ -113,3 +113,93 @@ Metal5 spacing faults between the clock trunk net ``clknet_1_1_0_core_clk``, whi
 routed again and the ECO kept, and the new route of ``u_config/net13359`` (a copy of
 ``dropped_event``) beside it. Release 1.2 therefore keeps the placement of ``sc5``, and the fix waits
 for a way to keep a routed-again trunk net to its own rule.
+
+Release run ``release12``
+-------------------------
+
+``release12`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit c0bfffb beside the locked
+limits, with an empty ``build/``. Its stage databases of release 1.1 equal those of ``release11`` by
+SHA-1 (``3_place`` 0ccff82b59, ``4_cts`` bb3530b1eb, ``5_2_route`` 8357e3949b, ``base`` 8b0c1ce02d,
+``base_eco`` 477147e281, ``base_eco2`` 965f77681d), and its ECO database equals that of ``sc5``
+(``status_clear/6_final.odb`` f1cda5a29d), so the ECO repeats exactly at 8 threads. Its steps:
+
+====================== ======== ====================================================================
+Step                   Time (s) Result
+====================== ======== ====================================================================
+``signoff-gds``        5,349    release 1.1 rebuilt, both ECO rounds of release 1.1
+``eco-build``          592      patched copy, its synthesis and the ECO (first session 296 s to the
+                                end of the route, second 36 s, report and GDS 135 s)
+``signoff-run``        1,802    SIGNOFF PASS, ``acs_core``, 29 checks, ``lock`` compared
+``eco-signoff-run``    1,828    SIGNOFF PASS, ``acs_core_status_clear``, 30 checks with ``frozen``
+release 1.1 steps      2,547    scan shift, reset check, cell list, hold buffers, clock report, placed
+                                checks and the stricter antenna check (0 violations), all pass
+ECO steps              1,074    the same on the ECO's database and patched RTL, and the slack
+                                through the added cells (1.163 ns, floor 1.0 ns), all pass
+====================== ======== ====================================================================
+
+The ECO's lines in the log of ``eco-build``::
+
+    acs status_clear: 34 LINK_DROPS adder inputs gated
+    acs status_clear: 85 cells added
+    [INFO DRT-0199]   Number of violations = 445.
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 158.
+    [INFO DRT-0199]   Number of violations = 0.
+    acs status_clear: routed at 296 s, 115 net rules lifted and restored
+    acs status_clear: 159 nets touched by the change
+    eco_wires: 159 nets touched, 87 more routed again by the router, 114 to be restored from the start database
+    acs status_clear: 114 wires restored from release 1.1
+    acs status_clear: 0 nets without parasitics
+
+``runs/status_clear_cells.txt`` lists the 85 cells with their places and the worst setup slack
+through each, and ``runs/status_clear_nets.txt`` the 159 touched nets, the 87 that the router moved
+and the 114 clock nets whose wires were restored. Sign-off counts 227 nets routed again.
+``runs/status_clear_layout.png`` shows the cells in red on the die with a line from each touched
+net's driver to its loads, and ``runs/status_clear_cells.png`` the same around the counters.
+
+======================================== ======================= ======================= ============
+Figure (sign-off, slow unless stated)    Release 1.1 (release11) Release 1.2 (release12) Target
+======================================== ======================= ======================= ============
+Setup, function mode                     +0.120 ns               +0.120 ns               no worse
+                                                                                         than -10 ps
+Hold, fast, function mode                +0.093 ns               +0.093 ns               no worse
+                                                                                         than -10 ps
+Hold, slow and typical                   +0.151, +0.124 ns       +0.149, +0.122 ns
+Setup, typical and fast                  +1.986, +2.817 ns       +1.980, +2.816 ns
+Cells added, moved, removed, resized     --                      85, 0, 0, 0             at most 300
+                                                                                         added, none
+                                                                                         moved
+Nets routed again                        --                      227                     at most
+                                                                                         2,000
+Worst setup through an added cell        --                      1.163 ns (flow timing)  at least
+                                                                                         1.0 ns
+``core_clk`` mean insertion, spread      1.759, 0.340 ns         1.759, 0.339 ns
+Port register spread                     0.146 ns                0.146 ns
+Cell area                                962,151 um2             962,973 um2
+Wire length                              2,741,553 um            2,754,289 um
+Power, clock power (typical, workload)   79.0, 18.7 mW           79.0, 18.7 mW
+Hold buffers                             1.59% (1,655)           1.58% (1,655)           under 8%
+Mutants caught, all and control          28 of 30, 19 of 20      29 of 30, 19 of 20
+DRC, LVS, antenna (kit and stricter)     pass, 0                 pass, 0
+======================================== ======================= ======================= ============
+
+Release 1.1's mutant figures are those of ``release11``'s own draw. The ECO's bench draws from the
+patched RTL, and the survivors 12 and 91 are the same (``eco/status_clear/README.rst``).
+
+What failed or went unchecked
+-----------------------------
+
+- The ECO's placement put the decode up to 730 um from the counters, by the fault described above.
+  Timing and every check pass with it, and the fix (``sc6``) is not released.
+- Five clock nets near the change were routed again, ``clknet_1_1_0_core_clk`` of the trunk among
+  them, and keep the router's wires. Their segments carry the trunk's width but only the default
+  spacing, and a rule ``acs_eco_trunk_width`` that the ECO made stays in the database for them.
+  Sign-off's ``clocks`` check and the clock report (insertion and spread as in release 1.1) pass.
+- The router moved 87 untouched nets. An ECO that only adds a branch to a net routes the whole net
+  again (the detailed router has no way to keep a touched net's old wire), so ``Metal1`` to
+  ``Metal5`` change and the ``[frozen]`` table holds ``TopMetal1`` and ``TopMetal2`` only.
+- The slack through added cells comes from the flow's own extraction, which agrees with sign-off's
+  within 2% of the period on the 20 worst endpoints (steps ``signoff-timing-agree`` and
+  ``eco-timing-agree``).
+- The equivalence proof of the change (``make eco-equiv``) covers function mode. Shift mode is
+  checked by the scan shift simulation on the ECO's netlist.
