@@ -106,13 +106,14 @@ corner and hold +0.093 ns at the fast corner.
 
 The picture of ``release12`` shows the decode up to 730 um south-west of the counters. The placement
 rounds took the centre of every pin that a new cell joins, and a new cell that had no place yet
-counted at the die's origin. Trial ``sc6`` (branch commit bc89a68) leaves such cells out: every added
-cell then lies within 190 um of the counters, 78 untouched nets are routed again and the worst path
-through an added cell has 1.520 ns (flow timing). Its partial sign-off failed ``routing``, with 10
-Metal5 spacing faults between the clock trunk net ``clknet_1_1_0_core_clk``, which the router had
-routed again and the ECO kept, and the new route of ``u_config/net13359`` (a copy of
-``dropped_event``) beside it. Release 1.2 therefore keeps the placement of ``sc5``, and the fix waits
-for a way to keep a routed-again trunk net to its own rule.
+counted at the die's origin. Trial ``sc6`` ran the same scripts with such cells left out of the
+centres, a change of one condition that is not released. Every added cell then lies within 190 um of
+the counters, 78 untouched nets are routed again and the worst path through an added cell has
+1.520 ns (flow timing). Its partial sign-off failed ``routing`` with 10 Metal5 spacing faults between
+the clock trunk net ``clknet_1_1_0_core_clk``, which the router had routed again and the ECO kept,
+and the new route of ``u_config/net13359`` (a copy of ``dropped_event``) beside it. Release 1.2
+therefore keeps the placement of ``sc5``, and the fix waits for a way to keep a routed-again trunk
+net to its own rule.
 
 Release run ``release12``
 -------------------------
