@@ -18,7 +18,7 @@ run.
 Run ``release12`` was ``make signoff NUM_CORES=8`` in a fresh clone of commit c0bfffb beside the
 locked limits. It rebuilt release 1.1 with the databases of ``release11`` (SHA-1) and gave SIGNOFF
 PASS for both configurations, 29 checks for ``acs_core`` and 30 for ``acs_core_status_clear`` with
-``frozen``, and all 21 steps passed. @RELEASE@ ``make views`` and ``make view-timing`` passed on the
+``frozen``, and all 21 steps passed. ``signoff run --release`` of the ECO's configuration gave SIGNOFF PASS with 31 checks, although without the kit's extra DRC rules, which it leaves out on designs of over 10,000 cells. ``make views`` and ``make view-timing`` passed on the
 ECO's database. CI passed 24 of 24 steps in a fresh clone of the same commit with an empty HOME.
 
 .. list-table::
