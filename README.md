@@ -30,9 +30,9 @@ moving any cell (`runs/status_clear_1_2.rst`). The history of releases 1.0 and 1
 
 ## Targets and results
 
-Figures of run `release12` (commit c0bfffb), from its sign-off of the ECO's database
-(`build/signoff_status_clear`) and its steps, at the slow corner in function mode unless the row
-says otherwise.
+Figures of run `release12` (commit c0bfffb) from its sign-off of the ECO's database and its steps,
+at the slow corner in function mode unless the row says otherwise. Later commits change documents
+only.
 
 | Target (specification, or the change's own) | Release 1.2 (run `release12`) | Status |
 |---|---|---|
@@ -76,7 +76,6 @@ SG13G2 kit. Results go to `build/`.
 | `make eco-patch` | the patched copy of the sources in `build/eco/status_clear/` |
 | `make eco-equiv` | the proof that the change leaves every other request as release 1.1 had it |
 | `make signoff ACS_RELEASE=1.1` | release 1.1 alone (`ACS_RELEASE=1.0` builds release 1.0) |
-
 
 ## Open items
 
