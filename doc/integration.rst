@@ -511,6 +511,8 @@ DRC, LVS, signal layers                  the same ``report.json``, checks ``drc`
 cell list                                step ``signoff-off-list``
 antenna areas of the pins                ``build/views/acs_core.lef``
 view check                               step ``check-views`` of ``make views``
+views against flat timing                ``make view-timing``, its report in
+                                         ``build/view_timing``
 port budgets                             the constraints, ``constraints/*.sdc``
 reset lengths                            specification (Resets), testbench vector generator
 ======================================== =======================================================
