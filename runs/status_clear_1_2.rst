@@ -204,3 +204,6 @@ What failed or went unchecked
   ``eco-timing-agree``).
 - The equivalence proof of the change (``make eco-equiv``) covers function mode. Shift mode is
   checked by the scan shift simulation on the ECO's netlist.
+
+CI (``bash .ci/run`` with an empty HOME) passed 24 of 24 steps in a fresh clone of commit c0bfffb and
+again in one of commit bd5d364, whose changes after c0bfffb are documents and run records only.
