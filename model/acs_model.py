@@ -17,7 +17,7 @@ CONFIG_DELAY_WORDS = 128
 COUNT_LATENCY = 7
 QUEUE_DEPTH = 16
 PAIRS = 2
-VERSION = 1
+VERSION = 2
 COUNTER_MAX = 0xFFFF
 
 # Register addresses
@@ -143,6 +143,12 @@ class Configuration:
         self.status = {address: 0 for address in STATUS_NAMES}
 
     def write(self, word, address, data):
+        if address in self.status:
+            # Release 1.2: a write to a counter clears it in the packet's word, whatever its DATA.
+            # It is no staged register, so it leaves the 128-word rule alone. The events of the
+            # same word are counted after it (Core.step takes the packet first).
+            self.status[address] = 0
+            return
         if address < 8:
             value = data & 0x7FF
         elif address == INT_LENGTH:

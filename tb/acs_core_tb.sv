@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Cowrie-ACS top-level bench: replays tb/vectors/TEST.hex and checks every output against it
+// Cowrie-ACS top-level bench: replays VECTOR_DIR/TEST.hex and checks every output against it. Release
+// 1.2 (ECO status_clear) runs it on the patched copy, whose vectors make eco-patch generates there.
 module acs_core_tb;
 
   localparam int VECTOR_DEPTH = 1 << 18;
@@ -15,6 +16,7 @@ module acs_core_tb;
   localparam real RESET_SETTLE = 0.5;
   localparam int FIFO_WORDS = 16;
   localparam int PAIR_FREE_STALL = 100;
+  localparam string VECTOR_DIR = "build/eco/status_clear/tb/vectors/";
 
   // entry kinds of the expected streams
   localparam logic [3:0] KIND_WORD = 4'd0;
@@ -538,6 +540,7 @@ module acs_core_tb;
   task automatic check_reply(input logic [31:0] word);
     int segment_end;
     int found;
+    int kept;
     logic [31:0] expected;
 
     replies_received++;
@@ -549,13 +552,25 @@ module acs_core_tb;
 
     if (link_skip_replies) begin
       found = -1;
+      kept = -1;
       for (int i = reply_index; i < segment_end; i++) begin
         if (reply_expected[i][33] ? (reply_expected[i][31:19] == word[31:19]) : (reply_expected[i][31:0] == word)) begin
           found = i;
           break;
         end
+        // release 1.2: a reply that no link reset can drop (entry bit 35) ends the search
+        if (reply_expected[i][35]) begin
+          kept = i;
+          break;
+        end
       end
       link_skip_replies = 1'b0;
+      if (found < 0 && kept >= 0) begin
+        fail($sformatf("reply %0d: expected %h (register %h value %h), which no link reset drops, seen %h after a link reset",
+                       kept, reply_expected[kept][31:0], reply_expected[kept][22:19], reply_expected[kept][18:0], word));
+        reply_index = kept + 1;
+        return;
+      end
       if (found < 0) begin
         fail($sformatf("reply %h after a link reset matches no waiting reply", word));
         return;
@@ -898,7 +913,7 @@ module acs_core_tb;
       test_name = "none";
       fail("no +test=NAME given");
     end
-    path = {"tb/vectors/", test_name, ".hex"};
+    path = {VECTOR_DIR, test_name, ".hex"};
     for (int i = 0; i < HEADER_WORDS; i++) begin
       vectors[i] = '0;
     end
