@@ -83,7 +83,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/halos_off.tcl
 export PRE_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_off.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACS_FLOW)/halos_on.tcl
-export PRE_DETAIL_PLACE_TCL = $(ACS_FLOW)/fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACS_FLOW)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(ACS_FLOW)/detail_place_post.tcl
 # The placement improver swaps cells across the east region's edge (DPL-0008 on 24 cells)
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACS_FLOW)/scan_stitch.tcl

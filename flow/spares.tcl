@@ -1,0 +1,247 @@
+# Spare cells for metal-only changes, placed in groups on a grid after global placement
+
+package require json
+
+set plan_file [open $::env(ACS_FLOW)/spare_plan.json]
+set plan [json::json2dict [read $plan_file]]
+close $plan_file
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+set prefix [dict get $plan prefix]
+
+proc spare_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# The flow runs this hook once a stage; spares placed earlier are kept as they are
+set existing 0
+foreach inst [$block getInsts] {
+  if {[string match "${prefix}*" [$inst getName]]} {
+    incr existing
+  }
+}
+if {$existing} {
+  puts "acs spares: $existing spare and tie cells already placed"
+  return
+}
+
+# Group rows
+# Rows run through the middle of each SRAM stack and of each gap between stacks, so that every
+# bank-pair channel has a row of its own. Macros that touch (with their halos) form one stack.
+set stacks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend stacks [list [spare_um [$box yMin]] [spare_um [$box yMax]]]
+  }
+}
+set stacks [lsort -real -index 0 $stacks]
+set merged {}
+foreach stack $stacks {
+  lassign $stack bottom top
+  if {[llength $merged] && $bottom <= [lindex $merged end 1] + 1.0} {
+    lset merged end 1 [expr {max($top, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $bottom $top]
+  }
+}
+set core_bottom [spare_um [$core yMin]]
+set core_top [spare_um [$core yMax]]
+set edges [list $core_bottom]
+foreach stack $merged {
+  lappend edges {*}$stack
+}
+lappend edges $core_top
+set rows {}
+foreach {low high} $edges {
+  if {$high - $low > 1.0} {
+    lappend rows [expr {($low + $high) / 2.0}]
+  }
+}
+foreach stack $merged {
+  lappend rows [expr {([lindex $stack 0] + [lindex $stack 1]) / 2.0}]
+}
+set rows [lsort -real $rows]
+
+# Group columns, evenly spaced at no more than the plan's pitch
+set core_left [spare_um [$core xMin]]
+set core_width [expr {[spare_um [$core xMax]] - $core_left}]
+set columns [expr {int(ceil($core_width / [dict get $plan pitch_max_um]))}]
+set pitch [expr {$core_width / $columns}]
+puts [format "acs spares: %d columns at %.1f um, rows at %s um" $columns $pitch \
+  [join [lmap row $rows {format %.1f $row}] " "]]
+
+# Logic cells, macros and fences as the global placement left them
+set logic {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    lappend macros [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+  } elseif {[$master getType] eq "CORE" && ![$inst isFixed]} {
+    lappend logic [list [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set fences {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend fences [list [$region getName] [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+}
+
+proc fence_at {fences x y} {
+  foreach fence $fences {
+    lassign $fence name left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Grid points
+# A point on a macro or within the clearance of one is dropped, as is one with no logic cell within
+# reach, which happens only in the empty corners west of the band stripes.
+set clearance [dict get $plan macro_clearance_um]
+set reach [dict get $plan reach_um]
+set points {}
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {$core_left + ($column + 0.5) * $pitch}]
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set y [lindex $rows $row]
+    set blocked 0
+    foreach macro $macros {
+      lassign $macro left bottom right top
+      if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set near 0
+    foreach cell $logic {
+      if {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend points [list "c${column}r${row}" $x $y]
+    }
+  }
+}
+
+# The reserve joins the group nearest the middle of the configuration fence
+set reserve [dict get $plan reserve]
+set reserve_group ""
+foreach fence $fences {
+  lassign $fence name left bottom right top
+  if {$name ne [dict get $reserve fence]} {
+    continue
+  }
+  set middle_x [expr {($left + $right) / 2.0}]
+  set middle_y [expr {($bottom + $top) / 2.0}]
+  set best 1e9
+  foreach point $points {
+    set distance [expr {hypot([lindex $point 1] - $middle_x, [lindex $point 2] - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set reserve_group [lindex $point 0]
+    }
+  }
+}
+if {$reserve_group eq ""} {
+  error "acs spares: no group for the reserve of fence [dict get $reserve fence]"
+}
+
+# Cells of each group, in rows of about 30 um from the grid point, with every input on a tie cell of
+# its own group and every output open
+set db [ord::get_db]
+set tie_master [$db findMaster [dict get $plan tie]]
+set tie_fanout [dict get $plan tie_fanout]
+set site_height [[lindex [$block getRows] 0] getSite]
+set row_height [spare_um [$site_height getHeight]]
+set spares 0
+set ties 0
+set area 0.0
+foreach point $points {
+  lassign $point group x y
+  set kinds [dict get $plan group]
+  if {$group eq $reserve_group} {
+    lappend kinds {*}[dict get $reserve cells]
+  }
+  set fence [fence_at $fences $x $y]
+  set members {}
+  set offset 0.0
+  set line 0
+  set index 0
+  set inputs {}
+  foreach kind $kinds {
+    lassign $kind master_name count
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "acs spares: no cell $master_name"
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [odb::dbInst_create $block $master "${prefix}${group}_$index"]
+      incr index
+      set width [spare_um [$master getWidth]]
+      if {$offset + $width > 30.0} {
+        set offset 0.0
+        incr line
+      }
+      $inst setLocation [expr {round(($x - 15.0 + $offset) * $units)}] [expr {round(($y + ($line - 1) * $row_height) * $units)}]
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      set offset [expr {$offset + $width}]
+      set area [expr {$area + $width * [spare_um [$master getHeight]]}]
+      lappend members $inst
+      incr spares
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+  }
+
+  # Tie cells, one for every tie_fanout inputs
+  set tie_count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
+  for {set k 0} {$k < $tie_count} {incr k} {
+    set tie [odb::dbInst_create $block $tie_master "${prefix}${group}_tie$k"]
+    set width [spare_um [$tie_master getWidth]]
+    if {$offset + $width > 30.0} {
+      set offset 0.0
+      incr line
+    }
+    $tie setLocation [expr {round(($x - 15.0 + $offset) * $units)}] [expr {round(($y + ($line - 1) * $row_height) * $units)}]
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    set offset [expr {$offset + $width}]
+    set area [expr {$area + $width * [spare_um [$tie_master getHeight]]}]
+    lappend members $tie
+    incr ties
+    set net [odb::dbNet_create $block "${prefix}${group}_tie${k}_lo"]
+    $net setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+  }
+
+  if {$fence ne ""} {
+    set fence_group [$block findGroup $fence]
+    foreach inst $members {
+      $fence_group addInst $inst
+    }
+  }
+}
+global_connect
+puts [format "acs spares: %d groups, %d spare cells and %d tie cells, %.0f um2, the reserve in %s" \
+  [llength $points] $spares $ties $area $reserve_group]
