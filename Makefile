@@ -5,6 +5,4 @@
 include flow/flow.mk
 include mk/checks.mk
 include mk/views.mk
-include mk/eco.mk
-include mk/eco_equiv.mk
-include mk/eco_flow.mk
+include mk/formal.mk

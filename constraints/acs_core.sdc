@@ -16,3 +16,10 @@ foreach part {clocks modes boundary west east_count east_spec test resets crossi
 if {$::acs_mode eq "flow"} {
   set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks link_clk]
 }
+
+# Data slew limit of the flow only, so that repair sizes every driver and fanout buffer to its load.
+# Under the Liberty limit of 2.5 ns, the worst path of release 1.2 ran through sg13g2_buf_2 fanout
+# buffers driving up to 279 fF at 0.89 ns and a nor2b_1 driving 107 fF at 1.37 ns.
+if {$::acs_mode eq "flow"} {
+  set_max_transition 0.75 [current_design]
+}

@@ -93,19 +93,13 @@ export PRE_IO_PLACEMENT_TCL = $(ACS_FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
-# Clock tree. Release 1.0 (ACS_RELEASE=1.0) lets the tree step build below every clock gate. Release
-# 1.1 places the gate cells among their registers, with a driver and leaf buffers below each, and has
-# the tree step build one tree above them (flow/clock_gates.tcl, the specification's section Clock
-# tree); -clk_nets keeps the tree step off the nets below the gates.
-ACS_RELEASE ?= 1.1
-ifeq ($(ACS_RELEASE),1.0)
-export ACS_CLOCK_TREE = stock
-else
+# Clock tree. The gate cells are placed among their registers, with a driver and leaf buffers below
+# each, and the tree step builds one tree above them (flow/clock_gates.tcl, the specification's
+# section Clock tree); -clk_nets keeps the tree step off the nets below the gates.
 export ACS_CLOCK_TREE = gated
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
 	-sink_clustering_size 8 -sink_clustering_max_diameter 60 \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -clk_nets {core_clk link_clk}
-endif
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
@@ -117,30 +111,17 @@ export POST_CTS_TCL = $(ACS_FLOW)/post_cts.tcl
 export ACS_CLOCK_LEAF_DISTANCE = 60
 
 # Antenna margin (percent) of the ECO's last repair round, and the ECO's limit (pF) on the SRAM
-# outputs' load, 75% of the macro's 64 fF; release 1.0 had neither
-ifeq ($(ACS_RELEASE),1.0)
-export ACS_ANTENNA_MARGIN = 0
-export ACS_ECO_MACRO_CAP = 0
-else
+# outputs' load, 75% of the macro's 64 fF
 export ACS_ANTENNA_MARGIN = 30
 export ACS_ECO_MACRO_CAP = 0.048
-endif
 
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
-# that A_DIN keeps its hold time. With the shallower gated tree of release 1.1, a tap on the root
-# buffer's net gives 0.82 to 0.92 ns (trial cg3), so its target is 0.85 ns.
-ifeq ($(ACS_RELEASE),1.0)
-export ACS_SRAM_CLOCK_LEAD = 1.0
-else
+# that A_DIN keeps its hold time. With the gated tree, a tap on the root buffer's net gives 0.82 to
+# 0.92 ns (trial cg3), so its target is 0.85 ns.
 export ACS_SRAM_CLOCK_LEAD = 0.85
-endif
-# Release 1.1 repairs hold to 0.1 ns: sign-off read an A_DIN hold path 0.16 ns worse than the flow
-# did (release 1.1 trial run, the SRAM clock branch's long tap net)
-ifeq ($(ACS_RELEASE),1.0)
-export HOLD_SLACK_MARGIN = 0.05
-else
+# Hold is repaired to 0.1 ns: sign-off read an A_DIN hold path 0.16 ns worse than the flow did
+# (release 1.1 trial run, the SRAM clock branch's long tap net)
 export HOLD_SLACK_MARGIN = 0.10
-endif
 # Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
 export SETUP_SLACK_MARGIN = 0.10
 # The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more

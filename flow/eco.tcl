@@ -15,21 +15,22 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(ACS_SDC)
 
-# Extracted parasitics of the routed database: sign-off's files when given, else an extraction here
-# scaled by corner as sign-off scales it. Read at nominal capacitance, the slow corner was 0.52 ns more
-# optimistic than sign-off on f2_eco.
-if {[info exists ::env(ACS_ECO_SPEF_SLOW)] && $::env(ACS_ECO_SPEF_SLOW) ne ""} {
-  set ::eco_spef [list $::env(ACS_ECO_SPEF_SLOW) $::env(ACS_ECO_SPEF_FAST)]
-} else {
-  set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/eco_source
-  source $::env(ACS_FLOW)/extract_corners.tcl
-  set ::eco_spef [list $::env(ACS_SPEF_PREFIX)_slow.spef $::env(ACS_SPEF_PREFIX)_fast.spef]
-}
+# Own extraction of the routed database, scaled by corner as sign-off scales it, and read back with
+# every net found. Read at nominal capacitance, the slow corner was 0.52 ns more optimistic than
+# sign-off on f2_eco.
+set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/eco_source
+source $::env(ACS_FLOW)/extract_corners.tcl
+source $::env(ACS_FLOW)/read_parasitics.tcl
 proc read_eco_parasitics {} {
-  read_spef -corner slow [lindex $::eco_spef 0]
-  read_spef -corner fast [lindex $::eco_spef 1]
+  read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow
+  read_parasitics $::env(ACS_SPEF_PREFIX)_fast.spef -corner fast
 }
 read_eco_parasitics
+set unannotated [count_unannotated_nets $::env(REPORTS_DIR)/eco_source_unannotated.txt]
+puts "acs eco: $unannotated nets without parasitics in the extraction of the start database"
+if {$unannotated} {
+  error "acs eco: $unannotated nets without parasitics"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.rpt
@@ -37,9 +38,9 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # Cells and connections before the ECO
 set block [ord::get_db_block]
 remove_fillers
-array set old_master {}
-array set old_location {}
-array set old_status {}
+array set ::old_master {}
+array set ::old_location {}
+array set ::old_status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set old_master($name) [[$inst getMaster] getName]
@@ -58,7 +59,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-array set old_pins {}
+array set ::old_pins {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set old_pins([$net getName]) [net_pins $net]
@@ -155,9 +156,9 @@ report_worst_slack -min -digits 3
 estimate_parasitics -placement
 read_eco_parasitics
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_hold.rpt
-# The ECO routes every net again, and in the clean run r11c (commit 7161d70) that took the net of
-# one SRAM output to 64.36 fF against the macro's 64 fF. With ACS_ECO_MACRO_CAP (pF), the SRAM
-# outputs are repaired to that limit in this session, so that a longer route still passes.
+# A new route of an SRAM output's net reached 64.36 fF against the macro's 64 fF in the clean run
+# r11c (commit 7161d70). With ACS_ECO_MACRO_CAP (pF), the SRAM outputs are repaired to that limit in
+# this session, so that a longer route still passes.
 if {[info exists ::env(ACS_ECO_MACRO_CAP)] && $::env(ACS_ECO_MACRO_CAP) > 0} {
   set macro_outputs {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -188,38 +189,55 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Cells and nets that the ECO changed, for the record
+# Nets that the ECO changed: new, removed or rewired nets and every net of a new, resized or moved
+# cell. Only their wires go; the detailed router keeps every other wire unless it must move one.
+proc eco_touched_nets {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::old_master($name)] || $::old_master($name) ne [[$inst getMaster] getName] \
+        || $::old_location($name) ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  set present {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    dict set present $name 1
+    if {![info exists ::old_pins($name)] || $::old_pins($name) ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [array names ::old_pins] {
+    if {![dict exists $present $name]} {
+      dict set touched $name 1
+    }
+  }
+  return $touched
+}
+
 set changed_cells 0
-set changed_nets 0
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName] \
       || $old_location($name) ne [$inst getLocation]} {
     incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-# Every signal wire goes, and the router starts again from the global routes. Rerouting only the
-# changed nets stopped with pins of unchanged cells beside new ones left without an access point
-# (DRT-1231), and destroying the wires of all nets within 3 um of each change did not cure it.
+set touched [eco_touched_nets]
 set wired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
   set wire [$net getWire]
@@ -236,6 +254,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The clock nets keep their non-default rules. The router reads their tapered ends near the pins as
+# spacing violations and writes them again; the finishing step brings back each one whose centre
+# lines did not change (scripts/eco_wires.py).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 
@@ -276,8 +297,13 @@ if {[info exists ::env(ACS_ANTENNA_MARGIN)] && $::env(ACS_ANTENNA_MARGIN) > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Nets for the wire comparison: the route's own and the antenna repair's
+set touched [eco_touched_nets]
+set report [open $::env(REPORTS_DIR)/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $report $name
+}
+close $report
+puts "acs eco: [dict size $touched] nets touched by the ECO"
+write_def $::env(RESULTS_DIR)/5_eco_routed.def
+write_db $::env(RESULTS_DIR)/5_eco_routed.odb

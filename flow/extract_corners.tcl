@@ -23,10 +23,9 @@ extract_parasitics -ext_model_file $::env(ACS_RCX_RULES)
 set nominal $::env(ACS_SPEF_PREFIX)_nominal.spef
 write_spef $nominal
 
-# With ACS_SPEF_DIVIDER '|' the corner files name '|' as their path divider, as sign-off's do, so that
-# the flat names that contain '/' read back whole (flow/read_parasitics.tcl). The ECO of release 1.1
-# reads its files with '/'.
-set divider [expr {[info exists ::env(ACS_SPEF_DIVIDER)] ? $::env(ACS_SPEF_DIVIDER) : "/"}]
+# The corner files name '|' as their path divider, as sign-off's do, so that the flat names that
+# contain '/' read back whole (flow/read_parasitics.tcl)
+set divider |
 foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
   set spef $::env(ACS_SPEF_PREFIX)_$corner.spef
   exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" -e "1,20s#^\\*DIVIDER /\$#*DIVIDER $divider#" $nominal > $spef

@@ -106,22 +106,26 @@ extract-corners:
 	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=extract_corners \
 		ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF_PREFIX=$(FLOW_WORK)/spef_$(FLOW_VARIANT)_$(ACS_STAGE)
 
-# ECO on a routed variant, finished into a variant of its own. Without parasitics files (sign-off's
-# parasitics/*.spef of the source, say) the ECO extracts its own with the kit's OpenRCX rules.
+# Timing ECO on a routed variant, finished into a variant of its own: repair on the own extraction,
+# the route of the touched nets, the wires that the router only wrote again brought back, fill and
+# the extraction read back, then the flow's report and GDS steps
 ECO_SOURCE ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(ECO_SOURCE)_eco
-ECO_SPEF_SLOW ?=
-ECO_SPEF_FAST ?=
+ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 eco:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ACS_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE) ACS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ACS_ECO_SPEF_FAST=$(ECO_SPEF_FAST)
+	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ACS_ECO_SOURCE=$(ECO_START)
+	$(PYTHON) scripts/eco_wires.py $(ECO_START)/6_final.def $(ECO_RESULTS)/5_eco_routed.def \
+		--touched $(ECO_REPORTS)/eco_nets.txt --restore $(ECO_REPORTS)/eco_restore.txt \
+		--rerouted $(ECO_REPORTS)/eco_rerouted.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish ACS_ECO_SOURCE=$(ECO_START)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 

@@ -10,16 +10,8 @@ CI_RESULTS := $(CI_FLOW_WORK)/results/ihp-sg13g2/acs_core/base
 CI_LOGS := $(CI_FLOW_WORK)/logs/ihp-sg13g2/acs_core/base
 CI_ODB := $(CI_RESULTS)/3_place.odb
 
-# The signed-off database is the ECO's variant of the flow's. Release 1.1 runs the ECO a second time
-# on the first one's result: the ECO routes every net again, and in the clean run r11c that route
-# took one SRAM output over its load limit, which only an extraction of the new route shows. Release
-# 1.2 is the status-clear ECO on that database (mk/eco_flow.mk), and this variant stays release 1.1's.
-ACS_RELEASE ?= 1.2
-ifeq ($(ACS_RELEASE),1.0)
+# The signed-off database is the timing ECO's variant of the flow's
 SIGNED_VARIANT := $(FLOW_VARIANT)_eco
-else
-SIGNED_VARIANT := $(FLOW_VARIANT)_eco2
-endif
 SIGNED_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(SIGNED_VARIANT)
 FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
@@ -139,31 +131,40 @@ antenna-strict-case:
 	grep "antenna_strict: 1 violations of Ant.b_Metal2" $(CASES)/antenna_strict.log
 	grep "antenna_strict: FAIL 6 violations in 31 rule categories" $(CASES)/antenna_strict.log
 
-# Full sign-off from a clean flow: release 1.1 rebuilt and signed off, then the release 1.2 ECO on its
-# database and signed off with its own configuration. Every step runs and reports, and the two sign-off
-# runs overlap the project's own steps.
-ifneq ($(filter 1.0 1.1,$(ACS_RELEASE)),)
+# Full sign-off from a clean flow: release 2.0 built beside release 1.2, whose final database is the
+# start of the abstract's [frozen] items, then the sign-off run with the project's steps beside it
 signoff:
-	scripts/run_steps.sh build/signoff_steps signoff-gds signoff-run signoff-scan-shift reset-xcheck \
-		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree signoff-antenna-strict
-else
-signoff:
-	scripts/run_steps.sh build/signoff_steps signoff-gds eco-build signoff-both signoff-timing-agree eco-timing-agree
-endif
+	scripts/run_steps.sh build/signoff_steps signoff-builds signoff-both signoff-timing-agree
+
+signoff-builds:
+	scripts/run_steps.sh build/signoff_steps_builds +release-1-2 signoff-gds
 
 signoff-both:
-	scripts/run_steps.sh build/signoff_steps_both +signoff-run +eco-signoff-run signoff-scan-shift reset-xcheck \
-		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-antenna-strict eco-steps
+	scripts/run_steps.sh build/signoff_steps_both +signoff-run signoff-scan-shift reset-xcheck signoff-off-list \
+		signoff-hold-buffers signoff-clock signoff-check-placed signoff-antenna-strict
 
-# Synthesis to GDS, then the ECO on the routed database with its own extraction
+# Synthesis to GDS, then the timing ECO on the routed database with its own extraction
 signoff-gds:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(SIGNED_VARIANT)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(FLOW_VARIANT)_eco
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco ECO_SPEF_SLOW= ECO_SPEF_FAST=
-	test $(SIGNED_VARIANT) = $(FLOW_VARIANT)_eco || $(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT)_eco \
-		ECO_VARIANT=$(SIGNED_VARIANT) ECO_SPEF_SLOW= ECO_SPEF_FAST=
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT)
+
+# Release 1.2 from its own commit, built by its own make in a folder of its own. A folder that already
+# holds that commit's final database is kept.
+RELEASE_1_2_COMMIT := c0bfffbf4265abf0fc796b9a7da7e8b096d9cae6
+RELEASE_1_2_DIR := build/release_1_2
+RELEASE_1_2_ODB := $(RELEASE_1_2_DIR)/build/flow/results/ihp-sg13g2/acs_core/status_clear/6_final.odb
+.PHONY: release-1-2
+release-1-2:
+	@if test -f $(RELEASE_1_2_ODB) && test "$$(cat $(RELEASE_1_2_DIR)/commit 2>/dev/null)" = $(RELEASE_1_2_COMMIT); then \
+		echo "release-1-2: kept $(RELEASE_1_2_ODB)"; exit 0; fi; \
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR) && \
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR) && \
+	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory signoff-gds NUM_CORES=8 && \
+	$(MAKE) -C $(RELEASE_1_2_DIR) --no-print-directory eco-build NUM_CORES=8 && \
+	test -f $(RELEASE_1_2_ODB) && echo $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_DIR)/commit && \
+	sha1sum $(RELEASE_1_2_ODB)
 
 signoff-run:
 	$(SIGNOFF) run signoff/acs_core.toml -D variant=$(SIGNED_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)

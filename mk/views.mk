@@ -1,7 +1,7 @@
 # Hand-off views of the signed-off database; the repository's Makefile includes this file
 
-# Release 1.2's views come from the status-clear ECO's database, earlier releases' from their own
-VIEWS_VARIANT ?= $(if $(filter 1.0 1.1,$(ACS_RELEASE)),$(SIGNED_VARIANT),$(ECO_FLOW_VARIANT))
+# Views of the signed-off database
+VIEWS_VARIANT ?= $(SIGNED_VARIANT)
 VIEWS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(VIEWS_VARIANT)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DIR := $(ACS_DIR)/build/views

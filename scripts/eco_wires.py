@@ -86,12 +86,12 @@ def main():
         return name.replace("\\", "")
 
     # A net that the router changed only away from every wire of the touched nets was routed again for
-    # a reason of its own, not to make room, so release 1.1's wire can come back there
+    # a reason of its own, not to make room, so the start database's wire can come back there
     margin = int(args.margin_um * 1000)
     touched_boxes = [bounds([[segment]]) for name, segments in routed.items() if plain(name) in touched
                      for segment in segments]
     touched_boxes = [box for box in touched_boxes if box is not None]
-    if not touched_boxes:
+    if touched and not touched_boxes:
         stop("the touched nets have no wires")
 
     def near_touched(box):
@@ -119,7 +119,7 @@ def main():
             restore.append(plain(name))
         else:
             rerouted.append(plain(name))
-    missing = [plain(name) for name in start if name not in routed]
+    missing = [plain(name) for name in start if name not in routed and plain(name) not in touched]
     if missing:
         stop(f"{len(missing)} nets of the start database are gone, first {missing[0]}")
 

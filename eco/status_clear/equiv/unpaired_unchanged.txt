@@ -1,1 +1,0 @@
-u_config.readback_value

@@ -1,0 +1,71 @@
+# ECO, second session: wires that the router only wrote again, fill, and the own extraction read
+# back with every net found. Written as 6_1_fill of the ECO's variant.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_eco_routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source $::env(ACS_SDC)
+
+set block [ord::get_db_block]
+
+# Restored wires
+# The router writes every net with a non-default rule again and drops the tapers of the clock nets
+# near their pins. Where a net's centre lines are the start database's, or changed only far from
+# every touched net, its wire comes back from the start database as it was.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ACS_ECO_SOURCE)/6_final.odb
+set start_block [[$start_db getChip] getBlock]
+set restored 0
+set restore_list [open $::env(REPORTS_DIR)/eco_restore.txt]
+while {[gets $restore_list name] >= 0} {
+  set net [$block findNet $name]
+  set start_net [$start_block findNet $name]
+  if {$net eq "NULL" || $start_net eq "NULL"} {
+    error "acs eco: net $name to restore is missing"
+  }
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append [$start_net getWire]
+  incr restored
+}
+close $restore_list
+set rerouted [llength [split [string trim [read [open $::env(REPORTS_DIR)/eco_rerouted.txt]]] \n]]
+set touched [llength [split [string trim [read [open $::env(REPORTS_DIR)/eco_nets.txt]]] \n]]
+puts "acs eco: $restored wires restored from the start database; $touched nets touched and $rerouted more routed again"
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "acs eco: nets without wires: [lrange $unrouted 0 9]"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Own extraction at three corners, read back
+set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/eco
+source $::env(ACS_FLOW)/extract_corners.tcl
+source $::env(ACS_FLOW)/read_parasitics.tcl
+read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow
+read_parasitics $::env(ACS_SPEF_PREFIX)_fast.spef -corner fast
+set unannotated [count_unannotated_nets $::env(REPORTS_DIR)/eco_unannotated.txt]
+puts "acs eco: $unannotated nets without parasitics"
+if {$unannotated} {
+  error "acs eco: $unannotated nets without parasitics"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_electrical_final.txt
