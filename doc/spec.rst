@@ -437,6 +437,57 @@ region's edges, so every legalization first runs with the fences lifted and then
 cells that stray across an edge with the fences in place. Buffers that repair, the clock tree and
 the ECO add join a fence when they serve only its members and lie within 20 um of it.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the layout carries spare cells, so that a later fix can be made in the metal layers
+alone. The kinds follow the changes that this block has needed. The status-counter clear of release
+1.2 took 85 cells in ``u_config``: 62 two-input ANDs, 8 NAND2, 4 buffers, 3 inverters, 2 muxes and 3
+AND4 or OR gates. A fix in a counter or a state machine also needs an XOR, an AOI or a flip-flop (a
+sticky bit or a pipeline stage). Every spare is named ``spare_<group>_<n>``, its tie cells
+``spare_<group>_tie<k>``, and ``flow/spare_plan.json`` holds the plan below.
+
+================== ========= =============================================
+Cell               Per group Typical use
+================== ========= =============================================
+``sg13g2_and2_1``  2         decode, enables
+``sg13g2_nand2_2`` 1         decode, inverted enables
+``sg13g2_nor2_1``  1         qualifiers
+``sg13g2_or2_1``   1         merged events
+``sg13g2_xor2_1``  1         counter and compare bits
+``sg13g2_a21oi_1`` 1         set and clear terms of a register
+``sg13g2_and4_1``  1         wide decode
+``sg13g2_mux2_1``  1         select, hold a value
+``sg13g2_inv_2``   1         polarity
+``sg13g2_buf_2``   1         a long or loaded net
+``sg13g2_sdfrbpq_1`` 1       sticky bit, pipeline stage
+================== ========= =============================================
+
+The group nearest the middle of the configuration fence also holds a reserve of 24
+``sg13g2_and2_1``, 8 ``sg13g2_nand2_2`` and 4 ``sg13g2_sdfrbpq_1``, since the register file has
+needed the largest change so far. All cells come from the restricted list, so the buffer and inverter
+have drive 2.
+
+The groups lie on a grid. Its rows run through the middle of each SRAM stack and of each bank-pair
+channel, 149.31 um apart (117.13 um at the top and bottom stacks), and its nine columns are 214.40 um
+apart, the fewest columns over the 1929.60 um core that keep the pitch under 215 um. A point on an SRAM
+or within 20 um of one is dropped, so the SRAM column keeps only the channel rows, where its logic
+is. A point with no logic cell within 150 um is dropped too. Every logic cell is then at most
+sqrt(107.20^2 + 74.66^2) = 130.6 um from the middle of a group, which leaves about 19 um for
+legalization against the target of 150 um.
+
+Each group's cells are set down in rows about 30 um long at their grid point after global placement
+and legalized with the rest. The detailed placement step then fixes them (``FIRM``), and they carry
+``dont_touch``, so the tree, repair and the ECO neither move, size nor use them. A group inside a
+fence joins it.
+
+Every spare input is tied to an ``sg13g2_tielo`` of its own group, at most eight inputs to each tie
+cell, and every output is left open. The spare flip-flops are tied off as well (``D``, ``SCD``,
+``SCE``, ``CLK`` and ``RESET_B`` low) and stay outside the scan chains. They therefore add no sink to
+the clock tree and no length to a chain, and the clock and scan figures keep their meaning. A fix
+that uses one connects ``CLK`` to a leaf net of its domain that has fewer than eight loads, and the
+flip-flop then has no scan access.
+
 Clock tree
 ----------
 

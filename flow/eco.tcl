@@ -15,11 +15,12 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(ACS_SDC)
 
-# Own extraction of the routed database, scaled by corner as sign-off scales it, and read back with
-# every net found. Read at nominal capacitance, the slow corner was 0.52 ns more optimistic than
-# sign-off on f2_eco.
+# Own extraction of the routed database, made in a session of its own (make eco), scaled by corner
+# as sign-off scales it and read back with every net found. The extractor rewrites the wires that it
+# orders, and the detailed router then stopped on 36 of them as non-orthogonal (DRT-1010), so it
+# must not run in this session. Read at nominal capacitance, the slow corner was 0.52 ns more
+# optimistic than sign-off on f2_eco.
 set ::env(ACS_SPEF_PREFIX) $::env(RESULTS_DIR)/eco_source
-source $::env(ACS_FLOW)/extract_corners.tcl
 source $::env(ACS_FLOW)/read_parasitics.tcl
 proc read_eco_parasitics {} {
   read_parasitics $::env(ACS_SPEF_PREFIX)_slow.spef -corner slow

@@ -118,6 +118,8 @@ ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 eco:
 	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ACS_ODB=$(ECO_START)/6_final.odb ACS_SPEF_PREFIX=$(ECO_RESULTS)/eco_source
 	$(ORFS_ECO) run RUN_SCRIPT=$(ACS_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ACS_ECO_SOURCE=$(ECO_START)
 	$(PYTHON) scripts/eco_wires.py $(ECO_START)/6_final.def $(ECO_RESULTS)/5_eco_routed.def \
 		--touched $(ECO_REPORTS)/eco_nets.txt --restore $(ECO_REPORTS)/eco_restore.txt \

@@ -178,6 +178,7 @@ foreach point $points {
   set line 0
   set index 0
   set inputs {}
+  set tie_nets {}
   foreach kind $kinds {
     lassign $kind master_name count
     set master [$db findMaster $master_name]
@@ -194,7 +195,6 @@ foreach point $points {
       }
       $inst setLocation [expr {round(($x - 15.0 + $offset) * $units)}] [expr {round(($y + ($line - 1) * $row_height) * $units)}]
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
       set offset [expr {$offset + $width}]
       set area [expr {$area + $width * [spare_um [$master getHeight]]}]
       lappend members $inst
@@ -218,13 +218,11 @@ foreach point $points {
     }
     $tie setLocation [expr {round(($x - 15.0 + $offset) * $units)}] [expr {round(($y + ($line - 1) * $row_height) * $units)}]
     $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
     set offset [expr {$offset + $width}]
     set area [expr {$area + $width * [spare_um [$tie_master getHeight]]}]
     lappend members $tie
     incr ties
     set net [odb::dbNet_create $block "${prefix}${group}_tie${k}_lo"]
-    $net setDoNotTouch 1
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
@@ -233,6 +231,7 @@ foreach point $points {
     foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
+    lappend tie_nets $net
   }
 
   if {$fence ne ""} {
@@ -240,6 +239,14 @@ foreach point $points {
     foreach inst $members {
       $fence_group addInst $inst
     }
+  }
+
+  # dont_touch once connected, since the database refuses connections to such a cell
+  foreach inst $members {
+    $inst setDoNotTouch 1
+  }
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
   }
 }
 global_connect
