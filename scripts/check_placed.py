@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import os
 import re
 import subprocess
@@ -37,6 +38,7 @@ SIDES = [
 ]
 REQUIRED_PORTS = ["core_clk", "link_clk", "core_rst_n", "link_rst_n", "test_mode", "scan_en"]
 PHYSICAL_KINDS = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
+SPARE_PREFIX = json.loads((ROOT / "flow/spare_plan.json").read_text())["prefix"]
 BANK_NAME = re.compile(r"u_band(\d+)\.u_integrator/g_bank\\?\[(\d+)\\?\]")
 
 failures = []
@@ -361,7 +363,10 @@ def bare(name):
 
 
 def check_chains(data, require, chain_file):
-    flops = [inst for inst in data["insts"] if re.match(r"sg13g2_s?df", inst[1])]
+    # Spare flops stay out of the chains with their pins tied off, so they are counted apart
+    spares = [inst for inst in data["insts"] if re.match(r"sg13g2_s?df", inst[1]) and inst[0].startswith(SPARE_PREFIX)]
+    flops = [inst for inst in data["insts"] if re.match(r"sg13g2_s?df", inst[1]) and not inst[0].startswith(SPARE_PREFIX)]
+    print(f"check_placed: NOTE {len(spares)} spare flops ({SPARE_PREFIX}*) lie outside the chains and are left out of full scan")
     plain = [inst[0] for inst in flops if not inst[1].startswith("sg13g2_sdf")]
     traces = {port: trace for port, trace in data["traces"].items() if trace[0] > 0}
     if data["chains"]:
