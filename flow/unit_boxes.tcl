@@ -12,6 +12,12 @@ foreach region [$block getRegions] {
   }
 }
 
+# Spare cells by group, named by the plan's prefix
+package require json
+set plan_file [open [file join [file dirname [info script]] spare_plan.json]]
+set prefix [dict get [json::json2dict [read $plan_file]] prefix]
+close $plan_file
+
 # Fill, decap and tap cells carry no unit
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -22,6 +28,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  if {[regexp "^${prefix}(\\w+?)_(tie)?\\d+\$" [$inst getName] -> group]} {
+    puts $out "spare $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    continue
+  }
   set kind [expr {[$master isBlock] ? "macro" : "cell"}]
   puts $out "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }

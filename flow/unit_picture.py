@@ -33,9 +33,11 @@ macro_layer = layout.layer(100, 0)
 region_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
 text_layer = layout.layer(103, 0)
-swatch_layer = dict(layer_of, macro=macro_layer, region=region_layer)
+spare_layer = layout.layer(104, 0)
+swatch_layer = dict(layer_of, macro=macro_layer, region=region_layer, spare=spare_layer)
 
 regions = set()
+spare_groups = {}
 with open(globals()["boxes"]) as boxes:
     for line in boxes:
         fields = line.split()
@@ -49,11 +51,24 @@ with open(globals()["boxes"]) as boxes:
             top.shapes(region_layer).insert(box)
         elif fields[0] == "macro":
             top.shapes(macro_layer).insert(box)
+        elif fields[0] == "spare":
+            spare_groups[fields[1]] = spare_groups.get(fields[1], db.Box()) + box
         elif clock_pattern.match(fields[1]):
             top.shapes(layer_of["clock tree"]).insert(box)
         else:
             match = unit_pattern.match(fields[1])
             top.shapes(layer_of[match.group(1) if match else "other"]).insert(box)
+
+
+
+def diamond(x, y, radius):
+    return db.Polygon([db.Point(x - radius, y), db.Point(x, y + radius), db.Point(x + radius, y), db.Point(x, y - radius)])
+
+
+# One diamond per spare group on the middle of its cells, large enough to see at the small width
+for group_box in spare_groups.values():
+    middle = group_box.center()
+    top.shapes(spare_layer).insert(diamond(middle.x, middle.y, die.width() // 90))
 
 # Legend below the die, bands first. The view's bitmap font keeps its pixel size at any zoom, so
 # the rows are spaced in pixels of the image.
@@ -68,7 +83,7 @@ entries = [[(f"u_band{band}", None)] + [(subunit, f"u_band{band}.{subunit}") for
 entries += [
     [(unit, unit) for unit in ("u_west_in", "u_config", "u_sequencer")],
     [(unit, unit) for unit in ("u_readout", "u_fifo", "u_count_out")],
-    [("clock tree", "clock tree"), ("other", "other")],
+    [("clock tree", "clock tree"), ("other", "other"), ("spare group", "spare")],
     [("SRAM", "macro")] + [(f"region {name}", "region") for name in sorted(regions)],
 ]
 for index, rows in enumerate(entries):
@@ -76,7 +91,9 @@ for index, rows in enumerate(entries):
     first = 0 if index < 4 else 5.5
     for line, (label, key) in enumerate(rows):
         y = die.bottom - int((first + line + 1) * row)
-        if key:
+        if key == "spare":
+            top.shapes(spare_layer).insert(diamond(x + swatch // 2, y + swatch // 2, swatch // 2 + swatch // 6))
+        elif key:
             top.shapes(swatch_layer[key]).insert(db.Box(x, y, x + swatch, y + swatch))
         offset = x + (swatch + row // 3 if key else 0)
         text = db.Text(label, offset, y + swatch // 2)
@@ -111,6 +128,8 @@ show(die_layer, 0x808080, False)
 show(text_layer, 0x000000, True)
 show(macro_layer, 0x000000, False, 2)
 show(region_layer, 0xd00000, False, 3, 2)
+show(spare_layer, 0x000000, True)
+show(spare_layer, 0xffffff, False, 1)
 
 frame = top.bbox().enlarged(margin, margin)
 height = int(width * frame.height() / frame.width())
