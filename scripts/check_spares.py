@@ -231,7 +231,7 @@ def check_counts(data, spares, ties, plan):
     for name, inst in data["insts"].items():
         if inst["kind"] == "BLOCK":
             macros += area(inst["box"])
-        elif name in spares or name in ties or inst["kind"] in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST") \
+        elif name.startswith(plan["prefix"]) or inst["kind"] in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST") \
                 or re.match(r"^sg13g2_(fill|decap)", inst["master"]):
             continue
         else:
@@ -290,7 +290,7 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
            f"{len(centres)} groups, {len(complete)} hold every kind of the plan, {len(wrong)} differ from the plan" + first(wrong))
 
     logic = [(name, centre(inst["box"])) for name, inst in data["insts"].items()
-             if inst["kind"].startswith("CORE") and inst["kind"] not in NOT_LOGIC and name not in spares and name not in ties
+             if inst["kind"].startswith("CORE") and inst["kind"] not in NOT_LOGIC and not name.startswith(plan["prefix"])
              and not TIE.match(inst["master"]) and not NOT_LOGIC_NAME.match(inst["master"]) and inst["status"] in PLACED]
     if not logic or not complete:
         report(False, "group reach", f"{len(logic)} logic cells, {len(complete)} complete groups")
