@@ -110,7 +110,8 @@ hold-buffers-case:
 	grep "FAIL 9000 hold buffers, .* cells with the spares" $(CASES)/hold_buffers.log
 	grep "FAIL 9000 hold buffers, .* cells without the spares" $(CASES)/hold_buffers.log
 
-# The DEF comes from tests/cases/spares_case.py and holds the faults that its first lines list
+# The DEFs and the netlist come from tests/cases/spares_case.py and hold the faults that their first lines
+# list; the final one's GDS is made here
 check-spares-case: cells
 	@mkdir -p $(CASES)
 	$(PYTHON) scripts/check_spares.py tests/cases/spares_bad.def --chains tests/cases/spares_chains.txt > $(CASES)/check_spares.log; test $$? -eq 1
@@ -124,6 +125,13 @@ check-spares-case: cells
 	grep "FAIL group reach: .* 1 farther than 150 um .* worst u_far/_1_ at 364.0 um" $(CASES)/check_spares.log
 	grep "FAIL cells: .* sg13g2_buf_1 (1 placed)" $(CASES)/check_spares.log
 	grep "FAIL flip-flops outside the chains: 1 in the chain list .* first spare_c0r0_11" $(CASES)/check_spares.log
+	$(KLAYOUT_PYTHON) tests/cases/spares_final_gds.py tests/cases/spares_final.def $(CASES)/spares_final.gds
+	$(KLAYOUT_PYTHON) scripts/check_spares.py tests/cases/spares_final.def --placed tests/cases/spares_bad.def \
+		--netlist tests/cases/spares_final.v --gds $(CASES)/spares_final.gds > $(CASES)/check_spares_survival.log; test $$? -eq 1
+	grep "FAIL survival in the database: 112 spare and tie cells at placement: 1 missing, 1 of another master, 1 moved or turned" \
+		$(CASES)/check_spares_survival.log
+	grep "FAIL survival in the netlist: 112 spare and tie cells, 2 not in spares_final.v, 2 of another cell" $(CASES)/check_spares_survival.log
+	grep "FAIL survival in the GDS: 112 spare and tie cells, 4 without a placement" $(CASES)/check_spares_survival.log
 
 # The case is GDS2 text placing sg13g2_buf_1, which the cell list removes
 gds-off-list-case: cells
