@@ -125,6 +125,9 @@ check-spares-case: cells
 	grep "FAIL group reach: .* 1 farther than 150 um .* worst u_far/_1_ at 364.0 um" $(CASES)/check_spares.log
 	grep "FAIL cells: .* sg13g2_buf_1 (1 placed)" $(CASES)/check_spares.log
 	grep "FAIL flip-flops outside the chains: 1 in the chain list .* first spare_c0r0_11" $(CASES)/check_spares.log
+	grep "FAIL spare count: 84 spare cells" $(CASES)/check_spares.log
+	grep "FAIL spare area: 1473 um2 (spares 1277, tie cells 196) is 4060.00% of the core's cell area 36 um2" $(CASES)/check_spares.log
+	grep "FAIL reserve: 84 spare cells within 200 um of fence config (u_config), in 4 groups, 44 two-input AND or NAND" $(CASES)/check_spares.log
 	$(KLAYOUT_PYTHON) tests/cases/spares_final_gds.py tests/cases/spares_final.def $(CASES)/spares_final.gds
 	$(KLAYOUT_PYTHON) scripts/check_spares.py tests/cases/spares_final.def --placed tests/cases/spares_bad.def \
 		--netlist tests/cases/spares_final.v --gds $(CASES)/spares_final.gds > $(CASES)/check_spares_survival.log; test $$? -eq 1
