@@ -528,3 +528,181 @@ and the layout are left to the ECO's sign-off configuration.
      - The RTL is right. The model and generator are patched too (``model.patch``, ``tb.patch``), and
        ``make eco-patch`` writes the copy's vectors from them. Closed.
      - ``make ci-eco-bench`` and the bench of the ECO's sign-off (16 of 16).
+
+Release 2.0
+-----------
+
+Release 2.0 folds the status-counter clear of release 1.2 into the mainline RTL and adds spare cells
+for metal-only fixes (specification, section Spare cells). Both were reviewed apart from their
+writing. The cases were worked on the placed database of flow variant ``s1`` (commit 9a514d8, the
+detailed placement with its 60 spare groups), read with OpenROAD. The flow's placed checks
+(``scripts/flow_checks.py`` and ``scripts/check_placed.py``, as CI runs them) and sign-off's early
+run were also run on it. Distances are between cell centres and straight unless they are called
+Manhattan. ``s1`` has no clock tree and no routes, so leaf nets, routed antenna ratios and
+sign-off's layout checks were not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - No spare or tie cell has a supply connection. In ``s1`` all 1,007 of them have ``VDD`` and
+       ``VSS`` on no net (0 of 2,014 supply pins). The spare script sets ``dont_touch`` on each group
+       and only then calls ``global_connect``, which skips such cells (``ODB-0383 ... marked do not
+       touch and will be skipped in global connections``, 1,001 times in the detailed placement log
+       before the message limit). The rails still touch the cells in the layout, so layout and
+       database disagree, and the netlist with supplies leaves the spares unpowered for the chip's
+       LVS. CI does not see it. ``check_power_grid`` passes on ``s1`` for both nets, since the spares
+       are on neither.
+     - serious
+     - Connect the supplies before ``dont_touch`` is set (``global_connect`` ahead of the loop that
+       sets it), and check every spare's supply pins in the spare check of F3.
+     - Release run (to be named), sign-off's ``grid`` and ``lvs`` checks. Open in CI.
+   * - F2
+     - The project's placed checks fail on the 64 spare flip-flops. On ``s1``,
+       ``scripts/flow_checks.py`` fails ``check_setup`` in the flow and function modes with 64
+       unclocked register pins (``spare_c0r0_11/CLK`` and the rest), and ``scripts/check_placed.py
+       --require-chains`` fails full scan with 64 of 8,452 flops in no chain (first
+       ``spare_c0r0_11``). Both are CI steps (``ci-flow-checks``, ``ci-check-placed``), so CI fails
+       on every landing that places spares. Sign-off's early run on ``s1`` passes ``constrained`` (19
+       of 19), ``sdc`` and ``exceptions``, so only the project's own checks object.
+     - serious
+     - Both scripts count a flop as a spare only when its name is a spare's and every input is on a
+       tie net of its own group, and report those apart. Any other unclocked or unchained flop still
+       fails, and so does a spare flop whose ``CLK`` is on a clock net but which is in no chain. Each
+       script gets a failing case of that kind in ``tests/cases``.
+     - ``make ci`` (``ci-flow-checks``, ``ci-check-placed``) once the cases exist. Open.
+   * - F3
+     - Nothing checks the spare targets. ``s1`` passes CI's supply and placement checks with every
+       spare supply pin open (F1), and no step counts the spares, measures their reach or compares
+       them between the placed database, the final database, the final netlist and the GDS.
+     - moderate
+     - A spare check (``make check-spares``) on the placed and final databases, the netlist and the
+       GDS: at least 600 spares and at most 2.5% of the cell area, restricted cells only, names
+       ``spare_*``, every logic cell within 150 um of each kind, the reserve figures around
+       ``u_config``, every input on a tie cell of its group with at most 8 loads, no output on a net,
+       supplies on ``VDD`` and ``VSS``, ``FIRM`` and ``dont_touch``, and the same cells at the same
+       places in every view. It needs a failing case for each rule.
+     - Open. Release run (to be named), ``make check-spares`` once written.
+   * - F4
+     - A change of release 1.2's size in ``u_config`` (62 ``sg13g2_and2_1``, 8 ``sg13g2_nand2_2``, 4
+       buffers, 3 inverters, 2 muxes, 3 AND4 or OR, and 2 NOR2B, each made of a NOR2 and an inverter)
+       finds on ``s1`` 216 spares within 200 um of the configuration fence in 15 groups: 54 AND2, 23
+       NAND2, 15 each of NOR2, OR2, XOR2, A21OI, AND4, MUX2, INV and BUF, and 19 flip-flops. The
+       target (100 cells, 70 AND2 or NAND2, 4 flip-flops) is met, but the AND2 run out first, 8
+       short. The change fits only with the missing AND2 made of NAND2 and an inverter, which takes
+       16 of the 23 NAND2 and 13 of the 15 inverters. The 64 counter flops lie in x = 612 to 793 um,
+       y = 644 to 754 um, while the reach is measured from the 400 um fence. Only 32 AND2 lie within
+       150 um of a counter flop and 40 within 200 um, and the 62nd nearest AND2 is 373 um from the
+       nearest counter flop. Given to the counter bits nearest first, the farthest cell used is 378
+       um from the counter that it serves (``spare_c4r3_1``), and 14 of the 62 are over 200 um.
+       Release 1.2's ECO placed cells up to 730 um away by a placement fault, and its trial ``sc6``
+       within 190 um.
+     - moderate
+     - Size the reserve for the largest change seen: about 48 ``sg13g2_and2_1`` and 8
+       ``sg13g2_nand2_2``, in two groups beside the status counters rather than at the fence's middle
+       (the reserve group c3r4 lies at x = 733 to 780 um, y = 590 to 639 um, below the counters).
+       State the target against those registers, for example 70 AND2 or NAND2 within 150 um of the
+       status counters.
+     - Open. ``make check-spares`` (F3).
+   * - F5
+     - A fix that uses a spare flip-flop, as the plan states it, clocks it from a leaf net with fewer
+       than 8 loads and leaves it out of the chains. The core is then no longer full scan,
+       ``check_placed.py`` fails full scan, and the logic that only this flop observes is not tested
+       in production. Its ``RESET_B`` needs the core reset, whose buffers have the same fanout limit
+       of 8, and its clock must come from a leaf of the right gate. The leaf nets could not be
+       counted on ``s1``, which has no tree. From the specification's gate table (section Clock tree,
+       fanout limits alone), the configuration gates have 590 registers on 82 leaf units, 66 free
+       pins in all, but the 476 registers that no gate serves sit on 60 leaf units with 4 free pins,
+       and a sticky bit beside the counters needs such a leaf.
+     - moderate
+     - The specification states how a spare flop is used. The fix stitches it into the chain that
+       passes nearest (``SCD`` from the previous flop, its ``Q`` to the next, ``SCE`` on a
+       ``scan_en`` buffer with a free pin), updates the chain list and reruns the scan shift
+       simulation. Where shift-mode hold would need a buffer, the flop stays out of the chains as a
+       listed miss with its reason. The clock report lists, for each spare flop group, the nearest
+       leaf of each gate and the nearest reset and ``scan_en`` buffers that have a free pin.
+     - Open. The scan shift simulation (``signoff-scan-shift``) and ``check_placed.py`` cover a
+       stitched flop once a fix uses one.
+   * - F6
+     - The plan's bound of 130.6 um assumes that the nearest grid point of every logic cell holds a
+       group. The 20 points on SRAM stacks are dropped (and c8r0, with no logic cell within 154 um),
+       so on ``s1`` 2,134 logic cells have a dropped nearest point: 536 west of the column's halo,
+       436 at the west edge of the east strip and 1,162 in the channels of bands 0 and 3 next to the
+       top and bottom banks. The farthest of them is 137.8 um from a kept point
+       (``u_config/place18544`` at 893.52, 644.49 um). A group's cells also lie up to 25.6 um from
+       its point, 41.2 um in the reserve's ten lines, against the 19 um allowed. Measured per kind,
+       the farthest logic cell is 152.4 um from a full set of kinds (``output1767`` at 893.5, 1200.2
+       um, to the nearest ``sg13g2_buf_2``). One cell is over 150 um, 842 are over 130.6 um, and
+       6,702 are over 150 um Manhattan (worst 190.2 um). Buffers added after placement will add to
+       these.
+     - minor
+     - Move a point that falls on a stack along its row to just outside the clearance, beside the
+       column's west halo or in the east strip, and use 10 columns (192.96 um). With the cells of
+       ``s1`` the farthest logic cell is then 121.2 um from a point, with 80 points and about 17,500
+       um2 of spares (1.9% of the cell area), which leaves 29 um for a group's extent. The check
+       measures each kind's nearest cell on the final database.
+     - Open. ``make check-spares`` (F3).
+   * - F7
+     - The groups have ``sg13g2_tielo`` only. A fix that uses a cell with an input to spare (an AND4
+       as AND3, a mux as an AND, an XOR as an inverter) needs a logic 1, which only a spare inverter
+       on the tie net can give. In F4 the change already takes 13 of the 15 inverters in reach.
+     - minor
+     - One ``sg13g2_tiehi`` in every group (60 cells, about 440 um2), its output left open.
+     - Open. ``make check-spares`` (F3).
+   * - F8
+     - Release 1.2 needed an AND4, a NOR2B and an OR2 at the readback value only to read version 2 in
+       ``ID``, because synthesis folds the version constant into the readback logic. A metal-only fix
+       that changes the function must change ``ID`` too, or firmware cannot tell the dies apart, and
+       the plan keeps no spares for it.
+     - minor
+     - Take the version bits of ``ID`` from tie cells behind a wrapper, kept with ``dont_touch`` next
+       to the readback mux, with a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` for each bit, so that a
+       metal fix changes the version by moving one connection.
+     - Open.
+   * - F9
+     - Groups in the fences and legalization. On ``s1`` the groups c2r4 and c3r4 (the reserve) fell
+       in the configuration fence and c8r2 to c8r6 in the east fence. Their 1,060 and 1,052 um2 bring
+       the members to 51.5% and 53.0% of the two regions. The grid rows at y = 459.3 and 757.9 um
+       pass 1.9 um outside the configuration fence's edges as the database holds them (461.16 and
+       756.00 um), and the legalizer pushed the cells of c2r3, c3r3, c2r5 and c3r5 away from the
+       fence. Legalization moved the 1,007 spare and tie cells by 5.2 um on average and at most 21.5
+       um (``spare_c3r5_tie0``), 3 of them over 20 um, all Manhattan from where the script set them
+       down.
+     - none
+     - None needed.
+     - This review (``s1``). ``make check-spares`` (F3) for later runs.
+   * - F10
+     - Tie nets against the kit's decks. On ``s1`` the 251 tie nets have 8 loads (191), 5 (59) or 1
+       (one). The longest half-perimeter is 83.8 um (``spare_c3r4_tie4_lo``, across the reserve's ten
+       lines) and the median 29 um. Eight AND2 inputs have 1.54 um2 of gate, and 100 um of Metal2
+       about 20 um2, a ratio of about 13 against the kit's 200 without protection. The tie output has
+       0.2992 um2 of diffusion, above the antenna deck's 0.16 um2, so the deck counts the net as
+       protected (limit 20,000). No spare output is on a net, no input is free and no tie output is
+       unused. The kit's LVS deck has no rule on floating nets, and an open output is open in the
+       layout and the netlist alike. A flop with ``RESET_B`` on the tie cell is held in reset with
+       ``Q`` low. With ``CLK`` tied it has no clock, so it has no timing check and draws leakage only
+       in the power analysis.
+     - none
+     - None needed.
+     - Release run (to be named), sign-off's ``antenna``, ``lvs`` and ``power`` checks and the
+       stricter antenna step.
+   * - F11
+     - The fold. ``rtl/acs_config.sv`` of the mainline equals release 1.1's file at commit c0bfffb
+       with ``eco/status_clear/rtl.patch`` applied (``diff`` empty), and ``design.json``, the model,
+       its test, the bench and the vector generator equal their patched copies the same way.
+       ``acs_config.sv`` is the only RTL file that differs from c0bfffb. The RTL therefore behaves as
+       release 1.2's in every cycle, ``ID`` reading version 2 included. What differs lies below the
+       RTL: the mainline's synthesis makes the clear's gates, where release 1.2 added 85 cells by
+       hand, and the chains are stitched again. Release 1.2's proof (``make eco-equiv``) left with
+       the ECO, and it still holds for a file that is the same byte for byte.
+     - none
+     - None needed.
+     - Bench runs ``config`` and ``saturation`` (the words of E1 to E11) in CI, ``make
+       packet-events`` (E2). Release run (to be named), sign-off's ``equiv``, ``rtl`` and ``gatesim``
+       checks.
