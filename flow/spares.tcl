@@ -101,41 +101,77 @@ proc fence_at {fences x y} {
 }
 
 # Grid points
-# A point on a macro or within the clearance of one is dropped, as is one with no logic cell within
-# reach, which happens only in the empty corners west of the band stripes.
+# A point on a macro or within the clearance of one moves along its row to the nearer side of the
+# keep-out, where the logic beside the SRAM column lies, and is dropped when another point of its row
+# is within half a pitch there. A point with no logic cell within reach is dropped too, which happens
+# only in the empty corners west of the band stripes.
 set clearance [dict get $plan macro_clearance_um]
 set reach [dict get $plan reach_um]
-set points {}
-for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {$core_left + ($column + 0.5) * $pitch}]
-  for {set row 0} {$row < [llength $rows]} {incr row} {
-    set y [lindex $rows $row]
-    set blocked 0
-    foreach macro $macros {
-      lassign $macro left bottom right top
-      if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
-        set blocked 1
-      }
+set half_group 15.0
+proc blocking_macro {macros clearance x y} {
+  foreach macro $macros {
+    lassign $macro left bottom right top
+    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
+      return $macro
     }
-    if {$blocked} {
+  }
+  return ""
+}
+set core_right [spare_um [$core xMax]]
+set candidates {}
+for {set row 0} {$row < [llength $rows]} {incr row} {
+  set y [lindex $rows $row]
+  set placed {}
+  set moved {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$core_left + ($column + 0.5) * $pitch}]
+    set macro [blocking_macro $macros $clearance $x $y]
+    if {$macro eq ""} {
+      lappend placed [list "c${column}r${row}" $x $y]
       continue
     }
+    lassign $macro left bottom right top
+    set west [expr {$left - $clearance - $half_group}]
+    set east [expr {$right + $clearance + $half_group}]
+    set options {}
+    if {$west > $core_left + $half_group} {
+      lappend options $west
+    }
+    if {$east < $core_right - $half_group} {
+      lappend options $east
+    }
+    set options [lsort -real -command [list apply {{x a b} {expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}} $x] $options]
+    if {[llength $options] && [blocking_macro $macros $clearance [lindex $options 0] $y] eq ""} {
+      lappend moved [list "c${column}r${row}" [lindex $options 0] $y]
+    }
+  }
+  foreach point $moved {
     set near 0
-    foreach cell $logic {
-      if {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= $reach} {
+    foreach other $placed {
+      if {abs([lindex $other 1] - [lindex $point 1]) < $pitch / 2.0} {
         set near 1
-        break
       }
     }
-    if {$near} {
-      lappend points [list "c${column}r${row}" $x $y]
+    if {!$near} {
+      lappend placed $point
+    }
+  }
+  lappend candidates {*}$placed
+}
+set points {}
+foreach point $candidates {
+  lassign $point name x y
+  foreach cell $logic {
+    if {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= $reach} {
+      lappend points $point
+      break
     }
   }
 }
 
-# The reserve joins the group nearest the middle of the configuration fence
+# The reserve joins the groups nearest the middle of the configuration fence
 set reserve [dict get $plan reserve]
-set reserve_group ""
+set reserve_groups {}
 foreach fence $fences {
   lassign $fence name left bottom right top
   if {$name ne [dict get $reserve fence]} {
@@ -143,17 +179,17 @@ foreach fence $fences {
   }
   set middle_x [expr {($left + $right) / 2.0}]
   set middle_y [expr {($bottom + $top) / 2.0}]
-  set best 1e9
+  set ranked {}
   foreach point $points {
-    set distance [expr {hypot([lindex $point 1] - $middle_x, [lindex $point 2] - $middle_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set reserve_group [lindex $point 0]
-    }
+    lappend ranked [list [lindex $point 0] [expr {hypot([lindex $point 1] - $middle_x, [lindex $point 2] - $middle_y)}]]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  foreach entry [lrange $ranked 0 [expr {[dict get $reserve groups] - 1}]] {
+    lappend reserve_groups [lindex $entry 0]
   }
 }
-if {$reserve_group eq ""} {
-  error "acs spares: no group for the reserve of fence [dict get $reserve fence]"
+if {[llength $reserve_groups] != [dict get $reserve groups]} {
+  error "acs spares: no groups for the reserve of fence [dict get $reserve fence]"
 }
 
 # Cells of each group, in rows of about 30 um from the grid point, with every input on a tie cell of
@@ -166,10 +202,12 @@ set row_height [spare_um [$site_height getHeight]]
 set spares 0
 set ties 0
 set area 0.0
+set all_members {}
+set all_tie_nets {}
 foreach point $points {
   lassign $point group x y
   set kinds [dict get $plan group]
-  if {$group eq $reserve_group} {
+  if {$group in $reserve_groups} {
     lappend kinds {*}[dict get $reserve cells]
   }
   set fence [fence_at $fences $x $y]
@@ -241,14 +279,18 @@ foreach point $points {
     }
   }
 
-  # dont_touch once connected, since the database refuses connections to such a cell
-  foreach inst $members {
-    $inst setDoNotTouch 1
-  }
-  foreach net $tie_nets {
-    $net setDoNotTouch 1
-  }
+  lappend all_members {*}$members
+  lappend all_tie_nets {*}$tie_nets
 }
+
+# Supplies, then dont_touch, since the database refuses connections to such a cell and
+# global_connect skips it
 global_connect
+foreach inst $all_members {
+  $inst setDoNotTouch 1
+}
+foreach net $all_tie_nets {
+  $net setDoNotTouch 1
+}
 puts [format "acs spares: %d groups, %d spare cells and %d tie cells, %.0f um2, the reserve in %s" \
-  [llength $points] $spares $ties $area $reserve_group]
+  [llength $points] $spares $ties $area [join $reserve_groups " and "]]

@@ -84,6 +84,7 @@ flow-checks-case:
 	$(PYTHON) scripts/flow_checks.py $(CI_ODB) --sdc tests/cases/flow_unmatched.sdc --modes func --work $(CASES)/flow_checks > $(CASES)/flow_checks.log; test $$? -eq 1
 	grep "STA-0366\] port 'west_smaple\*' not found" $(CASES)/flow_checks.log
 	grep "FAIL func check_setup: .*unconstrained endpoints" $(CASES)/flow_checks.log
+	grep "FAIL func check_setup: .*[0-9] unclocked register/latch pins" $(CASES)/flow_checks.log
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/ci/reset_xcheck

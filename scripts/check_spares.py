@@ -258,12 +258,12 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
     """Group contents against the plan, then the reach of the complete groups."""
     fence = plan["reserve"]["fence"]
     boxes = data["regions"].get(fence, [])
-    reserve_group = None
+    reserve_groups = []
     if boxes and centres:
         middle = centre(boxes[0])
-        reserve_group = min(centres, key=lambda group: math.dist(centres[group], middle))
-        note(f"the reserve belongs to group {reserve_group}, the nearest to the middle of fence {fence} "
-             f"({math.dist(centres[reserve_group], middle):.1f} um)")
+        reserve_groups = sorted(centres, key=lambda group: math.dist(centres[group], middle))[:int(plan["reserve"]["groups"])]
+        note(f"the reserve belongs to groups {', '.join(reserve_groups)}, the nearest to the middle of fence {fence} "
+             f"({', '.join(f'{math.dist(centres[group], middle):.1f}' for group in reserve_groups)} um)")
 
     contents = defaultdict(Counter)
     for name, group in spares.items():
@@ -273,7 +273,7 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
     wrong = []
     for group in sorted(centres, key=lambda g: [int(n) for n in re.findall(r"\d+", g)] or [0]):
         expected = Counter(group_plan)
-        if group == reserve_group:
+        if group in reserve_groups:
             expected.update(reserve_plan)
         held = contents[group]
         lacking = [f"{master} {held[master]} of {count}" for master, count in expected.items() if held[master] < count]
@@ -285,7 +285,7 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
         x, y = centres[group]
         status = "; ".join(filter(None, [("lacks " + ", ".join(lacking)) if lacking else "", ("extra " + ", ".join(extra)) if extra else ""]))
         print(f"check_spares: group {group} at {x:.1f} {y:.1f} um: {sum(held.values())} spares, {tie_counts[group]} tie cells"
-              + (" (reserve)" if group == reserve_group else "") + (f", {status}" if status else ""))
+              + (" (reserve)" if group in reserve_groups else "") + (f", {status}" if status else ""))
     report(centres and not wrong, "group contents",
            f"{len(centres)} groups, {len(complete)} hold every kind of the plan, {len(wrong)} differ from the plan" + first(wrong))
 
@@ -294,7 +294,7 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
              and not TIE.match(inst["master"]) and not NOT_LOGIC_NAME.match(inst["master"]) and inst["status"] in PLACED]
     if not logic or not complete:
         report(False, "group reach", f"{len(logic)} logic cells, {len(complete)} complete groups")
-        return reserve_group
+        return reserve_groups
     points = [centres[group] for group in complete]
     worst = (-1.0, None, None)
     beyond = []
@@ -308,7 +308,7 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
     report(not beyond, "group reach",
            f"{len(logic)} logic cells, {len(beyond)} farther than {REACH:.0f} um from a complete group's centre; "
            f"worst {bare(worst[1])} at {worst[0]:.1f} um from {worst[2]}")
-    return reserve_group
+    return reserve_groups
 
 
 def check_reserve(data, spares, plan):

@@ -53,7 +53,20 @@ def run_mode(args, mode, layout):
     report(not unmatched, f"{mode} constraints match", f"{len(unmatched)} unmatched" + "".join(f"\n    {u}" for u in unmatched[:10]))
 
     setup = text.split("acs check: setup\n", 1)[-1].split("acs check: setup done", 1)[0]
-    problems = [f"{match.group(1)} {match.group(2)}" for match in map(SETUP_WARNING.match, setup.splitlines()) if match]
+    tied = {line.split()[-1] for line in lines if line.startswith("acs check: tied spare clock ")}
+    problems = []
+    setup_lines = setup.splitlines()
+    for index, match in ((i, SETUP_WARNING.match(line)) for i, line in enumerate(setup_lines)):
+        if not match:
+            continue
+        # Tied-off spare flip-flops are unclocked by plan; any other unclocked pin still fails
+        if match.group(2).startswith("unclocked register/latch pins"):
+            listed = [line.strip() for line in setup_lines[index + 1:index + 1 + int(match.group(1))]]
+            others = [pin for pin in listed if pin not in tied]
+            if len(listed) == int(match.group(1)) and not others:
+                print(f"flow_checks: NOTE {mode}: {len(listed)} unclocked pins, all of tied-off spare flip-flops")
+                continue
+        problems.append(f"{match.group(1)} {match.group(2)}")
     report("acs check: setup done" in text and not problems, f"{mode} check_setup",
            "clean" if not problems else "; ".join(problems) + "\n" + "\n".join("    " + l for l in setup.splitlines()[:30]))
 

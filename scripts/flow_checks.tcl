@@ -15,6 +15,22 @@ puts "acs check: setup"
 check_setup -verbose
 puts "acs check: setup done"
 
+# Spare flip-flops are tied off by plan, clock included, so check_setup lists them as unclocked
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      puts "acs check: tied spare clock [$inst getName]/CLK"
+    }
+  }
+}
+
 if {!$::env(ACS_CHECK_LAYOUT)} {
   puts "acs check: end"
   exit
