@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 
-// Cowrie-ACS top-level bench: replays VECTOR_DIR/TEST.hex and checks every output against it. Release
-// 1.2 (ECO status_clear) runs it on the patched copy, whose vectors make eco-patch generates there.
+// Cowrie-ACS top-level bench: replays tb/vectors/TEST.hex and checks every output against it
 module acs_core_tb;
 
   localparam int VECTOR_DEPTH = 1 << 18;
@@ -16,7 +15,7 @@ module acs_core_tb;
   localparam real RESET_SETTLE = 0.5;
   localparam int FIFO_WORDS = 16;
   localparam int PAIR_FREE_STALL = 100;
-  localparam string VECTOR_DIR = "build/eco/status_clear/tb/vectors/";
+  localparam string VECTOR_DIR = "tb/vectors/";
 
   // entry kinds of the expected streams
   localparam logic [3:0] KIND_WORD = 4'd0;
