@@ -1172,6 +1172,8 @@ def status_clear_cases(scenario):
     # a clear in the word after: the 2 records added are cleared
     assert replies_link_reset(scenario, lows, [1, 3], clear_at=1, reads=[0, 2], data=0x00000) == [4, 0]
     assert replies_link_reset(scenario, lows, [7, 0], reads=[1]) == [2]
+    # sixteen replies fill the FIFO to its last entry, and the link reset drops all of them
+    assert replies_link_reset(scenario, lows, list(range(16)), reads=[1]) == [18]
 
     # Clears do not restart the 128-word rule: BAND_ENABLE 0x5 written 200 words before a start, every
     # counter cleared and 0xE and 0xF written in the 127 words before it, so 0x5 is in force there
@@ -1314,7 +1316,16 @@ def status_clear_cases(scenario):
     scenario.read(ID)
     assert [value for _, value, _ in core.replies] == [0, 0, 0, 0, (2 << 8) | LAGS]
     scenario.signal(200)
+
+    # N = 16, whose bit 3 is 0; every other length in the runs (8, 9, 60) has it set
+    scenario.write(INT_LENGTH, 16)
+    scenario.signal(130)
+    scenario.start()
+    assert core.current.setting.length == 16
+    scenario.signal_until(scenario.segment.base + core.current.start_edge + 16 * FRAME + 20)
+    assert core.integration_log[-1].start_edge == core.integration_log[-2].start_edge + 16 * FRAME
     scenario.finish()
+    assert [state_words(record)["frames"] for record in records_of(core, 0)] == [16] * 4
     return scenario
 
 
