@@ -256,6 +256,7 @@ module acs_core_tb;
     west_tag = word[27:26];
     ready_level = word[28];
     ready_hold_after_link_reset = word[52];
+    test_mode = word[53];
 
     if (word[29]) begin
       if (index != segment_base_expected) begin

@@ -123,6 +123,7 @@ class Scenario:
         self.signal_time = 0
         self.pending_command = None
         self.hold_ready = 0
+        self.test_mode = 0
         self.ready_function = ready if ready is not None else (lambda cycle: 1)
         self.repeat = None
         # LINK_DROPS additions of the model, by the word in which the core side counts them
@@ -158,12 +159,15 @@ class Scenario:
         if self.segment is not None and index == self.segment.base:
             word |= 1 << 29
         if self.pending_command is not None:
+            # in test mode a reset reaches the flops without its synchronizer, which the segments do not model
+            assert not self.test_mode, (self.name, "reset in test mode", index)
             command, offset, length = self.pending_command
             word |= command << 30
             word |= offset << 32
             word |= length << 40
             self.pending_command = None
         word |= self.hold_ready << 52
+        word |= self.test_mode << 53
         self.stim.append(word)
         if self.segment is not None and self.segment.end is None and index >= self.segment.base:
             assert self.core.cycle == index - self.segment.base
@@ -1322,7 +1326,19 @@ def status_clear_cases(scenario):
     scenario.signal(130)
     scenario.start()
     assert core.current.setting.length == 16
-    scenario.signal_until(scenario.segment.base + core.current.start_edge + 16 * FRAME + 20)
+
+    # test_mode only selects the reset source, so with both resets high the core must run on as in
+    # function mode. It is high over the last frames, the drain and read-out, and two readbacks.
+    full = scenario.segment.base + core.current.start_edge + 16 * FRAME - 1 + DRAIN
+    scenario.signal_until(full - 300)
+    scenario.test_mode = 1
+    scenario.signal(100)
+    scenario.read(ID)
+    scenario.signal_until(full + 20)
+    scenario.read(INT_LENGTH)
+    scenario.signal_until(full + 600)
+    scenario.test_mode = 0
+    assert scenario.record_done_estimates(scenario.segment)[3] < full + 500
     assert core.integration_log[-1].start_edge == core.integration_log[-2].start_edge + 16 * FRAME
     scenario.finish()
     assert [state_words(record)["frames"] for record in records_of(core, 0)] == [16] * 4
