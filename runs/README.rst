@@ -78,6 +78,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``status_clear_1_2.rst``: release 1.2, the status-counter clear as an ECO on release 1.1's routed
   database: the change in gates, the ECO scripts, the trials ``sc1`` to ``sc5`` with their sign-off
   trials ``t1`` to ``t3``, and the release run ``release12``.
+- ``mutants_2_0.rst``: the mutant draws (default, seeds 3 and 7) on the mainline RTL with the
+  status-counter clear, the three cases added to ``test=config`` and the reasons why the other
+  survivors cannot be seen at a port.
 - ``views_1_2.rst``: the Liberty views with sign-off's derates, early and late, compared with flat
   timing of the same wrapper (run ``views12`` on release 1.1's database).
 

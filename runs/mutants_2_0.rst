@@ -1,0 +1,212 @@
+Mutant draws on the mainline RTL with the status-counter clear
+==============================================================
+
+The mainline RTL now holds the status-counter clear (``acs_config``, ``ID`` version 2). We ran the
+sign-off command's mutant check on it three times: the default draw and the draws of seeds 3 and 7.
+Each draw must catch 26 of 30 mutants over all modules and 14 of 20 in control logic. The default
+draw met both bars from the start. Seeds 3 and 7 did not, and seed 3 is the draw of an earlier
+release whose survivors had never been looked at.
+
+Before any draw could run, ``design.json`` and the bench had to name the mainline's own files again.
+The fold-in had taken them over from the ECO's patched copy in ``build/eco/status_clear/``, so the
+main configuration read RTL, vectors and model that only ``make eco-patch`` writes. That target can
+no longer build the copy, because ``rtl/``, ``tb/``, ``model/`` and ``design.json`` already hold its
+patches::
+
+  Reversed (or previously applied) patch detected!  Assume -R? [n]
+  3 out of 3 hunks ignored -- saving rejects to file design.json.rej
+  make: *** [mk/eco.mk:16: eco-patch] Error 1
+
+With the paths restored (commit deb536a) the bench passed 16 of 16 items on ``tb/vectors``, which
+``python3 tb/gen_vectors.py --check`` finds equal to a fresh generation.
+
+Results
+-------
+
+The draws before the new tests ran on commit deb536a, the ones after on 9a52e09. The seed 3 draw
+after ran on the same files just before they were committed.
+
+========= =========== =========== =============== =============== ===================
+Draw      All, before All, after  Control, before Control, after  Time, before, after
+========= =========== =========== =============== =============== ===================
+default   29 of 30    29 of 30    19 of 20        19 of 20        124 s, 125 s
+seed 3    25 of 30    27 of 30    19 of 20        19 of 20        173 s, 194 s
+seed 7    24 of 30    25 of 30    19 of 20        19 of 20        215 s, 175 s
+========= =========== =========== =============== =============== ===================
+
+The outputs are ``build/mut_default``, ``build/mut_seed3`` and ``build/mut_seed7`` before, and the
+same names with ``_b`` after.
+
+Besides these, the command proved 3 and 2 mutants equivalent in the default draw (all and control)
+and set one aside, proved 2 equivalent in seed 3, and proved 4 equivalent and set one aside in seed
+7. All of them were replaced by new draws.
+
+The default and seed 3 draws now meet both bars. Seed 7 catches 25 of 30 and stays one short of the
+bar over all modules. Its five survivors over all modules change no output port under any input
+that the specification allows (see below), so no test can catch them, and the draw cannot reach 26
+without a change to the design, which is not allowed for a mutant.
+
+New tests
+---------
+
+All three cases are in ``test=config``, in the two segments whose ``LINK_DROPS`` replies the model
+predicts exactly (the sixteen replies in the first of them, the rest in the last). The run grew from
+21,521 to 24,516 words.
+
+- Sixteen readbacks while the receiver is stalled fill the crossing FIFO with replies to its last
+  entry, and a link reset then drops all 16. ``LINK_DROPS`` must grow by 16.
+- An integration with N = 16. Every other length in the runs (8, 9 and 60) has bit 3 set, so a
+  fault in that bit of the frame count did not show before.
+- ``test_mode`` is high, with both resets high, over the last frames, drain and read-out of that
+  integration and two readbacks. It only selects the reset source, so the core must run on as in
+  function mode. The bench now drives ``test_mode`` from bit 53 of each stimulus word, and the
+  generator refuses a reset while it is high, since the segments do not model a reset that bypasses
+  its synchronizer.
+
+The mutants that they catch fail with::
+
+  seed 3, 24: BENCH FAIL test=config core cycle 8927 link word 1402: reply 112: expected 80580012 (register b value 00012), seen 80580011
+  seed 3, 10: BENCH FAIL test=config core cycle 24515 link word 2921: run ended with spectra record 56 (header 40000036) not delivered
+  seed 7, 2:  BENCH FAIL test=config core cycle 24515 link word 2923: run ended with spectra record 56 (header 40000036) not delivered
+
+The passing run prints ``link reset dropped 16 replies`` for the first case.
+
+Survivors
+---------
+
+======= ====== ============================ ========================================== =========================
+Draw    Mutant Module and place             Change                                     Verdict
+======= ====== ============================ ========================================== =========================
+seed 3  24     ``acs_readout``, line 88     bit 0 of ``level + write + 1`` stuck at 1  caught by the sixteen
+                                            in ``room_one_idle``, so a reply or header replies that a link reset
+                                            is refused with 15 words in the FIFO       drops
+seed 3  10     ``acs_reset_sync``, line 23  ``rst_n`` inverted in the test-mode        caught by the
+                                            branch of ``u_link_pointer_reset_sync``    ``test_mode`` stretch
+seed 7  2      ``acs_sequencer``, line 156  ``start_length[3]`` stuck at 1 in          caught by N = 16
+                                            ``start_length - 1``
+default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` loses  argument (A)
+                                            its reset
+seed 7  10     ``acs_sync``, line 14        the same change as default 12              argument (A)
+default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B)
+                                            ``drain_read``
+seed 3  105    ``acs_integrator``, line 57  band 0's ``!first`` stuck at 1 in          argument (B)
+                                            ``drain_read``
+seed 3  12     ``acs_west_in``, line 34     ``packet_register`` loses its reset        argument (C)
+seed 3  25     ``acs_correlator``, line 36  band 1's ``delayed_q`` loses its reset     argument (C)
+seed 3  31     ``acs_readout``, line 116    ``reading`` loses its reset                argument (C)
+seed 7  28     ``acs_integrator``, line 145 band 2's ``read_pending`` loses its reset  argument (C)
+seed 7  13     ``acs_reset_sync``, line 23  ``test_mode`` inverted as the select in    argument (D)
+                                            ``u_link_reset_sync``
+seed 7  18     ``acs_correlator``, line 94  band 1's ``code_i[0]`` stuck at 1 in       argument (E)
+                                            ``code_i == -1``
+seed 7  30     ``acs_sequencer``, line 249  ``!pass_pair`` stuck at 1 in the new       argument (F)
+                                            integration's pair choice
+seed 7  96     ``acs_readout``, line 170    ``read_pair`` loaded in every cycle, not   argument (G)
+                                            only on a read request
+======= ====== ============================ ========================================== =========================
+
+Mutants 91, 105 and 96 are in the control group, the rest in the group over all modules.
+
+Why no port shows the others
+----------------------------
+
+A "never reset" mutant may either keep its value through a reset or follow its input there. Each
+argument below holds in both cases. The core reset is at least 80 ns long with both clocks running
+(Cowrie-ACS correlator core specification, Resets).
+
+(A) The argument in the testbench description (Top-level testbench, section Mutants) still holds.
+After a core reset the core side may take the link as up at the first ``core_clk`` edge instead of
+the second, but the read-out is still in reset then and the FIFO's write pointer equals the returned
+read pointer (both 0), so nothing is written and no port changes.
+
+(B) Both make band 0's integrator read its integrating bank when the original does not: 91 in its
+idle steps from a reset to the first drain, 105 in the read steps of an integration's first drained
+frame. A first drained frame adds nothing to what it reads (``base`` is 0 while ``first`` is set),
+and the read-out reads only the other pair's bank, through the other capture register, since a pair
+in read-out is never written. So the word captured by the extra read reaches no output. The sign-off
+command sets aside such reads of a RAM, but its analysis did not decide these two.
+
+(C) Each of these registers is cleared within a cycle, or is masked until it has been loaded again.
+``packet_register`` is read only together with ``valid_register``, which is reset, and both load
+from the port on the first edge after the release. ``reading`` is cleared at the first edge after
+the read-out's reset ends, by ``link_down`` if the link is still down and otherwise by
+``finish_pair``, since no band is left after the reset. In that one cycle a stale ``reading`` could
+only release a pair that is not being read (none is), load ``aborted_records`` with
+``records_total`` (0 after the reset) and hold off the take of a full pair (none can be full so soon
+after a reset). ``read_pending`` follows ``read_enable``, which is 0 during the reset, and the band
+clock runs during the reset because ``clock_on`` resets to all ones. If it keeps a 1 through the
+reset instead, it copies the capture register of pair 0, which is reset to 0, into ``read_word``,
+which is 0 already, before any bank is read. ``delayed_q`` is the lag line, and a product is counted
+only when the requantizer's run counter, which is reset, has seen LAGS valid band samples in a row.
+By then each lag line entry in use has been shifted in after the reset.
+
+(D) In function mode the mutant releases the link domain's own reset straight from ``link_rst_n``,
+two ``link_clk`` edges early, and in test mode it does the opposite. The only register behind it is
+the east output register. At the end of a link reset of at least 80 ns the FIFO is always empty. The
+core side sees the reset two ``core_clk`` edges after it falls and sets its write pointer to the
+returned read pointer from the fourth edge on (about 30 ns), the link side sees that pointer two
+``link_clk`` edges later, and no word can be accepted during the reset. After the release, the first
+new word moves the write pointer no earlier than the fourth ``core_clk`` edge (22.5 ns), and the
+link side needs two more ``link_clk`` edges to see it and a third to load it. That is after the
+second link edge, where the original's own reset ends, so both present the same words at the same
+edges.
+
+(E) The requantizer forms ``code_i`` as ``{valid & low, valid & (high | low)}``, so bit 1 is never set
+without bit 0 and the code 2'b10 never occurs. For 2'b00, 2'b01 and 2'b11 the mutated compare gives
+the same result as the original.
+
+(F) The mutant adds, at a start where the ending integration passes its pair on, the lowest free
+pair to the new integration as well. A pass needs an integration with no drained frame, whose cut
+frame was discarded because it ended within 2W + 2 = 56 words of another integration's drained
+frame. That integration ended at or after its drained frame, and its pair stays ended for 60 edges
+and then full until its read-out has written its last word. The passing integration holds the other
+pair. So at every pass both pairs are taken, no pair is free, and the added term is always false.
+
+(G) ``read_pair`` is used only together with ``read_enable``, which is loaded on the same read
+request, and ``reading_pair`` changes only when a pair is taken. In every cycle where ``read_enable``
+is set, the mutant and the original hold the same ``read_pair``, and the integrators' pending pair
+and bank choice take it only in those cycles.
+
+The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
+reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
+invariants over many cycles. We have argued them from the RTL and have not run a proof of our own.
+
+Bench and coverage
+------------------
+
+``signoff run signoff/acs_core.toml --only bench,coverage -j 6 --out build/bench_check`` on commit
+9a52e09::
+
+  PASS  bench        16 of 16 items passed, 14 s
+  PASS  coverage     3 of 3 items passed, 16 s
+  figures: bench_cycles=5704 bench_samples_per_cycle=8 bench_count_latency_cycles=7
+
+Lines are covered at 100% (655 of 655) and branches at 98.5% (269 of 273). The twelve runs
+together simulate in 5.2 s (``rtl_simulation_s``), ``test=config`` in 0.31 s.
+
+Commands
+--------
+
+::
+
+  signoff run signoff/acs_core.toml --only design,bench -j 6 --out build/bench0
+  signoff run signoff/acs_core.toml --only mutants -j 6 --out build/mut_default
+  signoff run signoff/acs_core.toml --only mutants -j 6 --seed 3 --out build/mut_seed3
+  signoff run signoff/acs_core.toml --only mutants -j 6 --seed 7 --out build/mut_seed7
+  python3 tb/gen_vectors.py
+  python3 tb/gen_vectors.py --check
+  signoff run signoff/acs_core.toml --only mutants -j 6 --seed 3 --out build/mut_seed3_b
+  signoff run signoff/acs_core.toml --only mutants -j 6 --seed 7 --out build/mut_seed7_b
+  signoff run signoff/acs_core.toml --only mutants -j 6 --out build/mut_default_b
+  signoff run signoff/acs_core.toml --only bench,coverage -j 6 --out build/bench_check
+
+What failed or went unchecked
+-----------------------------
+
+- Seed 7 misses the bar over all modules, 25 of 30 against 26, for the reason given above.
+- ``make eco-patch`` fails on the mainline, and with it ``make ci-eco-bench`` (a CI step), the
+  ECO's equivalence steps and ``signoff/acs_core_status_clear.toml``, which read the patched copy.
+  We left them as they are.
+- Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
+  among them, have not been seen on a netlist.
+- The arguments (A) to (G) rest on reading the RTL, not on a proof.
