@@ -175,14 +175,16 @@ Bench and coverage
 ------------------
 
 ``signoff run signoff/acs_core.toml --only bench,coverage -j 6 --out build/bench_check`` on commit
-9a52e09::
+3316951, whose bench and vectors are those of 9a52e09::
 
-  PASS  bench        16 of 16 items passed, 14 s
-  PASS  coverage     3 of 3 items passed, 16 s
+  PASS  bench        16 of 16 items passed, 11 s
+  PASS  coverage     3 of 3 items passed, 13 s
   figures: bench_cycles=5704 bench_samples_per_cycle=8 bench_count_latency_cycles=7
 
 Lines are covered at 100% (655 of 655) and branches at 98.5% (269 of 273). The twelve runs
-together simulate in 5.2 s (``rtl_simulation_s``), ``test=config`` in 0.31 s.
+together simulate in 4.6 s (``rtl_simulation_s``), ``test=saturation`` in 3.7 s and ``test=config``
+in 0.19 s. The first run of the same command, on 9a52e09, gave the same items and figures in 14 s
+and 16 s.
 
 Commands
 --------
