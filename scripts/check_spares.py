@@ -258,16 +258,19 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
     """Group contents against the plan, then the reach of the complete groups."""
     fence = plan["reserve"]["fence"]
     boxes = data["regions"].get(fence, [])
-    reserve_groups = []
-    if boxes and centres:
-        middle = centre(boxes[0])
-        reserve_groups = sorted(centres, key=lambda group: math.dist(centres[group], middle))[:int(plan["reserve"]["groups"])]
-        note(f"the reserve belongs to groups {', '.join(reserve_groups)}, the nearest to the middle of fence {fence} "
-             f"({', '.join(f'{math.dist(centres[group], middle):.1f}' for group in reserve_groups)} um)")
-
     contents = defaultdict(Counter)
     for name, group in spares.items():
         contents[group][data["insts"][name]["master"]] += 1
+
+    # The reserve groups are the ones that hold more than a plain group; there must be as many as the
+    # plan gives, each within the reserve's reach of the fence
+    reserve_groups = sorted(group for group in centres if sum(contents[group].values()) > sum(group_plan.values()))
+    wanted = int(plan["reserve"]["groups"])
+    far = []
+    if boxes:
+        far = [group for group in reserve_groups if box_distance(centres[group], boxes[0]) > RESERVE_DISTANCE]
+    note(f"the reserve lies in groups {', '.join(reserve_groups) or 'none'}, the plan has {wanted}"
+         + (f", {len(far)} farther than {RESERVE_DISTANCE:.0f} um from fence {fence}" if far else ""))
     tie_counts = Counter(ties.values())
     complete = []
     wrong = []
@@ -286,6 +289,9 @@ def check_groups(data, spares, ties, plan, group_plan, reserve_plan, centres):
         status = "; ".join(filter(None, [("lacks " + ", ".join(lacking)) if lacking else "", ("extra " + ", ".join(extra)) if extra else ""]))
         print(f"check_spares: group {group} at {x:.1f} {y:.1f} um: {sum(held.values())} spares, {tie_counts[group]} tie cells"
               + (" (reserve)" if group in reserve_groups else "") + (f", {status}" if status else ""))
+    if len(reserve_groups) != wanted or far or not boxes:
+        wrong.append(f"{len(reserve_groups)} reserve groups, {len(far)} far from fence {fence}, the plan has {wanted}"
+                     + ("" if boxes else f", and the database has no region {fence}"))
     report(centres and not wrong, "group contents",
            f"{len(centres)} groups, {len(complete)} hold every kind of the plan, {len(wrong)} differ from the plan" + first(wrong))
 
