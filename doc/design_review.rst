@@ -550,7 +550,7 @@ sign-off's layout checks were not measured.
      - Severity
      - Fix
      - Covered by
-   * - F1
+   * - G1
      - No spare or tie cell has a supply connection. In ``s1`` all 1,007 of them have ``VDD`` and
        ``VSS`` on no net (0 of 2,014 supply pins). The spare script sets ``dont_touch`` on each group
        and only then calls ``global_connect``, which skips such cells (``ODB-0383 ... marked do not
@@ -561,9 +561,9 @@ sign-off's layout checks were not measured.
        are on neither.
      - serious
      - Connect the supplies before ``dont_touch`` is set (``global_connect`` ahead of the loop that
-       sets it), and check every spare's supply pins in the spare check of F3.
+       sets it), and check every spare's supply pins in the spare check of G3.
      - Release run (to be named), sign-off's ``grid`` and ``lvs`` checks. Open in CI.
-   * - F2
+   * - G2
      - The project's placed checks fail on the 64 spare flip-flops. On ``s1``,
        ``scripts/flow_checks.py`` fails ``check_setup`` in the flow and function modes with 64
        unclocked register pins (``spare_c0r0_11/CLK`` and the rest), and ``scripts/check_placed.py
@@ -577,9 +577,9 @@ sign-off's layout checks were not measured.
        fails, and so does a spare flop whose ``CLK`` is on a clock net but which is in no chain. Each
        script gets a failing case of that kind in ``tests/cases``.
      - ``make ci`` (``ci-flow-checks``, ``ci-check-placed``) once the cases exist. Open.
-   * - F3
+   * - G3
      - Nothing checks the spare targets. ``s1`` passes CI's supply and placement checks with every
-       spare supply pin open (F1), and no step counts the spares, measures their reach or compares
+       spare supply pin open (G1), and no step counts the spares, measures their reach or compares
        them between the placed database, the final database, the final netlist and the GDS.
      - moderate
      - A spare check (``make check-spares``) on the placed and final databases, the netlist and the
@@ -589,7 +589,7 @@ sign-off's layout checks were not measured.
        supplies on ``VDD`` and ``VSS``, ``FIRM`` and ``dont_touch``, and the same cells at the same
        places in every view. It needs a failing case for each rule.
      - Open. Release run (to be named), ``make check-spares`` once written.
-   * - F4
+   * - G4
      - A change of release 1.2's size in ``u_config`` (62 ``sg13g2_and2_1``, 8 ``sg13g2_nand2_2``, 4
        buffers, 3 inverters, 2 muxes, 3 AND4 or OR, and 2 NOR2B, each made of a NOR2 and an inverter)
        finds on ``s1`` 216 spares within 200 um of the configuration fence in 15 groups: 54 AND2, 23
@@ -609,8 +609,8 @@ sign-off's layout checks were not measured.
        (the reserve group c3r4 lies at x = 733 to 780 um, y = 590 to 639 um, below the counters).
        State the target against those registers, for example 70 AND2 or NAND2 within 150 um of the
        status counters.
-     - Open. ``make check-spares`` (F3).
-   * - F5
+     - Open. ``make check-spares`` (G3).
+   * - G5
      - A fix that uses a spare flip-flop, as the plan states it, clocks it from a leaf net with fewer
        than 8 loads and leaves it out of the chains. The core is then no longer full scan,
        ``check_placed.py`` fails full scan, and the logic that only this flop observes is not tested
@@ -629,7 +629,7 @@ sign-off's layout checks were not measured.
        leaf of each gate and the nearest reset and ``scan_en`` buffers that have a free pin.
      - Open. The scan shift simulation (``signoff-scan-shift``) and ``check_placed.py`` cover a
        stitched flop once a fix uses one.
-   * - F6
+   * - G6
      - The plan's bound of 130.6 um assumes that the nearest grid point of every logic cell holds a
        group. The 20 points on SRAM stacks are dropped (and c8r0, with no logic cell within 154 um),
        so on ``s1`` 2,134 logic cells have a dropped nearest point: 536 west of the column's halo,
@@ -647,15 +647,15 @@ sign-off's layout checks were not measured.
        ``s1`` the farthest logic cell is then 121.2 um from a point, with 80 points and about 17,500
        um2 of spares (1.9% of the cell area), which leaves 29 um for a group's extent. The check
        measures each kind's nearest cell on the final database.
-     - Open. ``make check-spares`` (F3).
-   * - F7
+     - Open. ``make check-spares`` (G3).
+   * - G7
      - The groups have ``sg13g2_tielo`` only. A fix that uses a cell with an input to spare (an AND4
        as AND3, a mux as an AND, an XOR as an inverter) needs a logic 1, which only a spare inverter
-       on the tie net can give. In F4 the change already takes 13 of the 15 inverters in reach.
+       on the tie net can give. In G4 the change already takes 13 of the 15 inverters in reach.
      - minor
      - One ``sg13g2_tiehi`` in every group (60 cells, about 440 um2), its output left open.
-     - Open. ``make check-spares`` (F3).
-   * - F8
+     - Open. ``make check-spares`` (G3).
+   * - G8
      - Release 1.2 needed an AND4, a NOR2B and an OR2 at the readback value only to read version 2 in
        ``ID``, because synthesis folds the version constant into the readback logic. A metal-only fix
        that changes the function must change ``ID`` too, or firmware cannot tell the dies apart, and
@@ -665,7 +665,7 @@ sign-off's layout checks were not measured.
        to the readback mux, with a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` for each bit, so that a
        metal fix changes the version by moving one connection.
      - Open.
-   * - F9
+   * - G9
      - Groups in the fences and legalization. On ``s1`` the groups c2r4 and c3r4 (the reserve) fell
        in the configuration fence and c8r2 to c8r6 in the east fence. Their 1,060 and 1,052 um2 bring
        the members to 51.5% and 53.0% of the two regions. The grid rows at y = 459.3 and 757.9 um
@@ -676,8 +676,8 @@ sign-off's layout checks were not measured.
        down.
      - none
      - None needed.
-     - This review (``s1``). ``make check-spares`` (F3) for later runs.
-   * - F10
+     - This review (``s1``). ``make check-spares`` (G3) for later runs.
+   * - G10
      - Tie nets against the kit's decks. On ``s1`` the 251 tie nets have 8 loads (191), 5 (59) or 1
        (one). The longest half-perimeter is 83.8 um (``spare_c3r4_tie4_lo``, across the reserve's ten
        lines) and the median 29 um. Eight AND2 inputs have 1.54 um2 of gate, and 100 um of Metal2
@@ -692,7 +692,7 @@ sign-off's layout checks were not measured.
      - None needed.
      - Release run (to be named), sign-off's ``antenna``, ``lvs`` and ``power`` checks and the
        stricter antenna step.
-   * - F11
+   * - G11
      - The fold. ``rtl/acs_config.sv`` of the mainline equals release 1.1's file at commit c0bfffb
        with ``eco/status_clear/rtl.patch`` applied (``diff`` empty), and ``design.json``, the model,
        its test, the bench and the vector generator equal their patched copies the same way.

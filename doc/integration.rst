@@ -298,6 +298,32 @@ the nine and ``allowed.txt`` with the 75. ``scripts/check_cell_list.py`` lists t
 netlist, DEF or database that are off the list, and ``scripts/gds_off_list.py`` does the same for a
 GDS. Both found none in the netlists, database and GDS of run ``release``.
 
+Spare cells
+-----------
+
+From release 2.0 the block holds spare cells for fixes in the metal layers alone (Cowrie-ACS
+correlator core specification, section Spare cells). They lie in groups on a grid of about 190 x
+150 um, every group with two ``sg13g2_and2_1`` and one each of ``sg13g2_nand2_2``, ``sg13g2_nor2_1``,
+``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_and4_1``, ``sg13g2_mux2_1``,
+``sg13g2_inv_2``, ``sg13g2_buf_2`` and ``sg13g2_sdfrbpq_1``. The two groups beside the configuration
+fence hold 24 more AND2, 4 more NAND2 and 2 more flip-flops each. Every spare is named
+``spare_<group>_<n>`` (``spare_c3r4_0``, say), its inputs are tied low by the group's
+``spare_<group>_tie<k>`` cells and its outputs are open. The spares are fixed in place and marked
+``dont_touch``, and each one is in the final netlist, database and GDS as it was placed.
+
+A metal-only change takes a spare into use as follows:
+
+1. Pick the nearest spare of the kind needed by name, from the final database.
+2. Disconnect the inputs it needs from the tie net and connect them, and its output, to the nets
+   of the change. A tie cell whose loads are all gone can stay.
+3. Route incrementally: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+   touched net, ``global_route -end_incremental`` and ``detailed_route``, then fill.
+4. Sign off with ``[frozen] keep = ["base_layers"]`` against the released database, so that every
+   cell and fill stays where it was, and give ``files.synth`` the netlist of the changed RTL.
+
+A spare flip-flop needs a clock leaf net of its domain with fewer than eight loads, and it has no
+scan access unless the change also stitches it into a chain.
+
 Hand-off views
 --------------
 

@@ -463,18 +463,20 @@ Cell               Per group Typical use
 ``sg13g2_sdfrbpq_1`` 1       sticky bit, pipeline stage
 ================== ========= =============================================
 
-The group nearest the middle of the configuration fence also holds a reserve of 24
-``sg13g2_and2_1``, 8 ``sg13g2_nand2_2`` and 4 ``sg13g2_sdfrbpq_1``, since the register file has
-needed the largest change so far. All cells come from the restricted list, so the buffer and inverter
-have drive 2.
+The two groups nearest the middle of the configuration fence also hold a reserve of 24
+``sg13g2_and2_1``, 4 ``sg13g2_nand2_2`` and 2 ``sg13g2_sdfrbpq_1`` each, since the register file
+has needed the largest change so far. Together with the plain groups nearby, a change of release
+1.2's size then finds its 62 AND2 and 8 NAND2 within 200 um of the fence. All cells come from the
+restricted list, so the buffer and inverter have drive 2.
 
 The groups lie on a grid. Its rows run through the middle of each SRAM stack and of each bank-pair
-channel, 149.31 um apart (117.13 um at the top and bottom stacks), and its nine columns are 214.40 um
-apart, the fewest columns over the 1929.60 um core that keep the pitch under 215 um. A point on an SRAM
-or within 20 um of one is dropped, so the SRAM column keeps only the channel rows, where its logic
-is. A point with no logic cell within 150 um is dropped too. Every logic cell is then at most
-sqrt(107.20^2 + 74.66^2) = 130.6 um from the middle of a group, which leaves about 19 um for
-legalization against the target of 150 um.
+channel, 149.31 um apart (117.13 um at the top and bottom stacks), and its ten columns are 192.96 um
+apart, the fewest over the 1929.60 um core that keep the pitch under 195 um. A point on an SRAM or
+within 20 um of one moves along its row to the nearer side of the keep-out, where the correlators
+and the east fence border the SRAM column, and is dropped when another point of its row lies within
+half a pitch. A point with no logic cell within 150 um is dropped too. Every logic cell is then at
+most sqrt(96.48^2 + 74.66^2) = 122.0 um from a grid point, which leaves room for the legalization of
+the group and for the narrow strip between the SRAM column and the east fence.
 
 Each group's cells are set down in rows about 30 um long at their grid point after global placement
 and legalized with the rest. The detailed placement step then fixes them (``FIRM``), and they carry
@@ -485,8 +487,9 @@ Every spare input is tied to an ``sg13g2_tielo`` of its own group, at most eight
 cell, and every output is left open. The spare flip-flops are tied off as well (``D``, ``SCD``,
 ``SCE``, ``CLK`` and ``RESET_B`` low) and stay outside the scan chains. They therefore add no sink to
 the clock tree and no length to a chain, and the clock and scan figures keep their meaning. A fix
-that uses one connects ``CLK`` to a leaf net of its domain that has fewer than eight loads, and the
-flip-flop then has no scan access.
+that uses one connects ``CLK`` to a leaf net of its domain that has fewer than eight loads. It then
+has no scan access until the change also stitches it into the nearest chain, which the scan-shift
+simulation must then pass again.
 
 Clock tree
 ----------
