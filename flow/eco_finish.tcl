@@ -34,8 +34,19 @@ while {[gets $restore_list name] >= 0} {
   incr restored
 }
 close $restore_list
-set rerouted [llength [split [string trim [read [open $::env(REPORTS_DIR)/eco_rerouted.txt]]] \n]]
-set touched [llength [split [string trim [read [open $::env(REPORTS_DIR)/eco_nets.txt]]] \n]]
+proc line_count {path} {
+  set file [open $path]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] ne ""} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set rerouted [line_count $::env(REPORTS_DIR)/eco_rerouted.txt]
+set touched [line_count $::env(REPORTS_DIR)/eco_nets.txt]
 puts "acs eco: $restored wires restored from the start database; $touched nets touched and $rerouted more routed again"
 
 set unrouted {}

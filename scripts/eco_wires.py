@@ -77,7 +77,7 @@ def main():
 
     if not args.touched.is_file():
         stop(f"cannot read {args.touched}")
-    touched = {line.strip() for line in args.touched.read_text().splitlines() if line.strip()}
+    touched = {line.strip().replace("\\", "") for line in args.touched.read_text().splitlines() if line.strip()}
     start = read_nets(args.start)
     routed = read_nets(args.routed)
 
@@ -109,16 +109,16 @@ def main():
             continue
         changed = centre_lines(segments) ^ centre_lines(start[name])
         if not changed:
-            restore.append(plain(name))
+            restore.append(name)
             continue
         boxes = [bounds([[segment]]) for segment in changed]
         if all(box is not None and not near_touched(box) for box in boxes):
             box = bounds([changed])
             print(f"eco_wires: {plain(name)} changed only at {box[0] / 1000:.1f} {box[1] / 1000:.1f} "
                   f"{box[2] / 1000:.1f} {box[3] / 1000:.1f} um, over {args.margin_um} um from the touched nets")
-            restore.append(plain(name))
+            restore.append(name)
         else:
-            rerouted.append(plain(name))
+            rerouted.append(name)
     missing = [plain(name) for name in start if name not in routed and plain(name) not in touched]
     if missing:
         stop(f"{len(missing)} nets of the start database are gone, first {missing[0]}")
