@@ -127,6 +127,7 @@ check-spares-case: cells
 	grep "FAIL cells: .* sg13g2_buf_1 (1 placed)" $(CASES)/check_spares.log
 	grep "FAIL flip-flops outside the chains: 1 in the chain list .* first spare_c0r0_11" $(CASES)/check_spares.log
 	grep "FAIL spare count: 84 spare cells" $(CASES)/check_spares.log
+	grep "FAIL supplies: 222 supply pins of spare and tie cells not on a supply net, first spare_c0r0_0/VDD" $(CASES)/check_spares.log
 	grep "FAIL spare area: 1473 um2 (spares 1277, tie cells 196) is 4060.00% of the core's cell area 36 um2" $(CASES)/check_spares.log
 	grep "FAIL reserve: 84 spare cells within 200 um of fence config (u_config), in 4 groups, 44 two-input AND or NAND" $(CASES)/check_spares.log
 	$(KLAYOUT_PYTHON) tests/cases/spares_final_gds.py tests/cases/spares_final.def $(CASES)/spares_final.gds

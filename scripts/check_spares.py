@@ -418,6 +418,19 @@ def check_fixed(data, spares, ties, is_def):
            f"{len(loose)} spare and tie cells not FIRM or LOCKED, {len(touchable)} without dont_touch" + first(loose + touchable))
 
 
+def check_supplies(data, spares, ties):
+    """Every supply pin of a spare or tie cell on a supply net of its kind; global_connect skips dont_touch cells."""
+    open_pins = []
+    for name in sorted(list(spares) + list(ties)):
+        for pin, io, signal, net in data["pins"][name]:
+            if signal not in ("POWER", "GROUND"):
+                continue
+            if net is None or data["nets"].get(net, {}).get("signal") != signal:
+                open_pins.append(f"{name}/{pin} ({net or 'no net'})")
+    report(spares and not open_pins, "supplies",
+           f"{len(open_pins)} supply pins of spare and tie cells not on a supply net" + first(open_pins))
+
+
 def netlist_instances(path):
     text = path.read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -566,6 +579,7 @@ def main():
         note("no chain list given; the spare flip-flops are held to the database's own chain records only")
     check_flops(data, spares, ties, chain_cells, chain_source)
     check_fixed(data, spares, ties, args.database.suffix != ".odb")
+    check_supplies(data, spares, ties)
     if placed:
         check_survival(data, placed, prefix, args.netlist, args.gds, args.top)
     else:
