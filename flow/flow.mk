@@ -101,6 +101,15 @@ mode-timing:
 			ACS_REPORT=$(FLOW_WORK)/timing_$(FLOW_VARIANT)_$(ACS_STAGE)_$${mode}_$$corner.txt || exit 1; \
 	done; done
 
+# Worst setup path at the slow corner from one register (ACS_PATH_FROM, a cell name), function mode,
+# on the corner file of ACS_SPEF_PREFIX
+ACS_PATH_FROM ?=
+path-from:
+	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=path_from ACS_MODE=func ACS_CORNER=slow \
+		ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$(ACS_SPEF_PREFIX)_slow.spef ACS_PATH_FROM='$(ACS_PATH_FROM)' \
+		ACS_REPORT=$(FLOW_WORK)/path_$(FLOW_VARIANT)_$(ACS_STAGE)
+	test -s $(FLOW_WORK)/path_$(FLOW_VARIANT)_$(ACS_STAGE).from
+
 # Parasitics of a routed stage at the three corners, extracted as sign-off extracts them
 extract-corners:
 	$(ORFS) run RUN_SCRIPT=$(ACS_DIR)/flow/extract_db.tcl RUN_LOG_NAME_STEM=extract_corners \

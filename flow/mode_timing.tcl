@@ -38,3 +38,12 @@ foreach side {max min} {
   }
 }
 close $endpoints
+
+# Worst setup path from one register, with loads and slews, when asked for
+if {[info exists ::env(ACS_PATH_FROM)] && $::env(ACS_PATH_FROM) ne ""} {
+  set start [get_cells $::env(ACS_PATH_FROM)]
+  if {$start eq ""} {
+    utl::error FLW 960 "no cell $::env(ACS_PATH_FROM)"
+  }
+  report_checks -path_delay max -from $start -fields {fanout cap slew} -digits 4 > $::env(ACS_REPORT).from
+}
