@@ -256,8 +256,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # The clock nets keep their non-default rules. The router reads their tapered ends near the pins as
-# spacing violations and writes them again; the finishing step brings back each one whose centre
-# lines did not change (scripts/eco_wires.py).
+# spacing violations and writes them again, which scripts/eco_wires.py counts apart.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 

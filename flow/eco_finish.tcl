@@ -1,5 +1,5 @@
-# ECO, second session: wires that the router only wrote again, fill, and the own extraction read
-# back with every net found. Written as 6_1_fill of the ECO's variant.
+# ECO, second session: the count of nets routed again, fill, and the own extraction read back with
+# every net found. Written as 6_1_fill of the ECO's variant.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,27 +13,9 @@ source $::env(ACS_SDC)
 
 set block [ord::get_db_block]
 
-# Restored wires
-# The router writes every net with a non-default rule again and drops the tapers of the clock nets
-# near their pins. Where a net's centre lines are the start database's, or changed only far from
-# every touched net, its wire comes back from the start database as it was.
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(ACS_ECO_SOURCE)/6_final.odb
-set start_block [[$start_db getChip] getBlock]
-set restored 0
-set restore_list [open $::env(REPORTS_DIR)/eco_restore.txt]
-while {[gets $restore_list name] >= 0} {
-  set net [$block findNet $name]
-  set start_net [$start_block findNet $name]
-  if {$net eq "NULL" || $start_net eq "NULL"} {
-    error "acs eco: net $name to restore is missing"
-  }
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net]
-  $wire append [$start_net getWire]
-  incr restored
-}
-close $restore_list
+# The router writes every net with a non-default rule again, and drops the tapers of the clock nets
+# near their pins. Wires copied back from the start database lost their parasitics on 28 clock nets
+# (run rel20c), so the router's wires stay, and scripts/eco_wires.py only counts them.
 proc line_count {path} {
   set file [open $path]
   set count 0
@@ -45,9 +27,10 @@ proc line_count {path} {
   close $file
   return $count
 }
+set rewritten [line_count $::env(REPORTS_DIR)/eco_restore.txt]
 set rerouted [line_count $::env(REPORTS_DIR)/eco_rerouted.txt]
 set touched [line_count $::env(REPORTS_DIR)/eco_nets.txt]
-puts "acs eco: $restored wires restored from the start database; $touched nets touched and $rerouted more routed again"
+puts "acs eco: $touched nets touched, $rerouted more routed again and $rewritten more written again with their centre lines"
 
 set unrouted {}
 foreach net [$block getNets] {
