@@ -235,6 +235,19 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [eco_touched_nets]
+
+# Nets with a non-default rule (the clock tree) are routed again from their global routes as well.
+# The router reads their tapered ends near the pins as spacing violations and writes such a net
+# again in place, and the extraction then left 30 clock nets with pins outside their RC networks
+# (run rel20c), which a fresh route does not.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr rule_nets
+  }
+}
+puts "acs eco: $rule_nets nets with a non-default rule routed again"
 set wired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -255,8 +268,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# The clock nets keep their non-default rules. The router reads their tapered ends near the pins as
-# spacing violations and writes them again, which scripts/eco_wires.py counts apart.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1
 
@@ -297,8 +308,12 @@ if {[info exists ::env(ACS_ANTENNA_MARGIN)] && $::env(ACS_ANTENNA_MARGIN) > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-# Nets for the wire comparison: the route's own and the antenna repair's
+# Nets for the wire comparison: the route's own, the antenna repair's and those with a rule
+set rule_touched $touched
 set touched [eco_touched_nets]
+foreach name [dict keys $rule_touched] {
+  dict set touched $name 1
+}
 set report [open $::env(REPORTS_DIR)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report $name

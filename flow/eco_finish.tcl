@@ -13,9 +13,7 @@ source $::env(ACS_SDC)
 
 set block [ord::get_db_block]
 
-# The router writes every net with a non-default rule again, and drops the tapers of the clock nets
-# near their pins. Wires copied back from the start database lost their parasitics on 28 clock nets
-# (run rel20c), so the router's wires stay, and scripts/eco_wires.py only counts them.
+# Nets routed again, as scripts/eco_wires.py counted them
 proc line_count {path} {
   set file [open $path]
   set count 0
