@@ -56,6 +56,7 @@ proc arrival {pin} {
 
 # Insertion delay and skew by group
 array set groups {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -66,6 +67,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set group [clock_group [$inst findITerm $pin_name]]
+
+  # Spare flip-flops are tied off by plan and on no tree
+  if {$group eq "unknown" && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[$master isBlock]} {
     set group "$group, SRAM branch"
   }
@@ -198,5 +205,6 @@ foreach inst [$block getInsts] {
 puts $out ""
 puts $out [format "hold buffers: %d, %.0f um2 of %.0f um2 of cells, %.2f%%" $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $out [format "setup worst slack %.3f ns, hold worst slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts $out "spare flip-flops, tied off and on no tree: $spare_flops"
 close $out
 puts "clock_report: wrote $::env(ACS_REPORT)"

@@ -122,6 +122,10 @@ export ACS_SRAM_CLOCK_LEAD = 0.85
 # Hold is repaired to 0.1 ns: sign-off read an A_DIN hold path 0.16 ns worse than the flow did
 # (release 1.1 trial run, the SRAM clock branch's long tap net)
 export HOLD_SLACK_MARGIN = 0.10
+# The ECO repairs hold to 0.16 ns on its extraction. With 0.1 ns, the route of the touched and clock
+# nets that follows left 0.039 ns at the fast corner, SRAM inputs and shadow registers first (run
+# rel20c), against release 1.2's 0.093 ns.
+export ACS_ECO_HOLD_MARGIN = 0.16
 # Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
 export SETUP_SLACK_MARGIN = 0.10
 # The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more

@@ -121,7 +121,7 @@ read_eco_parasitics
 
 # Setup and hold on the extracted parasitics
 repair_timing -setup -setup_margin $::env(ACS_ECO_SETUP_MARGIN) -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ACS_ECO_HOLD_MARGIN)
 
 # Hold repair left scan paths between FIFO entries short (RSZ-0064, -0.200 ns at the fast corner on
 # f2). The cell list has no delay cells, so each remaining endpoint gets buffers in front of its pin,

@@ -1,0 +1,68 @@
+Timing ECO stage (release 2.0)
+==============================
+
+Release 1.1's flow repaired timing on an extraction of the routed database and then destroyed every
+signal wire and routed the whole block again. That route took an SRAM output over its load limit
+once, so a second round followed. Release 2.0 keeps one round (``make eco``, ``flow/eco.tcl`` and
+``flow/eco_finish.tcl``), which routes only the nets it touches. We tried it on release 1.1's routed
+database in the dev build (variant ``ecotest``, 4 threads) and then in the trial run ``rel20c``.
+
+Extraction in a session of its own
+----------------------------------
+
+The first ``ecotest`` run extracted in the ECO's own session and then stopped in the detailed
+router on 36 existing wires:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(920.16, 243.6) end=(920.315, 245.7), layer Metal2 on net net924
+
+The extractor rewrites the wires that it orders, and the router cannot read some of them back. A
+route of every net hid this in release 1.1. The extraction now runs first in a session of its own
+(step ``5_4_eco_extract``), and the ECO reads its corner files with ``|`` as divider. It counts the
+nets without parasitics and stops on any (``acs eco: 0 nets without parasitics in the extraction of
+the start database``).
+
+Only the touched nets
+---------------------
+
+The ECO destroys the wires of new, removed and rewired nets and of every net of a new, resized or
+moved cell, and the router keeps the others unless it must move one. ``scripts/eco_wires.py`` then
+compares each untouched net with the start database. Its first version compared DEF names, with
+their escapes, against the database's names and failed on ``g_bank\[1\]``. In ``ecotest`` it found
+639 nets touched and 402 more routed again, against about 49,000 in release 1.1's round.
+
+The router reads the clock nets' tapered ends as spacing violations and writes those nets again in
+place. In ``rel20c`` the finishing step's own extraction then found 30 clock nets with pins outside
+their RC networks, and stopped:
+
+::
+
+   acs parasitics: no parasitics on clknet_0_core_clk
+   ...
+   acs eco: 30 nets without parasitics
+
+Copying the start database's wires back had the same fault on 28 of them. So every net with a
+non-default rule (108 clock nets) is now destroyed with the touched nets and routed again from its
+global route, which left none without parasitics. The ECO creates no routing rule of its own, and the
+final database holds only the tree's.
+
+========================================= ================= =========================
+Figure                                    Release 1.1 round ``rel20c`` (commit 6861f70)
+========================================= ================= =========================
+Rounds                                    2                 1
+Cells new, resized or moved               270 and 42        1,153
+Nets touched (clock nets included)        652 and 100       1,791 (108 clock nets)
+Nets routed again by the router besides   all (49,324)      387
+Nets without parasitics, start and end    not counted       0 and 0
+Worst setup on the extraction, before     --                -0.143 ns
+Worst hold (fast) on the extraction,      --                -0.025 ns
+before
+Antenna rounds, diodes                    3                 3, 25 diodes
+Time of the ECO session (8 threads,       --                28 min
+shared machine)
+========================================= ================= =========================
+
+Most new cells are hold buffers. Hold was repaired to the flow's 0.1 ns margin and setup with 0.1 ns
+of margin, and the routes then left ``worst slack min 0.032`` and ``worst slack max 0.155`` on the
+global-route estimate before detailed routing.
