@@ -66,3 +66,23 @@ shared machine)
 Most new cells are hold buffers. Hold was repaired to the flow's 0.1 ns margin and setup with 0.1 ns
 of margin, and the routes then left ``worst slack min 0.032`` and ``worst slack max 0.155`` on the
 global-route estimate before detailed routing.
+
+Hold after the route
+--------------------
+
+Sign-off of ``rel20c`` passed every check but two. ``frozen`` failed because the pin placer had
+ordered 112 pins by the new placement, which ``flow/pin_places.tcl`` now fixes at release 1.2's
+places. The goal on fast-corner hold failed:
+
+::
+
+   fail hold_slack_func_fast_1p32V_m40C_ns: 0.03919 (at least 0.083)
+
+The ECO had repaired hold to 0.100 ns on its extraction, and its own extraction after the route read
+0.039 ns, as sign-off did. The worst paths end at SRAM data inputs and correlator shadow registers.
+The route of the touched nets and of the clock nets takes about 60 ps from them, so the ECO now
+repairs hold to 0.16 ns (``ACS_ECO_HOLD_MARGIN``). Setup (+0.145 ns) and every other figure of
+``rel20c`` were within their goals.
+
+``rel20c`` itself started at commit a82893b and was brought forward to each fix before the step it
+changed, and its ECO tail and sign-off were started by hand. It is a trial, not a release run.
