@@ -562,7 +562,9 @@ sign-off's layout checks were not measured.
      - serious
      - Connect the supplies before ``dont_touch`` is set (``global_connect`` ahead of the loop that
        sets it), and check every spare's supply pins in the spare check of G3.
-     - Release run (to be named), sign-off's ``grid`` and ``lvs`` checks. Open in CI.
+     - Fixed in commit 7050e92. ``scripts/check_spares.py`` item ``supplies`` (failing case in
+       ``make check-spares-case``), in CI on the placement and in run ``rel20e`` on the final
+       database; sign-off's ``grid`` and ``lvs`` in run ``rel20e``.
    * - G2
      - The project's placed checks fail on the 64 spare flip-flops. On ``s1``,
        ``scripts/flow_checks.py`` fails ``check_setup`` in the flow and function modes with 64
@@ -576,7 +578,9 @@ sign-off's layout checks were not measured.
        tie net of its own group, and report those apart. Any other unclocked or unchained flop still
        fails, and so does a spare flop whose ``CLK`` is on a clock net but which is in no chain. Each
        script gets a failing case of that kind in ``tests/cases``.
-     - ``make ci`` (``ci-flow-checks``, ``ci-check-placed``) once the cases exist. Open.
+     - Fixed in commit 7050e92. ``flow_checks.py`` lists the unclocked pins of tied-off spare
+       flip-flops apart and fails on any other (``flow-checks-case`` greps the unclocked pins of its
+       bad constraints); ``check_placed.py`` counts spare flops on a NOTE line. ``make ci``.
    * - G3
      - Nothing checks the spare targets. ``s1`` passes CI's supply and placement checks with every
        spare supply pin open (G1), and no step counts the spares, measures their reach or compares
@@ -588,7 +592,9 @@ sign-off's layout checks were not measured.
        ``u_config``, every input on a tie cell of its group with at most 8 loads, no output on a net,
        supplies on ``VDD`` and ``VSS``, ``FIRM`` and ``dont_touch``, and the same cells at the same
        places in every view. It needs a failing case for each rule.
-     - Open. Release run (to be named), ``make check-spares`` once written.
+     - ``scripts/check_spares.py`` with ``make check-spares-case``, ``ci-check-spares`` on the CI
+       placement and ``signoff-check-spares`` (survival in database, netlist and GDS) in run
+       ``rel20e``.
    * - G4
      - A change of release 1.2's size in ``u_config`` (62 ``sg13g2_and2_1``, 8 ``sg13g2_nand2_2``, 4
        buffers, 3 inverters, 2 muxes, 3 AND4 or OR, and 2 NOR2B, each made of a NOR2 and an inverter)
@@ -609,7 +615,10 @@ sign-off's layout checks were not measured.
        (the reserve group c3r4 lies at x = 733 to 780 um, y = 590 to 639 um, below the counters).
        State the target against those registers, for example 70 AND2 or NAND2 within 150 um of the
        status counters.
-     - Open. ``make check-spares`` (G3).
+     - Partly taken. The reserve is now 48 AND2, 8 NAND2 and 4 flip-flops over the two groups
+       nearest the fence's middle, which gives 107 AND2 or NAND2 within 200 um of the fence (run
+       ``rel20e``, ``signoff-check-spares``). The target stays the one set for the release, against
+       the fence; a target against the counters is open.
    * - G5
      - A fix that uses a spare flip-flop, as the plan states it, clocks it from a leaf net with fewer
        than 8 loads and leaves it out of the chains. The core is then no longer full scan,
@@ -627,8 +636,9 @@ sign-off's layout checks were not measured.
        simulation. Where shift-mode hold would need a buffer, the flop stays out of the chains as a
        listed miss with its reason. The clock report lists, for each spare flop group, the nearest
        leaf of each gate and the nearest reset and ``scan_en`` buffers that have a free pin.
-     - Open. The scan shift simulation (``signoff-scan-shift``) and ``check_placed.py`` cover a
-       stitched flop once a fix uses one.
+     - The specification now says that a fix stitches a used spare flop into the nearest chain and
+       reruns the scan-shift simulation. The list of free leaf, reset and ``scan_en`` pins near each
+       group is open.
    * - G6
      - The plan's bound of 130.6 um assumes that the nearest grid point of every logic cell holds a
        group. The 20 points on SRAM stacks are dropped (and c8r0, with no logic cell within 154 um),
@@ -647,14 +657,16 @@ sign-off's layout checks were not measured.
        ``s1`` the farthest logic cell is then 121.2 um from a point, with 80 points and about 17,500
        um2 of spares (1.9% of the cell area), which leaves 29 um for a group's extent. The check
        measures each kind's nearest cell on the final database.
-     - Open. ``make check-spares`` (G3).
+     - Taken in commit 7050e92: ten columns, and a point on a stack moves beside the keep-out. The
+       check measures to each complete group's centre, 123.1 um at worst (run ``rel20e``,
+       ``signoff-check-spares``). A measure per kind is not made.
    * - G7
      - The groups have ``sg13g2_tielo`` only. A fix that uses a cell with an input to spare (an AND4
        as AND3, a mux as an AND, an XOR as an inverter) needs a logic 1, which only a spare inverter
        on the tie net can give. In G4 the change already takes 13 of the 15 inverters in reach.
      - minor
      - One ``sg13g2_tiehi`` in every group (60 cells, about 440 um2), its output left open.
-     - Open. ``make check-spares`` (G3).
+     - Not taken. A spare inverter on the tie net gives a 1, and every group holds one. Open.
    * - G8
      - Release 1.2 needed an AND4, a NOR2B and an OR2 at the readback value only to read version 2 in
        ``ID``, because synthesis folds the version constant into the readback logic. A metal-only fix
@@ -664,7 +676,8 @@ sign-off's layout checks were not measured.
      - Take the version bits of ``ID`` from tie cells behind a wrapper, kept with ``dont_touch`` next
        to the readback mux, with a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` for each bit, so that a
        metal fix changes the version by moving one connection.
-     - Open.
+     - Not taken: release 2.0's RTL is release 1.2's with nothing else. Open for the next RTL
+       change.
    * - G9
      - Groups in the fences and legalization. On ``s1`` the groups c2r4 and c3r4 (the reserve) fell
        in the configuration fence and c8r2 to c8r6 in the east fence. Their 1,060 and 1,052 um2 bring
@@ -676,7 +689,7 @@ sign-off's layout checks were not measured.
        down.
      - none
      - None needed.
-     - This review (``s1``). ``make check-spares`` (G3) for later runs.
+     - This review (``s1``). ``signoff-check-spares`` in run ``rel20e``.
    * - G10
      - Tie nets against the kit's decks. On ``s1`` the 251 tie nets have 8 loads (191), 5 (59) or 1
        (one). The longest half-perimeter is 83.8 um (``spare_c3r4_tie4_lo``, across the reserve's ten
@@ -690,12 +703,13 @@ sign-off's layout checks were not measured.
        in the power analysis.
      - none
      - None needed.
-     - Release run (to be named), sign-off's ``antenna``, ``lvs`` and ``power`` checks and the
-       stricter antenna step.
+     - Run ``rel20e``: sign-off's ``antenna``, ``lvs`` and ``power`` checks and the stricter antenna
+       step.
    * - G11
      - The fold. ``rtl/acs_config.sv`` of the mainline equals release 1.1's file at commit c0bfffb
-       with ``eco/status_clear/rtl.patch`` applied (``diff`` empty), and ``design.json``, the model,
-       its test, the bench and the vector generator equal their patched copies the same way.
+       with ``eco/status_clear/rtl.patch`` applied (``diff`` empty). The model, its test and the
+       vector generator equal their patched copies, and ``design.json`` and the bench differ only in
+       the paths that pointed at the patched copy (``runs/fold_2_0.rst``).
        ``acs_config.sv`` is the only RTL file that differs from c0bfffb. The RTL therefore behaves as
        release 1.2's in every cycle, ``ID`` reading version 2 included. What differs lies below the
        RTL: the mainline's synthesis makes the clear's gates, where release 1.2 added 85 cells by
@@ -703,6 +717,6 @@ sign-off's layout checks were not measured.
        the ECO, and it still holds for a file that is the same byte for byte.
      - none
      - None needed.
-     - Bench runs ``config`` and ``saturation`` (the words of E1 to E11) in CI, ``make
-       packet-events`` (E2). Release run (to be named), sign-off's ``equiv``, ``rtl`` and ``gatesim``
-       checks.
+     - ``scripts/fold_diff.sh`` (``runs/fold_2_0.rst``). Bench runs ``config`` and ``saturation``
+       (the words of E1 to E11) in CI, ``make packet-events`` (E2). Run ``rel20e``, sign-off's
+       ``equiv``, ``rtl`` and ``gatesim`` checks.
