@@ -126,6 +126,7 @@ export HOLD_SLACK_MARGIN = 0.10
 # nets that follows left 0.039 ns at the fast corner, SRAM inputs and shadow registers first (run
 # rel20c), against release 1.2's 0.093 ns.
 export ACS_ECO_HOLD_MARGIN = 0.16
+export ACS_ECO_HOLD_SETUP_MARGIN = 0.25
 # Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
 export SETUP_SLACK_MARGIN = 0.10
 # The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more

@@ -121,7 +121,10 @@ read_eco_parasitics
 
 # Setup and hold on the extracted parasitics
 repair_timing -setup -setup_margin $::env(ACS_ECO_SETUP_MARGIN) -max_passes 20
-repair_timing -hold -hold_margin $::env(ACS_ECO_HOLD_MARGIN)
+# Hold buffers keep ACS_ECO_HOLD_SETUP_MARGIN of setup slack. Without it, the 0.16 ns hold margin put
+# two buffers (0.44 ns) on west_valid, and the routed path into u_band3.drain_marks kept 0.042 ns at
+# sign-off (run rel20e).
+repair_timing -hold -hold_margin $::env(ACS_ECO_HOLD_MARGIN) -setup_margin $::env(ACS_ECO_HOLD_SETUP_MARGIN)
 
 # Hold repair left scan paths between FIFO entries short (RSZ-0064, -0.200 ns at the fast corner on
 # f2). The cell list has no delay cells, so each remaining endpoint gets buffers in front of its pin,
