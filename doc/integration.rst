@@ -8,21 +8,17 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Release 1.2 is the current release. It changes the
-status counters only (a write packet clears a counter, and ``ID`` reads version 2, Cowrie-ACS
-interface, section Registers) and was made as an ECO on the routed database of release 1.1: 85 cells
-were added and no cell was moved, removed or resized, and sign-off's ``frozen`` check holds the
-ports, pins, pin order, outline, placement and clock tree cells of release 1.1. The router moved the
-wires of five clock nets near the change, the trunk net ``clknet_1_1_0_core_clk`` among them
-(``runs/status_clear_1_2.rst``). What this note gives for
-the chip is therefore release 1.1's unless a figure names release 1.2's run ``release12``, and the
-hand-off views are made from release 1.2's database. Release 1.1 was signed off by run
-``release11``, one ``make signoff`` from a fresh clone of commit 1ea8946 beside the locked limits,
-``signoff run --release``, ``make views`` and ``make view-timing``, all passed (SIGNOFF PASS, 29
-checks, ``runs/clock_tree_1_1.rst``). Release 1.0 was signed off by run ``release`` (commit 2cf0f98,
-``runs/release_1_0.rst``). All releases have the placement of run ``fd`` (SHA-1), so outline, pins,
-fences and power pins are the same, and no ECO moves a pin, a strap or a region. The section Sources
-of the figures says where a later run's figures are read.
+Every figure below names the run that made it. Release 2.0 is the current release. It has release
+1.2's function (a write packet clears a status counter, and ``ID`` reads version 2, Cowrie-ACS
+interface, section Registers) on a new base layout with spare cells, and keeps release 1.2's pins,
+pin order and outline, which sign-off's ``frozen`` check held against release 1.2's database in run
+``rel20e`` (``runs/release_2_0.rst``). The hand-off views are made from release 2.0's database, and
+``make view-timing`` compared them with flat timing in that run. The clock, port-budget, reset and
+power tables below were read on releases 1.1 and 1.2 and have not been read again on release 2.0.
+Release 2.0's sign-off gives a ``core_clk`` insertion of 1.767 ns with 0.374 ns of skew and a port
+skew of 0.182 ns at the slow corner, 80.3 mW in all and 0.125% of IR drop, so the tables' figures
+serve for planning, and the views carry release 2.0's own arcs. Releases 1.0 to 1.2 are described in
+the release notes. The section Sources of the figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------

@@ -1,6 +1,72 @@
 Cowrie-ACS release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with release 1.2's function, figures from commit 0c6c479. The
+status-counter clear is now part of the RTL, model and testbench, which equal release 1.2's patched
+sources but for the paths that pointed at the patched copy (``runs/fold_2_0.rst``). Tests were added
+after the fold for mutant draws with seeds 3 and 7 (``runs/mutants_2_0.rst``). The layout holds 948
+spare cells in 74 groups for later fixes in the metal layers alone (Cowrie-ACS correlator core
+specification, section Spare cells; integration notes, section Spare cells). The pins, their order
+and the outline are release 1.2's, which sign-off's ``frozen`` items confirm against release 1.2's
+database built from its own commit in the same run.
+
+The flow changes are these:
+
+- The spares are placed by ``flow/spares.tcl`` after global placement and fixed after legalization,
+  and ``scripts/check_spares.py`` checks them on the placement in CI and on the final views.
+- One timing ECO round reads its own extraction, made in a session of its own, with every net found,
+  and routes only the nets it touches and the clock nets (``runs/timing_eco_2_0.rst``). It repairs
+  hold to 0.16 ns, keeping 0.25 ns of setup slack. Release 1.1's second round is gone.
+- A data slew limit of 0.75 ns in the flow's constraints makes repair size the fanout trees. The
+  path from ``drain_step[1]`` that was release 1.2's worst now has 2.039 ns of slack.
+- The pins are placed from ``flow/pin_places.tcl``, release 1.2's places.
+
+Run ``rel20e`` gave SIGNOFF PASS (30 checks, ``lock`` compared) and ``--release`` SIGNOFF PASS (31
+checks), and ``make views`` and ``make view-timing`` passed. It was not one uninterrupted ``make
+signoff`` (``runs/release_2_0.rst``). The project's stricter antenna step fails on one net at a ratio
+of 200.7 against 200, which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless stated)
+     - Release 1.2 (``release12``)
+     - Release 2.0 (``rel20e``)
+   * - Setup, function mode
+     - +0.120 ns
+     - +0.156 ns
+   * - Hold, fast corner
+     - +0.093 ns
+     - +0.094 ns
+   * - ``core_clk`` insertion, skew
+     - 1.759 ns, 0.339 ns
+     - 1.767 ns, 0.374 ns
+   * - Power, clock power (typical)
+     - 79.0 mW, 18.7 mW
+     - 80.3 mW, 18.7 mW
+   * - Cell area
+     - 962,973 um2
+     - 1,030,946 um2
+   * - Logic cells, synthesis
+     - 37,433, 39,118
+     - 37,433, 39,118
+   * - Spare and tie cells
+     - --
+     - 948 and 312 (16,467 um2, 1.62%)
+   * - Hold buffers
+     - 1,655 (1.58%)
+     - 6,204 (5.54%)
+   * - Nets routed again by the timing ECO
+     - all, in two rounds
+     - 9,312 touched and 1,612 more
+   * - Stricter antenna deck
+     - 0 violations
+     - 1 net at 200.7
+
 Release 1.2
 -----------
 

@@ -83,11 +83,20 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   survivors cannot be seen at a port.
 - ``views_1_2.rst``: the Liberty views with sign-off's derates, early and late, compared with flat
   timing of the same wrapper (run ``views12`` on release 1.1's database).
+- ``fold_2_0.rst``: the status-counter clear folded into the mainline, file by file against release
+  1.2's patched sources (``scripts/fold_diff.sh``).
+- ``spares_2_0.rst``: the spare placement trials ``s1a`` to ``s1c`` on flow variant ``s1``, with the
+  picture ``spares_place_s1.png``.
+- ``timing_eco_2_0.rst``: the one-round timing ECO that routes only what it touches, its trials
+  ``ecotest`` and ``rel20c``, and the hold margin after the route.
+- ``release_2_0.rst``: release 2.0, the run ``rel20e`` with release 1.2 built beside it, the clock
+  tree with spares, the worst path from ``drain_step[1]`` before and after, with its check summaries
+  and worst paths in ``release20_*.txt``.
 
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2``, ``release11``, ``sc5`` and ``release12`` are sign-off's, the last two on the ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c`` and ``rel20e`` are sign-off's, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

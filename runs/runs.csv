@@ -32,3 +32,7 @@ release11,clean make signoff of commit 1ea8946 (release 1.1); signoff --release 
 release11b,clean make signoff of commit 95e6c81 (antenna step and parasitics fix),0.120,0.0,0.093,0,0,962151,59.3,SIGNOFF PASS (29 checks; lock compared) and all 9 other steps; databases equal to release11 (SHA-1); stricter antenna check 0 violations
 sc5,status-clear ECO on base_eco2 of release 1.1; sign-off --only routing lvs frozen slack electrical clocks,0.120,0.0,0.093,,not run,,,85 cells added and none moved; 227 nets routed again; database equal to release12 (SHA-1)
 release12,clean make signoff of commit c0bfffb (release 1.2: release 1.1 rebuilt and the status-clear ECO),0.120,0.0,0.093,,0,962973,59.3,SIGNOFF PASS for acs_core (29 checks) and acs_core_status_clear (30 with frozen) with lock compared; all 21 steps; release 1.1 databases equal to release11 (SHA-1)
+s1c,detailed placement of flow variant s1 with the spare plan of commit 7050e92,,,,,not run,,,74 spare groups; 948 spares and 312 tie cells (16467 um2); check_spares passes; picture spares_place_s1.png
+ecotest,one-round timing ECO on release 1.1's base database (dev build; 4 threads),,,,,not run,,,639 nets touched and 402 more routed again; DRT-1010 until the extraction got a session of its own
+rel20c,trial make signoff of commit a82893b brought forward to 6861f70 (ECO and sign-off by hand),0.145,0.0,0.039,,0,998301,,SIGNOFF FAIL: frozen (112 pins moved) and goal on fast hold; every other check passed; release 1.2 rebuilt with release12's SHA-1
+rel20e,make signoff of commit 212e593 brought forward to 0c6c479 (release 2.0; ECO and sign-off by hand),0.156,0.0,0.094,,0,1030946,,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared); --release 31 checks; 8 of 9 project steps (stricter antenna: 1 net at 200.7)

@@ -8,59 +8,54 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 1.2, run release12: cells coloured by unit, SRAMs outlined, fences dashed](runs/layout_units.png)
+![Layout of release 2.0, run rel20e: cells coloured by unit, SRAMs outlined, fences dashed, spare groups as diamonds](runs/layout_units.png)
 
 ## Status
 
-**Release 1.2 is signed off.** Run `release12`, a `make signoff NUM_CORES=8` from a fresh clone of
-commit c0bfffb beside the locked limits, rebuilt release 1.1 with the databases of run `release11`
-(SHA-1) and gave SIGNOFF PASS for it (29 checks, `lock` compared) and for the ECO's configuration
-(30 checks, `frozen` among them). All 21 of its steps passed. `signoff run --release` of the ECO's
-configuration gave SIGNOFF PASS with 31 checks. `make views` passed its seven steps on the ECO's
-database, and `make view-timing` found no view more than 20 ps optimistic or 100 ps pessimistic
-against flat timing (508 checks at the slow and fast corners).
-CI (`bash .ci/run`) passed 24 of 24 steps in a fresh clone of the same commit with an empty HOME.
-
-Release 1.2 lets a write packet clear each status counter and reads version 2 in `ID` (interface
-document, section Registers). It is an ECO on the routed database of release 1.1, which `make`
-still rebuilds unchanged. The RTL and test changes are patches in `eco/status_clear/` that the build
-applies to a copy, and `flow/status_clear.tcl` adds 85 cells to release 1.1's final database without
-moving any cell (`runs/status_clear_1_2.rst`). The history of releases 1.0 and 1.1 is in
+**Release 2.0 passes sign-off, with one project step failed.** It is a new base layout with release 1.2's function. The status-counter
+clear that release 1.2 made as an ECO is now in the RTL (`runs/fold_2_0.rst`), and 948 spare cells
+in 74 groups allow later fixes in the metal layers alone (specification, section Spare cells). Pins,
+pin order and outline are release 1.2's. Releases 1.0 to 1.2 are described in
 `doc/release_notes.rst`.
+
+Run `rel20e` gave SIGNOFF PASS (30 checks, `lock` compared, `frozen` against release 1.2's
+database built by the run from commit c0bfffb, SHA-1 equal to run `release12`'s), and `signoff run
+--release` gave SIGNOFF PASS with 31 checks. `make views` passed 7 of 7 and `make view-timing` 508
+checks. Of the project's steps, `signoff-antenna-strict` fails: the stricter antenna deck reads a
+cumulative Metal3 ratio of 200.7 against 200 on one input net of a band clock gate, which the kit's
+deck and sign-off's antenna check pass. The run was not one uninterrupted `make signoff`. It started
+from a fresh clone of commit 212e593 and was brought forward to commits d0e4599 and 0c6c479, which
+change only the timing ECO's hold repair. After a first ECO left +0.042 ns of setup, the ECO,
+sign-off and steps were run again by hand (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 22
+of 22 steps on commit d0e4599 with an empty HOME.
 
 ## Targets and results
 
-Figures of run `release12` (commit c0bfffb) from its sign-off of the ECO's database and its steps,
-at the slow corner in function mode unless the row says otherwise. Later commits change documents
-only.
+Figures of run `rel20e` (commit 0c6c479) from its sign-off and its steps, at the slow corner in
+function mode unless the row says otherwise. Later commits change documents and run records only.
 
-| Target (specification, or the change's own) | Release 1.2 (run `release12`) | Status |
+| Target (specification, or this release's own) | Release 2.0 (run `rel20e`) | Status |
 |---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.23 ns uncertainty (0.3 ns link) | +0.120 ns | met |
-| Setup at the typical and fast corners, and in shift mode (25 MHz) | +1.980 ns, +2.816 ns; shift +3.966 ns | met |
-| Hold at every corner, 50 ps uncertainty, both modes | +0.149 ns slow, +0.122 ns typical, +0.093 ns fast | met |
-| Port budgets (west 3.0 ns in, count 3.4 ns out, spectra 4.5 ns out, 4.0 ns ready in) | all met at every corner; port registers within 0.146 ns | met |
-| Slew, capacitance and fanout (Liberty and SDC) | no pin over | met |
-| Clock-pin slew at most 150 ps (typical) | 75.7 ps | met |
-| `core_clk` insertion at most 2.2 ns, register spread at most 0.5 ns | 1.759 ns, 0.339 ns | met |
-| Clock power at most 30 mW (typical, workload activity, estimate) | 18.7 mW of 79.0 mW | met |
-| Count latency at most 8 core cycles, identical in every band | 7 in every band (bench) | met |
-| Eight samples per cycle, no stalls | 8.000 (bench workload) | met |
-| About 4 MHz channels, 24 to 40 lags | 24 lags, 5.5 MHz channels | met within the accepted range |
-| About 31,500 cells | 37,433 logic cells, 39,118 in synthesis | over the estimate, within the limit |
-| Outline 1.6:1, 52% starting utilization, edges as planned | die 1949.76 x 1218.42 um, pins and fences checked | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check with top layer Metal5 passes | met |
-| Static IR drop at most 3% per rail | 0.128% (1.54 mV) | met |
-| Hold buffers under 8% of cell area | 1.58% (1,655 buffers) | met |
-| No off-list cell in any netlist or the layout | 0 in the synthesized and final netlists, the database and the GDS | met |
-| DRC, LVS and antennas | kit DRC and LVS pass; antennas 0, also with the stricter deck | met |
-| Function, coverage, mutants, equivalence, crossings | bench and gate-level runs pass, lines 100%, branches 98.2%, mutants 29 of 30 and 19 of 20 | met |
-| Change: cells added at most 300, no cell moved or removed | 85 added; 0 moved, removed or resized | met |
-| Change: ports, pins, pin order, outline, placement, clock tree cells unchanged | `frozen` passes | met |
-| Change: nets routed again at most 2,000 | 227 | met |
-| Change: setup and hold no worse than release 1.1 by 10 ps | +0.120 and +0.093 ns, as release 1.1 | met |
-| Change: setup through every added cell at least 1.0 ns | 1.163 ns (flow timing on its own extraction) | met |
-| Change: every other request as in release 1.1 | `make eco-equiv` (k-induction, function mode) | met |
+| Every sign-off check, both modes, every corner, `lock` compared; `--release` | SIGNOFF PASS (30 checks); `--release` 31 | met |
+| Abstract equal to release 1.2's (ports, pins, pin order, outline) | `frozen` 4 of 4 against release 1.2's database | met |
+| Setup, slow corner, function mode, no worse than release 1.2 by 10 ps | +0.156 ns (release 1.2 +0.120) | met |
+| Hold, fast corner, function mode, no worse than release 1.2 by 10 ps | +0.094 ns (release 1.2 +0.093) | met |
+| Setup typical and fast, shift mode | +1.760, +2.635 ns; shift +4.083 ns | met |
+| Port budgets, slew, capacitance and fanout | all met at every corner | met |
+| `core_clk` insertion at most 2.2 ns, register spread at most 0.5 ns | 1.767 ns, 0.374 ns (sign-off); flow report 1.712 to 2.110 ns | met |
+| Clock-pin slew at most 150 ps (typical), clock power at most 30 mW | 76.0 ps; 18.7 mW of 80.3 mW | met |
+| Count latency at most 8 cycles, eight samples per cycle | 7 in every band; 8.000 (bench) | met |
+| About 31,500 cells | 37,433 logic cells, 39,118 in synthesis; spares apart | within the limit |
+| Spare cells: at least 600, at most 2.5% of the cell area | 948 (and 312 tie cells), 1.62% of the standard-cell area | met |
+| Every logic cell within 150 um of a complete group | 124.1 um at worst, 74 groups | met |
+| Reserve within 200 um of the configuration fence | 284 spares, 107 AND2 or NAND2, 24 flip-flops | met |
+| Spares: inputs tied in their group, outputs open, fixed, in netlist, database and GDS | `signoff-check-spares` 17 of 17 | met |
+| Hold buffers under 8% of cell area, with and without the spares | 5.54% and 5.63% (6,204 buffers) | met |
+| Static IR drop at most 3% per rail | 0.125% (1.50 mV) | met |
+| DRC, LVS, antennas | kit DRC and LVS pass; antennas 0 in sign-off; stricter deck 1 net at 200.7 | **stricter deck missed** |
+| Function, coverage, mutants | bench and gate-level pass; lines 100%, branches 98.5%; mutants 29 of 30 and 19 of 20 | met |
+| Mutant draws with seeds 3 and 7 | 27 of 30; 25 of 30 (five survivors argued unobservable) | **seed 7 under 26** |
+| Views: at most 20 ps optimistic, 100 ps pessimistic, slow and fast | 508 checks, none beyond | met |
 
 ## Building and testing
 
@@ -70,38 +65,40 @@ SG13G2 kit. Results go to `build/`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command, `make ci`: sign-off's function checks of both releases, each project check's failing case, the proofs of the change, and the flow through placement with its checks |
-| `make signoff NUM_CORES=8` | release 1.1 rebuilt from RTL and signed off, the ECO on its database (`make eco-build`) signed off with `signoff/acs_core_status_clear.toml`, and the project's steps on both |
-| `make views`, then `make view-timing` | the hand-off views of the ECO's database in `build/views/`, and each Liberty view against flat timing |
-| `make eco-patch` | the patched copy of the sources in `build/eco/status_clear/` |
-| `make eco-equiv` | the proof that the change leaves every other request as release 1.1 had it |
-| `make signoff ACS_RELEASE=1.1` | release 1.1 alone (`ACS_RELEASE=1.0` builds release 1.0) |
+| `bash .ci/run` | the test command, `make ci`: sign-off's function checks, each project check's failing case, the packet-event proof, and the flow through placement with its checks, the spare check among them |
+| `make signoff NUM_CORES=8` | release 2.0 from RTL to GDS with its timing ECO, signed off with `signoff/acs_core.toml`, and the project's steps; beside it, release 1.2 built from its commit in `build/release_1_2/` for the `[frozen]` abstract items |
+| `make views`, then `make view-timing` | the hand-off views in `build/views/`, and each Liberty view against flat timing |
+| `make check-spares-case`, `make signoff-check-spares` | the spare check on its failing case, and on the final database, netlist and GDS |
+
+Earlier releases build from their own commits with `git worktree add DIR COMMIT` and, in `DIR`,
+`make signoff NUM_CORES=8`: release 1.2 from c0bfffb (it also signs off release 1.1),
+release 1.1 from 1ea8946, release 1.0 from 2cf0f98.
 
 ## Open items
 
-- The ECO placed its decode up to 730 um from the counters (a cell without a place counted at the
-  origin). Every check passes. The fix (trial `sc6`) left 10 Metal5 spacing faults beside a moved
-  clock trunk net and is not released (`runs/status_clear_1_2.rst`).
-- The router moved 87 untouched nets, five clock nets among them. The moved segments of the trunk
-  net `clknet_1_1_0_core_clk` keep its width but only the default spacing.
-- Sign-off's `[frozen]` table names the layers that must not change, so it holds TopMetal1 and
-  TopMetal2. The ECO routes whole nets again on Metal1 to Metal5.
-- The proof that nothing else changed covers `acs_config` in function mode, with a written argument
-  for the rest of the core.
-- Mutants 12 and 91 survive (`tb/README.rst`). A draw with `--seed 3` catches 25 of 30 on both
-  releases, under the bar, and its survivors are not analysed.
+- `signoff-antenna-strict` fails on one net (ratio 200.7 against 200). The fix is a scripted ECO
+  stage that puts a diode beside the gate and routes that net again; it is not written yet.
+- The mutant draw with `--seed 3` catches 27 of 30, with `--seed 7` 25 of 30, one under the bar.
+  Its five survivors are argued unobservable at the ports, not proved (`runs/mutants_2_0.rst`).
+- The timing ECO routes all 115 clock nets again besides the nets it touches, because the router's
+  rewrite in place of the tapered clock routes left pins outside their RC networks. It touched 9,312
+  nets and the router moved 1,612 more (`runs/timing_eco_2_0.rst`).
+- Hold is repaired to 0.16 ns, so the ECO adds 6,204 hold buffers (5.5% of the cell area, 1.6% in
+  release 1.2). In the flow's own mode, with `scan_en` free, setup reads -0.113 ns; sign-off's
+  modes hold it constant.
+- A spare flip-flop used by a fix has no scan access until it is stitched into a chain, and no
+  list of free clock-leaf pins near each group exists yet (design review G5). Groups hold no tie-high
+  cell (G7).
 - The typical Liberty views, shift mode and crosstalk are not compared with flat timing.
-- Release 1.1's timing ECO reads its extraction with `/` as divider (440 nets without wires). It
-  stays, because it makes release 1.1's database.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | specification: pipeline, filters, integration rules, memories, clocks, resets, test, floorplan, budgets |
+| `doc/spec.rst` | specification: pipeline, filters, integration rules, memories, clocks, resets, test, floorplan and spare cells, budgets |
 | `doc/interface.rst` | ports, packets, registers, records, and the outcome where requests meet |
-| `doc/integration.rst` | what the chip needs around the block, and the hand-off views |
+| `doc/integration.rst` | what the chip needs around the block, spare cells for metal-only changes, and the hand-off views |
 | `doc/design_review.rst` | review findings of the plan and of each change, with the tests and runs that cover them |
-| `doc/release_notes.rst` | releases 1.0 and 1.1, their runs and figures |
-| `tb/README.rst`, `eco/status_clear/README.rst` | the testbench, and the change's patches and bench cases |
+| `doc/release_notes.rst` | each release, its runs and figures |
+| `tb/README.rst` | the testbench and its mutant draws |
 | `runs/README.rst` | the run table and one record for each run that decided something |
