@@ -27,7 +27,7 @@ deck and sign-off's antenna check pass. The run was not one uninterrupted `make 
 from a fresh clone of commit 212e593 and was brought forward to commits d0e4599 and 0c6c479, which
 change only the timing ECO's hold repair. After a first ECO left +0.042 ns of setup, the ECO,
 sign-off and steps were run again by hand (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 22
-of 22 steps on commit d0e4599 with an empty HOME.
+of 22 steps on commits d0e4599 and d3d7260, each in a fresh clone with an empty HOME.
 
 ## Targets and results
 
