@@ -176,6 +176,38 @@ if {[info exists ::env(ACS_ECO_MACRO_CAP)] && $::env(ACS_ECO_MACRO_CAP) > 0} {
 repair_design -slew_margin 50 -cap_margin 30
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
 
+# Diodes beside the gate pins that flow/eco_diodes.txt names, each in its gate's fence group so that
+# legalization keeps it beside the gate. The new cell puts the net among the touched ones, so the
+# net is routed again with the diode joined at the gate. A name that is not found stops the ECO.
+set diode_list [open $::env(ACS_FLOW)/eco_diodes.txt]
+set diodes 0
+foreach line [split [read $diode_list] "\n"] {
+  set line [string trim [lindex [split $line "#"] 0]]
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    error "acs eco: eco_diodes.txt: cannot read '$line', expected an instance and a pin"
+  }
+  lassign $line inst_name pin_name
+  set gate [$block findInst $inst_name]
+  if {$gate eq "NULL" || [set gate_pin [$gate findITerm $pin_name]] eq "NULL" || [set gate_net [$gate_pin getNet]] eq "NULL"} {
+    error "acs eco: eco_diodes.txt: no connected pin $inst_name/$pin_name"
+  }
+  incr diodes
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "eco_antenna_diode_$diodes"]
+  lassign [$gate getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $gate_net
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $diode
+  }
+  puts "acs eco: diode eco_antenna_diode_$diodes beside $inst_name/$pin_name on [$gate_net getName]"
+}
+close $diode_list
+puts "acs eco: $diodes diodes from eco_diodes.txt"
+
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
