@@ -1,8 +1,7 @@
 # Property proofs of the RTL; the repository's Makefile includes this file
 
 FORMAL_TIMEOUT := 600
-EVENTS_WORK := build/formal/packet_events
-EVENTS_RTL := acs_pkg.sv acs_west_in.sv acs_sequencer.sv
+FORMAL_WORK := build/formal
 
 # Each takes seconds
 CI_STEPS += packet-events packet-events-case
@@ -14,26 +13,45 @@ formal-tools:
 		command -v $$tool > /dev/null || { echo "ERROR formal: missing tool $$tool"; exit 1; }; \
 	done
 
-# A DISCARDED event never falls on a packet word, so a clear of the status counters never meets one.
-# $(1) folder, $(2) folder of the RTL.
-define events_prove
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(addprefix $(2)/,$(EVENTS_RTL)) formal/packet_events.sv formal/packet_events.sby $(1)/
-	cd $(1) && timeout $(FORMAL_TIMEOUT) sby -f packet_events.sby > packet_events.log 2>&1; echo $$? > packet_events.code
-	@grep -h "summary: .*failed assertion\|DONE" $(1)/packet_events.log
+# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files. An undecided proof or a time-out
+# leaves a nonzero code, which fails the proof and its case alike.
+define formal_prove
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(addprefix $(3)/,$(4)) formal/$(1).sv formal/$(1).sby $(2)/
+	cd $(2) && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby > $(1).log 2>&1; echo $$? > $(1).code
+	@grep -h "summary: .*failed assertion\|summary: successful proof\|DONE" $(2)/$(1).log
 endef
 
+# $(1) proof, $(2) folder
+define formal_pass
+	@test "$$(cat $(2)/$(1).code)" = 0 || { echo "FAIL $@: SymbiYosys exit $$(cat $(2)/$(1).code)"; exit 1; }
+	@echo "$@: PASS"
+endef
+
+# $(1) folder of the patched RTL, $(2) patch
+define formal_case_rtl
+	rm -rf $(1)
+	mkdir -p $(FORMAL_WORK)
+	cp -r rtl $(1)
+	patch --quiet --no-backup-if-mismatch -p2 -d $(1) < $(2)
+endef
+
+# $(1) proof, $(2) folder; the case must end in a counterexample to an assertion of the proof
+define formal_counterexample
+	test "$$(cat $(2)/$(1).code)" = 2
+	grep "failed assertion $(1)\..* at $(1).sv:[0-9.-]* step [0-9]*" $(2)/$(1).log
+endef
+
+# A DISCARDED event never falls on a packet word, so a clear of the status counters never meets one
+EVENTS_RTL := acs_pkg.sv acs_west_in.sv acs_sequencer.sv
+
 packet-events: formal-tools
-	$(call events_prove,$(EVENTS_WORK),rtl)
-	@test "$$(cat $(EVENTS_WORK)/packet_events.code)" = 0 || { echo "FAIL packet-events: SymbiYosys exit $$(cat $(EVENTS_WORK)/packet_events.code)"; exit 1; }
-	@echo "packet-events: PASS"
+	$(call formal_prove,packet_events,$(FORMAL_WORK)/packet_events,rtl,$(EVENTS_RTL))
+	$(call formal_pass,packet_events,$(FORMAL_WORK)/packet_events)
 
 # A sequencer that counts DISCARDED one word early must fail with a counterexample
 packet-events-case: formal-tools
-	rm -rf $(EVENTS_WORK)_case_rtl
-	cp -r rtl $(EVENTS_WORK)_case_rtl
-	patch --quiet --no-backup-if-mismatch -p2 -d $(EVENTS_WORK)_case_rtl < tests/cases/packet_events_discard_early.patch
-	$(call events_prove,$(EVENTS_WORK)_case,$(EVENTS_WORK)_case_rtl)
-	test "$$(cat $(EVENTS_WORK)_case/packet_events.code)" = 2
-	grep "failed assertion packet_events\..* at packet_events.sv:[0-9.-]* step [0-9]*" $(EVENTS_WORK)_case/packet_events.log
+	$(call formal_case_rtl,$(FORMAL_WORK)/packet_events_case_rtl,tests/cases/packet_events_discard_early.patch)
+	$(call formal_prove,packet_events,$(FORMAL_WORK)/packet_events_case,$(FORMAL_WORK)/packet_events_case_rtl,$(EVENTS_RTL))
+	$(call formal_counterexample,packet_events,$(FORMAL_WORK)/packet_events_case)
