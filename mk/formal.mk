@@ -4,9 +4,9 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 # Each takes seconds
-CI_STEPS += packet-events packet-events-case
+CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case
 
-.PHONY: formal-tools packet-events packet-events-case
+.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case
 
 formal-tools:
 	@for tool in yosys sby yosys-smtbmc yices-smt2; do \
@@ -55,3 +55,16 @@ packet-events-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/packet_events_case_rtl,tests/cases/packet_events_discard_early.patch)
 	$(call formal_prove,packet_events,$(FORMAL_WORK)/packet_events_case,$(FORMAL_WORK)/packet_events_case_rtl,$(EVENTS_RTL))
 	$(call formal_counterexample,packet_events,$(FORMAL_WORK)/packet_events_case)
+
+# The requantizer codes are +1, 0 and -1 only (argument E of the mutant record)
+CODES_RTL := acs_pkg.sv acs_requant.sv
+
+requant-codes: formal-tools
+	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes,rtl,$(CODES_RTL))
+	$(call formal_pass,requant_codes,$(FORMAL_WORK)/requant_codes)
+
+# A requantizer that can form 2'b10 must fail with a counterexample
+requant-codes-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/requant_codes_case_rtl,tests/cases/requant_code_low_bit.patch)
+	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes_case,$(FORMAL_WORK)/requant_codes_case_rtl,$(CODES_RTL))
+	$(call formal_counterexample,requant_codes,$(FORMAL_WORK)/requant_codes_case)
