@@ -4,21 +4,21 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 # Each takes seconds
-CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case
+CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case
 
-.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case
+.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case
 
 formal-tools:
 	@for tool in yosys sby yosys-smtbmc yices-smt2; do \
 		command -v $$tool > /dev/null || { echo "ERROR formal: missing tool $$tool"; exit 1; }; \
 	done
 
-# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files. An undecided proof or a time-out
+# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files, $(5) other files in formal/. An undecided proof or a time-out
 # leaves a nonzero code, which fails the proof and its case alike.
 define formal_prove
 	rm -rf $(2)
 	mkdir -p $(2)
-	cp $(addprefix $(3)/,$(4)) formal/$(1).sv formal/$(1).sby $(2)/
+	cp $(addprefix $(3)/,$(4)) $(addprefix formal/,$(5)) formal/$(1).sv formal/$(1).sby $(2)/
 	cd $(2) && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby > $(1).log 2>&1; echo $$? > $(1).code
 	@grep -h "summary: .*failed assertion\|summary: successful proof\|DONE" $(2)/$(1).log
 endef
@@ -68,3 +68,39 @@ requant-codes-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/requant_codes_case_rtl,tests/cases/requant_code_low_bit.patch)
 	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes_case,$(FORMAL_WORK)/requant_codes_case_rtl,$(CODES_RTL))
 	$(call formal_counterexample,requant_codes,$(FORMAL_WORK)/requant_codes_case)
+
+# The read-out's seed 7 mutant 96 beside the original (argument G of the mutant record). The mutant
+# is written next to the RTL that it is made from, in $(1).
+READOUT_RTL := acs_pkg.sv acs_readout.sv acs_readout_mutant.sv
+
+define readout_mutant
+	patch --quiet -o - $(1)/acs_readout.sv < formal/readout_mutant.patch > $(1)/acs_readout_mutant.sv
+endef
+
+readout-pair: formal-tools
+	rm -rf $(FORMAL_WORK)/readout_pair_rtl
+	mkdir -p $(FORMAL_WORK)
+	cp -r rtl $(FORMAL_WORK)/readout_pair_rtl
+	$(call readout_mutant,$(FORMAL_WORK)/readout_pair_rtl)
+	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair,$(FORMAL_WORK)/readout_pair_rtl,$(READOUT_RTL))
+	$(call formal_pass,readout_pair,$(FORMAL_WORK)/readout_pair)
+
+# A read-out whose read enable stays set must fail with a counterexample
+readout-pair-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/readout_pair_case_rtl,tests/cases/readout_enable_held.patch)
+	$(call readout_mutant,$(FORMAL_WORK)/readout_pair_case_rtl)
+	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair_case,$(FORMAL_WORK)/readout_pair_case_rtl,$(READOUT_RTL))
+	$(call formal_counterexample,readout_pair,$(FORMAL_WORK)/readout_pair_case)
+
+# A band's integrator uses the read pair only with its read enable (argument G of the mutant record)
+INTEGRATOR_RTL := acs_pkg.sv acs_integrator.sv
+
+integrator-pair: formal-tools
+	$(call formal_prove,integrator_pair,$(FORMAL_WORK)/integrator_pair,rtl,$(INTEGRATOR_RTL),sram_free.v)
+	$(call formal_pass,integrator_pair,$(FORMAL_WORK)/integrator_pair)
+
+# An integrator whose read bank follows the pending pair without a read must fail with a counterexample
+integrator-pair-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/integrator_pair_case_rtl,tests/cases/integrator_bank_unheld.patch)
+	$(call formal_prove,integrator_pair,$(FORMAL_WORK)/integrator_pair_case,$(FORMAL_WORK)/integrator_pair_case_rtl,$(INTEGRATOR_RTL),sram_free.v)
+	$(call formal_counterexample,integrator_pair,$(FORMAL_WORK)/integrator_pair_case)
