@@ -4,9 +4,9 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 # Each takes seconds
-CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case
+CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case pair-pass pair-pass-case
 
-.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case
+.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case pair-pass pair-pass-case
 
 formal-tools:
 	@for tool in yosys sby yosys-smtbmc yices-smt2; do \
@@ -104,3 +104,16 @@ integrator-pair-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/integrator_pair_case_rtl,tests/cases/integrator_bank_unheld.patch)
 	$(call formal_prove,integrator_pair,$(FORMAL_WORK)/integrator_pair_case,$(FORMAL_WORK)/integrator_pair_case_rtl,$(INTEGRATOR_RTL),sram_free.v)
 	$(call formal_counterexample,integrator_pair,$(FORMAL_WORK)/integrator_pair_case)
+
+# At a pass of a pair no other pair is free (argument F of the mutant record)
+PASS_RTL := acs_pkg.sv acs_sequencer.sv acs_readout.sv
+
+pair-pass: formal-tools
+	$(call formal_prove,pair_pass,$(FORMAL_WORK)/pair_pass,rtl,$(PASS_RTL))
+	$(call formal_pass,pair_pass,$(FORMAL_WORK)/pair_pass)
+
+# A sequencer that never drains a frame cut by a start tag must fail with a counterexample
+pair-pass-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/pair_pass_case_rtl,tests/cases/pair_pass_cut_undrained.patch)
+	$(call formal_prove,pair_pass,$(FORMAL_WORK)/pair_pass_case,$(FORMAL_WORK)/pair_pass_case_rtl,$(PASS_RTL))
+	$(call formal_counterexample,pair_pass,$(FORMAL_WORK)/pair_pass_case)
