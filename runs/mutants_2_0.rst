@@ -169,7 +169,86 @@ and bank choice take it only in those cycles.
 
 The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
 reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
-invariants over many cycles. We have argued them from the RTL and have not run a proof of our own.
+invariants over many cycles. We have since proved (E), (F) and (G) with SymbiYosys (next section).
+(A) to (D) are still argued from the RTL only.
+
+Proofs of (E), (F) and (G)
+--------------------------
+
+Each proof is a property module in ``formal/`` with its own make target, built like
+``make packet-events``. The modules under proof are read from ``rtl/`` unchanged, every input at
+their boundary is free, and the first cycle is a core reset. The proofs are by k-induction (sby
+mode ``prove``, smtbmc with yices), so they hold in every cycle and not only up to the depth. An
+undecided induction, an error or the 600 s time-out fails the target. Every target has a case that
+applies a small wrong change from ``tests/cases/`` to a copy of the RTL and must end in a
+counterexample. All ten targets are in the CI step list.
+
+(E) ``make requant-codes`` reads ``acs_requant`` alone and asserts that neither ``code_i`` nor
+``code_q`` is ever 2'b10, and that each compare with -1 gives the same result as the mutated compare,
+which takes bit 0 as 1. The proof covers every band, and so band 1 of the mutant. The band clock gate
+only removes edges, at which the codes hold, so the free clock of the proof covers it.
+
+(G) needs two proofs. ``make readout-pair`` reads ``acs_readout`` and its mutant side by side with
+the same inputs. The mutant is made by ``formal/readout_mutant.patch``, which applies the mutation
+and renames the module. Every output but ``read_pair`` is equal in every cycle, ``read_pair`` is
+equal whenever ``read_enable`` is not zero, and every other register is equal, which closes the
+induction. ``make integrator-pair`` reads two copies of ``acs_integrator`` whose read pairs may
+differ while ``read_enable`` is low. It asserts equal bank pins (the enable, and the write flag and
+address of an enabled bank, and the write data of a write), equal registers and an equal
+``read_word``. The SRAM is replaced by a model with free read data (``formal/sram_free.v``), and the
+read data of the two copies is assumed equal. That is sound because the pins are asserted equal: up to
+the first cycle in which they differ, both copies of a bank hold the same words. The integrator runs
+on the band clock, whose edges are a subset of the core clock's, so the read-out's guarantee holds at
+each of them. The four integrators are the only other loads of ``read_pair``.
+
+(F) ``make pair-pass`` reads ``acs_sequencer`` with ``acs_readout`` connected as in ``acs_core``,
+because only the read-out's take of a full pair moves a pair out of turn. It asserts that a start with
+``pass_pair`` set never finds a free pair. Five helper invariants close the induction. ``since_drain``
+stays within 1 to 57. Before the first start nothing runs and both pairs are free. ``drained_any``
+implies ``has_pair``. The running pair is ``PAIR_INTEGRATING``. While the drain spacing is busy in an
+integration with no drained frame, a pair other than the running one is ``PAIR_ENDED`` with a timer
+no larger than ``since_drain``. A cover run of the same module, outside CI, reached a start with
+``pass_pair`` set 18 cycles after the reset: a first frame cut by a tag is drained because the spacing
+is free, and the next integration is cut 8 words later. So the property is not vacuous.
+
+The proofs ran on commit 2cf9145, each as ``make TARGET`` on a clean ``build/formal``. The times are
+wall-clock times of the make target.
+
+========= ======================== ===== ====== ==============================================
+Argument  Target                   Depth Time   Result line
+========= ======================== ===== ====== ==============================================
+(E)       ``requant-codes``        8     0.3 s  ``summary: successful proof by k-induction.``
+(G)       ``readout-pair``         16    2.1 s  ``summary: successful proof by k-induction.``
+(G)       ``integrator-pair``      8     1.3 s  ``summary: successful proof by k-induction.``
+(F)       ``pair-pass``            20    0.7 s  ``summary: successful proof by k-induction.``
+========= ======================== ===== ====== ==============================================
+
+Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
+
+======================== ===================================== =================================================
+Case                     Wrong change                          Result line
+======================== ===================================== =================================================
+``requant-codes-case``   bit 0 of ``code_i`` without the low   ``failed assertion ... at requant_codes.sv:52.5-52.30
+                         side, so a sample below threshold     step 2``
+                         gives 2'b10
+``readout-pair-case``    ``read_enable`` never cleared         ``failed assertion ... at readout_pair.sv:123.7-123.46
+                                                               step 8`` (``read_pair`` with a read enable set)
+``integrator-pair-case`` ``read_bank`` loaded in every cycle,  ``failed assertion ... at integrator_pair.sv:94.5-94.56
+                         not only with a read pending          step 3`` (``read_bank``)
+``pair-pass-case``       a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:119.7-119.97
+                                                               step 10`` (the pass finds a free pair)
+======================== ===================================== =================================================
+
+``scripts/run_steps.sh build/ci/formal_steps`` with the ten targets gave ``10 passed, 0 failed``,
+each in 2 s or less.
+
+The proofs hold the arguments to their word, and two points of (G) were stated loosely. The mutant
+does change the ``read_pair`` output of ``acs_readout``: a miter that compares every output fails at
+step 3, after a take with no read request. Argument (G) holds for the core's ports, not for the
+read-out's. The integrators' ``read_pending_pair`` also loads ``read_pair`` at every band clock edge,
+not only with a read. Only ``read_bank``, which loads from it while ``read_pending`` is set, is held
+to those cycles. And the fact that ``reading_pair`` changes only on a take is not needed, since the
+original loads ``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written.
 
 Bench and coverage
 ------------------
@@ -201,6 +280,11 @@ Commands
   signoff run signoff/acs_core.toml --only mutants -j 6 --seed 7 --out build/mut_seed7_b
   signoff run signoff/acs_core.toml --only mutants -j 6 --out build/mut_default_b
   signoff run signoff/acs_core.toml --only bench,coverage -j 6 --out build/bench_check
+  make packet-events packet-events-case
+  make requant-codes requant-codes-case
+  make readout-pair readout-pair-case
+  make integrator-pair integrator-pair-case
+  make pair-pass pair-pass-case
 
 What failed or went unchecked
 -----------------------------
@@ -211,4 +295,7 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- The arguments (A) to (G) rest on reading the RTL, not on a proof.
+- The arguments (A) to (D) rest on reading the RTL, not on a proof. (E), (F) and (G) are proved
+  on the modules that they concern, each with free inputs at its boundary. That the band clock gate
+  only removes edges, and that the integrators are the only other loads of ``read_pair``, are read
+  from the RTL.
