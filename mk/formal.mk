@@ -3,18 +3,20 @@
 FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
-# Each takes seconds
-CI_STEPS += packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case pair-pass pair-pass-case
+FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first
 
-.PHONY: formal-tools packet-events packet-events-case requant-codes requant-codes-case readout-pair readout-pair-case integrator-pair integrator-pair-case pair-pass pair-pass-case
+# Each takes seconds
+CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
+
+.PHONY: formal-tools $(FORMAL_TARGETS) $(addsuffix -case,$(FORMAL_TARGETS))
 
 formal-tools:
 	@for tool in yosys sby yosys-smtbmc yices-smt2; do \
 		command -v $$tool > /dev/null || { echo "ERROR formal: missing tool $$tool"; exit 1; }; \
 	done
 
-# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files, $(5) other files in formal/. An undecided proof or a time-out
-# leaves a nonzero code, which fails the proof and its case alike.
+# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files, $(5) other files in formal/. An
+# undecided proof or a time-out leaves a nonzero code, which fails the proof and its case alike.
 define formal_prove
 	rm -rf $(2)
 	mkdir -p $(2)
@@ -29,12 +31,22 @@ define formal_pass
 	@echo "$@: PASS"
 endef
 
-# $(1) folder of the patched RTL, $(2) patch
-define formal_case_rtl
+# $(1) folder of an RTL copy, $(2) patch of a case
+define formal_rtl
 	rm -rf $(1)
 	mkdir -p $(FORMAL_WORK)
 	cp -r rtl $(1)
+endef
+
+define formal_case_rtl
+	$(call formal_rtl,$(1))
 	patch --quiet --no-backup-if-mismatch -p2 -d $(1) < $(2)
+endef
+
+# $(1) folder of the RTL, $(2) module, $(3) patch. The mutant is written next to the RTL that it is
+# made from, as $(2)_mutant.sv.
+define formal_mutant
+	patch --quiet -o - $(1)/$(2).sv < $(3) > $(1)/$(2)_mutant.sv
 endef
 
 # $(1) proof, $(2) folder; the case must end in a counterexample to an assertion of the proof
@@ -69,26 +81,19 @@ requant-codes-case: formal-tools
 	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes_case,$(FORMAL_WORK)/requant_codes_case_rtl,$(CODES_RTL))
 	$(call formal_counterexample,requant_codes,$(FORMAL_WORK)/requant_codes_case)
 
-# The read-out's seed 7 mutant 96 beside the original (argument G of the mutant record). The mutant
-# is written next to the RTL that it is made from, in $(1).
+# The read-out's seed 7 mutant 96 beside the original (argument G of the mutant record)
 READOUT_RTL := acs_pkg.sv acs_readout.sv acs_readout_mutant.sv
 
-define readout_mutant
-	patch --quiet -o - $(1)/acs_readout.sv < formal/readout_mutant.patch > $(1)/acs_readout_mutant.sv
-endef
-
 readout-pair: formal-tools
-	rm -rf $(FORMAL_WORK)/readout_pair_rtl
-	mkdir -p $(FORMAL_WORK)
-	cp -r rtl $(FORMAL_WORK)/readout_pair_rtl
-	$(call readout_mutant,$(FORMAL_WORK)/readout_pair_rtl)
+	$(call formal_rtl,$(FORMAL_WORK)/readout_pair_rtl)
+	$(call formal_mutant,$(FORMAL_WORK)/readout_pair_rtl,acs_readout,formal/readout_mutant.patch)
 	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair,$(FORMAL_WORK)/readout_pair_rtl,$(READOUT_RTL))
 	$(call formal_pass,readout_pair,$(FORMAL_WORK)/readout_pair)
 
 # A read-out whose read enable stays set must fail with a counterexample
 readout-pair-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/readout_pair_case_rtl,tests/cases/readout_enable_held.patch)
-	$(call readout_mutant,$(FORMAL_WORK)/readout_pair_case_rtl)
+	$(call formal_mutant,$(FORMAL_WORK)/readout_pair_case_rtl,acs_readout,formal/readout_mutant.patch)
 	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair_case,$(FORMAL_WORK)/readout_pair_case_rtl,$(READOUT_RTL))
 	$(call formal_counterexample,readout_pair,$(FORMAL_WORK)/readout_pair_case)
 
@@ -117,3 +122,32 @@ pair-pass-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/pair_pass_case_rtl,tests/cases/pair_pass_cut_undrained.patch)
 	$(call formal_prove,pair_pass,$(FORMAL_WORK)/pair_pass_case,$(FORMAL_WORK)/pair_pass_case_rtl,$(PASS_RTL))
 	$(call formal_counterexample,pair_pass,$(FORMAL_WORK)/pair_pass_case)
+
+# Drain reads that the original does not make reach no output of a band's integrator (default draw
+# mutant 91 from a reset to the first drain, seed 3 mutant 105 in a first drained frame), given that
+# the read-out keeps off a bank that a drain is using (argument B of the mutant record). $(1) name,
+# $(2) mutant patch, $(3) case patch or nothing.
+DRAIN_READ_RTL := acs_pkg.sv acs_integrator.sv acs_integrator_mutant.sv
+
+define drain_read_prove
+	$(if $(3),$(call formal_case_rtl,$(FORMAL_WORK)/$(1)_rtl,$(3)),$(call formal_rtl,$(FORMAL_WORK)/$(1)_rtl))
+	$(call formal_mutant,$(FORMAL_WORK)/$(1)_rtl,acs_integrator,$(2))
+	$(call formal_prove,drain_read,$(FORMAL_WORK)/$(1),$(FORMAL_WORK)/$(1)_rtl,$(DRAIN_READ_RTL),sram_free.v)
+endef
+
+drain-read-idle: formal-tools
+	$(call drain_read_prove,drain_read_idle,formal/integrator_mutant_idle_read.patch)
+	$(call formal_pass,drain_read,$(FORMAL_WORK)/drain_read_idle)
+
+drain-read-first: formal-tools
+	$(call drain_read_prove,drain_read_first,formal/integrator_mutant_first_read.patch)
+	$(call formal_pass,drain_read,$(FORMAL_WORK)/drain_read_first)
+
+# An integrator whose first drained frame adds the captured word must fail with a counterexample
+drain-read-idle-case: formal-tools
+	$(call drain_read_prove,drain_read_idle_case,formal/integrator_mutant_idle_read.patch,tests/cases/drain_first_adds_captured.patch)
+	$(call formal_counterexample,drain_read,$(FORMAL_WORK)/drain_read_idle_case)
+
+drain-read-first-case: formal-tools
+	$(call drain_read_prove,drain_read_first_case,formal/integrator_mutant_first_read.patch,tests/cases/drain_first_adds_captured.patch)
+	$(call formal_counterexample,drain_read,$(FORMAL_WORK)/drain_read_first_case)
