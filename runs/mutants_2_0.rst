@@ -169,11 +169,12 @@ and bank choice take it only in those cycles.
 
 The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
 reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
-invariants over many cycles. We have since proved (E), (F) and (G) with SymbiYosys (next section).
-(A) to (D) are still argued from the RTL only.
+invariants over many cycles. We have since proved (E), (F) and (G) with SymbiYosys, and the
+integrator's half of (B) (next section). (A), (C), (D) and the read-out's half of (B) are still
+argued from the RTL only.
 
-Proofs of (E), (F) and (G)
---------------------------
+Proofs of (B), (E), (F) and (G)
+-------------------------------
 
 Each proof is a property module in ``formal/`` with its own make target, built like
 ``make packet-events``. The modules under proof are read from ``rtl/`` unchanged, every input at
@@ -181,7 +182,7 @@ their boundary is free, and the first cycle is a core reset. The proofs are by k
 mode ``prove``, smtbmc with yices), so they hold in every cycle and not only up to the depth. An
 undecided induction, an error or the 600 s time-out fails the target. Every target has a case that
 applies a small wrong change from ``tests/cases/`` to a copy of the RTL and must end in a
-counterexample. All ten targets are in the CI step list.
+counterexample. All fourteen targets are in the CI step list.
 
 (E) ``make requant-codes`` reads ``acs_requant`` alone and asserts that neither ``code_i`` nor
 ``code_q`` is ever 2'b10, and that each compare with -1 gives the same result as the mutated compare,
@@ -211,8 +212,26 @@ no larger than ``since_drain``. A cover run of the same module, outside CI, reac
 ``pass_pair`` set 18 cycles after the reset: a first frame cut by a tag is drained because the spacing
 is free, and the next integration is cut 8 words later. So the property is not vacuous.
 
-The proofs ran on commit 2cf9145, each as ``make TARGET`` on a clean ``build/formal``. The times are
-wall-clock times of the make target.
+(B) is proved for the integrator only. ``make drain-read-idle`` (default 91) and
+``make drain-read-first`` (seed 3 105) read ``acs_integrator`` and the mutant, made by
+``formal/integrator_mutant_idle_read.patch`` or ``formal/integrator_mutant_first_read.patch``, with
+the same inputs. Each bank is one memory in the property module, written by the original, and each
+copy's read data is the memory word at the address that it read. The mutant must make the same bank
+writes (enable, address and data) and give the same ``read_word``, and the drain engine and read-out
+registers must be equal. The proof assumes that the read-out reads no bank in a cycle where either
+copy's drain engine uses that bank, nor in the two cycles before. Without that assumption both
+mutants fail at step 4 or 5 on ``read_word``. The margin is needed because a read-out read of a bank
+one cycle ahead of a drain read of it would see the capture register loaded again before the high
+half is taken. That the read-out keeps off such a bank is the second half of (B). For 91 it means
+that the read-out reads no word of band 0 from a core reset until the band's first drain starts, and
+for 105 that it never reads the bank of a running drain. Both rest on the sequencer, the read-out and
+the band clock together. We did not prove them. The band clock gate has to be modelled as a second
+clock, and a drain's steps have to be tied to the ended timer of its pair over more than 60 edges. A
+first cover run of the band, sequencer and read-out together (two clocks, 80 steps, 125 s) reached
+a drain but no read-out of the band yet, so we left it there.
+
+The proofs of (E), (F) and (G) ran on commit 2cf9145 and those of (B) on 15a71ce, each as
+``make TARGET`` on a clean ``build/formal``. The times are wall-clock times of the make target.
 
 ========= ======================== ===== ====== ==============================================
 Argument  Target                   Depth Time   Result line
@@ -221,34 +240,42 @@ Argument  Target                   Depth Time   Result line
 (G)       ``readout-pair``         16    2.1 s  ``summary: successful proof by k-induction.``
 (G)       ``integrator-pair``      8     1.3 s  ``summary: successful proof by k-induction.``
 (F)       ``pair-pass``            20    0.7 s  ``summary: successful proof by k-induction.``
+(B), part ``drain-read-idle``      12    3.6 s  ``summary: successful proof by k-induction.``
+(B), part ``drain-read-first``     12    3.7 s  ``summary: successful proof by k-induction.``
 ========= ======================== ===== ====== ==============================================
 
 Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
 
-======================== ===================================== =================================================
-Case                     Wrong change                          Result line
-======================== ===================================== =================================================
-``requant-codes-case``   bit 0 of ``code_i`` without the low   ``failed assertion ... at requant_codes.sv:52.5-52.30
-                         side, so a sample below threshold     step 2``
-                         gives 2'b10
-``readout-pair-case``    ``read_enable`` never cleared         ``failed assertion ... at readout_pair.sv:123.7-123.46
-                                                               step 8`` (``read_pair`` with a read enable set)
-``integrator-pair-case`` ``read_bank`` loaded in every cycle,  ``failed assertion ... at integrator_pair.sv:94.5-94.56
-                         not only with a read pending          step 3`` (``read_bank``)
-``pair-pass-case``       a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:119.7-119.97
-                                                               step 10`` (the pass finds a free pair)
-======================== ===================================== =================================================
+========================= ===================================== =================================================
+Case                      Wrong change                          Result line
+========================= ===================================== =================================================
+``requant-codes-case``    bit 0 of ``code_i`` without the low   ``failed assertion ... at requant_codes.sv:52.5-52.30
+                          side, so a sample below threshold     step 2``
+                          gives 2'b10
+``readout-pair-case``     ``read_enable`` never cleared         ``failed assertion ... at readout_pair.sv:123.7-123.46
+                                                                step 8`` (``read_pair`` with a read enable set)
+``integrator-pair-case``  ``read_bank`` loaded in every cycle,  ``failed assertion ... at integrator_pair.sv:94.5-94.56
+                          not only with a read pending          step 3`` (``read_bank``)
+``pair-pass-case``        a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:119.7-119.97
+                                                                step 10`` (the pass finds a free pair)
+``drain-read-idle-case``  a first drained frame adds the        ``failed assertion ... at drain_read.sv:95.11-95.65
+                          captured word instead of 0            step 5`` (the bank write data)
+``drain-read-first-case`` the same change                       ``failed assertion ... at drain_read.sv:95.11-95.65
+                                                                step 5`` (the bank write data)
+========================= ===================================== =================================================
 
-``scripts/run_steps.sh build/ci/formal_steps`` with the ten targets gave ``10 passed, 0 failed``,
-each in 2 s or less.
+``scripts/run_steps.sh build/ci/formal_steps`` with the fourteen targets, on 15a71ce, gave
+``14 passed, 0 failed`` in 16 s, each in 3 s or less.
 
-The proofs hold the arguments to their word, and two points of (G) were stated loosely. The mutant
+Writing the proofs showed two loose points in (G). The mutant
 does change the ``read_pair`` output of ``acs_readout``: a miter that compares every output fails at
 step 3, after a take with no read request. Argument (G) holds for the core's ports, not for the
 read-out's. The integrators' ``read_pending_pair`` also loads ``read_pair`` at every band clock edge,
 not only with a read. Only ``read_bank``, which loads from it while ``read_pending`` is set, is held
 to those cycles. And the fact that ``reading_pair`` changes only on a take is not needed, since the
-original loads ``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written.
+original loads ``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written. For
+(B) the proof adds a condition that the argument leaves out: the read-out must also keep off the
+bank in the two cycles before an added read, not only in the cycle itself.
 
 Bench and coverage
 ------------------
@@ -285,6 +312,8 @@ Commands
   make readout-pair readout-pair-case
   make integrator-pair integrator-pair-case
   make pair-pass pair-pass-case
+  make drain-read-idle drain-read-idle-case
+  make drain-read-first drain-read-first-case
 
 What failed or went unchecked
 -----------------------------
@@ -295,7 +324,10 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- The arguments (A) to (D) rest on reading the RTL, not on a proof. (E), (F) and (G) are proved
-  on the modules that they concern, each with free inputs at its boundary. That the band clock gate
-  only removes edges, and that the integrators are the only other loads of ``read_pair``, are read
-  from the RTL.
+- The arguments (A), (C) and (D) rest on reading the RTL, not on a proof, and so does the read-out's
+  half of (B): that the read-out keeps off a bank of band 0 while its drain engine uses it, and in
+  the two cycles before. Default 91 and seed 3 105 are therefore still survivors that are argued,
+  not proved.
+- (E), (F) and (G) and the integrator's half of (B) are proved on the modules that they concern,
+  each with free inputs at its boundary. That the band clock gate only removes edges, and that the
+  integrators are the only other loads of ``read_pair``, are read from the RTL.
