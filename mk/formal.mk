@@ -3,7 +3,8 @@
 FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
-FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first
+FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
+	bank-keepout
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -151,3 +152,18 @@ drain-read-idle-case: formal-tools
 drain-read-first-case: formal-tools
 	$(call drain_read_prove,drain_read_first_case,formal/integrator_mutant_first_read.patch,tests/cases/drain_first_adds_captured.patch)
 	$(call formal_counterexample,drain_read,$(FORMAL_WORK)/drain_read_first_case)
+
+# The read-out keeps off a bank of band 0 that its drain engine uses, which the two proofs above
+# assume (argument B of the mutant record)
+KEEPOUT_RTL := acs_pkg.sv acs_coeff_pkg.sv acs_sequencer.sv acs_readout.sv acs_fir.sv acs_requant.sv acs_correlator.sv \
+	acs_integrator.sv acs_band.sv
+
+bank-keepout: formal-tools
+	$(call formal_prove,bank_keepout,$(FORMAL_WORK)/bank_keepout,rtl,$(KEEPOUT_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_pass,bank_keepout,$(FORMAL_WORK)/bank_keepout)
+
+# A sequencer whose ended pair turns full at once must fail with a counterexample
+bank-keepout-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/bank_keepout_case_rtl,tests/cases/pair_full_at_end.patch)
+	$(call formal_prove,bank_keepout,$(FORMAL_WORK)/bank_keepout_case,$(FORMAL_WORK)/bank_keepout_case_rtl,$(KEEPOUT_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_counterexample,bank_keepout,$(FORMAL_WORK)/bank_keepout_case)
