@@ -1,8 +1,8 @@
 // A band's integrator and a mutant of it that adds drain reads (default draw 91 or seed 3 105,
 // renamed acs_integrator_mutant), from the same core reset with the same free inputs. Each bank is
 // one memory, written by the original, and the mutant must write the same words. The read-out is
-// assumed to keep off a bank in a drain access to it and in the two cycles before, which this proof
-// does not show.
+// assumed to keep off a bank in a drain access to it and in the two cycles before, which
+// bank_keepout shows for the read-out and band 0.
 module drain_read (
   input  logic        clk,
   input  logic        rst_n,

@@ -126,8 +126,8 @@ pair-pass-case: formal-tools
 
 # Drain reads that the original does not make reach no output of a band's integrator (default draw
 # mutant 91 from a reset to the first drain, seed 3 mutant 105 in a first drained frame), given that
-# the read-out keeps off a bank that a drain is using (argument B of the mutant record). $(1) name,
-# $(2) mutant patch, $(3) case patch or nothing.
+# the read-out keeps off a bank that a drain is using, which bank-keepout shows (argument B of the
+# mutant record). $(1) name, $(2) mutant patch, $(3) case patch or nothing.
 DRAIN_READ_RTL := acs_pkg.sv acs_integrator.sv acs_integrator_mutant.sv
 
 define drain_read_prove
