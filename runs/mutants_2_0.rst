@@ -169,9 +169,8 @@ and bank choice take it only in those cycles.
 
 The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
 reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
-invariants over many cycles. We have since proved (E), (F) and (G) with SymbiYosys, and the
-integrator's half of (B) (next section). (A), (C), (D) and the read-out's half of (B) are still
-argued from the RTL only.
+invariants over many cycles. We have since proved (B), (E), (F) and (G) with SymbiYosys (next
+section). (A), (C) and (D) are still argued from the RTL only.
 
 Proofs of (B), (E), (F) and (G)
 -------------------------------
@@ -182,7 +181,7 @@ their boundary is free, and the first cycle is a core reset. The proofs are by k
 mode ``prove``, smtbmc with yices), so they hold in every cycle and not only up to the depth. An
 undecided induction, an error or the 600 s time-out fails the target. Every target has a case that
 applies a small wrong change from ``tests/cases/`` to a copy of the RTL and must end in a
-counterexample. All fourteen targets are in the CI step list.
+counterexample. All sixteen targets are in the CI step list.
 
 (E) ``make requant-codes`` reads ``acs_requant`` alone and asserts that neither ``code_i`` nor
 ``code_q`` is ever 2'b10, and that each compare with -1 gives the same result as the mutated compare,
@@ -212,36 +211,52 @@ no larger than ``since_drain``. A cover run of the same module, outside CI, reac
 ``pass_pair`` set 18 cycles after the reset: a first frame cut by a tag is drained because the spacing
 is free, and the next integration is cut 8 words later. So the property is not vacuous.
 
-(B) is proved for the integrator only. ``make drain-read-idle`` (default 91) and
-``make drain-read-first`` (seed 3 105) read ``acs_integrator`` and the mutant, made by
-``formal/integrator_mutant_idle_read.patch`` or ``formal/integrator_mutant_first_read.patch``, with
-the same inputs. Each bank is one memory in the property module, written by the original, and each
-copy's read data is the memory word at the address that it read. The mutant must make the same bank
-writes (enable, address and data) and give the same ``read_word``, and the drain engine and read-out
-registers must be equal. The proof assumes that the read-out reads no bank in a cycle where either
-copy's drain engine uses that bank, nor in the two cycles before. Without that assumption both
-mutants fail at step 4 or 5 on ``read_word``. The margin is needed because a read-out read of a bank
-one cycle ahead of a drain read of it would see the capture register loaded again before the high
-half is taken. That the read-out keeps off such a bank is the second half of (B). For 91 it means
-that the read-out reads no word of band 0 from a core reset until the band's first drain starts, and
-for 105 that it never reads the bank of a running drain. Both rest on the sequencer, the read-out and
-the band clock together. We did not prove them. The band clock gate has to be modelled as a second
-clock, and a drain's steps have to be tied to the ended timer of its pair over more than 60 edges. A
-first cover run of the band, sequencer and read-out together (two clocks, 80 steps, 125 s) reached
-a drain but no read-out of the band yet, so we left it there.
+(B) needs three proofs. ``make drain-read-idle`` (default 91) and ``make drain-read-first`` (seed 3
+105) read ``acs_integrator`` and the mutant, made by ``formal/integrator_mutant_idle_read.patch`` or
+``formal/integrator_mutant_first_read.patch``, with the same inputs. Each bank is one memory in the
+property module, written by the original, and each copy's read data is the memory word at the
+address that it read. The mutant must make the same bank writes (enable, address and data) and give
+the same ``read_word``, and the drain engine and read-out registers must be equal. The proof assumes
+that the read-out reads no bank in a cycle where either copy's drain engine uses that bank, nor in
+the two cycles before. Without that assumption both mutants fail at step 4 or 5 on ``read_word``.
+The margin is needed because a read-out read of a bank one cycle ahead of a drain read of it would
+see the capture register loaded again before the high half is taken.
 
-The proofs of (E), (F) and (G) ran on commit 2cf9145 and those of (B) on 15a71ce, each as
-``make TARGET`` on a clean ``build/formal``. The times are wall-clock times of the make target.
+``make bank-keepout`` proves that assumption for band 0, where both mutants sit. It reads the
+sequencer, the read-out and ``acs_band`` (the filter, requantizer and correlator drop out of the
+proof as they reach no assertion), wired as in ``acs_core``. The engine's use of a bank there also
+covers the idle reads of 91 (from a core reset to the band's first drain) and the first-frame reads
+of 105. The band clock gate is replaced by a model of a gating cell, a latch and an AND
+(``formal/clock_gate_model.sv``), and ``formalff -declockgate`` turns it into a clock enable of the
+band registers, so the proof runs on the core clock alone. The induction is closed by 35 helper
+assertions. The main ones tie the band to the last drain word while the band clock has run since
+then: the drain marker is at stage ``since_drain`` of the band's pipeline, then the engine runs the
+drain at step ``since_drain - 7``. An ended pair with band 0 enabled has a timer no more than 7
+ahead of its drain's step, and a full pair's drain is over. The band clock is also on in the cycle
+of every read-out read of band 0 and in the cycle after. The band's state changes only at its own
+edges, so the two cycles after a read are the band's next two cycles, and the assumption of the
+drain-read proofs holds at the band's edges.
+
+A cover run of ``bank-keepout`` without the property, outside CI, reached a first drained frame at
+step 16 and a read-out read of band 0 at step 75, four cycles after the last write of that pair's
+drain, so the property is not vacuous. The case of ``bank-keepout`` fails first on a helper
+invariant. With the helpers removed, the same case fails on the property itself at step 15 (a
+one-off run, outside CI).
+
+The proofs ran on commit 19ccf5c, each as ``make TARGET`` on a clean ``build/formal``, and gave
+the same result lines as the first runs of (E), (F) and (G) on 2cf9145. The times are wall-clock
+times of the make target.
 
 ========= ======================== ===== ====== ==============================================
 Argument  Target                   Depth Time   Result line
 ========= ======================== ===== ====== ==============================================
-(E)       ``requant-codes``        8     0.3 s  ``summary: successful proof by k-induction.``
-(G)       ``readout-pair``         16    2.1 s  ``summary: successful proof by k-induction.``
-(G)       ``integrator-pair``      8     1.3 s  ``summary: successful proof by k-induction.``
+(E)       ``requant-codes``        8     0.4 s  ``summary: successful proof by k-induction.``
+(G)       ``readout-pair``         16    2.2 s  ``summary: successful proof by k-induction.``
+(G)       ``integrator-pair``      8     1.2 s  ``summary: successful proof by k-induction.``
 (F)       ``pair-pass``            20    0.7 s  ``summary: successful proof by k-induction.``
-(B), part ``drain-read-idle``      12    3.6 s  ``summary: successful proof by k-induction.``
-(B), part ``drain-read-first``     12    3.7 s  ``summary: successful proof by k-induction.``
+(B)       ``drain-read-idle``      12    3.6 s  ``summary: successful proof by k-induction.``
+(B)       ``drain-read-first``     12    3.9 s  ``summary: successful proof by k-induction.``
+(B)       ``bank-keepout``         20    1.6 s  ``summary: successful proof by k-induction.``
 ========= ======================== ===== ====== ==============================================
 
 Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
@@ -262,20 +277,26 @@ Case                      Wrong change                          Result line
                           captured word instead of 0            step 5`` (the bank write data)
 ``drain-read-first-case`` the same change                       ``failed assertion ... at drain_read.sv:95.11-95.65
                                                                 step 5`` (the bank write data)
+``bank-keepout-case``     an ended pair turns full at once,     ``failed assertion ... at bank_keepout.sv:212.9-212.42
+                          while its last drain still runs       step 12`` (an ended pair with the spacing busy)
 ========================= ===================================== =================================================
 
-``scripts/run_steps.sh build/ci/formal_steps`` with the fourteen targets, on 15a71ce, gave
-``14 passed, 0 failed`` in 16 s, each in 3 s or less.
+``scripts/run_steps.sh build/ci/formal_steps`` with the sixteen targets, on 19ccf5c, gave
+``16 passed, 0 failed`` in 20 s, each in 4 s or less.
 
-Writing the proofs showed two loose points in (G). The mutant
-does change the ``read_pair`` output of ``acs_readout``: a miter that compares every output fails at
-step 3, after a take with no read request. Argument (G) holds for the core's ports, not for the
-read-out's. The integrators' ``read_pending_pair`` also loads ``read_pair`` at every band clock edge,
-not only with a read. Only ``read_bank``, which loads from it while ``read_pending`` is set, is held
-to those cycles. And the fact that ``reading_pair`` changes only on a take is not needed, since the
-original loads ``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written. For
-(B) the proof adds a condition that the argument leaves out: the read-out must also keep off the
-bank in the two cycles before an added read, not only in the cycle itself.
+Writing the proofs showed two loose points in (G). The mutant does change the ``read_pair`` output
+of ``acs_readout``: a miter that compares every output fails at step 3, after a take with no read
+request. Argument (G) holds for the core's ports, not for the read-out's. The integrators'
+``read_pending_pair`` also loads ``read_pair`` at every band clock edge, not only with a read. Only
+``read_bank``, which loads from it while ``read_pending`` is set, is held to those cycles. And the
+fact that ``reading_pair`` changes only on a take is not needed, since the original loads
+``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written. (B) holds, but its
+reason is more than the argument says. The read-out must also keep off the bank in the two cycles
+before an added read, not only in the cycle itself, and for 91 the bank is not always an integrating
+one: it is bank 0, which the engine reads from the reset until the band's first drain, whichever
+pair is integrating then. What keeps the read-out off is the sequencer's timing, in which a pair
+turns full only after its last drain has written, and the band clock, which runs while a pair with
+the band enabled is not free.
 
 Bench and coverage
 ------------------
@@ -314,6 +335,7 @@ Commands
   make pair-pass pair-pass-case
   make drain-read-idle drain-read-idle-case
   make drain-read-first drain-read-first-case
+  make bank-keepout bank-keepout-case
 
 What failed or went unchecked
 -----------------------------
@@ -324,10 +346,10 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- The arguments (A), (C) and (D) rest on reading the RTL, not on a proof, and so does the read-out's
-  half of (B): that the read-out keeps off a bank of band 0 while its drain engine uses it, and in
-  the two cycles before. Default 91 and seed 3 105 are therefore still survivors that are argued,
-  not proved.
-- (E), (F) and (G) and the integrator's half of (B) are proved on the modules that they concern,
-  each with free inputs at its boundary. That the band clock gate only removes edges, and that the
-  integrators are the only other loads of ``read_pair``, are read from the RTL.
+- The arguments (A), (C) and (D) rest on reading the RTL, not on a proof.
+- (B), (E), (F) and (G) are proved on the modules that they concern, each with free inputs at its
+  boundary. Some steps between the proofs are read from the RTL and not proved: that the band clock
+  gate only removes edges (E, G), that the integrators are the only other loads of ``read_pair``
+  (G), that an SRAM read leaves the words unchanged, that the clock gate model behaves as the kit's
+  gating cell, and the step from core cycles to band cycles (B). ``bank-keepout`` covers band 0
+  only, where both mutants of (B) sit.
