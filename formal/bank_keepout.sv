@@ -3,7 +3,9 @@
 // two cycles before. The engine's use here also covers the reads that default mutant 91 (idle from a
 // reset to the first drain) and seed 3 mutant 105 (a first drained frame) add. The band clock is on
 // in the cycle of a read and the one after, so the band sees these cycles as its own.
-module bank_keepout (
+module bank_keepout
+  import acs_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             next_start_tag,
@@ -148,7 +150,7 @@ module bank_keepout (
   localparam logic [2:0] ENDED = 3'd2;
   localparam logic [2:0] FULL = 3'd3;
   localparam logic [2:0] READ = 3'd4;
-  localparam int DRAIN_WORDS = 57;
+  localparam int DRAIN_WORDS = 2 * WORDS + 3;
 
   logic band_on;
   logic since_drain_busy;
@@ -156,7 +158,7 @@ module bank_keepout (
 
   assign band_on = u_sequencer.clock_on_register[0];
   assign since_drain_busy = u_sequencer.since_drain != 6'(DRAIN_WORDS);
-  assign engine_idle_reads = !u_band.u_integrator.active && u_band.u_integrator.step < 6'd54;
+  assign engine_idle_reads = !u_band.u_integrator.active && u_band.u_integrator.step < 6'(2 * WORDS);
 
   // Read-out reads of each bank of band 0 in this cycle and the two before, and the engine's use
   logic [1:0] read_now;
@@ -168,7 +170,7 @@ module bank_keepout (
     for (int bank = 0; bank < 2; bank++) begin
       read_now[bank] = read_enable[0] && read_pair == 1'(bank);
       engine_uses[bank] = u_band.u_integrator.pair == 1'(bank)
-                          && (u_band.u_integrator.active || !u_band.u_integrator.step[0] && u_band.u_integrator.step_word < 6'd27
+                          && (u_band.u_integrator.active || !u_band.u_integrator.step[0] && u_band.u_integrator.step_word < 6'(WORDS)
                               && !u_band.u_integrator.first);
     end
   end
@@ -267,7 +269,7 @@ module bank_keepout (
           assert (u_band.drain_marks == '0);
           assert (!engine_idle_reads);
           if (u_band.u_integrator.active) begin
-            assert (u_band.u_integrator.pair == u_sequencer.drain_pair_held && u_band.u_integrator.step >= 6'd50);
+            assert (u_band.u_integrator.pair == u_sequencer.drain_pair_held && u_band.u_integrator.step >= 6'(DRAIN_WORDS - 7));
           end
         end
       end

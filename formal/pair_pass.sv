@@ -2,7 +2,9 @@
 // only its take of a full pair moves a pair out of order. When an integration with no drained frame
 // passes its pair on, the other pair is still ended, so no pair is free and the pair choice of
 // seed 7 mutant 30 adds nothing.
-module pair_pass (
+module pair_pass
+  import acs_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             next_start_tag,
@@ -91,7 +93,7 @@ module pair_pass (
   // Pair states and spacing as the sequencer codes them
   localparam logic [2:0] ENDED = 3'd2;
   localparam logic [2:0] INTEGRATING = 3'd1;
-  localparam int DRAIN_WORDS = 57;
+  localparam int DRAIN_WORDS = 2 * WORDS + 3;
 
   logic       initial_step = 1'b1;
   logic       since_drain_busy;
