@@ -243,20 +243,20 @@ drain, so the property is not vacuous. The case of ``bank-keepout`` fails first 
 invariant. With the helpers removed, the same case fails on the property itself at step 15 (a
 one-off run, outside CI).
 
-The proofs ran on commit 19ccf5c, each as ``make TARGET`` on a clean ``build/formal``, and gave
-the same result lines as the first runs of (E), (F) and (G) on 2cf9145. The times are wall-clock
-times of the make target.
+The proofs ran on commit 4223c59, each as ``make TARGET`` on a clean ``build/formal``. The first
+runs of (E), (F) and (G) on 2cf9145 gave the same results. The times are wall-clock times of the
+make target.
 
 ========= ======================== ===== ====== ==============================================
 Argument  Target                   Depth Time   Result line
 ========= ======================== ===== ====== ==============================================
-(E)       ``requant-codes``        8     0.4 s  ``summary: successful proof by k-induction.``
-(G)       ``readout-pair``         16    2.2 s  ``summary: successful proof by k-induction.``
-(G)       ``integrator-pair``      8     1.2 s  ``summary: successful proof by k-induction.``
+(E)       ``requant-codes``        8     0.3 s  ``summary: successful proof by k-induction.``
+(G)       ``readout-pair``         16    2.1 s  ``summary: successful proof by k-induction.``
+(G)       ``integrator-pair``      8     1.3 s  ``summary: successful proof by k-induction.``
 (F)       ``pair-pass``            20    0.7 s  ``summary: successful proof by k-induction.``
-(B)       ``drain-read-idle``      12    3.6 s  ``summary: successful proof by k-induction.``
+(B)       ``drain-read-idle``      12    3.7 s  ``summary: successful proof by k-induction.``
 (B)       ``drain-read-first``     12    3.9 s  ``summary: successful proof by k-induction.``
-(B)       ``bank-keepout``         20    1.6 s  ``summary: successful proof by k-induction.``
+(B)       ``bank-keepout``         20    1.5 s  ``summary: successful proof by k-induction.``
 ========= ======================== ===== ====== ==============================================
 
 Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
@@ -271,17 +271,17 @@ Case                      Wrong change                          Result line
                                                                 step 8`` (``read_pair`` with a read enable set)
 ``integrator-pair-case``  ``read_bank`` loaded in every cycle,  ``failed assertion ... at integrator_pair.sv:94.5-94.56
                           not only with a read pending          step 3`` (``read_bank``)
-``pair-pass-case``        a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:119.7-119.97
+``pair-pass-case``        a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:121.7-121.97
                                                                 step 10`` (the pass finds a free pair)
 ``drain-read-idle-case``  a first drained frame adds the        ``failed assertion ... at drain_read.sv:95.11-95.65
                           captured word instead of 0            step 5`` (the bank write data)
 ``drain-read-first-case`` the same change                       ``failed assertion ... at drain_read.sv:95.11-95.65
                                                                 step 5`` (the bank write data)
-``bank-keepout-case``     an ended pair turns full at once,     ``failed assertion ... at bank_keepout.sv:212.9-212.42
+``bank-keepout-case``     an ended pair turns full at once,     ``failed assertion ... at bank_keepout.sv:214.9-214.42
                           while its last drain still runs       step 12`` (an ended pair with the spacing busy)
 ========================= ===================================== =================================================
 
-``scripts/run_steps.sh build/ci/formal_steps`` with the sixteen targets, on 19ccf5c, gave
+``scripts/run_steps.sh build/ci/formal_steps`` with the sixteen targets, on 4223c59, gave
 ``16 passed, 0 failed`` in 20 s, each in 4 s or less.
 
 Writing the proofs showed two loose points in (G). The mutant does change the ``read_pair`` output
