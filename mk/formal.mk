@@ -1,39 +1,169 @@
 # Property proofs of the RTL; the repository's Makefile includes this file
 
 FORMAL_TIMEOUT := 600
-EVENTS_WORK := build/formal/packet_events
-EVENTS_RTL := acs_pkg.sv acs_west_in.sv acs_sequencer.sv
+FORMAL_WORK := build/formal
+
+FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
+	bank-keepout
 
 # Each takes seconds
-CI_STEPS += packet-events packet-events-case
+CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
 
-.PHONY: formal-tools packet-events packet-events-case
+.PHONY: formal-tools $(FORMAL_TARGETS) $(addsuffix -case,$(FORMAL_TARGETS))
 
 formal-tools:
 	@for tool in yosys sby yosys-smtbmc yices-smt2; do \
 		command -v $$tool > /dev/null || { echo "ERROR formal: missing tool $$tool"; exit 1; }; \
 	done
 
-# A DISCARDED event never falls on a packet word, so a clear of the status counters never meets one.
-# $(1) folder, $(2) folder of the RTL.
-define events_prove
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(addprefix $(2)/,$(EVENTS_RTL)) formal/packet_events.sv formal/packet_events.sby $(1)/
-	cd $(1) && timeout $(FORMAL_TIMEOUT) sby -f packet_events.sby > packet_events.log 2>&1; echo $$? > packet_events.code
-	@grep -h "summary: .*failed assertion\|DONE" $(1)/packet_events.log
+# $(1) proof, $(2) folder, $(3) folder of the RTL, $(4) RTL files, $(5) other files in formal/. An
+# undecided proof or a time-out leaves a nonzero code, which fails the proof and its case alike.
+define formal_prove
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(addprefix $(3)/,$(4)) $(addprefix formal/,$(5)) formal/$(1).sv formal/$(1).sby $(2)/
+	cd $(2) && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby > $(1).log 2>&1; echo $$? > $(1).code
+	@grep -h "summary: .*failed assertion\|summary: successful proof\|DONE" $(2)/$(1).log
 endef
 
+# $(1) proof, $(2) folder
+define formal_pass
+	@test "$$(cat $(2)/$(1).code)" = 0 || { echo "FAIL $@: SymbiYosys exit $$(cat $(2)/$(1).code)"; exit 1; }
+	@echo "$@: PASS"
+endef
+
+# $(1) folder of an RTL copy, $(2) patch of a case
+define formal_rtl
+	rm -rf $(1)
+	mkdir -p $(FORMAL_WORK)
+	cp -r rtl $(1)
+endef
+
+define formal_case_rtl
+	$(call formal_rtl,$(1))
+	patch --quiet --no-backup-if-mismatch -p2 -d $(1) < $(2)
+endef
+
+# $(1) folder of the RTL, $(2) module, $(3) patch. The mutant is written next to the RTL that it is
+# made from, as $(2)_mutant.sv.
+define formal_mutant
+	patch --quiet -o - $(1)/$(2).sv < $(3) > $(1)/$(2)_mutant.sv
+endef
+
+# $(1) proof, $(2) folder; the case must end in a counterexample to an assertion of the proof
+define formal_counterexample
+	test "$$(cat $(2)/$(1).code)" = 2
+	grep "failed assertion $(1)\..* at $(1).sv:[0-9.-]* step [0-9]*" $(2)/$(1).log
+endef
+
+# A DISCARDED event never falls on a packet word, so a clear of the status counters never meets one
+EVENTS_RTL := acs_pkg.sv acs_west_in.sv acs_sequencer.sv
+
 packet-events: formal-tools
-	$(call events_prove,$(EVENTS_WORK),rtl)
-	@test "$$(cat $(EVENTS_WORK)/packet_events.code)" = 0 || { echo "FAIL packet-events: SymbiYosys exit $$(cat $(EVENTS_WORK)/packet_events.code)"; exit 1; }
-	@echo "packet-events: PASS"
+	$(call formal_prove,packet_events,$(FORMAL_WORK)/packet_events,rtl,$(EVENTS_RTL))
+	$(call formal_pass,packet_events,$(FORMAL_WORK)/packet_events)
 
 # A sequencer that counts DISCARDED one word early must fail with a counterexample
 packet-events-case: formal-tools
-	rm -rf $(EVENTS_WORK)_case_rtl
-	cp -r rtl $(EVENTS_WORK)_case_rtl
-	patch --quiet --no-backup-if-mismatch -p2 -d $(EVENTS_WORK)_case_rtl < tests/cases/packet_events_discard_early.patch
-	$(call events_prove,$(EVENTS_WORK)_case,$(EVENTS_WORK)_case_rtl)
-	test "$$(cat $(EVENTS_WORK)_case/packet_events.code)" = 2
-	grep "failed assertion packet_events\..* at packet_events.sv:[0-9.-]* step [0-9]*" $(EVENTS_WORK)_case/packet_events.log
+	$(call formal_case_rtl,$(FORMAL_WORK)/packet_events_case_rtl,tests/cases/packet_events_discard_early.patch)
+	$(call formal_prove,packet_events,$(FORMAL_WORK)/packet_events_case,$(FORMAL_WORK)/packet_events_case_rtl,$(EVENTS_RTL))
+	$(call formal_counterexample,packet_events,$(FORMAL_WORK)/packet_events_case)
+
+# The requantizer codes are +1, 0 and -1 only (argument E of the mutant record)
+CODES_RTL := acs_pkg.sv acs_requant.sv
+
+requant-codes: formal-tools
+	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes,rtl,$(CODES_RTL))
+	$(call formal_pass,requant_codes,$(FORMAL_WORK)/requant_codes)
+
+# A requantizer that can form 2'b10 must fail with a counterexample
+requant-codes-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/requant_codes_case_rtl,tests/cases/requant_code_low_bit.patch)
+	$(call formal_prove,requant_codes,$(FORMAL_WORK)/requant_codes_case,$(FORMAL_WORK)/requant_codes_case_rtl,$(CODES_RTL))
+	$(call formal_counterexample,requant_codes,$(FORMAL_WORK)/requant_codes_case)
+
+# The read-out's seed 7 mutant 96 beside the original (argument G of the mutant record)
+READOUT_RTL := acs_pkg.sv acs_readout.sv acs_readout_mutant.sv
+
+readout-pair: formal-tools
+	$(call formal_rtl,$(FORMAL_WORK)/readout_pair_rtl)
+	$(call formal_mutant,$(FORMAL_WORK)/readout_pair_rtl,acs_readout,formal/readout_mutant.patch)
+	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair,$(FORMAL_WORK)/readout_pair_rtl,$(READOUT_RTL))
+	$(call formal_pass,readout_pair,$(FORMAL_WORK)/readout_pair)
+
+# A read-out whose read enable stays set must fail with a counterexample
+readout-pair-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/readout_pair_case_rtl,tests/cases/readout_enable_held.patch)
+	$(call formal_mutant,$(FORMAL_WORK)/readout_pair_case_rtl,acs_readout,formal/readout_mutant.patch)
+	$(call formal_prove,readout_pair,$(FORMAL_WORK)/readout_pair_case,$(FORMAL_WORK)/readout_pair_case_rtl,$(READOUT_RTL))
+	$(call formal_counterexample,readout_pair,$(FORMAL_WORK)/readout_pair_case)
+
+# A band's integrator uses the read pair only with its read enable (argument G of the mutant record)
+INTEGRATOR_RTL := acs_pkg.sv acs_integrator.sv
+
+integrator-pair: formal-tools
+	$(call formal_prove,integrator_pair,$(FORMAL_WORK)/integrator_pair,rtl,$(INTEGRATOR_RTL),sram_free.v)
+	$(call formal_pass,integrator_pair,$(FORMAL_WORK)/integrator_pair)
+
+# An integrator whose read bank follows the pending pair without a read must fail with a counterexample
+integrator-pair-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/integrator_pair_case_rtl,tests/cases/integrator_bank_unheld.patch)
+	$(call formal_prove,integrator_pair,$(FORMAL_WORK)/integrator_pair_case,$(FORMAL_WORK)/integrator_pair_case_rtl,$(INTEGRATOR_RTL),sram_free.v)
+	$(call formal_counterexample,integrator_pair,$(FORMAL_WORK)/integrator_pair_case)
+
+# At a pass of a pair no other pair is free (argument F of the mutant record)
+PASS_RTL := acs_pkg.sv acs_sequencer.sv acs_readout.sv
+
+pair-pass: formal-tools
+	$(call formal_prove,pair_pass,$(FORMAL_WORK)/pair_pass,rtl,$(PASS_RTL))
+	$(call formal_pass,pair_pass,$(FORMAL_WORK)/pair_pass)
+
+# A sequencer that never drains a frame cut by a start tag must fail with a counterexample
+pair-pass-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/pair_pass_case_rtl,tests/cases/pair_pass_cut_undrained.patch)
+	$(call formal_prove,pair_pass,$(FORMAL_WORK)/pair_pass_case,$(FORMAL_WORK)/pair_pass_case_rtl,$(PASS_RTL))
+	$(call formal_counterexample,pair_pass,$(FORMAL_WORK)/pair_pass_case)
+
+# Drain reads that the original does not make reach no output of a band's integrator (default draw
+# mutant 91 from a reset to the first drain, seed 3 mutant 105 in a first drained frame), given that
+# the read-out keeps off a bank that a drain is using, which bank-keepout shows (argument B of the
+# mutant record). $(1) name, $(2) mutant patch, $(3) case patch or nothing.
+DRAIN_READ_RTL := acs_pkg.sv acs_integrator.sv acs_integrator_mutant.sv
+
+define drain_read_prove
+	$(if $(3),$(call formal_case_rtl,$(FORMAL_WORK)/$(1)_rtl,$(3)),$(call formal_rtl,$(FORMAL_WORK)/$(1)_rtl))
+	$(call formal_mutant,$(FORMAL_WORK)/$(1)_rtl,acs_integrator,$(2))
+	$(call formal_prove,drain_read,$(FORMAL_WORK)/$(1),$(FORMAL_WORK)/$(1)_rtl,$(DRAIN_READ_RTL),sram_free.v)
+endef
+
+drain-read-idle: formal-tools
+	$(call drain_read_prove,drain_read_idle,formal/integrator_mutant_idle_read.patch)
+	$(call formal_pass,drain_read,$(FORMAL_WORK)/drain_read_idle)
+
+drain-read-first: formal-tools
+	$(call drain_read_prove,drain_read_first,formal/integrator_mutant_first_read.patch)
+	$(call formal_pass,drain_read,$(FORMAL_WORK)/drain_read_first)
+
+# An integrator whose first drained frame adds the captured word must fail with a counterexample
+drain-read-idle-case: formal-tools
+	$(call drain_read_prove,drain_read_idle_case,formal/integrator_mutant_idle_read.patch,tests/cases/drain_first_adds_captured.patch)
+	$(call formal_counterexample,drain_read,$(FORMAL_WORK)/drain_read_idle_case)
+
+drain-read-first-case: formal-tools
+	$(call drain_read_prove,drain_read_first_case,formal/integrator_mutant_first_read.patch,tests/cases/drain_first_adds_captured.patch)
+	$(call formal_counterexample,drain_read,$(FORMAL_WORK)/drain_read_first_case)
+
+# The read-out keeps off a bank of band 0 that its drain engine uses, which the two proofs above
+# assume (argument B of the mutant record)
+KEEPOUT_RTL := acs_pkg.sv acs_coeff_pkg.sv acs_sequencer.sv acs_readout.sv acs_fir.sv acs_requant.sv acs_correlator.sv \
+	acs_integrator.sv acs_band.sv
+
+bank-keepout: formal-tools
+	$(call formal_prove,bank_keepout,$(FORMAL_WORK)/bank_keepout,rtl,$(KEEPOUT_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_pass,bank_keepout,$(FORMAL_WORK)/bank_keepout)
+
+# A sequencer whose ended pair turns full at once must fail with a counterexample
+bank-keepout-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/bank_keepout_case_rtl,tests/cases/pair_full_at_end.patch)
+	$(call formal_prove,bank_keepout,$(FORMAL_WORK)/bank_keepout_case,$(FORMAL_WORK)/bank_keepout_case_rtl,$(KEEPOUT_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_counterexample,bank_keepout,$(FORMAL_WORK)/bank_keepout_case)

@@ -169,7 +169,134 @@ and bank choice take it only in those cycles.
 
 The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
 reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
-invariants over many cycles. We have argued them from the RTL and have not run a proof of our own.
+invariants over many cycles. We have since proved (B), (E), (F) and (G) with SymbiYosys (next
+section). (A), (C) and (D) are still argued from the RTL only.
+
+Proofs of (B), (E), (F) and (G)
+-------------------------------
+
+Each proof is a property module in ``formal/`` with its own make target, built like
+``make packet-events``. The modules under proof are read from ``rtl/`` unchanged, every input at
+their boundary is free, and the first cycle is a core reset. The proofs are by k-induction (sby
+mode ``prove``, smtbmc with yices), so they hold in every cycle and not only up to the depth. An
+undecided induction, an error or the 600 s time-out fails the target. Every target has a case that
+applies a small wrong change from ``tests/cases/`` to a copy of the RTL and must end in a
+counterexample. All sixteen targets are in the CI step list.
+
+(E) ``make requant-codes`` reads ``acs_requant`` alone and asserts that neither ``code_i`` nor
+``code_q`` is ever 2'b10, and that each compare with -1 gives the same result as the mutated compare,
+which takes bit 0 as 1. The proof covers every band, and so band 1 of the mutant. The band clock gate
+only removes edges, at which the codes hold, so the free clock of the proof covers it.
+
+(G) needs two proofs. ``make readout-pair`` reads ``acs_readout`` and its mutant side by side with
+the same inputs. The mutant is made by ``formal/readout_mutant.patch``, which applies the mutation
+and renames the module. Every output but ``read_pair`` is equal in every cycle, ``read_pair`` is
+equal whenever ``read_enable`` is not zero, and every other register is equal, which closes the
+induction. ``make integrator-pair`` reads two copies of ``acs_integrator`` whose read pairs may
+differ while ``read_enable`` is low. It asserts equal bank pins (the enable, and the write flag and
+address of an enabled bank, and the write data of a write), equal registers and an equal
+``read_word``. The SRAM is replaced by a model with free read data (``formal/sram_free.v``), and the
+read data of the two copies is assumed equal. That is sound because the pins are asserted equal: up to
+the first cycle in which they differ, both copies of a bank hold the same words. The integrator runs
+on the band clock, whose edges are a subset of the core clock's, so the read-out's guarantee holds at
+each of them. The four integrators are the only other loads of ``read_pair``.
+
+(F) ``make pair-pass`` reads ``acs_sequencer`` with ``acs_readout`` connected as in ``acs_core``,
+because only the read-out's take of a full pair moves a pair out of turn. It asserts that a start with
+``pass_pair`` set never finds a free pair. Five helper invariants close the induction. ``since_drain``
+stays within 1 to 57. Before the first start nothing runs and both pairs are free. ``drained_any``
+implies ``has_pair``. The running pair is ``PAIR_INTEGRATING``. While the drain spacing is busy in an
+integration with no drained frame, a pair other than the running one is ``PAIR_ENDED`` with a timer
+no larger than ``since_drain``. A cover run of the same module, outside CI, reached a start with
+``pass_pair`` set 18 cycles after the reset: a first frame cut by a tag is drained because the spacing
+is free, and the next integration is cut 8 words later. So the property is not vacuous.
+
+(B) needs three proofs. ``make drain-read-idle`` (default 91) and ``make drain-read-first`` (seed 3
+105) read ``acs_integrator`` and the mutant, made by ``formal/integrator_mutant_idle_read.patch`` or
+``formal/integrator_mutant_first_read.patch``, with the same inputs. Each bank is one memory in the
+property module, written by the original, and each copy's read data is the memory word at the
+address that it read. The mutant must make the same bank writes (enable, address and data) and give
+the same ``read_word``, and the drain engine and read-out registers must be equal. The proof assumes
+that the read-out reads no bank in a cycle where either copy's drain engine uses that bank, nor in
+the two cycles before. Without that assumption both mutants fail at step 4 or 5 on ``read_word``.
+The margin is needed because a read-out read of a bank one cycle ahead of a drain read of it would
+see the capture register loaded again before the high half is taken.
+
+``make bank-keepout`` proves that assumption for band 0, where both mutants sit. It reads the
+sequencer, the read-out and ``acs_band`` (the filter, requantizer and correlator drop out of the
+proof as they reach no assertion), wired as in ``acs_core``. The engine's use of a bank there also
+covers the idle reads of 91 (from a core reset to the band's first drain) and the first-frame reads
+of 105. The band clock gate is replaced by a model of a gating cell, a latch and an AND
+(``formal/clock_gate_model.sv``), and ``formalff -declockgate`` turns it into a clock enable of the
+band registers, so the proof runs on the core clock alone. The induction is closed by 35 helper
+assertions. The main ones tie the band to the last drain word while the band clock has run since
+then: the drain marker is at stage ``since_drain`` of the band's pipeline, then the engine runs the
+drain at step ``since_drain - 7``. An ended pair with band 0 enabled has a timer no more than 7
+ahead of its drain's step, and a full pair's drain is over. The band clock is also on in the cycle
+of every read-out read of band 0 and in the cycle after. The band's state changes only at its own
+edges, so the two cycles after a read are the band's next two cycles, and the assumption of the
+drain-read proofs holds at the band's edges.
+
+A cover run of ``bank-keepout`` without the property, outside CI, reached a first drained frame at
+step 16 and a read-out read of band 0 at step 75, four cycles after the last write of that pair's
+drain, so the property is not vacuous. The case of ``bank-keepout`` fails first on a helper
+invariant. With the helpers removed, the same case fails on the property itself at step 15 (a
+one-off run, outside CI).
+
+The proofs ran on commit 4223c59, each as ``make TARGET`` on a clean ``build/formal``. The first
+runs of (E), (F) and (G) on 2cf9145 gave the same results. The times are wall-clock times of the
+make target.
+
+========= ======================== ===== ====== ==============================================
+Argument  Target                   Depth Time   Result line
+========= ======================== ===== ====== ==============================================
+(E)       ``requant-codes``        8     0.3 s  ``summary: successful proof by k-induction.``
+(G)       ``readout-pair``         16    2.1 s  ``summary: successful proof by k-induction.``
+(G)       ``integrator-pair``      8     1.3 s  ``summary: successful proof by k-induction.``
+(F)       ``pair-pass``            20    0.7 s  ``summary: successful proof by k-induction.``
+(B)       ``drain-read-idle``      12    3.7 s  ``summary: successful proof by k-induction.``
+(B)       ``drain-read-first``     12    3.9 s  ``summary: successful proof by k-induction.``
+(B)       ``bank-keepout``         20    1.5 s  ``summary: successful proof by k-induction.``
+========= ======================== ===== ====== ==============================================
+
+Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
+
+========================= ===================================== =================================================
+Case                      Wrong change                          Result line
+========================= ===================================== =================================================
+``requant-codes-case``    bit 0 of ``code_i`` without the low   ``failed assertion ... at requant_codes.sv:52.5-52.30
+                          side, so a sample below threshold     step 2``
+                          gives 2'b10
+``readout-pair-case``     ``read_enable`` never cleared         ``failed assertion ... at readout_pair.sv:123.7-123.46
+                                                                step 8`` (``read_pair`` with a read enable set)
+``integrator-pair-case``  ``read_bank`` loaded in every cycle,  ``failed assertion ... at integrator_pair.sv:94.5-94.56
+                          not only with a read pending          step 3`` (``read_bank``)
+``pair-pass-case``        a frame cut by a tag never drained    ``failed assertion ... at pair_pass.sv:121.7-121.97
+                                                                step 10`` (the pass finds a free pair)
+``drain-read-idle-case``  a first drained frame adds the        ``failed assertion ... at drain_read.sv:95.11-95.65
+                          captured word instead of 0            step 5`` (the bank write data)
+``drain-read-first-case`` the same change                       ``failed assertion ... at drain_read.sv:95.11-95.65
+                                                                step 5`` (the bank write data)
+``bank-keepout-case``     an ended pair turns full at once,     ``failed assertion ... at bank_keepout.sv:214.9-214.42
+                          while its last drain still runs       step 12`` (an ended pair with the spacing busy)
+========================= ===================================== =================================================
+
+``scripts/run_steps.sh build/ci/formal_steps`` with the sixteen targets, on 4223c59, gave
+``16 passed, 0 failed`` in 20 s, each in 4 s or less.
+
+Writing the proofs showed two loose points in (G). The mutant does change the ``read_pair`` output
+of ``acs_readout``: a miter that compares every output fails at step 3, after a take with no read
+request. Argument (G) holds for the core's ports, not for the read-out's. The integrators'
+``read_pending_pair`` also loads ``read_pair`` at every band clock edge, not only with a read. Only
+``read_bank``, which loads from it while ``read_pending`` is set, is held to those cycles. And the
+fact that ``reading_pair`` changes only on a take is not needed, since the original loads
+``read_pair`` in the same cycle as ``read_enable``. (E) and (F) hold as written. (B) holds, but its
+reason is more than the argument says. The read-out must also keep off the bank in the two cycles
+before an added read, not only in the cycle itself, and for 91 the bank is not always an integrating
+one: it is bank 0, which the engine reads from the reset until the band's first drain, whichever
+pair is integrating then. What keeps the read-out off is the sequencer's timing, in which a pair
+turns full only after its last drain has written, and the band clock, which runs while a pair with
+the band enabled is not free.
 
 Bench and coverage
 ------------------
@@ -201,6 +328,14 @@ Commands
   signoff run signoff/acs_core.toml --only mutants -j 6 --seed 7 --out build/mut_seed7_b
   signoff run signoff/acs_core.toml --only mutants -j 6 --out build/mut_default_b
   signoff run signoff/acs_core.toml --only bench,coverage -j 6 --out build/bench_check
+  make packet-events packet-events-case
+  make requant-codes requant-codes-case
+  make readout-pair readout-pair-case
+  make integrator-pair integrator-pair-case
+  make pair-pass pair-pass-case
+  make drain-read-idle drain-read-idle-case
+  make drain-read-first drain-read-first-case
+  make bank-keepout bank-keepout-case
 
 What failed or went unchecked
 -----------------------------
@@ -211,4 +346,10 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- The arguments (A) to (G) rest on reading the RTL, not on a proof.
+- The arguments (A), (C) and (D) rest on reading the RTL, not on a proof.
+- (B), (E), (F) and (G) are proved on the modules that they concern, each with free inputs at its
+  boundary. Some steps between the proofs are read from the RTL and not proved: that the band clock
+  gate only removes edges (E, G), that the integrators are the only other loads of ``read_pair``
+  (G), that an SRAM read leaves the words unchanged, that the clock gate model behaves as the kit's
+  gating cell, and the step from core cycles to band cycles (B). ``bank-keepout`` covers band 0
+  only, where both mutants of (B) sit.
