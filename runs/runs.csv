@@ -36,3 +36,4 @@ s1c,detailed placement of flow variant s1 with the spare plan of commit 7050e92,
 ecotest,one-round timing ECO on release 1.1's base database (dev build; 4 threads),,,,,not run,,,639 nets touched and 402 more routed again; DRT-1010 until the extraction got a session of its own
 rel20c,trial make signoff of commit a82893b brought forward to 6861f70 (ECO and sign-off by hand),0.145,0.0,0.039,,0,998301,,SIGNOFF FAIL: frozen (112 pins moved) and goal on fast hold; every other check passed; release 1.2 rebuilt with release12's SHA-1
 rel20e,make signoff of commit 212e593 brought forward to 0c6c479 (release 2.0; ECO and sign-off by hand),0.156,0.0,0.094,,0,1030946,,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared); --release 31 checks; 8 of 9 project steps (stricter antenna: 1 net at 200.7)
+rel20e_ecod,timing ECO of commit ec6c815 on the routed database of rel20e (variant base_ecod; 8 threads),0.157,0.0,0.095,,not run,,,diode beside u_band3.u_band_gate.u_cell_c5/GATE; stricter antenna deck 0 violations; signoff --only timing 8 of 8

@@ -86,3 +86,38 @@ repairs hold to 0.16 ns (``ACS_ECO_HOLD_MARGIN``). Setup (+0.145 ns) and every o
 
 ``rel20c`` itself started at commit a82893b and was brought forward to each fix before the step it
 changed, and its ECO tail and sign-off were started by hand. It is a trial, not a release run.
+
+Antenna diode at a clock gate
+-----------------------------
+
+On the database of ``rel20e`` the stricter antenna deck (``make signoff-antenna-strict``) found one
+gate over its limit, with the kit's deck and sign-off's antenna check passing it::
+
+   Ant.b_Metal3  polygon (1314.82,144.24;1314.82,145.08;1314.95,145.08;1314.95,144.24)
+   [#sum_m1_m3] 200.668  [#m3_ratio] 198.655  [#m4_ratio] 0  [#has_diode] 0
+
+The poly is the ``GATE`` input of ``u_band3.u_band_gate.u_cell_c5`` (``sg13g2_slgcp_1``). Its net
+``net27129`` runs from ``fanout27131`` about 300 um away and has three diodes from the ECO's antenna
+repair, all beside the other loads. They join the gate's Metal1 to Metal3 only through Metal4, so
+the stricter deck counts no diffusion at Metal3. OpenROAD's ``check_antennas -net net27129`` counts
+the diodes at every layer and gave 0 violations even with the ECO's 30% margin.
+
+The ECO now reads ``flow/eco_diodes.txt`` and puts a ``sg13g2_antennanp`` beside each gate pin it
+names, before legalization, so that the net is routed again with the diode joined at the gate. The
+list holds this one pin. The fix was tried as variant ``base_ecod`` on the routed database of
+``rel20e`` (``make eco ECO_SOURCE=base ECO_VARIANT=base_ecod NUM_CORES=8`` at commit ec6c815), where
+the diode was legalized 8.16 um west of the gate, beside its ``GATE`` pin:
+
+======================================= ==================== ====================
+Figure                                  ``rel20e``           ``base_ecod``
+======================================= ==================== ====================
+Stricter antenna deck                   1 gate (200.7)       0 violations in 31
+                                                             rule categories
+Setup slow, hold fast (function mode)   +0.156, +0.094 ns    +0.157, +0.095 ns
+Cells new, resized or moved by the ECO  4,726                4,727
+Nets touched                            9,312                9,312
+======================================= ==================== ====================
+
+The setup and hold of ``base_ecod`` come from ``signoff run --only timing`` on it, those of
+``rel20e`` from its full sign-off. The rest of sign-off was not run on ``base_ecod``. The release
+run with the fix is a fresh ``make signoff``.
