@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout
+	bank-keepout west-packet-reset
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -44,10 +44,10 @@ define formal_case_rtl
 	patch --quiet --no-backup-if-mismatch -p2 -d $(1) < $(2)
 endef
 
-# $(1) folder of the RTL, $(2) module, $(3) patch. The mutant is written next to the RTL that it is
-# made from, as $(2)_mutant.sv.
+# $(1) folder of the RTL, $(2) module, $(3) patch, $(4) suffix or nothing. The mutant is written next
+# to the RTL that it is made from, as $(2)_mutant.sv or $(2)_$(4).sv.
 define formal_mutant
-	patch --quiet -o - $(1)/$(2).sv < $(3) > $(1)/$(2)_mutant.sv
+	patch --quiet -o - $(1)/$(2).sv < $(3) > $(1)/$(2)_$(or $(4),mutant).sv
 endef
 
 # $(1) proof, $(2) folder; the case must end in a counterexample to an assertion of the proof
@@ -167,3 +167,27 @@ bank-keepout-case: formal-tools
 	$(call formal_case_rtl,$(FORMAL_WORK)/bank_keepout_case_rtl,tests/cases/pair_full_at_end.patch)
 	$(call formal_prove,bank_keepout,$(FORMAL_WORK)/bank_keepout_case,$(FORMAL_WORK)/bank_keepout_case_rtl,$(KEEPOUT_RTL),sram_free.v clock_gate_model.sv)
 	$(call formal_counterexample,bank_keepout,$(FORMAL_WORK)/bank_keepout_case)
+
+# A register that loses its reset, in the two forms of a mutant that is never reset: held through a
+# reset (_hold) or loaded at every edge (_follow). Each form starts from a free value and is proved
+# against the original after a core reset of the specification's minimum length (arguments A, C and
+# D of the mutant record). $(1) folder, $(2) proof, $(3) module, $(4) patch stem in formal/, $(5) RTL
+# files, $(6) other files in formal/, $(7) case patch or nothing.
+define reset_prove
+	$(if $(7),$(call formal_case_rtl,$(FORMAL_WORK)/$(1)_rtl,$(7)),$(call formal_rtl,$(FORMAL_WORK)/$(1)_rtl))
+	$(call formal_mutant,$(FORMAL_WORK)/$(1)_rtl,$(3),formal/$(4)_hold.patch,hold)
+	$(call formal_mutant,$(FORMAL_WORK)/$(1)_rtl,$(3),formal/$(4)_follow.patch,follow)
+	$(call formal_prove,$(2),$(FORMAL_WORK)/$(1),$(FORMAL_WORK)/$(1)_rtl,$(5) $(3)_hold.sv $(3)_follow.sv,reset_minimum.sv $(6))
+endef
+
+# The west input's packet flag (seed 3 mutant 12)
+WEST_PACKET_RTL := acs_west_in.sv
+
+west-packet-reset: formal-tools
+	$(call reset_prove,west_packet_reset,west_packet_reset,acs_west_in,west_in_packet,$(WEST_PACKET_RTL))
+	$(call formal_pass,west_packet_reset,$(FORMAL_WORK)/west_packet_reset)
+
+# A west input whose packet flag is not masked by the valid flag must fail with a counterexample
+west-packet-reset-case: formal-tools
+	$(call reset_prove,west_packet_reset_case,west_packet_reset,acs_west_in,west_in_packet,$(WEST_PACKET_RTL),,tests/cases/west_packet_without_valid.patch)
+	$(call formal_counterexample,west_packet_reset,$(FORMAL_WORK)/west_packet_reset_case)
