@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout west-packet-reset
+	bank-keepout west-packet-reset lag-line-reset
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -191,3 +191,15 @@ west-packet-reset: formal-tools
 west-packet-reset-case: formal-tools
 	$(call reset_prove,west_packet_reset_case,west_packet_reset,acs_west_in,west_in_packet,$(WEST_PACKET_RTL),,tests/cases/west_packet_without_valid.patch)
 	$(call formal_counterexample,west_packet_reset,$(FORMAL_WORK)/west_packet_reset_case)
+
+# A band's lag line (seed 3 mutant 25)
+LAG_LINE_RTL := acs_pkg.sv acs_requant.sv acs_correlator.sv
+
+lag-line-reset: formal-tools
+	$(call reset_prove,lag_line_reset,lag_line_reset,acs_correlator,correlator_lag,$(LAG_LINE_RTL),clock_gate_model.sv)
+	$(call formal_pass,lag_line_reset,$(FORMAL_WORK)/lag_line_reset)
+
+# A requantizer that sets product-valid without a full run must fail with a counterexample
+lag-line-reset-case: formal-tools
+	$(call reset_prove,lag_line_reset_case,lag_line_reset,acs_correlator,correlator_lag,$(LAG_LINE_RTL),clock_gate_model.sv,tests/cases/requant_product_without_run.patch)
+	$(call formal_counterexample,lag_line_reset,$(FORMAL_WORK)/lag_line_reset_case)
