@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout west-packet-reset lag-line-reset
+	bank-keepout west-packet-reset lag-line-reset readout-reading-reset
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -203,3 +203,15 @@ lag-line-reset: formal-tools
 lag-line-reset-case: formal-tools
 	$(call reset_prove,lag_line_reset_case,lag_line_reset,acs_correlator,correlator_lag,$(LAG_LINE_RTL),clock_gate_model.sv,tests/cases/requant_product_without_run.patch)
 	$(call formal_counterexample,lag_line_reset,$(FORMAL_WORK)/lag_line_reset_case)
+
+# The read-out's pair flag (seed 3 mutant 31)
+READING_RTL := acs_pkg.sv acs_sync.sv acs_sequencer.sv acs_readout.sv
+
+readout-reading-reset: formal-tools
+	$(call reset_prove,readout_reading_reset,readout_reading_reset,acs_readout,readout_reading,$(READING_RTL))
+	$(call formal_pass,readout_reading_reset,$(FORMAL_WORK)/readout_reading_reset)
+
+# A sequencer whose reset leaves a pair in read-out must fail with a counterexample
+readout-reading-reset-case: formal-tools
+	$(call reset_prove,readout_reading_reset_case,readout_reading_reset,acs_readout,readout_reading,$(READING_RTL),,tests/cases/sequencer_reset_pair_read.patch)
+	$(call formal_counterexample,readout_reading_reset,$(FORMAL_WORK)/readout_reading_reset_case)
