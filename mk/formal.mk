@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout west-packet-reset lag-line-reset readout-reading-reset
+	bank-keepout west-packet-reset lag-line-reset readout-reading-reset read-pending-reset
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -215,3 +215,15 @@ readout-reading-reset: formal-tools
 readout-reading-reset-case: formal-tools
 	$(call reset_prove,readout_reading_reset_case,readout_reading_reset,acs_readout,readout_reading,$(READING_RTL),,tests/cases/sequencer_reset_pair_read.patch)
 	$(call formal_counterexample,readout_reading_reset,$(FORMAL_WORK)/readout_reading_reset_case)
+
+# The read-out word of band 2's integrator (seed 7 mutant 28)
+READ_PENDING_RTL := acs_pkg.sv acs_sequencer.sv acs_readout.sv acs_integrator.sv
+
+read-pending-reset: formal-tools
+	$(call reset_prove,read_pending_reset,read_pending_reset,acs_integrator,integrator_pending,$(READ_PENDING_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_pass,read_pending_reset,$(FORMAL_WORK)/read_pending_reset)
+
+# An integrator whose capture registers load at every edge must fail with a counterexample
+read-pending-reset-case: formal-tools
+	$(call reset_prove,read_pending_reset_case,read_pending_reset,acs_integrator,integrator_pending,$(READ_PENDING_RTL),sram_free.v clock_gate_model.sv,tests/cases/integrator_capture_always.patch)
+	$(call formal_counterexample,read_pending_reset,$(FORMAL_WORK)/read_pending_reset_case)
