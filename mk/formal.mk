@@ -227,3 +227,14 @@ read-pending-reset: formal-tools
 read-pending-reset-case: formal-tools
 	$(call reset_prove,read_pending_reset_case,read_pending_reset,acs_integrator,integrator_pending,$(READ_PENDING_RTL),sram_free.v clock_gate_model.sv,tests/cases/integrator_capture_always.patch)
 	$(call formal_counterexample,read_pending_reset,$(FORMAL_WORK)/read_pending_reset_case)
+
+# The FIFO's link reset synchronizer (default draw 12, seed 7 draw 10) does change the FIFO's writes,
+# against argument A of the mutant record. This target is outside CI and passes on the
+# counterexample.
+LINK_UP_RTL := acs_pkg.sv acs_west_in.sv acs_config.sv acs_sequencer.sv acs_readout.sv acs_sync.sv
+
+.PHONY: link-up-early
+
+link-up-early: formal-tools
+	$(call reset_prove,link_up_early,link_up_early,acs_sync,sync_stage,$(LINK_UP_RTL),clock_gate_model.sv link_up_group.sv)
+	$(call formal_counterexample,link_up_early,$(FORMAL_WORK)/link_up_early)
