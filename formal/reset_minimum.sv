@@ -1,6 +1,6 @@
 // Core reset of the reset proofs. The first cycle is in reset, and every reset is held for at least
-// CYCLES edges of the clock. The specification's 80 ns at the core clock's 7.5 ns period hold at
-// least 10 edges, and the reset synchronizer adds one more before the release.
+// CYCLES edges of the clock. The specification's 80 ns hold at least 10 edges of the 7.5 ns core
+// clock, and the reset synchronizer holds the core's reset for two more, so 11 is on the safe side.
 module reset_minimum #(
   parameter int CYCLES = 11
 ) (

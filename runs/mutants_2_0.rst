@@ -42,9 +42,10 @@ and set one aside, proved 2 equivalent in seed 3, and proved 4 equivalent and se
 7. All of them were replaced by new draws.
 
 The default and seed 3 draws now meet both bars. Seed 7 catches 25 of 30 and stays one short of the
-bar over all modules. Its five survivors over all modules change no output port under any input
-that the specification allows (see below), so no test can catch them, and the draw cannot reach 26
-without a change to the design, which is not allowed for a mutant.
+bar over all modules. We first argued that its five survivors over all modules change no output port
+under any input that the specification allows (see below). A proof has since shown that one of them,
+mutant 10, does change the FIFO's writes (argument (A)), so a better test can catch it and the draw
+can reach 26 without a change to the design. That test has not been written yet.
 
 New tests
 ---------
@@ -84,17 +85,18 @@ seed 3  10     ``acs_reset_sync``, line 23  ``rst_n`` inverted in the test-mode 
                                             branch of ``u_link_pointer_reset_sync``    ``test_mode`` stretch
 seed 7  2      ``acs_sequencer``, line 156  ``start_length[3]`` stuck at 1 in          caught by N = 16
                                             ``start_length - 1``
-default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` loses  argument (A)
-                                            its reset
-seed 7  10     ``acs_sync``, line 14        the same change as default 12              argument (A)
+default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` loses  argument (A), found
+                                            its reset                                  wrong
+seed 7  10     ``acs_sync``, line 14        the same change as default 12              argument (A), found
+                                                                                       wrong
 default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B)
                                             ``drain_read``
 seed 3  105    ``acs_integrator``, line 57  band 0's ``!first`` stuck at 1 in          argument (B)
                                             ``drain_read``
-seed 3  12     ``acs_west_in``, line 34     ``packet_register`` loses its reset        argument (C)
-seed 3  25     ``acs_correlator``, line 36  band 1's ``delayed_q`` loses its reset     argument (C)
-seed 3  31     ``acs_readout``, line 116    ``reading`` loses its reset                argument (C)
-seed 7  28     ``acs_integrator``, line 145 band 2's ``read_pending`` loses its reset  argument (C)
+seed 3  12     ``acs_west_in``, line 34     ``packet_register`` loses its reset        argument (C), proved
+seed 3  25     ``acs_correlator``, line 36  band 1's ``delayed_q`` loses its reset     argument (C), proved
+seed 3  31     ``acs_readout``, line 116    ``reading`` loses its reset                argument (C), proved
+seed 7  28     ``acs_integrator``, line 145 band 2's ``read_pending`` loses its reset  argument (C), proved
 seed 7  13     ``acs_reset_sync``, line 23  ``test_mode`` inverted as the select in    argument (D)
                                             ``u_link_reset_sync``
 seed 7  18     ``acs_correlator``, line 94  band 1's ``code_i[0]`` stuck at 1 in       argument (E)
@@ -118,6 +120,10 @@ argument below holds in both cases. The core reset is at least 80 ns long with b
 After a core reset the core side may take the link as up at the first ``core_clk`` edge instead of
 the second, but the read-out is still in reset then and the FIFO's write pointer equals the returned
 read pointer (both 0), so nothing is written and no port changes.
+
+This argument is wrong. The read-out leaves its reset together with the FIFO's link reset
+synchronizer, so it is not in reset when the mutant takes the link as up, and its write does
+change. The proof section below gives the counterexample.
 
 (B) Both make band 0's integrator read its integrating bank when the original does not: 91 in its
 idle steps from a reset to the first drain, 105 in the read steps of an integration's first drained
@@ -169,8 +175,8 @@ and bank choice take it only in those cycles.
 
 The sign-off command proved none of these mutants equivalent. For (A), (C) and (D) it needs the
 reset synchronizers and clock gates, which its proof cuts out, and (B), (E), (F) and (G) need
-invariants over many cycles. We have since proved (B), (E), (F) and (G) with SymbiYosys (next
-section). (A), (C) and (D) are still argued from the RTL only.
+invariants over many cycles. We have since proved (B), (C), (E), (F) and (G) with SymbiYosys (next
+sections). The same method showed that (A) is wrong. (D) is still argued from the RTL only.
 
 Proofs of (B), (E), (F) and (G)
 -------------------------------
@@ -298,6 +304,128 @@ pair is integrating then. What keeps the read-out off is the sequencer's timing,
 turns full only after its last drain has written, and the band clock, which runs while a pair with
 the band enabled is not free.
 
+Proofs of (C)
+-------------
+
+The four registers of (C) have one proof each. A property module reads the original and two copies
+of the mutated module, made from ``rtl/`` by a patch in ``formal/`` that also renames the module. In
+one copy the register holds its value while the reset is low (``_hold.patch``), in the other it is
+loaded at every edge as out of reset (``_follow.patch``). Yosys makes the first a flop with the
+reset as its enable and the second a plain flop. Neither copy gives the register an initial value,
+so it starts free. All three share every input. ``formal/reset_minimum.sv`` puts the first cycle in
+reset and holds every later reset for at least 11 edges. The specification's 80 ns hold 10 edges of
+the 7.5 ns core clock, and the reset synchronizer keeps the core's reset low over two more. Resets
+may come again at any time. Out of reset, every output of the group is equal in every cycle, and
+helper assertions on the registers close the induction. The proofs are by k-induction as before, so
+they hold in every cycle, and an undecided result, an error or the time-out fails the target.
+
+``make west-packet-reset`` (seed 3 mutant 12) reads ``acs_west_in`` alone. The valid flag is reset
+and masks the packet flag in the first cycle after a reset, and both flags load from the port at
+the next edge. Every output is equal in every cycle out of reset.
+
+``make lag-line-reset`` (seed 3 mutant 25) reads the requantizer with three correlators fed by it.
+The proof asserts that an entry of the lag line is equal wherever the requantizer's run of valid
+samples reaches back to it, and that product-valid implies a full run. Every pre-accumulator, shadow
+and drain word is then equal. Both units run on the band clock, which is the proof clock here.
+Since ``clock_on`` resets to all ones, the band clock runs through a reset. The shadow clock gate is
+the latch model of ``bank-keepout`` with ``formalff -declockgate``, and ``scan_en`` is free.
+
+``make readout-reading-reset`` (seed 3 mutant 31) reads the read-out with the sequencer, one of each
+per copy, and the FIFO's link reset synchronizer, which keeps the link down for the first two cycles
+after a core reset. All outputs of the group are equal out of reset, except ``read_release`` in the
+first cycle, where a stale ``reading`` may set it. The sequencer's registers are asserted equal, so
+that release is shown to change nothing. ``records_total`` is 0 then, so ``aborted_records`` also
+stays equal.
+
+``make read-pending-reset`` (seed 7 mutant 28) reads band 2's integrator behind the latch model of
+its clock gate, enabled by the sequencer's ``clock_on[2]``, with the read-out that drives its read
+port. The bank pins and ``read_word`` are equal in every cycle out of reset. The SRAMs have free read
+data, assumed equal while the pins are equal, as in ``integrator-pair``. A held ``read_pending``
+moves into ``read_low`` and ``read_high`` over the next two band edges. The band clock runs in the
+first cycle after the reset, where the read enable is still low, so in those edges the original
+reads nothing and the capture register of pair 0, which the stale halves copy, still holds 0. The
+argument left out that this needs the band edge of that first cycle, which the proof's helpers
+assert. Had the band clock stopped there, a read at the first band edge could reach ``read_word``
+through the stale halves (reasoned from the RTL, not run).
+
+All four proofs also pass with a reset of a single cycle (one-off runs, outside CI), so none of them
+rests on the reset length.
+
+The proofs ran on commit 8ede864, each as ``make TARGET`` on a clean ``build/formal``. The times are
+wall-clock times of the make target.
+
+========= ========================== ===== ====== ==============================================
+Argument  Target                     Depth Time   Result line
+========= ========================== ===== ====== ==============================================
+(C)       ``west-packet-reset``      16    0.4 s  ``summary: successful proof by k-induction.``
+(C)       ``lag-line-reset``         13    13.8 s ``summary: successful proof by k-induction.``
+(C)       ``readout-reading-reset``  16    2.0 s  ``summary: successful proof by k-induction.``
+(C)       ``read-pending-reset``     16    1.4 s  ``summary: successful proof by k-induction.``
+========= ========================== ===== ====== ==============================================
+
+Each log also ends with ``DONE (PASS, rc=0)``. The cases fail as they must:
+
+============================== ======================================== ====================================================
+Case                           Wrong change                             Result line
+============================== ======================================== ====================================================
+``west-packet-reset-case``     the packet flag alone marks a packet     ``failed assertion ... at west_packet_reset.sv:96.7-96.35
+                               word, without the valid flag             step 11`` (the outputs of the first cycle out of reset)
+``lag-line-reset-case``        product-valid on every valid sample,     ``failed assertion ... at lag_line_reset.sv:145.7-145.50
+                               without a full run                       step 12`` (product-valid without a full run)
+``readout-reading-reset-case`` the sequencer's reset leaves pair 1 in   ``failed assertion ... at readout_reading_reset.sv:301.7-301.79
+                               read-out                                 step 12`` (the sequencer's pair states)
+``read-pending-reset-case``    the capture registers load at every      ``failed assertion ... at read_pending_reset.sv:278.9-278.47
+                               edge, not only after a read              step 12`` (capture register of pair 0)
+============================== ======================================== ====================================================
+
+Three cases fail first on a helper. Without the helpers, in one-off runs outside CI, the lag-line case
+fails on the drain word at step 16 and the read-pending case on ``read_word`` at step 13. The
+reading case shows no port difference up to step 16, since pair 1, stuck in read-out in the
+original, is taken only at a later integration. It fails on the pair states, which the proof asserts.
+
+``scripts/run_steps.sh build/ci/formal_steps`` with the 24 targets and cases of ``FORMAL_TARGETS``,
+on 8ede864, gave ``24 passed, 0 failed`` in 49 s. ``lag-line-reset`` took 16 s there and its case
+6 s, every other step 4 s or less.
+
+(A) and (D)
+-----------
+
+``make link-up-early`` reads the core side from the west input to the FIFO write (``acs_west_in``,
+``acs_config``, ``acs_sequencer``, ``acs_readout`` and the FIFO's link reset synchronizer) three
+times, with the original synchronizer and with both forms of the mutant (``formal/sync_stage_*.patch``),
+on one core clock with the same core reset and free inputs. It asserts that the FIFO takes the same
+words in the same cycles. That fails::
+
+  summary:   failed assertion link_up_early._witness_.check_3646 at link_up_early.sv:55.7-55.49 step 14
+
+The target therefore passes on the counterexample and is kept outside CI. It took 2.8 s on 8ede864.
+The held form fails in the same step (one-off run). In the counterexample ``link_rst_n`` is high
+through the core reset, and the first west word after it, taken at the third ``core_clk`` edge after
+``core_rst_n`` rises, is a readback. The original sees the link up only after the fourth edge, since
+the synchronizer is reset by the synchronized core reset. It then spends one cycle on the link
+accounting and sends the reply at the sixth edge. The mutant sees the link up after the third edge,
+settles the accounting in the cycle before the reply is waiting and sends it at the fifth. The FIFO
+takes the reply one core cycle early. A link reset that falls in that cycle also changes which
+words the FIFO takes.
+
+So argument (A) is wrong. We did not model the link side, so we have not shown the reply at the east
+port. With clock periods of 7.5 ns and 10 ns, a ``link_clk`` edge falls between the two ``core_clk``
+edges in about three of four phases, and the reply then reaches the east port one link cycle early.
+A test that issues a readback as the first west word after a core reset, with the link up, and
+checks the link cycle of the reply from a known clock phase, would catch default 12 and seed 7 10.
+
+The specification (Resets) also says that a core reset holds the link down for the core side until
+the second ``core_clk`` edge after ``core_rst_n`` rises, before the first west word is taken. In the
+RTL that lasts until the fourth edge, as above.
+
+(D) is not proved. It needs both clocks, because the mutant's early release is harmless only if the
+flush of a link reset has reached the link side by then, which takes link edges after the core
+side's last pointer step. With both clocks free and no ratio, that order is not given, so we expect
+a proof to need the periods. A first model, two FIFOs with the reset synchronizers of ``acs_core``
+and both clocks as gated copies of one proof clock, had reached step 25 of its bounded check after
+about 13 minutes, with no result and no induction. We dropped it for lack of time and did not
+commit it.
+
 Bench and coverage
 ------------------
 
@@ -336,6 +464,12 @@ Commands
   make drain-read-idle drain-read-idle-case
   make drain-read-first drain-read-first-case
   make bank-keepout bank-keepout-case
+  make west-packet-reset west-packet-reset-case
+  make lag-line-reset lag-line-reset-case
+  make readout-reading-reset readout-reading-reset-case
+  make read-pending-reset read-pending-reset-case
+  make link-up-early
+  scripts/run_steps.sh build/ci/formal_steps TARGETS AND CASES OF FORMAL_TARGETS
 
 What failed or went unchecked
 -----------------------------
@@ -346,7 +480,13 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- The arguments (A), (C) and (D) rest on reading the RTL, not on a proof.
+- Argument (A) is wrong, and default 12 and seed 7 10 need a better test, which has not been written.
+  Its effect at the east port rests on reasoning about the clock phase, not on a model of the link
+  side.
+- Argument (D) rests on reading the RTL, not on a proof, and covers function mode only. In test mode
+  the mutant synchronizes the link reset that the original passes straight through.
+- The specification's statement on how long a core reset holds the link down for the core side does
+  not match the RTL (section (A) and (D) above). It was left as it is.
 - (B), (E), (F) and (G) are proved on the modules that they concern, each with free inputs at its
   boundary. Some steps between the proofs are read from the RTL and not proved: that the band clock
   gate only removes edges (E, G), that the integrators are the only other loads of ``read_pair``
