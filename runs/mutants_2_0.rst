@@ -421,10 +421,14 @@ RTL that lasts until the fourth edge, as above.
 (D) is not proved. It needs both clocks, because the mutant's early release is harmless only if the
 flush of a link reset has reached the link side by then, which takes link edges after the core
 side's last pointer step. With both clocks free and no ratio, that order is not given, so we expect
-a proof to need the periods. A first model, two FIFOs with the reset synchronizers of ``acs_core``
-and both clocks as gated copies of one proof clock, had reached step 25 of its bounded check after
-about 13 minutes, with no result and no induction. We dropped it for lack of time and did not
-commit it.
+a proof to need the periods. Two models of the FIFO and its mutant copy, with the reset
+synchronizers of ``acs_core`` and both reset ports held for the minimum, were tried and not
+committed. With both clocks as gated copies of one proof clock, the bounded check had reached step 25
+after about 13 minutes. With ``multiclock on``, free clocks and the order of edges that the periods
+allow (two link edges have a core edge between them, three core edges have a link edge after the
+first), it compared the east valid and the core side outputs and found no difference up to step 53,
+in 5 minutes. A step there is an edge of either clock, so 53 steps do not reach a link reset after
+traffic. No induction was tried, and we left (D) within the time.
 
 Bench and coverage
 ------------------
