@@ -330,9 +330,10 @@ after ``core_rst_n`` rises. The first link transfer after a link reset can be ac
 ``link_clk`` edge after ``link_rst_n`` rises.
 
 The core side takes a link reset as ended at the second ``core_clk`` edge after ``link_rst_n`` rises.
-A core reset also holds the link down for the core side, until the second ``core_clk`` edge after
-``core_rst_n`` rises. That is before the first west word is taken, so the read-out has nothing to
-send in those cycles and no port shows them.
+A core reset also holds the link down for the core side, until the fourth ``core_clk`` edge after
+``core_rst_n`` rises, because that synchronizer is reset by the core domain's own synchronized reset.
+A readback taken with the first west word, at the third edge, can therefore wait for it before its
+reply is written to the FIFO.
 
 Test
 ----
