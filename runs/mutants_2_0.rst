@@ -89,9 +89,9 @@ default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` 
                                             its reset                                  wrong
 seed 7  10     ``acs_sync``, line 14        the same change as default 12              argument (A), found
                                                                                        wrong
-default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B)
+default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B), proved
                                             ``drain_read``
-seed 3  105    ``acs_integrator``, line 57  band 0's ``!first`` stuck at 1 in          argument (B)
+seed 3  105    ``acs_integrator``, line 57  band 0's ``!first`` stuck at 1 in          argument (B), proved
                                             ``drain_read``
 seed 3  12     ``acs_west_in``, line 34     ``packet_register`` loses its reset        argument (C), proved
 seed 3  25     ``acs_correlator``, line 36  band 1's ``delayed_q`` loses its reset     argument (C), proved
@@ -99,11 +99,11 @@ seed 3  31     ``acs_readout``, line 116    ``reading`` loses its reset         
 seed 7  28     ``acs_integrator``, line 145 band 2's ``read_pending`` loses its reset  argument (C), proved
 seed 7  13     ``acs_reset_sync``, line 23  ``test_mode`` inverted as the select in    argument (D)
                                             ``u_link_reset_sync``
-seed 7  18     ``acs_correlator``, line 94  band 1's ``code_i[0]`` stuck at 1 in       argument (E)
+seed 7  18     ``acs_correlator``, line 94  band 1's ``code_i[0]`` stuck at 1 in       argument (E), proved
                                             ``code_i == -1``
-seed 7  30     ``acs_sequencer``, line 249  ``!pass_pair`` stuck at 1 in the new       argument (F)
+seed 7  30     ``acs_sequencer``, line 249  ``!pass_pair`` stuck at 1 in the new       argument (F), proved
                                             integration's pair choice
-seed 7  96     ``acs_readout``, line 170    ``read_pair`` loaded in every cycle, not   argument (G)
+seed 7  96     ``acs_readout``, line 170    ``read_pair`` loaded in every cycle, not   argument (G), proved
                                             only on a read request
 ======= ====== ============================ ========================================== =========================
 
