@@ -88,8 +88,10 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``spares_2_0.rst``: the spare placement trials ``s1a`` to ``s1c`` on flow variant ``s1``, with the
   picture ``spares_place_s1.png``.
 - ``timing_eco_2_0.rst``: the one-round timing ECO that routes only what it touches, its trials
-  ``ecotest`` and ``rel20c``, and the hold margin after the route.
-- ``release_2_0.rst``: release 2.0, the run ``rel20e`` with release 1.2 built beside it, the clock
+  ``ecotest`` and ``rel20c``, the hold margin after the route, and the diode trial ``rel20e_ecod``
+  for the stricter antenna deck.
+- ``release_2_0.rst``: release 2.0, the clean run ``rel20g`` with release 1.2 built beside it, the
+  earlier run ``rel20e``, the clock
   tree with spares, the worst path from ``drain_step[1]`` before and after, with its check summaries
   and worst paths in ``release20_*.txt``.
 
@@ -98,5 +100,5 @@ mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's d
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c`` and ``rel20e`` are sign-off's, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e`` and ``rel20g`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

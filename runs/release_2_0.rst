@@ -1,65 +1,70 @@
-Release 2.0 run (rel20e)
+Release 2.0 run (rel20g)
 ========================
 
 Release 2.0 is a new base layout with release 1.2's function: the status-counter clear folded into
 the RTL (``fold_2_0.rst``), spare cells placed by the flow (``spares_2_0.rst``), one timing ECO round
-that routes what it touches (``timing_eco_2_0.rst``), a flow-only data slew limit of 0.75 ns, and the
+that routes what it touches and puts a diode beside one clock gate input (``timing_eco_2_0.rst``), a flow-only data slew limit of 0.75 ns, and the
 pins of release 1.2. The picture ``layout_units.png`` shows the final database by unit, with a
 diamond on each spare group (``layout_units_2_0_large.png`` at full width).
 
 How the run went
 ----------------
 
-``rel20e`` was ``make signoff NUM_CORES=8`` in a fresh clone of commit 212e593 beside the locked
-limits, with an empty ``build/``. Its step ``release-1-2`` built release 1.2 from commit c0bfffb with
-that commit's own make in ``build/release_1_2`` (6,287 s), and the final database had release 1.2's
-SHA-1 (f1cda5a2), as in ``release12`` and in the trial ``rel20c``. Its step ``signoff-gds`` built
-release 2.0 to GDS with the timing ECO (4,592 s).
+``rel20g`` was ``make signoff NUM_CORES=8`` in a fresh clone of commit ec6c815 beside the locked
+limits, with an empty ``build/``, run once from start to end. Its step ``release-1-2`` built release
+1.2 from commit c0bfffb with that commit's own make in ``build/release_1_2`` (6,389 s), and the final
+database had release 1.2's SHA-1 (f1cda5a2), as in ``release12``, ``rel20c`` and ``rel20e``. Its
+step ``signoff-gds`` built release 2.0 to GDS with the timing ECO (4,645 s). The sign-off and the
+project's nine steps then took 1,378 s and the timing agreement 69 s. ``make views``, ``make
+view-timing`` and ``signoff run signoff/acs_core.toml --release`` ran afterwards in the same clone.
+``release20_checks.txt`` holds their summaries.
 
-Before its timing ECO began, the clone was brought forward to commit d0e4599, which repairs hold to
-0.16 ns after the trial ``rel20c`` had ended at +0.039 ns. A sign-off of the slack alone on that ECO's
-database read +0.042 ns of setup at the slow corner, under the goal of +0.110 ns. The worst path ran
-from ``west_valid`` through two hold buffers (0.44 ns) that the new margin had put on the port. We
-stopped the top-level make, kept its ``release-1-2`` step running, brought the clone forward to
-commit 0c6c479, in which hold buffers keep 0.25 ns of setup slack, and ran ``make eco`` again.
-Between 212e593 and 0c6c479 only the ECO's hold repair (``flow/eco.tcl`` and two settings in
-``flow/config.mk``), the clock report's line for spare flip-flops and documents changed, none of
-them read by the steps before the ECO. The second ECO's own extraction then read +0.224 ns setup and +0.058 ns hold, and a slack-only sign-off +0.156 and
-+0.094 ns. ``scripts/run_steps.sh build/signoff_steps_final signoff-both signoff-timing-agree`` then
-ran the sign-off and the project's steps by hand, ``make views`` and ``make view-timing`` followed,
-and ``signoff run signoff/acs_core.toml --release`` ran beside them. ``release20_checks.txt`` holds
-their summaries.
+The base flow's routed and final databases equal those of ``rel20e`` (SHA-1 fc487ea3 and bcba9564),
+and the ECO's final database equals that of the trial ``base_ecod`` on ``rel20e``'s database
+(07ffb63e), which first showed the stricter antenna deck clean (``timing_eco_2_0.rst``).
 
 =========================================== ==============================================
 Item                                        Result
 =========================================== ==============================================
-``signoff run signoff/acs_core.toml``       SIGNOFF PASS, 30 checks, ``frozen`` 4 of 4,
-                                            ``goals`` 8 of 8, ``lock`` compared
+``make signoff``                            3 of 3 steps; SIGNOFF PASS, 30 checks,
+                                            ``frozen`` 4 of 4, ``goals`` 8 of 8, ``lock``
+                                            compared; project steps 9 of 9
+``signoff-antenna-strict``                  0 violations in 31 rule categories
+``signoff-timing-agree``                    pass (largest difference 0.067 ns)
 ``signoff run ... --release``               SIGNOFF PASS, 31 checks; the kit's extra DRC
                                             rules were left out (over 10,000 cells)
-Project steps                               8 of 9 pass; ``signoff-antenna-strict`` fails
-``signoff-timing-agree``                    pass
 ``make views``, ``make view-timing``        7 of 7; 508 checks, none beyond 20 or 100 ps
 =========================================== ==============================================
 
-The stricter antenna deck finds one net with a cumulative Metal3 ratio of 200.7 against 200, at the
-input of the band-3 clock gate ``u_band3.u_band_gate.u_cell_c5`` (x = 1314.8 um, y = 144.2 um).
-The kit's deck and sign-off's antenna check pass it, and the flow's own antenna repair did not see
-it. It stays a listed miss until a scripted ECO stage puts a diode there.
+Run ``rel20e``
+--------------
+
+The first release run, ``rel20e``, started from commit 212e593 and was not one uninterrupted run.
+Before its timing ECO began, the clone was brought forward to commit d0e4599, which repairs hold to
+0.16 ns after the trial ``rel20c`` had ended at +0.039 ns. A sign-off of the slack alone on that ECO's
+database read +0.042 ns of setup at the slow corner, under the goal of +0.110 ns, on a path from
+``west_valid`` through two hold buffers (0.44 ns) that the new margin had put on the port. We stopped
+the top-level make, brought the clone forward to commit 0c6c479, in which hold buffers keep 0.25 ns
+of setup slack, ran ``make eco`` again and then the sign-off and the project's steps by hand. It
+passed sign-off (SIGNOFF PASS, 30 checks; ``--release`` 31) and eight of the nine steps. The
+stricter antenna deck found one gate at a cumulative Metal3 ratio of 200.7 against 200, the
+``GATE`` input of the band-3 clock gate ``u_band3.u_band_gate.u_cell_c5``, which commit ec6c815
+fixes with a diode from the ECO. Its figures differ from ``rel20g``'s by at most a few picoseconds
+and the one diode.
 
 Before and after
 ----------------
 
 ========================================= ======================== ========================
-Figure (sign-off, slow unless stated)     Release 1.2 (release12)  Release 2.0 (rel20e)
+Figure (sign-off, slow unless stated)     Release 1.2 (release12)  Release 2.0 (rel20g)
 ========================================= ======================== ========================
-Setup, function mode                      +0.120 ns                +0.156 ns
-Hold, fast corner                         +0.093 ns                +0.094 ns
-Setup typical, fast; shift mode           +1.980, +2.816; +3.966   +1.760, +2.635; +4.083
+Setup, function mode                      +0.120 ns                +0.157 ns
+Hold, fast corner                         +0.093 ns                +0.095 ns
+Setup typical, fast; shift mode           +1.980, +2.816; +3.966   +1.761, +2.637; +4.083
 ``core_clk`` insertion, skew              1.759 ns, 0.339 ns       1.767 ns, 0.374 ns
-Clock-pin slew (typical)                  75.7 ps                  76.0 ps
+Clock-pin slew (typical)                  75.7 ps                  76.2 ps
 Power, clock power (typical)              79.0 mW, 18.7 mW         80.3 mW, 18.7 mW
-Cell area                                 962,973 um2              1,030,946 um2
+Cell area                                 962,973 um2              1,030,951 um2
 Logic cells, synthesis                    37,433, 39,118           37,433, 39,118
 Spare and tie cells                       --                       948 and 312, 16,467 um2
 Hold buffers                              1,655 (1.58%)            6,204 (5.54%)
@@ -79,13 +84,13 @@ In release 1.2 the worst setup path ran from ``u_band1.u_correlator/drain_step[1
 at 1.37 ns (``drain_step_1_2.txt``, 0.120 ns). With the flow's data slew limit, repair sizes and
 builds that tree before timing repair. The worst path from the same register now has 2.039 ns of
 slack, its largest slew is 0.70 ns and no cell drives over 221 fF (``drain_step_2_0.txt``, ``make
-path-from`` on the flow's extraction). The block's worst setup path now enters at ``west_packet``
+path-from`` on the flow's extraction of ``rel20e``). The block's worst setup path now enters at ``west_packet``
 (``release20_worst_setup.txt``) and the worst hold path at ``west_packet`` too
 (``release20_worst_hold.txt``).
 
 Not checked
 -----------
 
-The run is not one uninterrupted ``make signoff`` from one commit, as described above. The typical
+The typical
 Liberty views, shift mode and crosstalk are not compared with flat timing. Routed antenna ratios of
 the spare tie nets were read only through sign-off's antenna check and the stricter deck.
