@@ -703,8 +703,8 @@ sign-off's layout checks were not measured.
        in the power analysis.
      - none
      - None needed.
-     - Run ``rel20e``: sign-off's ``antenna``, ``lvs`` and ``power`` checks and the stricter antenna
-       step.
+     - Run ``rel20g``: sign-off's ``antenna``, ``lvs`` and ``power`` checks and the stricter antenna
+       step (0 violations; in ``rel20e`` it found one gate, a clock gate's input, not a spare).
    * - G11
      - The fold. ``rtl/acs_config.sv`` of the mainline equals release 1.1's file at commit c0bfffb
        with ``eco/status_clear/rtl.patch`` applied (``diff`` empty). The model, its test and the

@@ -12,13 +12,11 @@ Every figure below names the run that made it. Release 2.0 is the current releas
 1.2's function (a write packet clears a status counter, and ``ID`` reads version 2, Cowrie-ACS
 interface, section Registers) on a new base layout with spare cells, and keeps release 1.2's pins,
 pin order and outline, which sign-off's ``frozen`` check held against release 1.2's database in run
-``rel20e`` (``runs/release_2_0.rst``). The hand-off views are made from release 2.0's database, and
-``make view-timing`` compared them with flat timing in that run. The clock, port-budget, reset and
-power tables below were read on releases 1.1 and 1.2 and have not been read again on release 2.0.
-Release 2.0's sign-off gives a ``core_clk`` insertion of 1.767 ns with 0.374 ns of skew and a port
-skew of 0.182 ns at the slow corner, 80.3 mW in all and 0.125% of IR drop, so the tables' figures
-serve for planning, and the views carry release 2.0's own arcs. Releases 1.0 to 1.2 are described in
-the release notes. The section Sources of the figures says where a later run's figures are read.
+``rel20g`` (``runs/release_2_0.rst``). The hand-off views are made from release 2.0's database, and
+``make view-timing`` compared them with flat timing in that run. The clock and slack tables below
+are release 2.0's, from the same run. The reset, scan and power figures were read on earlier releases
+and have not been read again, but release 2.0's sign-off gives 80.3 mW in all and 0.125% of IR drop,
+so they serve for planning. Releases 1.0 to 1.2 are described in the release notes. The section Sources of the figures says where a later run's figures are read.
 
 Outline and placement
 ---------------------
@@ -85,45 +83,47 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    1.759 ns        0.146 ns         112
-``core_clk`` typical, 1.20 V, 25 C  1.157 ns        0.109 ns         112
-``core_clk`` fast, 1.32 V, -40 C    0.817 ns        0.087 ns         112
-``link_clk`` slow                   0.599 ns        0.071 ns         44
-``link_clk`` typical                0.389 ns        0.059 ns         44
-``link_clk`` fast                   0.270 ns        0.053 ns         44
+``core_clk`` slow, 1.08 V, 125 C    1.767 ns        0.182 ns         112
+``core_clk`` typical, 1.20 V, 25 C  1.162 ns        0.144 ns         112
+``core_clk`` fast, 1.32 V, -40 C    0.820 ns        0.115 ns         112
+``link_clk`` slow                   0.551 ns        0.054 ns         44
+``link_clk`` typical                0.361 ns        0.043 ns         44
+``link_clk`` fast                   0.253 ns        0.037 ns         44
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``release11`` of release 1.1, on its own extracted parasitics,
-halfway between the early and the late arrival. Release 1.0 had 3.346, 2.104 and 1.413 ns on
-``core_clk`` with offsets up to 0.305 ns (run ``release``). The core clock's insertion now changes by
-0.94 ns between the slow and fast corners, against 1.93 ns before, because the tree has 6 buffers
-from the root to each gate cell and two or three cells below it, where release 1.0 had up to 11
-below each band gate (Cowrie-ACS correlator core specification, Clock tree). The Liberty views are
-written with the same parasitics. The clock report (``make signoff-clock`` of commit d52d746 on the
-database of ``release11``) gives the spread of the whole tree with late arrivals, on the flow's own
-extraction, so its figures run a little higher:
+These are sign-off's figures for run ``rel20g`` of release 2.0, on its own extracted parasitics,
+halfway between the early and the late arrival. Release 1.1 had 1.759, 1.157 and 0.817 ns on
+``core_clk`` (run ``release11``), and release 1.0 3.346, 2.104 and 1.413 ns with offsets up to
+0.305 ns (run ``release``). The core clock's insertion changes by 0.95 ns between the slow and fast
+corners, against 1.93 ns in release 1.0, because the tree has 6 buffers from the root to each gate
+cell and two or three cells below it, where release 1.0 had up to 11 below each band gate
+(Cowrie-ACS correlator core specification, Clock tree). The Liberty views are written with the same
+parasitics. The flow's clock report (step ``signoff-clock`` of ``rel20g``) gives the spread of the
+whole tree with late arrivals, on the flow's own extraction, so its figures run a little higher:
 
 =============================== ================= =================
 Clock pins                      Slow corner       Fast corner
 =============================== ================= =================
-``core_clk`` registers          1.716 to 2.078 ns 0.803 to 0.993 ns
-``link_clk`` registers          0.579 to 0.714 ns 0.240 to 0.349 ns
-SRAM clocks                     1.001 to 1.201 ns 0.470 to 0.547 ns
-SRAM lead over its registers    0.744 to 0.881 ns 0.362 to 0.405 ns
+``core_clk`` registers          1.712 to 2.110 ns 0.798 to 1.014 ns
+``link_clk`` registers          0.556 to 0.646 ns 0.238 to 0.313 ns
+SRAM clocks                     1.030 to 1.279 ns 0.476 to 0.589 ns
+SRAM lead over its registers    0.689 to 0.933 ns 0.337 to 0.440 ns
 =============================== ================= =================
+
+The 78 spare flip-flops are tied off and on no tree, so they are not counted.
 
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
 from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
 them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
-181 registers that drive its inputs or take its outputs (run ``release11``, clock reports).
+149 registers that drive its inputs or take its outputs (run ``rel20g``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 1.759 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 1.767 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
-0 ns. At the fast corner the same edge reaches the registers 0.817 ns after the pin, so a chip tree
-that follows the block's insertion over the corners must track 0.94 ns between them.
+0 ns. At the fast corner the same edge reaches the registers 0.820 ns after the pin, so a chip tree
+that follows the block's insertion over the corners must track 0.95 ns between them.
 
 Port budgets
 ------------
@@ -153,24 +153,23 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``release11`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``rel20g`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
 Mode     Corner             Setup        Hold
 ======== ================== ============ ===========
-function slow_1p08V_125C    0.120 ns     0.151 ns
-function typ_1p20V_25C      1.986 ns     0.124 ns
-function fast_1p32V_m40C    2.817 ns     0.093 ns
-shift    slow_1p08V_125C    3.966 ns     0.151 ns
-shift    typ_1p20V_25C      4.382 ns     0.124 ns
-shift    fast_1p32V_m40C    4.602 ns     0.093 ns
+function slow_1p08V_125C    0.157 ns     0.166 ns
+function typ_1p20V_25C      1.761 ns     0.140 ns
+function fast_1p32V_m40C    2.637 ns     0.095 ns
+shift    slow_1p08V_125C    4.083 ns     0.166 ns
+shift    typ_1p20V_25C      4.445 ns     0.140 ns
+shift    fast_1p32V_m40C    4.638 ns     0.095 ns
 ======== ================== ============ ===========
 
-At the slow and typical corners the worst hold path ends at an SRAM's A_DIN. At the fast corner it
-ends at the scan input of a correlator's shadow register, fed by the lag sum that the register
-shadows (``u_band2.u_correlator``, lag 3), and the worst A_DIN there has 0.098 ns. Sign-off does not
-report the worst input path apart from the rest.
+Both worst paths start at the ``west_packet`` input. The setup path ends at
+``u_band3.drain_marks[1]`` and the hold path at ``u_west_in.packet_register``
+(``runs/release20_worst_setup.txt`` and ``release20_worst_hold.txt``).
 
 Resets
 ------

@@ -4,7 +4,7 @@ Cowrie-ACS release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new base layout with release 1.2's function, figures from commit 0c6c479. The
+Release 2.0 is a new base layout with release 1.2's function, figures from commit ec6c815. The
 status-counter clear is now part of the RTL, model and testbench, which equal release 1.2's patched
 sources but for the paths that pointed at the patched copy (``runs/fold_2_0.rst``). Tests were added
 after the fold for mutant draws with seeds 3 and 7 (``runs/mutants_2_0.rst``). The layout holds 948
@@ -19,15 +19,22 @@ The flow changes are these:
   and ``scripts/check_spares.py`` checks them on the placement in CI and on the final views.
 - One timing ECO round reads its own extraction, made in a session of its own, with every net found,
   and routes only the nets it touches and the clock nets (``runs/timing_eco_2_0.rst``). It repairs
-  hold to 0.16 ns, keeping 0.25 ns of setup slack. Release 1.1's second round is gone.
+  hold to 0.16 ns, keeping 0.25 ns of setup slack. Release 1.1's second round is gone. It also puts
+  a diode beside each gate pin named in ``flow/eco_diodes.txt``, one clock gate input where the
+  stricter antenna deck read 200.7 in run ``rel20e``.
 - A data slew limit of 0.75 ns in the flow's constraints makes repair size the fanout trees. The
   path from ``drain_step[1]`` that was release 1.2's worst now has 2.039 ns of slack.
 - The pins are placed from ``flow/pin_places.tcl``, release 1.2's places.
 
-Run ``rel20e`` gave SIGNOFF PASS (30 checks, ``lock`` compared) and ``--release`` SIGNOFF PASS (31
-checks), and ``make views`` and ``make view-timing`` passed. It was not one uninterrupted ``make
-signoff`` (``runs/release_2_0.rst``). The project's stricter antenna step fails on one net at a ratio
-of 200.7 against 200, which stays open.
+Run ``rel20g``, one ``make signoff NUM_CORES=8`` in a fresh clone of commit ec6c815, gave SIGNOFF
+PASS (30 checks, ``lock`` compared) and passed all nine project steps, the stricter antenna deck
+among them. ``--release`` gave SIGNOFF PASS (31 checks), and ``make views`` and ``make view-timing``
+passed (``runs/release_2_0.rst``). The earlier run ``rel20e`` was brought forward by hand during the
+run and failed the stricter antenna step on one gate.
+
+Property proofs in ``formal/`` now cover nine mutant survivors of the three draws. One of them showed
+that the reason given for mutant 12 (default draw) was wrong, and the specification's Resets section
+now gives the fourth ``core_clk`` edge, as the RTL has it (``runs/mutants_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -35,13 +42,13 @@ of 200.7 against 200, which stays open.
 
    * - Figure (sign-off, slow corner unless stated)
      - Release 1.2 (``release12``)
-     - Release 2.0 (``rel20e``)
+     - Release 2.0 (``rel20g``)
    * - Setup, function mode
      - +0.120 ns
-     - +0.156 ns
+     - +0.157 ns
    * - Hold, fast corner
      - +0.093 ns
-     - +0.094 ns
+     - +0.095 ns
    * - ``core_clk`` insertion, skew
      - 1.759 ns, 0.339 ns
      - 1.767 ns, 0.374 ns
@@ -50,7 +57,7 @@ of 200.7 against 200, which stays open.
      - 80.3 mW, 18.7 mW
    * - Cell area
      - 962,973 um2
-     - 1,030,946 um2
+     - 1,030,951 um2
    * - Logic cells, synthesis
      - 37,433, 39,118
      - 37,433, 39,118
@@ -65,7 +72,7 @@ of 200.7 against 200, which stays open.
      - 9,312 touched and 1,612 more
    * - Stricter antenna deck
      - 0 violations
-     - 1 net at 200.7
+     - 0 violations
 
 Release 1.2
 -----------

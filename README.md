@@ -8,42 +8,39 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 2.0, run rel20e: cells coloured by unit, SRAMs outlined, fences dashed, spare groups as diamonds](runs/layout_units.png)
+![Layout of release 2.0, run rel20g: cells coloured by unit, SRAMs outlined, fences dashed, spare groups as diamonds](runs/layout_units.png)
 
 ## Status
 
-**Release 2.0 passes sign-off, with one project step failed.** It is a new base layout with release 1.2's function. The status-counter
-clear that release 1.2 made as an ECO is now in the RTL (`runs/fold_2_0.rst`), and 948 spare cells
-in 74 groups allow later fixes in the metal layers alone (specification, section Spare cells). Pins,
-pin order and outline are release 1.2's. Releases 1.0 to 1.2 are described in
+**Release 2.0 is signed off.** It is a new base layout with release 1.2's function. The
+status-counter clear that release 1.2 made as an ECO is now in the RTL (`runs/fold_2_0.rst`), and
+948 spare cells in 74 groups allow later fixes in the metal layers alone (specification, section
+Spare cells). Pins, pin order and outline are release 1.2's. Releases 1.0 to 1.2 are described in
 `doc/release_notes.rst`.
 
-Run `rel20e` gave SIGNOFF PASS (30 checks, `lock` compared, `frozen` against release 1.2's
-database built by the run from commit c0bfffb, SHA-1 equal to run `release12`'s), and `signoff run
---release` gave SIGNOFF PASS with 31 checks. `make views` passed 7 of 7 and `make view-timing` 508
-checks. Of the project's steps, `signoff-antenna-strict` fails: the stricter antenna deck reads a
-cumulative Metal3 ratio of 200.7 against 200 on one input net of a band clock gate, which the kit's
-deck and sign-off's antenna check pass. The run was not one uninterrupted `make signoff`. It started
-from a fresh clone of commit 212e593 and was brought forward to commits d0e4599 and 0c6c479, which
-change only the timing ECO's hold repair. After a first ECO left +0.042 ns of setup, the ECO,
-sign-off and steps were run again by hand (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 22
-of 22 steps on commits d0e4599 and d3d7260, each in a fresh clone with an empty HOME.
+Run `rel20g`, one `make signoff NUM_CORES=8` in a fresh clone of commit ec6c815, gave SIGNOFF PASS
+(30 checks, `lock` compared, `frozen` against release 1.2's database built by the run from commit
+c0bfffb, SHA-1 equal to run `release12`'s) and passed all nine project steps, the stricter antenna
+deck among them. `signoff run --release` then gave SIGNOFF PASS with 31 checks, `make views` passed
+7 of 7 and `make view-timing` 508 checks (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 36 of
+36 steps on commit 7e6e10a in a fresh clone with an empty HOME.
 
 ## Targets and results
 
-Figures of run `rel20e` (commit 0c6c479) from its sign-off and its steps, at the slow corner in
-function mode unless the row says otherwise. Later commits change documents and run records only.
+Figures of run `rel20g` (commit ec6c815) from its sign-off and its steps, at the slow corner in
+function mode unless the row says otherwise. Later commits add property proofs and change documents
+and run records only.
 
-| Target (specification, or this release's own) | Release 2.0 (run `rel20e`) | Status |
+| Target (specification, or this release's own) | Release 2.0 (run `rel20g`) | Status |
 |---|---|---|
 | Every sign-off check, both modes, every corner, `lock` compared; `--release` | SIGNOFF PASS (30 checks); `--release` 31 | met |
 | Abstract equal to release 1.2's (ports, pins, pin order, outline) | `frozen` 4 of 4 against release 1.2's database | met |
-| Setup, slow corner, function mode, no worse than release 1.2 by 10 ps | +0.156 ns (release 1.2 +0.120) | met |
-| Hold, fast corner, function mode, no worse than release 1.2 by 10 ps | +0.094 ns (release 1.2 +0.093) | met |
-| Setup typical and fast, shift mode | +1.760, +2.635 ns; shift +4.083 ns | met |
+| Setup, slow corner, function mode, no worse than release 1.2 by 10 ps | +0.157 ns (release 1.2 +0.120) | met |
+| Hold, fast corner, function mode, no worse than release 1.2 by 10 ps | +0.095 ns (release 1.2 +0.093) | met |
+| Setup typical and fast, shift mode | +1.761, +2.637 ns; shift +4.083 ns | met |
 | Port budgets, slew, capacitance and fanout | all met at every corner | met |
 | `core_clk` insertion at most 2.2 ns, register spread at most 0.5 ns | 1.767 ns, 0.374 ns (sign-off); flow report 1.712 to 2.110 ns | met |
-| Clock-pin slew at most 150 ps (typical), clock power at most 30 mW | 76.0 ps; 18.7 mW of 80.3 mW | met |
+| Clock-pin slew at most 150 ps (typical), clock power at most 30 mW | 76.2 ps; 18.7 mW of 80.3 mW | met |
 | Count latency at most 8 cycles, eight samples per cycle | 7 in every band; 8.000 (bench) | met |
 | About 31,500 cells | 37,433 logic cells, 39,118 in synthesis; spares apart | within the limit |
 | Spare cells: at least 600, at most 2.5% of the cell area | 948 (and 312 tie cells), 1.62% of the standard-cell area | met |
@@ -52,9 +49,9 @@ function mode unless the row says otherwise. Later commits change documents and 
 | Spares: inputs tied in their group, outputs open, fixed, in netlist, database and GDS | `signoff-check-spares` 17 of 17 | met |
 | Hold buffers under 8% of cell area, with and without the spares | 5.54% and 5.63% (6,204 buffers) | met |
 | Static IR drop at most 3% per rail | 0.125% (1.50 mV) | met |
-| DRC, LVS, antennas | kit DRC and LVS pass; antennas 0 in sign-off; stricter deck 1 net at 200.7 | **stricter deck missed** |
+| DRC, LVS, antennas | kit DRC and LVS pass; antennas 0 in sign-off and 0 in the stricter deck | met |
 | Function, coverage, mutants | bench and gate-level pass; lines 100%, branches 98.5%; mutants 29 of 30 and 19 of 20 | met |
-| Mutant draws with seeds 3 and 7 | 27 of 30; 25 of 30 (five survivors argued unobservable) | **seed 7 under 26** |
+| Mutant draws with seeds 3 and 7 | 27 of 30; 25 of 30 | **seed 7 under 26** |
 | Views: at most 20 ps optimistic, 100 ps pessimistic, slow and fast | 508 checks, none beyond | met |
 
 ## Building and testing
@@ -65,7 +62,7 @@ SG13G2 kit. Results go to `build/`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command, `make ci`: sign-off's function checks, each project check's failing case, the packet-event proof, and the flow through placement with its checks, the spare check among them |
+| `bash .ci/run` | the test command, `make ci`: sign-off's function checks, each project check's failing case, the property proofs in `formal/` with their failing cases, and the flow through placement with its checks, the spare check among them |
 | `make signoff NUM_CORES=8` | release 2.0 from RTL to GDS with its timing ECO, signed off with `signoff/acs_core.toml`, and the project's steps; beside it, release 1.2 built from its commit in `build/release_1_2/` for the `[frozen]` abstract items |
 | `make views`, then `make view-timing` | the hand-off views in `build/views/`, and each Liberty view against flat timing |
 | `make check-spares-case`, `make signoff-check-spares` | the spare check on its failing case, and on the final database, netlist and GDS |
@@ -76,20 +73,24 @@ release 1.1 from 1ea8946, release 1.0 from 2cf0f98.
 
 ## Open items
 
-- `signoff-antenna-strict` fails on one net (ratio 200.7 against 200). The fix is a scripted ECO
-  stage that puts a diode beside the gate and routes that net again; it is not written yet.
-- The mutant draw with `--seed 3` catches 27 of 30, with `--seed 7` 25 of 30, one under the bar.
-  Its five survivors are argued unobservable at the ports, not proved (`runs/mutants_2_0.rst`).
+- The mutant draw with `--seed 7` catches 25 of 30, one under the bar. Property proofs in `formal/`
+  show that nine survivors of the three draws change no port (`runs/mutants_2_0.rst`). The proof
+  `link-up-early` showed the reason given for default mutant 12 and seed 7 mutant 10 to be wrong:
+  after a core reset they write a reply one cycle early, which only the east port's timing shows.
+  No test for that exists yet. Seed 7 mutant 13 is argued, not proved.
 - The timing ECO routes all 115 clock nets again besides the nets it touches, because the router's
   rewrite in place of the tapered clock routes left pins outside their RC networks. It touched 9,312
   nets and the router moved 1,612 more (`runs/timing_eco_2_0.rst`).
 - Hold is repaired to 0.16 ns, so the ECO adds 6,204 hold buffers (5.5% of the cell area, 1.6% in
-  release 1.2). In the flow's own mode, with `scan_en` free, setup reads -0.113 ns; sign-off's
+  release 1.2). In the flow's own mode, with `scan_en` free, setup reads -0.112 ns; sign-off's
   modes hold it constant.
+- The ECO's diode list (`flow/eco_diodes.txt`) names the one gate that the stricter antenna deck
+  found in run `rel20e`. A new layout can need another entry, which only that step shows.
 - A spare flip-flop used by a fix has no scan access until it is stitched into a chain, and no
   list of free clock-leaf pins near each group exists yet (design review G5). Groups hold no tie-high
   cell (G7).
-- The typical Liberty views, shift mode and crosstalk are not compared with flat timing.
+- The typical Liberty views, shift mode and crosstalk are not compared with flat timing. The clock,
+  port and reset tables of `doc/integration.rst` are read on releases 1.1 and 1.2.
 
 ## Documents
 
