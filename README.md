@@ -22,8 +22,8 @@ Run `rel20g`, one `make signoff NUM_CORES=8` in a fresh clone of commit ec6c815,
 (30 checks, `lock` compared, `frozen` against release 1.2's database built by the run from commit
 c0bfffb, SHA-1 equal to run `release12`'s) and passed all nine project steps, the stricter antenna
 deck among them. `signoff run --release` then gave SIGNOFF PASS with 31 checks, `make views` passed
-7 of 7 and `make view-timing` 508 checks (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 36 of
-36 steps on commit 7e6e10a in a fresh clone with an empty HOME.
+7 of 7 and `make view-timing` 508 checks (`runs/release_2_0.rst`). CI (`bash .ci/run`) passed 44 of
+44 steps on commit 8afa8ab in a fresh clone with an empty HOME.
 
 ## Targets and results
 
