@@ -44,8 +44,9 @@ and set one aside, proved 2 equivalent in seed 3, and proved 4 equivalent and se
 The default and seed 3 draws now meet both bars. Seed 7 catches 25 of 30 and stays one short of the
 bar over all modules. We first argued that its five survivors over all modules change no output port
 under any input that the specification allows (see below). A proof has since shown that one of them,
-mutant 10, does change the FIFO's writes (argument (A)), so a better test can catch it and the draw
-can reach 26 without a change to the design. That test has not been written yet.
+mutant 10, does change the FIFO's writes (argument (A)). The reply that it writes early still
+arrives within the timing that the specification gives, so no bench check from the specification
+catches it, and the draw stays at 25.
 
 New tests
 ---------
@@ -86,9 +87,10 @@ seed 3  10     ``acs_reset_sync``, line 23  ``rst_n`` inverted in the test-mode 
 seed 7  2      ``acs_sequencer``, line 156  ``start_length[3]`` stuck at 1 in          caught by N = 16
                                             ``start_length - 1``
 default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` loses  argument (A), found
-                                            its reset                                  wrong
-seed 7  10     ``acs_sync``, line 14        the same change as default 12              argument (A), found
-                                                                                       wrong
+                                            its reset                                  wrong; the early reply
+                                                                                       is within the
+                                                                                       specification's timing
+seed 7  10     ``acs_sync``, line 14        the same change as default 12              as default 12
 default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B), proved
                                             ``drain_read``
 seed 3  105    ``acs_integrator``, line 57  band 0's ``!first`` stuck at 1 in          argument (B), proved
@@ -408,15 +410,38 @@ settles the accounting in the cycle before the reply is waiting and sends it at 
 takes the reply one core cycle early. A link reset that falls in that cycle also changes which
 words the FIFO takes.
 
-So argument (A) is wrong. We did not model the link side, so we have not shown the reply at the east
-port. With clock periods of 7.5 ns and 10 ns, a ``link_clk`` edge falls between the two ``core_clk``
-edges in about three of four phases, and the reply then reaches the east port one link cycle early.
-A test that issues a readback as the first west word after a core reset, with the link up, and
-checks the link cycle of the reply from a known clock phase, would catch default 12 and seed 7 10.
+So argument (A) is wrong. With clock periods of 7.5 ns and 10 ns, a ``link_clk`` edge falls between
+the two ``core_clk`` edges in about three of four phases, and the reply then reaches the east port
+one link cycle early. The proof does not model the link side, but the simulations below show it.
 
-The specification (Resets) also says that a core reset holds the link down for the core side until
-the second ``core_clk`` edge after ``core_rst_n`` rises, before the first west word is taken. In the
-RTL that lasts until the fourth edge, as above.
+We then looked for a bench check from the specification that shows this, and found none. A one-off
+simulation of ``test=reset_core`` with a probe on the FIFO's write pointer (outside the bench, with
+both forms of the mutant) shows the pointer step for the first-word readback at the seventh
+``core_clk`` edge after ``core_rst_n`` rises in the original and at the sixth in the mutant. The
+specification (Resets) holds the link down for the core side until the fourth edge, so it allows a
+write from the fifth edge on. It gives no cycle for the link accounting, nor a latency from a
+readback to its reply. The mutant's write at the sixth edge, and its reply four ``link_clk`` edges
+later, are therefore timing that the specification allows, and a check bounded by the fifth edge
+passes on the mutant (one-off run).
+
+A check bounded by the seventh edge does catch it. With no word taken before the fourth link edge
+after that core edge, and a new first-word readback in ``test=reset_core`` placed so that a link
+edge falls 3.3 ns after the sixth core edge, the original passes and both forms fail. They fail
+first on the older first-word readback of the second segment, whose phase also shows the mutant,
+and with ``+max_errors=5`` on the new one at core cycle 6908::
+
+  BENCH FAIL test=reset_core core cycle 2291 link word 321: spectra word 80700218 taken at link edge 3 after core_clk edge 2288, the seventh after core_rst_n rose, where the FIFO can first be written; a word needs four link edges to cross
+
+That bound is the RTL's own timing, though, and the bench is written from the specification, so the
+check was not committed. It needs the specification to state that after a core reset the FIFO is
+written no earlier than the seventh ``core_clk`` edge. With that check and case (not committed),
+``--only design,bench,coverage`` passed 16 of 16 bench items with lines at 100% and
+branches at 98.5% (``build/bench_check_c``), the default draw caught 30 of 30 and 19 of 20
+(``build/mut_default_c``, 12 caught by ``test=reset_core``) and seed 7 caught 27 of 30 and 19 of 20
+(``build/mut_seed7_c``, 10 caught by ``test=reset_core`` and 18 proved equivalent in that draw).
+
+The specification (Resets) now says that a core reset holds the link down for the core side until
+the fourth ``core_clk`` edge, as the RTL does (commit 92b81bb). Before, it said the second.
 
 (D) is not proved. It needs both clocks, because the mutant's early release is harmless only if the
 flush of a link reset has reached the link side by then, which takes link edges after the core
@@ -473,6 +498,9 @@ Commands
   make readout-reading-reset readout-reading-reset-case
   make read-pending-reset read-pending-reset-case
   make link-up-early
+  signoff run signoff/acs_core.toml --only design,bench,coverage -j 6 --out build/bench_check_c
+  signoff run signoff/acs_core.toml --only mutants -j 6 --out build/mut_default_c
+  signoff run signoff/acs_core.toml --only mutants -j 6 --seed 7 --out build/mut_seed7_c
   scripts/run_steps.sh build/ci/formal_steps TARGETS AND CASES OF FORMAL_TARGETS
 
 What failed or went unchecked
@@ -484,13 +512,13 @@ What failed or went unchecked
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- Argument (A) is wrong, and default 12 and seed 7 10 need a better test, which has not been written.
-  Its effect at the east port rests on reasoning about the clock phase, not on a model of the link
-  side.
+- Argument (A) is wrong, and default 12 and seed 7 10 survive. The specification allows the early
+  reply's timing, so no bench check from it catches them. A check bounded by the seventh
+  ``core_clk`` edge catches both and was run, but it rests on the RTL's timing and was not committed.
 - Argument (D) rests on reading the RTL, not on a proof, and covers function mode only. In test mode
   the mutant synchronizes the link reset that the original passes straight through.
-- The specification's statement on how long a core reset holds the link down for the core side does
-  not match the RTL (section (A) and (D) above). It was left as it is.
+- The specification's statement on how long a core reset holds the link down for the core side did
+  not match the RTL. Commit 92b81bb changed it to the fourth edge.
 - (B), (E), (F) and (G) are proved on the modules that they concern, each with free inputs at its
   boundary. Some steps between the proofs are read from the RTL and not proved: that the band clock
   gate only removes edges (E, G), that the integrators are the only other loads of ``read_pair``
