@@ -333,7 +333,11 @@ The core side takes a link reset as ended at the second ``core_clk`` edge after 
 A core reset also holds the link down for the core side, until the fourth ``core_clk`` edge after
 ``core_rst_n`` rises, because that synchronizer is reset by the core domain's own synchronized reset.
 A readback taken with the first west word, at the third edge, can therefore wait for it before its
-reply is written to the FIFO.
+reply is written to the FIFO. The link accounting and the send then take two more cycles, so after
+a core reset nothing is written into the FIFO before the seventh ``core_clk`` edge after
+``core_rst_n`` rises. A word written at a ``core_clk`` edge crosses the write-pointer synchronizer
+and the east output register, and can be accepted no earlier than the fourth ``link_clk`` edge after
+that edge.
 
 Test
 ----
