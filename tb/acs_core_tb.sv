@@ -15,6 +15,8 @@ module acs_core_tb;
   localparam real RESET_SETTLE = 0.5;
   localparam int FIFO_WORDS = 16;
   localparam int PAIR_FREE_STALL = 100;
+  localparam int FIRST_WRITE_EDGE = 7;
+  localparam int CROSSING_EDGES = 4;
   localparam string VECTOR_DIR = "tb/vectors/";
 
   // entry kinds of the expected streams
@@ -123,6 +125,9 @@ module acs_core_tb;
   int current_segment;
   int segment_base_expected;
   int link_edges_since_release;
+  int first_write_edge;
+  logic first_write_passed;
+  int link_edges_since_first_write;
   logic judging;
   logic ready_level;
   logic ready_hold_after_link_reset;
@@ -386,6 +391,8 @@ module acs_core_tb;
 
   always @(posedge core_rst_n) begin
     segment_base_expected = core_edge + 3;
+    first_write_edge = core_edge + FIRST_WRITE_EDGE;
+    first_write_passed = 1'b0;
   end
 
   // link reset seen at the port
@@ -765,6 +772,9 @@ module acs_core_tb;
 
   always @(posedge link_clk) begin
     link_edges_since_release++;
+    if (first_write_passed) begin
+      link_edges_since_first_write++;
+    end
     if (judging) begin
       if ((!core_rst_n || !link_rst_n) && east_spec_valid) begin
         fail("east_spec_valid high while a reset is asserted");
@@ -778,6 +788,10 @@ module acs_core_tb;
       if (link_rst_n && core_rst_n && link_edges_since_release <= 3 && east_spec_valid && east_spec_ready) begin
         fail($sformatf("spectra word %h taken at link edge %0d after link_rst_n rose, the first transfer can be accepted at the fourth",
                        east_spec_data, link_edges_since_release));
+      end
+      if (core_rst_n && east_spec_valid && east_spec_ready && (!first_write_passed || link_edges_since_first_write < CROSSING_EDGES)) begin
+        fail($sformatf("spectra word %h taken at link edge %0d after core_clk edge %0d, the seventh after core_rst_n rose, where the FIFO can first be written; a word needs four link edges to cross",
+                       east_spec_data, first_write_passed ? link_edges_since_first_write : 0, first_write_edge));
       end
       if (east_spec_ready) begin
         ready_low_edges = 0;
@@ -848,6 +862,9 @@ module acs_core_tb;
     current_segment = -1;
     segment_base_expected = -1;
     link_edges_since_release = 1000;
+    first_write_edge = -1;
+    first_write_passed = 1'b1;
+    link_edges_since_first_write = 1000;
     judging = 1'b0;
     ready_level = 1'b1;
     ready_hold_after_link_reset = 1'b0;
@@ -961,6 +978,10 @@ module acs_core_tb;
     forever begin
       @(posedge core_clk);
       core_edge++;
+      if (core_edge == first_write_edge) begin
+        first_write_passed = 1'b1;
+        link_edges_since_first_write = 0;
+      end
       #(core_period * 0.2);
       if (judging) begin
         check_counts();

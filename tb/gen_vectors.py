@@ -54,6 +54,7 @@ FIFO_DEPTH = 16
 
 CORE_PERIOD = 7.518
 LINK_PERIOD = 10.0
+LINK_PHASE = 1.3
 LINK_WORDS_PER_CORE_CYCLE = CORE_PERIOD / LINK_PERIOD
 
 # Core cycles from a pair becoming full to its first word on the port, as measured on the RTL. Only
@@ -490,6 +491,25 @@ def random_ready(seed, high):
 
 def low_between(*intervals):
     return lambda cycle: int(not any(start <= cycle < stop for start, stop in intervals))
+
+
+def first_write_offset(scenario, margin=3.0):
+    """Offset of a minimum core reset on the next word after which a link edge falls at least
+    'margin' ns inside the cycle between the sixth core_clk edge after the release and the seventh.
+    Words are added until an offset fits."""
+    while True:
+        for step in range(71):
+            offset = step / 100.0
+            _, _, released = scenario.reset_times(offset, MIN_RESET_NS)
+            position = released / CORE_PERIOD - 0.5
+            fraction = position - math.floor(position)
+            if not 0.15 < fraction < 0.85:
+                continue
+            sixth = (math.floor(position) + 6.5) * CORE_PERIOD
+            link = LINK_PHASE + LINK_PERIOD * (math.floor((sixth - LINK_PHASE) / LINK_PERIOD) + 1)
+            if link - sixth >= margin and sixth + CORE_PERIOD - link >= margin:
+                return offset
+        scenario.signal()
 
 
 def status_readbacks(scenario):
@@ -938,6 +958,15 @@ def reset_core():
     scenario.signal(30)
     scenario.start()
     scenario.signal(2 * 8 * FRAME + 100)
+    status_readbacks(scenario)
+    scenario.finish()
+
+    # Readback in the first word after a core reset with the link up. The FIFO can first be written
+    # at the seventh core_clk edge after the release, so we put a link edge inside the cycle before
+    # it. A reply written one edge early then crosses one link cycle early and the bench sees it.
+    scenario.core_reset(offset=first_write_offset(scenario))
+    scenario.read(BAND_ENABLE)
+    scenario.signal(20)
     status_readbacks(scenario)
     scenario.finish()
     return scenario
