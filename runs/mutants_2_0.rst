@@ -37,16 +37,28 @@ seed 7    24 of 30    25 of 30    19 of 20        19 of 20        215 s, 175 s
 The outputs are ``build/mut_default``, ``build/mut_seed3`` and ``build/mut_seed7`` before, and the
 same names with ``_b`` after.
 
+The reset check of commit 9054641 (section Argument (A) below) raised the draws again, on that
+commit:
+
+========= =========== =============== ====== ==========================
+Draw      All         Control         Time   Output
+========= =========== =============== ====== ==========================
+default   30 of 30    19 of 20        112 s  ``build/mut_default_20h``
+seed 3    27 of 30    19 of 20        170 s  ``build/mut_seed3_20h``
+seed 7    27 of 30    19 of 20        132 s  ``build/mut_seed7_20h``
+========= =========== =============== ====== ==========================
+
 Besides these, the command proved 3 and 2 mutants equivalent in the default draw (all and control)
 and set one aside, proved 2 equivalent in seed 3, and proved 4 equivalent and set one aside in seed
 7. All of them were replaced by new draws.
 
-The default and seed 3 draws now meet both bars. Seed 7 catches 25 of 30 and stays one short of the
+Every draw now meets both bars. Before the reset check, seed 7 caught 25 of 30, one short of the
 bar over all modules. We first argued that its five survivors over all modules change no output port
-under any input that the specification allows (see below). A proof has since shown that one of them,
-mutant 10, does change the FIFO's writes (argument (A)). The reply that it writes early still
-arrives within the timing that the specification gives, so no bench check from the specification
-catches it, and the draw stays at 25.
+under any input that the specification allows (see below). A proof then showed that one of them,
+mutant 10, does change the FIFO's writes (argument (A)). The specification's Resets section now
+gives the earliest FIFO write after a core reset, and the bench checks it, which catches mutant 10
+of seed 7 and mutant 12 of the default draw. Seed 7's mutant 18 was proved equivalent in the new
+draw and replaced.
 
 New tests
 ---------
@@ -87,9 +99,9 @@ seed 3  10     ``acs_reset_sync``, line 23  ``rst_n`` inverted in the test-mode 
 seed 7  2      ``acs_sequencer``, line 156  ``start_length[3]`` stuck at 1 in          caught by N = 16
                                             ``start_length - 1``
 default 12     ``acs_sync``, line 14        ``u_fifo.u_link_reset_sync.stage1`` loses  argument (A), found
-                                            its reset                                  wrong; the early reply
-                                                                                       is within the
-                                                                                       specification's timing
+                                            its reset                                  wrong; caught by the
+                                                                                       reset check of
+                                                                                       ``test=reset_core``
 seed 7  10     ``acs_sync``, line 14        the same change as default 12              as default 12
 default 91     ``acs_integrator``, line 57  band 0's ``active`` stuck at 1 in          argument (B), proved
                                             ``drain_read``
@@ -418,30 +430,24 @@ We then looked for a bench check from the specification that shows this, and fou
 simulation of ``test=reset_core`` with a probe on the FIFO's write pointer (outside the bench, with
 both forms of the mutant) shows the pointer step for the first-word readback at the seventh
 ``core_clk`` edge after ``core_rst_n`` rises in the original and at the sixth in the mutant. The
-specification (Resets) holds the link down for the core side until the fourth edge, so it allows a
-write from the fifth edge on. It gives no cycle for the link accounting, nor a latency from a
-readback to its reply. The mutant's write at the sixth edge, and its reply four ``link_clk`` edges
-later, are therefore timing that the specification allows, and a check bounded by the fifth edge
-passes on the mutant (one-off run).
+specification (Resets) held the link down for the core side until the fourth edge, so it allowed a
+write from the fifth edge on, and gave no cycle for the link accounting nor a latency from a
+readback to its reply. A check bounded by the fifth edge passed on the mutant (one-off run).
 
-A check bounded by the seventh edge does catch it. With no word taken before the fourth link edge
-after that core edge, and a new first-word readback in ``test=reset_core`` placed so that a link
-edge falls 3.3 ns after the sixth core edge, the original passes and both forms fail. They fail
-first on the older first-word readback of the second segment, whose phase also shows the mutant,
-and with ``+max_errors=5`` on the new one at core cycle 6908::
+The specification's Resets section now states the RTL's bound (commit ade997a): after a core reset
+nothing is written into the FIFO before the seventh ``core_clk`` edge, and a written word is accepted
+at the fourth ``link_clk`` edge after it at the earliest. The bench checks that no word is taken
+earlier, and ``test=reset_core`` gains a first-word readback placed so that a link edge falls 3.3 ns
+after the sixth core edge (commit 9054641). The original passes and both forms of the mutant fail.
+They fail first on the older first-word readback of the second segment, whose phase also shows the
+mutant, and with ``+max_errors=5`` on the new one at core cycle 6908::
 
   BENCH FAIL test=reset_core core cycle 2291 link word 321: spectra word 80700218 taken at link edge 3 after core_clk edge 2288, the seventh after core_rst_n rose, where the FIFO can first be written; a word needs four link edges to cross
 
-That bound is the RTL's own timing, though, and the bench is written from the specification, so the
-check was not committed. It needs the specification to state that after a core reset the FIFO is
-written no earlier than the seventh ``core_clk`` edge. With that check and case (not committed),
-``--only design,bench,coverage`` passed 16 of 16 bench items with lines at 100% and
-branches at 98.5% (``build/bench_check_c``), the default draw caught 30 of 30 and 19 of 20
-(``build/mut_default_c``, 12 caught by ``test=reset_core``) and seed 7 caught 27 of 30 and 19 of 20
-(``build/mut_seed7_c``, 10 caught by ``test=reset_core`` and 18 proved equivalent in that draw).
-
-The specification (Resets) now says that a core reset holds the link down for the core side until
-the fourth ``core_clk`` edge, as the RTL does (commit 92b81bb). Before, it said the second.
+The form that follows its input also fails ``test=config``, where both resets are released together.
+On commit 9054641, ``signoff run signoff/acs_core.toml --only design,bench,coverage -j 6 --out
+build/bench_20h`` passed 16 of 16 bench items with lines at 100% and branches at 98.5%, and the draws
+are those of the second table under Results.
 
 (D) is not proved. It needs both clocks, because the mutant's early release is harmless only if the
 flush of a link reset has reached the link side by then, which takes link edges after the core
@@ -506,15 +512,15 @@ Commands
 What failed or went unchecked
 -----------------------------
 
-- Seed 7 misses the bar over all modules, 25 of 30 against 26, for the reason given above.
+- Seed 7 missed the bar over all modules, 25 of 30 against 26, until the reset check of commit
+  9054641.
 - ``make eco-patch`` fails on the mainline, and with it ``make ci-eco-bench`` (a CI step), the
   ECO's equivalence steps and ``signoff/acs_core_status_clear.toml``, which read the patched copy.
   We left them as they are.
 - Gate-level simulation was not run, so the new ``test=config`` cases, the ``test_mode`` stretch
   among them, have not been seen on a netlist.
-- Argument (A) is wrong, and default 12 and seed 7 10 survive. The specification allows the early
-  reply's timing, so no bench check from it catches them. A check bounded by the seventh
-  ``core_clk`` edge catches both and was run, but it rests on the RTL's timing and was not committed.
+- Argument (A) was wrong. Default 12 and seed 7 10 are now caught by the reset check, whose bound
+  the specification took from the RTL after the mutant had shown the gap.
 - Argument (D) rests on reading the RTL, not on a proof, and covers function mode only. In test mode
   the mutant synchronizes the link reset that the original passes straight through.
 - The specification's statement on how long a core reset holds the link down for the core side did
