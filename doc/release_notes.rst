@@ -32,9 +32,12 @@ among them. ``--release`` gave SIGNOFF PASS (31 checks), and ``make views`` and 
 passed (``runs/release_2_0.rst``). The earlier run ``rel20e`` was brought forward by hand during the
 run and failed the stricter antenna step on one gate.
 
-Property proofs in ``formal/`` now cover nine mutant survivors of the three draws. One of them showed
-that the reason given for mutant 12 (default draw) was wrong, and the specification's Resets section
-now gives the fourth ``core_clk`` edge, as the RTL has it (``runs/mutants_2_0.rst``).
+Property proofs in ``formal/`` now cover the mutant survivors of the three draws but one. One proof
+showed that the reason given for mutant 12 (default draw) was wrong. The specification's Resets
+section now gives the fourth ``core_clk`` edge for the link as the core side sees it, and the
+seventh for the first FIFO write after a core reset, as the RTL has them. The bench checks that
+bound (commit 9054641), which catches mutant 12 and raises the draws to 30, 27 and 27 of 30
+(``runs/mutants_2_0.rst``). No file that the layout is built from changed after commit ec6c815.
 
 .. list-table::
    :header-rows: 1

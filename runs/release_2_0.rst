@@ -36,6 +36,15 @@ Item                                        Result
 ``make views``, ``make view-timing``        7 of 7; 508 checks, none beyond 20 or 100 ps
 =========================================== ==============================================
 
+The bench then gained a check of the earliest FIFO write after a core reset and a case for it
+(commits ade997a and 9054641, ``mutants_2_0.rst``). From ec6c815 to 9054641 no file under
+``flow/``, ``rtl/``, ``constraints/`` or ``signoff/``, nor ``design.json``, ``Makefile`` or
+``mk/checks.mk``, changed. The clone was brought forward to 9054641 and ``signoff run
+signoff/acs_core.toml --out build/signoff_bench20`` ran on ``rel20g``'s database: SIGNOFF PASS, 31
+checks, with ``lock``, ``frozen`` and the record of ``runs/signoff.csv`` compared, gate-level
+simulation 24 of 24 and mutants 30 of 30 and 19 of 20. The project's steps read only the layout and
+were not run again.
+
 Run ``rel20e``
 --------------
 
