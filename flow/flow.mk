@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ACS_DIR)/flow/config.mk WORK_HOME
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)
 
-.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report mode-timing eco picture unit-picture
+.PHONY: cells check-cells check-cells-case check-cell-list-case synth floorplan place cts route gds flow-clean report-place route-estimate clock-report spare-pins mode-timing eco picture unit-picture
 
 cells: build/cells/allowed.txt
 
@@ -88,6 +88,17 @@ clock-report:
 			ACS_CORNER=$$corner ACS_ODB=$(FLOW_RESULTS)/$(ACS_STAGE).odb ACS_SPEF=$$spef \
 			ACS_REPORT=$(FLOW_WORK)/clock_$(FLOW_VARIANT)_$(ACS_STAGE)_$$corner.txt || exit 1; \
 	done
+
+# Free clock leaf, core reset and scan_en pins and chain flops near each spare flip-flop group, by
+# default on the signed-off database; ACS_RUN names the run in the report's header
+spare-pins: ACS_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)_eco/6_final.odb
+spare-pins: ACS_CHAINS ?= $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
+spare-pins: ACS_REPORT ?= $(FLOW_WORK)/spare_pins_$(FLOW_VARIANT)_eco.txt
+spare-pins: ACS_RUN ?=
+spare-pins:
+	mkdir -p $(dir $(ACS_REPORT))
+	ACS_ODB=$(ACS_ODB) ACS_CHAINS=$(ACS_CHAINS) ACS_REPORT=$(ACS_REPORT) ACS_RUN=$(ACS_RUN) \
+		openroad -no_init -exit -threads 4 flow/spare_pins.tcl
 
 # Slack in each sign-off mode at both corners, one mode and corner a session; with ACS_SPEF_PREFIX,
 # each corner reads its own parasitics file
