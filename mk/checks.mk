@@ -23,14 +23,14 @@ SIGNOFF_RECORD ?= --record
 
 .PHONY: ci ci-signoff ci-place ci-flow ci-flow-checks ci-signoff-early ci-check-placed ci-check-spares \
 	check-placed-case timing-agree-case flow-checks-case reset-xcheck reset-xcheck-case scan-shift-case hold-buffers-case gds-off-list-case check-views-case \
-	check-spares-case \
+	check-spares-case spare-pins-case \
 	signoff signoff-gds signoff-run signoff-scan-shift signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-timing-agree \
 	signoff-check-spares
 
 # CI: sign-off of sources and bench beside the flow, then the cases and the placed checks
 CI_STEPS ?= +ci-signoff check-cells-case check-cell-list-case check-placed-case timing-agree-case reset-xcheck-case scan-shift-case \
 	hold-buffers-case gds-off-list-case check-views-case check-spares-case reset-xcheck ci-place ci-flow-checks ci-signoff-early ci-check-placed \
-	ci-check-spares flow-checks-case antenna-strict-case
+	ci-check-spares spare-pins-case flow-checks-case antenna-strict-case
 
 ci:
 	scripts/run_steps.sh build/ci/steps $(CI_STEPS)
@@ -110,6 +110,15 @@ hold-buffers-case:
 	$(PYTHON) scripts/hold_buffers.py tests/cases/hold_repair_excess.log --spare-area 0 > $(CASES)/hold_buffers.log; test $$? -eq 1
 	grep "FAIL 9000 hold buffers, .* cells with the spares" $(CASES)/hold_buffers.log
 	grep "FAIL 9000 hold buffers, .* cells without the spares" $(CASES)/hold_buffers.log
+
+# The placed database has no clock tree, so the spare pin report must stop instead of listing nothing
+spare-pins-case:
+	@mkdir -p $(CASES)
+	rm -f $(CASES)/spare_pins.txt
+	$(MAKE) --no-print-directory spare-pins ACS_ODB=$(CI_ODB) ACS_CHAINS=$(CI_FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt \
+		ACS_REPORT=$(CASES)/spare_pins.txt > $(CASES)/spare_pins.log 2>&1; test $$? -ne 0
+	grep "spare pins: no leaf net found" $(CASES)/spare_pins.log
+	test ! -e $(CASES)/spare_pins.txt
 
 # The DEFs and the netlist come from tests/cases/spares_case.py and hold the faults that their first lines
 # list; the final one's GDS is made here
