@@ -343,7 +343,16 @@ foreach kind $kinds {
   }
   lappend counts [llength $candidates($kind)] $with_free
 }
+set ungated_leaves 0
+set ungated_free 0
+foreach entry $candidates(leaf) {
+  if {[string match acs_free_gate_* [lindex $entry 2]]} {
+    incr ungated_leaves
+    incr ungated_free [expr {max(0, [lindex $entry 1])}]
+  }
+}
 puts $out [format "  nets: %d leaf (%d with a free pin), %d reset (%d), %d scan_en (%d); %d core_clk chain flops" \
   {*}$counts [llength $chain_flops]]
+puts $out "  ungated leaves: $ungated_leaves with $ungated_free free pins in all"
 close $out
 puts "spare pins: wrote $::env(ACS_REPORT) for $groups groups"
