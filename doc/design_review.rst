@@ -637,8 +637,19 @@ sign-off's layout checks were not measured.
        listed miss with its reason. The clock report lists, for each spare flop group, the nearest
        leaf of each gate and the nearest reset and ``scan_en`` buffers that have a free pin.
      - The specification now says that a fix stitches a used spare flop into the nearest chain and
-       reruns the scan-shift simulation. The list of free leaf, reset and ``scan_en`` pins near each
-       group is open.
+       reruns the scan-shift simulation. ``make spare-pins`` lists, for each flop group, the three
+       nearest ``core_clk`` leaf nets (with their gate), ``core_reset_n`` buffer nets and
+       ``scan_en`` buffer nets that have a free pin, the nearest leaf of an always-enabled gate and
+       the nearest chain flops. On run ``rel20g`` (``runs/spare_pins_2_0.txt``) every one of the 74
+       groups has a free pin of each kind, but not always near. The nearest free leaf is within 150
+       um for 64 groups (farthest 205.6 um, c1r0), the nearest free reset pin for 72 (c0r6 at 168
+       um, c9r8 at 206 um) and the nearest free ``scan_en`` pin for 71 (c0r6, c7r0 and c9r8, up to
+       224 um). Open: the 67 leaves of the always-enabled gates have 60 free pins, and only 20
+       groups, all in rows r3 to r6, have one within 150 um. For the other 54 it lies up to 762 um
+       away (c6r1), so a sticky bit there needs a long clock wire. Beside the status counters it
+       has one (c3r5, 17.2 um, one pin). The report gives the three nearest leaves rather than the
+       nearest of every gate, and one free pin can be the nearest for two groups
+       (``acs_free_l66_clk`` for c4r4 and c4r5). Failing case ``make spare-pins-case`` in CI.
    * - G6
      - The plan's bound of 130.6 um assumes that the nearest grid point of every logic cell holds a
        group. The 20 points on SRAM stacks are dropped (and c8r0, with no logic cell within 154 um),

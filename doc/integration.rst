@@ -319,6 +319,12 @@ A metal-only change takes a spare into use as follows:
 A spare flip-flop needs a clock leaf net of its domain with fewer than eight loads, and it has no
 scan access unless the change also stitches it into a chain.
 
+``make spare-pins`` lists, for every group with a spare flip-flop, the nearest clock leaf nets (with
+their gate), core reset and ``scan_en`` buffer nets that still have a free pin under the fanout limit
+of 8, and the nearest chain flops to stitch it after. Release 2.0's list is ``runs/spare_pins_2_0.txt``
+(run ``rel20g``), in which only 20 of the 74 groups have a free leaf of an always-enabled gate within
+150 um.
+
 Hand-off views
 --------------
 
