@@ -85,9 +85,10 @@ release 1.1 from 1ea8946, release 1.0 from 2cf0f98.
   modes hold it constant.
 - The ECO's diode list (`flow/eco_diodes.txt`) names the one gate that the stricter antenna deck
   found in run `rel20e`. A new layout can need another entry, which only that step shows.
-- A spare flip-flop used by a fix has no scan access until it is stitched into a chain, and no
-  list of free clock-leaf pins near each group exists yet (design review G5). Groups hold no tie-high
-  cell (G7).
+- A spare flip-flop used by a fix has no scan access until it is stitched into a chain. The list of
+  free clock-leaf, reset and `scan_en` pins near each group (`make spare-pins`,
+  `runs/spare_pins_2_0.txt`) finds a free leaf of some gate within 150 um for 64 of 74 groups, but
+  an ungated one for only 20 (design review G5). Groups hold no tie-high cell (G7).
 - The typical Liberty views, shift mode and crosstalk are not compared with flat timing. The clock,
   port and reset tables of `doc/integration.rst` are read on releases 1.1 and 1.2.
 
