@@ -77,9 +77,8 @@ release 1.1 from 1ea8946, release 1.0 from 2cf0f98.
 
 - Seed 7 mutant 13 is argued to change no port, not proved. Property proofs in `formal/` cover the
   other survivors (`runs/mutants_2_0.rst`).
-- The timing ECO routes all 115 clock nets again besides the nets it touches, because the router's
-  rewrite in place of the tapered clock routes left pins outside their RC networks. It touched 9,312
-  nets and the router moved 1,612 more (`runs/timing_eco_2_0.rst`).
+- The timing ECO also routes all 115 clock nets again, since the router's rewrite in place of the
+  tapered clock routes left pins outside their RC networks (`runs/timing_eco_2_0.rst`).
 - Hold is repaired to 0.16 ns, so the ECO adds 6,204 hold buffers (5.5% of the cell area, 1.6% in
   release 1.2). In the flow's own mode, with `scan_en` free, setup reads -0.112 ns; sign-off's
   modes hold it constant.
