@@ -25,7 +25,7 @@ deck among them. `signoff run --release` then gave SIGNOFF PASS with 31 checks, 
 7 of 7 and `make view-timing` 508 checks (`runs/release_2_0.rst`). The bench then gained a check of
 the earliest FIFO write after a core reset (commit 9054641), which changes no file that the layout
 is built from, and a full `signoff run` of that commit on `rel20g`'s database gave SIGNOFF PASS with 31 checks, `lock`, `frozen` and the record compared, and mutants at 30 of 30 and 19 of 20. CI
-(`bash .ci/run`) passed 44 of 44 steps on commit e041f6a in a fresh clone with an empty HOME.
+(`bash .ci/run`) passed 45 of 45 steps on commit b87dcfb in a fresh clone with an empty HOME.
 
 ## Targets and results
 
