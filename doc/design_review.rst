@@ -731,3 +731,19 @@ sign-off's layout checks were not measured.
      - ``scripts/fold_diff.sh`` (``runs/fold_2_0.rst``). Bench runs ``config`` and ``saturation``
        (the words of E1 to E11) in CI, ``make packet-events`` (E2). Run ``rel20e``, sign-off's
        ``equiv``, ``rtl`` and ``gatesim`` checks.
+   * - G12
+     - Found by a property proof after the review, not by the review itself. The specification's
+       Resets section said that a core reset holds the link down for the core side until the second
+       ``core_clk`` edge, and gave no bound on the first FIFO write after a core reset. The RTL
+       holds the link down until the fourth edge and writes nothing before the seventh. Failing
+       case: mutant 12 of the default draw (``u_fifo.u_link_reset_sync.stage1`` without its reset)
+       writes the first reply a cycle early, and ``make link-up-early`` gives that counterexample.
+       The bench, written from the specification, could not see it, and the reason given for the
+       survivor was wrong.
+     - moderate
+     - The specification states the RTL's bounds: the link is seen up at the fourth edge, nothing is
+       written into the FIFO before the seventh, and a word is accepted at the fourth ``link_clk``
+       edge after its write at the earliest.
+     - The bench's reset check and the new first-word readback of ``test=reset_core`` (commit
+       9054641) catch mutant 12 and seed 7's mutant 10. Sign-off of 9054641 on ``rel20g``'s
+       database: mutants 30 of 30, gate-level simulation 24 of 24 (``runs/mutants_2_0.rst``).
