@@ -452,21 +452,21 @@ AND4 or OR gates. A fix in a counter or a state machine also needs an XOR, an AO
 sticky bit or a pipeline stage). Every spare is named ``spare_<group>_<n>``, its tie cells
 ``spare_<group>_tie<k>``, and ``flow/spare_plan.json`` holds the plan below.
 
-================== ========= =============================================
-Cell               Per group Typical use
-================== ========= =============================================
-``sg13g2_and2_1``  2         decode, enables
-``sg13g2_nand2_2`` 1         decode, inverted enables
-``sg13g2_nor2_1``  1         qualifiers
-``sg13g2_or2_1``   1         merged events
-``sg13g2_xor2_1``  1         counter and compare bits
-``sg13g2_a21oi_1`` 1         set and clear terms of a register
-``sg13g2_and4_1``  1         wide decode
-``sg13g2_mux2_1``  1         select, hold a value
-``sg13g2_inv_2``   1         polarity
-``sg13g2_buf_2``   1         a long or loaded net
-``sg13g2_sdfrbpq_1`` 1       sticky bit, pipeline stage
-================== ========= =============================================
+==================== ========= =============================================
+Cell                 Per group Typical use
+==================== ========= =============================================
+``sg13g2_and2_1``    2         decode, enables
+``sg13g2_nand2_2``   1         decode, inverted enables
+``sg13g2_nor2_1``    1         qualifiers
+``sg13g2_or2_1``     1         merged events
+``sg13g2_xor2_1``    1         counter and compare bits
+``sg13g2_a21oi_1``   1         set and clear terms of a register
+``sg13g2_and4_1``    1         wide decode
+``sg13g2_mux2_1``    1         select, hold a value
+``sg13g2_inv_2``     1         polarity
+``sg13g2_buf_2``     1         a long or loaded net
+``sg13g2_sdfrbpq_1`` 1         sticky bit, pipeline stage
+==================== ========= =============================================
 
 The two groups nearest the middle of the configuration fence also hold a reserve of 24
 ``sg13g2_and2_1``, 4 ``sg13g2_nand2_2`` and 2 ``sg13g2_sdfrbpq_1`` each, since the register file
