@@ -43,7 +43,13 @@ The bench then gained a check of the earliest FIFO write after a core reset and 
 signoff/acs_core.toml --out build/signoff_bench20`` ran on ``rel20g``'s database: SIGNOFF PASS, 31
 checks, with ``lock``, ``frozen`` and the record of ``runs/signoff.csv`` compared, gate-level
 simulation 24 of 24 and mutants 30 of 30 and 19 of 20. The project's steps read only the layout and
-were not run again.
+were not run again there.
+
+Run ``rel20h``, a second clean ``make signoff NUM_CORES=8`` of commit 9054641 in a fresh clone, then
+passed all three steps (builds 6,553 s, sign-off and steps 1,572 s, timing agreement 70 s):
+SIGNOFF PASS with 30 checks, ``lock`` compared, ``frozen`` 4 of 4, mutants 30 of 30 and 19 of 20,
+and all nine project steps. Its release 1.2 database has ``release12``'s SHA-1, its release 2.0
+database equals ``rel20g``'s (07ffb63e), and it wrote ``runs/signoff.csv`` unchanged.
 
 Run ``rel20e``
 --------------

@@ -39,3 +39,4 @@ rel20e,make signoff of commit 212e593 brought forward to 0c6c479 (release 2.0; E
 rel20e_ecod,timing ECO of commit ec6c815 on the routed database of rel20e (variant base_ecod; 8 threads),0.157,0.0,0.095,,not run,,,diode beside u_band3.u_band_gate.u_cell_c5/GATE; stricter antenna deck 0 violations; signoff --only timing 8 of 8
 rel20g,clean make signoff NUM_CORES=8 of commit ec6c815 (release 2.0); then make views and view-timing and signoff --release,0.157,0.0,0.095,,0,1030951,62.3,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared) and all 9 project steps (stricter antenna 0 violations); --release 31 checks; final database equal to rel20e_ecod (SHA-1)
 rel20g_bench20,signoff run of commit 9054641 (bench with the reset check) on the database of rel20g,0.157,0.0,0.095,,0,1030951,62.3,SIGNOFF PASS (31 checks; lock; frozen; record compared); mutants 30 of 30 and 19 of 20; gatesim 24 of 24
+rel20h,clean make signoff NUM_CORES=8 of commit 9054641 (release 2.0 with the bench reset check),0.157,0.0,0.095,,0,1030951,62.3,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared) and all 9 project steps; final database equal to rel20g (SHA-1 07ffb63e); runs/signoff.csv unchanged
