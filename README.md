@@ -24,7 +24,7 @@ c0bfffb, SHA-1 equal to run `release12`'s) and passed all nine project steps, th
 deck among them. `signoff run --release` then gave SIGNOFF PASS with 31 checks, `make views` passed
 7 of 7 and `make view-timing` 508 checks (`runs/release_2_0.rst`). The bench then gained a check of
 the earliest FIFO write after a core reset (commit 9054641), which changes no file that the layout
-is built from, and a full `signoff run` of that commit on `rel20g`'s database gave SIGNOFF PASS with mutants at 30 of 30, and a clean `make signoff` of it (`rel20h`) passed again with every step and the same database. CI
+is built from, and a full `signoff run` of that commit on `rel20g`'s database gave SIGNOFF PASS with mutants at 30 of 30. A clean `make signoff` of it (`rel20h`) passed every step with the same database. CI
 (`bash .ci/run`) passed 45 of 45 steps on commit b87dcfb in a fresh clone with an empty HOME.
 
 ## Targets and results
