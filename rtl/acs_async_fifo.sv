@@ -1,6 +1,8 @@
 // Core-to-link FIFO of 16 words of 33 bits with Gray pointers. The link side presents the head in
 // the east output register and advances its read pointer only on an accepted word. The link reset
-// leaves the read pointer alone. The core side sees the link reset through a synchronizer, stops
+// leaves the read pointer alone. The east output register is cleared at once by the link reset, so
+// its accept is first taken into one flop, which the link reset does not clear, and the read
+// pointer adds that flop at the next edge. No flop of the pointer samples the clear as it spreads. The core side sees the link reset through a synchronizer, stops
 // writing and empties the FIFO by setting its write pointer to the returned read pointer. A core
 // side pointer also follows the returned read pointer word by word and finds the end of each
 // accepted record from its first word, so the entries need no record flags.
@@ -51,9 +53,9 @@ module acs_async_fifo
   logic [4:0]             read_pointer;
   logic [4:0]             read_gray;
   logic [4:0]             write_gray_synced;
-  logic [4:0]             read_pointer_incremented;
-  logic [4:0]             read_pointer_next;
-  logic [4:0]             read_gray_next;
+  logic                   taken;
+  logic [4:0]             read_position;
+  logic [4:0]             read_position_incremented;
   logic                   accept;
   logic [2:0]             even_row;
   logic [32:0]            even_word;
@@ -187,31 +189,37 @@ module acs_async_fifo
     .q     (write_gray_synced)
   );
 
-  // Link side read
+  // Link side read. The read position is the word in the output register, or the next to load when
+  // it is empty: the read pointer plus an accept of the previous edge that it has not yet added.
   assign accept = output_valid & east_spec_ready;
-  assign read_pointer_incremented = read_pointer + 5'd1;
-  assign read_pointer_next = accept ? read_pointer_incremented : read_pointer;
-  assign read_gray_next = to_gray(read_pointer_next);
+  assign read_position = read_pointer + 5'(taken);
+  assign read_position_incremented = read_position + 5'd1;
 
   // The head and the word after it are both read from registers. The output register loads the
   // head when it is empty and the word after it when it is full, which can only happen on an
   // accept, so the ready input drives no read mux. The entries are read as even and odd rows,
   // since the two words are always one of each.
-  assign even_row = read_pointer[0] ? read_pointer[3:1] + 3'd1 : read_pointer[3:1];
+  assign even_row = read_position[0] ? read_position[3:1] + 3'd1 : read_position[3:1];
   assign even_word = entry[{even_row, 1'b0}];
-  assign odd_word = entry[{read_pointer[3:1], 1'b1}];
-  assign head_word = read_pointer[0] ? odd_word : even_word;
-  assign second_word = read_pointer[0] ? even_word : odd_word;
-  assign head_present = to_gray(read_pointer) != write_gray_synced;
-  assign second_present = to_gray(read_pointer_incremented) != write_gray_synced;
+  assign odd_word = entry[{read_position[3:1], 1'b1}];
+  assign head_word = read_position[0] ? odd_word : even_word;
+  assign second_word = read_position[0] ? even_word : odd_word;
+  assign head_present = to_gray(read_position) != write_gray_synced;
+  assign second_present = to_gray(read_position_incremented) != write_gray_synced;
 
+  // A link reset that falls in the cycle before an edge clears the accept before that edge, and one
+  // that falls at the edge leaves the single flop 'taken' at either value, both of which hold: the
+  // word counts as accepted or not. The read pointer and its Gray copy take only flops that the
+  // link reset leaves alone.
   always_ff @(posedge link_clk or negedge link_pointer_rst_n) begin
     if (!link_pointer_rst_n) begin
+      taken <= 1'b0;
       read_pointer <= '0;
       read_gray <= '0;
     end else begin
-      read_pointer <= read_pointer_next;
-      read_gray <= read_gray_next;
+      taken <= accept;
+      read_pointer <= read_position;
+      read_gray <= to_gray(read_position);
     end
   end
 

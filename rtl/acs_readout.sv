@@ -4,8 +4,10 @@
 // the FIFO has room for it and for every word already on its way, so the FIFO never overflows.
 // Each band's integrator registers the word a half at a time beside its banks; the read-out takes
 // the half of the band in read-out, three and four edges after its read enable.
-// A link reset frees the pair in read-out, and LINK_DROPS then grows by every record of that pair
-// and every other record that was begun and not fully accepted.
+// A pair is released once its last word is in the FIFO, whatever replies follow it. A link reset
+// frees the pair in read-out, and LINK_DROPS then grows by the records of that pair not yet begun
+// and by every record that was begun and not fully accepted, counting the acceptances that the
+// returned read pointer still reports while the link is down.
 module acs_readout
   import acs_pkg::*;
 (
@@ -51,7 +53,6 @@ module acs_readout
   logic [5:0]  word_index;
   logic [15:0] sequence_number;
   logic        discarded;
-  logic [2:0]  records_total;
   logic [4:0]  in_flight;
   logic        busy;
   logic        word_arriving;
@@ -103,7 +104,10 @@ module acs_readout
   assign accounting = account_pending & ~link_down;
   assign send_reply = ~link_down & ~accounting & ~sending_words & reply_waiting & ~busy & room_one_idle;
   assign send_header = ~link_down & ~accounting & reading & ~sending_words & ~reply_waiting & (bands_left != '0) & ~busy & room_one_idle;
-  assign finish_pair = ~link_down & ~accounting & reading & ~sending_words & ~reply_waiting & (bands_left == '0) & ~busy & ~write;
+  // The pair's last word is in the FIFO when no read is in flight and the write register holds no
+  // data word; a header or reply in it is not the pair's
+  assign finish_pair = ~link_down & ~accounting & reading & ~sending_words & (bands_left == '0) & ~busy
+                     & ~(write & ~write_first);
   assign take_pair = ~link_down & ~accounting & ~reading & ~reply_waiting & full_waiting;
   assign read_request = ~link_down & sending_words & ~in_flight[0] & room_two;
   assign last_word = word_index == 6'(WORDS - 1);
@@ -123,7 +127,6 @@ module acs_readout
       word_index <= '0;
       sequence_number <= '0;
       discarded <= 1'b0;
-      records_total <= '0;
     end else if (link_down) begin
       reading <= 1'b0;
       sending_words <= 1'b0;
@@ -135,7 +138,6 @@ module acs_readout
         bands_left <= full_enable;
         sequence_number <= full_sequence;
         discarded <= full_discarded;
-        records_total <= 3'(full_enable[0]) + 3'(full_enable[1]) + 3'(full_enable[2]) + 3'(full_enable[3]);
       end
       if (finish_pair) begin
         reading <= 1'b0;
@@ -241,9 +243,6 @@ module acs_readout
       open_previous_next = open_previous_next + open_current_next;
       open_current_next = '0;
     end
-    if (link_down) begin
-      open_current_next = '0;
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,12 +265,12 @@ module acs_readout
       if (link_down) begin
         account_pending <= 1'b1;
         if (reading) begin
-          aborted_records <= records_total;
+          aborted_records <= 3'(bands_left[0]) + 3'(bands_left[1]) + 3'(bands_left[2]) + 3'(bands_left[3]);
         end
       end
     end
   end
 
-  assign link_drops_add = accounting ? 6'(open_other) + 6'(open_previous) + 6'(aborted_records) : '0;
+  assign link_drops_add = accounting ? 6'(open_other) + 6'(open_previous) + 6'(open_current) + 6'(aborted_records) : '0;
 
 endmodule

@@ -56,7 +56,7 @@ reason = "FIFO entries, read only after the write pointer has passed the synchro
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
-reason = "reset ports, released through acs_reset_sync in each domain"
+reason = "reset ports, asserted at once and released through acs_reset_sync in each domain. Of the flops that the link reset clears, only the east output register's valid reaches a flop outside that reset, the single flop u_fifo.taken, whose capture either way holds"
 
 [[crossing]]
 scheme = "other"
