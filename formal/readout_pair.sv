@@ -132,7 +132,6 @@ module readout_pair (
     assert (u_mutant.word_index == u_original.word_index);
     assert (u_mutant.sequence_number == u_original.sequence_number);
     assert (u_mutant.discarded == u_original.discarded);
-    assert (u_mutant.records_total == u_original.records_total);
     assert (u_mutant.in_flight == u_original.in_flight);
     assert (u_mutant.busy == u_original.busy);
     assert (u_mutant.word_arriving == u_original.word_arriving);

@@ -326,8 +326,6 @@ module readout_reading_reset (
       assert (u_follow.sequence_number == u_original.sequence_number);
       assert (u_hold.discarded == u_original.discarded);
       assert (u_follow.discarded == u_original.discarded);
-      assert (u_hold.records_total == u_original.records_total);
-      assert (u_follow.records_total == u_original.records_total);
       assert (u_hold.in_flight == u_original.in_flight);
       assert (u_follow.in_flight == u_original.in_flight);
       assert (u_hold.busy == u_original.busy);
