@@ -165,9 +165,10 @@ start tag while a drain runs                     the cut frame is discarded, ``D
 start tag with the drain free                    the cut frame is drained
 start tag ending an integration with no drained  its pair passes to the new integration, ``DROPPED`` counts it,
 frame                                            no record
-integration start with no free pair              dropped, ``DROPPED`` counts it, its frames drain nowhere
+integration start with no free pair              dropped, ``DROPPED`` counts it, its frames drain nowhere and
+                                                 none counts in ``DISCARDED``
 start tag and phase change on one word           one window end
-frame end and phase change on one word           one window end
+phase change on a frame's first word             one window end
 start tag on a packet word or gap                ignored
 start tag less than 8 words after a start        ignored
 link reset during a record, reply in the FIFO    both dropped, ``LINK_DROPS`` counts each
@@ -179,6 +180,8 @@ clear of ``DISCARDED`` and a discarded frame     cannot meet, because the frame 
 clear and a rejected readback in one word        cannot meet, because a word holds one packet
 clear of a counter at 0xFFFF                     reads 0 (or that word's events) and counts on from there
 readback in the word after a clear               returns the value after the clear
+readback of a counter in the word of one of its  returns the value before that event
+events
 write to ``ID`` (0xE) or to 0xF                  ignored
 core reset and a clear                           the reset wins, and the counter reads 0
 core reset during a record                       valid falls at once, the receiver waits for a first word
