@@ -197,10 +197,10 @@ Bank 0 of every band forms pair 0, and bank 1 of every band forms pair 1. Each p
 start. If no pair is free the integration is dropped and counted, and its frames drain nowhere.
 A pair becomes full when the drain of its integration's last frame ends, or, when that frame was
 discarded, when its drain would have ended. Full pairs are read out in the order in which they became
-full, and a pair is free again once its last word is in the crossing FIFO. A pair that holds an unread
-integration is therefore never written. An integration with no band enabled takes a pair and gives no
-record. The read-out takes that pair in its turn, after the replies waiting then, and frees it at
-once.
+full, and a pair is free again once its last word is in the crossing FIFO, even with replies waiting.
+A pair that holds an unread integration is therefore never written. An integration with no band
+enabled takes a pair and gives no record. The read-out takes that pair in its turn, after the replies
+waiting then, and frees it at once.
 
 With N = 8 and ``east_spec_ready`` held high, the read-out of one integration (four records of
 2W + 1 words, 220 link words) takes about 2.3 us, against at least 8 x 128 - 57 = 967 core cycles
@@ -317,10 +317,10 @@ pointer to the read pointer, which the link reset leaves as it was.
 ``LINK_DROPS`` grows in the first ``core_clk`` cycle after the link reset has ended in the core
 domain, by the number of records (spectra records and readback replies) that the core side had begun
 to write and that were not fully accepted on the east port when ``link_rst_n`` fell, together with
-every record of the pair whose read-out had begun. That pair is freed, and the read-out resumes with the
-next full pair once the link reset has ended in the core domain. A record that the core side begins
-in the three core cycles after ``link_rst_n`` falls may be among those dropped. Replies still in the
-readback queue are kept. Correlation and integration are not disturbed.
+the records of the pair being read that the read-out had not yet begun. That pair is freed, and the
+read-out resumes with the next full pair once the link reset has ended in the core domain. A record
+that the core side begins in the three core cycles after ``link_rst_n`` falls may be among those
+dropped. Replies still in the readback queue are kept. Correlation and integration are not disturbed.
 
 No port accepts or presents a transfer while the logic behind it is in reset. West words are ignored
 while the core domain is in reset, ``east_count_valid`` is low, ``east_spec_valid`` is low while
