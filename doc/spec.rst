@@ -221,9 +221,10 @@ Configuration
 
 Configuration packets write staged registers, and a readback returns a staged value or a status
 counter as it stands when the packet is taken. At an integration start at word ``s`` the whole staged
-setting comes into force if no write came in the 127 words before ``s``, that is, if the latest write
-was at a word ``w`` with ``s - w >= 128``. Otherwise the setting in force stays as it was, and the
-staged values wait for a later start that meets the rule.
+setting, as it stood before word ``s``, comes into force if no write came in the 127 words before
+``s``, that is, if the latest earlier write was at a word ``w`` with ``s - w >= 128``. Otherwise the
+setting in force stays as it was, and the staged values wait for a later start that meets the rule.
+A write in word ``s`` itself waits for a later start in either case.
 
 A whole integration therefore uses one setting, and a burst of writes takes effect together. The
 band enables are stored with the pair at each integration start, and the read-out of that pair uses
