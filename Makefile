@@ -6,3 +6,4 @@ include flow/flow.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/formal.mk
+include mk/reset_capture.mk
