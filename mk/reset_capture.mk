@@ -1,17 +1,16 @@
 # Link reset assertion into the read pointer: the structural check and the FIFO simulation, each
 # with release 2.0's FIFO as its failing case; the repository's Makefile includes this file
 
-RELEASE_2_0_COMMIT := ff11dc0ef4a94815bf6ac3a72c8e768c8a7709de
 RELEASE_2_0_FIFO = $(1)/acs_async_fifo_2_0.sv
 
 CI_STEPS += reset-capture reset-capture-case fifo-reset-edge fifo-reset-edge-case
 
 .PHONY: reset-capture reset-capture-case fifo-reset-edge fifo-reset-edge-case
 
-# $(1) folder; the file comes from git at run time, so the case needs the history of a full clone
+# $(1) folder; release 2.0's FIFO is the current file with that release's link read patched back in
 define release_2_0_fifo
 	mkdir -p $(1)
-	git show $(RELEASE_2_0_COMMIT):rtl/acs_async_fifo.sv > $(call RELEASE_2_0_FIFO,$(1))
+	patch --quiet -F0 -o - rtl/acs_async_fifo.sv < tests/cases/fifo_read_pointer_on_accept.patch > $(call RELEASE_2_0_FIFO,$(1))
 endef
 
 reset-capture:

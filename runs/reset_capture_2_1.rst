@@ -15,8 +15,10 @@ reset clears. The pointers add ``taken`` at the next edge, so no flop of the poi
 clear while it spreads. Only ``taken`` can still catch it, and either value is a state of the FIFO:
 at 1 the word counts as accepted, at 0 it stays unread and is dropped by the flush.
 
-We added two checks, each with release 2.0's FIFO (``git show ff11dc0:rtl/acs_async_fifo.sv``,
-written into the build folder at run time) as its failing case. Both run in CI.
+We added two checks, each with release 2.0's FIFO as its failing case. The case writes that file
+into the build folder at run time, from the current FIFO and the patch
+``tests/cases/fifo_read_pointer_on_accept.patch``, and the result equals the file of commit ff11dc0
+byte for byte. Both checks and both cases run in CI.
 
 Checks
 ------
