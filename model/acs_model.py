@@ -312,21 +312,34 @@ def link_readout(start_edge, words):
     return start_edge + 2 * words + 16
 
 
+def link_accepted(start_edge, records, record_words):
+    # edge by which each record of a read-out has been taken on the east port
+    return [start_edge + 2 * (index + 1) * record_words + 16 for index in range(records)]
+
+
 class Readout:
-    def __init__(self, lags, readout):
+    def __init__(self, lags, readout, accepted):
         self.lags = lags
         self.readout = readout
+        self.accepted = accepted
         self.state = ["free"] * PAIRS
         self.banks = [Bank(lags) for _ in range(PAIRS)]
         self.full = deque()
         self.reading = None
+        self.reading_edge = 0
         self.boundaries = set()
         self.free_edge = 0
         self.resume_edge = 0
         self.queue = deque()
+        # records read out, with the edge of their pair's read-out and the edge by which they are accepted
+        self.sent = []
+
+    @property
+    def record_link_words(self):
+        return 2 * (self.lags + 3) + 1
 
     def record_words(self, records):
-        return len(records) * (2 * (self.lags + 3) + 1)
+        return len(records) * self.record_link_words
 
     def update(self, edge):
         if self.reading is not None and edge >= self.free_edge:
@@ -337,8 +350,12 @@ class Readout:
             self.state[pair] = "reading"
             self.free_edge = self.readout(edge, self.record_words(records))
             self.reading = (pair, records)
+            self.reading_edge = edge
             span = self.free_edge - edge
             self.boundaries = {edge + (j * span) // len(records) for j in range(len(records))}
+            accepted = self.accepted(edge, len(records), self.record_link_words)
+            self.sent = [entry for entry in self.sent if entry[2] > edge - 1000]
+            self.sent.extend((record, edge, done) for record, done in zip(records, accepted))
 
         # Replies leave while the read-out is idle or between records
         if self.reading is None or edge in self.boundaries:
@@ -355,14 +372,16 @@ class Readout:
         self.state[pair] = "full"
         self.full.append((pair, full_edge, records))
 
-    def link_reset(self, edge, resume_edge):
-        dropped = []
-        if self.reading is not None:
-            pair, dropped = self.reading
-            self.state[pair] = "free"
+    def link_reset(self, edge, resume_edge, down_edge):
+        # The pair in read-out when link_rst_n fell is freed. A pair that the model took after that
+        # edge would only be taken once the link is up, so it reads on.
+        if self.reading is not None and self.reading_edge <= down_edge:
+            self.state[self.reading[0]] = "free"
             self.reading = None
-            for record in dropped:
-                record.link_dropped = True
+        dropped = [record for record, taken, done in self.sent if taken <= down_edge < done]
+        self.sent = [entry for entry in self.sent if entry[1] > down_edge]
+        for record in dropped:
+            record.link_dropped = True
         self.resume_edge = max(edge, resume_edge)
         return dropped
 
@@ -370,9 +389,10 @@ class Readout:
 # Core
 
 class Core:
-    def __init__(self, lags=32, readout=link_readout):
+    def __init__(self, lags=32, readout=link_readout, accepted=link_accepted):
         self.lags = lags
         self.readout_function = readout
+        self.accepted_function = accepted
         self.core_reset()
 
     @property
@@ -388,7 +408,7 @@ class Core:
         self.config = Configuration(self.lags)
         self.filter = BandFilter()
         self.correlator = Correlator(self.lags)
-        self.readout = Readout(self.lags, self.readout_function)
+        self.readout = Readout(self.lags, self.readout_function, self.accepted_function)
         self.phase = 0
         self.window = None
         self.current = None
@@ -563,10 +583,13 @@ class Core:
 
     # Link reset seen in the core domain
 
-    def link_reset(self, edge_seen=None, dropped=None, resume_edge=None):
-        """Drop the pair in read-out. LINK_DROPS grows by 'dropped' when given (the bench knows
-        which records were begun and not accepted), otherwise by the pair's record count."""
-        edge = self.cycle if edge_seen is None else edge_seen
-        records = self.readout.link_reset(edge, edge if resume_edge is None else resume_edge)
-        self.config.count(LINK_DROPS, len(records) if dropped is None else dropped)
+    def link_reset(self, down_edge=None, replies=0, resume_edge=None):
+        """A link reset whose end the core side takes in this word, after link_rst_n fell in the word
+        'down_edge' (by default this one). LINK_DROPS grows by the records of the pair in read-out
+        not yet begun and by every record begun and not fully accepted by then, together with
+        'replies', the replies then in the FIFO or its write register, which the model does not follow."""
+        edge = self.cycle
+        down = edge if down_edge is None else down_edge
+        records = self.readout.link_reset(edge, edge if resume_edge is None else resume_edge, down)
+        self.config.count(LINK_DROPS, len(records) + replies)
         return records

@@ -443,14 +443,52 @@ def test_clear_and_discard():
 
 def test_link_drops_added_in_clear_word():
     core = Core()
-    core.link_reset(dropped=5)
+    core.link_reset(replies=5)
     readback(core, LINK_DROPS)
     write(core, LINK_DROPS, 0x12345)
-    core.link_reset(dropped=3)
+    core.link_reset(replies=3)
     readback(core, LINK_DROPS)
     write(core, LINK_DROPS, 0)
     readback(core, LINK_DROPS)
     assert [value for _, value, _ in core.replies] == [5, 3, 0]
+
+
+# LINK_DROPS (release 2.1)
+
+def test_link_reset_leaves_accepted_records_out():
+    # Integration 0 is read out from 1,096 and its four records are taken by 1,254, 1,396, 1,538
+    # and 1,680. link_rst_n falls at 1,300 and at 1,253, and the core side counts at 1,315.
+    values = []
+    for down in (1300, 1253):
+        core = Core()
+        start_tag(core)
+        until(core, 1315)
+        dropped = core.link_reset(down_edge=down, replies=2)
+        readback(core, LINK_DROPS)
+        values.append(core.replies[-1][1])
+        assert all(record.link_dropped for record in dropped)
+    assert values == [3 + 2, 4 + 2], values
+
+
+def test_link_reset_counts_records_of_a_released_pair():
+    # The pair is free 100 edges into its read-out, while its last three records are still on their
+    # way to the port. The next integration's pair is not yet full, so nothing else is dropped.
+    core = Core(readout=lambda start, words: start + 100)
+    start_tag(core)
+    until(core, 1300)
+    assert core.readout.reading is None and core.readout.state[0] == "free"
+    dropped = core.link_reset(down_edge=1290)
+    assert [record.band for record in dropped] == [1, 2, 3] and core.status["LINK_DROPS"] == 3
+
+
+def test_link_reset_leaves_a_pair_taken_after_the_fall():
+    # Integration 1's pair is taken at 2,120, after link_rst_n fell at 2,110, so it is read on
+    core = Core(readout=lambda start, words: start + 100)
+    start_tag(core)
+    until(core, 2125)
+    dropped = core.link_reset(down_edge=2110)
+    assert core.readout.reading is not None and core.readout.reading_edge == 2120
+    assert dropped == [] and core.status["LINK_DROPS"] == 0
 
 
 def test_rejected_readback_next_to_clear():

@@ -13,8 +13,8 @@ module acs_core_tb;
   localparam real LINK_PHASE = 1.3;
   localparam real READY_DELAY = 3.0;
   localparam real RESET_SETTLE = 0.5;
-  localparam int FIFO_WORDS = 16;
-  localparam int PAIR_FREE_STALL = 100;
+  localparam int MAX_LINK_RESETS = 256;
+  localparam int MAX_DEFERRED = 16;
   localparam int FIRST_WRITE_EDGE = 7;
   localparam int CROSSING_EDGES = 4;
   localparam string VECTOR_DIR = "tb/vectors/";
@@ -111,6 +111,7 @@ module acs_core_tb;
 
   // expected replies, indexed by reply number
   logic [63:0] reply_expected [MAX_RECORDS];
+  int reply_resets_before [MAX_RECORDS];
   int reply_total;
 
   // segment bounds: one segment per core reset
@@ -159,18 +160,29 @@ module acs_core_tb;
   int reply_index;
   logic link_skip_spectra;
   logic link_skip_replies;
-  int link_drops_least;
-  int link_drops_most;
-  int pair_counted_at;
-  int delivered_in_integration;
-  int delivered_record_index;
   int link_words_taken;
-  int ready_low_edges;
   int records_received;
   int replies_received;
   int records_cut;
   int records_dropped_by_link;
   int replies_dropped_by_link;
+
+  // Records and replies dropped by each link reset of the segment. A gap that is seen after two or
+  // more resets is one group, and each of its resets holds the group's bounds and count.
+  int record_gap_first;
+  int reply_gap_first;
+  int record_group_first [MAX_LINK_RESETS];
+  int record_group_last [MAX_LINK_RESETS];
+  int record_group_count [MAX_LINK_RESETS];
+  int reply_group_first [MAX_LINK_RESETS];
+  int reply_group_last [MAX_LINK_RESETS];
+  int reply_group_count [MAX_LINK_RESETS];
+
+  // LINK_DROPS replies that wait for the records after a link reset
+  int deferred_total;
+  int deferred_reply [MAX_DEFERRED];
+  int deferred_resets [MAX_DEFERRED];
+  int deferred_value [MAX_DEFERRED];
 
   // throughput figure
   longint samples_delivered;
@@ -334,8 +346,13 @@ module acs_core_tb;
         end
         segment_reply_start[segment_total] = reply_total;
         segment_total++;
+      end else if (value[63:60] == KIND_WORD) begin
+        if (reply_total > 0) begin
+          reply_resets_before[reply_total - 1] = int'(value[31:0]);
+        end
       end else begin
         reply_expected[reply_total] = value;
+        reply_resets_before[reply_total] = 0;
         reply_total++;
       end
     end
@@ -362,6 +379,12 @@ module acs_core_tb;
         end
       end
     end
+    if (current_segment >= 0) begin
+      settle_link_drops(segment_record_end[current_segment] - spectra_index);
+      if (deferred_total > 0) begin
+        fail($sformatf("core reset with %0d LINK_DROPS replies unchecked", deferred_total));
+      end
+    end
     current_segment++;
     if (current_segment >= segment_total) begin
       fail("core reset without an expected segment");
@@ -369,13 +392,11 @@ module acs_core_tb;
       spectra_index = segment_record_start[current_segment];
       reply_index = segment_reply_start[current_segment];
     end
-    link_drops_least = 0;
-    link_drops_most = 0;
-    delivered_in_integration = 0;
-    delivered_record_index = -1;
-    pair_counted_at = -1;
     link_skip_spectra = 1'b0;
     link_skip_replies = 1'b0;
+    record_gap_first = -1;
+    reply_gap_first = -1;
+    deferred_total = 0;
     count_held = 1'b0;
     link_resets_in_segment = 0;
     reset_since_record_start = 1'b1;
@@ -401,10 +422,24 @@ module acs_core_tb;
 
     // a link reset that comes with a core reset drops nothing beyond what the core reset clears
     if (core_rst_n) begin
+      if (link_resets_in_segment >= MAX_LINK_RESETS) begin
+        fail($sformatf("more than %0d link resets in one segment", MAX_LINK_RESETS));
+      end else begin
+        record_group_last[link_resets_in_segment] = -1;
+        reply_group_last[link_resets_in_segment] = -1;
+        if (!link_skip_spectra) begin
+          record_gap_first = link_resets_in_segment;
+        end
+        if (!link_skip_replies) begin
+          reply_gap_first = link_resets_in_segment;
+        end
+        link_resets_in_segment++;
+      end
       link_skip_spectra = 1'b1;
       link_skip_replies = 1'b1;
-      link_resets_in_segment++;
-      count_pair_in_readout();
+      if (verbose && record_open && !reset_since_record_start) begin
+        $display("note: %s: link reset with %0d words of record %h taken", where_now(), record_fill, record_buffer[0]);
+      end
     end
     reset_since_record_start = 1'b1;
     reset_since_waiting = 1'b1;
@@ -414,42 +449,113 @@ module acs_core_tb;
     end
   end
 
-  // Records of the pair in read-out that were already delivered also count as dropped. The pair is
-  // surely still in read-out while more than a FIFO's worth of its words is outstanding, and may be
-  // so when fewer are.
-  task automatic count_pair_in_readout();
-    int records_left;
-    int words_left;
-    int index;
-    if (current_segment < 0 || delivered_record_index < 0 || record_last_of_integration[delivered_record_index]
-        || pair_counted_at == delivered_record_index) begin
+  // A gap in the records or replies, seen at the first arrival after one or more link resets
+  task automatic close_gap(input logic replies, input int count);
+    int first;
+    first = replies ? reply_gap_first : record_gap_first;
+    if (first < 0) begin
       return;
     end
-    if (record_open && record_buffer[0][31:30] == 2'b01 && record_buffer[0][23:8] != vectors[record_entry[delivered_record_index]][23:8]) begin
-      return;
-    end
-    records_left = 0;
-    index = delivered_record_index + 1;
-    while (index < segment_record_end[current_segment]) begin
-      records_left++;
-      if (record_last_of_integration[index]) begin
-        break;
+    for (int i = first; i < link_resets_in_segment; i++) begin
+      if (replies) begin
+        reply_group_first[i] = first;
+        reply_group_last[i] = link_resets_in_segment - 1;
+        reply_group_count[i] = count;
+      end else begin
+        record_group_first[i] = first;
+        record_group_last[i] = link_resets_in_segment - 1;
+        record_group_count[i] = count;
       end
-      index++;
     end
-    words_left = records_left * (record_data_words + 1);
-    if (record_open && record_buffer[0][31:30] == 2'b01) begin
-      words_left -= record_fill;
+    if (replies) begin
+      reply_gap_first = -1;
+    end else begin
+      record_gap_first = -1;
     end
-    // After a long stall with no more than a FIFO's worth outstanding, the last word is surely in
-    // the FIFO and the pair already free.
-    if (words_left > FIFO_WORDS + 2) begin
-      link_drops_least += delivered_in_integration;
+  endtask
+
+  // LINK_DROPS after the first 'resets' link resets of the segment, as a range. It is exact unless
+  // one gap follows resets on both sides of that number, since the port does not show which of them
+  // dropped what. A gap not yet seen leaves the result unknown, or with 'open_most' of 0 or more,
+  // allows up to that many records.
+  function automatic logic link_drops_range(input int resets, input int open_most, output int least, output int most);
+    logic open_counted;
+    least = 0;
+    most = 0;
+    open_counted = 1'b0;
+    for (int i = 0; i < resets; i++) begin
+      if (reply_group_last[i] < 0) begin
+        return 1'b0;
+      end
+      if (reply_group_first[i] == i) begin
+        most += reply_group_count[i];
+        if (reply_group_last[i] < resets) begin
+          least += reply_group_count[i];
+        end
+      end
+      if (record_group_last[i] < 0) begin
+        if (open_most < 0) begin
+          return 1'b0;
+        end
+        if (!open_counted) begin
+          most += open_most;
+          open_counted = 1'b1;
+        end
+      end else if (record_group_first[i] == i) begin
+        most += record_group_count[i];
+        if (record_group_last[i] < resets) begin
+          least += record_group_count[i];
+        end
+      end
     end
-    if (words_left > FIFO_WORDS || ready_low_edges < PAIR_FREE_STALL) begin
-      link_drops_most += delivered_in_integration;
+    return 1'b1;
+  endfunction
+
+  task automatic check_link_drops(input int number, input int resets, input int value, input int open_most);
+    int least;
+    int most;
+    if (resets > link_resets_in_segment) begin
+      fail($sformatf("reply %0d: LINK_DROPS read after %0d link resets, the bench has seen %0d", number, resets, link_resets_in_segment));
+      return;
     end
-    pair_counted_at = delivered_record_index;
+    if (!link_drops_range(resets, open_most, least, most)) begin
+      if (deferred_total >= MAX_DEFERRED) begin
+        fail($sformatf("reply %0d: more than %0d LINK_DROPS replies wait for the records after a link reset", number, MAX_DEFERRED));
+        return;
+      end
+      deferred_reply[deferred_total] = number;
+      deferred_resets[deferred_total] = resets;
+      deferred_value[deferred_total] = value;
+      deferred_total++;
+      return;
+    end
+    if (value < least || value > most) begin
+      fail($sformatf("reply %0d: LINK_DROPS expected %0d%s, seen %0d, counting the records and replies that the %0d link resets before its request dropped",
+                     number, least, (most > least) ? $sformatf(" to %0d", most) : "", value, resets));
+    end else if (most > least) begin
+      $display("note: %s: reply %0d: LINK_DROPS reads %0d, where one gap of %0d to %0d records and replies spans its request",
+               where_now(), number, value, least, most);
+    end
+  endtask
+
+  // Checks that waited for a gap. With 'open_most' of 0 or more, a gap that was never seen allows
+  // up to that many records.
+  task automatic settle_link_drops(input int open_most);
+    int kept;
+    int least;
+    int most;
+    kept = 0;
+    for (int i = 0; i < deferred_total; i++) begin
+      if (link_drops_range(deferred_resets[i], open_most, least, most)) begin
+        check_link_drops(deferred_reply[i], deferred_resets[i], deferred_value[i], open_most);
+      end else begin
+        deferred_reply[kept] = deferred_reply[i];
+        deferred_resets[kept] = deferred_resets[i];
+        deferred_value[kept] = deferred_value[i];
+        kept++;
+      end
+    end
+    deferred_total = kept;
   endtask
 
   always @(posedge link_rst_n) begin
@@ -586,8 +692,7 @@ module acs_core_tb;
         $display("note: %s: link reset dropped %0d replies", where_now(), found - reply_index);
       end
       replies_dropped_by_link += found - reply_index;
-      link_drops_least += found - reply_index;
-      link_drops_most += found - reply_index;
+      close_gap(1'b1, found - reply_index);
       reply_index = found;
     end
 
@@ -596,18 +701,11 @@ module acs_core_tb;
       return;
     end
 
+    // LINK_DROPS in a segment whose count the bench keeps itself
     expected = reply_expected[reply_index][31:0];
-    if (reply_expected[reply_index][33]) begin
-      if (word[31:19] == expected[31:19] && int'(word[18:0]) >= link_drops_least && int'(word[18:0]) <= link_drops_most) begin
-        expected[18:0] = word[18:0];
-        $display("note: %s: LINK_DROPS reads %0d, the specification's rule allows %0d to %0d",
-                 where_now(), word[18:0], link_drops_least, link_drops_most);
-      end else begin
-        fail($sformatf("reply %0d: LINK_DROPS expected %0d to %0d, seen reply %h",
-                       reply_index, link_drops_least, link_drops_most, word));
-        reply_index++;
-        return;
-      end
+    if (reply_expected[reply_index][33] && word[31:19] == expected[31:19]) begin
+      check_link_drops(reply_index, reply_resets_before[reply_index], int'(word[18:0]), -1);
+      expected = word;
     end
     if (word != expected) begin
       fail($sformatf("reply %0d: expected %h (register %h value %h), seen %h",
@@ -661,8 +759,8 @@ module acs_core_tb;
         $display("note: %s: link reset dropped %0d spectra record(s)", where_now(), found - spectra_index);
       end
       records_dropped_by_link += found - spectra_index;
-      link_drops_least += found - spectra_index;
-      link_drops_most += found - spectra_index;
+      close_gap(1'b0, found - spectra_index);
+      settle_link_drops(-1);
       spectra_index = found;
     end
 
@@ -697,12 +795,6 @@ module acs_core_tb;
                        reply_index, reply_expected[reply_index][31:0], spectra_index));
       end
     end
-
-    if (record_first_of_integration[spectra_index]) begin
-      delivered_in_integration = 0;
-    end
-    delivered_in_integration++;
-    delivered_record_index = spectra_index;
 
     if (record_last_of_integration[spectra_index]) begin
       samples_delivered += 8 * longint'(record_integration_words[spectra_index]);
@@ -792,11 +884,6 @@ module acs_core_tb;
       if (core_rst_n && east_spec_valid && east_spec_ready && (!first_write_passed || link_edges_since_first_write < CROSSING_EDGES)) begin
         fail($sformatf("spectra word %h taken at link edge %0d after core_clk edge %0d, the seventh after core_rst_n rose, where the FIFO can first be written; a word needs four link edges to cross",
                        east_spec_data, first_write_passed ? link_edges_since_first_write : 0, first_write_edge));
-      end
-      if (east_spec_ready) begin
-        ready_low_edges = 0;
-      end else begin
-        ready_low_edges++;
       end
       spec_waiting = east_spec_valid && !east_spec_ready;
       spec_waiting_data = east_spec_data;
@@ -893,13 +980,10 @@ module acs_core_tb;
     reply_index = 0;
     link_skip_spectra = 1'b0;
     link_skip_replies = 1'b0;
-    link_drops_least = 0;
-    link_drops_most = 0;
-    pair_counted_at = -1;
-    delivered_in_integration = 0;
-    delivered_record_index = -1;
+    record_gap_first = -1;
+    reply_gap_first = -1;
+    deferred_total = 0;
     link_words_taken = 0;
-    ready_low_edges = 0;
     records_received = 0;
     replies_received = 0;
     records_cut = 0;
@@ -995,6 +1079,12 @@ module acs_core_tb;
     end
 
     // everything expected has arrived
+    if (current_segment >= 0 && current_segment < segment_total) begin
+      settle_link_drops(segment_record_end[current_segment] - spectra_index);
+    end
+    if (deferred_total > 0) begin
+      fail($sformatf("run ended with %0d LINK_DROPS replies unchecked", deferred_total));
+    end
     if (count_index < count_length) begin
       fail($sformatf("run ended with %0d of %0d count windows seen", count_index, count_length));
     end

@@ -58,9 +58,27 @@ LINK_PHASE = 1.3
 LINK_WORDS_PER_CORE_CYCLE = CORE_PERIOD / LINK_PERIOD
 
 # Core cycles from a pair becoming full to its first word on the port, as measured on the RTL. Only
-# the margins that keep pair decisions and the end of a run clear of the read-out depend on it.
+# the margins that keep pair decisions and the end of a run clear of the read-out, and the time at
+# which a record is taken while the receiver is not always ready, depend on it.
 LINK_START = 15
 MIN_RESET_NS = 80.0
+
+# With an empty FIFO and the receiver ready, the first word of a read-out is taken at the first link
+# edge at least this long after the core_clk edge at which its pair is taken (measured on the RTL
+# between 124.1 and 127.1 ns)
+FIRST_WORD_NS = 125.6
+
+
+def link_word_ns(edge, words):
+    # link edge that takes word 'words' of a read-out whose pair is taken at core_clk edge 'edge'
+    first = (edge + 0.5) * CORE_PERIOD + FIRST_WORD_NS
+    first = LINK_PHASE + LINK_PERIOD * math.ceil((first - LINK_PHASE) / LINK_PERIOD)
+    return first + LINK_PERIOD * (words - 1)
+
+
+def edge_time(ns):
+    # a time in core_clk edges, so that edge k is at k
+    return ns / CORE_PERIOD - 0.5
 
 SAMPLE_RATE = 1.064e9
 TONES = ((97.0e6, 1.5), (212.0e6, 1.1), (301.0e6, 1.3), (428.0e6, 0.9))
@@ -87,7 +105,7 @@ class Segment:
     def __init__(self, scenario, base):
         self.base = base
         self.end = None
-        self.core = Core(lags=LAGS, readout=self.readout)
+        self.core = Core(lags=LAGS, readout=self.readout, accepted=self.accepted)
         self.scenario = scenario
         self.readouts = []
         self.idle_requests = set()
@@ -97,6 +115,12 @@ class Segment:
         # every reply but those in dropped_requests is marked as one that no link reset drops
         self.exact_link_drops = False
         self.dropped_requests = set()
+        # link resets alone, by the word in which the core side counts them and whether that word is sure
+        self.link_resets = []
+        # read-outs, by the edge of their pair's take, whose words are timed to the link edge
+        self.link_timed = set()
+        # core cycles between a start and the estimated end of a read-out that it depends on
+        self.pair_margin = 100
 
     def readout(self, edge, words):
         # the pair is free once its last word is in the crossing FIFO
@@ -110,6 +134,30 @@ class Segment:
         pair = self.core.readout.state.index("reading")
         self.readouts.append((pair, cycle + 6 - self.base))
         return cycle + 6 - self.base
+
+    def accepted(self, edge, records, record_words):
+        """Time, in core_clk edges from the segment's base, at which the port takes the last word of
+        each record of a read-out whose pair is taken at 'edge', with nothing ahead of it in the FIFO.
+        With the receiver ready throughout, it is the time of the link edge, else the core cycle
+        from the same estimate as readout()."""
+        words = [(index + 1) * record_words for index in range(records)]
+        if not words:
+            return []
+        start = self.base + edge
+        end = link_word_ns(start, words[-1]) / CORE_PERIOD + 2
+        if all(self.scenario.ready_at(cycle) for cycle in range(start, math.ceil(end))):
+            self.link_timed.add(edge)
+            return [edge_time(link_word_ns(start, count)) - self.base for count in words]
+        cycle = start + LINK_START
+        accepted = 0.0
+        taken = []
+        for count in words:
+            while accepted < count:
+                if self.scenario.ready_at(cycle):
+                    accepted += LINK_WORDS_PER_CORE_CYCLE
+                cycle += 1
+            taken.append(cycle - 1 - self.base)
+        return taken
 
 
 class Scenario:
@@ -127,7 +175,7 @@ class Scenario:
         self.test_mode = 0
         self.ready_function = ready if ready is not None else (lambda cycle: 1)
         self.repeat = None
-        # LINK_DROPS additions of the model, by the word in which the core side counts them
+        # link resets that the model counts, by the word in which the core side counts them
         self.link_counts = {}
         self.counted_drops = []
 
@@ -175,7 +223,18 @@ class Scenario:
             self.core.step(valid, packet, tag, sample)
             if index in self.link_counts:
                 # after the word's packet, so that a clear in the same word keeps the records added
-                self.counted_drops.append(self.core.link_reset(dropped=self.link_counts.pop(index)))
+                down, replies = self.link_counts.pop(index)
+                down -= self.segment.base
+                self.check_accept_margin(down)
+                self.counted_drops.append(self.core.link_reset(down_edge=down, replies=replies))
+
+    def check_accept_margin(self, down):
+        # The count must not hang on the estimate of when a record is taken on the port. A link edge
+        # is known to within 1.5 ns, a core cycle from the word count to within a few cycles.
+        for record, taken, done in self.core.readout.sent:
+            if taken <= down:
+                margin = 0.4 if taken in self.segment.link_timed else 3
+                assert abs(done - down) >= margin, (self.name, "link reset next to a record end", self.segment.base + down)
 
     def next_codes(self):
         t = (self.signal_time + np.arange(8)) / SAMPLE_RATE
@@ -275,27 +334,33 @@ class Scenario:
         self.segment = Segment(self, base)
         self.segments.append(self.segment)
 
+    def release_word(self, offset, length_ns):
+        """Word that the core takes at the second core_clk edge after link_rst_n rises, for a reset on
+        the next word, and whether the rise is clear of a core edge"""
+        _, _, released = self.reset_times(offset, length_ns)
+        position = released / CORE_PERIOD - 0.5
+        fraction = position - math.floor(position)
+        return math.floor(position) + 2, 0.15 < fraction < 0.85
+
     def link_reset(self, length_ns=MIN_RESET_NS, offset=0.5, hold=None):
         offset_code, _, _ = self.reset_times(offset, length_ns)
+        self.segment.link_resets.append(self.release_word(offset, length_ns))
         self.pending_command = (COMMAND_LINK, offset_code, int(round(length_ns * 10)))
         if hold is not None:
             self.hold_ready = int(hold)
 
-    def counted_link_reset(self, dropped, offset=0.5, length_ns=MIN_RESET_NS, hold=False):
-        """A link reset on the next word. The core side takes it as ended at the second core_clk
-        edge after link_rst_n rises (specification, Resets), and LINK_DROPS grows by 'dropped' in
-        the word taken at that edge, which is returned."""
-        while True:
-            _, _, released = self.reset_times(offset, length_ns)
-            position = released / CORE_PERIOD - 0.5
-            fraction = position - math.floor(position)
-            if 0.15 < fraction < 0.85:
-                break
+    def counted_link_reset(self, replies=0, offset=0.5, length_ns=MIN_RESET_NS, hold=False):
+        """A link reset on the next word that the model counts. The core side takes it as ended at the
+        second core_clk edge after link_rst_n rises (specification, Resets), and LINK_DROPS grows in
+        the word taken at that edge, which is returned. 'replies' is the number of replies then in the
+        FIFO, which the model does not follow."""
+        while not self.release_word(offset, length_ns)[1]:
             offset += 0.05
         assert offset < 1.0
-        counted = math.floor(position) + 2
+        counted = self.release_word(offset, length_ns)[0]
+        _, asserted, _ = self.reset_times(offset, length_ns)
+        self.link_counts[counted] = (edge_time(asserted), replies)
         self.link_reset(offset=offset, length_ns=length_ns, hold=hold)
-        self.link_counts[counted] = dropped
         return counted
 
     def reopen(self):
@@ -411,6 +476,12 @@ class Scenario:
                 if request in segment.idle_requests and following and records[following[0]].full_edge - request > 30:
                     entry |= (1 << 34) | ((record_number + following[0]) << 40)
                 replies.append(entry)
+
+                # the bench's own count for LINK_DROPS takes the link resets counted before the request
+                if flag:
+                    assert all(abs(word - requested) > (2 if sure else 3) for word, sure in segment.link_resets), \
+                        (self.name, "LINK_DROPS read next to a link reset's count", requested)
+                    replies.append((KIND_WORD << 60) | sum(1 for word, _ in segment.link_resets if word < requested))
             record_number += written
         return counts, spectra, replies
 
@@ -532,7 +603,7 @@ def state_words(record):
     }
 
 
-def check_pair_margins(scenario, margin=100):
+def check_pair_margins(scenario):
     # A start must stay clear of the estimated end of every read-out that could change its pair, which
     # is one of a pair at or below the pair it takes, or any when it finds no pair.
     for segment in scenario.segments:
@@ -540,7 +611,7 @@ def check_pair_margins(scenario, margin=100):
             for pair, free in segment.readouts:
                 if integration.pair is not None and pair > integration.pair:
                     continue
-                assert abs(integration.start_edge - free) > margin, (scenario.name, integration.as_dict(), pair, free)
+                assert abs(integration.start_edge - free) > segment.pair_margin, (scenario.name, integration.as_dict(), pair, free)
 
 
 # Scenarios
@@ -986,6 +1057,11 @@ def reset_link():
     scenario.link_reset(offset=0.37)
     scenario.signal(1)
 
+    # LINK_DROPS read while the records after that reset are still to come. The next record comes
+    # only after the second reset, so the bench cannot tell which of the two dropped them.
+    scenario.signal(30)
+    scenario.read(LINK_DROPS)
+
     # second read-out: a readback during the record, the port stalled near the record's end, then a
     # link reset with the reply in the FIFO behind it
     full = start + 2 * 8 * FRAME - 1 + DRAIN
@@ -1016,6 +1092,8 @@ def reset_link():
     scenario.ready_function = low_between((stall, stall + 200), (last_stall, last_stall + 200))
     scenario.signal_until(last_stall + 150)
     scenario.link_reset(offset=0.45, hold=True)
+    scenario.signal(30)
+    scenario.read(LINK_DROPS)
     scenario.signal_until(start + 6 * 8 * FRAME + 300)
     status_readbacks(scenario)
     scenario.signal(300)
@@ -1297,7 +1375,7 @@ def status_clear_cases(scenario):
     assert reading is not None and [record.band for record in reading[1]] == [0, 2]
     assert [record.band for record in core.readout.full[0][2]] == [0, 1, 2, 3]
     scenario.signal(60)
-    counted = scenario.counted_link_reset(2, offset=0.3)
+    counted = scenario.counted_link_reset(offset=0.3)
     scenario.signal_until(counted)
     scenario.write(LINK_DROPS, 0x2AAAA)
     scenario.read(LINK_DROPS)
