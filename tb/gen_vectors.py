@@ -912,12 +912,15 @@ def tags():
 
 
 def trickle_ready(first_frame_end, frames):
-    # ready high for 7 core cycles from each frame end, which lets about five link words through
+    # Ready high for 6 core cycles, which lets about four link words through, from 0 to 5 cycles
+    # after each frame end, one cycle later each frame. The reads that follow then meet the first
+    # drain steps in every band, whatever the crossing's latency.
     def ready(cycle):
         position = cycle - first_frame_end
         if position < 0 or position >= frames * FRAME:
             return 1
-        return int(position % FRAME < 7)
+        delay = (position // FRAME) % 6
+        return int(0 <= position % FRAME - delay < 6)
     return ready
 
 
