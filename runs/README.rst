@@ -94,6 +94,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   earlier run ``rel20e``, the clock
   tree with spares, the worst path from ``drain_step[1]`` before and after, with its check summaries
   and worst paths in ``release20_*.txt``.
+- ``readout_faults_2_1.rst``: the bench cases for two read-out faults of release 2.0 (replies that
+  held a pair, ``LINK_DROPS`` counting delivered records), failing on ff11dc0 and passing on the
+  mended RTL, the bench's exact ``LINK_DROPS`` rule and the mutant draw on the mended RTL.
 
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows

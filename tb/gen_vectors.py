@@ -3,7 +3,8 @@
 
 Release 1.2 (ECO status_clear): ID reads version 2, and the runs config and saturation go on after
 their release 1.1 stimulus with the cases of the status counter clear (status_clear_cases and
-saturation_clear_cases)."""
+saturation_clear_cases). After release 2.0, backpressure and reset_link go on in the same way with
+the cases of the read-out mend (backpressure_replies and reset_link_bands)."""
 
 import argparse
 import math
@@ -67,6 +68,7 @@ MIN_RESET_NS = 80.0
 # edge at least this long after the core_clk edge at which its pair is taken (measured on the RTL
 # between 124.1 and 127.1 ns)
 FIRST_WORD_NS = 125.6
+READY_DELAY = 3.0
 
 
 def link_word_ns(edge, words):
@@ -362,6 +364,20 @@ class Scenario:
         self.link_counts[counted] = (edge_time(asserted), replies)
         self.link_reset(offset=offset, length_ns=length_ns, hold=hold)
         return counted
+
+    def link_reset_after_word(self, full, words, hold=False):
+        """A counted link reset halfway between the link edges that take word 'words' and the word after
+        it, in a read-out whose pair is full at core_clk edge 'full', with the receiver ready"""
+        fall = link_word_ns(full, words) + LINK_PERIOD / 2
+        word = math.floor(fall / CORE_PERIOD + 0.25)
+        self.signal_until(word)
+        offset = fall / CORE_PERIOD + 0.25 - word
+
+        # a longer reset, not a later one, keeps its rise clear of a core_clk edge
+        length_ns = MIN_RESET_NS
+        while not self.release_word(offset, length_ns)[1]:
+            length_ns += 1.0
+        return self.counted_link_reset(offset=offset, length_ns=length_ns, hold=hold)
 
     def reopen(self):
         # go on after finish() in the same segment
@@ -1490,8 +1506,108 @@ def saturation_clear():
     return scenario
 
 
-SCENARIOS = [workload, latency, config_clear, enables, tags, backpressure, gaps, reset_core, reset_link, reset_both,
-             link_sweep, saturation_clear]
+# After release 2.0: a link reset drops the records of the pair in read-out that the read-out had not
+# begun and every record or reply begun and not fully accepted. A record taken in full before
+# link_rst_n fell has been delivered and is not counted.
+
+def reset_link_bands():
+    """Four read-outs from the reset values, each cut by a link reset after the header and three data
+    words of one band's record. LINK_DROPS is read 20 core cycles after link_rst_n rises and then
+    cleared, and reads 4, 3, 2 and 1. Two more read-outs are cut half a link cycle before and after
+    the edge that takes the last word of the band 0 record, and read 4 and 3."""
+    scenario = reset_link()
+    scenario.reopen()
+    scenario.core_reset(link=True, offset=0.5)
+    segment = scenario.segment
+    segment.exact_link_drops = True
+    core = scenario.core
+    scenario.signal(10)
+    start = scenario.now
+    scenario.start()
+    values = []
+    cuts = [band * RECORD_LINK_WORDS + 4 for band in range(4)] + [RECORD_LINK_WORDS - 1, RECORD_LINK_WORDS]
+    for integration, words in enumerate(cuts):
+        full = start + (integration + 1) * 8 * FRAME - 1 + DRAIN
+        scenario.signal_until(full + 1)
+        readout = core.readout
+        assert readout.reading is not None and segment.base + readout.reading_edge == full
+        counted = scenario.link_reset_after_word(full, words)
+        scenario.signal_until(counted + 18)
+        scenario.read(LINK_DROPS)
+        values.append(last_value(core, LINK_DROPS))
+        scenario.write(LINK_DROPS, 0x7FFFF)
+    assert values == [4, 3, 2, 1, 4, 3], values
+    scenario.signal_until(start + 7 * 8 * FRAME + 400)
+    status_readbacks(scenario)
+    scenario.finish()
+    return scenario
+
+
+def ready_low_from(scenario, first, last):
+    # the receiver's ready low from word 'first' up to 'last', and as before elsewhere
+    earlier = scenario.ready_function
+    scenario.ready_function = lambda cycle: int(earlier(cycle) and not first <= cycle < last)
+
+
+def ready_high_from(scenario, first):
+    earlier = scenario.ready_function
+    scenario.ready_function = lambda cycle: int(cycle >= first or earlier(cycle))
+
+
+def backpressure_replies():
+    """A pair is free once its last word is in the FIFO, so replies that wait behind it with the link
+    stalled hold it no longer. Each integration gives one record. While integration A's record is
+    read out and B integrates in the other pair, 0 to 5 readbacks come after 20 words of the record
+    have been taken, the receiver stalls after 41, and 60 core cycles into the stall a start tag
+    ends B and starts C, which must take A's pair. DROPPED is read 40 cycles later, the receiver
+    is ready again 20 cycles after that, and C's record follows. C is then the next case's A."""
+    scenario = backpressure()
+    scenario.reopen()
+    scenario.core_reset(offset=0.4)
+    segment = scenario.segment
+    core = scenario.core
+    ready_high_from(scenario, segment.base)
+
+    # Pair A's last word enters the FIFO once 39 words are taken, a few cycles before the stall, so
+    # the start 60 cycles into the stall is well clear of that estimate.
+    segment.pair_margin = 40
+
+    scenario.write(BAND_ENABLE, 0x1)
+    scenario.signal(130)
+    scenario.start()
+    for readbacks in (0, 1, 2, 3, 4, 5):
+        a = core.current
+        full = segment.base + a.start_edge + 8 * FRAME - 1 + DRAIN
+        scenario.signal_until(full + 1)
+        assert core.readout.reading is not None and core.readout.reading[0] == a.pair
+
+        # readbacks in the words after the one in which the port takes word 20
+        scenario.signal_until(math.floor(link_word_ns(full, 20) / CORE_PERIOD + 0.25) + 1)
+        for address in range(readbacks):
+            scenario.read(address)
+
+        # The bench sets ready 3 ns after each link edge from the word then applied, so the stall
+        # starts with the word in force 3 ns after the edge that takes word 41
+        update = link_word_ns(full, 41) + READY_DELAY
+        stall = math.floor(update / CORE_PERIOD + 0.25)
+        ready_low_from(scenario, stall, stall + 120)
+        scenario.signal_until(stall + 60)
+        b = core.current
+        scenario.start()
+        c = core.current
+        assert b.pair != a.pair and not b.dropped and c.pair == a.pair and not c.dropped
+        scenario.signal(39)
+        scenario.read(DROPPED)
+        assert last_value(core, DROPPED) == 0
+    scenario.signal_until(segment.base + core.current.start_edge + 8 * FRAME + DRAIN + 400)
+    status_readbacks(scenario)
+    scenario.finish()
+    assert [record.seq for record in core.records] == list(range(len(core.records)))
+    return scenario
+
+
+SCENARIOS = [workload, latency, config_clear, enables, tags, backpressure_replies, gaps, reset_core, reset_link_bands,
+             reset_both, link_sweep, saturation_clear]
 
 
 def generate(verbose):
