@@ -3,7 +3,8 @@
 
 Release 1.2 (ECO status_clear): ID reads version 2, and the runs config and saturation go on after
 their release 1.1 stimulus with the cases of the status counter clear (status_clear_cases and
-saturation_clear_cases)."""
+saturation_clear_cases). After release 2.0, backpressure and reset_link go on in the same way with
+the cases of the read-out mend (backpressure_replies and reset_link_bands)."""
 
 import argparse
 import math
@@ -58,9 +59,28 @@ LINK_PHASE = 1.3
 LINK_WORDS_PER_CORE_CYCLE = CORE_PERIOD / LINK_PERIOD
 
 # Core cycles from a pair becoming full to its first word on the port, as measured on the RTL. Only
-# the margins that keep pair decisions and the end of a run clear of the read-out depend on it.
+# the margins that keep pair decisions and the end of a run clear of the read-out, and the time at
+# which a record is taken while the receiver is not always ready, depend on it.
 LINK_START = 15
 MIN_RESET_NS = 80.0
+
+# With an empty FIFO and the receiver ready, the first word of a read-out is taken at the first link
+# edge at least this long after the core_clk edge at which its pair is taken (measured on the RTL
+# between 124.1 and 127.1 ns)
+FIRST_WORD_NS = 125.6
+READY_DELAY = 3.0
+
+
+def link_word_ns(edge, words):
+    # link edge that takes word 'words' of a read-out whose pair is taken at core_clk edge 'edge'
+    first = (edge + 0.5) * CORE_PERIOD + FIRST_WORD_NS
+    first = LINK_PHASE + LINK_PERIOD * math.ceil((first - LINK_PHASE) / LINK_PERIOD)
+    return first + LINK_PERIOD * (words - 1)
+
+
+def edge_time(ns):
+    # a time in core_clk edges, so that edge k is at k
+    return ns / CORE_PERIOD - 0.5
 
 SAMPLE_RATE = 1.064e9
 TONES = ((97.0e6, 1.5), (212.0e6, 1.1), (301.0e6, 1.3), (428.0e6, 0.9))
@@ -87,7 +107,7 @@ class Segment:
     def __init__(self, scenario, base):
         self.base = base
         self.end = None
-        self.core = Core(lags=LAGS, readout=self.readout)
+        self.core = Core(lags=LAGS, readout=self.readout, accepted=self.accepted)
         self.scenario = scenario
         self.readouts = []
         self.idle_requests = set()
@@ -97,6 +117,12 @@ class Segment:
         # every reply but those in dropped_requests is marked as one that no link reset drops
         self.exact_link_drops = False
         self.dropped_requests = set()
+        # link resets alone, by the word in which the core side counts them and whether that word is sure
+        self.link_resets = []
+        # read-outs, by the edge of their pair's take, whose words are timed to the link edge
+        self.link_timed = set()
+        # core cycles between a start and the estimated end of a read-out that it depends on
+        self.pair_margin = 100
 
     def readout(self, edge, words):
         # the pair is free once its last word is in the crossing FIFO
@@ -110,6 +136,30 @@ class Segment:
         pair = self.core.readout.state.index("reading")
         self.readouts.append((pair, cycle + 6 - self.base))
         return cycle + 6 - self.base
+
+    def accepted(self, edge, records, record_words):
+        """Time, in core_clk edges from the segment's base, at which the port takes the last word of
+        each record of a read-out whose pair is taken at 'edge', with nothing ahead of it in the FIFO.
+        With the receiver ready throughout, it is the time of the link edge, else the core cycle
+        from the same estimate as readout()."""
+        words = [(index + 1) * record_words for index in range(records)]
+        if not words:
+            return []
+        start = self.base + edge
+        end = link_word_ns(start, words[-1]) / CORE_PERIOD + 2
+        if all(self.scenario.ready_at(cycle) for cycle in range(start, math.ceil(end))):
+            self.link_timed.add(edge)
+            return [edge_time(link_word_ns(start, count)) - self.base for count in words]
+        cycle = start + LINK_START
+        accepted = 0.0
+        taken = []
+        for count in words:
+            while accepted < count:
+                if self.scenario.ready_at(cycle):
+                    accepted += LINK_WORDS_PER_CORE_CYCLE
+                cycle += 1
+            taken.append(cycle - 1 - self.base)
+        return taken
 
 
 class Scenario:
@@ -127,7 +177,7 @@ class Scenario:
         self.test_mode = 0
         self.ready_function = ready if ready is not None else (lambda cycle: 1)
         self.repeat = None
-        # LINK_DROPS additions of the model, by the word in which the core side counts them
+        # link resets that the model counts, by the word in which the core side counts them
         self.link_counts = {}
         self.counted_drops = []
 
@@ -175,7 +225,18 @@ class Scenario:
             self.core.step(valid, packet, tag, sample)
             if index in self.link_counts:
                 # after the word's packet, so that a clear in the same word keeps the records added
-                self.counted_drops.append(self.core.link_reset(dropped=self.link_counts.pop(index)))
+                down, replies = self.link_counts.pop(index)
+                down -= self.segment.base
+                self.check_accept_margin(down)
+                self.counted_drops.append(self.core.link_reset(down_edge=down, replies=replies))
+
+    def check_accept_margin(self, down):
+        # The count must not hang on the estimate of when a record is taken on the port. A link edge
+        # is known to within 1.5 ns, a core cycle from the word count to within a few cycles.
+        for record, taken, done in self.core.readout.sent:
+            if taken <= down:
+                margin = 0.4 if taken in self.segment.link_timed else 3
+                assert abs(done - down) >= margin, (self.name, "link reset next to a record end", self.segment.base + down)
 
     def next_codes(self):
         t = (self.signal_time + np.arange(8)) / SAMPLE_RATE
@@ -275,28 +336,48 @@ class Scenario:
         self.segment = Segment(self, base)
         self.segments.append(self.segment)
 
+    def release_word(self, offset, length_ns):
+        """Word that the core takes at the second core_clk edge after link_rst_n rises, for a reset on
+        the next word, and whether the rise is clear of a core edge"""
+        _, _, released = self.reset_times(offset, length_ns)
+        position = released / CORE_PERIOD - 0.5
+        fraction = position - math.floor(position)
+        return math.floor(position) + 2, 0.15 < fraction < 0.85
+
     def link_reset(self, length_ns=MIN_RESET_NS, offset=0.5, hold=None):
         offset_code, _, _ = self.reset_times(offset, length_ns)
+        self.segment.link_resets.append(self.release_word(offset, length_ns))
         self.pending_command = (COMMAND_LINK, offset_code, int(round(length_ns * 10)))
         if hold is not None:
             self.hold_ready = int(hold)
 
-    def counted_link_reset(self, dropped, offset=0.5, length_ns=MIN_RESET_NS, hold=False):
-        """A link reset on the next word. The core side takes it as ended at the second core_clk
-        edge after link_rst_n rises (specification, Resets), and LINK_DROPS grows by 'dropped' in
-        the word taken at that edge, which is returned."""
-        while True:
-            _, _, released = self.reset_times(offset, length_ns)
-            position = released / CORE_PERIOD - 0.5
-            fraction = position - math.floor(position)
-            if 0.15 < fraction < 0.85:
-                break
+    def counted_link_reset(self, replies=0, offset=0.5, length_ns=MIN_RESET_NS, hold=False):
+        """A link reset on the next word that the model counts. The core side takes it as ended at the
+        second core_clk edge after link_rst_n rises (specification, Resets), and LINK_DROPS grows in
+        the word taken at that edge, which is returned. 'replies' is the number of replies then in the
+        FIFO, which the model does not follow."""
+        while not self.release_word(offset, length_ns)[1]:
             offset += 0.05
         assert offset < 1.0
-        counted = math.floor(position) + 2
+        counted = self.release_word(offset, length_ns)[0]
+        _, asserted, _ = self.reset_times(offset, length_ns)
+        self.link_counts[counted] = (edge_time(asserted), replies)
         self.link_reset(offset=offset, length_ns=length_ns, hold=hold)
-        self.link_counts[counted] = dropped
         return counted
+
+    def link_reset_after_word(self, full, words, hold=False):
+        """A counted link reset halfway between the link edges that take word 'words' and the word after
+        it, in a read-out whose pair is full at core_clk edge 'full', with the receiver ready"""
+        fall = link_word_ns(full, words) + LINK_PERIOD / 2
+        word = math.floor(fall / CORE_PERIOD + 0.25)
+        self.signal_until(word)
+        offset = fall / CORE_PERIOD + 0.25 - word
+
+        # a longer reset, not a later one, keeps its rise clear of a core_clk edge
+        length_ns = MIN_RESET_NS
+        while not self.release_word(offset, length_ns)[1]:
+            length_ns += 1.0
+        return self.counted_link_reset(offset=offset, length_ns=length_ns, hold=hold)
 
     def reopen(self):
         # go on after finish() in the same segment
@@ -411,6 +492,12 @@ class Scenario:
                 if request in segment.idle_requests and following and records[following[0]].full_edge - request > 30:
                     entry |= (1 << 34) | ((record_number + following[0]) << 40)
                 replies.append(entry)
+
+                # the bench's own count for LINK_DROPS takes the link resets counted before the request
+                if flag:
+                    assert all(abs(word - requested) > (2 if sure else 3) for word, sure in segment.link_resets), \
+                        (self.name, "LINK_DROPS read next to a link reset's count", requested)
+                    replies.append((KIND_WORD << 60) | sum(1 for word, _ in segment.link_resets if word < requested))
             record_number += written
         return counts, spectra, replies
 
@@ -532,7 +619,7 @@ def state_words(record):
     }
 
 
-def check_pair_margins(scenario, margin=100):
+def check_pair_margins(scenario):
     # A start must stay clear of the estimated end of every read-out that could change its pair, which
     # is one of a pair at or below the pair it takes, or any when it finds no pair.
     for segment in scenario.segments:
@@ -540,7 +627,7 @@ def check_pair_margins(scenario, margin=100):
             for pair, free in segment.readouts:
                 if integration.pair is not None and pair > integration.pair:
                     continue
-                assert abs(integration.start_edge - free) > margin, (scenario.name, integration.as_dict(), pair, free)
+                assert abs(integration.start_edge - free) > segment.pair_margin, (scenario.name, integration.as_dict(), pair, free)
 
 
 # Scenarios
@@ -841,12 +928,15 @@ def tags():
 
 
 def trickle_ready(first_frame_end, frames):
-    # ready high for 7 core cycles from each frame end, which lets about five link words through
+    # Ready high for 6 core cycles, which lets about four link words through, from 0 to 5 cycles
+    # after each frame end, one cycle later each frame. The reads that follow then meet the first
+    # drain steps in every band, whatever the crossing's latency.
     def ready(cycle):
         position = cycle - first_frame_end
         if position < 0 or position >= frames * FRAME:
             return 1
-        return int(position % FRAME < 7)
+        delay = (position // FRAME) % 6
+        return int(0 <= position % FRAME - delay < 6)
     return ready
 
 
@@ -986,6 +1076,11 @@ def reset_link():
     scenario.link_reset(offset=0.37)
     scenario.signal(1)
 
+    # LINK_DROPS read while the records after that reset are still to come. The next record comes
+    # only after the second reset, so the bench cannot tell which of the two dropped them.
+    scenario.signal(30)
+    scenario.read(LINK_DROPS)
+
     # second read-out: a readback during the record, the port stalled near the record's end, then a
     # link reset with the reply in the FIFO behind it
     full = start + 2 * 8 * FRAME - 1 + DRAIN
@@ -1016,6 +1111,8 @@ def reset_link():
     scenario.ready_function = low_between((stall, stall + 200), (last_stall, last_stall + 200))
     scenario.signal_until(last_stall + 150)
     scenario.link_reset(offset=0.45, hold=True)
+    scenario.signal(30)
+    scenario.read(LINK_DROPS)
     scenario.signal_until(start + 6 * 8 * FRAME + 300)
     status_readbacks(scenario)
     scenario.signal(300)
@@ -1297,7 +1394,7 @@ def status_clear_cases(scenario):
     assert reading is not None and [record.band for record in reading[1]] == [0, 2]
     assert [record.band for record in core.readout.full[0][2]] == [0, 1, 2, 3]
     scenario.signal(60)
-    counted = scenario.counted_link_reset(2, offset=0.3)
+    counted = scenario.counted_link_reset(offset=0.3)
     scenario.signal_until(counted)
     scenario.write(LINK_DROPS, 0x2AAAA)
     scenario.read(LINK_DROPS)
@@ -1409,8 +1506,108 @@ def saturation_clear():
     return scenario
 
 
-SCENARIOS = [workload, latency, config_clear, enables, tags, backpressure, gaps, reset_core, reset_link, reset_both,
-             link_sweep, saturation_clear]
+# After release 2.0: a link reset drops the records of the pair in read-out that the read-out had not
+# begun and every record or reply begun and not fully accepted. A record taken in full before
+# link_rst_n fell has been delivered and is not counted.
+
+def reset_link_bands():
+    """Four read-outs from the reset values, each cut by a link reset after the header and three data
+    words of one band's record. LINK_DROPS is read 20 core cycles after link_rst_n rises and then
+    cleared, and reads 4, 3, 2 and 1. Two more read-outs are cut half a link cycle before and after
+    the edge that takes the last word of the band 0 record, and read 4 and 3."""
+    scenario = reset_link()
+    scenario.reopen()
+    scenario.core_reset(link=True, offset=0.5)
+    segment = scenario.segment
+    segment.exact_link_drops = True
+    core = scenario.core
+    scenario.signal(10)
+    start = scenario.now
+    scenario.start()
+    values = []
+    cuts = [band * RECORD_LINK_WORDS + 4 for band in range(4)] + [RECORD_LINK_WORDS - 1, RECORD_LINK_WORDS]
+    for integration, words in enumerate(cuts):
+        full = start + (integration + 1) * 8 * FRAME - 1 + DRAIN
+        scenario.signal_until(full + 1)
+        readout = core.readout
+        assert readout.reading is not None and segment.base + readout.reading_edge == full
+        counted = scenario.link_reset_after_word(full, words)
+        scenario.signal_until(counted + 18)
+        scenario.read(LINK_DROPS)
+        values.append(last_value(core, LINK_DROPS))
+        scenario.write(LINK_DROPS, 0x7FFFF)
+    assert values == [4, 3, 2, 1, 4, 3], values
+    scenario.signal_until(start + 7 * 8 * FRAME + 400)
+    status_readbacks(scenario)
+    scenario.finish()
+    return scenario
+
+
+def ready_low_from(scenario, first, last):
+    # the receiver's ready low from word 'first' up to 'last', and as before elsewhere
+    earlier = scenario.ready_function
+    scenario.ready_function = lambda cycle: int(earlier(cycle) and not first <= cycle < last)
+
+
+def ready_high_from(scenario, first):
+    earlier = scenario.ready_function
+    scenario.ready_function = lambda cycle: int(cycle >= first or earlier(cycle))
+
+
+def backpressure_replies():
+    """A pair is free once its last word is in the FIFO, so replies that wait behind it with the link
+    stalled hold it no longer. Each integration gives one record. While integration A's record is
+    read out and B integrates in the other pair, 0 to 5 readbacks come after 20 words of the record
+    have been taken, the receiver stalls after 41, and 60 core cycles into the stall a start tag
+    ends B and starts C, which must take A's pair. DROPPED is read 40 cycles later, the receiver
+    is ready again 20 cycles after that, and C's record follows. C is then the next case's A."""
+    scenario = backpressure()
+    scenario.reopen()
+    scenario.core_reset(offset=0.4)
+    segment = scenario.segment
+    core = scenario.core
+    ready_high_from(scenario, segment.base)
+
+    # Pair A's last word enters the FIFO once 39 words are taken, a few cycles before the stall, so
+    # the start 60 cycles into the stall is well clear of that estimate.
+    segment.pair_margin = 40
+
+    scenario.write(BAND_ENABLE, 0x1)
+    scenario.signal(130)
+    scenario.start()
+    for readbacks in (0, 1, 2, 3, 4, 5):
+        a = core.current
+        full = segment.base + a.start_edge + 8 * FRAME - 1 + DRAIN
+        scenario.signal_until(full + 1)
+        assert core.readout.reading is not None and core.readout.reading[0] == a.pair
+
+        # readbacks in the words after the one in which the port takes word 20
+        scenario.signal_until(math.floor(link_word_ns(full, 20) / CORE_PERIOD + 0.25) + 1)
+        for address in range(readbacks):
+            scenario.read(address)
+
+        # The bench sets ready 3 ns after each link edge from the word then applied, so the stall
+        # starts with the word in force 3 ns after the edge that takes word 41
+        update = link_word_ns(full, 41) + READY_DELAY
+        stall = math.floor(update / CORE_PERIOD + 0.25)
+        ready_low_from(scenario, stall, stall + 120)
+        scenario.signal_until(stall + 60)
+        b = core.current
+        scenario.start()
+        c = core.current
+        assert b.pair != a.pair and not b.dropped and c.pair == a.pair and not c.dropped
+        scenario.signal(39)
+        scenario.read(DROPPED)
+        assert last_value(core, DROPPED) == 0
+    scenario.signal_until(segment.base + core.current.start_edge + 8 * FRAME + DRAIN + 400)
+    status_readbacks(scenario)
+    scenario.finish()
+    assert [record.seq for record in core.records] == list(range(len(core.records)))
+    return scenario
+
+
+SCENARIOS = [workload, latency, config_clear, enables, tags, backpressure_replies, gaps, reset_core, reset_link_bands,
+             reset_both, link_sweep, saturation_clear]
 
 
 def generate(verbose):
