@@ -1092,7 +1092,8 @@ def reset_link():
     scenario.link_reset(offset=0.81, hold=True)
     scenario.signal(200)
 
-    # third read-out: a link reset between two records, with the receiver ready only from the third link edge
+    # third read-out: a link reset with 53 of a record's 55 words taken, with the receiver ready only from
+    # the third link edge
     full = start + 3 * 8 * FRAME - 1 + DRAIN
     scenario.signal_until(full + LINK_START + int(2 * RECORD_LINK_WORDS / LINK_WORDS_PER_CORE_CYCLE))
     scenario.link_reset(offset=0.05, hold=True)
