@@ -747,3 +747,65 @@ sign-off's layout checks were not measured.
      - The bench's reset check and the new first-word readback of ``test=reset_core`` (commit
        9054641) catch mutant 12 and seed 7's mutant 10. Sign-off of 9054641 on ``rel20g``'s
        database: mutants 30 of 30, gate-level simulation 24 of 24 (``runs/mutants_2_0.rst``).
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0 in the read-out and the crossing FIFO, found at the
+block's ports after release 2.0 was signed off, and states seven rules of the documents that a
+reader had to guess. The RTL changed after the freeze, so the block was laid out again from the
+RTL with release 2.0's flow (run record *Release 2.1 run*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Replies queued behind a pair's last record held the pair. With ``BAND_ENABLE`` = 0x1, five
+       readbacks waiting behind record A and ``east_spec_ready`` low for about 1 us, A's last word
+       was in the FIFO, yet the read-out kept its pair until every queued reply was written, so the
+       next integration found no free pair and was dropped. The release waited for
+       ``~reply_waiting`` and ``~write``.
+     - serious
+     - The read-out frees the pair once no read is in flight and the write register holds no data
+       word, whatever replies are queued or being written (specification, Bank pairs).
+     - Bench case of the run record *Read-out faults of release 2.0*: fails on release 2.0's RTL
+       (the integration dropped) and passes on release 2.1's.
+   * - H2
+     - ``LINK_DROPS`` counted records that had been delivered. A link reset after the band 0 record
+       and three words of the band 1 record of a pair had been accepted added 4, not 3, since the
+       link-down loaded every record of the pair and cleared the count of its open records.
+     - moderate
+     - The link-down adds the pair's records not yet begun, and the open records keep counting the
+       acceptances that the returned read pointer reports until the link reset has ended in the
+       core domain (specification, Resets).
+     - Bench case of the run record *Read-out faults of release 2.0*: 4, 3, 2, 1 for a reset in the
+       band 0 to 3 record, against 4, 4, 4, 4 on release 2.0's RTL.
+   * - H3
+     - The link reset clears ``output_valid`` at once, and its accept drove the D pins of the read
+       pointer and its Gray copy, which that reset leaves alone. A reset falling at a link edge
+       where the pointer steps from 7 to 8 could leave 15 or 0, and the core side then walked its
+       accepted pointer over entries never taken, raising false record pulses and wrapping the
+       5-bit count of open replies. No zero-delay simulation shows it.
+     - serious
+     - The accept is registered in the single flop ``taken``, which only the core reset clears, and
+       the read pointer adds it at the next edge. Either value of ``taken`` at the reset's edge is a
+       state of the FIFO.
+     - ``make reset-capture`` (no flop outside a reset takes data from a flop that it clears, but
+       ``taken`` on its list) and ``make fifo-reset-edge`` (both values of ``taken`` forced at the
+       reset's edge), each with release 2.0's FIFO as a failing case in CI (run record *Reset
+       capture check and FIFO reset-edge bench*).
+   * - H4
+     - The specification's rule for a write in the word of an integration start counted that word
+       in one half of its sentence and not in the other. The RTL judges the start on the earlier
+       writes, and the write in that word waits for a later start. The reference model instead keeps
+       the setting in force.
+     - minor
+     - The specification states the RTL's rule. The model is not changed.
+     - A directed simulation at the ports (run record *Release 2.1 run*). The bench has no case with
+       a write in the word of a start, so the model's difference is not exercised and stays open.

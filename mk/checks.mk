@@ -183,8 +183,8 @@ signoff-builds:
 	scripts/run_steps.sh build/signoff_steps_builds +release-1-2 signoff-gds
 
 signoff-both:
-	scripts/run_steps.sh build/signoff_steps_both +signoff-run signoff-scan-shift reset-xcheck signoff-off-list \
-		signoff-hold-buffers signoff-clock signoff-check-placed signoff-check-spares signoff-antenna-strict
+	scripts/run_steps.sh build/signoff_steps_both +signoff-run signoff-scan-shift reset-xcheck reset-capture fifo-reset-edge \
+		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-check-spares signoff-antenna-strict
 
 # Synthesis to GDS, then the timing ECO on the routed database with its own extraction
 signoff-gds:
