@@ -801,11 +801,15 @@ RTL with release 2.0's flow (run record *Release 2.1 run*).
        reset's edge), each with release 2.0's FIFO as a failing case in CI (run record *Reset
        capture check and FIFO reset-edge bench*).
    * - H4
-     - The specification's rule for a write in the word of an integration start counted that word
-       in one half of its sentence and not in the other. The RTL judges the start on the earlier
-       writes, and the write in that word waits for a later start. The reference model instead keeps
-       the setting in force.
+     - Seven places in the specification and the interface description where a reader had to guess.
+       In one the RTL differs from the wording asked for: for a write in the word of an integration
+       start, the RTL judges the start on the earlier writes, and the write in that word waits for a
+       later start. The reference model instead keeps the setting in force. The model also makes a
+       pair full at the end of the last drained frame's drain when the last frame was discarded,
+       where the RTL waits for the end that the discarded frame's drain would have had.
      - minor
-     - The specification states the RTL's rule. The model is not changed.
-     - A directed simulation at the ports (run record *Release 2.1 run*). The bench has no case with
-       a write in the word of a start, so the model's difference is not exercised and stays open.
+     - The documents state the RTL's behaviour in each place. The model is not changed.
+     - Directed simulations at the ports of each case (run record *Release 2.1 run*). No bench run
+       writes in the word of a start. The runs with a discarded last frame (``test=tags``) pass with
+       the model's earlier full time, and why the bench does not see the difference was not worked
+       out. Both differences of the model stay open.

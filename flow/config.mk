@@ -115,6 +115,9 @@ export ACS_CLOCK_LEAF_DISTANCE = 60
 export ACS_ANTENNA_MARGIN = 30
 export ACS_ECO_MACRO_CAP = 0.048
 
+# Gate pins that get a diode from the ECO, one instance and pin a line
+export ACS_ECO_DIODES ?= $(ACS_FLOW)/eco_diodes.txt
+
 # The SRAMs take their clock this far ahead of the registers that talk to them, at the slow corner, so
 # that A_DIN keeps its hold time. With the gated tree, a tap on the root buffer's net gives 0.82 to
 # 0.92 ns (trial cg3), so its target is 0.85 ns.
@@ -127,6 +130,8 @@ export HOLD_SLACK_MARGIN = 0.10
 # rel20c), against release 1.2's 0.093 ns.
 export ACS_ECO_HOLD_MARGIN = 0.16
 export ACS_ECO_HOLD_SETUP_MARGIN = 0.25
+# Hold margin of input ports in the ECO, 0 to leave them to repair_timing
+export ACS_ECO_PORT_HOLD_MARGIN ?= 0
 # Placement and routing estimates read slow paths about 0.1 ns apart from sign-off's extraction
 export SETUP_SLACK_MARGIN = 0.10
 # The ECO's extraction, scaled by corner as sign-off's is, read the worst slow path 0.09 ns more

@@ -152,6 +152,58 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   puts "acs eco: hold round $round, $count buffers before endpoints that miss hold"
 }
+
+# Input ports whose hold slack is under ACS_ECO_PORT_HOLD_MARGIN get a buffer in front of their loads,
+# one a round, where their setup slack keeps ACS_ECO_HOLD_SETUP_MARGIN. The flow times a port against
+# the register nearest the mean clock arrival over both corners and sign-off over one, and sign-off
+# read the scan inputs' hold up to 0.13 ns below the flow's after the first round (run rel21a). Clock
+# ports, whose nets are clock nets, are left out.
+set port_margin [expr {[info exists ::env(ACS_ECO_PORT_HOLD_MARGIN)] ? $::env(ACS_ECO_PORT_HOLD_MARGIN) : 0}]
+proc port_slack {net property} {
+  set slack 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $property]
+      if {[string is double -strict $value]} {
+        set slack [expr {min($slack, $value)}]
+      }
+    }
+  }
+  return $slack
+}
+if {$port_margin > 0} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set hold [port_slack $net slack_min]
+      set setup [port_slack $net slack_max]
+      if {$hold >= $port_margin || $setup < $::env(ACS_ECO_HOLD_SETUP_MARGIN)} {
+        continue
+      }
+      # The port's antenna diode stays on the port's net
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          lassign [[$iterm getInst] getLocation] x y
+        }
+      }
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_port_hold_${round}_$count -net_name eco_port_hold_net_${round}_$count
+      puts [format "acs eco: port hold round %d, buffer before the loads of %s (hold %.3f, setup %.3f ns)" \
+        $round [$bterm getName] $hold $setup]
+    }
+    if {!$count} {
+      break
+    }
+  }
+}
 report_worst_slack -min -digits 3
 
 # Slew and capacitance are repaired on the extracted parasitics, which the resizer replaces with
@@ -176,23 +228,29 @@ if {[info exists ::env(ACS_ECO_MACRO_CAP)] && $::env(ACS_ECO_MACRO_CAP) > 0} {
 repair_design -slew_margin 50 -cap_margin 30
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
 
-# Diodes beside the gate pins that flow/eco_diodes.txt names, each in its gate's fence group so that
-# legalization keeps it beside the gate. The new cell puts the net among the touched ones, so the
-# net is routed again with the diode joined at the gate. A name that is not found stops the ECO.
-set diode_list [open $::env(ACS_FLOW)/eco_diodes.txt]
+# Diodes beside the gate pins that the list ACS_ECO_DIODES names, each in its gate's fence group so
+# that legalization keeps it beside the gate. The new cell puts the net among the touched ones, so the
+# net is routed again with the diode joined at the gate. A name that is not found stops the ECO. A
+# later round, whose start already has the diodes, is given no list.
+set diode_text ""
+if {$::env(ACS_ECO_DIODES) ne ""} {
+  set diode_list [open $::env(ACS_ECO_DIODES)]
+  set diode_text [read $diode_list]
+  close $diode_list
+}
 set diodes 0
-foreach line [split [read $diode_list] "\n"] {
+foreach line [split $diode_text "\n"] {
   set line [string trim [lindex [split $line "#"] 0]]
   if {$line eq ""} {
     continue
   }
   if {[llength $line] != 2} {
-    error "acs eco: eco_diodes.txt: cannot read '$line', expected an instance and a pin"
+    error "acs eco: $::env(ACS_ECO_DIODES): cannot read '$line', expected an instance and a pin"
   }
   lassign $line inst_name pin_name
   set gate [$block findInst $inst_name]
   if {$gate eq "NULL" || [set gate_pin [$gate findITerm $pin_name]] eq "NULL" || [set gate_net [$gate_pin getNet]] eq "NULL"} {
-    error "acs eco: eco_diodes.txt: no connected pin $inst_name/$pin_name"
+    error "acs eco: $::env(ACS_ECO_DIODES): no connected pin $inst_name/$pin_name"
   }
   incr diodes
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "eco_antenna_diode_$diodes"]
@@ -205,8 +263,7 @@ foreach line [split [read $diode_list] "\n"] {
   }
   puts "acs eco: diode eco_antenna_diode_$diodes beside $inst_name/$pin_name on [$gate_net getName]"
 }
-close $diode_list
-puts "acs eco: $diodes diodes from eco_diodes.txt"
+puts "acs eco: $diodes diodes from '$::env(ACS_ECO_DIODES)'"
 
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {

@@ -91,9 +91,9 @@ clock-report:
 
 # Free clock leaf, core reset and scan_en pins and chain flops near each spare flip-flop group, by
 # default on the signed-off database; ACS_RUN names the run in the report's header
-spare-pins: ACS_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)_eco/6_final.odb
+spare-pins: ACS_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(FLOW_VARIANT)_eco2/6_final.odb
 spare-pins: ACS_CHAINS ?= $(FLOW_WORK)/scan_chains_$(FLOW_VARIANT).txt
-spare-pins: ACS_REPORT ?= $(FLOW_WORK)/spare_pins_$(FLOW_VARIANT)_eco.txt
+spare-pins: ACS_REPORT ?= $(FLOW_WORK)/spare_pins_$(FLOW_VARIANT)_eco2.txt
 spare-pins: ACS_RUN ?=
 spare-pins:
 	mkdir -p $(dir $(ACS_REPORT))
@@ -131,6 +131,11 @@ extract-corners:
 # the extraction read back, then the flow's report and GDS steps
 ECO_SOURCE ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(ECO_SOURCE)_eco
+# The second round starts from the first round's routes, so its extraction holds no estimate. It
+# repairs what the first round's route left, hold to 0.13 ns and the input ports' hold to 0.25 ns, and
+# adds no diode, since its start has them. After one round, sign-off read setup -0.095 ns at the slow
+# corner on two drain_marks paths and hold 0.054 ns at the fast corner on scan inputs (run rel21a).
+ECO2_SETTINGS := ACS_ECO_HOLD_MARGIN=0.13 ACS_ECO_PORT_HOLD_MARGIN=0.25 ACS_ECO_DIODES=
 ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(ECO_VARIANT)

@@ -10,8 +10,9 @@ CI_RESULTS := $(CI_FLOW_WORK)/results/ihp-sg13g2/acs_core/base
 CI_LOGS := $(CI_FLOW_WORK)/logs/ihp-sg13g2/acs_core/base
 CI_ODB := $(CI_RESULTS)/3_place.odb
 
-# The signed-off database is the timing ECO's variant of the flow's
-SIGNED_VARIANT := $(FLOW_VARIANT)_eco
+# The signed-off database is the second timing ECO round's variant of the flow's
+FIRST_ECO_VARIANT := $(FLOW_VARIANT)_eco
+SIGNED_VARIANT := $(FLOW_VARIANT)_eco2
 SIGNED_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(SIGNED_VARIANT)
 FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
@@ -186,12 +187,15 @@ signoff-both:
 	scripts/run_steps.sh build/signoff_steps_both +signoff-run signoff-scan-shift reset-xcheck reset-capture fifo-reset-edge \
 		signoff-off-list signoff-hold-buffers signoff-clock signoff-check-placed signoff-check-spares signoff-antenna-strict
 
-# Synthesis to GDS, then the timing ECO on the routed database with its own extraction
+# Synthesis to GDS, then two timing ECO rounds, each on the routed database before it with its own
+# extraction
 signoff-gds:
 	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(FIRST_ECO_VARIANT)
 	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(SIGNED_VARIANT)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FLOW_VARIANT) ECO_VARIANT=$(FIRST_ECO_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(FIRST_ECO_VARIANT) ECO_VARIANT=$(SIGNED_VARIANT) $(ECO2_SETTINGS)
 
 # Release 1.2 from its own commit, built by its own make in a folder of its own. A folder that already
 # holds that commit's final database is kept.

@@ -31,11 +31,11 @@ def lef_area(lef, macro):
     return float(match.group(1)) * float(match.group(2))
 
 
-def from_database(path, pattern):
+def from_database(path, patterns):
     with tempfile.TemporaryDirectory() as work:
         data = parse(dump_database(path, [], Path(work)))
     cells = [inst for inst in data["insts"] if inst[2] != "BLOCK" and inst[2] not in PHYSICAL_KINDS]
-    hold = [inst for inst in cells if fnmatch.fnmatchcase(inst[0].split("/")[-1], pattern)]
+    hold = [inst for inst in cells if any(fnmatch.fnmatchcase(inst[0].split("/")[-1], pattern) for pattern in patterns)]
     spares = [inst for inst in cells if inst[0].startswith(SPARE_PREFIX)]
     return (sum(area(inst[5]) for inst in hold), sum(area(inst[5]) for inst in cells), len(hold), "measured",
             sum(area(inst[5]) for inst in spares), f"{len(spares)} spare and tie cells")
@@ -74,7 +74,9 @@ def from_log(path, buffer, macros, spare_area):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("input", type=Path, help=".odb, or the log of a hold repair")
-    parser.add_argument("--pattern", default="hold*", help="instance names of hold buffers (the resizer's prefix)")
+    # The resizer's hold buffers, and the ECO's own before endpoints and input ports
+    parser.add_argument("--pattern", nargs="+", default=["hold*", "eco_hold_*", "eco_port_hold_*"],
+                        help="instance names of hold buffers")
     parser.add_argument("--buffer", default="sg13g2_buf_2", help="buffer assumed for a log")
     parser.add_argument("--macros", type=int, default=8, help="SRAMs inside a log's design area")
     parser.add_argument("--spare-area", type=float, help="area of the spare and tie cells inside a log's design area (um2)")

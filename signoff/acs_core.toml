@@ -3,8 +3,8 @@ include = ["signoff/acs_core.limits.toml", "signoff/acs_core.power.toml", "signo
 design = "design.json"
 
 [vars]
-# make signoff signs off the timing ECO's variant of the flow variant base
-variant = "base_eco"
+# make signoff signs off the second timing ECO round's variant of the flow variant base
+variant = "base_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/acs_core/$variant/1_2_yosys.v"
