@@ -154,10 +154,10 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 # Input ports whose hold slack is under ACS_ECO_PORT_HOLD_MARGIN get a buffer in front of their loads,
-# one a round, where their setup slack keeps ACS_ECO_HOLD_SETUP_MARGIN. The flow times a port against
-# the register nearest the mean clock arrival over both corners and sign-off over one, and sign-off
-# read the scan inputs' hold up to 0.13 ns below the flow's after the first round (run rel21a). Clock
-# ports, whose nets are clock nets, are left out.
+# one a round, where their setup slack keeps ACS_ECO_HOLD_SETUP_MARGIN. Clock ports, whose nets are
+# clock nets, are left out. This session reads the constraints before the parasitics, so the port
+# budgets take as reference the register nearest the mean clock arrival without wires. After the first
+# round (run rel21a), sign-off read the scan inputs' hold up to 0.13 ns below this session's.
 set port_margin [expr {[info exists ::env(ACS_ECO_PORT_HOLD_MARGIN)] ? $::env(ACS_ECO_PORT_HOLD_MARGIN) : 0}]
 proc port_slack {net property} {
   set slack 1e30
