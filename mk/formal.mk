@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout west-packet-reset lag-line-reset readout-reading-reset read-pending-reset
+	bank-keepout west-packet-reset lag-line-reset readout-reading-reset read-pending-reset read-word-reset
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -227,6 +227,18 @@ read-pending-reset: formal-tools
 read-pending-reset-case: formal-tools
 	$(call reset_prove,read_pending_reset_case,read_pending_reset,acs_integrator,integrator_pending,$(READ_PENDING_RTL),sram_free.v clock_gate_model.sv,tests/cases/integrator_capture_always.patch)
 	$(call formal_counterexample,read_pending_reset,$(FORMAL_WORK)/read_pending_reset_case)
+
+# The read-out word of band 3's integrator (seed 3 mutant 29)
+READ_WORD_RTL := acs_pkg.sv acs_sequencer.sv acs_readout.sv acs_integrator.sv
+
+read-word-reset: formal-tools
+	$(call reset_prove,read_word_reset,read_word_reset,acs_integrator,integrator_word,$(READ_WORD_RTL),sram_free.v clock_gate_model.sv)
+	$(call formal_pass,read_word_reset,$(FORMAL_WORK)/read_word_reset)
+
+# A read-out whose word select resets to all ones must fail with a counterexample
+read-word-reset-case: formal-tools
+	$(call reset_prove,read_word_reset_case,read_word_reset,acs_integrator,integrator_word,$(READ_WORD_RTL),sram_free.v clock_gate_model.sv,tests/cases/readout_select_reset_high.patch)
+	$(call formal_counterexample,read_word_reset,$(FORMAL_WORK)/read_word_reset_case)
 
 # The FIFO's link reset synchronizer (default draw 12, seed 7 draw 10) does change the FIFO's writes,
 # against argument A of the mutant record. This target is outside CI and passes on the
