@@ -97,6 +97,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``readout_faults_2_1.rst``: the bench cases for two read-out faults of release 2.0 (replies that
   held a pair, ``LINK_DROPS`` counting delivered records), failing on ff11dc0 and passing on the
   mended RTL, the bench's exact ``LINK_DROPS`` rule and the mutant draw on the mended RTL.
+- ``mutants_2_1.rst``: the draws of seeds 3 and 7 on the mended read-out, the survivors against the
+  earlier arguments, the proof ``read-word-reset`` for seed 3 mutant 29, and seed 3 mutant 108,
+  which changes the count and spectra ports after a start tag on the last word of a frame.
 
 The rows from ``readout`` to ``f2_eco`` are sign-off's figures: setup is the slow corner in function
 mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's decks. The rows
