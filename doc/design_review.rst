@@ -754,7 +754,7 @@ Release 2.1
 Release 2.1 mends three faults of release 2.0 in the read-out and the crossing FIFO, found at the
 block's ports after release 2.0 was signed off, and states seven rules of the documents that a
 reader had to guess. The RTL changed after the freeze, so the block was laid out again from the
-RTL with release 2.0's flow (run record *Release 2.1 run*).
+RTL with release 2.0's flow (run record *Release 2.1 runs*).
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +774,7 @@ RTL with release 2.0's flow (run record *Release 2.1 run*).
      - serious
      - The read-out frees the pair once no read is in flight and the write register holds no data
        word, whatever replies are queued or being written (specification, Bank pairs).
-     - Bench case of the run record *Read-out faults of release 2.0*: fails on release 2.0's RTL
+     - Bench case of the run record *Bench cases for the read-out faults of release 2.0*: fails on release 2.0's RTL
        (the integration dropped) and passes on release 2.1's.
    * - H2
      - ``LINK_DROPS`` counted records that had been delivered. A link reset after the band 0 record
@@ -784,7 +784,7 @@ RTL with release 2.0's flow (run record *Release 2.1 run*).
      - The link-down adds the pair's records not yet begun, and the open records keep counting the
        acceptances that the returned read pointer reports until the link reset has ended in the
        core domain (specification, Resets).
-     - Bench case of the run record *Read-out faults of release 2.0*: 4, 3, 2, 1 for a reset in the
+     - Bench case of the run record *Bench cases for the read-out faults of release 2.0*: 4, 3, 2, 1 for a reset in the
        band 0 to 3 record, against 4, 4, 4, 4 on release 2.0's RTL.
    * - H3
      - The link reset clears ``output_valid`` at once, and its accept drove the D pins of the read
@@ -798,8 +798,8 @@ RTL with release 2.0's flow (run record *Release 2.1 run*).
        state of the FIFO.
      - ``make reset-capture`` (no flop outside a reset takes data from a flop that it clears, but
        ``taken`` on its list) and ``make fifo-reset-edge`` (both values of ``taken`` forced at the
-       reset's edge), each with release 2.0's FIFO as a failing case in CI (run record *Reset
-       capture check and FIFO reset-edge bench*).
+       reset's edge), each with release 2.0's FIFO as a failing case in CI (run record *Link reset assertion into
+       the FIFO's read pointer*).
    * - H4
      - Seven places in the specification and the interface description where a reader had to guess.
        In one the RTL differs from the wording asked for: for a write in the word of an integration
@@ -809,7 +809,7 @@ RTL with release 2.0's flow (run record *Release 2.1 run*).
        where the RTL waits for the end that the discarded frame's drain would have had.
      - minor
      - The documents state the RTL's behaviour in each place. The model is not changed.
-     - Directed simulations at the ports of each case (run record *Release 2.1 run*). No bench run
+     - Directed simulations at the ports of each case (run record *Release 2.1 runs*). No bench run
        writes in the word of a start. The runs with a discarded last frame (``test=tags``) pass with
        the model's earlier full time, and why the bench does not see the difference was not worked
        out. Both differences of the model stay open.

@@ -1,6 +1,44 @@
 Cowrie-ACS release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0 and is a new layout of the mended RTL with release
+2.0's flow and a second timing ECO round. The figures come from commit 86cd685.
+
+- A pair is free again once its last word is in the crossing FIFO, even with replies waiting behind
+  it. In release 2.0 the read-out kept the pair until every queued reply was written, so a stall of
+  about 1 us with a few readbacks could drop the next integration.
+- A link reset adds to ``LINK_DROPS`` the records of the pair in read-out that were not yet begun and
+  every record or reply begun and not fully accepted. Release 2.0 also counted the records of that
+  pair that had already been delivered.
+- The FIFO takes the accept into one flop, which the link reset does not clear, and the read pointer
+  adds it at the next edge. In release 2.0 the link reset's immediate clear of the east output
+  register reached the read pointer's D pins, so a reset falling at a link edge could leave a mixed
+  pointer and false record counts. The returned read pointer is one link cycle later, which every
+  figure of the specification's Resets section still covers.
+
+The specification and the interface description state seven rules that a reader had to guess
+(design review, row H4). The bench gains cases for the first two faults, and two checks with their
+failing cases cover the third (``make reset-capture`` and ``make fifo-reset-edge``). The bench's
+``LINK_DROPS`` check is now exact, apart from one case that the ports cannot tell apart.
+
+The flow changes are these:
+
+- A second timing ECO round runs on the first round's routed database. It repairs setup on the
+  extraction, hold to 0.13 ns, and the input ports' hold to 0.25 ns with a buffer in front of their
+  loads. After one round, sign-off read setup -0.095 ns on two paths from ``west_valid`` and hold
+  0.054 ns on the scan inputs.
+- The flow's timing reports read the constraints after the parasitics, so the port budgets take the
+  same reference register as sign-off's. The ECO session still reads them first.
+
+Run ``rel21a`` built the new layout with one ECO round from commit 95e3de2 and release 1.2 beside
+it. The second round ran in the same clone, which was then brought forward to commit 86cd685, and
+its sign-off gave SIGNOFF PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8)
+with setup +0.149 ns at the slow corner and hold +0.111 ns at the fast corner. All eleven project
+steps and the timing agreement passed (``runs/release_2_1.rst``).
+
 Release 2.0
 -----------
 

@@ -97,6 +97,11 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``readout_faults_2_1.rst``: the bench cases for two read-out faults of release 2.0 (replies that
   held a pair, ``LINK_DROPS`` counting delivered records), failing on ff11dc0 and passing on the
   mended RTL, the bench's exact ``LINK_DROPS`` rule and the mutant draw on the mended RTL.
+- ``reset_capture_2_1.rst``: the reset capture check and the FIFO reset-edge bench for the third
+  fault, the link reset's clear reaching the read pointer, on release 2.0's FIFO and the mended one.
+- ``release_2_1.rst``: release 2.1, the first layout run ``rel21a`` with one ECO round and its
+  misses, the flow's port budgets read before the parasitics, the second ECO round and its sign-off
+  (variant ``base_eco2t``), with the check summaries and worst paths in ``release21_*.txt``.
 - ``mutants_2_1.rst``: the draws of seeds 3 and 7 on the mended read-out, the survivors against the
   earlier arguments, the proof ``read-word-reset`` for seed 3 mutant 29, and seed 3 mutant 108,
   which changes the count and spectra ports after a start tag on the last word of a frame.
@@ -106,5 +111,5 @@ mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's d
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e`` and ``rel20g`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e``, ``rel20g``, ``rel21a`` and ``rel21a_eco2t`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.
