@@ -4,7 +4,8 @@
 Release 1.2 (ECO status_clear): ID reads version 2, and the runs config and saturation go on after
 their release 1.1 stimulus with the cases of the status counter clear (status_clear_cases and
 saturation_clear_cases). After release 2.0, backpressure and reset_link go on in the same way with
-the cases of the read-out mend (backpressure_replies and reset_link_bands)."""
+the cases of the read-out mend (backpressure_replies and reset_link_bands), and tags with start
+tags on the 128th word of a frame (tags_frame_end)."""
 
 import argparse
 import math
@@ -927,6 +928,42 @@ def tags():
     return scenario
 
 
+def tags_frame_end():
+    """Start tags on the 128th word of a frame, once in the middle of an integration and once in its
+    last frame, where the automatic start would come with the next word. Each cuts its frame to 127
+    words, which is drained, and its own word only starts the new integration."""
+    scenario = tags()
+    scenario.reopen()
+    core = scenario.core
+    assert core.current.setting.length == 9
+
+    # middle frame
+    scenario.until_frame_position(0)
+    scenario.signal(FRAME)
+    scenario.until_frame_position(FRAME - 1)
+    ended = core.current
+    assert 0 < ended.frames < ended.setting.length - 1
+    scenario.start()
+    assert core.current is not ended and core.current.start_edge == ended.end_edge + 1
+    assert ended.frames_drained == ended.frames and not ended.discarded_last
+    scenario.signal(700)
+
+    # last frame
+    while core.current.frames < core.current.setting.length - 1:
+        scenario.signal()
+    scenario.until_frame_position(FRAME - 1)
+    ended = core.current
+    scenario.start()
+    assert ended.frames == ended.setting.length and ended.frames_drained == ended.frames
+    assert core.current is not ended and not core.auto_start
+    scenario.signal(2 * 9 * FRAME)
+    status_readbacks(scenario)
+    scenario.finish()
+    assert not any(integration.dropped for integration in core.integration_log[-3:])
+    assert core.status["DROPPED"] == 2 and core.status["DISCARDED"] == 9, core.status
+    return scenario
+
+
 def trickle_ready(first_frame_end, frames):
     # Ready high for 6 core cycles, which lets about four link words through, from 0 to 5 cycles
     # after each frame end, one cycle later each frame. The reads that follow then meet the first
@@ -1607,7 +1644,7 @@ def backpressure_replies():
     return scenario
 
 
-SCENARIOS = [workload, latency, config_clear, enables, tags, backpressure_replies, gaps, reset_core, reset_link_bands,
+SCENARIOS = [workload, latency, config_clear, enables, tags_frame_end, backpressure_replies, gaps, reset_core, reset_link_bands,
              reset_both, link_sweep, saturation_clear]
 
 
