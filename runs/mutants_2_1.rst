@@ -9,8 +9,9 @@ mutants over all modules and 14 of 20 in control logic, and both draws meet both
 
 Of the eight survivors, six are mutants of the earlier draws, and each is answered there. Seed 3
 mutant 29 is new and is proved to change no output (target ``read-word-reset``). Seed 3 mutant 108
-is new and does change the count and spectra ports under inputs that the specification allows. No
-bench case catches it yet.
+is new and does change the count and spectra ports under inputs that the specification allows.
+``test=tags`` now has a case for it, and the seed 3 draw catches it (section Bench case for seed 3
+mutant 108).
 
 Results
 -------
@@ -55,8 +56,8 @@ seed 3  29     ``acs_integrator``, line 145  band 3's ``read_word`` loses its re
 seed 3  104    ``acs_integrator``, line 57   band 0's ``!first`` stuck at 1 in          argument (B),
                                              ``drain_read``                             ``drain-read-first``, the
                                                                                         earlier seed 3 105
-seed 3  108    ``acs_sequencer``, line 105   ``running & ~start_register`` stuck at 1   changes the ports, needs a
-                                             in ``frame_last``                          bench case
+seed 3  108    ``acs_sequencer``, line 105   ``running & ~start_register`` stuck at 1   changes the ports, caught
+                                             in ``frame_last``                          by ``test=tags`` now
 seed 7  13     ``acs_reset_sync``, line 23   ``test_mode`` inverted as the select in    argument (D), argued, not
                                              ``u_link_reset_sync``                      proved
 seed 7  18     ``acs_correlator``, line 94   band 1's ``code_i[0]`` stuck at 1 in       argument (E),
@@ -140,7 +141,7 @@ count window, and it drains the start word as a one-word frame into the old inte
 whether or not the drain is free. In the run below the cut frame had been drained one word
 earlier, and the record of that pair shows the one-word frame's sums in place of the cut frame's.
 When the tag falls in the last frame of an integration, the mutant's ``auto_start`` also starts an
-extra integration of one word (read from the RTL, not run).
+extra integration of one word (read from the RTL, and seen in the bench case below).
 
 A one-off vector file, written outside the repository with the generator's own scenario code, has
 40 sample words, a start tag, and a second start tag 127 words after it, followed by 24 frames and
@@ -154,8 +155,60 @@ gate, passes it on the original and fails on the mutant::
 Core cycle 190 is seven cycles after the second tag's word. The same copy passes ``test=tags`` and
 ``test=gaps`` on the mutant. The sequencer alone with the two tags differs from the original in
 ``word_frame_end``, ``word_drain``, ``word_window_end`` and ``window_report`` in the tag's word and
-in ``drain_first`` after it. A bench case with a start tag on the 128th word of a frame would catch
-the mutant at the count port. The bench and the vectors were not changed here.
+in ``drain_first`` after it. A start tag on the 128th word of a frame therefore catches the mutant
+at the count port.
+
+Bench case for seed 3 mutant 108
+--------------------------------
+
+``test=tags`` goes on after its earlier stimulus, which is unchanged, with two start tags on the
+128th word of a frame (``tags_frame_end`` in the vector generator, commit 88e37c6). The first falls
+in the seventh frame of an integration with N = 9, the second in the ninth and last frame of the
+next one, where the automatic start would have come with the following word. Each cuts its frame
+to 127 words, which is drained because the drain is free. The run grows from 15,148 to 19,498 core
+cycles and takes 0.17 s on the RTL. No run was added, so the bench keeps its 12 runs.
+
+On the RTL the run passes (``build/so_bench``)::
+
+  PASS  bench        16 of 16 items passed, 18 s
+
+We copied the tree to ``build/mutant_tree``, made ``frame_last`` at line 105 of
+``rtl/acs_sequencer.sv`` read ``1'b1 & (frame_position == 7'(FRAME - 1))`` and ran the same
+checks there (``build/so_bench_mut``). Only ``test=tags`` fails::
+
+  FAIL  bench        15 of 16 items passed, 19 s
+          fail run/test=tags: BENCH FAIL test=tags core cycle 15481 link word 3304: count window 129 ending at cycle 15601: band 0 count expected 75, seen 2 (at latency -120)
+
+Core cycle 15481 is seven cycles after the first tag's word, where the mutant reports a one-word
+window. The draw's own run of mutant 108 stops on the same line. With ``+max_errors=400`` the
+mutant's run also shows the second tag. The mutant drains the tag's word into the ended
+integration, whose records differ, and starts again with the next word. The integration of the tag
+then lasts one word, has no drained frame and is dropped, so the records after it carry sequence
+numbers one higher and ``DROPPED`` reads 3 instead of 2. A one-off vector file with the second tag
+alone fails on the mutant too, at ``count window 131 ending at cycle 15857: samples expected 128,
+seen 1``, and passes on the RTL.
+
+The draws were run again on commit 88e37c6:
+
+=========== ==================== ==================== ====== ===================
+Draw        Before               After                Time   Output
+=========== ==================== ==================== ====== ===================
+seed 3      27 of 30, 18 of 20   27 of 30, 19 of 20   298 s  ``build/mut_seed3``
+default     30 of 30, 19 of 20   30 of 30, 19 of 20   272 s  ``build/mut_default``
+=========== ==================== ==================== ====== ===================
+
+The figures before are those of the table in section Results, the default draw's from the earlier
+read-out record on the same RTL. The RTL, the model and ``design.json`` have not changed since
+commit 86cd685. Seed 3 keeps its survivors 12, 25, 29 and 104, and mutant 22 is again proved
+equivalent. The default draw's one survivor is still 91. It proved 2, 6 and 21 (all) and 96 and
+107 (control) equivalent and set aside 10, a clock gate's test enable, by the command's rule for
+scan mode. Lines stay at 100% and branches at 98.5% in both. The seed 3 run printed::
+
+  PASS  mutants      2 of 2 items passed, 298 s
+        note: survivor 12 (all): rtl/acs_west_in.sv:34: u_west_in.packet_register is never reset
+        note: survivor 25 (all): rtl/acs_correlator.sv:36: u_band1.u_correlator.delayed_q is never reset
+        note: survivor 29 (all): rtl/acs_integrator.sv:145: u_band3.u_integrator.read_word is never reset
+        note: survivor 104 (control): rtl/acs_integrator.sv:57: '!first' stuck at 1, in the logic of u_band0.u_integrator.drain_read
 
 Proof runs
 ----------
@@ -193,17 +246,32 @@ The seed 7 draw ran the same checks with ``--seed 7`` into ``build/mut_seed7_21`
   make read-word-reset read-word-reset-case drain-read-first
   scripts/run_steps.sh build/ci/formal_steps TARGETS AND CASES OF FORMAL_TARGETS
 
+The bench case and the draws after it ran as follows, the mutant's bench in ``build/mutant_tree``.
+
+::
+
+  python3 tb/gen_vectors.py
+  python3 tb/gen_vectors.py --check
+  python3 -m pytest -q model
+  signoff run signoff/acs_core.toml --only design,bench -j 3 --out build/so_bench
+  signoff run signoff/acs_core.toml --only design,bench -j 3 --out build/so_bench_mut
+  signoff run signoff/acs_core.toml --only design,bench,coverage,mutants -j 3 --seed 3 --out build/mut_seed3
+  signoff run signoff/acs_core.toml --only design,bench,coverage,mutants -j 3 --out build/mut_default
+
 What failed or went unchecked
 -----------------------------
 
-- Seed 3 mutant 108 changes the count and spectra ports and survives every bench run. It is not
-  argued away, and no bench case for it has been added.
-- The default draw was not run again on 86cd685. Its figures are those of the earlier read-out
-  record, on the same RTL.
+- Seed 3 mutant 108 changes the count and spectra ports. ``test=tags`` catches it since commit
+  88e37c6, and before that it survived every bench run.
+- The default draw was not run again on 86cd685. Its figures there are those of the earlier
+  read-out record, on the same RTL. It ran on 88e37c6 with the bench case.
 - ``read-word-reset`` covers band 3, where the mutant sits. It rests, like the earlier proofs, on
   the clock gate model behaving as the kit's gating cell and on SRAM reads leaving the words
   unchanged. The FIFO and the east port are outside the group, and they only take the read-out's
   outputs.
 - Argument (D) for seed 7 mutant 13 is still argued from the RTL only.
 - The one-off runs for mutant 108 used a copy of the bench built outside the sign-off command, with
-  the latch model in place of the kit's gating cell. They are not committed.
+  the latch model in place of the kit's gating cell. They are not committed, and neither is the
+  vector file with the second tag of the bench case alone, which ran on the sign-off command's
+  bench builds.
+- The seed 7 draw was not run again after the bench case.
