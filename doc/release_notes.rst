@@ -37,7 +37,10 @@ Run ``rel21a`` built the new layout with one ECO round from commit 95e3de2 and r
 it. The second round ran in the same clone, which was then brought forward to commit 86cd685, and
 its sign-off gave SIGNOFF PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8)
 with setup +0.149 ns at the slow corner and hold +0.111 ns at the fast corner. All eleven project
-steps and the timing agreement passed (``runs/release_2_1.rst``).
+steps and the timing agreement passed. ``--release`` gave SIGNOFF PASS (31 checks), ``make views``
+passed 7 of 7 and ``make view-timing`` 508 checks (``runs/release_2_1.rst``). The bench then gained
+a case for a start tag on a frame's last word (commit 88e37c6), which catches seed 3 mutant 108 and
+changes no file that the layout is built from (``runs/mutants_2_1.rst``).
 
 Release 2.0
 -----------

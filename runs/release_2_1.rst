@@ -42,7 +42,8 @@ and 3, 240 um and 470 um away, through an ``inv_2`` driving 228 fF at 0.72 ns of
 ``buf_4`` driving 202 fF. The ECO had seen -0.759 ns there, resized four cells and estimated
 +0.239 ns, but the route of the touched nets left the path 0.33 ns slower than that estimate. The
 hold misses are the scan inputs ``scan_in[1]``, ``scan_in[5]`` and ``scan_in[4]`` into scan data
-pins in function mode (0.054 to 0.078 ns), which the ECO had read at 0.19 to 0.21 ns.
+pins in function mode (0.054 to 0.078 ns), which the ECO session read at 0.19 to 0.21 ns on the
+same database.
 
 Port budgets in the flow's sessions
 -----------------------------------
@@ -68,8 +69,14 @@ The second round (``ECO2_SETTINGS`` in ``flow/flow.mk``, commit 0c1051c) runs th
 the first round's routed database, whose extraction holds no estimate. It repairs setup with the
 usual 0.1 ns margin and hold to 0.13 ns, and gives each input port whose hold is under 0.25 ns in
 its own view a buffer in front of its loads, one a round, where setup keeps 0.25 ns. It adds no
-diode. A first try inserted buffers on the clock ports too, and was stopped. Clock ports are now
-left out by their nets' signal type.
+diode.
+
+Three tries came first, all on ``rel21a``'s first-round database. The round without the port
+margin (variant ``base_eco2``, hold to 0.13 ns) mended setup, +0.138 ns at sign-off's slow corner,
+but left hold at 0.060 ns on ``scan_in[1]``, since its own view put the scan inputs above 0.13 ns.
+A first port loop took each port's slack from a path end and stopped OpenROAD with a crash in
+``get_property``, and the next one, on the pins' slack properties, put buffers on the clock ports
+too and was stopped. Clock ports are now left out by their nets' signal type.
 
 The round ran by hand as ``make eco ECO_SOURCE=base_eco ECO_VARIANT=base_eco2t`` with the settings
 of ``ECO2_SETTINGS`` in ``rel21a``'s clone, from the first round's database of ``rel21a``, with 8
@@ -102,6 +109,9 @@ Project steps                               11 of 11, the stricter antenna deck 
 ``signoff-timing-agree``                    pass, largest difference 0.000 ns at both corners
 ``make views``, ``make view-timing``        7 of 7; 508 checks, none beyond 20 ps optimistic
 (``VIEWS_VARIANT=base_eco2t``)              or 100 ps pessimistic
+``signoff run ... --release``               SIGNOFF PASS, 31 checks, ``record`` 19 of 19; the
+                                            kit's extra DRC rules were left out (over 10,000
+                                            cells)
 =========================================== ==============================================
 
 ``release21_checks.txt`` holds the summaries, and ``release21_worst_setup.txt`` and
@@ -128,6 +138,16 @@ The worst setup path is still the one from ``west_valid`` into ``u_band3.drain_m
 +0.149 ns, and the worst hold path runs from ``scan_in[4]`` into a FIFO entry's scan data pin
 (+0.111 ns). The register spread grew from 0.374 to 0.488 ns, inside the 0.5 ns of the clock tree's
 target, and the flow's clock report reads 1.736 to 2.257 ns (0.521 ns) on late arrivals.
+
+Bench after the release figures
+-------------------------------
+
+The bench then gained a case for a start tag on a frame's last word, which catches seed 3 mutant
+108 (commit 88e37c6, ``mutants_2_1.rst``). No file that the layout is built from changed. With
+``rel21a``'s clone at commit 78418a1, ``signoff run signoff/acs_core.toml -D variant=base_eco2t
+--out build/signoff_bench21`` gave SIGNOFF PASS, 31 checks, with ``lock``, ``frozen`` and the
+record of ``runs/signoff.csv`` compared (19 of 19), bench 16 of 16, gate-level simulation 24 of 24,
+and mutants 30 of 30 and 19 of 20.
 
 Release run ``rel21b``
 ----------------------
@@ -162,8 +182,7 @@ Not checked
 -----------
 
 The release figures come from ``rel21a``, whose clone was brought forward by hand between the
-first and the second ECO round, so they are not from one uninterrupted ``make signoff``.
-``signoff run --release`` was not run on release 2.1. The ECO session still reads the constraints
+first and the second ECO round, so they are not from one uninterrupted ``make signoff``. The ECO session still reads the constraints
 before its parasitics, and its view of the port paths is off by up to 0.27 ns. The typical Liberty
 views, shift mode and crosstalk are not compared with flat timing. The reference model's two
 differences from the RTL in design review H4 are not exercised by any bench run.
