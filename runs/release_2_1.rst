@@ -153,8 +153,10 @@ Release run ``rel21b``
 ----------------------
 
 ``rel21b`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit 86cd685 with an empty
-``build/``, started to confirm the release from the committed files alone. Its result is not yet in
-this record.
+``build/``, to confirm the release from the committed files alone. Its step ``signoff-gds`` took
+9,025 s, and its databases equal ``rel21a``'s at each stage: base c3381eac, first ECO round
+9e9cf3f9 and second ECO round 754f16c1, the signed-off ``base_eco2t``. Its sign-off and steps had
+not ended when this record was written.
 
 Documents
 ---------
