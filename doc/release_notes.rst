@@ -40,7 +40,9 @@ with setup +0.149 ns at the slow corner and hold +0.111 ns at the fast corner. A
 steps and the timing agreement passed. ``--release`` gave SIGNOFF PASS (31 checks), ``make views``
 passed 7 of 7 and ``make view-timing`` 508 checks (``runs/release_2_1.rst``). The bench then gained
 a case for a start tag on a frame's last word (commit 88e37c6), which catches seed 3 mutant 108 and
-changes no file that the layout is built from (``runs/mutants_2_1.rst``).
+changes no file that the layout is built from (``runs/mutants_2_1.rst``). Run ``rel21b``, one
+``make signoff NUM_CORES=8`` in a fresh clone of commit 86cd685, rebuilt the same databases and
+passed all three steps with the same figures.
 
 Release 2.0
 -----------

@@ -111,5 +111,5 @@ mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's d
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e``, ``rel20g``, ``rel21a`` and ``rel21a_eco2t`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e``, ``rel20g``, ``rel21a``, ``rel21a_eco2t``, ``rel21a_bench21`` and ``rel21b`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

@@ -155,8 +155,12 @@ Release run ``rel21b``
 ``rel21b`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit 86cd685 with an empty
 ``build/``, to confirm the release from the committed files alone. Its step ``signoff-gds`` took
 9,025 s, and its databases equal ``rel21a``'s at each stage: base c3381eac, first ECO round
-9e9cf3f9 and second ECO round 754f16c1, the signed-off ``base_eco2t``. Its sign-off and steps had
-not ended when this record was written.
+9e9cf3f9 and second ECO round 754f16c1, the signed-off ``base_eco2t``. Its step ``release-1-2``
+took 9,398 s and gave release 1.2's SHA-1 (f1cda5a2). All three steps of ``make signoff`` passed:
+SIGNOFF PASS with 30 checks, ``lock`` compared, ``frozen`` 4 of 4 and ``goals`` 8 of 8, all eleven
+project steps (the stricter antenna deck 0 violations), and the timing agreement at 0.000 ns at both
+corners. Sign-off and steps took 1,823 s and the agreement 130 s. It wrote ``runs/signoff.csv``
+unchanged. Its figures equal ``rel21a``'s, so the release is confirmed by one uninterrupted run.
 
 Documents
 ---------
@@ -183,8 +187,8 @@ A simulation over ten phases of the reset agreed.
 Not checked
 -----------
 
-The release figures come from ``rel21a``, whose clone was brought forward by hand between the
-first and the second ECO round, so they are not from one uninterrupted ``make signoff``. The ECO session still reads the constraints
+The views, ``--release`` and the sign-off of the bench with the tag case ran on ``rel21a``'s
+database, which equals ``rel21b``'s, and not again in ``rel21b``. The ECO session still reads the constraints
 before its parasitics, and its view of the port paths is off by up to 0.27 ns. The typical Liberty
 views, shift mode and crosstalk are not compared with flat timing. The reference model's two
 differences from the RTL in design review H4 are not exercised by any bench run.

@@ -43,3 +43,4 @@ rel20h,clean make signoff NUM_CORES=8 of commit 9054641 (release 2.0 with the be
 rel21a,clean make signoff NUM_CORES=8 of commit 95e3de2 (mended RTL; one ECO round; bench before the new LINK_DROPS count),-0.095,-0.140,0.054,0,0,1032100,,SIGNOFF FAIL: slack (2 drain_marks endpoints) and goals (fast hold under 0.083); bench coverage mutants gatesim on the old bench expectation; every layout check passed; timing agreement failed at 0.273 ns
 rel21a_eco2t,second ECO round on rel21a's first-round database (variant base_eco2t); clone brought forward to commit 86cd685 for make signoff-both signoff-timing-agree,0.149,0.0,0.111,,0,1032316,62.3,SIGNOFF PASS (30 checks; lock; frozen 4 of 4; goals 8 of 8); project steps 11 of 11 (stricter antenna 0); timing agreement 0.000 ns
 rel21a_bench21,signoff run of commit 78418a1 (bench with the tag case) on rel21a's variant base_eco2t,0.149,0.0,0.111,,0,1032316,62.3,SIGNOFF PASS (31 checks; lock; frozen; record compared); mutants 30 of 30 and 19 of 20; gatesim 24 of 24
+rel21b,clean make signoff NUM_CORES=8 of commit 86cd685 (release 2.1),0.149,0.0,0.111,,0,1032316,62.3,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared) and all 11 project steps; timing agreement 0.000 ns; databases equal rel21a's at every stage (signed-off SHA-1 754f16c1); runs/signoff.csv unchanged

@@ -28,13 +28,13 @@ where `make signoff-both signoff-timing-agree` gave SIGNOFF PASS (30 checks, `lo
 `--release` gave SIGNOFF PASS (31 checks), `make views` 7 of 7 and `make view-timing` 508 checks.
 The bench then gained a case (commit 88e37c6), and a full `signoff run` of commit 78418a1 on that
 database gave SIGNOFF PASS (31 checks, `record` compared). A clean `make signoff` of 86cd685
-(`rel21b`) rebuilt the same database (SHA-1 754f16c1); its sign-off was still running. CI (`bash .ci/run`) passed
+(`rel21b`) rebuilt the same database (SHA-1 754f16c1) and passed all three steps. CI (`bash .ci/run`) passed
 51 of 51 steps on 78418a1 in a fresh clone with an empty HOME.
 
 ## Targets and results
 
-Figures of run `rel21a` (variant `base_eco2t`, signed off at commit 86cd685), at the slow corner in
-function mode unless the row says otherwise.
+Figures of runs `rel21a` (variant `base_eco2t`) and `rel21b`, one database signed off at commit
+86cd685, at the slow corner in function mode unless the row says otherwise.
 
 | Target (specification, or this release's own) | Release 2.1 (run `rel21a`) | Status |
 |---|---|---|
