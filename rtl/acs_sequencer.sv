@@ -223,11 +223,10 @@ module acs_sequencer
           pair_timer[p] <= pair_timer[p] + 1'b1;
         end
 
+        // A pair that turns full is the older one only if the other pair is not full
         if (pair_becomes_full[p]) begin
           pair_state[p] <= PAIR_FULL;
-          if (!pair_full[1 - p]) begin
-            older_pair <= 1'(p);
-          end
+          older_pair <= pair_full[1 - p] ? 1'(1 - p) : 1'(p);
         end
 
         if (read_take && full_pair == 1'(p)) begin
