@@ -62,8 +62,9 @@ Bits     Field      Meaning
 Registers
 ---------
 
-Writes go to staged registers. The staged setting comes into force at an integration start when the
-latest write was at least 128 words before the start word. A write to a read-only or unused address
+Writes go to staged registers. At an integration start, the staged setting as it stood before the
+start word comes into force when the latest earlier write was at least 128 words before the start
+word. A write in the start word waits for a later start. A write to a read-only or unused address
 is ignored.
 
 ======= ====================== ====== ========== ===============================================
