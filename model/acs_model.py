@@ -330,6 +330,7 @@ class Readout:
         self.boundaries = set()
         self.free_edge = 0
         self.resume_edge = 0
+        self.link_down = False
         self.queue = deque()
         # records read out, with the edge of their pair's read-out and the edge by which they are accepted
         self.sent = []
@@ -345,7 +346,7 @@ class Readout:
         if self.reading is not None and edge >= self.free_edge:
             self.state[self.reading[0]] = "free"
             self.reading = None
-        if self.reading is None and self.full and edge >= self.full[0][1] and edge >= self.resume_edge:
+        if self.reading is None and self.full and edge >= self.full[0][1] and edge >= self.resume_edge and not self.link_down:
             pair, _, records = self.full.popleft()
             self.state[pair] = "reading"
             self.free_edge = self.readout(edge, self.record_words(records))
@@ -372,12 +373,16 @@ class Readout:
         self.state[pair] = "full"
         self.full.append((pair, full_edge, records))
 
-    def link_reset(self, edge, resume_edge, down_edge):
+    def link_fall(self, down_edge):
         # The pair in read-out when link_rst_n fell is freed. A pair that the model took after that
         # edge would only be taken once the link is up, so it reads on.
         if self.reading is not None and self.reading_edge <= down_edge:
             self.state[self.reading[0]] = "free"
             self.reading = None
+
+    def link_reset(self, edge, resume_edge, down_edge):
+        self.link_fall(down_edge)
+        self.link_down = False
         dropped = [record for record, taken, done in self.sent if taken <= down_edge < done]
         self.sent = [entry for entry in self.sent if entry[1] > down_edge]
         for record in dropped:
@@ -582,6 +587,13 @@ class Core:
             self.window = None
 
     # Link reset seen in the core domain
+
+    def link_down(self, down_edge):
+        """The core side sees the link reset that began in the word 'down_edge'. It frees the pair in
+        read-out at once, so a start during a long link reset can take it, and takes no full pair
+        until link_reset() ends the reset."""
+        self.readout.link_fall(down_edge)
+        self.readout.link_down = True
 
     def link_reset(self, down_edge=None, replies=0, resume_edge=None):
         """A link reset whose end the core side takes in this word, after link_rst_n fell in the word

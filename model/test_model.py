@@ -559,3 +559,28 @@ def main():
 
 if __name__ == "__main__":
     sys.exit(main())
+
+
+# Read-out order
+
+def test_full_pairs_leave_in_the_order_they_became_full():
+    # A link reset frees pair 0 in read-out while pair 1 is full. Pair 0 is taken again and becomes
+    # full before the link is up, so both wait, and pair 1 is read first.
+    core = Core(readout=lambda start, words: start + 10**6)
+    for edge in (0, 200, 400):
+        until(core, edge)
+        start_tag(core)
+    until(core, 500)
+    assert core.readout.reading[0] == 0 and [pair for pair, _, _ in core.readout.full] == [1]
+    core.link_down(down_edge=498)
+    for edge in (520, 720):
+        until(core, edge)
+        start_tag(core)
+    until(core, 900)
+    assert [i["pair"] for i in core.integrations] == [0, 1, None, 0, None]
+    assert core.readout.reading is None and [pair for pair, _, _ in core.readout.full] == [1, 0]
+    dropped = core.link_reset(down_edge=498)
+    assert dropped and {record.seq for record in dropped} == {0}
+    samples(core, 1)
+    assert core.readout.reading[0] == 1 and {record.seq for record in core.readout.reading[1]} == {1}
+    assert [pair for pair, _, _ in core.readout.full] == [0]

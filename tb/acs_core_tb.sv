@@ -284,7 +284,7 @@ module acs_core_tb;
 
     if (word[31:30] != 2'b00) begin
       delay_ns = core_period * real'(word[39:32]) / 256.0;
-      length_ns = real'(word[51:40]) / 10.0;
+      length_ns = real'({word[61:54], word[51:40]}) / 10.0;
       pulse_reset(word[30], word[31], delay_ns, length_ns);
     end
   endtask

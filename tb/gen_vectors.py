@@ -5,7 +5,8 @@ Release 1.2 (ECO status_clear): ID reads version 2, and the runs config and satu
 their release 1.1 stimulus with the cases of the status counter clear (status_clear_cases and
 saturation_clear_cases). After release 2.0, backpressure and reset_link go on in the same way with
 the cases of the read-out mend (backpressure_replies and reset_link_bands), and tags with start
-tags on the 128th word of a frame (tags_frame_end)."""
+tags on the 128th word of a frame (tags_frame_end). After release 2.1, backpressure and reset_link
+end with the order of full pairs (backpressure_order and reset_link_order)."""
 
 import argparse
 import math
@@ -77,6 +78,14 @@ def link_word_ns(edge, words):
     first = (edge + 0.5) * CORE_PERIOD + FIRST_WORD_NS
     first = LINK_PHASE + LINK_PERIOD * math.ceil((first - LINK_PHASE) / LINK_PERIOD)
     return first + LINK_PERIOD * (words - 1)
+
+
+def taken_after_rise_ns(rise, words):
+    # link edge that takes word 'words' after the receiver's ready rises in word 'rise', with the FIFO
+    # full and words waiting behind it. The bench updates ready 3 ns after each link edge.
+    applied = (rise - 0.25) * CORE_PERIOD
+    update = LINK_PHASE + LINK_PERIOD * math.ceil((applied - READY_DELAY - LINK_PHASE) / LINK_PERIOD)
+    return update + LINK_PERIOD * words
 
 
 def edge_time(ns):
@@ -181,6 +190,9 @@ class Scenario:
         # link resets that the model counts, by the word in which the core side counts them
         self.link_counts = {}
         self.counted_drops = []
+        # the same resets by the word taken at the second core_clk edge after link_rst_n falls, where
+        # the core side sees the link down
+        self.link_falls = {}
 
     # Time
 
@@ -214,9 +226,12 @@ class Scenario:
             # in test mode a reset reaches the flops without its synchronizer, which the segments do not model
             assert not self.test_mode, (self.name, "reset in test mode", index)
             command, offset, length = self.pending_command
+            assert 0 <= length < 1 << 20, (self.name, "reset length", length)
             word |= command << 30
             word |= offset << 32
-            word |= length << 40
+            # reset length in tenths of a ns, its top 8 bits above hold_ready and test_mode
+            word |= (length & 0xFFF) << 40
+            word |= (length >> 12) << 54
             self.pending_command = None
         word |= self.hold_ready << 52
         word |= self.test_mode << 53
@@ -224,6 +239,8 @@ class Scenario:
         if self.segment is not None and self.segment.end is None and index >= self.segment.base:
             assert self.core.cycle == index - self.segment.base
             self.core.step(valid, packet, tag, sample)
+            if index in self.link_falls:
+                self.core.link_down(self.link_falls.pop(index) - self.segment.base)
             if index in self.link_counts:
                 # after the word's packet, so that a clear in the same word keeps the records added
                 down, replies = self.link_counts.pop(index)
@@ -362,6 +379,7 @@ class Scenario:
         assert offset < 1.0
         counted = self.release_word(offset, length_ns)[0]
         _, asserted, _ = self.reset_times(offset, length_ns)
+        self.link_falls[math.floor(edge_time(asserted)) + 2] = edge_time(asserted)
         self.link_counts[counted] = (edge_time(asserted), replies)
         self.link_reset(offset=offset, length_ns=length_ns, hold=hold)
         return counted
@@ -1644,7 +1662,128 @@ def backpressure_replies():
     return scenario
 
 
-SCENARIOS = [workload, latency, config_clear, enables, tags_frame_end, backpressure_replies, gaps, reset_core, reset_link_bands,
+# After release 2.1: full pairs leave in the order in which they became full, also when a pair is
+# read, freed and taken again while the other pair stays full and unread.
+
+ORDER_START = 160
+
+
+def order_start(scenario):
+    """Band 0 alone and starts only at tags, the receiver stalled, and 20 readbacks whose replies fill
+    the FIFO and leave 4 in the queue. Integration A takes pair 0 and B pair 1, 200 words apart, and
+    C finds no free pair. Both pairs become full unread, since no pair is taken while replies wait.
+    A starts ORDER_START words after the reset, and its word is returned."""
+    core = scenario.core
+    scenario.write(BAND_ENABLE, 0x1)
+    scenario.write(INT_LENGTH, 0x7FFFF)
+    scenario.signal(10)
+    for address in range(20):
+        scenario.read(address % 16)
+    start = scenario.segment.base + ORDER_START
+    assert scenario.now <= start - 128
+    for integration in range(3):
+        scenario.signal_until(start + 200 * integration)
+        scenario.start()
+    assert [integration.pair for integration in core.integration_log] == [0, 1, None]
+    return start
+
+
+def backpressure_order():
+    """A and B full with 4 replies waiting, then the receiver ready from 160 words after C's start.
+    Five readbacks come once 20 data words of A's record are taken, and the receiver stalls again
+    after 41 words. A's last words then fill the FIFO with two replies, so pair 0 is free while three
+    replies wait and B stays unread. 60 words into the stall D takes pair 0, and 200 words later E
+    finds no free pair. D's pair is full after B's, so B's record must come before D's when the
+    receiver is ready again."""
+    scenario = backpressure_replies()
+    scenario.reopen()
+    scenario.core_reset(offset=0.4)
+    segment = scenario.segment
+    core = scenario.core
+
+    # The model takes A at once and leaves the 20 replies ahead of it out, so its estimate of A's
+    # release comes about 27 cycles early. D's start is about 85 cycles after that estimate.
+    segment.pair_margin = 40
+
+    # the receiver's ready, set before the model takes a pair, whose read-out estimate depends on it
+    rise = segment.base + ORDER_START + 560
+    readbacks = math.floor(taken_after_rise_ns(rise, 20 + 21) / CORE_PERIOD + 0.25) + 1
+    stall = math.floor((taken_after_rise_ns(rise, 20 + 41) + READY_DELAY) / CORE_PERIOD + 0.25)
+    d_start = stall + 60
+    e_start = d_start + 200
+    second_rise = e_start + DRAIN + 150
+    ready_low_from(scenario, segment.base, rise)
+    ready_low_from(scenario, stall, second_rise)
+
+    start = order_start(scenario)
+    assert start + 560 == rise
+    scenario.signal_until(readbacks)
+    for address in (DROPPED, INT_LENGTH, BAND_ENABLE, ID, DISCARDED):
+        scenario.read(address)
+    assert last_value(core, DROPPED) == 1
+
+    scenario.signal_until(d_start)
+    scenario.start()
+    scenario.signal_until(e_start)
+    scenario.start()
+    log = core.integration_log
+    assert [integration.pair for integration in log] == [0, 1, None, 0, None]
+    assert log[3].frames_drained == 2 and log[3].full_edge + segment.base < second_rise - 50
+    scenario.signal_until(second_rise + 100)
+    status_readbacks(scenario)
+    scenario.finish()
+    assert [record.seq for record in core.records] == [0, 1, 3]
+    return scenario
+
+
+def reset_link_order():
+    """A and B full with 4 replies waiting, then the receiver ready from 160 words after C's start. A
+    link reset of 3 us falls once A's header and 4 data words are taken. It frees pair 0 at once, D
+    takes it 75 words after the fall and is full during the reset, and E finds no free pair. After
+    the reset LINK_DROPS reads 1 (A's record), and B's record must come before D's."""
+    scenario = reset_link_bands()
+    scenario.reopen()
+    scenario.core_reset(link=True, offset=0.5)
+    segment = scenario.segment
+    segment.exact_link_drops = True
+    core = scenario.core
+
+    # as in backpressure_order, the model's estimate of A's release is early; D starts about 55
+    # cycles after it and 75 after the fall
+    segment.pair_margin = 40
+
+    rise = segment.base + ORDER_START + 560
+    ready_low_from(scenario, segment.base, rise)
+    start = order_start(scenario)
+    assert start + 560 == rise
+
+    # the fall halfway between the link edges that take A's fifth word and its sixth
+    fall = taken_after_rise_ns(rise, 20 + 5) + LINK_PERIOD / 2
+    word = math.floor(fall / CORE_PERIOD + 0.25)
+    scenario.signal_until(word)
+    counted = scenario.counted_link_reset(offset=fall / CORE_PERIOD + 0.25 - word, length_ns=3000.0)
+    assert core.readout.reading is not None and core.readout.reading[0] == 0
+
+    scenario.signal_until(word + 75)
+    scenario.start()
+    scenario.signal_until(word + 275)
+    scenario.start()
+    log = core.integration_log
+    assert [integration.pair for integration in log] == [0, 1, None, 0, None]
+    assert log[3].frames_drained == 2 and log[3].full_edge + segment.base < counted - 40
+    assert core.readout.reading is None and [pair for pair, _, _ in core.readout.full] == [1, 0]
+
+    scenario.signal_until(counted + 18)
+    scenario.read(LINK_DROPS)
+    assert last_value(core, LINK_DROPS) == 1
+    scenario.signal(400)
+    status_readbacks(scenario)
+    scenario.finish()
+    assert [record.seq for record in core.records] == [0, 1, 3] and core.records[0].link_dropped
+    return scenario
+
+
+SCENARIOS = [workload, latency, config_clear, enables, tags_frame_end, backpressure_order, gaps, reset_core, reset_link_order,
              reset_both, link_sweep, saturation_clear]
 
 
