@@ -813,3 +813,43 @@ RTL with release 2.0's flow (run record *Release 2.1 runs*).
        writes in the word of a start. The runs with a discarded last frame (``test=tags``) pass with
        the model's earlier full time, and why the bench does not see the difference was not worked
        out. Both differences of the model stay open.
+
+Release 2.2
+-----------
+
+Release 2.2 mends one fault of release 2.1 in the order of full pairs, found at the block's ports
+after release 2.1 was signed off, and corrects one sentence of the interface description. The RTL
+changed after sign-off, so the block was laid out again from the RTL with release 2.1's flow (run
+record *Release 2.2 runs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Full pairs could be read out of the order in which they became full. With pairs 0 and 1
+       full and unread behind stalled replies, pair 0 was read, freed while replies still waited
+       (or by a link reset during its record), and taken again by D. D's pair became full after
+       B's, yet D's record went out first. ``older_pair`` was written only when the other pair was
+       not full, so it still named pair 0 from the time A became full.
+     - serious
+     - Every turn to full writes ``older_pair``, to the other pair if that one is full and to the
+       pair itself if not. Both pairs can be full only after two such turns, and a full pair leaves
+       that state only when the read-out takes it, so ``older_pair`` then names the earlier one.
+     - The third segments of ``test=backpressure`` (readbacks) and ``test=reset_link`` (a 3 us
+       link reset), which fail on release 2.1's RTL and pass on release 2.2's (run record *Bench
+       cases for the order of full pairs*), and a unit test of the model's read-out order.
+   * - I2
+     - The interface description (Registers) said that the staged setting comes into force when the
+       latest write was at least 128 words before the start word. For a write in the start word
+       itself that reads as no change at that start, while the specification (Configuration) and the
+       RTL bring in the setting as it stood before the start word and let that write wait.
+     - minor
+     - The sentence states the specification's rule.
+     - Release 2.1's directed simulation of a write in the start word (run record *Release 2.1
+       runs*). No bench run writes in the word of a start (H4).
