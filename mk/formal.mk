@@ -4,7 +4,7 @@ FORMAL_TIMEOUT := 600
 FORMAL_WORK := build/formal
 
 FORMAL_TARGETS := packet-events requant-codes readout-pair integrator-pair pair-pass drain-read-idle drain-read-first \
-	bank-keepout west-packet-reset lag-line-reset readout-reading-reset read-pending-reset read-word-reset
+	bank-keepout west-packet-reset lag-line-reset readout-reading-reset read-pending-reset read-word-reset read-high-stuck
 
 # Each takes seconds
 CI_STEPS += $(foreach target,$(FORMAL_TARGETS),$(target) $(target)-case)
@@ -239,6 +239,20 @@ read-word-reset: formal-tools
 read-word-reset-case: formal-tools
 	$(call reset_prove,read_word_reset_case,read_word_reset,acs_integrator,integrator_word,$(READ_WORD_RTL),sram_free.v clock_gate_model.sv,tests/cases/readout_select_reset_high.patch)
 	$(call formal_counterexample,read_word_reset,$(FORMAL_WORK)/read_word_reset_case)
+
+# The high-half select of band 3's read word stuck at 1 (default draw mutant 107), from the reset on
+read-high-stuck: formal-tools
+	$(call formal_rtl,$(FORMAL_WORK)/read_high_stuck_rtl)
+	$(call formal_mutant,$(FORMAL_WORK)/read_high_stuck_rtl,acs_integrator,formal/integrator_high_stuck.patch,stuck)
+	$(call formal_prove,read_high_stuck,$(FORMAL_WORK)/read_high_stuck,$(FORMAL_WORK)/read_high_stuck_rtl,$(READ_WORD_RTL) acs_integrator_stuck.sv,reset_minimum.sv sram_free.v clock_gate_model.sv)
+	$(call formal_pass,read_high_stuck,$(FORMAL_WORK)/read_high_stuck)
+
+# A read-out whose word select resets to all ones must fail with a counterexample
+read-high-stuck-case: formal-tools
+	$(call formal_case_rtl,$(FORMAL_WORK)/read_high_stuck_case_rtl,tests/cases/readout_select_reset_high.patch)
+	$(call formal_mutant,$(FORMAL_WORK)/read_high_stuck_case_rtl,acs_integrator,formal/integrator_high_stuck.patch,stuck)
+	$(call formal_prove,read_high_stuck,$(FORMAL_WORK)/read_high_stuck_case,$(FORMAL_WORK)/read_high_stuck_case_rtl,$(READ_WORD_RTL) acs_integrator_stuck.sv,reset_minimum.sv sram_free.v clock_gate_model.sv)
+	$(call formal_counterexample,read_high_stuck,$(FORMAL_WORK)/read_high_stuck_case)
 
 # The FIFO's link reset synchronizer (default draw 12, seed 7 draw 10) does change the FIFO's writes,
 # against argument A of the mutant record. This target is outside CI and passes on the
