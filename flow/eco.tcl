@@ -230,8 +230,8 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 
 # Diodes beside the gate pins that the list ACS_ECO_DIODES names, each in its gate's fence group so
 # that legalization keeps it beside the gate. The new cell puts the net among the touched ones, so the
-# net is routed again with the diode joined at the gate. A name that is not found stops the ECO. A
-# later round, whose start already has the diodes, is given no list.
+# net is routed again with the diode joined at the gate. A name that is not found stops the ECO. Each
+# round is given only the diodes that it adds, and the numbers go on from those of earlier rounds.
 set diode_text ""
 if {$::env(ACS_ECO_DIODES) ne ""} {
   set diode_list [open $::env(ACS_ECO_DIODES)]
@@ -253,7 +253,11 @@ foreach line [split $diode_text "\n"] {
     error "acs eco: $::env(ACS_ECO_DIODES): no connected pin $inst_name/$pin_name"
   }
   incr diodes
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "eco_antenna_diode_$diodes"]
+  set diode_number $diodes
+  while {[$block findInst "eco_antenna_diode_$diode_number"] ne "NULL"} {
+    incr diode_number
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "eco_antenna_diode_$diode_number"]
   lassign [$gate getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -261,7 +265,7 @@ foreach line [split $diode_text "\n"] {
   if {[$gate getGroup] ne "NULL"} {
     [$gate getGroup] addInst $diode
   }
-  puts "acs eco: diode eco_antenna_diode_$diodes beside $inst_name/$pin_name on [$gate_net getName]"
+  puts "acs eco: diode eco_antenna_diode_$diode_number beside $inst_name/$pin_name on [$gate_net getName]"
 }
 puts "acs eco: $diodes diodes from '$::env(ACS_ECO_DIODES)'"
 

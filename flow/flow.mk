@@ -133,11 +133,11 @@ ECO_SOURCE ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= $(ECO_SOURCE)_eco
 # The second round starts from the first round's routes, so its extraction holds no estimate. It
 # repairs what the first round's route left, hold to 0.13 ns and the input ports' hold to 0.25 ns, and
-# adds no diode, since its start has them. After one round, sign-off read setup -0.095 ns at the slow
-# corner on two drain_marks paths and hold 0.054 ns at the fast corner on scan inputs (run rel21a). The
-# ECO reads the constraints before its parasitics, so its port budgets are off by up to 0.27 ns, and
-# the port margin is set against that.
-ECO2_SETTINGS := ACS_ECO_HOLD_MARGIN=0.13 ACS_ECO_PORT_HOLD_MARGIN=0.25 ACS_ECO_DIODES=
+# adds the diodes of its own list. After one round, sign-off read setup -0.095 ns at the slow corner on
+# two drain_marks paths and hold 0.054 ns at the fast corner on scan inputs (run rel21a). The ECO
+# reads the constraints before its parasitics, so its port budgets are off by up to 0.27 ns, and the
+# port margin is set against that.
+ECO2_SETTINGS := ACS_ECO_HOLD_MARGIN=0.13 ACS_ECO_PORT_HOLD_MARGIN=0.25 ACS_ECO_DIODES=$(ACS_DIR)/flow/eco2_diodes.txt
 ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_SOURCE)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acs_core/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acs_core/$(ECO_VARIANT)
