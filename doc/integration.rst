@@ -8,16 +8,15 @@ note gives what the chip needs to place the block, time it and power it. What th
 specified in the Cowrie-ACS interface, and the behaviour behind them in the Cowrie-ACS correlator
 core specification.
 
-Every figure below names the run that made it. Release 2.1 is the current release. It has release
+Every figure below names the run that made it. Release 2.2 is the current release. It has release
 1.2's function (a write packet clears a status counter, and ``ID`` reads version 2, Cowrie-ACS
-interface, section Registers) with three faults of the read-out and the crossing FIFO mended, on a
-new layout with spare cells, and keeps release 1.2's pins, pin order and outline, which sign-off's
-``frozen`` check held against release 1.2's database in run ``rel21a`` (``runs/release_2_1.rst``,
-variant ``base_eco2t``). The clock and slack tables below are release 2.1's, from the same run. The
-hand-off views are made from that database, and ``make view-timing`` compared them with flat timing
-in the same clone (508 checks, none beyond its bounds). The reset, scan and power figures were read
-on earlier releases and have not been read again, but release 2.1's sign-off gives 80.6 mW in all
-and 0.112% of IR drop, so they serve for planning. Releases 1.0 to 2.0 are described in the release
+interface, section Registers) with the faults of releases 2.0 and 2.1 mended, on a new layout with
+spare cells, and keeps release 1.2's pins, pin order and outline, which sign-off's ``frozen`` check
+held against release 1.2's database in run ``rel22a`` (``runs/release_2_2.rst``, variant
+``base_eco2d``). The clock and slack tables below are release 2.2's, from the same run. The
+hand-off views are made from that database. The reset, scan and power figures were read on earlier
+releases and have not been read again, but release 2.2's sign-off gives 80.7 mW in all and 0.151%
+of IR drop, so they serve for planning. Releases 1.0 to 2.0 are described in the release
 notes. The section Sources of the figures says where a later run's figures are read.
 
 Outline and placement
@@ -85,32 +84,33 @@ path lies within the given offset of that mean, which sign-off holds to 0.5 ns.
 ============ ====================== =============== ================ ==============
 Clock port   Corner                 Insertion delay Largest offset   Port registers
 ============ ====================== =============== ================ ==============
-``core_clk`` slow, 1.08 V, 125 C    1.802 ns        0.256 ns         112
-``core_clk`` typical, 1.20 V, 25 C  1.190 ns        0.199 ns         112
-``core_clk`` fast, 1.32 V, -40 C    0.844 ns        0.162 ns         112
-``link_clk`` slow                   0.544 ns        0.041 ns         36
-``link_clk`` typical                0.357 ns        0.034 ns         36
-``link_clk`` fast                   0.252 ns        0.035 ns         36
+``core_clk`` slow, 1.08 V, 125 C    1.763 ns        0.193 ns         112
+``core_clk`` typical, 1.20 V, 25 C  1.161 ns        0.149 ns         112
+``core_clk`` fast, 1.32 V, -40 C    0.819 ns        0.119 ns         112
+``link_clk`` slow                   0.586 ns        0.046 ns         36
+``link_clk`` typical                0.383 ns        0.041 ns         36
+``link_clk`` fast                   0.267 ns        0.039 ns         36
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``rel21a`` of release 2.1, on its own extracted parasitics,
-halfway between the early and the late arrival. Release 2.0 had 1.767, 1.162 and 0.820 ns on
+These are sign-off's figures for run ``rel22a`` of release 2.2, on its own extracted parasitics,
+halfway between the early and the late arrival. Release 2.1 had 1.802, 1.190 and 0.844 ns on
+``core_clk`` with offsets up to 0.256 ns (run ``rel21a``). Release 2.0 had 1.767, 1.162 and 0.820 ns on
 ``core_clk`` with offsets up to 0.182 ns (run ``rel20g``). Release 1.1 had 1.759, 1.157 and 0.817 ns on
 ``core_clk`` (run ``release11``), and release 1.0 3.346, 2.104 and 1.413 ns with offsets up to
-0.305 ns (run ``release``). The core clock's insertion changes by 0.96 ns between the slow and fast
+0.305 ns (run ``release``). The core clock's insertion changes by 0.94 ns between the slow and fast
 corners, against 1.93 ns in release 1.0, because the tree has 6 buffers from the root to each gate
 cell and two or three cells below it, where release 1.0 had up to 11 below each band gate
 (Cowrie-ACS correlator core specification, Clock tree). The Liberty views are written with the same
-parasitics. The flow's clock report (step ``signoff-clock`` of ``rel21a``) gives the spread of the
+parasitics. The flow's clock report (step ``signoff-clock`` of ``rel22a``) gives the spread of the
 whole tree with late arrivals, on the flow's own extraction, so its figures run a little higher:
 
 =============================== ================= =================
 Clock pins                      Slow corner       Fast corner
 =============================== ================= =================
-``core_clk`` registers          1.736 to 2.257 ns 0.815 to 1.102 ns
-``link_clk`` registers          0.550 to 0.624 ns 0.233 to 0.299 ns
-SRAM clocks                     1.152 to 1.276 ns 0.542 to 0.605 ns
-SRAM lead over its registers    0.752 to 0.873 ns 0.358 to 0.445 ns
+``core_clk`` registers          1.651 to 2.164 ns 0.772 to 1.033 ns
+``link_clk`` registers          0.587 to 0.675 ns 0.259 to 0.330 ns
+SRAM clocks                     1.027 to 1.182 ns 0.476 to 0.548 ns
+SRAM lead over its registers    0.782 to 0.861 ns 0.366 to 0.426 ns
 =============================== ================= =================
 
 The 78 spare flip-flops are tied off and on no tree, so they are not counted.
@@ -118,10 +118,10 @@ The 78 spare flip-flops are tied off and on no tree, so they are not counted.
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
 from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
 them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
-149 registers that drive its inputs or take its outputs (run ``rel21a``, clock reports).
+149 registers that drive its inputs or take its outputs (run ``rel22a``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
-registers on average 1.802 ns after it reaches the pin. If the chip's tree brings the same edge to
+registers on average 1.763 ns after it reaches the pin. If the chip's tree brings the same edge to
 the ADC capture block's launch registers at that moment, their clock-to-output and the wire to the
 west pins may take up to 3.0 ns. If the launch registers are clocked 0.5 ns earlier, the budget grows
 to 3.5 ns, but the shortest path from them must then take at least 0.5 ns, since the hold budget is
@@ -156,23 +156,23 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``rel21a`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``rel22a`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========
 Mode     Corner             Setup        Hold
 ======== ================== ============ ===========
-function slow_1p08V_125C    0.149 ns     0.187 ns
-function typ_1p20V_25C      1.772 ns     0.151 ns
-function fast_1p32V_m40C    2.673 ns     0.111 ns
-shift    slow_1p08V_125C    4.059 ns     0.187 ns
-shift    typ_1p20V_25C      4.434 ns     0.151 ns
-shift    fast_1p32V_m40C    4.631 ns     0.111 ns
+function slow_1p08V_125C    0.343 ns     0.216 ns
+function typ_1p20V_25C      1.846 ns     0.173 ns
+function fast_1p32V_m40C    2.654 ns     0.131 ns
+shift    slow_1p08V_125C    3.786 ns     0.216 ns
+shift    typ_1p20V_25C      4.277 ns     0.173 ns
+shift    fast_1p32V_m40C    4.542 ns     0.131 ns
 ======== ================== ============ ===========
 
-The worst setup path starts at the ``west_valid`` input and ends at ``u_band3.drain_marks[1]``. The
-worst hold path starts at ``scan_in[4]`` and ends at a scan data pin of a FIFO entry
-(``runs/release21_worst_setup.txt`` and ``release21_worst_hold.txt``).
+The worst setup path starts at the ``west_packet`` input and ends at ``u_band3.drain_marks[1]``. The
+worst hold path runs from a register of band 2's integrator into the data input of one of its SRAMs
+(``runs/release22_worst_setup.txt`` and ``release22_worst_hold.txt``).
 
 Resets
 ------
@@ -324,8 +324,8 @@ scan access unless the change also stitches it into a chain.
 
 ``make spare-pins`` lists, for every group with a spare flip-flop, the nearest clock leaf nets (with
 their gate), core reset and ``scan_en`` buffer nets that still have a free pin under the fanout limit
-of 8, and the nearest chain flops to stitch it after. Release 2.1's list is ``runs/spare_pins_2_1.txt``
-(run ``rel21a``), in which 64 of the 74 groups have a free clock leaf within 150 um, but only 17 a
+of 8, and the nearest chain flops to stitch it after. Release 2.2's list is ``runs/spare_pins_2_2.txt``
+(run ``rel22a``), in which 61 of the 74 groups have a free clock leaf within 150 um, but only 23 a
 free leaf of an always-enabled gate.
 
 Hand-off views
@@ -512,7 +512,7 @@ the ``build/`` of its clone, made by ``make signoff`` and ``make views``. The ta
 of release 1.0, whose signed-off variant is ``base_eco``; for release 1.1 it is ``base_eco2``, and
 the run ``release11`` wrote them in the same places. For release 1.2 the variant is ``status_clear``,
 its sign-off is in ``build/signoff_status_clear`` and its steps in ``build/signoff_steps_status_clear``.
-For release 2.0 the variant is ``base_eco`` again, and for release 2.1 ``base_eco2``:
+For release 2.0 the variant is ``base_eco`` again, and for releases 2.1 and 2.2 ``base_eco2``:
 
 ======================================== =======================================================
 Figures                                  Source, for run ``release``

@@ -1,6 +1,30 @@
 Cowrie-ACS release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 mends one fault of release 2.1 and is a new layout of the mended RTL with release 2.1's
+flow. The figures come from commit 278ab7e.
+
+- Full pairs are read out in the order in which they became full. In release 2.1, once a pair had
+  been read, freed and taken again while the other pair stayed full, the sequencer still named the
+  reused pair as the older one, so its later record went out first. This could follow a stall with
+  readbacks waiting or a link reset during a record.
+
+The bench gains a case for each of the two ways (``test=backpressure`` and ``test=reset_link``), and
+the interface description's rule for a write in the start word now reads as the specification's
+(design review, rows I1 and I2). The second timing ECO round now takes a diode list of its own, for
+a clock buffer input that the stricter antenna deck flagged after the round had routed the clock
+nets again.
+
+Run ``rel22a`` built the new layout from commit 8fdc371 with release 1.2 kept beside it. Sign-off
+passed, but the stricter antenna deck read 200.6 against 200 at one gate. The second round ran again
+with the diode in the same clone, brought forward to commit 278ab7e, and its sign-off gave SIGNOFF
+PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8) with setup +0.343 ns at the
+slow corner and hold +0.131 ns at the fast corner. All eleven project steps and the timing
+agreement passed (``runs/release_2_2.rst``).
+
 Release 2.1
 -----------
 

@@ -105,6 +105,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
 - ``mutants_2_1.rst``: the draws of seeds 3 and 7 on the mended read-out, the survivors against the
   earlier arguments, the proof ``read-word-reset`` for seed 3 mutant 29, and seed 3 mutant 108,
   which changes the count and spectra ports after a start tag on the last word of a frame.
+- ``release_2_2.rst``: release 2.2, the layout run ``rel22a`` of the sequencer mend, the stricter
+  antenna deck's miss at a clock buffer and the second ECO round again with its own diode, signed
+  off as variant ``base_eco2d``.
 - ``mutants_2_2.rst``: the default draw and the draws of seeds 3 and 7 on the mended sequencer, and
   the proof ``read-high-stuck`` for default survivor 107.
 - ``pair_order_2_2.rst``: the bench cases for the order of full pairs, failing on 2692e6d and
