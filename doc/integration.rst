@@ -14,7 +14,8 @@ interface, section Registers) with the faults of releases 2.0 and 2.1 mended, on
 spare cells, and keeps release 1.2's pins, pin order and outline, which sign-off's ``frozen`` check
 held against release 1.2's database in run ``rel22a`` (``runs/release_2_2.rst``, variant
 ``base_eco2d``). The clock and slack tables below are release 2.2's, from the same run. The
-hand-off views are made from that database. The reset, scan and power figures were read on earlier
+hand-off views are made from that database, and ``make view-timing`` compared them with flat timing
+in the same clone (508 checks, none beyond its bounds). The reset, scan and power figures were read on earlier
 releases and have not been read again, but release 2.2's sign-off gives 80.7 mW in all and 0.151%
 of IR drop, so they serve for planning. Releases 1.0 to 2.0 are described in the release
 notes. The section Sources of the figures says where a later run's figures are read.

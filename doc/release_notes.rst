@@ -23,7 +23,8 @@ passed, but the stricter antenna deck read 200.6 against 200 at one gate. The se
 with the diode in the same clone, brought forward to commit 278ab7e, and its sign-off gave SIGNOFF
 PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8) with setup +0.343 ns at the
 slow corner and hold +0.131 ns at the fast corner. All eleven project steps and the timing
-agreement passed (``runs/release_2_2.rst``).
+agreement passed. ``--release`` gave SIGNOFF PASS (31 checks), ``make views`` passed 7 of 7 and
+``make view-timing`` 508 checks (``runs/release_2_2.rst``).
 
 Release 2.1
 -----------

@@ -73,6 +73,11 @@ Item                                        Result (``rel22a``, variant ``base_e
 Project steps                               11 of 11, the stricter antenna deck with 0
                                             violations in 31 rule categories among them
 ``signoff-timing-agree``                    pass, largest difference 0.000 ns at both corners
+``make views``, ``make view-timing``        7 of 7; 508 checks, none beyond 20 ps optimistic
+(``VIEWS_VARIANT=base_eco2d``)              or 100 ps pessimistic
+``signoff run ... --release``               SIGNOFF PASS, 31 checks, ``record`` 19 of 19; the
+                                            kit's extra DRC rules were left out (over 10,000
+                                            cells)
 =========================================== ==============================================
 
 ``release22_checks.txt`` holds the summaries, and ``release22_worst_setup.txt`` and
