@@ -109,7 +109,8 @@ reserve 282 spares with 107 AND2 or NAND2 and 24 flip-flops. In ``spare_pins_2_2
 
 Before the release figures, the bench and mutant checks ran on commit 07d24a6 with the release's RTL
 and bench (``mutants_2_2.rst``). CI (``bash .ci/run`` in a fresh clone of commit 5d9d654 with an empty
-HOME) passed 53 of 53 steps in about 19 minutes, with the new proof ``read-high-stuck`` and its case.
+HOME) passed 53 of 53 steps in about 19 minutes, with the new proof ``read-high-stuck`` and its case,
+and again on commit a34f856, the release with its records, in about 26 minutes.
 
 Not checked
 -----------

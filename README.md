@@ -26,7 +26,7 @@ forward to 278ab7e, where `make signoff-both signoff-timing-agree` gave SIGNOFF 
 agreement. `--release` gave SIGNOFF PASS (31 checks, `record` compared), `make views` 7 of 7 and
 `make view-timing` 508 checks. No uninterrupted `make signoff` of 278ab7e was run. One rebuilt the
 base database with `rel22a`'s SHA-1 and was stopped. CI (`bash .ci/run`) passed 53 of 53 steps on
-5d9d654 in a fresh clone with an empty HOME.
+a34f856 in a fresh clone with an empty HOME.
 
 ## Targets and results
 
