@@ -199,8 +199,8 @@ A pair becomes full when the drain of its integration's last frame ends, or, whe
 discarded, when its drain would have ended. Full pairs are read out in the order in which they became
 full, and a pair is free again once its last word is in the crossing FIFO, even with replies waiting.
 A pair that holds an unread integration is therefore never written. An integration with no band
-enabled takes a pair and gives no record. The read-out takes that pair in its turn, after the replies
-waiting then, and frees it at once.
+enabled takes a pair and gives no record. The read-out takes that pair in its turn, once no reply is
+waiting in the readback queue, and frees it at once.
 
 With N = 8 and ``east_spec_ready`` held high, the read-out of one integration (four records of
 2W + 1 words, 220 link words) takes about 2.3 us, against at least 8 x 128 - 57 = 967 core cycles
@@ -318,8 +318,9 @@ pointer to the read pointer, which the link reset leaves as it was.
 ``LINK_DROPS`` grows in the first ``core_clk`` cycle after the link reset has ended in the core
 domain, by the number of records (spectra records and readback replies) that the core side had begun
 to write and that were not fully accepted on the east port when ``link_rst_n`` fell, together with
-the records of the pair being read that the read-out had not yet begun. That pair is freed, and the
-read-out resumes with the next full pair once the link reset has ended in the core domain. A record
+the records of the pair being read that the read-out had not yet begun. That pair is freed at the
+third ``core_clk`` edge after ``link_rst_n`` falls, and the read-out resumes with the next full pair
+once the link reset has ended in the core domain. A record
 that the core side begins in the three core cycles after ``link_rst_n`` falls may be among those
 dropped. Replies still in the readback queue are kept. Correlation and integration are not disturbed.
 

@@ -74,8 +74,6 @@ c0bfffb (it also signs off release 1.1), release 1.1 from 1ea8946, release 1.0 f
 ## Open items
 
 - Seed 7 mutant 13 is argued to change no port, not proved (`runs/mutants_2_1.rst`).
-- The specification does not say at which cycle a link reset frees the pair in read-out. The
-  bench's link reset case for the pair order takes the RTL's timing (`runs/pair_order_2_2.rst`).
 - The reference model keeps the setting in force for a write in the word of an integration start,
   and makes a pair full earlier after a discarded last frame. The RTL and the specification differ
   from it in both, and no bench run shows either (design review H4).
