@@ -12,8 +12,8 @@ Every figure below names the run that made it. Release 2.2 is the current releas
 1.2's function (a write packet clears a status counter, and ``ID`` reads version 2, Cowrie-ACS
 interface, section Registers) with the faults of releases 2.0 and 2.1 mended, on a new layout with
 spare cells, and keeps release 1.2's pins, pin order and outline, which sign-off's ``frozen`` check
-held against release 1.2's database in run ``rel22a`` (``runs/release_2_2.rst``, variant
-``base_eco2d``). The clock and slack tables below are release 2.2's, from the same run. The
+held against release 1.2's database in run ``rel23a`` (``runs/release_2_2.rst``, variant
+``base_eco2``). The clock and slack tables below are release 2.2's, from the same run. The
 hand-off views are made from that database, and ``make view-timing`` compared them with flat timing
 in the same clone (508 checks, none beyond its bounds). The reset, scan and power figures were read on earlier
 releases and have not been read again, but release 2.2's sign-off gives 80.7 mW in all and 0.151%
@@ -93,7 +93,7 @@ Clock port   Corner                 Insertion delay Largest offset   Port regist
 ``link_clk`` fast                   0.267 ns        0.039 ns         36
 ============ ====================== =============== ================ ==============
 
-These are sign-off's figures for run ``rel22a`` of release 2.2, on its own extracted parasitics,
+These are sign-off's figures for run ``rel23a`` of release 2.2, on its own extracted parasitics,
 halfway between the early and the late arrival. Release 2.1 had 1.802, 1.190 and 0.844 ns on
 ``core_clk`` with offsets up to 0.256 ns (run ``rel21a``). Release 2.0 had 1.767, 1.162 and 0.820 ns on
 ``core_clk`` with offsets up to 0.182 ns (run ``rel20g``). Release 1.1 had 1.759, 1.157 and 0.817 ns on
@@ -102,7 +102,7 @@ halfway between the early and the late arrival. Release 2.1 had 1.802, 1.190 and
 corners, against 1.93 ns in release 1.0, because the tree has 6 buffers from the root to each gate
 cell and two or three cells below it, where release 1.0 had up to 11 below each band gate
 (Cowrie-ACS correlator core specification, Clock tree). The Liberty views are written with the same
-parasitics. The flow's clock report (step ``signoff-clock`` of ``rel22a``) gives the spread of the
+parasitics. The flow's clock report (step ``signoff-clock`` of ``rel23a``) gives the spread of the
 whole tree with late arrivals, on the flow's own extraction, so its figures run a little higher:
 
 =============================== ================= =================
@@ -119,7 +119,7 @@ The 78 spare flip-flops are tied off and on no tree, so they are not counted.
 The two SRAMs of a band take their clock from a clone of the band's clock gate between them, fed
 from a tap on the root of the core tree, so that the edge reaches them ahead of the registers around
 them. The last row gives how much earlier each SRAM's clock pin sees the edge than the mean of the
-149 registers that drive its inputs or take its outputs (run ``rel22a``, clock reports).
+149 registers that drive its inputs or take its outputs (run ``rel23a``, clock reports).
 
 Take the west port at the slow corner as an example. A ``core_clk`` edge reaches the block's
 registers on average 1.763 ns after it reaches the pin. If the chip's tree brings the same edge to
@@ -157,7 +157,7 @@ their clock's period, and ``test_mode`` and ``scan_en`` are held at 0, so their 
 in test. The reset ports are asynchronous, and their figure bounds the path from the pin to every
 flop that they clear. Their release is synchronized inside the block, so it has no hold budget.
 
-Sign-off of run ``rel22a`` meets every port budget, in both modes and at every corner. The worst
+Sign-off of run ``rel23a`` meets every port budget, in both modes and at every corner. The worst
 slack of each mode and corner, over the paths inside the block and the port paths together, is:
 
 ======== ================== ============ ===========

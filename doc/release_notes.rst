@@ -5,7 +5,7 @@ Release 2.2
 -----------
 
 Release 2.2 mends one fault of release 2.1 and is a new layout of the mended RTL with release 2.1's
-flow. The figures come from commit 278ab7e.
+flow. The figures come from run ``rel23a``, a clean ``make signoff`` of commit 8d7f81c.
 
 - Full pairs are read out in the order in which they became full. In release 2.1, once a pair had
   been read, freed and taken again while the other pair stayed full, the sequencer still named the
@@ -18,13 +18,11 @@ the interface description's rule for a write in the start word now reads as the 
 a clock buffer input that the stricter antenna deck flagged after the round had routed the clock
 nets again.
 
-Run ``rel22a`` built the new layout from commit 8fdc371 with release 1.2 kept beside it. Sign-off
-passed, but the stricter antenna deck read 200.6 against 200 at one gate. The second round ran again
-with the diode in the same clone, brought forward to commit 278ab7e, and its sign-off gave SIGNOFF
-PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8) with setup +0.343 ns at the
-slow corner and hold +0.131 ns at the fast corner. All eleven project steps and the timing
-agreement passed. ``--release`` gave SIGNOFF PASS (31 checks), ``make views`` passed 7 of 7 and
-``make view-timing`` 508 checks (``runs/release_2_2.rst``).
+Run ``rel23a``, ``make signoff NUM_CORES=8`` of commit 8d7f81c in a fresh clone with release 1.2
+built beside it, gave SIGNOFF PASS (30 checks, ``lock`` compared, ``frozen`` 4 of 4, ``goals`` 8 of 8)
+with setup +0.343 ns at the slow corner and hold +0.131 ns at the fast corner. All eleven project
+steps and the timing agreement passed. ``--release`` gave SIGNOFF PASS (31 checks), ``make views``
+passed 7 of 7 and ``make view-timing`` 508 checks (``runs/release_2_2.rst``).
 
 Release 2.1
 -----------

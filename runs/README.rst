@@ -106,8 +106,9 @@ router's count and the kit's decks were not run, except for ``freeze``. Records:
   earlier arguments, the proof ``read-word-reset`` for seed 3 mutant 29, and seed 3 mutant 108,
   which changes the count and spectra ports after a start tag on the last word of a frame.
 - ``release_2_2.rst``: release 2.2, the layout run ``rel22a`` of the sequencer mend, the stricter
-  antenna deck's miss at a clock buffer and the second ECO round again with its own diode, signed
-  off as variant ``base_eco2d``.
+  antenna deck's miss at a clock buffer, the second ECO round again with its own diode (variant
+  ``base_eco2d``), and the clean run ``rel23a`` of commit 8d7f81c that signs the release off, with
+  its check summaries in ``rel23a_checks.txt``.
 - ``mutants_2_2.rst``: the default draw and the draws of seeds 3 and 7 on the mended sequencer, and
   the proof ``read-high-stuck`` for default survivor 107.
 - ``pair_order_2_2.rst``: the bench cases for the order of full pairs, failing on 2692e6d and
@@ -118,5 +119,5 @@ mode, TNS the sum over missing endpoints, hold the worst corner, DRC the kit's d
 ``east`` to ``fd`` are the flow's own, on placement parasitics in function mode, and their overflow
 is global routing's after the clock tree. ``fd_ecob`` is sign-off's again. So are ``fd_ecoc``, ``fd_ecoc kit`` and ``release``.
 The trial rows ``cg4`` and ``cg9`` are the flow's after global route, and ``r11a``, ``r11c``,
-``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e``, ``rel20g``, ``rel21a``, ``rel21a_eco2t``, ``rel21a_bench21`` and ``rel21b`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
+``r11c2``, ``release11``, ``sc5``, ``release12``, ``rel20c``, ``rel20e``, ``rel20g``, ``rel21a``, ``rel21a_eco2t``, ``rel21a_bench21``, ``rel21b``, ``rel22a``, ``rel22a_eco2d`` and ``rel23a`` are sign-off's, ``rel20e_ecod`` sign-off's timing alone, ``sc5`` and ``release12`` on the status-clear ECO's database. Up to ``fd_ecoc`` sign-off read the flow platform's copy of the cell Liberty (revision 0.1.3), and
 from ``fd_ecoc kit`` (commit 2cf0f98) on it reads the kit's own (0.1.4), as the flow does.

@@ -1,5 +1,5 @@
-Release 2.2 runs (rel22a, rel22b)
-=================================
+Release 2.2 runs (rel22a, rel22b, rel23a)
+=========================================
 
 Release 2.2 mends one fault of release 2.1 (design review, row I1). Full pairs were not always read
 out in the order in which they became full: once a pair had been read, freed and taken again while
@@ -112,19 +112,59 @@ and bench (``mutants_2_2.rst``). CI (``bash .ci/run`` in a fresh clone of commit
 HOME) passed 53 of 53 steps in about 19 minutes, with the new proof ``read-high-stuck`` and its case,
 and again on commit a34f856, the release with its records, in about 26 minutes.
 
+Clean run ``rel23a``
+--------------------
+
+``rel22a`` was not a single ``make signoff`` of the release commit, since its second round ran again
+by hand. So ``rel23a`` was ``make signoff NUM_CORES=8`` in a fresh clone of commit 8d7f81c, the
+release with its records, whose build files are those of 278ab7e. Its ``build/`` was an empty
+folder, so the step ``release-1-2`` built release 1.2 from its commit beside the flow. Both builds ran
+side by side on 16 threads in all, which slowed each of them:
+
+::
+
+   step signoff-gds: PASS (10183 s, log build/signoff_steps_builds/signoff-gds.log)
+   step release-1-2: PASS (10451 s, log build/signoff_steps_builds/release-1-2.log)
+   step signoff-both: PASS (2236 s, log build/signoff_steps/signoff-both.log)
+   step signoff-timing-agree: PASS (148 s, log build/signoff_steps/signoff-timing-agree.log)
+   3 passed, 0 failed
+   SIGNOFF PASS acs_core: 30 passed; not applicable: rebuilt, levels, faults, record
+   antenna_strict: PASS, 0 violations in 31 rule categories, .../base_eco2/6_final.gds
+
+The base flow had zero overflow at global route. Every database came out equal to the earlier
+runs', by SHA-1:
+
+=============================== ============ =====================================
+Database                        SHA-1        Equal to
+=============================== ============ =====================================
+``base/6_final.odb``            2c7f6eb8     ``rel22a``, ``rel22b``
+``base_eco/6_final.odb``        acaa3b85     ``rel22a``
+``base_eco2/6_final.odb``       88682dc7     ``rel22a``'s variant ``base_eco2d``
+release 1.2, ``status_clear``   f1cda5a2     ``rel21b``'s ``build/release_1_2``
+=============================== ============ =====================================
+
+The GDS files differ in bytes from ``base_eco2d``'s, since the variant's name is written into them.
+Sign-off's timing tables (``sta.tsv``, function mode, three corners) equal ``base_eco2d``'s except
+for the paths of the constraint files, and ``runs/signoff.csv`` was written with the same values, so
+every figure of the table above and the worst paths in ``release22_worst_*.txt`` hold for ``rel23a``.
+The flow's clock report also equals ``base_eco2d``'s. ``rel23a_checks.txt`` holds the run's
+summaries.
+
+On the same database, ``signoff run signoff/acs_core.toml -D variant=base_eco2 --release`` gave
+SIGNOFF PASS with 31 checks (``record`` 19 of 19; the kit's extra DRC rules were left out, as for a
+release of over 10,000 cells), and ``make views`` passed 7 of 7 and ``make view-timing`` 508 checks,
+none beyond 20 ps optimistic or 100 ps pessimistic.
+
 Not checked
 -----------
 
-No uninterrupted ``make signoff`` of the release commit was run: the figures come from ``rel22a``,
-whose first round and base flow ran from commit 8fdc371 and whose second round ran by hand. Files
-that the base flow and the first round are built from are unchanged from 8fdc371 to 278ab7e but for
-``flow/eco.tcl``, where a diode's number now skips numbers already in use, which the first round
-never meets, and a comment changed. A clean ``make signoff`` of 278ab7e (``rel22b``) rebuilt
-the base flow's database with ``rel22a``'s SHA-1 (2c7f6eb8) and was then stopped, before the ECO
-rounds, to free the cores for the release checks.
+Until ``rel23a``, no uninterrupted ``make signoff`` of the release had run. A clean ``make
+signoff`` of 278ab7e (``rel22b``) rebuilt the base flow's database with ``rel22a``'s SHA-1 and was
+stopped before the ECO rounds, to free the cores for the release checks.
 
-The specification does not say at which cycle a link reset frees the pair in read-out. The bench's
-link reset case relies on the RTL's timing, about two core cycles after ``link_rst_n`` falls. The
+Until commit 40ed22a the specification did not say at which cycle a link reset frees the pair in
+read-out. The bench's link reset case relies on the RTL's timing, the third core cycle after
+``link_rst_n`` falls, which the specification now gives. The
 reference model takes a full pair for read-out while replies wait, which the RTL does not, so its
 estimate of the release of a pair comes early in the new segments. The ECO session still reads the
 constraints before its parasitics. The typical Liberty views, shift mode and crosstalk are not

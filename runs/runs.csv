@@ -47,3 +47,4 @@ rel21b,clean make signoff NUM_CORES=8 of commit 86cd685 (release 2.1),0.149,0.0,
 rel22a,clean make signoff NUM_CORES=8 of commit 8fdc371 (sequencer mend; release 1.2 folder kept from rel21b),0.340,0.0,0.131,0,0,1033747,62.4,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared); 10 of 11 project steps: the stricter antenna deck read 200.6 at one clock balance buffer input; timing agreement 0.000 ns
 rel22a_eco2d,second ECO round again with flow/eco2_diodes.txt on rel22a's first-round database (variant base_eco2d); clone at commit 278ab7e for make signoff-both signoff-timing-agree,0.343,0.0,0.131,,0,1033753,62.4,SIGNOFF PASS (30 checks; lock; frozen 4 of 4; goals 8 of 8) and all 11 project steps (stricter antenna deck 0); timing agreement 0.000 ns; database SHA-1 88682dc7; --release SIGNOFF PASS (31 checks; record 19 of 19); make views 7 of 7 and view-timing 508 checks
 rel22b,clean make signoff NUM_CORES=8 of commit 278ab7e (stopped after the base flow),,,,,not run,,,base flow to GDS with rel22a's database (SHA-1 2c7f6eb8); stopped before the ECO rounds to free the cores for the release checks
+rel23a,clean make signoff NUM_CORES=8 of commit 8d7f81c (release 2.2) in a fresh clone with an empty build folder; release 1.2 rebuilt beside it (SHA-1 f1cda5a2),0.343,0.0,0.131,0,0,1033753,62.4,SIGNOFF PASS (30 checks; frozen against release 1.2; lock compared) and all 11 project steps (stricter antenna deck 0); timing agreement 0.000 ns; databases equal rel22a and rel22a_eco2d at every stage (signed-off SHA-1 88682dc7); runs/signoff.csv unchanged; --release SIGNOFF PASS (31 checks; record 19 of 19); make views 7 of 7 and view-timing 508 checks

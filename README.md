@@ -8,7 +8,7 @@ RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs used ping-pong. Spectra leave on a 32-bit v
 a 100 MHz link clock, and each band's beyond-threshold count leaves once per count window on the core
 clock. The block is hardened flat in IHP SG13G2 on the yield-approved cell list.
 
-![Layout of release 2.2, run rel22a: cells coloured by unit, SRAMs outlined, fences dashed, spare groups as diamonds](runs/layout_units.png)
+![Layout of release 2.2, run rel23a: cells coloured by unit, SRAMs outlined, fences dashed, spare groups as diamonds](runs/layout_units.png)
 
 ## Status
 
@@ -18,22 +18,19 @@ order in which they became full once a pair had been freed and taken again while
 release 2.1's flow (`runs/release_2_2.rst`). Pins, pin order and outline are release 1.2's. Earlier
 releases are in `doc/release_notes.rst`.
 
-Run `rel22a`, `make signoff NUM_CORES=8` of commit 8fdc371 with release 1.2's build (SHA-1 f1cda5a2)
-kept, gave SIGNOFF PASS, but the stricter antenna deck read 200.6 against 200 at one clock buffer.
-The second ECO round then ran again with a diode there (commit 278ab7e) in the same clone, brought
-forward to 278ab7e, where `make signoff-both signoff-timing-agree` gave SIGNOFF PASS (30 checks,
-`lock` compared, `frozen` against release 1.2) and passed all eleven project steps and the timing
-agreement. `--release` gave SIGNOFF PASS (31 checks, `record` compared), `make views` 7 of 7 and
-`make view-timing` 508 checks. No uninterrupted `make signoff` of 278ab7e was run. One rebuilt the
-base database with `rel22a`'s SHA-1 and was stopped. CI (`bash .ci/run`) passed 53 of 53 steps on
-a34f856 in a fresh clone with an empty HOME.
+Run `rel23a`, `make signoff NUM_CORES=8` of commit 8d7f81c in a fresh clone with an empty `build/`,
+gave SIGNOFF PASS (30 checks, `lock` compared, `frozen` against release 1.2 built beside it) and
+passed all eleven project steps and the timing agreement. On its database, `--release` gave SIGNOFF
+PASS (31 checks, `record` compared), `make views` 7 of 7 and `make view-timing` 508 checks. Later
+commits change documents and records only. CI (`bash .ci/run`) passed 53 of 53 steps on 40ed22a in a
+fresh clone with an empty HOME.
 
 ## Targets and results
 
-Figures of run `rel22a` (variant `base_eco2d`), signed off at commit 278ab7e, at the slow corner
-in function mode unless the row says otherwise.
+Figures of run `rel23a` (commit 8d7f81c, variant `base_eco2`), at the slow corner in function mode
+unless the row says otherwise.
 
-| Target (specification, or this release's own) | Release 2.2 (run `rel22a`) | Status |
+| Target (specification, or this release's own) | Release 2.2 (run `rel23a`) | Status |
 |---|---|---|
 | Every sign-off check, both modes, every corner, `lock` compared | SIGNOFF PASS (30 checks) | met |
 | Abstract equal to release 1.2's (ports, pins, pin order, outline) | `frozen` 4 of 4 | met |
