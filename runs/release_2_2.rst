@@ -143,7 +143,8 @@ Database                        SHA-1        Equal to
 release 1.2, ``status_clear``   f1cda5a2     ``rel21b``'s ``build/release_1_2``
 =============================== ============ =====================================
 
-The GDS files differ in bytes from ``base_eco2d``'s, since the variant's name is written into them.
+The GDS files have the same size and differ in 1,488 bytes from ``base_eco2d``'s, where the records
+carry dates. KLayout's ``LayoutDiff`` finds the two layouts equal (185 cells each).
 Sign-off's timing tables (``sta.tsv``, function mode, three corners) equal ``base_eco2d``'s except
 for the paths of the constraint files, and ``runs/signoff.csv`` was written with the same values, so
 every figure of the table above and the worst paths in ``release22_worst_*.txt`` hold for ``rel23a``.
