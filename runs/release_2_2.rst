@@ -156,6 +156,10 @@ SIGNOFF PASS with 31 checks (``record`` 19 of 19; the kit's extra DRC rules were
 release of over 10,000 cells), and ``make views`` passed 7 of 7 and ``make view-timing`` 508 checks,
 none beyond 20 ps optimistic or 100 ps pessimistic.
 
+CI (``bash .ci/run`` in a fresh clone with an empty HOME) passed 53 of 53 steps on commit 40ed22a,
+which changes two sentences of the specification, and on ef31c61, the release with ``rel23a``'s
+records, in 23 to 25 minutes each.
+
 Not checked
 -----------
 

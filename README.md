@@ -22,7 +22,7 @@ Run `rel23a`, `make signoff NUM_CORES=8` of commit 8d7f81c in a fresh clone with
 gave SIGNOFF PASS (30 checks, `lock` compared, `frozen` against release 1.2 built beside it) and
 passed all eleven project steps and the timing agreement. On its database, `--release` gave SIGNOFF
 PASS (31 checks, `record` compared), `make views` 7 of 7 and `make view-timing` 508 checks. Later
-commits change documents and records only. CI (`bash .ci/run`) passed 53 of 53 steps on 40ed22a in a
+commits change documents and records only. CI (`bash .ci/run`) passed 53 of 53 steps on ef31c61 in a
 fresh clone with an empty HOME.
 
 ## Targets and results
